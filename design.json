@@ -1,0 +1,102 @@
+{
+  "top": "pnt",
+  "files": [
+    "rtl/pnt_pkg.sv",
+    "rtl/pnt_sync.sv",
+    "rtl/pnt_clock_gate.sv",
+    "rtl/pnt_sram_32x46.sv",
+    "rtl/pnt_sram_256x128.sv",
+    "rtl/pnt_reset.sv",
+    "rtl/pnt_rx_lane.sv",
+    "rtl/pnt_align.sv",
+    "rtl/pnt_xcorr.sv",
+    "rtl/pnt_cordic.sv",
+    "rtl/pnt_smoother.sv",
+    "rtl/pnt_block_buffer.sv",
+    "rtl/pnt_rotator.sv",
+    "rtl/pnt_output.sv",
+    "rtl/pnt_regs.sv",
+    "rtl/pnt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "fwd_clk0",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "fwd_clk1",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "fwd_clk2",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "fwd_clk3",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pnt_tb",
+    "files": [
+      "tb/pnt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pnt_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pnt_func.sdc",
+      "constraints/pnt_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
