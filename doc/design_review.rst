@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+Each finding below was shown with a failing case and fixed in the plan. A second round of cases,
+also found by reading the plan, follows as R2-1 to R2-3. The last column names the testbench run
+(``+test=NAME`` of ``tb/pnt_tb.sv``), the assertion or the layout run that covers the fix.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Band 1 at +0.1 turn against band 0. Accumulating a·conj(b) measured −0.1 turn, and
+       rotating by (cos θ1, −sin θ1) turned band 1 a further 0.1 turn, leaving 0.2 turn of error.
+     - serious
+     - Accumulate conj(a)·b with a the lower band and b the upper, so θb is band b's phase
+       against band 0, and rotate by (cos θb, −sin θb).
+     - run ``offsets``: constant LO offsets on bands 1 to 3 come back aligned to band 0;
+       the case generator checks the same property on the model.
+   * - DR-2
+     - The kit's SRAM models OR each write into the old word. A correlator tag read back
+       wrong and buffer slots read back the OR of two blocks from block 4 on.
+     - serious
+     - Own behavioural model of each macro with a plain overwrite, one-cycle read and unknown
+       data after a cycle with no read. Wrappers take read data only in the cycle after a read.
+     - run ``workload`` (over 16 blocks, every slot and store word rewritten at least twice),
+       on RTL and on both netlists.
+   * - DR-3
+     - Smoother updates drawn as overlapping on the one shared datapath.
+     - minor
+     - Updates run one after another from cycles 28, 76 and 124 of the schedule, vectoring
+       results held until used.
+     - RTL assertion that an update starts only on a free datapath; measured latency in run
+       ``workload``.
+   * - DR-4
+     - The correlator store's read for bin 511 and the write of the next block's bin 0 fall in
+       consecutive cycles of a single-port macro.
+     - minor
+     - The write path is never shorter than the read path, and the store's wrapper asserts
+       that no cycle asks for both.
+     - wrapper assertion, live in every run with back-to-back blocks.
+   * - DR-5
+     - A lane in flush looked empty, the lockstep read stopped all lanes, and a healthy lane
+       overflowed and set an error.
+     - serious
+     - A lane in reset or flush drops lock at once with no error bit, all FIFOs drain while
+       unlocked, and acquisition waits until no lane is busy.
+     - run ``lane_reset``: each lane reset alone in mid-traffic, no error bit, lock within three
+       blocks, no partial output block.
+   * - DR-6
+     - After a core reset with lane 3 five cycles late, sobs of different blocks were paired and
+       lock never held.
+     - serious
+     - Lock only when all four heads show a sob within 12 cycles of the first; a sob that has
+       waited 12 cycles is dropped; overflow is an error only while locked.
+     - run ``core_reset``: released at several points of a block with lane skews of 0, 3 and 6
+       cycles, lock within two blocks with no error bits.
+   * - DR-7
+     - A lane whose forwarded clock never starts gave no block boundary, so no status reached the
+       register file and a commit carrying the lane reset could never land.
+     - serious
+     - Status captured by a free-running 512-cycle timer and on any change of lock or error
+       bits; a commit takes effect at once while unlocked; lane control crosses outside the
+       commit.
+     - run ``clock_stop``: one forwarded clock stopped from power-up, another in mid-traffic;
+       status, interrupt and recovery by lane reset.
+   * - DR-8
+     - With apb_pready always 1, a write during the APB reset, or in the first cycle after it,
+       completed and was lost.
+     - serious
+     - apb_pready is held low and nothing is accepted while the register file's reset is
+       asserted; a port and its registers share one reset signal.
+     - run ``apb_reset``: accesses during the reset and in the first apb_clk cycle after it.
+   * - DR-9
+     - The vectoring magnitude was taken after normalization, so noise looked like a full-scale
+       tone, and a zero correlation divided by zero.
+     - serious
+     - Vectoring returns its shift, R and the floor test use the denormalized magnitude, and a
+       count of zero or a magnitude at or under the floor skips the measurement.
+     - run ``quiet``: a crossover with no signal and one with an exactly zero correlation, where
+       the filter only predicts.
+   * - DR-10
+     - A commit at a block boundary mixed settings inside one block's processing.
+     - minor
+     - Each unit takes new settings when it starts work on the first block after the commit;
+       acquisition waits for the commit that follows a core reset.
+     - run ``commit``: a commit in mid-traffic changing the shift and N0 together, matched bit
+       for bit by the model.
+   * - DR-11
+     - Loading the read pointer in flush moved its Gray code by several bits, and the write side
+       could flag full.
+     - minor
+     - Flush drains one entry per cycle; the read pointer is cleared only while the write side
+       and its synchronizer are held in reset.
+     - run ``lane_reset`` with the FIFO nearly full, no overflow flagged.
+   * - DR-12
+     - The macro rows did not fit between the strips, and a smaller synthesis overlapped.
+     - serious
+     - The middle is fixed at about 90 um and the strips take the rest.
+     - floorplan check in CI on the placed design.
+   * - DR-13
+     - The 700 ps stage budget left out clock-to-output, setup and skew.
+     - serious
+     - 640 ps of logic and wire per stage, registered SRAM inputs and outputs, at most 30 ps of
+       adverse skew between regions.
+     - placed timing at SS with scan flops, clock gates, OCV and uncertainty (runs/).
+   * - DR-14
+     - Utilization measured over the die and before the scan swap read 54.9%.
+     - minor
+     - The core is (scan-swapped cells + taps + macros) / 0.53, margins outside it.
+     - floorplan check in CI on the placed design.
+   * - DR-15
+     - FIFO depth counted pointer synchronization once; the write side saw 15 of 16 entries.
+     - minor
+     - Lane skew at the pins limited to 6 cycles, leaving two entries spare at depth 16.
+     - run ``skew``: 6 cycles of lane skew with phase wander, no overflow in a long run.
+   * - DR-16
+     - The east output budget was written as 420 ps against the 450 ps output delay.
+     - minor
+     - 450 ps is constrained; the inside path has at most 463 ps from the mean clock arrival.
+     - sign-off's sdc and slack checks in mode func.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A sob lost in flush while the other lanes arrive 4 cycles later: the failed window leaves
+       a backlog in the FIFOs that never drains, and lock fails on every later block.
+     - serious
+     - See :doc:`units/lanes`.
+     - run ``skew``.
+   * - R2-2
+     - A commit lowers the correlator shift and raises N0 to match. The block correlated with the
+       new shift was filtered with the old N0, so R was 64 times too small for one update.
+     - serious
+     - The CORDIC and smoother take new settings at T0 of the first block correlated with them;
+       the rotators at that block's output start.
+     - run ``commit``, matched bit for bit by the model.
+   * - R2-3
+     - A second commit overwrote settings that the rotators had not yet taken, and a commit just
+       after lock dropped took effect in the middle of an output block.
+     - serious
+     - A commit is acknowledged only once the rotators have taken it, and a later commit is
+       refused until then. While unlocked, a commit applies once no block is being output.
+     - run ``commit`` (a second COMMIT while one is pending gets pslverr).

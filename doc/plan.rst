@@ -1,0 +1,272 @@
+Fersmite-PNT specification
+===========================
+
+Fersmite-PNT measures the relative phase of the four band LOs of one acquisition channel and
+removes it from the bands before they are recombined. Each band channelizer sends blocks of 512
+frequency bins over its own source-synchronous lane. Adjacent bands share 32 crossover bins: the
+last 32 bins of the lower band's block are the first 32 of the upper band's. Once per block we
+correlate each crossover pair, turn the three correlations into phase measurements with one
+shared CORDIC, smooth each crossover phase with its own Kalman filter and sum the smoothed
+crossover phases into a phase for each band. Bands 1 to 3 are then rotated by the negative of
+their phase. Band 0 is the reference and is only delayed, so all four bands leave aligned and at
+one fixed latency.
+
+The block is built flat as level ``pnt`` (top module ``pnt``) in ASAP7 at 1.0625 GHz. It holds
+about 50,000 placed cells and 11 SRAM macros. What is seen at the ports and registers is in
+:doc:`interface`. Each unit has its own description under ``doc/units/``, which fixes every
+format and rounding. The reference model in ``model/`` follows those descriptions bit for bit.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   units/lanes
+   units/correlator
+   units/cordic
+   units/smoother
+   units/buffer
+   units/rotator
+   design_review
+
+Clocks and modes
+----------------
+
+=============== ============================ ========================= ============================================
+Clock           Period                       Enters                    Drives
+=============== ============================ ========================= ============================================
+``core_clk``    941.18 ps (1.0625 GHz)       south edge, southeast     FIFO read sides and everything after them
+                                             corner
+``fwd_clk0..3`` 941.18 ps                    west edge, centred in     the lane's capture column, FIFO storage,
+                                             its lane                  write pointer and read-pointer synchronizer
+``apb_clk``     8 ns (125 MHz)               north edge                the APB side of the register file
+=============== ============================ ========================= ============================================
+
+The forwarded clocks share the channel's reference, but their phase is unknown and drifts, so all
+six clocks are treated as unrelated. Every crossing is a two-flop synchronizer (``pnt_sync``), a
+Gray pointer through one, or data that is held stable while a synchronized request is open.
+
+There are two modes. In ``func`` every clock runs at its period and ``scan_en`` is 0. In ``shift``
+every clock runs at 10 ns (100 MHz) and ``scan_en`` is 1. Scan is full scan with 16 chains, and a
+chain never leaves its clock domain, so no lockup latches are needed. Chains 0 to 3 hold lanes 0
+to 3, chain 4 the APB side of the register file and chains 5 to 15 the core, balanced by length.
+The clock gates of the block buffers and correlators take ``scan_en`` on their test enable.
+
+Data flow
+---------
+
+============================================= ===================== =============== ====== ==============
+Unit                                          Module                Domain          Count  Planned cells
+============================================= ===================== =============== ====== ==============
+Receive lane: capture column, 16 x 33 FIFO    ``pnt_rx_lane``       fwd_clk, core   4      1,400 each
+Aligner: block alignment, lockstep read       ``pnt_align``         core_clk        1      300
+Crossover correlator with its 32x46 store     ``pnt_xcorr``         core_clk        3      3,300 each
+CORDIC, vectoring and rotation                ``pnt_cordic``        core_clk        1      1,500
+Smoother: three Kalman filters, block         ``pnt_smoother``      core_clk        1      5,000
+schedule
+Block buffer with two 256x128                 ``pnt_block_buffer``  core_clk        4      1,200 each
+Rotator                                       ``pnt_rotator``       core_clk        3      2,300 each
+Band 0 delay and east output registers        ``pnt_output``        core_clk        1      500
+APB register file, commit and status          ``pnt_regs``          apb_clk, core   1      2,500
+Reset synchronizers and lane sequencers       ``pnt_reset``         all             1      300
+============================================= ===================== =============== ====== ==============
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``pnt_sram_256x128``,
+``pnt_sram_32x46``, ``pnt_clock_gate`` and ``pnt_sync``. The kit's simulation models of both SRAMs
+OR each write into the old word, which breaks every reuse of a word. The project therefore keeps
+its own behavioural model of each macro in ``tb/models/``, with the kit's name and ports, a plain
+overwrite, a one-cycle read and unknown read data in any cycle after which no read was made. Every
+SRAM input and output is registered.
+
+Bins move through the core in lockstep. The aligner presents one bin of each band in every cycle
+in which all four FIFOs hold one (``in_valid``), with its index in the block. A gap on one lane
+stalls all four. The correlators, the block buffers and the block schedule all count on this
+index, never on cycle counts, so an input stall never shifts their work.
+
+Number formats
+--------------
+
+============================== ================================================================
+Quantity                       Format
+============================== ================================================================
+Input bin                      ``{I[15:0], Q[15:0]}``, two's complement
+Crossover bin in a correlator  I and Q rounded to 10 bits after a programmable shift
+                               (``CORR_SHIFT``), saturated
+Correlation                    two 26-bit sums of conj(a)·b, two 25-bit powers, a 6-bit count
+Angle                          unsigned fraction of a turn, 16 bits from the CORDIC, 24 bits in
+                               the smoother
+Coefficient                    ``COEF_WIDTH`` bits signed (12 here), 1.0 = 2^(COEF_WIDTH-2)
+Output bin                     ``{I[16:0], Q[16:0]}``, two's complement
+============================== ================================================================
+
+The angle of conj(a)·b, with a the lower band's bin and b the upper band's, is the upper LO's
+phase less the lower's. With band 0 at 0 and band 1 at +0.1 turn, correlator 0 measures +0.1 turn,
+θ1 is +0.1 turn and band 1 is rotated back by 0.1 turn, by the coefficient (cos θ1, −sin θ1).
+
+The coefficient width is the design's sizing parameter (``COEF_WIDTH`` in ``rtl/pnt_pkg.sv``). It
+may be set from 10 to 14 bits without any change in throughput.
+
+Block schedule and latency
+--------------------------
+
+Time 0 of block m (T0) is the cycle in which the aligner presents bin 511 of block m. The FIFO
+read of that bin is one cycle earlier. From T0 a fixed schedule runs, whatever the input does:
+
+=========== =========================================================================
+Cycles      Step
+=========== =========================================================================
+0 to 8      correlator tails; results held from cycle 8
+8, 28, 48   vectoring of crossovers 0, 1 and 2 (20 cycles each)
+28, 76, 124 smoother updates 0, 1 and 2 with the measurement of block m (48 cycles each)
+76, 124,    rotation for bands 1, 2 and 3, each after its own update (20 cycles each)
+172
+192         coefficients of block m−1 in the rotators' shadow registers
+246         the block buffers start reading block m−1
+255         first bin of block m−1 at the east pins
+=========== =========================================================================
+
+The update with the measurement of block m gives the one-block-lag smoothed phase of block m−1,
+so block m−1 is the one that leaves after T0(m). The latency L is 256 cycles from the FIFO read of
+bin 511 of block m to ``out_sob`` of block m−1 at the east pins. That is 32 cycles under the
+288-cycle limit of the Fersmite-PNT requirements (Targets), and 59 cycles after the schedule's
+last step. The fully serial sum of the steps is 277 cycles, so even a schedule with no overlap
+would stay under the limit.
+
+An output block is 512 cycles without a gap. The next one starts 256 cycles after the following
+block's T0, which is never before the previous output has ended, because a block takes at least
+512 cycles to arrive. The block buffers hold four blocks per band: while block n is read, block
+n+1 waits and blocks n+2 and n+3 are written.
+
+The first block after lock (m0) restarts the filters. Block m0 is output after T0(m0+1), and
+nothing before it is. Once the following block of a block has reached T0 while locked, that block
+is output in full, and a later loss of lock cancels nothing already scheduled. A block cut short by
+a loss of lock is never output, and neither is the block before it.
+
+Configuration
+-------------
+
+Software writes the settings over APB and then writes ``COMMIT``. The commit crosses to the core,
+where each unit takes the new settings when it starts work on the first block after the commit
+lands: the correlators at that block's start, the CORDIC and smoother at that block's T0 (the end
+of the first block correlated with them) and the rotators at that block's output start. So every
+block is correlated, filtered and rotated with one set of settings. A commit is acknowledged only
+once the rotators have taken it, and until then a second commit is refused. While unlocked, a
+commit takes effect at once in every unit, but only once no block is being output. The details
+are in :doc:`interface`.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` enter on the south edge and pass through reset synchronizers into
+the domains they reach. Every register uses a synchronous reset, and there is no asynchronous
+reset anywhere, so the kit's scan flop without a reset pin serves every register. A port's logic
+and the registers behind it share one internal reset signal, so no port accepts a transfer while
+that signal is asserted.
+
+A core reset resets the core domain and, through the lane sequencers, every lane. A lane reset (a
+bit of ``LANE_RESET``) resets one lane. An APB reset returns the register file to its defaults and
+leaves the core running on its committed configuration. After its own reset the core requests a
+commit, so software never has to rewrite the registers. The sequencer steps and the lock rules
+are in :doc:`units/lanes`.
+
+Floorplan
+---------
+
+The die is a rectangle with the west and east edges long, 1.3 high for 1 wide. Utilization counts
+standard cells after the scan swap, taps and macros over the core area. The core is that area over
+0.53, inset in the die by about 2 um all round.
+
+The macro area is fixed: eight 256x128 macros of 16.72 x 84 um (11,236 um²) and three 32x46 of
+6.08 x 11.2 um (204 um²), 11,440 um² in all. With about 7,100 um² of cells and taps the core is
+34,980 um², about 164 um wide and 214 um high. The first synthesis with scan flops fixes the
+numbers, and the floorplan script computes them from the netlist.
+
+::
+
+            north: APB pins (east end)
+   +--------+--------------------------------------+--------+
+   | lane 0 |  B0a | ch0 | B0b  B1a | ch1 | B1b      | rot 1  |
+   | corr 0 |   (north row, bands 0 and 1)          | APB    |
+   | lane 1 +--------------------------------------+ out 0,1|
+   | corr 1 |  central channel: CORDIC, smoother,   | rot 2  |
+   | lane 2 |  core_clk trunk                       | out 2,3|
+   | corr 2 +--------------------------------------+ rot 3  |
+   | lane 3 |  B2a | ch2 | B2b  B3a | ch3 | B3b      | band 0 |
+   |        |   (south row, bands 2 and 3)          | delay  |
+   +--------+--------------------------------------+--------+
+   west: rx lanes 0..3          south: scan, resets, core_clk (SE corner)
+
+The middle is fixed at about 90 um: four macros of 16.72 um, two 10 um channels, a 1 um gap
+between neighbouring pairs and a 1 um halo on each side. A macro's pins are all on its west edge,
+so each band's pair faces a 10 um channel that holds its buffer controller, with the left macro
+mirrored about its vertical axis and the right one unmirrored. No macro is rotated. The two rows
+take 168 um of the core height and leave the central channel for the CORDIC, the smoother and the
+core_clk trunk. The west and east strips share what is left of the width (about 37 um each), so a
+change in cell area moves the strips and never the rows.
+
+The west strip holds the four lanes, north to south, each about 52 um high. The capture column
+stands against the pins, the FIFO storage behind it, then the read side and the aligner.
+Correlator k and its 32x46 sit on the boundary between lanes k and k+1. The east strip holds the
+rotators, the band 0 delay and the output registers, with the register file at its north end
+under the APB pins. Data moves west to east through every band, and the only long buses run over
+the macros on M5 to M7.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the southeast corner, and its far sinks (the FIFO read sides and the
+correlators at the west edge) are about 300 um of wire away. A placed trunk of high-drive buffers
+runs north through the east strip and west along the central channel on M6 and M7, at double
+width and spacing. Its taps drive one branch for each region, and the tree builder makes only the
+leaf levels under each tap, with a skew bound. We plan 200 ps to the farthest tap and 100 ps in
+the leaves, 300 ps in all against the 350 ps limit, and 60 ps of skew against 80. Clock buffers may
+be SLVT. On paths between regions the west launch must not arrive late against the east capture
+by more than 30 ps, and flops on such paths may be LVT. The SRAM clock pins are tapped about 50 ps
+ahead of their registers, so the macros' hold is met without chains of hold buffers. The east
+output registers and the APB port registers are balanced to their clock's mean arrival.
+
+Each forwarded clock drives one buffer at its pin, which drives a spine along the lane's capture
+column and a small tree for the FIFO storage and write pointer. We plan 90 ps of insertion against
+120. The capture registers stand opposite their pins with wires of equal length, so the spread of
+data-minus-clock arrival stays near 25 ps against the 50 ps limit.
+
+At the pins the data is valid from 200 ps before to 200 ps after each rising forwarded edge, so
+the input delay is at most 741.18 ps and at least 200 ps from that edge at the pin, and the capture
+tree's insertion counts. A capture register meets setup and hold while its clock arrives between
+about 150 ps before and 170 ps after its data.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Straps on M5 and M6 tie them to an M8 and M9 mesh, and the macros get
+M5 straps across their M4 pins. Signals stay on M1 to M7, and M8 and M9 carry only the grid. The
+feed points are the chip's bumps over the block, on a 50 um pitch for each rail. The mesh is sized
+to keep the static drop at SS under 2% of the supply on each rail, with 3.5 mW for each 256x128
+and 0.4 mW for each 32x46 added to the simulated power.
+
+Budgets
+-------
+
+=================================== ================================================ ======================
+Item                                Limit                                            Plan
+=================================== ================================================ ======================
+Logic and wire in one core stage    941.18 ps less 28 ps uncertainty, 5% OCV,        640 ps (SRAM stages are
+at SS                               clock-to-output, setup and skew                  estimates: typical
+                                                                                     view only)
+East outputs                        450 ps output delay from the mean clock arrival  200 ps inside
+APB                                 3.6 ns input and output delay
+core_clk insertion and skew         350 ps and 80 ps                                 300 ps and 60 ps
+Forwarded clock insertion           120 ps                                           90 ps
+Data-minus-clock spread in a lane   50 ps                                            25 ps
+Latency                             288 cycles                                       256 cycles, fixed
+Throughput                          one bin per cycle per band                       512 cycles per block
+Cells                               about 50,000 placed                              37,500 synthesized
+Starting utilization                53%
+Lane skew at the pins               not given                                        6 cycles, FIFO depth
+                                                                                     16 with two spare
+SLVT share                          25% of instances                                 under 15%
+Static IR drop at SS                2% of the supply on each rail
+=================================== ================================================ ======================
+
+An RVT scan flop's clock-to-output at SS is about 110 ps, so the 640 ps stage budget leaves room
+for setup, 5% OCV on both clock paths and up to 30 ps of adverse skew between regions. The east
+outputs have at most 463 ps inside the block from the mean clock arrival.
