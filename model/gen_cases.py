@@ -262,7 +262,26 @@ def saturate():
         for bins in block:
             for j in range(64, 64 + 4 * len(corners)):
                 bins[j] = corners[j % len(corners)]
-    return Case("saturate", seed, blocks, lo_phases, BASE_CONFIG)
+
+    # shift 4 so that the 10-bit rounding saturates at both ends
+    config = dict(BASE_CONFIG)
+    config["shift"] = 4
+    case = Case("saturate", seed, blocks, lo_phases, config)
+
+    rounded = set()
+    for block in blocks:
+        for k in range(CROSSOVERS):
+            crossover = block[k][STRIDE:] + block[k + 1][:CROSS_BINS]
+            for pair in crossover:
+                for value in pair:
+                    rounded.add((value + (1 << (config["shift"] - 1))) >> config["shift"])
+    if max(rounded) <= 511 or min(rounded) >= -512:
+        raise AssertionError(f"saturate: rounded crossover values span only {min(rounded)} to {max(rounded)}")
+    largest = max(abs(value) for block in case.outputs for bins in block for pair in bins for value in pair)
+    if largest < 1 << 15:
+        raise AssertionError(f"saturate: largest output {largest} fits 16 bits")
+    case.notes.append(f"rounded crossover values {min(rounded)} to {max(rounded)}, largest output {largest}")
+    return case
 
 
 CASES = {
