@@ -1,0 +1,105 @@
+Rotators and output stage
+=========================
+
+Bands 1 to 3 each pass through a ``pnt_rotator``, which turns every bin back
+by the band's phase against band 0. Band 0 is the reference and goes through
+a plain two-cycle delay in ``pnt_output``, so that all four bands reach the
+east output registers in the same cycle. The bit-exact model is
+``model/rotator.py`` (``rotate_bin`` and ``pass_bin``).
+
+Arithmetic
+----------
+
+The coefficient pair (c, s) is the cosine and sine of the band phase, signed
+``COEF_WIDTH`` bits (CW) with 1.0 = 2^(CW-2). A bin (I, Q) becomes::
+
+   oI = (I*c + Q*s + 2^(CW-3)) >>> (CW-2)
+   oQ = (Q*c - I*s + 2^(CW-3)) >>> (CW-2)
+
+that is, the bin times (c - js) rounded half up, kept as 17-bit signed I and
+Q. The sums are formed at full width and only the 17 bits are kept. No
+saturation is needed, because a coefficient pair of magnitude under
+sqrt(2) keeps |oI| and |oQ| under 2^16 for any input. The CORDIC's
+coefficients are within a few LSBs of the unit circle.
+
+A band whose rotation is disabled (``cfg_enable`` = 0) uses the pair
+(1.0, 0). That gives oI = I and oQ = Q exactly, which is the band 0 output.
+For example, with CW = 12, I = -32768 and c = 1024, oI = (-33554432 + 512)
+>>> 10 = -32768.
+
+``COEF_WIDTH`` is 12 in the package and may be set from 10 to 14. The unit
+testbench runs every width in that range.
+
+Rotator ports
+-------------
+
+=======================  =========  =========================================
+port                     direction  meaning
+=======================  =========  =========================================
+``clk``                  in         core_clk
+``rst``                  in         synchronous reset, active high
+``coef_load``            in         take ``coef_cos`` and ``coef_sin`` into
+                                    the shadow register
+``coef_cos``             in         c, signed ``COEF_WIDTH`` bits
+``coef_sin``             in         s, signed ``COEF_WIDTH`` bits
+``cfg_enable``           in         rotation enable, sampled at the block's
+                                    first bin
+``in_valid``             in         a bin is on ``in_bin``
+``in_sob``               in         the bin is bin 0 of a block
+``in_bin[31:0]``         in         {I, Q}, 16 bits each
+``out_valid``            out        ``in_valid`` delayed by 2 cycles
+``out_sob``              out        ``in_sob`` delayed by 2 cycles
+``out_bin[33:0]``        out        {oI, oQ}, 17 bits each
+=======================  =========  =========================================
+
+Coefficients
+------------
+
+The coefficients are double-buffered. ``coef_load`` copies the CORDIC's
+outputs into the shadow register. The live register, which the multipliers
+use, takes the shadow value with the first bin of a block (``in_valid`` and
+``in_sob``), or the pair (1.0, 0) if ``cfg_enable`` is 0 at that bin. The
+first bin already uses the new pair, so every bin of a block is rotated by
+the same coefficient. A load that comes while a block is still leaving
+therefore takes effect at the next block. A load in the same cycle as a
+first bin also waits for the next block, which the block schedule never
+asks for (loads are at T0 + 192, first bins at T0 + 253). After reset both
+registers hold (1.0, 0).
+
+Pipeline
+--------
+
+``ROTATOR_LATENCY`` is 2. In the first stage the four products I*c, Q*s,
+Q*c and I*s (16 by CW bits, signed) are formed and registered. In the second
+the two sums with the rounding constant are formed, bits CW+14 to CW-2 are
+kept, and the result is registered on ``out_bin``. Each stage has about one
+multiply or one three-input add of 30 bits. ``out_valid`` and ``out_sob``
+follow the same two registers and are 0 after reset. ``out_bin`` is
+undefined while ``out_valid`` is 0.
+
+Output stage
+------------
+
+``pnt_output`` delays band 0's valid, first-bin flag and bin by two
+registers, then sign-extends the bin to 17-bit I and Q. The east output
+registers take all four bands in the same cycle, so ``OUTPUT_LATENCY`` is 1.
+``out_valid`` and ``out_sob`` are band 0's delayed flags, and the rotators'
+flags must agree with them in every cycle, which an assertion checks.
+While ``out_valid`` is 0, every ``out{b}_data`` is 0.
+
+=======================  =========  =========================================
+port                     direction  meaning
+=======================  =========  =========================================
+``band0_valid``          in         band 0 bin valid, from its buffer
+``band0_sob``            in         band 0 first bin
+``band0_bin[31:0]``      in         band 0 {I, Q}
+``rot_valid[3:1]``       in         rotator outputs
+``rot_sob[3:1]``         in
+``rot_bin[3:1][33:0]``   in
+``out_data[3:0][33:0]``  out        {I[16:0], Q[16:0]} of each band
+``out_valid``            out        a corrected bin of every band is out
+``out_sob``              out        the bins are bin 0 of a block
+=======================  =========  =========================================
+
+These registers sit at the east edge and drive the pins directly, so the
+only path after them is the wire to the pin.

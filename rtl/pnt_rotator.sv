@@ -1,0 +1,127 @@
+// Rotation of one band by (cos, -sin) of its phase, rounded to 17-bit I and Q.
+// Products are registered in the first stage and summed and rounded in the second.
+// The coefficient is double-buffered: coef_load fills the shadow register, and the
+// block's first bin moves it into the live register, so a block never mixes two phases.
+module pnt_rotator
+  import pnt_pkg::*;
+#(
+  parameter int WIDTH = COEF_WIDTH
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             coef_load,
+  input  logic [WIDTH-1:0] coef_cos,
+  input  logic [WIDTH-1:0] coef_sin,
+  input  logic             cfg_enable,
+  input  logic             in_valid,
+  input  logic             in_sob,
+  input  logic [31:0]      in_bin,
+  output logic             out_valid,
+  output logic             out_sob,
+  output logic [33:0]      out_bin
+);
+
+  localparam int SHIFT = WIDTH - 2;
+
+  // products and sums wrap above the 17 bits that are kept
+  localparam int SUM_WIDTH = SHIFT + 17;
+
+  // 1.0 in the coefficient format, which a disabled band uses
+  localparam logic [WIDTH-1:0] UNIT = WIDTH'(1) << SHIFT;
+  localparam logic [SUM_WIDTH-1:0] HALF = SUM_WIDTH'(1) << (SHIFT - 1);
+
+  // coefficient registers
+  logic [WIDTH-1:0] shadow_cos;
+  logic [WIDTH-1:0] shadow_sin;
+  logic [WIDTH-1:0] live_cos;
+  logic [WIDTH-1:0] live_sin;
+  logic             block_start;
+  logic [WIDTH-1:0] start_cos;
+  logic [WIDTH-1:0] start_sin;
+  logic [WIDTH-1:0] use_cos;
+  logic [WIDTH-1:0] use_sin;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_cos <= UNIT;
+      shadow_sin <= '0;
+    end
+    else if (coef_load) begin
+      shadow_cos <= coef_cos;
+      shadow_sin <= coef_sin;
+    end
+  end
+
+  assign block_start = in_valid && in_sob;
+  assign start_cos   = cfg_enable ? shadow_cos : UNIT;
+  assign start_sin   = cfg_enable ? shadow_sin : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_cos <= UNIT;
+      live_sin <= '0;
+    end
+    else if (block_start) begin
+      live_cos <= start_cos;
+      live_sin <= start_sin;
+    end
+  end
+
+  // the first bin already uses the new pair
+  assign use_cos = block_start ? start_cos : live_cos;
+  assign use_sin = block_start ? start_sin : live_sin;
+
+  // stage 1: products
+  logic signed [15:0]          bin_i;
+  logic signed [15:0]          bin_q;
+  logic signed [SUM_WIDTH-1:0] product_ic;
+  logic signed [SUM_WIDTH-1:0] product_qs;
+  logic signed [SUM_WIDTH-1:0] product_qc;
+  logic signed [SUM_WIDTH-1:0] product_is;
+  logic                        stage_valid;
+  logic                        stage_sob;
+
+  assign bin_i = in_bin[31:16];
+  assign bin_q = in_bin[15:0];
+
+  always_ff @(posedge clk) begin
+    product_ic <= bin_i * $signed(use_cos);
+    product_qs <= bin_q * $signed(use_sin);
+    product_qc <= bin_q * $signed(use_cos);
+    product_is <= bin_i * $signed(use_sin);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      stage_sob   <= 1'b0;
+    end
+    else begin
+      stage_valid <= in_valid;
+      stage_sob   <= block_start;
+    end
+  end
+
+  // stage 2: sums, rounding and the 17-bit result
+  logic signed [SUM_WIDTH-1:0] sum_i;
+  logic signed [SUM_WIDTH-1:0] sum_q;
+
+  assign sum_i = product_ic + product_qs + HALF;
+  assign sum_q = product_qc - product_is + HALF;
+
+  always_ff @(posedge clk) begin
+    out_bin <= {sum_i[SUM_WIDTH-1:SHIFT], sum_q[SUM_WIDTH-1:SHIFT]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_sob   <= 1'b0;
+    end
+    else begin
+      out_valid <= stage_valid;
+      out_sob   <= stage_sob;
+    end
+  end
+
+endmodule
