@@ -153,8 +153,10 @@ inputs. Cycle 1 applies the shift and the pre-rotation. The micro-rotations
 share one pair of 24-bit adders, with a shifter selected by an iteration
 counter and the arctangent table as a small constant lookup. In the last
 micro-rotation the rounding constant enters the same adders as a third
-operand, and the sums go straight into the output registers. Every stage is
-well inside one core_clk cycle at SS.
+operand, and the sums go straight into the output registers. The longest
+stage is a micro-rotation, through the shifter and a three-row adder, at about
+620 ps of logic at SS in synthesis. The leading-zero count in the start cycle
+takes about 450 ps from the input ports.
 
 Verification
 ------------
@@ -162,6 +164,11 @@ Verification
 The unit testbench in ``tests/unit/cordic`` drives the RTL with inputs
 written by ``model/cordic.py`` and compares every result with the model. The
 inputs cover 0, both axes in both directions, full scale, every shift value
-from 0 to 24, the neighbourhood of every multiple of an eighth of a turn and
-thousands of random values in both modes. It runs in the simulator and in
+from 0 to 24, the neighbourhood of every multiple of an eighth of a turn,
+inputs chosen so that an error of one in any arctangent entry changes the
+result, and thousands of random values in both modes. Passes follow each
+other with gaps of 0 to 15 cycles, some are started on top of an abandoned
+pass, and the inputs change right after ``start``. Every output is checked
+in every cycle, including its hold value, and after a reset in mid-pass.
+``tests/unit/cordic/run.sh`` runs the testbench in the simulator and in
 Verilator.
