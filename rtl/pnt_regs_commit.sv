@@ -1,0 +1,170 @@
+// Core side of the configuration commit
+//
+// A commit request from the APB side moves this side out of idle and raises commit_busy. While locked,
+// the correlators take the held settings at the next sob, the smoother at the T0 of that block and the
+// rotators at that block's output sob. While unlocked everything is taken at once, but only when no
+// output is running. The APB side keeps the settings stable until commit_busy has fallen again.
+module pnt_regs_commit
+  import pnt_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // handshake with the APB side
+  input  logic        commit_request,
+  output logic        commit_busy,
+  output logic        config_request,
+
+  // held settings, stable while commit_request or commit_busy is high
+  input  logic [2:0]  hold_shift,
+  input  logic [31:0] hold_n0,
+  input  logic [31:0] hold_floor,
+  input  logic [31:0] hold_q_phase,
+  input  logic [31:0] hold_q_step,
+  input  logic [3:1]  hold_rotate_enable,
+
+  // block events
+  input  logic        in_sob_locked,
+  input  logic        evt_t0,
+  input  logic        out_sob,
+  input  logic [5:0]  in_block,
+  input  logic [5:0]  rd_block,
+  input  logic        locked,
+  input  logic        output_idle,
+
+  // settings in use
+  output logic [2:0]  cfg_shift,
+  output logic [31:0] cfg_n0,
+  output logic [31:0] cfg_floor,
+  output logic [31:0] cfg_q_phase,
+  output logic [31:0] cfg_q_step,
+  output logic [3:1]  cfg_rotate_enable,
+  output logic        cfg_ready
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT_CORRELATORS,
+    WAIT_SMOOTHER,
+    WAIT_ROTATORS,
+    FINISHED
+  } state_t;
+
+  state_t     state;
+  logic       request;
+  logic       at_once;
+  logic       lock_lost;
+  logic [5:0] block_tag;
+  logic       take_correlators;
+  logic       take_smoother;
+  logic       take_rotators;
+
+  pnt_sync u_request_sync (
+    .clk (clk),
+    .d   (commit_request),
+    .q   (request)
+  );
+
+  // consumer events
+  assign at_once = ~locked & output_idle;
+
+  assign take_correlators = (state == WAIT_CORRELATORS) & (at_once | in_sob_locked);
+
+  assign take_smoother = ((state == WAIT_CORRELATORS) & at_once)
+                       | ((state == WAIT_SMOOTHER) & (at_once | evt_t0));
+
+  // Once lock has been lost, the block that the rotators wait for may never be output, so they
+  // also take the settings in any cycle without output.
+  assign take_rotators = ((state == WAIT_CORRELATORS) & at_once)
+                       | ((state == WAIT_SMOOTHER) & at_once)
+                       | ((state == WAIT_ROTATORS)
+                          & (output_idle & (lock_lost | ~locked)
+                             | out_sob & (rd_block == block_tag)));
+
+  // commit sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      commit_busy <= 1'b0;
+      config_request <= 1'b1;
+      cfg_ready <= 1'b0;
+      lock_lost <= 1'b0;
+      block_tag <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (request) begin
+            state <= WAIT_CORRELATORS;
+            commit_busy <= 1'b1;
+            config_request <= 1'b0;
+          end
+        end
+        WAIT_CORRELATORS: begin
+          if (at_once) begin
+            state <= FINISHED;
+          end else if (in_sob_locked) begin
+            state <= WAIT_SMOOTHER;
+          end
+        end
+        WAIT_SMOOTHER: begin
+          if (at_once) begin
+            state <= FINISHED;
+          end else if (evt_t0) begin
+            state <= WAIT_ROTATORS;
+          end
+        end
+        WAIT_ROTATORS: begin
+          if (take_rotators) begin
+            state <= FINISHED;
+          end
+        end
+        // FINISHED
+        default: begin
+          cfg_ready <= 1'b1;
+          if (!request) begin
+            state <= IDLE;
+            commit_busy <= 1'b0;
+          end
+        end
+      endcase
+
+      // The tag follows every locked sob until the smoother has taken the settings, so that a block
+      // abandoned by a lock loss is replaced by the first block of the next lock.
+      if (((state == WAIT_CORRELATORS) | (state == WAIT_SMOOTHER) & ~evt_t0) & in_sob_locked) begin
+        block_tag <= in_block;
+      end
+
+      if (state == IDLE) begin
+        lock_lost <= ~locked;
+      end else if (!locked) begin
+        lock_lost <= 1'b1;
+      end
+    end
+  end
+
+  // settings in use
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_shift <= 3'd6;
+      cfg_n0 <= N0_RESET;
+      cfg_floor <= FLOOR_RESET;
+      cfg_q_phase <= Q_PHASE_RESET;
+      cfg_q_step <= Q_STEP_RESET;
+      cfg_rotate_enable <= 3'b111;
+    end else begin
+      if (take_correlators) begin
+        cfg_shift <= hold_shift;
+      end
+      if (take_smoother) begin
+        cfg_n0 <= hold_n0;
+        cfg_floor <= hold_floor;
+        cfg_q_phase <= hold_q_phase;
+        cfg_q_step <= hold_q_step;
+      end
+      if (take_rotators) begin
+        cfg_rotate_enable <= hold_rotate_enable;
+      end
+    end
+  end
+
+endmodule

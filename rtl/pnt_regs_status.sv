@@ -1,0 +1,111 @@
+// Core side of the status transfer
+//
+// A snapshot of the status inputs is taken every 512 cycles and whenever lock changes or an error
+// pulse comes, and handed to the APB side by a four-phase handshake. Error pulses are collected
+// between snapshots, so none is lost while a transfer is open.
+module pnt_regs_status (
+  input  logic             clk,
+  input  logic             rst,
+
+  // handshake with the APB side
+  output logic             status_request,
+  input  logic             status_acknowledge,
+
+  // status inputs
+  input  logic             locked,
+  input  logic [3:0]       lane_busy,
+  input  logic [19:0]      errors,
+  input  logic [2:0][23:0] st_phase,
+  input  logic [2:0][15:0] st_angle,
+  input  logic [2:0][19:0] st_mag,
+  input  logic [2:0][4:0]  st_shift,
+  input  logic [2:0][5:0]  st_count,
+  input  logic [2:0][24:0] st_pa,
+  input  logic [2:0][24:0] st_pb,
+  input  logic [3:1][23:0] st_theta,
+  input  logic [2:0]       st_skipped,
+
+  // snapshot, stable while status_request is high
+  output logic             snap_locked,
+  output logic [3:0]       snap_lane_busy,
+  output logic [19:0]      snap_errors,
+  output logic [2:0][23:0] snap_phase,
+  output logic [2:0][15:0] snap_angle,
+  output logic [2:0][19:0] snap_mag,
+  output logic [2:0][4:0]  snap_shift,
+  output logic [2:0][5:0]  snap_count,
+  output logic [2:0][15:0] snap_pa,
+  output logic [2:0][15:0] snap_pb,
+  output logic [3:1][23:0] snap_theta,
+  output logic [2:0]       snap_skipped
+);
+
+  logic        acknowledge;
+  logic [8:0]  timer;
+  logic        locked_last;
+  logic        due;
+  logic [19:0] pending_errors;
+  logic        capture;
+
+  pnt_sync u_acknowledge_sync (
+    .clk (clk),
+    .d   (status_acknowledge),
+    .q   (acknowledge)
+  );
+
+  assign capture = due & ~status_request & ~acknowledge;
+
+  // triggers and handshake
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      timer <= '0;
+      locked_last <= 1'b0;
+      due <= 1'b1;
+      pending_errors <= '0;
+      status_request <= 1'b0;
+    end else begin
+      timer <= timer + 9'd1;
+      locked_last <= locked;
+
+      if (capture) begin
+        due <= 1'b0;
+      end else if ((timer == 9'd511) | (locked != locked_last) | (|errors)) begin
+        due <= 1'b1;
+      end
+
+      if (capture) begin
+        pending_errors <= '0;
+      end else begin
+        pending_errors <= pending_errors | errors;
+      end
+
+      if (capture) begin
+        status_request <= 1'b1;
+      end else if (acknowledge) begin
+        status_request <= 1'b0;
+      end
+    end
+  end
+
+  // The snapshot has no reset: a core reset drops the request, and the APB side may still copy
+  // the snapshot for a few cycles on its delayed view of it, so the data must not move then.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      snap_locked <= locked;
+      snap_lane_busy <= lane_busy;
+      snap_errors <= pending_errors | errors;
+      snap_phase <= st_phase;
+      snap_angle <= st_angle;
+      snap_mag <= st_mag;
+      snap_shift <= st_shift;
+      snap_count <= st_count;
+      for (int k = 0; k < 3; k++) begin
+        snap_pa[k] <= st_pa[k][24:9];
+        snap_pb[k] <= st_pb[k][24:9];
+      end
+      snap_theta <= st_theta;
+      snap_skipped <= st_skipped;
+    end
+  end
+
+endmodule
