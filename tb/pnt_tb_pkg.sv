@@ -1,0 +1,55 @@
+// Testbench types, register map and error fields
+package pnt_tb_pkg;
+
+  // one cycle of a lane, as the channelizer sends it
+  typedef struct packed {
+    logic        valid;
+    logic        sob;
+    logic [31:0] data;
+    int          block;
+    int          bin;
+  } lane_item_t;
+
+  localparam int BINS = 512;
+  localparam int BANDS = 4;
+  localparam int MAX_BLOCKS = 40;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_COMMIT = 12'h008;
+  localparam logic [11:0] ADDR_LANE_RESET = 12'h00C;
+  localparam logic [11:0] ADDR_CORR_SHIFT = 12'h010;
+  localparam logic [11:0] ADDR_NOISE_N0 = 12'h014;
+  localparam logic [11:0] ADDR_MAG_FLOOR = 12'h018;
+  localparam logic [11:0] ADDR_Q_PHASE = 12'h01C;
+  localparam logic [11:0] ADDR_Q_STEP = 12'h020;
+  localparam logic [11:0] ADDR_STATUS = 12'h030;
+  localparam logic [11:0] ADDR_ERRORS = 12'h034;
+  localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h038;
+  localparam logic [11:0] ADDR_XC_PHASE = 12'h040;
+  localparam logic [11:0] ADDR_XC_MEASURE = 12'h044;
+  localparam logic [11:0] ADDR_XC_MAG = 12'h048;
+  localparam logic [11:0] ADDR_XC_POWER = 12'h04C;
+  localparam logic [11:0] ADDR_BAND_PHASE = 12'h084;
+
+  localparam logic [31:0] ID_VALUE = 32'h504E_5401;
+
+  // STATUS fields
+  localparam int STATUS_LOCKED = 0;
+  localparam int STATUS_BUSY_LSB = 4;
+  localparam int STATUS_PENDING = 8;
+
+  // ERRORS fields, four lanes each
+  localparam int ERR_MISPLACED = 0;
+  localparam int ERR_MISSING = 4;
+  localparam int ERR_OVERFLOW = 8;
+  localparam int ERR_STARVED = 12;
+  localparam int ERR_TIMEOUT = 16;
+  localparam logic [31:0] ERR_ALL = 32'h000F_FFFF;
+
+  function automatic logic [31:0] lane_bit(int field, int lane);
+    return 32'h1 << (field + lane);
+  endfunction
+
+endpackage
