@@ -91,7 +91,9 @@ module pnt_block_buffer
   logic       write_even_next;
   logic       write_odd_next;
 
-  assign write_wanted  = (word_done || hold_pending) && !in_abort;
+  // in_abort needs no action here: the abandoned block only ever wrote its own slot,
+  // which a later block overwrites before it is played back
+  assign write_wanted  = word_done || hold_pending;
   assign write_odd     = word_done ? in_index[2] : hold_odd;
   assign write_address = word_done ? {in_slot, in_index[8:3]} : hold_address;
 

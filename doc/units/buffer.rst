@@ -75,10 +75,10 @@ and a write never meet in one cycle, whatever the input does. A stall moves
 the time at which the holding register fills, never the phase at which it
 drains. The wrapper asserts that no cycle asks for both.
 
-An ``in_abort`` drops a word that is still waiting in the holding register.
-A partial word in the assembly register is left there and overwritten by the
-next block. The abandoned slot keeps whatever was written and is overwritten
-when its tag comes round again.
+The buffer takes no action on ``in_abort``. The abandoned block has written
+only into its own slot, and a partial word in the assembly register is
+overwritten by the next block. The next block takes the same tag, so it
+overwrites the slot before anything plays it back.
 
 Playback
 --------
