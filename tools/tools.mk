@@ -1,0 +1,18 @@
+# Tools that run the flow's steps; the Makefile includes this file
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+VIEWER ?= openroad
+
+# synthesis script: FILE_LIST SDC OUT_DIR THREADS SDC_HELPER_DIR
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# the constraints source the sign-off command's helper for port budgets
+SDC_HELPER_DIR ?= /opt/signoff
+
+# one layout step: a Tcl script of OpenROAD commands, run to its end with a log
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(NUM_THREADS)
+PNR_LOG = -log
+
+# pictures need the GUI build of OpenROAD, which draws off screen
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
