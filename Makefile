@@ -1,0 +1,96 @@
+# Implementation flow of pnt: synthesis, floorplan, power grid, placement
+
+DESIGN := pnt
+NUM_THREADS ?= 4
+BUILD_DIR ?= build/$(DESIGN)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+export NUM_THREADS BUILD_DIR PLATFORM_DIR
+
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
+export SDC_FILE ?= constraints/pnt_func.sdc
+
+# slow corner, every Vt, the macros' views last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := LVT RVT SLVT
+export LIB_FILES := $(foreach vt,$(VT_TAGS), \
+  $(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120, \
+    $(LIB_DIR)/asap7sc7p5t_$(group).lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_32x46.lib
+export SYNTH_LIBS := $(LIB_FILES)
+export LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQ*
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn place cts route finish check pictures clean FORCE
+
+all: place
+
+# A stage reruns only when the content of what it reads changes: each stage depends on a stamp of
+# its inputs' hashes, and the stamp is rewritten only when the hashes differ.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# synthesis
+$(BUILD_DIR)/synth/inputs.sha: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILE) FORCE
+	$(call write_stamp,$(LIB_FILES))
+
+$(BUILD_DIR)/synth/pnt.v: $(BUILD_DIR)/synth/inputs.sha
+	$(SYNTH_RUN) $(RTL_LIST) $(SDC_FILE) $(@D) $(NUM_THREADS) $(SDC_HELPER_DIR) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	tclsh flow/cell_report.tcl $@ > $(@D)/cells_by_unit.txt
+	cat $(@D)/cells_by_unit.txt
+
+synth: $(BUILD_DIR)/synth/pnt.v
+
+# layout stages, each one run of the router on the stage before
+$(BUILD_DIR)/floorplan/inputs.sha: $(BUILD_DIR)/synth/pnt.v flow/settings.tcl flow/setup.tcl flow/scan.tcl \
+  flow/floorplan.tcl $(SDC_FILE) FORCE
+	$(call write_stamp,$(LEF_FILES) $(LIB_FILES) $(DONT_USE_CELLS) $(NUM_THREADS))
+
+$(BUILD_DIR)/floorplan/pnt.odb: export NETLIST = $(BUILD_DIR)/synth/pnt.v
+$(BUILD_DIR)/floorplan/pnt.odb: $(BUILD_DIR)/floorplan/inputs.sha
+	$(PNR_RUN) $(PNR_LOG) $(@D)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(@D)/floorplan.log; exit 1; }
+
+$(BUILD_DIR)/pdn/inputs.sha: $(BUILD_DIR)/floorplan/pnt.odb flow/settings.tcl flow/setup.tcl flow/pdn.tcl FORCE
+	$(call write_stamp,$(NUM_THREADS))
+
+$(BUILD_DIR)/pdn/pnt.odb: $(BUILD_DIR)/pdn/inputs.sha
+	$(PNR_RUN) $(PNR_LOG) $(@D)/pdn.log flow/pdn.tcl > /dev/null || { tail -20 $(@D)/pdn.log; exit 1; }
+
+$(BUILD_DIR)/place/inputs.sha: $(BUILD_DIR)/pdn/pnt.odb flow/settings.tcl flow/setup.tcl flow/scan.tcl \
+  flow/place.tcl $(SDC_FILE) FORCE
+	$(call write_stamp,$(NUM_THREADS))
+
+$(BUILD_DIR)/place/pnt.odb: $(BUILD_DIR)/place/inputs.sha
+	$(PNR_RUN) $(PNR_LOG) $(@D)/place.log flow/place.tcl > /dev/null || { tail -20 $(@D)/place.log; exit 1; }
+	@grep '^place:' $(@D)/place.log
+
+# a picture of each stage, from its DEF
+$(BUILD_DIR)/%/pnt.png: $(BUILD_DIR)/%/pnt.odb flow/picture.tcl
+	STAGE=$* $(PICTURE_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+
+floorplan: $(BUILD_DIR)/floorplan/pnt.odb $(BUILD_DIR)/floorplan/pnt.png
+pdn: floorplan $(BUILD_DIR)/pdn/pnt.odb $(BUILD_DIR)/pdn/pnt.png
+place: pdn $(BUILD_DIR)/place/pnt.odb $(BUILD_DIR)/place/pnt.png
+pictures: $(foreach stage,floorplan pdn place,$(BUILD_DIR)/$(stage)/pnt.png)
+
+# floorplan and scan targets on the placed design
+check: $(BUILD_DIR)/place/pnt.odb
+	$(PNR_RUN) $(PNR_LOG) $(BUILD_DIR)/place/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
+	  status=$$?; grep '^check' $(BUILD_DIR)/place/check_floorplan.log; exit $$status
+
+cts route finish:
+	@echo "$@: not yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD_DIR)

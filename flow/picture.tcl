@@ -1,0 +1,7 @@
+# Picture of one stage from its DEF
+foreach lef $env(LEF_FILES) {
+  read_lef $lef
+}
+set stage_dir $env(BUILD_DIR)/$env(STAGE)
+read_def $stage_dir/pnt.def
+save_image -resolution 0.25 $stage_dir/pnt.png
