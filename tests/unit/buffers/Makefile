@@ -1,0 +1,61 @@
+# Unit testbenches of the block buffer, rotators and output stage
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+include $(ROOT)/tools/tools.mk
+
+BUILD := $(ROOT)/build/buffers/unit
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VERILATOR_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
+
+BUFFER_FILES := rtl/pnt_pkg.sv rtl/pnt_clock_gate.sv rtl/pnt_sram_256x128.sv rtl/pnt_block_buffer.sv \
+  tb/models/fakeram_256x128.v $(KIT_CELLS) tests/unit/buffers/buffer_tb.sv
+ROTATOR_FILES := rtl/pnt_pkg.sv rtl/pnt_rotator.sv tests/unit/buffers/rotator_tb.sv
+OUTPUT_FILES := rtl/pnt_pkg.sv rtl/pnt_output.sv tests/unit/buffers/output_tb.sv
+
+BUFFER_PASS := "+seed=1" "+seed=2 +stall=60" "+seed=3 +abort=6 +blocks=14" "+stall=0 +sweep +blocks=16"
+BUFFER_FAIL := "+misuse=start" "+misuse=slot" "+misuse=index"
+OUTPUT_PASS := "+seed=1"
+OUTPUT_FAIL := "+misuse=skew"
+
+# run COMMAND, expect BENCH PASS (pass) or a failure (fail)
+define run
+	@cd $(ROOT) && for args in $(3); do \
+	  log=$(BUILD)/$(1)_$$(echo $$args | tr -c 'a-z0-9=\n' '_').log; \
+	  $(2) $$args > $$log 2>&1; status=$$?; \
+	  last=$$(grep -v -e '^- ' -e '^ *$$' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=fail; fi; \
+	  if [ $$result = $(4) ]; then echo "ok    $(1) $$args ($$result as expected)"; \
+	  else echo "WRONG $(1) $$args ($$result, $(4) expected, see $$log)"; echo $(1) >> $(BUILD)/wrong; fi; \
+	done
+endef
+
+.PHONY: all simulator verilator vectors clean
+
+all: simulator verilator
+	@if [ -s $(BUILD)/wrong ]; then echo "UNIT FAIL"; exit 1; else echo "UNIT PASS"; fi
+
+vectors:
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/wrong
+	@cd $(ROOT) && python3 tests/unit/buffers/rotator_vectors.py $(BUILD) 1
+
+simulator: vectors
+	$(call run,sim_buffer,$(SIM_RUN) $(BUFFER_FILES) --top buffer_tb --seed 1,$(BUFFER_PASS),pass)
+	$(call run,sim_buffer,$(SIM_RUN) $(BUFFER_FILES) --top buffer_tb --seed 1,$(BUFFER_FAIL),fail)
+	$(call run,sim_rotator,$(SIM_RUN) $(ROTATOR_FILES) --top rotator_tb --seed 1 +vectors=$(BUILD),"",pass)
+	$(call run,sim_output,$(SIM_RUN) $(OUTPUT_FILES) --top output_tb --seed 1,$(OUTPUT_PASS),pass)
+	$(call run,sim_output,$(SIM_RUN) $(OUTPUT_FILES) --top output_tb --seed 1,$(OUTPUT_FAIL),fail)
+
+$(BUILD)/%/bench: vectors
+	@cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top $*_tb $($(shell echo $* | tr a-z A-Z)_FILES) \
+	  --Mdir $(BUILD)/$* -o bench > $(BUILD)/$*_build.log 2>&1 || { echo "WRONG $* does not build"; echo $* >> $(BUILD)/wrong; }
+
+verilator: $(BUILD)/buffer/bench $(BUILD)/rotator/bench $(BUILD)/output/bench
+	$(call run,verilator_buffer,$(BUILD)/buffer/bench,$(BUFFER_PASS),pass)
+	$(call run,verilator_buffer,$(BUILD)/buffer/bench,$(BUFFER_FAIL),fail)
+	$(call run,verilator_rotator,$(BUILD)/rotator/bench +vectors=$(BUILD),"",pass)
+	$(call run,verilator_output,$(BUILD)/output/bench,$(OUTPUT_PASS),pass)
+	$(call run,verilator_output,$(BUILD)/output/bench,$(OUTPUT_FAIL),fail)
+
+clean:
+	rm -rf $(BUILD)
