@@ -1,0 +1,481 @@
+// Kalman filters of the three crossovers on one shared datapath.
+// Each update is a fixed 48-step sequence of one adder, one multiplier and one divider that predicts
+// the phase, step and lag phase of one crossover, forms the gains from R = N0 / |C| and corrects the
+// state with the unwrapped innovation. The last step adds the new lag phase into the running band sum.
+module pnt_smoother_filter (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             restart,
+  input  logic             start,
+  input  logic [1:0]       start_crossover,
+  input  logic [2:0][15:0] angle,
+  input  logic [2:0][19:0] mag,
+  input  logic [2:0][4:0]  shift,
+  input  logic [2:0]       count_zero,
+  input  logic [31:0]      cfg_n0,
+  input  logic [31:0]      cfg_floor,
+  input  logic [31:0]      cfg_q_phase,
+  input  logic [31:0]      cfg_q_step,
+  output logic             busy,
+  output logic [2:0][23:0] lag_phase,
+  output logic [3:1][23:0] theta,
+  output logic [2:0]       skipped
+);
+
+  localparam logic [31:0] START_PHASE_VARIANCE = 32'h8000_0000;
+  localparam logic [31:0] START_STEP_VARIANCE = 32'h0100_0000;
+  localparam logic [31:0] VARIANCE_MAX = 32'hFFFF_FFFF;
+
+  // update steps
+  localparam logic [5:0] STEP_LAG_COVARIANCE = 6'd0;
+  localparam logic [5:0] STEP_CROSS_COVARIANCE = 6'd1;
+  localparam logic [5:0] STEP_COVARIANCE_SUM = 6'd2;
+  localparam logic [5:0] STEP_PHASE_VARIANCE = 6'd3;
+  localparam logic [5:0] STEP_STEP_VARIANCE = 6'd4;
+  localparam logic [5:0] STEP_PHASE_PREDICT = 6'd5;
+  localparam logic [5:0] STEP_INNOVATION = 6'd6;
+  localparam logic [5:0] STEP_MEASUREMENT_VARIANCE = 6'd14;
+  localparam logic [5:0] STEP_TOTAL_VARIANCE = 6'd15;
+  localparam logic [5:0] STEP_NORMALIZE = 6'd16;
+  localparam logic [5:0] STEP_RECIPROCAL = 6'd17;
+  localparam logic [5:0] STEP_GAIN_0 = 6'd30;
+  localparam logic [5:0] STEP_GAIN_1 = 6'd31;
+  localparam logic [5:0] STEP_GAIN_2 = 6'd32;
+  localparam logic [5:0] STEP_PHASE_PRODUCT = 6'd34;
+  localparam logic [5:0] STEP_STEP_PRODUCT = 6'd35;
+  localparam logic [5:0] STEP_LAG_PRODUCT = 6'd36;
+  localparam logic [5:0] STEP_P00_PRODUCT = 6'd37;
+  localparam logic [5:0] STEP_P01_PRODUCT = 6'd38;
+  localparam logic [5:0] STEP_P11_PRODUCT = 6'd39;
+  localparam logic [5:0] STEP_PHASE_CORRECT = 6'd37;
+  localparam logic [5:0] STEP_STEP_CORRECT = 6'd38;
+  localparam logic [5:0] STEP_LAG_CORRECT = 6'd39;
+  localparam logic [5:0] STEP_P00_CORRECT = 6'd40;
+  localparam logic [5:0] STEP_P01_CORRECT = 6'd41;
+  localparam logic [5:0] STEP_P11_CORRECT = 6'd42;
+  localparam logic [5:0] STEP_BAND_SUM = 6'd43;
+  localparam logic [5:0] STEP_LAST = 6'd47;
+
+  // the multiplier's result comes three steps after its operands
+  localparam logic [5:0] PRODUCT_DELAY = 6'd3;
+
+  function automatic logic [4:0] leading_zeros(input logic [31:0] value);
+    leading_zeros = 5'd31;
+    for (int i = 0; i < 32; i++) begin
+      if (value[i]) begin
+        leading_zeros = 5'(31 - i);
+      end
+    end
+  endfunction
+
+  // sequence
+  logic [5:0] step;
+  logic [1:0] crossover;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      step <= '0;
+      crossover <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      step <= '0;
+      crossover <= start_crossover;
+    end else if (busy) begin
+      step <= step + 6'd1;
+      if (step == STEP_LAST) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  logic [47:0] at;
+
+  always_comb begin
+    at = '0;
+    at[step] = busy;
+  end
+
+  // state of the three crossovers
+  logic [2:0][23:0] phase;
+  logic [2:0][23:0] phase_step;
+  logic [2:0][31:0] p00;
+  logic [2:0][31:0] p01;
+  logic [2:0][31:0] p11;
+
+  logic [23:0] phase_now;
+  logic [23:0] step_now;
+  logic [23:0] lag_now;
+  logic [31:0] p00_now;
+  logic [31:0] p01_now;
+  logic [31:0] p11_now;
+
+  assign phase_now = phase[crossover];
+  assign step_now = phase_step[crossover];
+  assign lag_now = lag_phase[crossover];
+  assign p00_now = p00[crossover];
+  assign p01_now = p01[crossover];
+  assign p11_now = p11[crossover];
+
+  // temporaries of one update
+  logic signed [35:0] lag_sum;
+  logic signed [35:0] cross_sum;
+  logic signed [35:0] variance_sum;
+  logic signed [32:0] lag_covariance;
+  logic [23:0]        innovation;
+  logic [31:0]        n0_normal;
+  logic [4:0]         n0_shift;
+  logic               n0_zero;
+  logic               skip;
+  logic [31:0]        measurement_variance;
+  logic [31:0]        total_variance;
+  logic [31:0]        total_normal;
+  logic [4:0]         total_shift;
+  logic signed [24:0] gain_0;
+  logic signed [24:0] gain_1;
+  logic signed [24:0] gain_2;
+
+  // skip rule
+  logic [26:0] magnitude;
+  logic [31:0] floor_least;
+  logic        skip_now;
+
+  assign magnitude = {mag[crossover], 7'd0} >> shift[crossover];
+  assign floor_least = (cfg_floor == '0) ? 32'd1 : cfg_floor;
+  assign skip_now = count_zero[crossover] || !(|mag[crossover][19:17]) || {5'd0, magnitude} <= floor_least;
+
+  // divider
+  logic        divider_start;
+  logic [31:0] divider_remainder;
+  logic [23:0] divider_low;
+  logic [31:0] divider_divisor;
+  logic        divider_busy;
+  logic [23:0] quotient;
+
+  always_comb begin
+    if (at[STEP_RECIPROCAL]) begin
+      divider_start = !skip;
+      divider_remainder = 32'h7FFF_FFFF;
+      divider_low = 24'hFF_FFFF;
+      divider_divisor = total_normal;
+    end else begin
+      divider_start = at[STEP_CROSS_COVARIANCE] && !skip_now;
+      divider_remainder = {15'd0, n0_normal[31:15]};
+      divider_low = {n0_normal[14:0], 9'd0};
+      divider_divisor = {12'd0, mag[crossover]};
+    end
+  end
+
+  pnt_smoother_divider u_divider (
+    .clk             (clk),
+    .rst             (rst),
+    .start           (divider_start),
+    .remainder_start (divider_remainder),
+    .dividend_low    (divider_low),
+    .divisor         (divider_divisor),
+    .busy            (divider_busy),
+    .quotient        (quotient)
+  );
+
+  // R from the quotient and the two shifts
+  logic signed [6:0] variance_exponent;
+  logic [55:0]       variance_wide;
+  logic [31:0]       variance_scaled;
+
+  assign variance_exponent = 7'(shift[crossover]) + 7'sd2 - 7'(n0_shift);
+  assign variance_wide = 56'(quotient) << variance_exponent[4:0];
+
+  always_comb begin
+    if (n0_zero) begin
+      variance_scaled = '0;
+    end else if (!variance_exponent[6]) begin
+      variance_scaled = (|variance_wide[55:32]) ? VARIANCE_MAX : variance_wide[31:0];
+    end else begin
+      variance_scaled = 32'(quotient >> (-variance_exponent));
+    end
+  end
+
+  // multiplier
+  logic signed [24:0] multiplicand;
+  logic signed [32:0] multiplier;
+  logic signed [57:0] product;
+
+  always_comb begin
+    multiplicand = '0;
+    multiplier = '0;
+    case (1'b1)
+      at[STEP_GAIN_0]: begin
+        multiplicand = {1'b0, quotient};
+        multiplier = {1'b0, p00_now};
+      end
+      at[STEP_GAIN_1]: begin
+        multiplicand = {1'b0, quotient};
+        multiplier = 33'(signed'(p01_now));
+      end
+      at[STEP_GAIN_2]: begin
+        multiplicand = {1'b0, quotient};
+        multiplier = lag_covariance;
+      end
+      at[STEP_PHASE_PRODUCT]: begin
+        multiplicand = gain_0;
+        multiplier = 33'(signed'(innovation));
+      end
+      at[STEP_STEP_PRODUCT]: begin
+        multiplicand = gain_1;
+        multiplier = 33'(signed'(innovation));
+      end
+      at[STEP_LAG_PRODUCT]: begin
+        multiplicand = gain_2;
+        multiplier = 33'(signed'(innovation));
+      end
+      at[STEP_P00_PRODUCT]: begin
+        multiplicand = gain_0;
+        multiplier = {1'b0, p00_now};
+      end
+      at[STEP_P01_PRODUCT]: begin
+        multiplicand = gain_0;
+        multiplier = 33'(signed'(p01_now));
+      end
+      at[STEP_P11_PRODUCT]: begin
+        multiplicand = gain_1;
+        multiplier = 33'(signed'(p01_now));
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  pnt_smoother_multiplier u_multiplier (
+    .clk     (clk),
+    .a       (multiplicand),
+    .b       (multiplier),
+    .product (product)
+  );
+
+  // gain from a product of covariance and reciprocal
+  logic signed [57:0] gain_wide;
+  logic signed [24:0] gain_new;
+
+  assign gain_wide = product >>> (6'd32 - 6'(total_shift));
+
+  always_comb begin
+    if (gain_wide > 58'sd16777215) begin
+      gain_new = 25'sh0FF_FFFF;
+    end else if (gain_wide < -58'sd16777216) begin
+      gain_new = 25'sh100_0000;
+    end else begin
+      gain_new = gain_wide[24:0];
+    end
+  end
+
+  // Products are rounded half up at 2**-23 by the adder's carry in. A correction that is
+  // subtracted takes the complement, and the carry then becomes the inverted rounding bit.
+  logic signed [35:0] correction;
+  logic               correction_round;
+
+  assign correction = 36'(product >>> 23);
+  assign correction_round = product[22];
+
+  // adder
+  logic signed [35:0] add_a;
+  logic signed [35:0] add_b;
+  logic               carry;
+  logic signed [35:0] sum;
+
+  always_comb begin
+    add_a = '0;
+    add_b = '0;
+    carry = 1'b0;
+    case (1'b1)
+      at[STEP_LAG_COVARIANCE]: begin
+        add_a = 36'(p00_now);
+        add_b = 36'(signed'(p01_now));
+      end
+      at[STEP_CROSS_COVARIANCE]: begin
+        add_a = 36'(signed'(p01_now));
+        add_b = 36'(p11_now);
+      end
+      at[STEP_COVARIANCE_SUM]: begin
+        add_a = lag_sum;
+        add_b = cross_sum;
+      end
+      at[STEP_PHASE_VARIANCE]: begin
+        add_a = variance_sum;
+        add_b = 36'(cfg_q_phase);
+      end
+      at[STEP_STEP_VARIANCE]: begin
+        add_a = 36'(p11_now);
+        add_b = 36'(cfg_q_step);
+      end
+      at[STEP_PHASE_PREDICT]: begin
+        add_a = 36'(phase_now);
+        add_b = 36'(step_now);
+      end
+      at[STEP_INNOVATION]: begin
+        add_a = 36'({angle[crossover], 8'd0});
+        add_b = ~36'(phase_now);
+        carry = 1'b1;
+      end
+      at[STEP_TOTAL_VARIANCE]: begin
+        add_a = 36'(p00_now);
+        add_b = 36'(measurement_variance);
+      end
+      at[STEP_PHASE_CORRECT]: begin
+        add_a = 36'(phase_now);
+        add_b = correction;
+        carry = correction_round;
+      end
+      at[STEP_STEP_CORRECT]: begin
+        add_a = 36'(step_now);
+        add_b = correction;
+        carry = correction_round;
+      end
+      at[STEP_LAG_CORRECT]: begin
+        add_a = 36'(lag_now);
+        add_b = correction;
+        carry = correction_round;
+      end
+      at[STEP_P00_CORRECT]: begin
+        add_a = 36'(p00_now);
+        add_b = ~correction;
+        carry = !correction_round;
+      end
+      at[STEP_P01_CORRECT]: begin
+        add_a = 36'(signed'(p01_now));
+        add_b = ~correction;
+        carry = !correction_round;
+      end
+      at[STEP_P11_CORRECT]: begin
+        add_a = 36'(p11_now);
+        add_b = ~correction;
+        carry = !correction_round;
+      end
+      at[STEP_BAND_SUM]: begin
+        add_a = (crossover == 2'd0) ? '0 : 36'(theta[crossover]);
+        add_b = 36'(lag_now);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign sum = add_a + add_b + 36'(carry);
+
+  // clamps of the sum
+  logic [31:0] sum_unsigned;
+  logic [31:0] sum_signed;
+  logic [31:0] sum_total;
+  logic [32:0] lag_clamped;
+  logic [31:0] cross_clamped;
+
+  assign sum_unsigned = sum[35] ? '0 : (|sum[34:32]) ? VARIANCE_MAX : sum[31:0];
+  assign sum_signed = (sum > 36'sh0_7FFF_FFFF) ? 32'h7FFF_FFFF : (sum < -36'sh0_8000_0000) ? 32'h8000_0000 : sum[31:0];
+  assign sum_total = (sum_unsigned == '0) ? 32'd1 : sum_unsigned;
+  assign cross_clamped = (cross_sum > 36'sh0_7FFF_FFFF) ? 32'h7FFF_FFFF : (cross_sum < -36'sh0_8000_0000) ? 32'h8000_0000 : cross_sum[31:0];
+  assign lag_clamped = (lag_sum > 36'sh0_FFFF_FFFF) ? 33'h0_FFFF_FFFF : (lag_sum < -36'sh1_0000_0000) ? 33'h1_0000_0000 : lag_sum[32:0];
+
+  // temporaries
+  always_ff @(posedge clk) begin
+    if (at[STEP_LAG_COVARIANCE]) begin
+      lag_sum <= sum;
+      n0_zero <= cfg_n0 == '0;
+      n0_shift <= leading_zeros(cfg_n0);
+      n0_normal <= cfg_n0 << leading_zeros(cfg_n0);
+    end
+    if (at[STEP_CROSS_COVARIANCE]) begin
+      cross_sum <= sum;
+      skip <= skip_now;
+    end
+    if (at[STEP_COVARIANCE_SUM]) begin
+      variance_sum <= sum;
+    end
+    if (at[STEP_STEP_VARIANCE]) begin
+      lag_covariance <= signed'(lag_clamped);
+    end
+    if (at[STEP_INNOVATION]) begin
+      innovation <= sum[23:0];
+    end
+    if (at[STEP_MEASUREMENT_VARIANCE]) begin
+      measurement_variance <= variance_scaled;
+    end
+    if (at[STEP_TOTAL_VARIANCE]) begin
+      total_variance <= sum_total;
+    end
+    if (at[STEP_NORMALIZE]) begin
+      total_shift <= leading_zeros(total_variance);
+      total_normal <= total_variance << leading_zeros(total_variance);
+    end
+    // a skipped measurement leaves the gains at zero, so the update only predicts
+    if (at[STEP_GAIN_0 + PRODUCT_DELAY]) begin
+      gain_0 <= skip ? '0 : gain_new;
+    end
+    if (at[STEP_GAIN_1 + PRODUCT_DELAY]) begin
+      gain_1 <= skip ? '0 : gain_new;
+    end
+    if (at[STEP_GAIN_2 + PRODUCT_DELAY]) begin
+      gain_2 <= skip ? '0 : gain_new;
+    end
+  end
+
+  // state
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      phase <= '0;
+      phase_step <= '0;
+      lag_phase <= '0;
+      p00 <= {3{START_PHASE_VARIANCE}};
+      p01 <= '0;
+      p11 <= {3{START_STEP_VARIANCE}};
+      skipped <= '0;
+    end else begin
+      if (at[STEP_CROSS_COVARIANCE]) begin
+        skipped[crossover] <= skip_now;
+      end
+      if (at[STEP_PHASE_VARIANCE] || at[STEP_P00_CORRECT]) begin
+        p00[crossover] <= sum_unsigned;
+      end
+      if (at[STEP_STEP_VARIANCE] || at[STEP_P11_CORRECT]) begin
+        p11[crossover] <= sum_unsigned;
+      end
+      if (at[STEP_STEP_VARIANCE]) begin
+        p01[crossover] <= cross_clamped;
+      end
+      if (at[STEP_P01_CORRECT]) begin
+        p01[crossover] <= sum_signed;
+      end
+      if (at[STEP_PHASE_PREDICT]) begin
+        lag_phase[crossover] <= phase_now;
+      end
+      if (at[STEP_PHASE_PREDICT] || at[STEP_PHASE_CORRECT]) begin
+        phase[crossover] <= sum[23:0];
+      end
+      if (at[STEP_STEP_CORRECT]) begin
+        phase_step[crossover] <= sum[23:0];
+      end
+      if (at[STEP_LAG_CORRECT]) begin
+        lag_phase[crossover] <= sum[23:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      theta <= '0;
+    end else if (at[STEP_BAND_SUM]) begin
+      theta[crossover + 2'd1] <= sum[23:0];
+    end
+  end
+
+  // The three updates share this datapath, so an update may only start in the last step of the one before.
+  always_ff @(posedge clk) begin
+    if (!rst && start) begin
+      assert (!busy || step == STEP_LAST)
+        else $error("smoother update started while the datapath is busy");
+    end
+    if (!rst && divider_start) begin
+      assert (!divider_busy)
+        else $error("smoother divider started while busy");
+    end
+  end
+
+endmodule

@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+"""Writes the smoother unit testbench vectors, with expected results from the model."""
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
+import cordic  # noqa: E402
+import kalman  # noqa: E402
+
+WORDS = 24
+
+# record kinds
+TAKEN = 0
+ABORTED = 1
+UNLOCKED = 2
+
+DEFAULT_CONFIG = {"n0": 174957, "floor": 1024, "q_phase": 618475, "q_step": 256}
+
+
+def correlation(phase, magnitude, rng):
+    angle = 2 * math.pi * phase
+    re = round(magnitude * math.cos(angle) + rng.gauss(0, 0.01 * magnitude + 1))
+    im = round(magnitude * math.sin(angle) + rng.gauss(0, 0.01 * magnitude + 1))
+    limit = (1 << 25) - 1
+    return max(-limit - 1, min(limit, re)), max(-limit - 1, min(limit, im))
+
+
+def signed32(value):
+    return value & 0xFFFFFFFF
+
+
+def main(path, seed, blocks):
+    rng = random.Random(seed)
+    smoother = kalman.Smoother()
+    truth = [0.49, -0.25, 0.1]
+    drift = [0.004, -0.002, 0.0]
+    config = dict(DEFAULT_CONFIG)
+    tag = rng.randrange(64)
+    previous_tag = None
+    first = True
+    records = []
+
+    for index in range(blocks):
+        # lock losses, between blocks or inside one
+        if index > 5 and rng.random() < 0.03:
+            kind = ABORTED if rng.random() < 0.5 else UNLOCKED
+            records.append([kind | rng.randrange(1, 300) << 20] + [0] * (WORDS - 1))
+            first = True
+            previous_tag = None
+            tag = (tag + 1) % 64
+
+        # settings change at some blocks
+        if rng.random() < 0.05:
+            config = {
+                "n0": rng.choice([0, 1, 1 << 10, 174957, 1 << 20, 0xFFFFFFFF, rng.getrandbits(32)]),
+                "floor": rng.choice([0, 1, 1024, 1 << 20, rng.getrandbits(24)]),
+                "q_phase": rng.choice([0, 618475, 1 << 20, 0xFFFFFFFF, rng.getrandbits(28)]),
+                "q_step": rng.choice([0, 256, 1 << 16, 0xFFFFFFFF, rng.getrandbits(20)]),
+            }
+        if rng.random() < 0.1:
+            config = dict(DEFAULT_CONFIG)
+
+        # crossover phases walk and wrap across half a turn
+        truth = [(t + d + rng.gauss(0, 0.003)) % 1.0 for t, d in zip(truth, drift)]
+        xc = []
+        for k in range(3):
+            choice = rng.random()
+            count = 32
+            if choice < 0.04:
+                re, im = 0, 0
+            elif choice < 0.08:
+                re, im = correlation(truth[k], 2 ** rng.uniform(4, 12), rng)
+            elif choice < 0.10:
+                re, im = correlation(truth[k], 2 ** rng.uniform(14, 24), rng)
+                count = 0
+            else:
+                re, im = correlation(truth[k], 2 ** rng.uniform(10, 24.5), rng)
+                count = rng.choice([32, 32, 32, rng.randrange(1, 33)])
+            xc.append((re, im, count))
+
+        if first:
+            smoother.restart()
+        measurements = []
+        for re, im, count in xc:
+            angle, mag, shift = cordic.vector(re, im)
+            measurements.append((angle, mag, shift, count))
+        result = smoother.update(measurements, config)
+
+        output = previous_tag is not None
+        gap = rng.choice([0, 0, rng.randrange(1, 200)])
+        control = TAKEN | (first << 4) | (output << 5) | (tag << 6) | ((previous_tag or 0) << 12) | (gap << 20)
+        words = [control]
+        for re, im, _ in xc:
+            words += [signed32(re), signed32(im)]
+        words += [count for _, _, count in xc]
+        words += [config["n0"], config["floor"], config["q_phase"], config["q_step"]]
+        words += result["lag_phase"]
+        words += result["theta"]
+        words.append(sum(int(s) << k for k, s in enumerate(result["skipped"])))
+        words += [0] * (WORDS - len(words))
+        records.append(words)
+
+        previous_tag = tag
+        tag = (tag + 1) % 64
+        first = False
+
+    with open(path, "w") as out:
+        out.write(f"{len(records):08x}\n")
+        for words in records:
+            for word in words:
+                out.write(f"{word:08x}\n")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], int(sys.argv[2]) if len(sys.argv) > 2 else 1,
+         int(sys.argv[3]) if len(sys.argv) > 3 else 300)

@@ -1,0 +1,17 @@
+#!/bin/sh
+# Smoother unit testbench in the simulator and in Verilator
+# usage: tests/unit/smoother/run.sh [build folder] [seed] [blocks]
+set -e
+cd "$(dirname "$0")/../../.."
+build=${1:-build/unit/smoother}
+seed=${2:-1}
+blocks=${3:-300}
+mkdir -p "$build"
+
+python3 tests/unit/smoother/gen_vectors.py "$build/vectors.hex" "$seed" "$blocks"
+
+poppy sim -f tests/unit/smoother/files.f --top pnt_smoother_tb --seed "$seed" +vectors="$build/vectors.hex"
+
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module pnt_smoother_tb \
+  -Mdir "$build/verilator" -f tests/unit/smoother/files.f
+"$build/verilator/Vpnt_smoother_tb" +vectors="$build/vectors.hex"
