@@ -17,9 +17,9 @@ package pnt_pkg;
   localparam int OUTPUT_LATENCY = 1;
 
   // smoother settings after reset
-  localparam logic [31:0] N0_RESET = 32'h0000_0000;
-  localparam logic [31:0] FLOOR_RESET = 32'h0000_0001;
-  localparam logic [31:0] Q_PHASE_RESET = 32'h0000_0000;
-  localparam logic [31:0] Q_STEP_RESET = 32'h0000_0000;
+  localparam logic [31:0] N0_RESET = 32'h0002_AB6D;
+  localparam logic [31:0] FLOOR_RESET = 32'h0000_0400;
+  localparam logic [31:0] Q_PHASE_RESET = 32'h0009_6FEB;
+  localparam logic [31:0] Q_STEP_RESET = 32'h0000_0100;
 
 endpackage
