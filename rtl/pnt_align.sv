@@ -241,12 +241,14 @@ module pnt_align (
       locked   <= (state == LOCKED && !lock_lost) || lock_now;
       in_abort <= lock_lost && index != '0;
 
-      // A busy lane drops lock with no error bit.
+      // A busy lane drops lock with no error bit. An overflow that comes while
+      // another lane is empty was caused by that lane stalling the lockstep
+      // read, so the empty lane is reported instead of the full one.
       if (lock_lost && !any_busy) begin
         err_sob_misplaced <= sob_wrong & head_sob;
         err_sob_missing   <= sob_wrong & ~head_sob;
-        err_overflow      <= lane_overflow;
-        err_starved       <= starve_expired;
+        err_overflow      <= |starving ? 4'b0 : lane_overflow;
+        err_starved       <= starve_expired | (|lane_overflow ? starving : 4'b0);
       end else begin
         err_sob_misplaced <= '0;
         err_sob_missing   <= '0;

@@ -1,0 +1,607 @@
+// Unit testbench of the receive lanes, the aligner and the reset sequencers
+`timescale 1ps / 1ps
+
+module lanes_tb;
+
+  localparam int CORE_PS = 941;
+  localparam int APB_PS = 8000;
+  localparam int BINS = 512;
+  localparam int WINDOW = 12;
+
+  string test;
+
+  // clocks
+  logic       core_clk = 1'b0;
+  logic       apb_clk = 1'b0;
+  logic [3:0] fwd_clk;
+  logic [3:0] fwd_run = 4'b1111;
+
+  always #(CORE_PS / 2) core_clk = ~core_clk;
+  always #(APB_PS / 2) apb_clk = ~apb_clk;
+
+  // lane stimulus settings
+  int skew [4] = '{0, 0, 0, 0};
+  int wander_amplitude [4] = '{300, 250, 350, 200};
+  int wander_rate [4] = '{1, 2, 1, 3};
+  int start_ps [4] = '{120, 480, 790, 260};
+
+  logic [3:0][31:0] rx_data;
+  logic [3:0]       rx_valid;
+  logic [3:0]       rx_sob;
+  int               sent_position [4];
+
+  function automatic logic [31:0] encode(int position, int lane);
+    logic [8:0]  bin;
+    logic [15:0] block;
+    bin   = 9'(position % BINS);
+    block = 16'(position / BINS);
+    return {bin, block, 2'(lane), 5'(bin[4:0] ^ block[4:0] ^ 5'(lane))};
+  endfunction
+
+  // Each forwarded clock runs from its own generator with a slowly wandering
+  // phase; a stopped clock is gated low, but its lane position keeps counting.
+  for (genvar b = 0; b < 4; b++) begin : g_fwd
+    logic raw_clk = 1'b0;
+    logic run_gate = 1'b0;
+    int   offset = 0;
+    int   direction = 1;
+    int   count = 4 * BINS;
+
+    initial begin
+      #(start_ps[b]);
+      forever begin
+        int period;
+        period = CORE_PS + direction * wander_rate[b];
+        offset += direction * wander_rate[b];
+        if (offset >= wander_amplitude[b]) begin
+          direction = -1;
+        end else if (offset <= -wander_amplitude[b]) begin
+          direction = 1;
+        end
+        raw_clk = 1'b1;
+        #(period / 2);
+        raw_clk = 1'b0;
+        #(period - period / 2);
+      end
+    end
+
+    always @(negedge raw_clk) begin
+      run_gate <= fwd_run[b];
+    end
+
+    assign fwd_clk[b] = raw_clk && run_gate;
+
+    always @(posedge raw_clk) begin
+      int position;
+      count <= count + 1;
+      position = count - skew[b];
+      sent_position[b] <= position;
+      rx_valid[b] <= 1'b1;
+      rx_sob[b]   <= position % BINS == 0;
+      rx_data[b]  <= encode(position, b);
+    end
+  end
+
+  // resets and lane control
+  logic       core_rst_n = 1'b0;
+  logic       apb_rst_n = 1'b0;
+  logic [3:0] lane_reset = 4'b0;
+  logic       cfg_commit = 1'b0;
+  logic       hold_unready = 1'b0;
+  logic       cfg_ready;
+  logic       core_rst;
+  logic       apb_rst;
+  logic [3:0] wr_reset_ack;
+  logic [3:0] wr_reset_req;
+  logic [3:0] rd_clear;
+  logic [3:0] flush;
+  logic [3:0] lane_busy;
+  logic [3:0] lane_timeout;
+
+  assign cfg_ready = cfg_commit && !hold_unready;
+
+  pnt_reset u_reset (
+    .core_clk     (core_clk),
+    .apb_clk      (apb_clk),
+    .core_rst_n   (core_rst_n),
+    .apb_rst_n    (apb_rst_n),
+    .core_rst     (core_rst),
+    .apb_rst      (apb_rst),
+    .lane_reset   (lane_reset),
+    .wr_reset_ack (wr_reset_ack),
+    .wr_reset_req (wr_reset_req),
+    .rd_clear     (rd_clear),
+    .flush        (flush),
+    .lane_busy    (lane_busy),
+    .lane_timeout (lane_timeout)
+  );
+
+  // lanes, with reads that the testbench can withhold from one lane
+  logic [3:0]       lane_rd;
+  logic [3:0]       lane_avail;
+  logic [3:0]       fifo_avail;
+  logic [3:0][32:0] lane_data;
+  logic [3:0]       lane_overflow;
+  logic [3:0]       withhold = 4'b0;
+
+  for (genvar b = 0; b < 4; b++) begin : g_lane
+    pnt_rx_lane u_lane (
+      .fwd_clk      (fwd_clk[b]),
+      .rx_data      (rx_data[b]),
+      .rx_valid     (rx_valid[b]),
+      .rx_sob       (rx_sob[b]),
+      .core_clk     (core_clk),
+      .rst          (core_rst),
+      .wr_reset_req (wr_reset_req[b]),
+      .wr_reset_ack (wr_reset_ack[b]),
+      .rd_clear     (rd_clear[b]),
+      .flush        (flush[b]),
+      .rd_en        (lane_rd[b]),
+      .rd_avail     (fifo_avail[b]),
+      .rd_data      (lane_data[b]),
+      .overflow     (lane_overflow[b])
+    );
+  end
+
+  assign lane_avail = fifo_avail & ~withhold;
+
+  // aligner
+  logic             in_valid;
+  logic [3:0][31:0] in_data;
+  logic [8:0]       in_index;
+  logic             in_sob;
+  logic             in_last;
+  logic [5:0]       in_block;
+  logic             in_first;
+  logic             in_abort;
+  logic             locked;
+  logic [3:0]       err_sob_misplaced;
+  logic [3:0]       err_sob_missing;
+  logic [3:0]       err_overflow;
+  logic [3:0]       err_starved;
+
+  pnt_align u_align (
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .lane_avail        (lane_avail),
+    .lane_data         (lane_data),
+    .lane_busy         (lane_busy),
+    .lane_overflow     (lane_overflow),
+    .cfg_ready         (cfg_ready),
+    .lane_rd           (lane_rd),
+    .in_valid          (in_valid),
+    .in_data           (in_data),
+    .in_index          (in_index),
+    .in_sob            (in_sob),
+    .in_last           (in_last),
+    .in_block          (in_block),
+    .in_first          (in_first),
+    .in_abort          (in_abort),
+    .locked            (locked),
+    .err_sob_misplaced (err_sob_misplaced),
+    .err_sob_missing   (err_sob_missing),
+    .err_overflow      (err_overflow),
+    .err_starved       (err_starved)
+  );
+
+  // failure reporting
+  int failures = 0;
+
+  task automatic fail(string message);
+    failures++;
+    if (failures <= 20) begin
+      $error("%0t %s: %s", $time, test, message);
+    end
+  endtask
+
+  // monitor counts, cleared by each test step
+  int errors_misplaced [4];
+  int errors_missing [4];
+  int errors_overflow [4];
+  int errors_starved [4];
+  int overflows [4];
+  int overflows_locked [4];
+  int timeouts [4];
+  int aborts;
+  int lock_drops;
+  int failed_windows;
+  int max_backlog [4];
+  int cycle = 0;
+
+  task automatic clear_counts();
+    for (int k = 0; k < 4; k++) begin
+      errors_misplaced[k] = 0;
+      errors_missing[k] = 0;
+      errors_overflow[k] = 0;
+      errors_starved[k] = 0;
+      overflows[k] = 0;
+      overflows_locked[k] = 0;
+      timeouts[k] = 0;
+      max_backlog[k] = 0;
+    end
+    aborts = 0;
+    lock_drops = 0;
+    failed_windows = 0;
+  endtask
+
+  function automatic int error_bits();
+    int total = 0;
+    for (int k = 0; k < 4; k++) begin
+      total += errors_misplaced[k] + errors_missing[k] + errors_overflow[k] + errors_starved[k];
+    end
+    return total;
+  endfunction
+
+  // checks in the core domain, on the values of the cycle that ends
+  logic [3:0]       last_rd = '0;
+  logic [3:0][32:0] last_data;
+  logic             last_locked = 1'b0;
+  logic             last_in_valid = 1'b0;
+  logic             last_in_last = 1'b0;
+  logic [8:0]       last_index = '0;
+  logic [5:0]       expected_block = '0;
+  logic             first_block = 1'b0;
+  int               stream_position = 0;
+  int               presented = 0;
+  int               lane_expected [4];
+  logic [3:0]       gap_allowed = 4'b1111;
+  int               hold_count [4] = '{0, 0, 0, 0};
+
+  function automatic int position_of(logic [31:0] word);
+    return int'(word[22:7]) * BINS + int'(word[31:23]);
+  endfunction
+
+  function automatic logic word_sane(logic [31:0] word, int lane);
+    return word[6:5] == 2'(lane) && word[4:0] == (word[27:23] ^ word[11:7] ^ 5'(lane));
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!core_rst) begin
+
+      // lane reads and counts
+      for (int k = 0; k < 4; k++) begin
+        if (lane_rd[k] && !lane_avail[k]) begin
+          fail($sformatf("lane %0d read while empty", k));
+        end
+        if (lane_busy[k] || lane_overflow[k]) begin
+          gap_allowed[k] = 1'b1;
+        end
+        if (lane_rd[k]) begin
+          int position;
+          position = position_of(lane_data[k][31:0]);
+          if (!word_sane(lane_data[k][31:0], k) || lane_data[k][32] != (position % BINS == 0)) begin
+            fail($sformatf("lane %0d head word %h is corrupt", k, lane_data[k]));
+          end else if (position != lane_expected[k] && !gap_allowed[k]) begin
+            fail($sformatf("lane %0d lost words with no overflow: %0d after %0d",
+                           k, position, lane_expected[k] - 1));
+          end
+          if (position != lane_expected[k]) begin
+            gap_allowed[k] = 1'b0;
+          end
+          lane_expected[k] = position + 1;
+          if (sent_position[k] - position > max_backlog[k]) begin
+            max_backlog[k] = sent_position[k] - position;
+          end
+        end
+        if (lane_overflow[k]) begin
+          overflows[k]++;
+          if (locked) overflows_locked[k]++;
+        end
+        if (lane_timeout[k]) timeouts[k]++;
+        if (err_sob_misplaced[k]) errors_misplaced[k]++;
+        if (err_sob_missing[k]) errors_missing[k]++;
+        if (err_overflow[k]) errors_overflow[k]++;
+        if (err_starved[k]) errors_starved[k]++;
+
+        // a sob held for the whole window without lock
+        if (!locked && lane_avail[k] && lane_data[k][32] && !lane_rd[k]) begin
+          hold_count[k]++;
+          if (hold_count[k] == WINDOW) failed_windows++;
+        end else begin
+          hold_count[k] = 0;
+        end
+      end
+
+      // presented bins
+      if (in_valid) begin
+        if (!locked) fail("in_valid while unlocked");
+        if (last_rd != 4'b1111) fail("in_valid without a read of all four lanes in the cycle before");
+        for (int k = 0; k < 4; k++) begin
+          if (in_data[k] != last_data[k][31:0]) begin
+            fail($sformatf("lane %0d bin is not the word read one cycle before", k));
+          end
+          if (int'(in_data[k][31:23]) != int'(in_index)) begin
+            fail($sformatf("lane %0d bin %0d presented at index %0d", k, in_data[k][31:23], in_index));
+          end
+          if (in_data[k][22:7] != in_data[0][22:7]) begin
+            fail($sformatf("lane %0d block %0d beside lane 0 block %0d", k, in_data[k][22:7], in_data[0][22:7]));
+          end
+        end
+        if (in_sob != (in_index == 0)) fail("in_sob does not match in_index");
+        if (in_last != (in_index == 9'(BINS - 1))) fail("in_last does not match in_index");
+        if (!last_locked) begin
+          if (in_index != 0) fail("lock declared away from bin 0");
+          first_block = 1'b1;
+          presented = 0;
+        end else if (position_of(in_data[0]) != stream_position + 1) begin
+          fail("presented bins are not consecutive");
+        end
+        if (in_first != first_block) fail("in_first wrong");
+        stream_position = position_of(in_data[0]);
+        presented++;
+      end else if (in_sob || in_last) begin
+        fail("in_sob or in_last without in_valid");
+      end
+
+      // block count
+      if (in_block != expected_block) fail($sformatf("in_block %0d, expected %0d", in_block, expected_block));
+      if (in_valid && in_last) begin
+        expected_block = expected_block + 1'b1;
+        first_block = 1'b0;
+      end
+
+      // lock drops and aborts
+      if (in_abort) begin
+        aborts++;
+        if (locked) fail("in_abort while locked");
+      end
+      if (last_locked && !locked) begin
+        lock_drops++;
+        if (in_abort != (presented > 0 && !last_in_last)) begin
+          fail("in_abort does not match a lock drop in mid-block");
+        end
+        first_block = 1'b0;
+      end else if (in_abort) begin
+        fail("in_abort without a lock drop");
+      end
+    end else begin
+      expected_block = '0;
+      first_block = 1'b0;
+      gap_allowed = 4'b1111;
+    end
+
+    last_rd       = lane_rd;
+    last_data     = lane_data;
+    last_locked   = locked;
+    last_in_valid = in_valid;
+    if (in_valid) begin
+      last_in_last = in_last;
+    end
+    last_index    = in_index;
+  end
+
+  // stimulus helpers
+  task automatic core_cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // cfg_ready follows a core reset as the commit that the core requests would
+  task automatic commit_after_reset();
+    cfg_commit = 1'b0;
+    @(negedge core_rst);
+    core_cycles(60);
+    cfg_commit = 1'b1;
+  endtask
+
+  task automatic release_core_reset_at(int point, int pattern [4]);
+    core_rst_n = 1'b0;
+    core_cycles(10);
+    skew = pattern;
+    core_cycles(10);
+    clear_counts();
+    @(posedge g_fwd[0].raw_clk);
+    while ((g_fwd[0].count - skew[0]) % BINS != point) @(posedge g_fwd[0].raw_clk);
+    #(100);
+    core_rst_n = 1'b1;
+    fork
+      commit_after_reset();
+    join_none
+  endtask
+
+  task automatic wait_lock(int limit, string what);
+    int waited = 0;
+    while (!locked && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!locked) fail($sformatf("%s: no lock within %0d cycles", what, limit));
+  endtask
+
+  task automatic pulse_lane_reset(int lane, int apb_cycles);
+    @(posedge apb_clk);
+    lane_reset[lane] = 1'b1;
+    repeat (apb_cycles) @(posedge apb_clk);
+    lane_reset[lane] = 1'b0;
+  endtask
+
+  task automatic expect_clean(string what);
+    if (error_bits() != 0) fail($sformatf("%s: %0d error bits", what, error_bits()));
+    for (int k = 0; k < 4; k++) begin
+      if (overflows_locked[k] != 0) fail($sformatf("%s: lane %0d overflow while locked", what, k));
+    end
+  endtask
+
+  // lock from core reset at many points of a block, skews 0, 3 and 6
+  task automatic test_lock();
+    int patterns [3][4] = '{'{0, 0, 0, 0}, '{0, 3, 1, 2}, '{6, 0, 3, 5}};
+    for (int p = 0; p < 3; p++) begin
+      for (int i = 0; i < 12; i++) begin
+        int point;
+        point = (i * 43 + p * 7) % BINS;
+        release_core_reset_at(point, patterns[p]);
+        wait_lock(2 * BINS, $sformatf("skew %0d release at bin %0d", p * 3, point));
+        core_cycles(700);
+        expect_clean($sformatf("skew %0d release at bin %0d", p * 3, point));
+        if (lock_drops != 0) fail("lock dropped after core reset");
+      end
+    end
+  endtask
+
+  // each lane reset alone in mid-traffic
+  task automatic test_lane_reset();
+    release_core_reset_at(100, '{6, 0, 3, 5});
+    wait_lock(2 * BINS, "lock before lane resets");
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        core_cycles(200 + $urandom_range(0, 400));
+        clear_counts();
+        pulse_lane_reset(lane, 1 + round * 2);
+        wait_lock(3 * BINS, $sformatf("relock after lane %0d reset", lane));
+        core_cycles(300);
+        expect_clean($sformatf("lane %0d reset", lane));
+        if (lock_drops != 1) fail($sformatf("lane %0d reset: %0d lock drops", lane, lock_drops));
+      end
+    end
+  endtask
+
+  // lane reset with the FIFO nearly full
+  task automatic test_nearly_full();
+    int hold_cycles;
+    if (!$value$plusargs("hold=%d", hold_cycles)) hold_cycles = 11;
+    hold_unready = 1'b1;
+    release_core_reset_at(300, '{6, 0, 3, 5});
+    core_cycles(200);
+    for (int lane = 0; lane < 4; lane++) begin
+
+      // overflow once first, so that the reset has a toggle to clear
+      withhold[lane] = 1'b1;
+      core_cycles(24);
+      withhold[lane] = 1'b0;
+      core_cycles(60);
+      if (overflows[lane] != 1) fail($sformatf("lane %0d: %0d overflows for a 24-cycle hold", lane, overflows[lane]));
+
+      clear_counts();
+      @(posedge core_clk);
+      withhold[lane] = 1'b1;
+      core_cycles(hold_cycles);
+      withhold[lane] = 1'b0;
+      core_cycles(40);
+      if (max_backlog[lane] < 15) fail($sformatf("lane %0d backlog only %0d", lane, max_backlog[lane]));
+      pulse_lane_reset(lane, 2);
+      core_cycles(200);
+      for (int k = 0; k < 4; k++) begin
+        if (overflows[k] != 0) fail($sformatf("nearly full lane %0d: overflow on lane %0d", lane, k));
+      end
+      if (lane_busy != 0) fail("lane still busy after its reset");
+      $display("nearly full: lane %0d held %0d words before its reset", lane, max_backlog[lane]);
+    end
+    hold_unready = 1'b0;
+    clear_counts();
+    wait_lock(2 * BINS, "lock after nearly full resets");
+    core_cycles(600);
+    expect_clean("after nearly full resets");
+  endtask
+
+  // six cycles of skew with phase wander in a long run
+  task automatic test_wander();
+    wander_amplitude = '{470, 470, 300, 450};
+    wander_rate = '{2, 3, 1, 2};
+    release_core_reset_at(17, '{6, 0, 0, 6});
+    wait_lock(2 * BINS, "lock with wander");
+    clear_counts();
+    core_cycles(40 * BINS);
+    expect_clean("wander");
+    if (lock_drops != 0) fail("lock dropped under wander");
+    for (int k = 0; k < 4; k++) begin
+      if (overflows[k] != 0) fail($sformatf("wander: overflow on lane %0d", k));
+      $display("wander: lane %0d backlog at most %0d words", k, max_backlog[k]);
+    end
+  endtask
+
+  // stopped forwarded clocks, from power-up and in mid-traffic
+  task automatic test_stopped_clock();
+    int waited;
+    release_core_reset_at(200, '{6, 0, 3, 5});
+    waited = 0;
+    while (timeouts[2] == 0 && waited < 1200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (timeouts[2] != 1) fail("no lane timeout for a clock stopped from power-up");
+    if (waited < 1000) fail($sformatf("lane timeout after only %0d cycles", waited));
+    if (locked) fail("locked with a lane in reset");
+    core_cycles(1500);
+    if (timeouts[2] != 1 || timeouts[0] + timeouts[1] + timeouts[3] != 0) fail("extra lane timeouts");
+    if (lane_busy != 4'b0100) fail("lane 2 should be the only busy lane");
+    fwd_run[2] = 1'b1;
+    wait_lock(3 * BINS, "lock after the clock starts");
+    expect_clean("clock started late");
+
+    // stop the latest lane in mid-traffic, so that the others fill first
+    core_cycles(333);
+    clear_counts();
+    fwd_run[0] = 1'b0;
+    core_cycles(100);
+    if (locked) fail("still locked with a stopped clock");
+    if (errors_starved[0] != 1 || error_bits() != 1) fail("a stopped clock must show as starvation of its lane alone");
+    pulse_lane_reset(0, 2);
+    core_cycles(1100);
+    if (timeouts[0] != 1) fail("no lane timeout after the lane reset of a stopped lane");
+    fwd_run[0] = 1'b1;
+    clear_counts();
+    wait_lock(3 * BINS, "relock after the clock restarts");
+    core_cycles(300);
+    expect_clean("clock restarted");
+  endtask
+
+  // A sob lost in flush just before the hunt: the other lanes hold theirs for
+  // the whole window, which must not leave a backlog that breaks later locks.
+  task automatic test_lost_sob();
+    int windows = 0;
+    release_core_reset_at(50, '{4, 4, 4, 0});
+    wait_lock(2 * BINS, "lock before the lost sob");
+    for (int lead = 0; lead < 24; lead++) begin
+      int release_point;
+      core_cycles(300);
+      clear_counts();
+
+      // release lane 3 so that its flush ends around its own sob
+      release_point = BINS - 14 + lead;
+      @(posedge g_fwd[3].raw_clk);
+      while ((g_fwd[3].count - skew[3]) % BINS != BINS - 60) @(posedge g_fwd[3].raw_clk);
+      lane_reset[3] = 1'b1;
+      while ((g_fwd[3].count - skew[3]) % BINS != release_point % BINS) @(posedge g_fwd[3].raw_clk);
+      lane_reset[3] = 1'b0;
+      wait_lock(3 * BINS, $sformatf("relock after lost sob, lead %0d", lead));
+      core_cycles(2 * BINS);
+      expect_clean($sformatf("lost sob, lead %0d", lead));
+      if (lock_drops != 1) fail($sformatf("lost sob, lead %0d: %0d lock drops", lead, lock_drops));
+      windows += failed_windows;
+    end
+    $display("lost sob: %0d failed windows seen", windows);
+    if (windows == 0) fail("the lost sob case never made a window fail");
+  endtask
+
+  // watchdog
+  initial begin
+    #(64'd400_000_000);
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "all";
+    for (int k = 0; k < 4; k++) lane_expected[k] = 0;
+    clear_counts();
+    fwd_run = test == "stopped_clock" ? 4'b1011 : 4'b1111;
+    core_cycles(10);
+    apb_rst_n = 1'b1;
+
+    if (test == "lock" || test == "all") test_lock();
+    if (test == "lane_reset" || test == "all") test_lane_reset();
+    if (test == "nearly_full" || test == "all") test_nearly_full();
+    if (test == "wander" || test == "all") test_wander();
+    if (test == "lost_sob" || test == "all") test_lost_sob();
+    if (test == "stopped_clock") test_stopped_clock();
+
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
