@@ -1,0 +1,37 @@
+// Wrapper of the 32x46 single-port macro with a registered read port
+module pnt_sram_32x46 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic        write,
+  input  logic [4:0]  address,
+  input  logic [45:0] write_data,
+  output logic [45:0] read_data
+);
+
+  logic [45:0] macro_data;
+  logic        read_done;
+
+  fakeram_32x46 u_macro (
+    .rd_out  (macro_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (read | write)
+  );
+
+  // read data register, loaded only in the cycle after a read
+  always_ff @(posedge clk) begin
+    read_done <= read;
+    if (read_done) begin
+      read_data <= macro_data;
+    end
+  end
+
+  // one access per cycle on a single-port macro
+  always_ff @(posedge clk) begin
+    assert ((read & write) !== 1'b1)
+      else $error("pnt_sram_32x46: read and write in the same cycle");
+  end
+
+endmodule
