@@ -30,7 +30,7 @@ module pnt_reset_sequencer (
   logic [10:0] count;
   logic        waiting;
 
-  assign waiting = (state == RESET && !wr_reset_ack) || (state == RELEASE && wr_reset_ack);
+  assign waiting = state == RESET || state == RELEASE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
