@@ -28,15 +28,8 @@ BAND_NOISE = 100.0
 
 NO_BLOCK = 0xFFFFFFFF
 
-# smoother settings for every case, in the units of its specification
-BASE_CONFIG = {
-    "shift": 6,
-    "n0": 1 << 20,
-    "floor": 1000,
-    "q_phase": 1 << 20,
-    "q_step": 1 << 12,
-    "control": 0xE,
-}
+# every case starts from the register reset values
+BASE_CONFIG = pnt_model.reset_config()
 
 
 def crossover_bins(k):
@@ -94,7 +87,7 @@ def random_walk(rng, count, start, rms):
 
 
 class Case:
-    def __init__(self, name, seed, blocks, lo_phases, config, second=None, second_from=None):
+    def __init__(self, name, seed, blocks, lo_phases, config, second=None, second_from=None, looped=False):
         self.name = name
         self.seed = seed
         self.blocks = blocks
@@ -105,7 +98,10 @@ class Case:
         self.expected_skips = [[False] * CROSSOVERS for _ in blocks]
         self.notes = []
         pnt_model.check_bins(blocks, 16)
-        self.outputs, self.results = pnt_model.run(blocks, config, second, second_from)
+
+        # a looped case is sent over and over, so block 0 follows the last block
+        sequence = blocks + blocks[:1] if looped else blocks
+        self.outputs, self.results = pnt_model.run(sequence, config, second, second_from)
         pnt_model.check_bins(self.outputs, 17)
 
     def config_words(self):
@@ -140,7 +136,7 @@ class Case:
         ]
 
     def summary(self):
-        skipped = sum(sum(result["skipped"]) for result in self.results)
+        skipped = sum(sum(result["skipped"]) for result in self.results[:len(self.blocks)])
         parts = [f"seed {self.seed}", f"{len(self.blocks)} blocks in", f"{len(self.outputs)} out",
                  f"{skipped} skipped"] + self.notes
         return f"{self.name}: " + ", ".join(parts)
@@ -284,12 +280,40 @@ def saturate():
     return case
 
 
+def steady():
+    seed = 6
+    count = 8
+    rng = random.Random(seed)
+    blocks = []
+    for _ in range(count):
+        block = []
+        for band in range(BANDS):
+            block.append([(rng.randrange(-FULL_SCALE, FULL_SCALE), rng.randrange(-FULL_SCALE, FULL_SCALE))
+                          for _ in range(BINS)])
+        blocks.append(block)
+
+    # empty crossovers, so every measurement is skipped and the band phases keep their restart value
+    for block in blocks:
+        for k in range(CROSSOVERS):
+            for j in range(CROSS_BINS):
+                block[k][STRIDE + j] = (0, 0)
+                block[k + 1][j] = (0, 0)
+
+    case = Case("steady", seed, blocks, None, BASE_CONFIG, looped=True)
+    for result in case.results:
+        if not all(result["skipped"]) or any(result["theta"]):
+            raise AssertionError(f"steady block {result['block']}: skipped {result['skipped']}, "
+                                 f"theta {result['theta']}")
+    return case
+
+
 CASES = {
     "workload": workload,
     "offsets": offsets,
     "quiet": quiet,
     "commit": commit,
     "saturate": saturate,
+    "steady": steady,
 }
 
 
