@@ -77,17 +77,19 @@ module pnt_cordic
     end
   end
 
-  logic signed [25:0] held_re;
-  logic signed [25:0] held_im;
-  logic [4:0]         held_shift;
+  logic [4:0] held_shift;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      held_re <= vec_re;
-      held_im <= vec_im;
       held_shift <= leading_zeros;
     end
   end
+
+  // The x and y registers hold the raw input during the normalization cycle,
+  // which is why they are 26 bits wide. The micro-rotations use 24 of them.
+  logic signed [25:0] x;
+  logic signed [25:0] y;
+  logic [19:0]        z;
 
   // normalization and half-turn pre-rotation
   logic signed [25:0] shifted_re;
@@ -98,15 +100,15 @@ module pnt_cordic
   logic signed [23:0] load_y;
   logic [19:0]        load_z;
 
-  assign shifted_re = held_re <<< held_shift;
-  assign shifted_im = held_im <<< held_shift;
+  assign shifted_re = x <<< held_shift;
+  assign shifted_im = y <<< held_shift;
   assign normal_re = 20'(shifted_re >>> 7);
   assign normal_im = 20'(shifted_im >>> 7);
 
   // The angle register starts half an output LSB up, so that the top 16 bits
   // of the final angle are already rounded.
   always_comb begin
-    if (held_re[25]) begin
+    if (x[25]) begin
       load_x = 24'(-normal_re) <<< 3;
       load_y = 24'(-normal_im) <<< 3;
       load_z = 20'h80008;
@@ -158,9 +160,6 @@ module pnt_cordic
   end
 
   // micro-rotation
-  logic signed [23:0] x;
-  logic signed [23:0] y;
-  logic [19:0]        z;
   logic signed [23:0] x_shifted;
   logic signed [23:0] y_shifted;
   logic signed [23:0] round_x;
@@ -171,8 +170,8 @@ module pnt_cordic
   logic signed [23:0] next_y;
   logic [19:0]        next_z;
 
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
+  assign x_shifted = $signed(x[23:0]) >>> iteration;
+  assign y_shifted = $signed(y[23:0]) >>> iteration;
   assign last = iteration == 5'(LAST_ITERATION);
   assign counterclockwise = rotation ? !z[19] : y[23];
 
@@ -187,28 +186,31 @@ module pnt_cordic
 
   always_comb begin
     if (counterclockwise) begin
-      next_x = x - y_shifted + round_x;
-      next_y = y + x_shifted + round_y;
-      next_z = z - arctangent;
+      next_x = x[23:0] - y_shifted + round_x;
+      next_y = y[23:0] + x_shifted + round_y;
     end else begin
-      next_x = x + y_shifted + round_x;
-      next_y = y - x_shifted + round_y;
-      next_z = z + arctangent;
+      next_x = x[23:0] + y_shifted + round_x;
+      next_y = y[23:0] - x_shifted + round_y;
     end
   end
 
+  assign next_z = z + ((arctangent ^ {20{counterclockwise}}) + 20'(counterclockwise));
+
   always_ff @(posedge clk) begin
     if (start && mode) begin
-      x <= rotation_x;
+      x <= 26'(rotation_x);
       y <= '0;
       z <= rotation_z;
+    end else if (start) begin
+      x <= vec_re;
+      y <= vec_im;
     end else if (loading && !rotation) begin
-      x <= load_x;
-      y <= load_y;
+      x <= 26'(load_x);
+      y <= 26'(load_y);
       z <= load_z;
     end else if (running) begin
-      x <= next_x;
-      y <= next_y;
+      x <= 26'(next_x);
+      y <= 26'(next_y);
       z <= next_z;
     end
   end
