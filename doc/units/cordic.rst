@@ -148,15 +148,20 @@ Implementation
 --------------
 
 The leading-zero count runs on the input ports in the start cycle (absolute
-values, an OR of the two, a priority encoder) and is registered with the
-inputs. Cycle 1 applies the shift and the pre-rotation. The micro-rotations
-share one pair of 24-bit adders, with a shifter selected by an iteration
-counter and the arctangent table as a small constant lookup. In the last
-micro-rotation the rounding constant enters the same adders as a third
-operand, and the sums go straight into the output registers. The longest
-stage is a micro-rotation, through the shifter and a three-row adder, at about
-620 ps of logic at SS in synthesis. The leading-zero count in the start cycle
-takes about 450 ps from the input ports.
+values, an OR of the two, a priority encoder) and only the 5-bit count is kept
+beside the raw input. The x and y registers are 26 bits wide so that they can
+hold that raw input for cycle 1, which applies the shift and the
+pre-rotation. The micro-rotations use their low 24 bits, with one pair of
+adders, a shifter selected by the iteration counter and the arctangent table
+as a small constant lookup. In the last micro-rotation the rounding constant
+enters the same adders as a third operand, and the sums go straight into the
+output registers.
+
+In synthesis at SS, with 160 ps of uncertainty standing in for skew and OCV
+and inputs arriving 150 ps after the clock, the unit takes about 2,250 cells
+(151 registers) and meets the core_clk period. The two longest stages are a
+micro-rotation (iteration counter, shifter, three-row adder) and the
+leading-zero count from the input ports, both at about 630 ps of logic.
 
 Verification
 ------------
