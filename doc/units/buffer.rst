@@ -142,6 +142,17 @@ two read data registers of the wrappers are clocked through
 needs a load multiplexer. The output register's gate is also opened during
 reset, so that the synchronous reset reaches it.
 
+Size and timing
+---------------
+
+Synthesized alone at the slow corner (RVT and LVT, 941 ps clock with 160 ps
+taken off for clock-to-output, setup, skew and OCV, inputs 80 ps after the
+edge), the buffer has 1,146 cells, 574 of them registers, and two macros.
+The worst path runs from the start delay line through the bin select into
+the output register, with 163 ps to spare. The macro pins see a register on
+each side, so those paths are short, but the macro has only a typical
+timing view and its figures are estimates.
+
 Macro model
 -----------
 

@@ -77,6 +77,14 @@ multiply or one three-input add of 30 bits. ``out_valid`` and ``out_sob``
 follow the same two registers and are 0 after reset. ``out_bin`` is
 undefined while ``out_valid`` is 0.
 
+Synthesized alone under the same constraints as the block buffer (a 941 ps
+clock less 160 ps, inputs 80 ps after the edge), a rotator with
+``COEF_WIDTH`` = 12 has 2,389 cells, 194 of them registers. Synthesis meets
+the clock with 3 ps to spare because it trades the rest for area. Built for
+speed, the same RTL reaches a 773 ps period with 3,022 cells, so the
+product stage has room for the wire from the buffers. The worst path runs
+from ``in_valid`` through the coefficient select into a product register.
+
 Output stage
 ------------
 
@@ -102,4 +110,5 @@ port                     direction  meaning
 =======================  =========  =========================================
 
 These registers sit at the east edge and drive the pins directly, so the
-only path after them is the wire to the pin.
+only path after them is the wire to the pin. Synthesized alone, the stage
+has 516 cells, 204 of them registers, with 332 ps to spare.
