@@ -77,6 +77,9 @@ multiply or one three-input add of 30 bits. ``out_valid`` and ``out_sob``
 follow the same two registers and are 0 after reset. ``out_bin`` is
 undefined while ``out_valid`` is 0.
 
+Size and timing
+---------------
+
 Synthesized alone under the same constraints as the block buffer (a 941 ps
 clock less 160 ps, inputs 80 ps after the edge), a rotator with
 ``COEF_WIDTH`` = 12 has 2,389 cells, 194 of them registers. Synthesis meets
