@@ -1,0 +1,367 @@
+Receive lanes, aligner and resets
+=================================
+
+Each of the four bands arrives on its own source-synchronous lane, clocked by
+its forwarded clock ``fwd_clk{b}``. A ``pnt_rx_lane`` registers the pins and
+carries the bins into ``core_clk`` through a 16-entry FIFO. The aligner
+``pnt_align`` then finds a common start of block on the four FIFO heads and
+reads the lanes in lockstep, so the core sees one bin of every band per cycle
+with a bin index that it counts itself. ``pnt_reset`` holds the reset
+synchronizers of the block and one reset sequencer per lane
+(``pnt_reset_sequencer``).
+
+Receive lane
+------------
+
+Capture column
+~~~~~~~~~~~~~~
+
+``rx_data``, ``rx_valid`` and ``rx_sob`` go straight into plain registers on
+``fwd_clk``, with no reset and no gate in front of them. These 34 registers
+are the capture column that the floorplan places against the pins, and they
+are the flops that the data-minus-clock spread is measured at. Nothing else
+of the lane is timed against the pins.
+
+FIFO
+~~~~
+
+The storage is 16 words of 33 bits, {sob, I, Q}, in registers on
+``fwd_clk``. A word is written in every cycle in which the captured valid is
+1, unless the FIFO is full or the write side is dropping (see below). The
+write and read pointers are five-bit binary counters with a registered Gray
+copy, and each Gray copy crosses into the other domain through a
+``pnt_sync`` of five bits. A pointer only ever steps by one, so its Gray code
+changes in one bit per cycle and the far side sees either the old or the new
+value. Full and empty are the usual comparisons of the own Gray pointer with
+the synchronized one (full when the two top bits differ and the rest agree).
+
+The read side is show-ahead. ``rd_data`` is the word at the read pointer,
+valid while ``rd_avail`` is 1, and ``rd_en`` pops it. ``rd_avail`` is
+``!empty && !flush``, so a lane in flush never offers a word. In flush the read
+side pops one word per cycle by itself for as long as the FIFO is not empty.
+It never loads the pointer, so the Gray code still moves by one code at a
+time. ``rd_clear`` returns the read pointer to 0, and the sequencer asserts
+it only while the write side is held in reset.
+
+Overflow
+~~~~~~~~
+
+A captured valid word that meets a full FIFO is an overflow. The write side
+then drops every word until it sees the FIFO empty, and writes again from the
+next valid word. A FIFO that has overflowed therefore gives up its whole
+backlog instead of staying full at one word in and one out, which is what
+lets the aligner recover from a failed window (see below). Each overflow
+flips a toggle on ``fwd_clk``, which crosses through ``pnt_sync`` and becomes
+the one-cycle pulse ``overflow`` on ``core_clk``. An episode lasts at least
+until 16 words have been read, so two flips are never closer than the
+synchronizer can follow. The toggle returns to 0 when the write side is
+reset, which always happens inside flush, so ``overflow`` is held at 0 while
+``flush`` is 1.
+
+Depth
+~~~~~
+
+With the lanes read in every cycle, a word written at the pins is read about
+six cycles later: one cycle in the capture column, one to write it and the
+write pointer, two or three in the synchronizer and the read itself. The
+write side sees the read pointer two or three cycles late, so it counts about
+six words in the FIFO even when the aligner keeps up. A lane that is six
+cycles ahead of the latest lane holds six words more while locked. In the
+testbench (skew 6 with phase wander) the early lanes carried at most 11 words
+from pin to read. A lane held back by a fixed number of cycles with the
+others read reached 15 words without an overflow and overflowed at 16, so 16
+entries leave four words for the registered read decision and any further
+wander.
+
+Ports
+~~~~~
+
+=================  =========  ==================================================
+port               direction  meaning
+=================  =========  ==================================================
+``fwd_clk``        in         forwarded clock of the lane
+``rx_data[31:0]``  in         {I, Q} from the pins
+``rx_valid``       in         a bin is on ``rx_data``
+``rx_sob``         in         the bin is bin 0 of a block
+``core_clk``       in         core clock
+``rst``            in         core reset, resets the read side
+``wr_reset_req``   in         level from the sequencer, resets the write side
+``wr_reset_ack``   out        the write side is in reset, seen on ``core_clk``
+``rd_clear``       in         return the read pointer to 0
+``flush``          in         drain one word per cycle, offer nothing
+``rd_en``          in         pop the head word
+``rd_avail``       out        a head word is offered
+``rd_data[32:0]``  out        head word {sob, I, Q}
+``overflow``       out        one-cycle pulse, a write met a full FIFO
+=================  =========  ==================================================
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` feed the data input of a ``pnt_sync`` each, on
+``core_clk`` and ``apb_clk``, and ``core_rst`` and ``apb_rst`` are the
+inverted outputs. Every register of the block resets synchronously, so it is
+enough that an assertion is seen two cycles late. The four ``lane_reset``
+bits come from the register file on ``apb_clk`` and cross into ``core_clk``
+through a four-bit ``pnt_sync``.
+
+Lane sequencer
+~~~~~~~~~~~~~~
+
+Each lane has a sequencer on ``core_clk``. ``flush`` and ``lane_busy`` are the
+same signal, 1 in every state but IDLE.
+
+=========  =====================  ==========================================
+state      outputs                leaves when
+=========  =====================  ==========================================
+RESET      flush, wr_reset_req    ``wr_reset_ack`` is 1, to CLEAR
+CLEAR      flush, wr_reset_req,   4 cycles have passed and the lane's
+           rd_clear               ``lane_reset`` bit is 0, to RELEASE
+RELEASE    flush                  ``wr_reset_ack`` is 0, to SETTLE
+SETTLE     flush                  after 4 cycles, to IDLE
+IDLE       none                   the lane's ``lane_reset`` bit is 1, to RESET
+=========  =====================  ==========================================
+
+The core reset holds every sequencer in RESET. The write side is reset by
+``wr_reset_req`` synchronized into ``fwd_clk`` inside the lane, and that
+reset, synchronized back, is ``wr_reset_ack``. The read pointer is cleared in
+CLEAR, while the write side is in reset and ignores the read pointer it
+receives. CLEAR lasts at least four cycles, so the cleared pointer has
+crossed before the write side leaves reset. SETTLE gives the read side's copy
+of the write pointer time to settle before the lane is offered again. A
+lane reset bit that rises in RELEASE or SETTLE is acted on in IDLE, and one
+that has already fallen again by then is lost, because the lane has just been
+reset anyway.
+
+RESET and RELEASE wait for the write side, which needs the forwarded clock.
+When such a wait reaches 1024 cycles, ``lane_timeout`` pulses for one cycle,
+once per wait. A lane whose clock has stopped stays busy and never comes out
+of reset until its clock returns, and the sequence then completes by itself.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+=================  ==========================================================
+reset              effect
+=================  ==========================================================
+core reset         Resets the core domain, the read side of every lane and
+                   the aligner, and starts every sequencer in RESET, so each
+                   lane's write side is reset too. Acquisition starts after
+                   the sequencers are idle and ``cfg_ready`` is 1.
+lane reset         Runs the sequence of one lane. The aligner drops lock at
+                   once without an error bit and hunts again when the lane is
+                   idle. The other lanes keep running.
+APB reset          Resets only the APB side of the register file. No lane or
+                   sequencer register is touched. Note that ``LANE_RESET``
+                   returns to 0, so a lane held in reset by software starts
+                   its release.
+=================  ==========================================================
+
+Aligner
+-------
+
+Hunt and lock
+~~~~~~~~~~~~~
+
+After a core reset the aligner waits until no lane is busy and ``cfg_ready``
+is 1, reading and dropping every word that a lane offers. It then hunts. In
+the hunt every head word that is not a sob is read and dropped, and a sob is
+held at its head. The window opens in the first cycle in which some head
+shows a sob. If all four heads show a sob within 12 cycles of that cycle, the
+four sobs are read together as bin 0 and the aligner is locked. If the window
+runs out first, the window has failed and every held sob is dropped.
+
+Lockstep read
+~~~~~~~~~~~~~
+
+While locked, the aligner reads all four lanes in every cycle in which all
+four offer a word, and none otherwise, so a gap on one lane stalls all four.
+Each read is registered and presented in the next cycle (``ALIGN_LATENCY`` =
+1), with ``in_valid`` and the four bins, the bin index ``in_index`` that the
+aligner counts from 0 to 511, and ``in_sob`` and ``in_last`` for index 0 and
+511, which are only ever 1 together with ``in_valid``. ``in_block`` steps by
+one in the cycle after ``in_last`` and keeps counting over lock losses.
+``in_first`` is 1 from bin 0 of the first block after a lock through its
+``in_last``.
+
+Errors
+~~~~~~
+
+While locked, each of the following drops lock in the cycle in which it is
+seen. Nothing is read in that cycle, ``locked`` is 0 from the next cycle, and
+``in_abort`` pulses in that cycle if some bin of the current block has already
+been presented. Error bits are one-cycle pulses per lane, in the same cycle
+as ``in_abort``.
+
+=====================  =========================================================
+error                  condition
+=====================  =========================================================
+``err_sob_misplaced``  the lane's head is a sob when all four are read at an
+                       index other than 0
+``err_sob_missing``    the lane's head is not a sob when all four are read at
+                       index 0
+``err_overflow``       the lane's ``overflow`` pulse
+``err_starved``        the lane has been empty for more than 12 cycles while
+                       another lane has data, or an overflow pulse arrives
+                       while the lane is empty and another has data
+=====================  =========================================================
+
+The second case of ``err_starved`` names the cause of an overflow. A lane
+that stops feeds no more words, the lockstep read stops, and an early lane
+fills within about 8 cycles, well before the 12-cycle limit. The overflow of
+the healthy lane is then reported as starvation of the empty one, and
+``err_overflow`` stays 0.
+
+A lane that becomes busy drops lock in the same way but with no error bit,
+and the aligner waits again until no lane is busy. An overflow while the
+aligner is unlocked is no error.
+
+Recovery from a failed window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sob held for the whole window leaves its lane 12 words behind the others,
+and a read of one word per cycle against one write per cycle never takes that
+backlog back. The next window then starts with the lanes further apart than
+their skew, and can fail again. For example, take continuous traffic with lane
+3 four cycles ahead of the others, and a lane reset of lane 3 whose flush ends
+just after lane 3's sob went by. The hunt starts, lanes 0 to 2 hold their sobs
+for 12 cycles and the window fails. With 12 unread cycles plus the six-cycle
+round trip those FIFOs fill and stay full with about 10 words of backlog. In
+the next block lane 3's sob comes 14 cycles ahead of the others, that window
+fails too and lane 3 fills. From then on lane 3 loses four words in a full
+FIFO while its sob waits, lock is declared on a short block, and the next sob
+comes four bins early and drops lock again, until the lanes are reset.
+
+We therefore have the following rule. After a failed window or a lock lost to
+an error, the aligner reads nothing for 24 cycles (STALL). Under continuous
+traffic every FIFO overflows in that time, however full it was, and so drops
+words until it has been read empty. The aligner then reads every lane until
+each one has been seen empty at least once (DRAIN), and goes back to waiting
+and hunting. From then on each lane's words reach the head as soon as the
+pointers allow, so the next sobs arrive within the skew of the lanes. A lane
+with gaps in its traffic may not fill in the stall, but it empties in the
+drain. If a lane has not been seen empty within 63 cycles of the drain, the
+stall is repeated. A lock lost to a busy lane needs none of this, because the
+lanes that stayed up were read in every cycle and the reset lane starts
+empty.
+
+==============  ==================================  =============================
+state           reads                               next
+==============  ==================================  =============================
+WAIT            every offered word                  HUNT when no lane is busy and
+                                                    ``cfg_ready`` is 1
+HUNT            every head that is not a sob        LOCKED, STALL on a failed
+                                                    window, WAIT on a busy lane
+LOCKED          all four when all offer a word      STALL on an error, WAIT on a
+                                                    busy lane
+STALL           none, for 24 cycles                 DRAIN
+DRAIN           every offered word                  WAIT when every lane has been
+                                                    empty, STALL after 63 cycles
+==============  ==================================  =============================
+
+Ports
+~~~~~
+
+=============================  =========  =========================================
+port                           direction  meaning
+=============================  =========  =========================================
+``clk``, ``rst``               in         core clock and core reset
+``lane_avail[3:0]``            in         ``rd_avail`` of each lane
+``lane_data[3:0][32:0]``       in         head word of each lane
+``lane_busy[3:0]``             in         lane in reset or flush
+``lane_overflow[3:0]``         in         overflow pulse of each lane
+``cfg_ready``                  in         the commit after a core reset has landed
+``lane_rd[3:0]``               out        ``rd_en`` of each lane
+``in_valid``                   out        one bin of each band is presented
+``in_data[3:0][31:0]``         out        {I, Q} of each band
+``in_index[8:0]``              out        bin index of the presented bins
+``in_sob``, ``in_last``        out        index 0, index 511, with ``in_valid``
+``in_block[5:0]``              out        count of completed blocks
+``in_first``                   out        first block after a lock
+``in_abort``                   out        pulse, lock lost in mid-block
+``locked``                     out        locked
+``err_*[3:0]``                 out        error pulses per lane, see above
+=============================  =========  =========================================
+
+Verification
+------------
+
+The unit testbench ``tests/unit/lanes/lanes_tb.sv`` (file list
+``tests/unit/lanes/files.f``) connects ``pnt_reset``, four lanes and the
+aligner as the top level does. Each forwarded clock runs at 941 ps from its
+own start phase, and its phase wanders in a triangle of up to 470 ps at 1 to
+3 ps per cycle, so the crossings see every phase against ``core_clk``. Each
+lane sends continuous blocks whose position, lane number and a check field are
+coded into the bin, and the lane's skew is an offset of that position. A
+stopped clock is gated low while its lane keeps counting, so the lane comes
+back at the right place.
+
+The testbench checks in every cycle that no empty lane is read, that every
+word read is intact and follows the previous one unless an overflow or a busy
+lane came between, that a presented bin is the word read in the cycle before
+on all four lanes, that the four bins have the presented index and one block
+number, that presented blocks are consecutive and lock starts at bin 0, and
+that ``in_sob``, ``in_last``, ``in_first``, ``in_block`` and ``in_abort``
+follow the rules above. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+======================  ============================================================
+run                     case and pass condition
+======================  ============================================================
+``test=lock``           Core reset released at 12 points of a block for lane skews
+                        of 0, 3 and 6 cycles. Lock within 1024 cycles of the
+                        release, no error bit, no lock loss for 700 cycles.
+``test=lane_reset``     Each lane reset alone in mid-traffic, twice, skew 6. Lock
+                        lost exactly once and regained within 1536 cycles, no error
+                        bit on any lane.
+``test=nearly_full``    Each lane first overflowed once, then held back 11 cycles so
+                        that 15 words are in flight, then reset. No overflow pulse
+                        on any lane, then lock with no error bit.
+``test=wander``         Skew 6 with the widest wander over 40 blocks. Never an
+                        overflow or a lock loss.
+``test=lost_sob``       The failed-window case above, with the release of lane 3
+                        swept over 24 cycles around its sob. Lock regained within
+                        1536 cycles and held for two blocks with no error bit, and
+                        at least one failed window seen over the sweep.
+``test=stopped_clock``  Lane 2's clock stopped from power-up: one ``lane_timeout``
+                        pulse after at least 1000 cycles, no lock, lock once the
+                        clock starts. Then the latest lane's clock stopped in
+                        mid-traffic: ``err_starved`` on that lane alone, one
+                        timeout after its lane reset, lock again once the clock
+                        returns.
+======================  ============================================================
+
+Every run passes in the simulator and in Verilator. The checks were seen to
+fail on altered RTL: the aligner without the stall and the lanes without the
+drop to empty fail ``lost_sob`` with a sob error, exactly as in the case
+above. A 5-cycle window fails ``lock``, a 900-cycle timeout fails
+``stopped_clock``, an overflow not masked in flush fails ``nearly_full``, and
+an overflow reported on the full lane instead of the empty one fails
+``stopped_clock``. Changes that only matter when a synchronizer goes
+metastable (a shorter SETTLE, or a read pointer cleared before the
+acknowledge) pass, as RTL simulation cannot show them.
+
+Synthesis
+---------
+
+Each module was synthesized alone at the slow corner (SS, RVT only) with the
+block's dont-use list, and the four lanes, the aligner and ``pnt_reset``
+together, to time the loop from the FIFO heads through the read decision back
+to the read pointers.
+
+==================  =====  =========  ===========================================
+module              cells  registers  note
+==================  =====  =========  ===========================================
+``pnt_rx_lane``     2100   610        528 of the registers are FIFO storage
+``pnt_align``       750    203        128 of them hold the presented bins
+``pnt_reset``       344    72
+all of them         9626   2715       worst path lane 2 read pointer to lane 3
+                                      read pointer through the aligner, met at
+                                      941 ps, about 380 ps to spare in a build
+                                      for speed
+==================  =====  =========  ===========================================
+
+The lane is larger than the plan's 1,400 cells because the storage of 528
+bits needs a hold multiplexer in front of each flop and a 16-to-1 read
+multiplexer on each of 33 bits. Gating the clock of each storage word would
+save about 500 cells per lane, at the price of one clock gate level in the
+forwarded tree.
