@@ -22,11 +22,17 @@ puts "place: scan_en drives [llength [get_pins -of_objects [get_nets -of_objects
 
 # figures
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/place/setup_paths.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $build/place/setup_paths.rpt
 report_design_area
-puts "place: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
-puts "place: [llength [get_cells *]] instances"
 set block [ord::get_db_block]
+puts "place: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+puts "place: [llength [$block getInsts]] instances, [format %.1f [expr {100.0 * $slvt / [llength [$block getInsts]]}]]% SLVT"
 set area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
