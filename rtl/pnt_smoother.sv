@@ -128,22 +128,35 @@ module pnt_smoother
   assign cordic_im = xc_im[vector_select];
   assign cordic_angle = st_theta[rotate_select][23:8];
 
-  // measurements
-  logic [2:0] count_zero;
+  // Skip rule: no bins, a magnitude that no nonzero correlation gives, or |C| at or under the
+  // floor. The magnitude test uses |C| times the CORDIC gain, as the floor setting does.
+  logic [26:0] magnitude;
+  logic [31:0] floor_least;
+  logic [2:0]  skip_measure;
 
+  assign magnitude = {cordic_mag, 7'd0} >> cordic_shift;
+  assign floor_least = (cfg_floor == '0) ? 32'd1 : cfg_floor;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      skip_measure[k] = xc_count[k] == '0 || cordic_mag[19:17] == '0 || {5'd0, magnitude} <= floor_least;
+    end
+  end
+
+  // measurements
   always_ff @(posedge clk) begin
     if (rst) begin
       st_angle <= '0;
       st_mag <= '0;
       st_shift <= '0;
-      count_zero <= '1;
+      st_skipped <= '1;
     end else begin
       for (int k = 0; k < 3; k++) begin
         if (vector_done[k]) begin
           st_angle[k] <= cordic_result_angle;
           st_mag[k] <= cordic_mag;
           st_shift[k] <= cordic_shift;
-          count_zero[k] <= xc_count[k] == '0;
+          st_skipped[k] <= skip_measure[k];
         end
       end
     end
@@ -161,15 +174,14 @@ module pnt_smoother
     .angle           (st_angle),
     .mag             (st_mag),
     .shift           (st_shift),
-    .count_zero      (count_zero),
+    .skip            (st_skipped),
     .cfg_n0          (cfg_n0),
     .cfg_floor       (cfg_floor),
     .cfg_q_phase     (cfg_q_phase),
     .cfg_q_step      (cfg_q_step),
     .busy            (filter_busy),
     .lag_phase       (st_phase),
-    .theta           (st_theta),
-    .skipped         (st_skipped)
+    .theta           (st_theta)
   );
 
   // output of the block before

@@ -11,15 +11,14 @@ module pnt_smoother_filter (
   input  logic [2:0][15:0] angle,
   input  logic [2:0][19:0] mag,
   input  logic [2:0][4:0]  shift,
-  input  logic [2:0]       count_zero,
+  input  logic [2:0]       skip,
   input  logic [31:0]      cfg_n0,
   input  logic [31:0]      cfg_floor,
   input  logic [31:0]      cfg_q_phase,
   input  logic [31:0]      cfg_q_step,
   output logic             busy,
   output logic [2:0][23:0] lag_phase,
-  output logic [3:1][23:0] theta,
-  output logic [2:0]       skipped
+  output logic [3:1][23:0] theta
 );
 
   localparam logic [31:0] START_PHASE_VARIANCE = 32'h8000_0000;
@@ -36,28 +35,29 @@ module pnt_smoother_filter (
   localparam logic [5:0] STEP_INNOVATION = 6'd6;
   localparam logic [5:0] STEP_MEASUREMENT_VARIANCE = 6'd14;
   localparam logic [5:0] STEP_TOTAL_VARIANCE = 6'd15;
-  localparam logic [5:0] STEP_NORMALIZE = 6'd16;
-  localparam logic [5:0] STEP_RECIPROCAL = 6'd17;
-  localparam logic [5:0] STEP_GAIN_0 = 6'd30;
-  localparam logic [5:0] STEP_GAIN_1 = 6'd31;
-  localparam logic [5:0] STEP_GAIN_2 = 6'd32;
-  localparam logic [5:0] STEP_PHASE_PRODUCT = 6'd34;
-  localparam logic [5:0] STEP_STEP_PRODUCT = 6'd35;
-  localparam logic [5:0] STEP_LAG_PRODUCT = 6'd36;
-  localparam logic [5:0] STEP_P00_PRODUCT = 6'd37;
-  localparam logic [5:0] STEP_P01_PRODUCT = 6'd38;
-  localparam logic [5:0] STEP_P11_PRODUCT = 6'd39;
-  localparam logic [5:0] STEP_PHASE_CORRECT = 6'd37;
-  localparam logic [5:0] STEP_STEP_CORRECT = 6'd38;
-  localparam logic [5:0] STEP_LAG_CORRECT = 6'd39;
-  localparam logic [5:0] STEP_P00_CORRECT = 6'd40;
-  localparam logic [5:0] STEP_P01_CORRECT = 6'd41;
-  localparam logic [5:0] STEP_P11_CORRECT = 6'd42;
-  localparam logic [5:0] STEP_BAND_SUM = 6'd43;
+  localparam logic [5:0] STEP_TOTAL_SHIFT = 6'd16;
+  localparam logic [5:0] STEP_NORMALIZE = 6'd17;
+  localparam logic [5:0] STEP_RECIPROCAL = 6'd18;
+  localparam logic [5:0] STEP_GAIN_0 = 6'd31;
+  localparam logic [5:0] STEP_GAIN_1 = 6'd32;
+  localparam logic [5:0] STEP_GAIN_2 = 6'd33;
+  localparam logic [5:0] STEP_PHASE_PRODUCT = 6'd36;
+  localparam logic [5:0] STEP_STEP_PRODUCT = 6'd37;
+  localparam logic [5:0] STEP_LAG_PRODUCT = 6'd38;
+  localparam logic [5:0] STEP_P00_PRODUCT = 6'd39;
+  localparam logic [5:0] STEP_P01_PRODUCT = 6'd40;
+  localparam logic [5:0] STEP_P11_PRODUCT = 6'd41;
+  localparam logic [5:0] STEP_BAND_SUM = 6'd46;
   localparam logic [5:0] STEP_LAST = 6'd47;
 
-  // the multiplier's result comes three steps after its operands
-  localparam logic [5:0] PRODUCT_DELAY = 6'd3;
+  // the multiplier's result comes four steps after its operands
+  localparam logic [5:0] PRODUCT_DELAY = 6'd4;
+  localparam logic [5:0] STEP_PHASE_CORRECT = STEP_PHASE_PRODUCT + PRODUCT_DELAY;
+  localparam logic [5:0] STEP_STEP_CORRECT = STEP_STEP_PRODUCT + PRODUCT_DELAY;
+  localparam logic [5:0] STEP_LAG_CORRECT = STEP_LAG_PRODUCT + PRODUCT_DELAY;
+  localparam logic [5:0] STEP_P00_CORRECT = STEP_P00_PRODUCT + PRODUCT_DELAY;
+  localparam logic [5:0] STEP_P01_CORRECT = STEP_P01_PRODUCT + PRODUCT_DELAY;
+  localparam logic [5:0] STEP_P11_CORRECT = STEP_P11_PRODUCT + PRODUCT_DELAY;
 
   function automatic logic [4:0] leading_zeros(input logic [31:0] value);
     leading_zeros = 5'd31;
@@ -126,7 +126,9 @@ module pnt_smoother_filter (
   logic [31:0]        n0_normal;
   logic [4:0]         n0_shift;
   logic               n0_zero;
-  logic               skip;
+  logic               skipping;
+  logic [5:0]         gain_shift;
+  logic signed [6:0]  variance_exponent;
   logic [31:0]        measurement_variance;
   logic [31:0]        total_variance;
   logic [31:0]        total_normal;
@@ -135,14 +137,15 @@ module pnt_smoother_filter (
   logic signed [24:0] gain_1;
   logic signed [24:0] gain_2;
 
-  // skip rule
-  logic [26:0] magnitude;
-  logic [31:0] floor_least;
-  logic        skip_now;
+  // N0 is normalized in two registered steps, ahead of any update that uses it
+  logic [31:0] n0_reg;
 
-  assign magnitude = {mag[crossover], 7'd0} >> shift[crossover];
-  assign floor_least = (cfg_floor == '0) ? 32'd1 : cfg_floor;
-  assign skip_now = count_zero[crossover] || !(|mag[crossover][19:17]) || {5'd0, magnitude} <= floor_least;
+  always_ff @(posedge clk) begin
+    n0_reg <= cfg_n0;
+    n0_zero <= cfg_n0 == '0;
+    n0_shift <= leading_zeros(cfg_n0);
+    n0_normal <= n0_reg << n0_shift;
+  end
 
   // divider
   logic        divider_start;
@@ -154,12 +157,12 @@ module pnt_smoother_filter (
 
   always_comb begin
     if (at[STEP_RECIPROCAL]) begin
-      divider_start = !skip;
+      divider_start = !skipping;
       divider_remainder = 32'h7FFF_FFFF;
       divider_low = 24'hFF_FFFF;
       divider_divisor = total_normal;
     end else begin
-      divider_start = at[STEP_CROSS_COVARIANCE] && !skip_now;
+      divider_start = at[STEP_CROSS_COVARIANCE] && !skip[crossover];
       divider_remainder = {15'd0, n0_normal[31:15]};
       divider_low = {n0_normal[14:0], 9'd0};
       divider_divisor = {12'd0, mag[crossover]};
@@ -178,11 +181,9 @@ module pnt_smoother_filter (
   );
 
   // R from the quotient and the two shifts
-  logic signed [6:0] variance_exponent;
   logic [55:0]       variance_wide;
   logic [31:0]       variance_scaled;
 
-  assign variance_exponent = 7'(shift[crossover]) + 7'sd2 - 7'(n0_shift);
   assign variance_wide = 56'(quotient) << variance_exponent[4:0];
 
   always_comb begin
@@ -256,7 +257,7 @@ module pnt_smoother_filter (
   logic signed [57:0] gain_wide;
   logic signed [24:0] gain_new;
 
-  assign gain_wide = product >>> (6'd32 - 6'(total_shift));
+  assign gain_wide = product >>> gain_shift;
 
   always_comb begin
     if (gain_wide > 58'sd16777215) begin
@@ -378,16 +379,14 @@ module pnt_smoother_filter (
   always_ff @(posedge clk) begin
     if (at[STEP_LAG_COVARIANCE]) begin
       lag_sum <= sum;
-      n0_zero <= cfg_n0 == '0;
-      n0_shift <= leading_zeros(cfg_n0);
-      n0_normal <= cfg_n0 << leading_zeros(cfg_n0);
     end
     if (at[STEP_CROSS_COVARIANCE]) begin
       cross_sum <= sum;
-      skip <= skip_now;
+      skipping <= skip[crossover];
     end
     if (at[STEP_COVARIANCE_SUM]) begin
       variance_sum <= sum;
+      variance_exponent <= 7'(shift[crossover]) + 7'sd2 - 7'(n0_shift);
     end
     if (at[STEP_STEP_VARIANCE]) begin
       lag_covariance <= signed'(lag_clamped);
@@ -401,19 +400,22 @@ module pnt_smoother_filter (
     if (at[STEP_TOTAL_VARIANCE]) begin
       total_variance <= sum_total;
     end
-    if (at[STEP_NORMALIZE]) begin
+    if (at[STEP_TOTAL_SHIFT]) begin
       total_shift <= leading_zeros(total_variance);
-      total_normal <= total_variance << leading_zeros(total_variance);
+      gain_shift <= 6'd32 - 6'(leading_zeros(total_variance));
+    end
+    if (at[STEP_NORMALIZE]) begin
+      total_normal <= total_variance << total_shift;
     end
     // a skipped measurement leaves the gains at zero, so the update only predicts
     if (at[STEP_GAIN_0 + PRODUCT_DELAY]) begin
-      gain_0 <= skip ? '0 : gain_new;
+      gain_0 <= skipping ? '0 : gain_new;
     end
     if (at[STEP_GAIN_1 + PRODUCT_DELAY]) begin
-      gain_1 <= skip ? '0 : gain_new;
+      gain_1 <= skipping ? '0 : gain_new;
     end
     if (at[STEP_GAIN_2 + PRODUCT_DELAY]) begin
-      gain_2 <= skip ? '0 : gain_new;
+      gain_2 <= skipping ? '0 : gain_new;
     end
   end
 
@@ -426,11 +428,7 @@ module pnt_smoother_filter (
       p00 <= {3{START_PHASE_VARIANCE}};
       p01 <= '0;
       p11 <= {3{START_STEP_VARIANCE}};
-      skipped <= '0;
     end else begin
-      if (at[STEP_CROSS_COVARIANCE]) begin
-        skipped[crossover] <= skip_now;
-      end
       if (at[STEP_PHASE_VARIANCE] || at[STEP_P00_CORRECT]) begin
         p00[crossover] <= sum_unsigned;
       end

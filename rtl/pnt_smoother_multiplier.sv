@@ -1,4 +1,4 @@
-// Shared signed multiplier of the smoother, three cycles from operands to product
+// Shared signed multiplier of the smoother, four cycles from operands to product
 module pnt_smoother_multiplier (
   input  logic               clk,
   input  logic signed [24:0] a,
@@ -6,10 +6,11 @@ module pnt_smoother_multiplier (
   output logic signed [57:0] product
 );
 
-  logic signed [24:0] a_reg;
-  logic signed [32:0] b_reg;
-  logic signed [42:0] low_product;
-  logic signed [40:0] high_product;
+  logic signed [24:0]      a_reg;
+  logic signed [32:0]      b_reg;
+  logic signed [3:0][34:0] partial;
+  logic signed [43:0]      low_sum;
+  logic signed [40:0]      high_sum;
 
   // operand registers
   always_ff @(posedge clk) begin
@@ -17,15 +18,22 @@ module pnt_smoother_multiplier (
     b_reg <= b;
   end
 
-  // The 25x33 product is split on b into two partial products so that neither
-  // stage holds a full multiplier and its carry chain.
+  // Four partial products on 9-bit slices of b and two levels of sums, so that no stage holds
+  // more than a short product or one adder.
   always_ff @(posedge clk) begin
-    low_product <= a_reg * $signed({1'b0, b_reg[16:0]});
-    high_product <= a_reg * $signed(b_reg[32:17]);
+    partial[0] <= a_reg * $signed({1'b0, b_reg[8:0]});
+    partial[1] <= a_reg * $signed({1'b0, b_reg[17:9]});
+    partial[2] <= a_reg * $signed({1'b0, b_reg[26:18]});
+    partial[3] <= 35'(a_reg * $signed(b_reg[32:27]));
   end
 
   always_ff @(posedge clk) begin
-    product <= (58'(high_product) <<< 17) + 58'(low_product);
+    low_sum <= 44'(partial[0]) + (44'(partial[1]) <<< 9);
+    high_sum <= 41'(partial[2]) + (41'(partial[3]) <<< 9);
+  end
+
+  always_ff @(posedge clk) begin
+    product <= 58'(low_sum) + (58'(high_sum) <<< 18);
   end
 
 endmodule

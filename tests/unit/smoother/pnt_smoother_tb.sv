@@ -343,6 +343,7 @@ module pnt_smoother_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
+      $error("smoother results differ from the model");
     end
     $finish;
   end
