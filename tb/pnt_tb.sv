@@ -1,9 +1,9 @@
 // Self-checking testbench of the phase-noise tracker
 module pnt_tb;
-  import pnt_tb_pkg::*;
-
   timeunit 1ps;
   timeprecision 1ps;
+
+  import pnt_tb_pkg::*;
 
   // run limit in core cycles, far above the longest run
   localparam longint WATCHDOG_CYCLES = 200_000;
@@ -207,6 +207,9 @@ module pnt_tb;
       $display("BENCH FAIL: %s: %0d failures", test, total);
     end
     $finish;
+
+    // the calling process must not run on into more checks
+    forever @(posedge core_clk);
   endtask
 
   initial begin
@@ -466,6 +469,40 @@ module pnt_tb;
     end
   endtask
 
+  // The input block behind each matched output block, found by content, tells when lock was taken.
+  // STATUS can still hold the snapshot from before a core reset, so the runs measure lock this way.
+  longint locked_sob[$];
+  int     seen_matched = 0;
+
+  always @(posedge core_clk) begin
+    if (u_monitor.matched != seen_matched) begin
+      seen_matched = u_monitor.matched;
+      locked_sob.push_back(u_lane0.start_cycle(case_first + u_monitor.last_index));
+    end
+  end
+
+  // waits for output from a lock taken after the event, and checks that lock came within the limit
+  task automatic wait_new_lock(longint since, int limit_cycles, string what);
+    longint sob;
+    longint start;
+    start = core_cycle;
+    sob = -1;
+    while (sob < since && core_cycle - start < limit_cycles + 3 * BINS) begin
+      @(posedge core_clk);
+      while (locked_sob.size() > 0 && sob < since) begin
+        sob = locked_sob.pop_front();
+      end
+    end
+    if (sob < since) begin
+      fail($sformatf("%s: no output from a new lock", what));
+    end else if (sob - since > limit_cycles) begin
+      fail($sformatf("%s: lock on a block that started %0d cycles after the event, limit %0d", what,
+                     sob - since, limit_cycles));
+    end else begin
+      note($sformatf("%s: locked on a block that started %0d cycles after the event", what, sob - since));
+    end
+  endtask
+
   // resets
   task automatic power_up();
     core_rst_n = 1'b0;
@@ -476,6 +513,9 @@ module pnt_tb;
     @(posedge core_clk);
     core_rst_n <= 1'b1;
     u_monitor.checking = 1;
+
+    // STATUS holds its reset value until the core's first snapshots have crossed
+    wait_cycles(2 * BINS + 64);
   endtask
 
   task automatic wait_idle_lanes(int limit_cycles);
@@ -517,11 +557,20 @@ module pnt_tb;
     end
   endtask
 
+  task automatic wait_total_matched(int target, int limit_cycles, string what);
+    longint start;
+    start = core_cycle;
+    while (u_monitor.matched < target && core_cycle - start < limit_cycles) begin
+      @(posedge core_clk);
+    end
+    if (u_monitor.matched < target) begin
+      fail($sformatf("%s: %0d of %0d output blocks", what, u_monitor.matched, target));
+    end
+  endtask
+
   // whole case against the model, locked on block 0 and never disturbed
   task automatic check_whole_case();
-    int limit;
-    limit = (case_blocks + 4) * BINS;
-    wait_matched(case_out_blocks, limit, "case output");
+    wait_total_matched(case_out_blocks, (case_blocks + 4) * BINS, "case output");
     wait_cycles(2 * BINS);
     if (u_monitor.syncs != 1 || u_monitor.first_index != 0) begin
       fail($sformatf("output started at expected block %0d after %0d resyncs, expected block 0 once",
@@ -610,6 +659,454 @@ module pnt_tb;
     $display("FIGURE latency_cycles %0d", largest);
   endtask
 
+  // realigns a lane that ran ahead of lane 1 back to the offsets last set
+  function automatic void realign_lane0();
+    longint lead;
+    lead = u_lane0.popped - u_lane1.popped - (lane_offset[1] - lane_offset[0]);
+    if (lead > 0) begin
+      u_lane0.stall(int'(lead));
+    end
+  endfunction
+
+  // history-free case used by the runs that disturb lock, looped for as long as they need
+  string traffic_case = "steady";
+
+  // a completed access in APB reset would be a lost transfer
+  bit apb_reset_checking = 0;
+
+  always @(posedge apb_clk) begin
+    if (apb_reset_checking && apb_psel && apb_penable && apb_pready !== 1'b0) begin
+      fail($sformatf("apb_pready %b during APB reset", apb_pready));
+    end
+  end
+
+  // error bits and interrupt after an injected fault
+  task automatic expect_error(logic [31:0] mask, logic [31:0] value, string what);
+    int cycles;
+    expect_poll(ADDR_ERRORS, mask, value, 3 * BINS, what, cycles);
+  endtask
+
+  task automatic wait_any_error(int limit_cycles, string what);
+    logic [31:0] data;
+    longint start;
+    start = core_cycle;
+    data = 32'h0;
+    while ((data & ERR_ALL) == 32'h0 && core_cycle - start < limit_cycles) begin
+      reg_read(ADDR_ERRORS, data);
+    end
+    if ((data & ERR_ALL) == 32'h0) begin
+      fail({what, ": no error bit set"});
+    end
+  endtask
+
+  task automatic clear_errors();
+    reg_write(ADDR_ERRORS, ERR_ALL);
+    reg_expect(ADDR_ERRORS, ERR_ALL, 32'h0, "ERRORS after write-1-to-clear");
+  endtask
+
+  // reset values and access types of every register, and the unmapped holes
+  task automatic check_registers();
+    logic [31:0] data;
+    logic error;
+    int cycles;
+    logic [11:0] holes[10] = '{12'h024, 12'h028, 12'h02C, 12'h03C, 12'h07C, 12'h080, 12'h090, 12'h0FC,
+                               12'h100, 12'hFFC};
+
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_000E, "CONTROL reset");
+    reg_expect(ADDR_COMMIT, 32'hFFFF_FFFF, 32'h0, "COMMIT reset");
+    reg_expect(ADDR_LANE_RESET, 32'hFFFF_FFFF, 32'h0, "LANE_RESET reset");
+    reg_expect(ADDR_CORR_SHIFT, 32'hFFFF_FFFF, 32'h6, "CORR_SHIFT reset");
+    reg_expect(ADDR_NOISE_N0, 32'hFFFF_FFFF, pnt_pkg::N0_RESET, "NOISE_N0 reset");
+    reg_expect(ADDR_MAG_FLOOR, 32'hFFFF_FFFF, pnt_pkg::FLOOR_RESET, "MAG_FLOOR reset");
+    reg_expect(ADDR_Q_PHASE, 32'hFFFF_FFFF, pnt_pkg::Q_PHASE_RESET, "Q_PHASE reset");
+    reg_expect(ADDR_Q_STEP, 32'hFFFF_FFFF, pnt_pkg::Q_STEP_RESET, "Q_STEP reset");
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after reset");
+    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS reset");
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset");
+
+    // read-write fields, all ones and all zeros
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_000E, "CONTROL ones");
+    reg_write(ADDR_CONTROL, 32'h0);
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL zeros");
+    reg_write(ADDR_CORR_SHIFT, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CORR_SHIFT, 32'hFFFF_FFFF, 32'h7, "CORR_SHIFT ones");
+    reg_write(ADDR_CORR_SHIFT, 32'h0);
+    reg_expect(ADDR_CORR_SHIFT, 32'hFFFF_FFFF, 32'h0, "CORR_SHIFT zeros");
+    reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, ERR_ALL, "IRQ_ENABLE ones");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE zeros");
+    for (int index = 0; index < 4; index++) begin
+      reg_write(ADDR_NOISE_N0 + 12'(4 * index), 32'hFFFF_FFFF);
+      reg_expect(ADDR_NOISE_N0 + 12'(4 * index), 32'hFFFF_FFFF, 32'hFFFF_FFFF, "smoother setting ones");
+      reg_write(ADDR_NOISE_N0 + 12'(4 * index), 32'h0);
+      reg_expect(ADDR_NOISE_N0 + 12'(4 * index), 32'hFFFF_FFFF, 32'h0, "smoother setting zeros");
+    end
+
+    // lanes held in reset show busy, then come back
+    reg_write(ADDR_LANE_RESET, 32'hFFFF_FFFF);
+    reg_expect(ADDR_LANE_RESET, 32'hFFFF_FFFF, 32'hF, "LANE_RESET ones");
+    expect_poll(ADDR_STATUS, 32'hF << STATUS_BUSY_LSB, 32'hF << STATUS_BUSY_LSB, 3 * BINS, "lanes busy", cycles);
+    reg_write(ADDR_LANE_RESET, 32'h0);
+    reg_expect(ADDR_LANE_RESET, 32'hFFFF_FFFF, 32'h0, "LANE_RESET zeros");
+    wait_idle_lanes(3 * BINS);
+
+    // read-only registers ignore writes
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after write");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after write");
+    reg_write(ADDR_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after write of ones with none set");
+    for (int index = 0; index < 3; index++) begin
+      for (int word = 0; word < 4; word++) begin
+        reg_read(ADDR_XC_PHASE + 12'(16 * index + 4 * word), data);
+      end
+    end
+    for (int band = 1; band < 4; band++) begin
+      reg_read(ADDR_BAND_PHASE + 12'(4 * (band - 1)), data);
+    end
+
+    // holes in the map
+    foreach (holes[index]) begin
+      u_apb.access(1'b0, holes[index], 32'h0, data, error);
+      if (error !== 1'b1 || data !== 32'h0) begin
+        fail($sformatf("read of unmapped %03h: pslverr %b, data %08h", holes[index], error, data));
+      end
+      u_apb.access(1'b1, holes[index], 32'hFFFF_FFFF, data, error);
+      if (error !== 1'b1) begin
+        fail($sformatf("write of unmapped %03h: pslverr %b", holes[index], error));
+      end
+    end
+
+    // back to the reset values before the case's settings go in
+    reg_write(ADDR_CONTROL, 32'h0000_000E);
+    reg_write(ADDR_CORR_SHIFT, 32'h6);
+  endtask
+
+  task automatic run_core_reset();
+    int offsets[BANDS];
+    int skews[6] = '{0, 0, 3, 3, 6, 6};
+    int points[6] = '{17, 300, 505, 140, 0, 420};
+    logic [31:0] data;
+    logic error;
+    longint release_cycle;
+
+    offsets = '{0, 0, 0, 0};
+    bring_up(traffic_case, offsets, 1);
+    wait_matched(2, 5 * BINS, "output before the first core reset");
+
+    foreach (points[step]) begin
+      wait_bin(0, (points[step] + BINS - 40) % BINS);
+      core_rst_n <= 1'b0;
+      u_monitor.resync();
+      offsets = '{0, skews[step], skews[step] / 2, skews[step]};
+      set_skew(offsets);
+      wait_bin(0, points[step]);
+      core_rst_n <= 1'b1;
+      release_cycle = core_cycle;
+      note($sformatf("core reset released at bin %0d, skew %0d", points[step], skews[step]));
+
+      // access in the cycle the core reset ends, and the settings kept on the APB side
+      wait (!u_apb.busy);
+      u_apb.access_now(1'b0, ADDR_CORR_SHIFT, 32'h0, data, error);
+      if (error !== 1'b0 || data !== case_cfg[3]) begin
+        fail($sformatf("CORR_SHIFT read after core reset: pslverr %b, data %08h", error, data));
+      end
+      reg_write(ADDR_IRQ_ENABLE, 32'h000A_5A5A);
+      reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h000A_5A5A, "IRQ_ENABLE across core reset");
+      reg_write(ADDR_IRQ_ENABLE, 32'h0);
+      reg_expect(ADDR_NOISE_N0, 32'hFFFF_FFFF, case_cfg[4], "NOISE_N0 kept over core reset");
+      reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, case_cfg[8], "CONTROL kept over core reset");
+
+      wait_new_lock(release_cycle, 2 * BINS, "lock after core reset");
+      reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after core reset");
+    end
+  endtask
+
+  task automatic run_apb_reset();
+    int offsets[BANDS];
+    int cycles;
+    logic [31:0] data;
+    logic error;
+    longint release_cycle;
+
+    offsets = '{0, 1, 2, 3};
+    bring_up("workload", offsets, 0);
+    reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
+    wait_matched(2, 5 * BINS, "output before the APB reset");
+
+    // a write issued in reset waits for it to end and then takes effect
+    @(posedge apb_clk);
+    apb_rst_n <= 1'b0;
+    repeat (4) @(posedge apb_clk);
+    apb_reset_checking = 1;
+    fork
+      begin
+        u_apb.access(1'b1, ADDR_CORR_SHIFT, 32'h3, data, error);
+      end
+      begin
+        repeat (12) @(posedge apb_clk);
+        apb_reset_checking = 0;
+        apb_rst_n <= 1'b1;
+        release_cycle = core_cycle;
+      end
+    join
+    if (error !== 1'b0) begin
+      fail($sformatf("write held over APB reset: pslverr %b", error));
+    end
+    reg_expect(ADDR_CORR_SHIFT, 32'hFFFF_FFFF, 32'h3, "write held over APB reset");
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_000E, "CONTROL default after APB reset");
+    reg_expect(ADDR_NOISE_N0, 32'hFFFF_FFFF, pnt_pkg::N0_RESET, "NOISE_N0 default after APB reset");
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE default after APB reset");
+    reg_expect(ADDR_COMMIT, 32'h1, 32'h0, "no commit after APB reset");
+    // STATUS reads its reset value until the next snapshot from the core
+    expect_poll(ADDR_STATUS, 32'h1 << STATUS_LOCKED, 32'h1 << STATUS_LOCKED, BINS + 64, "core locked over APB reset",
+                cycles);
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq set after APB reset");
+    end
+    wait_matched(1, 2 * BINS, "output after the first APB reset");
+
+    // an access whose setup phase is the first cycle after the reset ends
+    @(posedge apb_clk);
+    apb_rst_n <= 1'b0;
+    repeat (4) @(posedge apb_clk);
+    apb_reset_checking = 1;
+    repeat (8) @(posedge apb_clk);
+    apb_reset_checking = 0;
+    apb_rst_n <= 1'b1;
+    u_apb.access_now(1'b1, ADDR_MAG_FLOOR, 32'h0000_1234, data, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("write in the first cycle after APB reset: pslverr %b", error));
+    end
+    reg_expect(ADDR_MAG_FLOOR, 32'hFFFF_FFFF, 32'h0000_1234, "write in the first cycle after APB reset");
+    reg_expect(ADDR_CORR_SHIFT, 32'hFFFF_FFFF, 32'h6, "CORR_SHIFT default after second APB reset");
+
+    check_whole_case();
+  endtask
+
+  task automatic run_lane_reset();
+    int offsets[BANDS];
+    longint release_cycle;
+    int cycles;
+
+    offsets = '{0, 1, 2, 1};
+    bring_up(traffic_case, offsets, 1);
+    wait_matched(2, 5 * BINS, "output before the lane resets");
+
+    for (int lane = 0; lane < BANDS; lane++) begin
+      wait_bin(lane, 200);
+      reg_write(ADDR_LANE_RESET, 32'h1 << lane);
+      u_monitor.resync();
+      expect_poll(ADDR_STATUS, (32'h1 << (STATUS_BUSY_LSB + lane)) | 32'h1, 32'h1 << (STATUS_BUSY_LSB + lane),
+                  BINS, $sformatf("lane %0d busy and lock dropped", lane), cycles);
+
+      // the last lane reset also moves lane 0 six cycles ahead for the full-FIFO case
+      if (lane == 3) begin
+        offsets = '{0, 6, 6, 6};
+        set_skew(offsets);
+      end
+
+      reg_write(ADDR_LANE_RESET, 32'h0);
+      release_cycle = core_cycle;
+      wait_new_lock(release_cycle, 3 * BINS, $sformatf("lock after lane %0d reset", lane));
+      reg_expect(ADDR_STATUS, 32'h1, 32'h1, $sformatf("STATUS locked after lane %0d reset", lane));
+      reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, $sformatf("ERRORS after lane %0d reset", lane));
+    end
+
+    // lane 0 leads by the full six cycles of skew, so its FIFO is close to full when it is reset
+    wait_bin(0, 300);
+    reg_write(ADDR_LANE_RESET, 32'h1);
+    u_monitor.resync();
+    reg_write(ADDR_LANE_RESET, 32'h0);
+    release_cycle = core_cycle;
+    wait_new_lock(release_cycle, 3 * BINS, "lock after reset of a full lane");
+    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after reset of a full lane");
+  endtask
+
+  task automatic run_clock_stop();
+    int offsets[BANDS];
+    longint release_cycle;
+    logic [31:0] data;
+    int cycles;
+
+    // lane 2 has no clock from power-up
+    u_lane2.set_clock(0);
+    offsets = '{0, 1, 0, 1};
+    load_case(traffic_case);
+    power_up();
+    reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
+    expect_poll(ADDR_ERRORS, lane_bit(ERR_TIMEOUT, 2), lane_bit(ERR_TIMEOUT, 2), 4 * BINS,
+                "timeout of the lane without clock", cycles);
+    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, lane_bit(ERR_TIMEOUT, 2), "only the stopped lane times out");
+    reg_expect(ADDR_STATUS, (32'hF << STATUS_BUSY_LSB) | 32'h1, 32'h1 << (STATUS_BUSY_LSB + 2),
+               "lane 2 busy, not locked");
+    expect_irq(1'b1, "interrupt for the lane timeout");
+    reg_write(ADDR_IRQ_ENABLE, ERR_ALL & ~lane_bit(ERR_TIMEOUT, 2));
+    expect_irq(1'b0, "timeout masked");
+    reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
+    expect_irq(1'b1, "timeout enabled again");
+
+    // the settings commit while a lane is stuck, then traffic starts without lane 2
+    configure(3);
+    commit_and_wait(2000);
+    set_skew(offsets);
+    start_feed(0, case_blocks - 1, 1);
+    wait_cycles(2 * BINS);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h0, "no lock with a lane stuck in reset");
+
+    // recovery by a lane reset once the clock runs
+    u_lane2.set_clock(1);
+    reg_write(ADDR_LANE_RESET, 32'h4);
+    reg_write(ADDR_LANE_RESET, 32'h0);
+    release_cycle = core_cycle;
+    clear_errors();
+    expect_irq(1'b0, "interrupt cleared");
+    wait_new_lock(release_cycle, 3 * BINS, "lock after lane 2 clock starts");
+    wait_matched(1, 2 * BINS, "second block after lane 2 recovers");
+    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after lane 2 recovers");
+
+    // lane 1 clock stops in mid-traffic
+    wait_bin(1, 100);
+    u_lane1.set_clock(0);
+    u_monitor.resync();
+    wait_unlocked(BINS, "lock dropped when lane 1 clock stopped");
+    wait_any_error(BINS, "error after lane 1 clock stopped");
+    expect_irq(1'b1, "interrupt after lane 1 clock stopped");
+    reg_write(ADDR_LANE_RESET, 32'h2);
+    expect_poll(ADDR_STATUS, 32'h1 << (STATUS_BUSY_LSB + 1), 32'h1 << (STATUS_BUSY_LSB + 1), BINS,
+                "lane 1 busy in reset without clock", cycles);
+    expect_poll(ADDR_ERRORS, lane_bit(ERR_TIMEOUT, 1), lane_bit(ERR_TIMEOUT, 1), 4 * BINS,
+                "timeout of lane 1", cycles);
+    reg_expect(ADDR_STATUS, 32'h1 << (STATUS_BUSY_LSB + 1), 32'h1 << (STATUS_BUSY_LSB + 1),
+               "lane 1 still busy");
+
+    u_lane1.set_clock(1);
+    reg_write(ADDR_LANE_RESET, 32'h0);
+    release_cycle = core_cycle;
+    clear_errors();
+    expect_irq(1'b0, "interrupt cleared after lane 1 recovers");
+    wait_new_lock(release_cycle, 3 * BINS, "lock after lane 1 clock starts");
+    wait_matched(1, 2 * BINS, "second block after lane 1 recovers");
+    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after lane 1 recovers");
+  endtask
+
+  task automatic run_skew();
+    int offsets[BANDS];
+    int cycles;
+    longint release_cycle;
+    logic [31:0] data;
+
+    // six cycles of lane skew with a wide phase wander, for sixteen blocks
+    set_wander(300);
+    offsets = '{0, 6, 3, 6};
+    bring_up(traffic_case, offsets, 1);
+    wait_matched(16, 20 * BINS, "skewed output");
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "locked through the skewed run");
+    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after the skewed run");
+    if (u_monitor.syncs != 1) begin
+      fail($sformatf("skewed output resynchronized %0d times", u_monitor.syncs));
+    end
+
+    // lane 0 loses a sob while the aligner hunts and the others are four cycles late
+    set_wander(150);
+    wait_bin(0, 100);
+    core_rst_n <= 1'b0;
+    u_monitor.resync();
+    offsets = '{0, 4, 4, 4};
+    set_skew(offsets);
+    wait_cycles(20);
+    core_rst_n <= 1'b1;
+    release_cycle = core_cycle;
+    wait_cycles(200);
+    u_lane0.lose_next_sob();
+    wait_new_lock(release_cycle, 4 * BINS, "lock after a failed alignment window");
+
+    // release points stepped across the end of flush, so some sob of lane 0 is lost in it
+    for (int step = 0; step < 8; step++) begin
+      wait_bin(0, 454 + 2 * step);
+      core_rst_n <= 1'b0;
+      u_monitor.resync();
+      wait_bin(0, 494 + 2 * step);
+      core_rst_n <= 1'b1;
+      release_cycle = core_cycle;
+      wait_new_lock(release_cycle, 3 * BINS, $sformatf("lock after release %0d near the sob", step));
+    end
+    reg_expect(ADDR_ERRORS, ERR_ALL, 32'h0, "ERRORS after the alignment cases");
+  endtask
+
+  task automatic run_errors();
+    int offsets[BANDS];
+    longint event_cycle;
+    int cycles;
+
+    load_case(traffic_case);
+    power_up();
+    wait_idle_lanes(2000);
+    expect_commit_idle();
+    check_registers();
+
+    offsets = '{0, 1, 0, 1};
+    configure(3);
+    commit_and_wait(2000);
+    set_skew(offsets);
+    start_feed(0, case_blocks - 1, 1);
+    reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
+    wait_matched(2, 5 * BINS, "output before the faults");
+    expect_irq(1'b0, "no interrupt in clean traffic");
+
+    // misplaced sob on lane 2
+    wait_bin(2, 50);
+    u_lane2.misplace_sob(50);
+    u_monitor.resync();
+    event_cycle = core_cycle;
+    wait_unlocked(BINS, "lock dropped on a misplaced sob");
+    expect_error(ERR_ALL, lane_bit(ERR_MISPLACED, 2), "misplaced sob on lane 2");
+    expect_irq(1'b1, "interrupt for a misplaced sob");
+    wait_new_lock(event_cycle, 3 * BINS, "lock after a misplaced sob");
+    reg_write(ADDR_ERRORS, 32'h0);
+    reg_expect(ADDR_ERRORS, ERR_ALL, lane_bit(ERR_MISPLACED, 2), "ERRORS kept on a write of zeros");
+    reg_write(ADDR_ERRORS, lane_bit(ERR_MISPLACED, 2));
+    reg_expect(ADDR_ERRORS, ERR_ALL, 32'h0, "ERRORS cleared by writing one");
+    expect_irq(1'b0, "interrupt cleared with ERRORS");
+
+    // missing sob on lane 1, first with its interrupt masked
+    reg_write(ADDR_IRQ_ENABLE, ERR_ALL & ~lane_bit(ERR_MISSING, 1));
+    wait_bin(1, 300);
+    u_lane1.lose_next_sob();
+    u_monitor.resync();
+    event_cycle = core_cycle;
+    wait_unlocked(BINS, "lock dropped on a missing sob");
+    expect_error(ERR_ALL, lane_bit(ERR_MISSING, 1), "missing sob on lane 1");
+    expect_irq(1'b0, "missing sob masked");
+    reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
+    expect_irq(1'b1, "interrupt for a missing sob");
+    wait_new_lock(event_cycle, 3 * BINS, "lock after a missing sob");
+    clear_errors();
+    expect_irq(1'b0, "interrupt cleared after the missing sob");
+
+    // lane 0 runs fast until its FIFO overflows
+    wait_bin(0, 20);
+    u_lane0.set_period(core_period_ps - 50);
+    u_monitor.resync();
+    event_cycle = core_cycle;
+    expect_poll(ADDR_ERRORS, lane_bit(ERR_OVERFLOW, 0), lane_bit(ERR_OVERFLOW, 0), 2 * BINS,
+                "overflow of lane 0", cycles);
+    u_lane0.set_period(core_period_ps);
+    reg_expect(ADDR_ERRORS, ERR_ALL & ~lane_bit(ERR_OVERFLOW, 0), 32'h0, "only the overflow bit");
+    expect_irq(1'b1, "interrupt for an overflow");
+    reg_expect(ADDR_STATUS, 32'h1, 32'h0, "lock dropped on an overflow");
+    realign_lane0();
+    event_cycle = core_cycle;
+    clear_errors();
+    wait_new_lock(event_cycle, 3 * BINS, "lock after an overflow");
+    reg_expect(ADDR_ERRORS, ERR_ALL, 32'h0, "ERRORS after the overflow recovery");
+    expect_irq(1'b0, "interrupt cleared after the overflow");
+  endtask
+
   // runs
   initial begin
     int offsets[BANDS];
@@ -617,6 +1114,7 @@ module pnt_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    void'($value$plusargs("case=%s", traffic_case));
     note({"run ", test});
 
     case (test)
@@ -637,6 +1135,12 @@ module pnt_tb;
         commit_second();
         check_whole_case();
       end
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "lane_reset": run_lane_reset();
+      "clock_stop": run_clock_stop();
+      "skew": run_skew();
+      "errors": run_errors();
       default: begin
         fail({"unknown test ", test});
       end

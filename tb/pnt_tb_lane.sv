@@ -32,7 +32,9 @@ module pnt_tb_lane
   // what the pins showed at the last rising edge
   lane_item_t presented;
   longint     edges = 0;
+  longint     popped = 0;
   longint     block_end_cycle[int];
+  longint     block_start_cycle[int];
 
   function automatic void push(lane_item_t item);
     queue.push_back(item);
@@ -81,6 +83,13 @@ module pnt_tb_lane
     return -1;
   endfunction
 
+  function automatic longint start_cycle(int block);
+    if (block_start_cycle.exists(block)) begin
+      return block_start_cycle[block];
+    end
+    return -1;
+  endfunction
+
   function automatic lane_item_t next_item();
     lane_item_t item;
     item = '{valid: 1'b0, sob: 1'b0, data: 32'h0, block: -1, bin: -1};
@@ -88,6 +97,7 @@ module pnt_tb_lane
       stall_cycles--;
     end else if (queue.size() > 0) begin
       item = queue.pop_front();
+      popped++;
     end
 
     // injected sob faults
@@ -140,6 +150,9 @@ module pnt_tb_lane
         fwd_clk = 1'b1;
         presented = item;
         edges++;
+        if (item.valid && item.bin == 0) begin
+          block_start_cycle[item.block] = core_cycle;
+        end
         if (item.valid && item.bin == BINS - 1) begin
           block_end_cycle[item.block] = core_cycle;
         end

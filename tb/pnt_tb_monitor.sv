@@ -41,6 +41,7 @@ module pnt_tb_monitor
   int     cut_by_reset = 0;
   longint match_start[MAX_BLOCKS];
   longint last_start = -1;
+  int     last_index = -1;
 
   function automatic void fail(string message);
     failures++;
@@ -54,9 +55,13 @@ module pnt_tb_monitor
     $readmemh(path, expected, 0, blocks * BLOCK_WORDS - 1);
   endfunction
 
-  // allow the next block to match any expected block, after the test has disturbed lock
+  // After the test has disturbed lock, blocks already scheduled still come out in order, and the
+  // first block after a gap in the output may start anywhere in the case.
+  bit     resync_armed = 0;
+  longint last_end = -2;
+
   function automatic void resync();
-    synced = 0;
+    resync_armed = 1;
   endfunction
 
   function automatic int first_difference(int index);
@@ -71,6 +76,7 @@ module pnt_tb_monitor
   function automatic void block_done();
     int difference;
     int found;
+    int guess;
 
     received++;
     if (expected_blocks == 0) begin
@@ -96,10 +102,12 @@ module pnt_tb_monitor
         end
       end
       if (found < 0) begin
-        difference = first_difference(next_index < expected_blocks ? next_index : 0);
-        fail($sformatf("block matches no expected block (against block %0d: band %0d, bin %0d, got %09h)",
-                       next_index < expected_blocks ? next_index : 0, difference / BINS,
-                       difference % BINS, current[difference]));
+        guess = received - 1;
+        if (guess >= expected_blocks) guess = expected_blocks - 1;
+        difference = first_difference(guess);
+        fail($sformatf("block matches no expected block (against block %0d: band %0d, bin %0d, got %09h, expected %09h)",
+                       guess, difference / BINS, difference % BINS, current[difference],
+                       expected[guess * BLOCK_WORDS + difference]));
         return;
       end
       syncs++;
@@ -108,10 +116,12 @@ module pnt_tb_monitor
       end
     end
 
+    // a looped case starts over at its first block
     matched++;
     match_start[found] = start_cycle;
-    next_index = found + 1;
-    synced = next_index < expected_blocks;
+    last_index = found;
+    next_index = (found + 1) % expected_blocks;
+    synced = 1;
   endfunction
 
   // output rules, sampled on every core edge
@@ -141,6 +151,10 @@ module pnt_tb_monitor
           if (count > 0) begin
             fail($sformatf("out_sob after %0d bins of a block", count));
           end
+          if (resync_armed && core_cycle != last_end + 1) begin
+            synced = 0;
+            resync_armed = 0;
+          end
           count = 0;
           start_cycle = core_cycle;
           last_start = core_cycle;
@@ -157,6 +171,7 @@ module pnt_tb_monitor
           if (count == BINS) begin
             block_done();
             count = 0;
+            last_end = core_cycle;
           end
         end
       end
