@@ -188,16 +188,17 @@ def quiet():
     count = 10
     rng = random.Random(seed)
     tones = pick_tones(rng, 8, TONE_AMPLITUDE)
-    tones = [tone for tone in tones if not any(tone[0] in crossover_bins(k) for k in (1, 2))]
+    tones = [tone for tone in tones if not any(tone[0] in crossover_bins(k) for k in (0, 2))]
     spectra = wideband(rng, count, tones, COMMON_NOISE)
     walks = [random_walk(rng, count, rng.random(), 0.001) for _ in range(BANDS)]
     lo_phases = [[walks[band][block] for band in range(BANDS)] for block in range(count)]
 
-    # crossover 1 silent in blocks 3 to 5, crossover 2 with band noise only in blocks 4 to 6
+    # Crossover 0 is silent in blocks 3 to 5 because its update follows its vectoring most closely.
+    # Crossover 2 has band noise only in blocks 4 to 6.
     silent = range(3, 6)
     noise_only = range(4, 7)
     for block in silent:
-        for position in crossover_bins(1):
+        for position in crossover_bins(0):
             spectra[block][position] = 0j
     for block in noise_only:
         for position in crossover_bins(2):
@@ -206,15 +207,15 @@ def quiet():
     blocks = channelize(rng, spectra, lo_phases, BAND_NOISE)
     for block in silent:
         for j in range(CROSS_BINS):
-            blocks[block][1][STRIDE + j] = (0, 0)
-            blocks[block][2][j] = (0, 0)
+            blocks[block][0][STRIDE + j] = (0, 0)
+            blocks[block][1][j] = (0, 0)
 
     case = Case("quiet", seed, blocks, lo_phases, BASE_CONFIG)
     for block in range(count):
-        case.expected_skips[block] = [False, block in silent, block in noise_only]
+        case.expected_skips[block] = [block in silent, False, block in noise_only]
     pnt_model.check_skips(case.results, case.expected_skips)
     for block in silent:
-        real, imag, _, _, total = case.results[block]["correlation"][1]
+        real, imag, _, _, total = case.results[block]["correlation"][0]
         if (real, imag, total) != (0, 0, CROSS_BINS):
             raise AssertionError(f"quiet block {block}: correlation ({real}, {imag}) over {total} bins")
     return case

@@ -234,6 +234,9 @@ def selftest():
         except AssertionError as error:
             failures += 1
             print(f"FAIL {name}: {error}")
+        except Exception as error:
+            failures += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
 
     def alignment():
         case = gen_cases.build("offsets")
