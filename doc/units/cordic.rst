@@ -159,9 +159,11 @@ output registers.
 
 In synthesis at SS, with 160 ps of uncertainty standing in for skew and OCV
 and inputs arriving 150 ps after the clock, the unit takes about 2,250 cells
-(151 registers) and meets the core_clk period. The two longest stages are a
-micro-rotation (iteration counter, shifter, three-row adder) and the
-leading-zero count from the input ports, both at about 630 ps of logic.
+(151 registers) and meets the core_clk period. The longest stage is a
+micro-rotation (iteration counter, shifter, three-row adder) at about 630 ps
+of logic. The leading-zero count still meets the period with the inputs
+arriving as late as 250 ps after the clock, which leaves room for the
+smoother's select and the wire from the correlators.
 
 Verification
 ------------

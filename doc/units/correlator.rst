@@ -151,7 +151,10 @@ Verification
 ------------
 
 ``tests/unit/correlator/run.sh`` runs the unit testbench in the simulator and
-in Verilator. ``gen_vectors.py`` beside it writes the inputs of every cycle
+in Verilator, after a four-state test of the store wrapper and the macro
+model in the simulator (plain overwrite, data held from one read to the next,
+unknown macro output after a cycle without a read, every word unknown after an
+unknown address or enable). ``gen_vectors.py`` beside it writes the inputs of every cycle
 together with the outputs that ``model/xcorr.py`` expects in that cycle, and
 the testbench compares all outputs in every cycle. The stimulus contains
 blocks back to back (the read of bin 511 and the write of bin 0 one cycle

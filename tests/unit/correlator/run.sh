@@ -8,6 +8,10 @@ seed=${2:-1}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
+# the store's unknown values only show in four states, so this one runs in the simulator alone
+poppy sim rtl/pnt_sram_32x46.sv tb/models/fakeram_32x46.v tests/unit/correlator/pnt_sram_32x46_tb.sv \
+  --top pnt_sram_32x46_tb --seed "$seed"
+
 python3 tests/unit/correlator/gen_vectors.py "$build/vectors.hex" "$seed"
 
 poppy sim -f tests/unit/correlator/files.f "$cells" --top pnt_xcorr_tb --seed "$seed" +vectors="$build/vectors.hex"
