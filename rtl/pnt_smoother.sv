@@ -223,11 +223,27 @@ module pnt_smoother
   assign rd_slot = rd_block[1:0];
   assign output_idle = !running && output_left == '0;
 
-  // the CORDIC answers each pass exactly 20 cycles after its start
+  // correlations of this block seen complete
+  logic [2:0] correlated;
+
+  always_ff @(posedge clk) begin
+    if (rst || time_zero) begin
+      correlated <= '0;
+    end else begin
+      correlated <= correlated | xc_done;
+    end
+  end
+
+  // The schedule counts on the correlators finishing by cycle 8 and on the CORDIC answering each
+  // pass exactly 20 cycles after its start.
   always_ff @(posedge clk) begin
     if (!rst && cordic_done) begin
       assert (|vector_done || |rotate_done)
         else $error("CORDIC done outside the block schedule");
+    end
+    if (!rst && cordic_start && !cordic_mode) begin
+      assert (correlated[vector_select] || xc_done[vector_select])
+        else $error("vectoring started before the correlation was done");
     end
   end
 

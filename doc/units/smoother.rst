@@ -27,7 +27,7 @@ port                           dir    meaning
 ``in_abort``                   in     not used (a cut block never reaches time 0, see below)
 ``locked``                     in     aligner lock
 ``in_block[5:0]``              in     block tag, sampled at time 0
-``xc_done[2:0]``               in     not used; the schedule reads the correlations at cycle 8
+``xc_done[2:0]``               in     checked by an assertion to have come by cycle 8
 ``xc_re``, ``xc_im``           in     correlations, 26-bit signed, valid from cycle 8
 ``xc_count``                   in     bins used by each correlation
 ``cordic_start``               out    one-cycle pulse, registered
@@ -81,7 +81,9 @@ block reaches the pins 255 cycles after time 0, which is 256 cycles after the
 FIFO read of bin 511. The correlations are read straight from the correlators
 at cycle 8 and not registered first, because they only become valid in that
 cycle. The CORDIC's ``done`` is expected exactly 20 cycles after each start,
-and an assertion fires on a ``done`` at any other time.
+and an assertion fires on a ``done`` at any other time. Another assertion
+fires when a vectoring pass starts before its correlator has pulsed
+``xc_done`` for the block.
 
 Output rules
 ~~~~~~~~~~~~
@@ -261,7 +263,8 @@ Verification
 ------------
 
 ``tests/unit/smoother/run.sh`` writes vectors with ``gen_vectors.py`` and runs
-``pnt_smoother_tb`` in the simulator and in Verilator. The testbench drives
+``pnt_smoother_tb`` in the simulator and in Verilator, and then a fault run
+(``+fault``, one expected lag phase off by one LSB) that must fail. The testbench drives
 the smoother together with the real ``pnt_cordic``, so the vectoring results
 come from the CORDIC RTL and the expected results from ``model/cordic.py``
 and ``model/kalman.py``. For each of several hundred blocks it checks, in

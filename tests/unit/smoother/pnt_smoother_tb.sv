@@ -313,6 +313,11 @@ module pnt_smoother_tb;
       expect_words[i] = '0;
     end
 
+    // fault run: one expected lag phase is off by one LSB, which must be reported
+    if ($test$plusargs("fault")) begin
+      vectors[1 + 10 * WORDS + 14] ^= 32'd1;
+    end
+
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst = 1'b0;
