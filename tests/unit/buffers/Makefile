@@ -12,7 +12,8 @@ BUFFER_FILES := rtl/pnt_pkg.sv rtl/pnt_clock_gate.sv rtl/pnt_sram_256x128.sv rtl
 ROTATOR_FILES := rtl/pnt_pkg.sv rtl/pnt_rotator.sv tests/unit/buffers/rotator_tb.sv
 OUTPUT_FILES := rtl/pnt_pkg.sv rtl/pnt_output.sv tests/unit/buffers/output_tb.sv
 
-BUFFER_PASS := "+seed=1" "+seed=2 +stall=60" "+seed=3 +abort=6 +blocks=14" "+stall=0 +sweep +blocks=16"
+BUFFER_PASS := "+seed=1" "+seed=2 +stall=60" "+seed=3 +abort=6 +blocks=14" "+stall=0 +sweep +blocks=16" \
+  "+seed=4 +reset"
 BUFFER_FAIL := "+misuse=start" "+misuse=slot" "+misuse=index"
 OUTPUT_PASS := "+seed=1"
 OUTPUT_FAIL := "+misuse=skew"

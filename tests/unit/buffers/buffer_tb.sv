@@ -11,6 +11,7 @@ module buffer_tb;
   int          abort_block;
   bit          phase_sweep;
   string       misuse;
+  bit          core_reset;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -18,6 +19,9 @@ module buffer_tb;
     if (!$value$plusargs("blocks=%d", blocks)) blocks = 12;
     if (!$value$plusargs("abort=%d", abort_block)) abort_block = -1;
     phase_sweep = $test$plusargs("sweep");
+
+    // a reset in mid-playback, and a playback that starts in the first cycle after it
+    core_reset = $test$plusargs("reset");
 
     // schedule faults that the buffer's own assertions must catch
     if (!$value$plusargs("misuse=%s", misuse)) misuse = "";
@@ -83,6 +87,7 @@ module buffer_tb;
   task automatic send_block(input int number, input int cut);
     for (int j = 0; j < 512; j++) begin
       while ($urandom_range(99) < stall_percent) @(negedge clk);
+      if (rst) return;
       if (j == cut) begin
         in_abort = 1'b1;
         @(negedge clk);
@@ -130,6 +135,15 @@ module buffer_tb;
       end
       send_block(n, -1);
 
+      // a block cut by reset is sent again once the playback after the reset is over
+      if (last_complete != n) begin
+        last_complete = -10;
+        wait (!rst);
+        repeat (600) @(negedge clk);
+        n--;
+        continue;
+      end
+
       // gaps of 0, 1, 2 and 3 cycles put rd_start on every phase of the frame
       if (phase_sweep) repeat (n % 4) @(negedge clk);
     end
@@ -137,23 +151,54 @@ module buffer_tb;
   end
 
   // playback requests
+  int write_phase [2] = '{-1, -1};
+  int write_count [2][256];
   int early_start_cycle = -100;
+  int reset_cycle = -100;
+  int reset_left = 0;
+  int reset_block = -1;
+  int resets_done = 0;
+
+  task automatic start_playback(input int number);
+    rd_start = 1'b1;
+    rd_slot  = 2'(number);
+    start_phases[cycle % 4]++;
+    played_blocks++;
+    for (int j = 0; j < 512; j++) begin
+      expect_bin[cycle + BUFFER_LATENCY + j] = block_data[number][j];
+      expect_sob[cycle + BUFFER_LATENCY + j] = (j == 0);
+    end
+  endtask
 
   always @(negedge clk) begin
     rd_start = 1'b0;
-    if (cycle == early_start_cycle) rd_start = 1'b1;
-    if (pending_start_cycle.size() > 0 && pending_start_cycle[0] == cycle) begin
-      int number;
-      number = pending_start_block.pop_front();
-      void'(pending_start_cycle.pop_front());
-      rd_start = 1'b1;
-      rd_slot  = 2'(number);
-      start_phases[cycle % 4]++;
-      played_blocks++;
-      if (misuse == "start" && played_blocks == 2) early_start_cycle = cycle + 300;
-      for (int j = 0; j < 512; j++) begin
-        expect_bin[cycle + BUFFER_LATENCY + j] = block_data[number][j];
-        expect_sob[cycle + BUFFER_LATENCY + j] = (j == 0);
+    if (reset_left > 0) begin
+      reset_left--;
+      if (reset_left == 0) begin
+        rst = 1'b0;
+        start_playback(reset_block);
+        resets_done++;
+      end
+    end
+    else if (cycle == reset_cycle) begin
+      rst = 1'b1;
+      reset_left = 3;
+      reset_block = last_complete;
+      expect_bin.delete();
+      expect_sob.delete();
+      pending_start_cycle.delete();
+      pending_start_block.delete();
+
+      // the frame starts again after a reset
+      write_phase = '{-1, -1};
+    end
+    else begin
+      if (cycle == early_start_cycle) rd_start = 1'b1;
+      if (pending_start_cycle.size() > 0 && pending_start_cycle[0] == cycle) begin
+        void'(pending_start_cycle.pop_front());
+        start_playback(pending_start_block.pop_front());
+        if (misuse == "start" && played_blocks == 2) early_start_cycle = cycle + 300;
+        if (core_reset && resets_done == 0 && played_blocks == 4) reset_cycle = cycle + 100;
       end
     end
   end
@@ -179,8 +224,6 @@ module buffer_tb;
   end
 
   // macro pins: fixed write phase per macro, and every word rewritten
-  int write_phase [2] = '{-1, -1};
-  int write_count [2][256];
 
   task automatic check_macro(input int macro, input logic read, input logic write, input logic [7:0] address);
     if (read === 1'b1 && write === 1'b1) begin
@@ -222,6 +265,10 @@ module buffer_tb;
       $display("some word was written fewer than twice");
     end
     if (played_blocks == 0) errors++;
+    if (core_reset && resets_done != 1) begin
+      errors++;
+      $display("the reset in mid-playback did not happen");
+    end
     if (phase_sweep && (start_phases[0] == 0 || start_phases[1] == 0 || start_phases[2] == 0 ||
                         start_phases[3] == 0)) begin
       errors++;
