@@ -271,12 +271,30 @@ def selftest():
     return 1 if failures else 0
 
 
+def print_results(name):
+    import gen_cases
+
+    case = gen_cases.build(name)
+    print("block  k  count  re        im        angle  mag     shift  skip  lag     theta")
+    for result in case.results:
+        for k in range(CROSSOVERS):
+            real, imag, _, _, count = result["correlation"][k]
+            angle, mag, shift, _ = result["measurement"][k]
+            print(f"{result['block']:5d}  {k}  {count:5d}  {real:8d}  {imag:8d}  {angle:04x}   {mag:05x}   "
+                  f"{shift:5d}  {int(result['skipped'][k]):4d}  {result['lag_phase'][k]:06x}  "
+                  f"{result['theta'][k]:06x}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--selftest", action="store_true", help="check the model's properties")
+    parser.add_argument("--results", metavar="CASE", help="print the per-block results of a case")
     arguments = parser.parse_args()
     if arguments.selftest:
         return selftest()
+    if arguments.results:
+        print_results(arguments.results)
+        return 0
     parser.print_help()
     return 0
 
