@@ -62,15 +62,24 @@ module pnt_xcorr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      a_write <= upper_window;
-      a_first <= in_index == 9'd480;
-      a_last <= in_index == 9'd511 && collecting;
-      a_tag <= in_block;
-      a_address <= in_index[4:0];
-      a_bin <= upper_window ? upper_bin : lower_bin;
-    end
+  // The data registers of each stage are clocked only when a bin enters the
+  // stage, and the valid bits beside them run on the free clock.
+  logic stage_a_clk;
+
+  pnt_clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (stage_a_clk)
+  );
+
+  always_ff @(posedge stage_a_clk) begin
+    a_write <= upper_window;
+    a_first <= in_index == 9'd480;
+    a_last <= in_index == 9'd511 && collecting;
+    a_tag <= in_block;
+    a_address <= in_index[4:0];
+    a_bin <= upper_window ? upper_bin : lower_bin;
   end
 
   // stage B, shift setting
@@ -95,15 +104,22 @@ module pnt_xcorr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_valid) begin
-      b_write <= a_write;
-      b_first <= a_first;
-      b_last <= a_last;
-      b_tag <= a_tag;
-      b_address <= a_address;
-      b_bin <= a_bin;
-    end
+  logic stage_b_clk;
+
+  pnt_clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clk)
+  );
+
+  always_ff @(posedge stage_b_clk) begin
+    b_write <= a_write;
+    b_first <= a_first;
+    b_last <= a_last;
+    b_tag <= a_tag;
+    b_address <= a_address;
+    b_bin <= a_bin;
   end
 
   // stage C, rounding to 10 bits
@@ -139,16 +155,23 @@ module pnt_xcorr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b_valid) begin
-      c_write <= b_write;
-      c_first <= b_first;
-      c_last <= b_last;
-      c_tag <= b_tag;
-      c_address <= b_address;
-      c_i <= rounded_i;
-      c_q <= rounded_q;
-    end
+  logic stage_c_clk;
+
+  pnt_clock_gate u_stage_c_gate (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_c_clk)
+  );
+
+  always_ff @(posedge stage_c_clk) begin
+    c_write <= b_write;
+    c_first <= b_first;
+    c_last <= b_last;
+    c_tag <= b_tag;
+    c_address <= b_address;
+    c_i <= rounded_i;
+    c_q <= rounded_q;
   end
 
   // stage D, power of the rounded bin, also the store's write word
@@ -175,16 +198,23 @@ module pnt_xcorr (
   assign square_i = c_i * c_i;
   assign square_q = c_q * c_q;
 
-  always_ff @(posedge clk) begin
-    if (c_valid) begin
-      d_write <= c_write;
-      d_first <= c_first;
-      d_last <= c_last;
-      d_tag <= c_tag;
-      d_power <= square_i + square_q;
-      d_i <= c_i;
-      d_q <= c_q;
-    end
+  logic stage_d_clk;
+
+  pnt_clock_gate u_stage_d_gate (
+    .clk         (clk),
+    .enable      (c_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_d_clk)
+  );
+
+  always_ff @(posedge stage_d_clk) begin
+    d_write <= c_write;
+    d_first <= c_first;
+    d_last <= c_last;
+    d_tag <= c_tag;
+    d_power <= square_i + square_q;
+    d_i <= c_i;
+    d_q <= c_q;
   end
 
   // store requests
@@ -257,26 +287,33 @@ module pnt_xcorr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lower_token) begin
-      e_first <= d_first;
-      e_last <= d_last;
-      e_used <= stored_match;
-      if (stored_match) begin
-        e_ii <= d_i * stored_i;
-        e_qq <= d_q * stored_q;
-        e_iq <= d_i * stored_q;
-        e_qi <= d_q * stored_i;
-        e_pa <= d_power;
-        e_pb <= stored_power;
-      end else begin
-        e_ii <= '0;
-        e_qq <= '0;
-        e_iq <= '0;
-        e_qi <= '0;
-        e_pa <= '0;
-        e_pb <= '0;
-      end
+  logic stage_e_clk;
+
+  pnt_clock_gate u_stage_e_gate (
+    .clk         (clk),
+    .enable      (lower_token),
+    .test_enable (scan_en),
+    .gated_clk   (stage_e_clk)
+  );
+
+  always_ff @(posedge stage_e_clk) begin
+    e_first <= d_first;
+    e_last <= d_last;
+    e_used <= stored_match;
+    if (stored_match) begin
+      e_ii <= d_i * stored_i;
+      e_qq <= d_q * stored_q;
+      e_iq <= d_i * stored_q;
+      e_qi <= d_q * stored_i;
+      e_pa <= d_power;
+      e_pb <= stored_power;
+    end else begin
+      e_ii <= '0;
+      e_qq <= '0;
+      e_iq <= '0;
+      e_qi <= '0;
+      e_pa <= '0;
+      e_pb <= '0;
     end
   end
 
@@ -319,21 +356,34 @@ module pnt_xcorr (
     if (rst) begin
       finished <= 1'b0;
       xc_done <= 1'b0;
+    end else begin
+      finished <= e_valid && e_last;
+      xc_done <= finished;
+    end
+  end
+
+  logic result_clk;
+
+  pnt_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (finished || rst),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (rst) begin
       xc_re <= '0;
       xc_im <= '0;
       xc_pa <= '0;
       xc_pb <= '0;
       xc_count <= '0;
     end else begin
-      finished <= e_valid && e_last;
-      xc_done <= finished;
-      if (finished) begin
-        xc_re <= sum_re;
-        xc_im <= sum_im;
-        xc_pa <= sum_pa;
-        xc_pb <= sum_pb;
-        xc_count <= sum_count;
-      end
+      xc_re <= sum_re;
+      xc_im <= sum_im;
+      xc_pa <= sum_pa;
+      xc_pb <= sum_pb;
+      xc_count <= sum_count;
     end
   end
 
