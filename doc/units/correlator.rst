@@ -132,18 +132,24 @@ reset.
 Clock gating
 ------------
 
-The accumulators are clocked through ``pnt_clock_gate`` only in cycles in
-which a lower bin leaves stage E, which covers both the restart at bin 480
-and every addition. For the 480 cycles of each block outside the lower
-crossover, and during stalls, they are not clocked. ``scan_en`` opens the gate
-for scan shift.
+Every group of data registers is clocked through its own ``pnt_clock_gate``,
+so it only takes a clock edge when it has something to load. The five stage
+registers are enabled by the valid bit of the bin that enters them, the
+accumulators by a lower bin leaving stage E (which covers both the restart at
+bin 480 and every addition), and the results by bin 511 leaving the
+accumulators or by reset. The valid bits, the store requests and the
+``xc_done`` pulse run on the free clock. Outside the two crossovers, and
+during stalls, only those few registers are clocked. ``scan_en`` opens every
+gate for scan shift.
 
 Size and timing
 ---------------
 
 In synthesis at SS, with 160 ps of uncertainty standing in for skew and OCV
-and inputs arriving 150 ps after the clock, a correlator takes about 3,900
-cells, 579 of them registers, besides its macro. The longest stages are the
+and inputs arriving 150 ps after the clock, a correlator takes about 3,500
+cells, 579 of them registers and seven clock gates, besides its macro.
+Clocking the stages through gates instead of load enables saved about 370
+cells. The longest stages are the
 10 by 10 products after the store, the power of the rounded bin and the
 accumulate loop, each at about 630 ps of logic.
 
