@@ -6,15 +6,22 @@
     "rtl/pnt_clock_gate.sv",
     "rtl/pnt_sram_32x46.sv",
     "rtl/pnt_sram_256x128.sv",
+    "rtl/pnt_reset_sequencer.sv",
     "rtl/pnt_reset.sv",
     "rtl/pnt_rx_lane.sv",
     "rtl/pnt_align.sv",
+    "rtl/pnt_xcorr_round.sv",
     "rtl/pnt_xcorr.sv",
     "rtl/pnt_cordic.sv",
+    "rtl/pnt_smoother_multiplier.sv",
+    "rtl/pnt_smoother_divider.sv",
+    "rtl/pnt_smoother_filter.sv",
     "rtl/pnt_smoother.sv",
     "rtl/pnt_block_buffer.sv",
     "rtl/pnt_rotator.sv",
     "rtl/pnt_output.sv",
+    "rtl/pnt_regs_commit.sv",
+    "rtl/pnt_regs_status.sv",
     "rtl/pnt_regs.sv",
     "rtl/pnt.sv"
   ],
@@ -66,6 +73,12 @@
   "bench": {
     "top": "pnt_tb",
     "files": [
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_32x46.v",
+      "tb/pnt_tb_pkg.sv",
+      "tb/pnt_tb_lane.sv",
+      "tb/pnt_tb_apb.sv",
+      "tb/pnt_tb_monitor.sv",
       "tb/pnt_tb.sv"
     ],
     "inc": [],
@@ -74,7 +87,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=offsets",
+      "+test=quiet",
+      "+test=commit",
+      "+test=saturate",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=lane_reset",
+      "+test=clock_stop",
+      "+test=skew",
+      "+test=errors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -339,6 +339,8 @@ module pnt
   assign out3_data = out_data[3];
 
   // register file, configuration commit and status transfer
+  // The rotators sample their enable at their own input sob, six cycles after rd_start, so the
+  // rotator settings of a commit switch on rd_start of the block that takes them.
   pnt_regs u_regs (
     .apb_clk           (apb_clk),
     .apb_rst           (apb_rst),
@@ -363,7 +365,7 @@ module pnt
     .cfg_ready         (cfg_ready),
     .in_sob_locked     (in_valid & in_sob & locked),
     .evt_t0            (evt_t0),
-    .out_sob           (out_valid & out_sob),
+    .out_sob           (rd_start),
     .in_block          (in_block),
     .rd_block          (rd_block),
     .locked            (locked),
