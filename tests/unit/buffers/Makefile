@@ -18,14 +18,15 @@ BUFFER_FAIL := "+misuse=start" "+misuse=slot" "+misuse=index"
 OUTPUT_PASS := "+seed=1"
 OUTPUT_FAIL := "+misuse=skew"
 
-# run COMMAND, expect BENCH PASS (pass) or a failure (fail)
+# run NAME, COMMAND, ARGUMENTS: expect BENCH PASS (pass), or a failure with MESSAGE in the log (fail)
 define run
 	@cd $(ROOT) && for args in $(3); do \
 	  log=$(BUILD)/$(1)_$$(echo $$args | tr -c 'a-z0-9=\n' '_').log; \
 	  $(2) $$args > $$log 2>&1; status=$$?; \
 	  last=$$(grep -v -e '^- ' -e '^ *$$' $$log | tail -n 1); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; else result=fail; fi; \
-	  if [ $$result = $(4) ]; then echo "ok    $(1) $$args ($$result as expected)"; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=pass; \
+	  elif grep -q "$(5)" $$log; then result=fail; else result="fail without the message '$(5)'"; fi; \
+	  if [ "$$result" = $(4) ]; then echo "ok    $(1) $$args ($$result as expected)"; \
 	  else echo "WRONG $(1) $$args ($$result, $(4) expected, see $$log)"; echo $(1) >> $(BUILD)/wrong; fi; \
 	done
 endef
@@ -42,10 +43,10 @@ vectors:
 
 simulator: vectors
 	$(call run,sim_buffer,$(SIM_RUN) $(BUFFER_FILES) --top buffer_tb --seed 1,$(BUFFER_PASS),pass)
-	$(call run,sim_buffer,$(SIM_RUN) $(BUFFER_FILES) --top buffer_tb --seed 1,$(BUFFER_FAIL),fail)
+	$(call run,sim_buffer,$(SIM_RUN) $(BUFFER_FILES) --top buffer_tb --seed 1,$(BUFFER_FAIL),fail,pnt_block_buffer: )
 	$(call run,sim_rotator,$(SIM_RUN) $(ROTATOR_FILES) --top rotator_tb --seed 1 +vectors=$(BUILD),"",pass)
 	$(call run,sim_output,$(SIM_RUN) $(OUTPUT_FILES) --top output_tb --seed 1,$(OUTPUT_PASS),pass)
-	$(call run,sim_output,$(SIM_RUN) $(OUTPUT_FILES) --top output_tb --seed 1,$(OUTPUT_FAIL),fail)
+	$(call run,sim_output,$(SIM_RUN) $(OUTPUT_FILES) --top output_tb --seed 1,$(OUTPUT_FAIL),fail,pnt_output: )
 
 $(BUILD)/%/bench: vectors
 	@cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top $*_tb $($(shell echo $* | tr a-z A-Z)_FILES) \
@@ -53,10 +54,10 @@ $(BUILD)/%/bench: vectors
 
 verilator: $(BUILD)/buffer/bench $(BUILD)/rotator/bench $(BUILD)/output/bench
 	$(call run,verilator_buffer,$(BUILD)/buffer/bench,$(BUFFER_PASS),pass)
-	$(call run,verilator_buffer,$(BUILD)/buffer/bench,$(BUFFER_FAIL),fail)
+	$(call run,verilator_buffer,$(BUILD)/buffer/bench,$(BUFFER_FAIL),fail,pnt_block_buffer: )
 	$(call run,verilator_rotator,$(BUILD)/rotator/bench +vectors=$(BUILD),"",pass)
 	$(call run,verilator_output,$(BUILD)/output/bench,$(OUTPUT_PASS),pass)
-	$(call run,verilator_output,$(BUILD)/output/bench,$(OUTPUT_FAIL),fail)
+	$(call run,verilator_output,$(BUILD)/output/bench,$(OUTPUT_FAIL),fail,pnt_output: )
 
 clean:
 	rm -rf $(BUILD)
