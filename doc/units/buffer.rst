@@ -119,13 +119,14 @@ Slot timing
 -----------
 
 A playback must never see a word that is still being written, and never a
-word of a newer block. Block n is written into its slot while it arrives and
-its last word is in the macro four cycles after its bin 511 (T0(n)). It is
-played back from T0(n+1) + 247, where the schedule issues ``rd_start`` at
-T0(n+1) + 246, and the last read is issued by T0(n+1) + 756. During that
-time blocks n+2 and n+3 are written into the two other slots. The next write
-into slot n mod 4 is block n+4, which starts after T0(n+3), at least
-T0(n+1) + 1025. Input stalls only widen these gaps.
+word of a newer block. Block n is written into its slot while it arrives,
+and its last word is in the macro at the latest four cycles after its bin
+511, which is presented at T0(n). The schedule issues its ``rd_start`` at
+T0(n+1) + 246, at least 758 cycles later, and its reads reach the macros
+from T0(n+1) + 247 to at most T0(n+1) + 756. During that time blocks n+2
+and n+3 are written into two other slots. The next write into slot n mod 4
+belongs to block n+4, whose first bin comes after T0(n+3), that is at
+T0(n+1) + 1025 or later. Input stalls only widen these gaps.
 
 After an abort the block tag does not move back, so the next block after a
 lost lock goes into the aborted block's slot or the following one, never
