@@ -124,9 +124,30 @@ module pnt_smoother
 
   // The correlations are only valid from cycle 8, the cycle of the first start, so they are
   // selected here and not registered.
-  assign cordic_re = xc_re[vector_select];
-  assign cordic_im = xc_im[vector_select];
-  assign cordic_angle = st_theta[rotate_select][23:8];
+  always_comb begin
+    case (vector_select)
+      2'd1: begin
+        cordic_re = xc_re[1];
+        cordic_im = xc_im[1];
+      end
+      2'd2: begin
+        cordic_re = xc_re[2];
+        cordic_im = xc_im[2];
+      end
+      default: begin
+        cordic_re = xc_re[0];
+        cordic_im = xc_im[0];
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (rotate_select)
+      2'd2: cordic_angle = st_theta[2][23:8];
+      2'd3: cordic_angle = st_theta[3][23:8];
+      default: cordic_angle = st_theta[1][23:8];
+    endcase
+  end
 
   // Skip rule: no bins, a magnitude that no nonzero correlation gives, or |C| at or under the
   // floor. The magnitude test uses |C| times the CORDIC gain, as the floor setting does.
@@ -163,8 +184,6 @@ module pnt_smoother
   end
 
   // filters
-  logic filter_busy;
-
   pnt_smoother_filter u_filter (
     .clk             (clk),
     .rst             (rst),
@@ -176,10 +195,8 @@ module pnt_smoother
     .shift           (st_shift),
     .skip            (st_skipped),
     .cfg_n0          (cfg_n0),
-    .cfg_floor       (cfg_floor),
     .cfg_q_phase     (cfg_q_phase),
     .cfg_q_step      (cfg_q_step),
-    .busy            (filter_busy),
     .lag_phase       (st_phase),
     .theta           (st_theta)
   );
@@ -242,7 +259,7 @@ module pnt_smoother
         else $error("CORDIC done outside the block schedule");
     end
     if (!rst && cordic_start && !cordic_mode) begin
-      assert (correlated[vector_select] || xc_done[vector_select])
+      assert (|((correlated | xc_done) & (3'b001 << vector_select)))
         else $error("vectoring started before the correlation was done");
     end
   end

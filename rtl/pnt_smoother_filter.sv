@@ -13,10 +13,8 @@ module pnt_smoother_filter (
   input  logic [2:0][4:0]  shift,
   input  logic [2:0]       skip,
   input  logic [31:0]      cfg_n0,
-  input  logic [31:0]      cfg_floor,
   input  logic [31:0]      cfg_q_phase,
   input  logic [31:0]      cfg_q_step,
-  output logic             busy,
   output logic [2:0][23:0] lag_phase,
   output logic [3:1][23:0] theta
 );
@@ -69,6 +67,7 @@ module pnt_smoother_filter (
   endfunction
 
   // sequence
+  logic       busy;
   logic [5:0] step;
   logic [1:0] crossover;
 
@@ -103,19 +102,62 @@ module pnt_smoother_filter (
   logic [2:0][31:0] p01;
   logic [2:0][31:0] p11;
 
+  // state and measurement of the crossover being updated
   logic [23:0] phase_now;
   logic [23:0] step_now;
   logic [23:0] lag_now;
   logic [31:0] p00_now;
   logic [31:0] p01_now;
   logic [31:0] p11_now;
+  logic [15:0] angle_now;
+  logic [19:0] mag_now;
+  logic [4:0]  shift_now;
+  logic        skip_now;
+  logic [23:0] band_before;
 
-  assign phase_now = phase[crossover];
-  assign step_now = phase_step[crossover];
-  assign lag_now = lag_phase[crossover];
-  assign p00_now = p00[crossover];
-  assign p01_now = p01[crossover];
-  assign p11_now = p11[crossover];
+  always_comb begin
+    case (crossover)
+      2'd1: begin
+        phase_now = phase[1];
+        step_now = phase_step[1];
+        lag_now = lag_phase[1];
+        p00_now = p00[1];
+        p01_now = p01[1];
+        p11_now = p11[1];
+        angle_now = angle[1];
+        mag_now = mag[1];
+        shift_now = shift[1];
+        skip_now = skip[1];
+        band_before = theta[1];
+      end
+      2'd2: begin
+        phase_now = phase[2];
+        step_now = phase_step[2];
+        lag_now = lag_phase[2];
+        p00_now = p00[2];
+        p01_now = p01[2];
+        p11_now = p11[2];
+        angle_now = angle[2];
+        mag_now = mag[2];
+        shift_now = shift[2];
+        skip_now = skip[2];
+        band_before = theta[2];
+      end
+      default: begin
+        phase_now = phase[0];
+        step_now = phase_step[0];
+        lag_now = lag_phase[0];
+        p00_now = p00[0];
+        p01_now = p01[0];
+        p11_now = p11[0];
+        angle_now = angle[0];
+        mag_now = mag[0];
+        shift_now = shift[0];
+        skip_now = skip[0];
+        band_before = '0;
+      end
+    endcase
+  end
 
   // temporaries of one update
   logic signed [35:0] lag_sum;
@@ -162,10 +204,10 @@ module pnt_smoother_filter (
       divider_low = 24'hFF_FFFF;
       divider_divisor = total_normal;
     end else begin
-      divider_start = at[STEP_CROSS_COVARIANCE] && !skip[crossover];
+      divider_start = at[STEP_CROSS_COVARIANCE] && !skip_now;
       divider_remainder = {15'd0, n0_normal[31:15]};
       divider_low = {n0_normal[14:0], 9'd0};
-      divider_divisor = {12'd0, mag[crossover]};
+      divider_divisor = {12'd0, mag_now};
     end
   end
 
@@ -313,7 +355,7 @@ module pnt_smoother_filter (
         add_b = 36'(step_now);
       end
       at[STEP_INNOVATION]: begin
-        add_a = 36'({angle[crossover], 8'd0});
+        add_a = 36'({angle_now, 8'd0});
         add_b = ~36'(phase_now);
         carry = 1'b1;
       end
@@ -352,7 +394,7 @@ module pnt_smoother_filter (
         carry = !correction_round;
       end
       at[STEP_BAND_SUM]: begin
-        add_a = (crossover == 2'd0) ? '0 : 36'(theta[crossover]);
+        add_a = 36'(band_before);
         add_b = 36'(lag_now);
       end
       default: begin
@@ -382,11 +424,11 @@ module pnt_smoother_filter (
     end
     if (at[STEP_CROSS_COVARIANCE]) begin
       cross_sum <= sum;
-      skipping <= skip[crossover];
+      skipping <= skip_now;
     end
     if (at[STEP_COVARIANCE_SUM]) begin
       variance_sum <= sum;
-      variance_exponent <= 7'(shift[crossover]) + 7'sd2 - 7'(n0_shift);
+      variance_exponent <= 7'(shift_now) + 7'sd2 - 7'(n0_shift);
     end
     if (at[STEP_STEP_VARIANCE]) begin
       lag_covariance <= signed'(lag_clamped);
@@ -420,6 +462,10 @@ module pnt_smoother_filter (
   end
 
   // state
+  logic [2:0] chosen;
+
+  assign chosen = {crossover == 2'd2, crossover == 2'd1, crossover == 2'd0};
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       phase <= '0;
@@ -429,29 +475,33 @@ module pnt_smoother_filter (
       p01 <= '0;
       p11 <= {3{START_STEP_VARIANCE}};
     end else begin
-      if (at[STEP_PHASE_VARIANCE] || at[STEP_P00_CORRECT]) begin
-        p00[crossover] <= sum_unsigned;
-      end
-      if (at[STEP_STEP_VARIANCE] || at[STEP_P11_CORRECT]) begin
-        p11[crossover] <= sum_unsigned;
-      end
-      if (at[STEP_STEP_VARIANCE]) begin
-        p01[crossover] <= cross_clamped;
-      end
-      if (at[STEP_P01_CORRECT]) begin
-        p01[crossover] <= sum_signed;
-      end
-      if (at[STEP_PHASE_PREDICT]) begin
-        lag_phase[crossover] <= phase_now;
-      end
-      if (at[STEP_PHASE_PREDICT] || at[STEP_PHASE_CORRECT]) begin
-        phase[crossover] <= sum[23:0];
-      end
-      if (at[STEP_STEP_CORRECT]) begin
-        phase_step[crossover] <= sum[23:0];
-      end
-      if (at[STEP_LAG_CORRECT]) begin
-        lag_phase[crossover] <= sum[23:0];
+      for (int k = 0; k < 3; k++) begin
+        if (chosen[k]) begin
+          if (at[STEP_PHASE_VARIANCE] || at[STEP_P00_CORRECT]) begin
+            p00[k] <= sum_unsigned;
+          end
+          if (at[STEP_STEP_VARIANCE] || at[STEP_P11_CORRECT]) begin
+            p11[k] <= sum_unsigned;
+          end
+          if (at[STEP_STEP_VARIANCE]) begin
+            p01[k] <= cross_clamped;
+          end
+          if (at[STEP_P01_CORRECT]) begin
+            p01[k] <= sum_signed;
+          end
+          if (at[STEP_PHASE_PREDICT]) begin
+            lag_phase[k] <= phase_now;
+          end
+          if (at[STEP_PHASE_PREDICT] || at[STEP_PHASE_CORRECT]) begin
+            phase[k] <= sum[23:0];
+          end
+          if (at[STEP_STEP_CORRECT]) begin
+            phase_step[k] <= sum[23:0];
+          end
+          if (at[STEP_LAG_CORRECT]) begin
+            lag_phase[k] <= sum[23:0];
+          end
+        end
       end
     end
   end
@@ -460,7 +510,11 @@ module pnt_smoother_filter (
     if (rst) begin
       theta <= '0;
     end else if (at[STEP_BAND_SUM]) begin
-      theta[crossover + 2'd1] <= sum[23:0];
+      for (int k = 0; k < 3; k++) begin
+        if (chosen[k]) begin
+          theta[k + 1] <= sum[23:0];
+        end
+      end
     end
   end
 
