@@ -16,3 +16,7 @@ PNR_LOG = -log
 
 # pictures need the GUI build of OpenROAD, which draws off screen
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# four-state simulation of the unit and own testbenches: SIM_RUN FILES --top TOP --seed N
+SIM ?= poppy
+SIM_RUN = $(SIM) sim
