@@ -177,5 +177,6 @@ result, and thousands of random values in both modes. Passes follow each
 other with gaps of 0 to 15 cycles, some are started on top of an abandoned
 pass, and the inputs change right after ``start``. Every output is checked
 in every cycle, including its hold value, and after a reset in mid-pass.
-``tests/unit/cordic/run.sh`` runs the testbench in the simulator and in
-Verilator.
+``make -C tests/unit/cordic`` runs the testbench in the four-state simulator
+and in Verilator, and once more with one expected result spoiled, a run that
+must fail.

@@ -156,16 +156,20 @@ accumulate loop, each at about 630 ps of logic.
 Verification
 ------------
 
-``tests/unit/correlator/run.sh`` runs the unit testbench in the simulator and
-in Verilator, after a four-state test of the store wrapper and the macro
-model in the simulator (plain overwrite, data held from one read to the next,
-unknown macro output after a cycle without a read, every word unknown after an
-unknown address or enable). ``gen_vectors.py`` beside it writes the inputs of every cycle
-together with the outputs that ``model/xcorr.py`` expects in that cycle, and
-the testbench compares all outputs in every cycle. The stimulus contains
-blocks back to back (the read of bin 511 and the write of bin 0 one cycle
-apart), blocks with random and long stalls, every shift value with changes at
-the sob, full-scale bins that saturate at shift 0, blocks abandoned in the
-upper crossover, in the lower crossover and at bin 511, blocks whose upper
-bins were never written or only partly (counts 0 and 22), and resets in
-mid-block and in the tail, each followed by a block from the next cycle.
+``make -C tests/unit/correlator`` runs the unit testbench in the four-state
+simulator and in Verilator, then once more with one expected count spoiled, a
+run that must fail. It starts with a four-state test of the store wrapper and
+the macro model in the simulator: plain overwrite, data held from one read to
+the next, unknown macro output after a cycle without a read, and every word
+unknown after an unknown address or enable.
+
+``gen_vectors.py`` writes the inputs of every cycle together with the
+outputs that ``model/xcorr.py`` expects in that cycle, and the testbench
+compares all outputs in every cycle. The stimulus contains blocks back to
+back (the read of bin 511 and the write of bin 0 one cycle apart), blocks
+with random and long stalls, every shift value with changes at the sob,
+full-scale bins that saturate at shift 0, blocks abandoned in the upper
+crossover, in the lower crossover and at bin 511, blocks whose upper bins
+were never written or only partly (counts 0 and 22), and resets in mid-block
+and in the tail, each followed by a block from the next cycle. The store's
+assertion is live throughout.

@@ -101,6 +101,10 @@ module pnt_cordic_tb;
         @(negedge clk);
       end
 
+      // the fault run spoils one expected result to show that the check works
+      if ($test$plusargs("fault") && n == 100) begin
+        v[v[164] ? 28 : 52] = !v[v[164] ? 28 : 52];
+      end
       if (v[164]) begin
         expect_cos = v[28 +: COEF_WIDTH];
         expect_sin = v[12 +: COEF_WIDTH];

@@ -50,6 +50,11 @@ module pnt_xcorr_tb;
       v = vectors[t];
       @(negedge clk);
 
+      // the fault run spoils one expected count to show that the check works
+      if ($test$plusargs("fault") && v[120]) begin
+        v[0] = !v[0];
+      end
+
       // outputs of this cycle
       if (t > 0) begin
         if (xc_done !== v[120] || xc_re !== v[92 +: 26] || xc_im !== v[64 +: 26]
