@@ -2,9 +2,9 @@
 // While unlocked it drops bins from every lane until a sob is at each head and
 // locks when all four sobs show within a 12-cycle window. Once locked it reads
 // all four lanes in every cycle in which all have data, counts the bin index and
-// drops lock on any sob, overflow or starvation error. After a failed window or
-// an error it stops reading until every lane has overflowed, so each FIFO sheds
-// its backlog, and drains the lanes empty before it hunts again.
+// drops lock on any error or busy lane. After a failed window or a lost lock it
+// stops reading until every lane has overflowed, so each FIFO sheds its
+// backlog, and drains the lanes empty before it hunts again.
 module pnt_align (
   input  logic             clk,
   input  logic             rst,
@@ -60,14 +60,28 @@ module pnt_align (
   assign all_avail = &lane_avail;
 
   // hunt
+  logic all_sob;
   logic window_open;
+  logic lock_pending;
   logic lock_now;
   logic window_failed;
 
+  assign all_sob       = &(lane_avail & head_sob);
   assign window_open   = |(lane_avail & head_sob);
-  assign lock_now      = state == HUNT && &(lane_avail & head_sob) && !any_busy;
-  assign window_failed = state == HUNT && window_open && !lock_now
+  assign window_failed = state == HUNT && window_open && !all_sob && !lock_pending
                          && timer == 6'(WINDOW_CYCLES - 1);
+
+  // The four sobs are read one cycle after they all show, so that no read
+  // decision waits for the head word of another lane.
+  assign lock_now = state == HUNT && lock_pending && !any_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock_pending <= 1'b0;
+    end else begin
+      lock_pending <= state == HUNT && all_sob && !any_busy && !lock_pending;
+    end
+  end
 
   // starvation, per lane
   logic [3:0][3:0] starve_count;
@@ -90,15 +104,19 @@ module pnt_align (
   // lock checks
   logic       expect_sob;
   logic [3:0] sob_wrong;
-  logic       lock_error;
   logic       lock_lost;
   logic       read_locked;
+  logic       present;
 
-  assign expect_sob  = index == '0;
-  assign sob_wrong   = all_avail ? (head_sob ^ {4{expect_sob}}) : 4'b0;
-  assign lock_error  = |sob_wrong || |lane_overflow || |starve_expired;
-  assign lock_lost   = state == LOCKED && (any_busy || lock_error);
-  assign read_locked = state == LOCKED && all_avail && !lock_lost;
+  assign expect_sob = index == '0;
+  assign sob_wrong  = all_avail ? (head_sob ^ {4{expect_sob}}) : 4'b0;
+  assign lock_lost  = state == LOCKED && (any_busy || |sob_wrong || |lane_overflow || |starve_expired);
+
+  // The read leaves the sob check out, to keep the head words off the path to
+  // the read pointers. A word read with a wrong sob is dropped with the lock.
+  assign read_locked = state == LOCKED && all_avail && !any_busy && !(|lane_overflow)
+                       && !(|starve_expired);
+  assign present     = lock_now || (read_locked && !lock_lost);
 
   // read decision
   always_comb begin
@@ -135,7 +153,8 @@ module pnt_align (
           end
 
           if (any_busy) begin
-            state <= WAIT;
+            state <= STALL;
+            timer <= '0;
           end else if (lock_now) begin
             state <= LOCKED;
           end else if (window_failed) begin
@@ -146,7 +165,7 @@ module pnt_align (
 
         LOCKED: begin
           if (lock_lost) begin
-            state <= any_busy ? WAIT : STALL;
+            state <= STALL;
             timer <= '0;
           end
         end
@@ -176,15 +195,12 @@ module pnt_align (
   always_ff @(posedge clk) begin
     if (rst || lock_lost) begin
       index <= '0;
-    end else if (lock_now || read_locked) begin
+    end else if (present) begin
       index <= index + 1'b1;
     end
   end
 
   // presented bins
-  logic read_any;
-
-  assign read_any = lock_now || read_locked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -193,10 +209,10 @@ module pnt_align (
       in_sob   <= 1'b0;
       in_last  <= 1'b0;
     end else begin
-      in_valid <= read_any;
-      in_sob   <= read_any && index == '0;
-      in_last  <= read_any && index == 9'(pnt_pkg::BINS - 1);
-      if (read_any) begin
+      in_valid <= present;
+      in_sob   <= present && index == '0;
+      in_last  <= present && index == 9'(pnt_pkg::BINS - 1);
+      if (present) begin
         in_index <= index;
       end
     end
@@ -204,7 +220,7 @@ module pnt_align (
 
   for (genvar k = 0; k < 4; k++) begin : g_data
     always_ff @(posedge clk) begin
-      if (read_any) begin
+      if (lock_now || read_locked) begin
         in_data[k] <= lane_data[k][31:0];
       end
     end

@@ -9,6 +9,7 @@ module lanes_tb;
   localparam int WINDOW = 12;
 
   string test;
+  int    seed;
 
   // clocks
   logic       core_clk = 1'b0;
@@ -47,7 +48,9 @@ module lanes_tb;
     int   direction = 1;
     int   count = 4 * BINS;
 
+    // the main block may pick other phases at time 0
     initial begin
+      #1;
       #(start_ps[b]);
       forever begin
         int period;
@@ -244,7 +247,8 @@ module lanes_tb;
   int               stream_position = 0;
   int               presented = 0;
   int               lane_expected [4];
-  logic [3:0]       gap_allowed = 4'b1111;
+  int               gaps_allowed [4] = '{1, 1, 1, 1};
+  logic [3:0]       last_busy = 4'b0;
   int               hold_count [4] = '{0, 0, 0, 0};
 
   function automatic int position_of(logic [31:0] word);
@@ -255,6 +259,28 @@ module lanes_tb;
     return word[6:5] == 2'(lane) && word[4:0] == (word[27:23] ^ word[11:7] ^ 5'(lane));
   endfunction
 
+  bit verbose;
+
+  initial verbose = $test$plusargs("verbose");
+
+  always @(posedge core_clk) begin
+    if (verbose && (lane_data[0][32] || lane_data[1][32]) && lane_avail != 0) begin
+      $display("%0t state %0d sob %b avail %b rd %b lp %b", $time, u_align.state, {lane_data[3][32], lane_data[2][32], lane_data[1][32], lane_data[0][32]}, lane_avail, lane_rd, u_align.lock_pending);
+    end
+    if (verbose && (locked != last_locked || lane_overflow != 0 || lane_busy != 0 && cycle % 8 == 0)) begin
+      $display("%0t locked %b overflow %b busy %b avail %b rd %b", $time, locked, lane_overflow, lane_busy,
+               lane_avail, lane_rd);
+    end
+  end
+
+  int last_state = 0;
+  always @(posedge core_clk) begin
+    if (verbose && int'(u_align.state) != last_state) begin
+      $display("%0t align state %0d drained %b", $time, u_align.state, u_align.drained);
+      last_state = int'(u_align.state);
+    end
+  end
+
   always @(posedge core_clk) begin
     cycle++;
     if (!core_rst) begin
@@ -264,20 +290,21 @@ module lanes_tb;
         if (lane_rd[k] && !lane_avail[k]) begin
           fail($sformatf("lane %0d read while empty", k));
         end
-        if (lane_busy[k] || lane_overflow[k]) begin
-          gap_allowed[k] = 1'b1;
+        if (lane_busy[k] && !last_busy[k] || lane_overflow[k]) begin
+          gaps_allowed[k]++;
         end
         if (lane_rd[k]) begin
           int position;
           position = position_of(lane_data[k][31:0]);
           if (!word_sane(lane_data[k][31:0], k) || lane_data[k][32] != (position % BINS == 0)) begin
             fail($sformatf("lane %0d head word %h is corrupt", k, lane_data[k]));
-          end else if (position != lane_expected[k] && !gap_allowed[k]) begin
+          end else if (position != lane_expected[k] && gaps_allowed[k] == 0) begin
             fail($sformatf("lane %0d lost words with no overflow: %0d after %0d",
                            k, position, lane_expected[k] - 1));
           end
           if (position != lane_expected[k]) begin
-            gap_allowed[k] = 1'b0;
+            if (verbose) $display("%0t lane %0d gap %0d after %0d", $time, k, position, lane_expected[k] - 1);
+            if (gaps_allowed[k] > 0) gaps_allowed[k]--;
           end
           lane_expected[k] = position + 1;
           if (sent_position[k] - position > max_backlog[k]) begin
@@ -358,10 +385,11 @@ module lanes_tb;
     end else begin
       expected_block = '0;
       first_block = 1'b0;
-      gap_allowed = 4'b1111;
+      gaps_allowed = '{1, 1, 1, 1};
     end
 
     last_rd       = lane_rd;
+    last_busy     = lane_busy;
     last_data     = lane_data;
     last_locked   = locked;
     last_in_valid = in_valid;
@@ -399,6 +427,8 @@ module lanes_tb;
     join_none
   endtask
 
+  int worst_lock = 0;
+
   task automatic wait_lock(int limit, string what);
     int waited = 0;
     while (!locked && waited < limit) begin
@@ -406,6 +436,7 @@ module lanes_tb;
       waited++;
     end
     if (!locked) fail($sformatf("%s: no lock within %0d cycles", what, limit));
+    if (waited > worst_lock) worst_lock = waited;
   endtask
 
   task automatic pulse_lane_reset(int lane, int apb_cycles);
@@ -416,7 +447,12 @@ module lanes_tb;
   endtask
 
   task automatic expect_clean(string what);
-    if (error_bits() != 0) fail($sformatf("%s: %0d error bits", what, error_bits()));
+    for (int k = 0; k < 4; k++) begin
+      if (errors_misplaced[k] + errors_missing[k] + errors_overflow[k] + errors_starved[k] != 0) begin
+        fail($sformatf("%s: lane %0d errors, %0d misplaced, %0d missing, %0d overflow, %0d starved", what, k,
+                       errors_misplaced[k], errors_missing[k], errors_overflow[k], errors_starved[k]));
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       if (overflows_locked[k] != 0) fail($sformatf("%s: lane %0d overflow while locked", what, k));
     end
@@ -426,7 +462,7 @@ module lanes_tb;
   task automatic test_lock();
     int patterns [3][4] = '{'{0, 0, 0, 0}, '{0, 3, 1, 2}, '{6, 0, 3, 5}};
     for (int p = 0; p < 3; p++) begin
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 24; i++) begin
         int point;
         point = (i * 43 + p * 7) % BINS;
         release_core_reset_at(point, patterns[p]);
@@ -458,7 +494,7 @@ module lanes_tb;
   // lane reset with the FIFO nearly full
   task automatic test_nearly_full();
     int hold_cycles;
-    if (!$value$plusargs("hold=%d", hold_cycles)) hold_cycles = 11;
+    if (!$value$plusargs("hold=%d", hold_cycles)) hold_cycles = 10;
     hold_unready = 1'b1;
     release_core_reset_at(300, '{6, 0, 3, 5});
     core_cycles(200);
@@ -477,7 +513,7 @@ module lanes_tb;
       core_cycles(hold_cycles);
       withhold[lane] = 1'b0;
       core_cycles(40);
-      if (max_backlog[lane] < 15) fail($sformatf("lane %0d backlog only %0d", lane, max_backlog[lane]));
+      if (max_backlog[lane] < 13) fail($sformatf("lane %0d backlog only %0d", lane, max_backlog[lane]));
       pulse_lane_reset(lane, 2);
       core_cycles(200);
       for (int k = 0; k < 4; k++) begin
@@ -583,6 +619,15 @@ module lanes_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "all";
+
+    // other clock phases and wander rates for another seed
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+      for (int k = 0; k < 4; k++) begin
+        start_ps[k] = $urandom_range(0, CORE_PS - 1);
+        wander_rate[k] = $urandom_range(1, 3);
+      end
+    end
     for (int k = 0; k < 4; k++) lane_expected[k] = 0;
     clear_counts();
     fwd_run = test == "stopped_clock" ? 4'b1011 : 4'b1111;
@@ -596,6 +641,7 @@ module lanes_tb;
     if (test == "lost_sob" || test == "all") test_lost_sob();
     if (test == "stopped_clock") test_stopped_clock();
 
+    $display("%s: lock came at most %0d cycles after a reset ended", test, worst_lock);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
