@@ -276,3 +276,29 @@ lock, zero correlations, correlations under the floor, zero bin counts,
 settings changes including NOISE_N0 = 0, MAG_FLOOR = 0 and saturating values
 of Q_PHASE and Q_STEP, phases that wrap across half a turn, and block ends
 while unlocked or without ``in_valid``, which must be ignored.
+
+A netlist from synthesis of the unit alone also passes the same testbench in
+the simulator, with the kit's cell models.
+
+Synthesis
+---------
+
+``pnt_smoother`` was synthesized alone at the slow corner (SS, LVT and RVT
+cells) for a size and timing estimate. At the core clock of 941 ps it takes
+about 9,700 cells, of which 1,643 are registers, against 5,000 in the plan.
+The registers are the state of three filters (504 bits), measurements and band
+phases (198), the temporaries of an update, and the multiplier's four pipeline
+stages (341). Built against a 740 ps clock, so that each stage holds about
+640 ps of logic, it still closes by the synthesis estimate of the layout, with
+10,200 cells. The longest stages are the normalizing shift of S, the first
+stage of the multiplier and the shift that forms R, each near 650 ps of logic.
+
+========================  ========  ==============
+part                      cells     share
+========================  ========  ==============
+filter datapath, state    5,351     55%
+multiplier                2,576     27%
+divider                   895       9%
+scheduler, measurements   845       9%
+========================  ========  ==============
+
