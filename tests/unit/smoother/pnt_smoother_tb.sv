@@ -301,7 +301,7 @@ module pnt_smoother_tb;
     int    watchdog_cycles;
 
     if (!$value$plusargs("vectors=%s", path)) begin
-      path = "build/unit/smoother/vectors.hex";
+      path = "build/smoother/unit/vectors.hex";
     end
     $readmemh(path, vectors);
     records = vectors[0];

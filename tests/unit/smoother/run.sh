@@ -3,7 +3,7 @@
 # usage: tests/unit/smoother/run.sh [build folder] [seed] [blocks]
 set -e
 cd "$(dirname "$0")/../../.."
-build=${1:-build/unit/smoother}
+build=${1:-build/smoother/unit}
 seed=${2:-1}
 blocks=${3:-300}
 mkdir -p "$build"
