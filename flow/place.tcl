@@ -20,7 +20,8 @@ improve_placement
 check_placement
 puts "place: scan_en drives [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]]] pins"
 
-# figures
+# figures, in mode func again
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $build/place/setup_paths.rpt
 report_design_area
