@@ -66,12 +66,12 @@ six cycles later: one cycle in the capture column, one to write it and the
 write pointer, two or three in the synchronizer and the read itself. The
 write side sees the read pointer two or three cycles late, so it counts about
 six words in the FIFO even when the aligner keeps up. A lane that is six
-cycles ahead of the latest lane holds six words more while locked. In the
-testbench (skew 6 with phase wander) the early lanes carried at most 11 words
-from pin to read. A lane held back by a fixed number of cycles with the
-others read reached 15 words without an overflow and overflowed at 16, so 16
-entries leave four words for the registered read decision and any further
-wander.
+cycles ahead of the latest lane holds six words more while locked, and one
+more because the lock is taken a cycle after the sobs show (see below). Over
+30 seeds of the testbench with skew 6 and phase wander, the early lanes
+carried at most 12 words from pin to read. A lane held back for 10 cycles
+with 13 to 15 words from pin to read never overflowed, one held back for 12
+cycles always did, so about three words are left for further wander.
 
 Ports
 ~~~~~
@@ -168,8 +168,11 @@ is 1, reading and dropping every word that a lane offers. It then hunts. In
 the hunt every head word that is not a sob is read and dropped, and a sob is
 held at its head. The window opens in the first cycle in which some head
 shows a sob. If all four heads show a sob within 12 cycles of that cycle, the
-four sobs are read together as bin 0 and the aligner is locked. If the window
-runs out first, the window has failed and every held sob is dropped.
+four sobs are read together as bin 0 in the next cycle and the aligner is
+locked. The extra cycle keeps the head words of the other lanes out of every
+read decision, so that the path to a lane's read pointer depends only on its
+own head and on registers. If the window runs out first, the window has
+failed and every held sob is dropped.
 
 Lockstep read
 ~~~~~~~~~~~~~
@@ -188,10 +191,12 @@ Errors
 ~~~~~~
 
 While locked, each of the following drops lock in the cycle in which it is
-seen. Nothing is read in that cycle, ``locked`` is 0 from the next cycle, and
-``in_abort`` pulses in that cycle if some bin of the current block has already
-been presented. Error bits are one-cycle pulses per lane, in the same cycle
-as ``in_abort``.
+seen. Nothing is presented from that cycle on, ``locked`` is 0 from the next
+cycle, and ``in_abort`` pulses in that cycle if some bin of the current block
+has already been presented. Error bits are one-cycle pulses per lane, in the
+same cycle as ``in_abort``. The read decision leaves the sob check out for the
+same reason as the lock, so the four words with a wrong sob are read and
+dropped.
 
 =====================  =========================================================
 error                  condition
@@ -212,9 +217,8 @@ fills within about 8 cycles, well before the 12-cycle limit. The overflow of
 the healthy lane is then reported as starvation of the empty one, and
 ``err_overflow`` stays 0.
 
-A lane that becomes busy drops lock in the same way but with no error bit,
-and the aligner waits again until no lane is busy. An overflow while the
-aligner is unlocked is no error.
+A lane that becomes busy drops lock in the same way but with no error bit. An
+overflow while the aligner is unlocked is no error.
 
 Recovery from a failed window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,8 +236,14 @@ fails too and lane 3 fills. From then on lane 3 loses four words in a full
 FIFO while its sob waits, lock is declared on a short block, and the next sob
 comes four bins early and drops lock again, until the lanes are reset.
 
-We therefore have the following rule. After a failed window or a lock lost to
-an error, the aligner reads nothing for 24 cycles (STALL). Under continuous
+Lost locks leave a backlog too. While locked, every lane but the latest holds
+words to make up its skew. When one lane is reset, the others keep theirs, and
+the next lock adds the skew against the reset lane on top. Each lock also adds
+one word on every lane for the cycle between the sobs showing and their read.
+Over a few lane resets an early lane then fills while locked.
+
+We therefore have the following rule. After a failed window or any lost lock,
+the aligner reads nothing for 24 cycles (STALL). Under continuous
 traffic every FIFO overflows in that time, however full it was, and so drops
 words until it has been read empty. The aligner then reads every lane until
 each one has been seen empty at least once (DRAIN), and goes back to waiting
@@ -241,9 +251,14 @@ and hunting. From then on each lane's words reach the head as soon as the
 pointers allow, so the next sobs arrive within the skew of the lanes. A lane
 with gaps in its traffic may not fill in the stall, but it empties in the
 drain. If a lane has not been seen empty within 63 cycles of the drain, the
-stall is repeated. A lock lost to a busy lane needs none of this, because the
-lanes that stayed up were read in every cycle and the reset lane starts
-empty.
+stall is repeated, which happens when a lane leaves reset late in the stall
+and fills too little to overflow. The overflows of the stall can take a sob
+from some lanes and not from others, and the next window then fails once
+more, so a lock can take one block longer.
+
+Both halves are needed. Without the drop to empty in the lanes the drain never
+ends under continuous traffic, and without the stall the backlog after a lane
+reset grows until an early lane overflows while locked.
 
 ==============  ==================================  =============================
 state           reads                               next
@@ -251,9 +266,9 @@ state           reads                               next
 WAIT            every offered word                  HUNT when no lane is busy and
                                                     ``cfg_ready`` is 1
 HUNT            every head that is not a sob        LOCKED, STALL on a failed
-                                                    window, WAIT on a busy lane
-LOCKED          all four when all offer a word      STALL on an error, WAIT on a
-                                                    busy lane
+                                                    window or a busy lane
+LOCKED          all four when all offer a word      STALL on an error or a busy
+                                                    lane
 STALL           none, for 24 cycles                 DRAIN
 DRAIN           every offered word                  WAIT when every lane has been
                                                     empty, STALL after 63 cycles
@@ -307,15 +322,15 @@ follow the rules above. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 ======================  ============================================================
 run                     case and pass condition
 ======================  ============================================================
-``test=lock``           Core reset released at 12 points of a block for lane skews
+``test=lock``           Core reset released at 24 points of a block for lane skews
                         of 0, 3 and 6 cycles. Lock within 1024 cycles of the
                         release, no error bit, no lock loss for 700 cycles.
 ``test=lane_reset``     Each lane reset alone in mid-traffic, twice, skew 6. Lock
                         lost exactly once and regained within 1536 cycles, no error
                         bit on any lane.
-``test=nearly_full``    Each lane first overflowed once, then held back 11 cycles so
-                        that 15 words are in flight, then reset. No overflow pulse
-                        on any lane, then lock with no error bit.
+``test=nearly_full``    Each lane first overflowed once, then held back 10 cycles so
+                        that at least 13 words are in flight, then reset. No
+                        overflow pulse on any lane, then lock with no error bit.
 ``test=wander``         Skew 6 with the widest wander over 40 blocks. Never an
                         overflow or a lock loss.
 ``test=lost_sob``       The failed-window case above, with the release of lane 3
@@ -330,13 +345,20 @@ run                     case and pass condition
                         returns.
 ======================  ============================================================
 
-Every run passes in the simulator and in Verilator. The checks were seen to
-fail on altered RTL: the aligner without the stall and the lanes without the
-drop to empty fail ``lost_sob`` with a sob error, exactly as in the case
-above. A 5-cycle window fails ``lock``, a 900-cycle timeout fails
-``stopped_clock``, an overflow not masked in flush fails ``nearly_full``, and
-an overflow reported on the full lane instead of the empty one fails
-``stopped_clock``. Changes that only matter when a synchronizer goes
+A run takes ``+seed=N`` for other clock phases and wander rates. Every run
+passes in the simulator (seeds 1 to 3) and in Verilator (seeds 1 to 30).
+Lock came at most 648 cycles after a core reset was released and at most 640
+cycles after a lane reset ended.
+
+The checks were seen to fail on altered RTL. The aligner without the stall
+and the lanes without the drop to empty, which is the design before the rule
+above, fail ``lost_sob`` at a lead of 7 cycles with lane 3 overflowing while
+locked, and fail ``lane_reset`` with an overflow on lane 1. The lanes without
+the drop to empty alone never lock again in ``lost_sob``, and the aligner
+without the stall alone fails ``lane_reset``. A 5-cycle window fails
+``lock``, a 900-cycle timeout fails ``stopped_clock``, an overflow not masked
+in flush fails ``nearly_full``, and an overflow reported on the full lane
+instead of the empty one fails ``stopped_clock``. Changes that only matter when a synchronizer goes
 metastable (a shorter SETTLE, or a read pointer cleared before the
 acknowledge) pass, as RTL simulation cannot show them.
 
@@ -345,19 +367,19 @@ Synthesis
 
 Each module was synthesized alone at the slow corner (SS, RVT only) with the
 block's dont-use list, and the four lanes, the aligner and ``pnt_reset``
-together, to time the loop from the FIFO heads through the read decision back
-to the read pointers.
+together, to time the paths from the read pointers through the head words
+into the aligner and back.
 
 ==================  =====  =========  ===========================================
 module              cells  registers  note
 ==================  =====  =========  ===========================================
 ``pnt_rx_lane``     2100   610        528 of the registers are FIFO storage
-``pnt_align``       750    203        128 of them hold the presented bins
+``pnt_align``       737    204        128 of them hold the presented bins
 ``pnt_reset``       344    72
-all of them         9626   2715       worst path lane 2 read pointer to lane 3
-                                      read pointer through the aligner, met at
-                                      941 ps, about 380 ps to spare in a build
-                                      for speed
+all of them         9524   2716       worst path from a lane's read pointer
+                                      through its head sob to the window timer,
+                                      met at 941 ps, about 360 ps to spare in
+                                      a build for speed
 ==================  =====  =========  ===========================================
 
 The lane is larger than the plan's 1,400 cells because the storage of 528
