@@ -43,7 +43,7 @@ if {[llength $buffer_macros] != 8 || [llength $correlator_macros] != 3} {
 # Core from (cells + taps + macros) / utilization with the die at 1.3 high for 1 wide. Taps depend on
 # the core, so we go round the estimate a few times.
 foreach lib [$db getLibs] {
-  set site [$lib findSite asap7sc7p5t]
+  set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
     break
   }
@@ -69,7 +69,7 @@ puts [format "floorplan: cells %.0f um2 after the scan swap, taps about %.0f, ma
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.3f high for 1 wide)" \
   $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}]]
 
-initialize_floorplan -site asap7sc7p5t \
+initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl

@@ -4,6 +4,7 @@
 set core_utilization 0.53
 set die_aspect 1.3
 set core_margin 2.16
+set site_name asap7sc7p5t
 set macro_halo 1.0
 set buffer_macro fakeram_256x128
 set correlator_macro fakeram_32x46
