@@ -317,7 +317,10 @@ lane came between, that a presented bin is the word read in the cycle before
 on all four lanes, that the four bins have the presented index and one block
 number, that presented blocks are consecutive and lock starts at bin 0, and
 that ``in_sob``, ``in_last``, ``in_first``, ``in_block`` and ``in_abort``
-follow the rules above. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+follow the rules above. Once the core reset has acted, no control output may
+be unknown. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a run
+without ``+test`` runs all but ``stopped_clock``, which needs a clock that is
+stopped from power-up.
 
 ======================  ============================================================
 run                     case and pass condition
@@ -337,6 +340,13 @@ run                     case and pass condition
                         swept over 24 cycles around its sob. Lock regained within
                         1536 cycles and held for two blocks with no error bit, and
                         at least one failed window seen over the sweep.
+``test=errors``         Locked with skew 6, then three disturbances, each followed
+                        by a lock within 1536 cycles and two clean blocks. Lane 0
+                        skips four words in mid-block: ``err_sob_misplaced`` on
+                        lane 0 and ``in_abort``. Lane 3 sends one block without
+                        a sob: ``err_sob_missing`` on lane 3 and no ``in_abort``.
+                        All four lanes held from the aligner for 10 cycles:
+                        ``err_overflow`` on the earliest lane, no starvation.
 ``test=stopped_clock``  Lane 2's clock stopped from power-up: one ``lane_timeout``
                         pulse after at least 1000 cycles, no lock, lock once the
                         clock starts. Then the latest lane's clock stopped in
@@ -347,6 +357,8 @@ run                     case and pass condition
 
 A run takes ``+seed=N`` for other clock phases and wander rates. Every run
 passes in the simulator (seeds 1 to 3) and in Verilator (seeds 1 to 30).
+Together the runs reach every line and every branch of the four modules, as
+Verilator's line and branch coverage counts them.
 Lock came at most 648 cycles after a core reset was released and at most 640
 cycles after a lane reset ended.
 
@@ -358,7 +370,10 @@ the drop to empty alone never lock again in ``lost_sob``, and the aligner
 without the stall alone fails ``lane_reset``. A 5-cycle window fails
 ``lock``, a 900-cycle timeout fails ``stopped_clock``, an overflow not masked
 in flush fails ``nearly_full``, and an overflow reported on the full lane
-instead of the empty one fails ``stopped_clock``. Changes that only matter when a synchronizer goes
+instead of the empty one fails ``stopped_clock``. Swapped sob error bits, an
+``in_abort`` at bin 0 and a lost overflow error each fail ``errors``, and a
+lane that offers words in flush makes a control output unknown in
+``stopped_clock`` in the simulator. Changes that only matter when a synchronizer goes
 metastable (a shorter SETTLE, or a read pointer cleared before the
 acknowledge) pass, as RTL simulation cannot show them.
 

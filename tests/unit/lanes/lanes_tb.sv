@@ -30,6 +30,7 @@ module lanes_tb;
   logic [3:0]       rx_valid;
   logic [3:0]       rx_sob;
   int               sent_position [4];
+  logic [3:0]       suppress_sob = 4'b0;
 
   function automatic logic [31:0] encode(int position, int lane);
     logic [8:0]  bin;
@@ -80,7 +81,10 @@ module lanes_tb;
       position = count - skew[b];
       sent_position[b] <= position;
       rx_valid[b] <= 1'b1;
-      rx_sob[b]   <= position % BINS == 0;
+      rx_sob[b]   <= position % BINS == 0 && !(suppress_sob[b] && position % BINS == 0);
+      if (suppress_sob[b] && position % BINS == 0) begin
+        suppress_sob[b] <= 1'b0;
+      end
       rx_data[b]  <= encode(position, b);
     end
   end
@@ -249,6 +253,8 @@ module lanes_tb;
   int               lane_expected [4];
   int               gaps_allowed [4] = '{1, 1, 1, 1};
   logic [3:0]       last_busy = 4'b0;
+  int               sobs_dropped [4] = '{0, 0, 0, 0};
+  logic             injected = 1'b0;
   int               hold_count [4] = '{0, 0, 0, 0};
 
   function automatic int position_of(logic [31:0] word);
@@ -281,6 +287,17 @@ module lanes_tb;
     end
   end
 
+  // no control output may be unknown once the core reset has acted
+  always @(posedge core_clk) begin
+    if (!core_rst && !$isunknown(core_rst)) begin
+      if ($isunknown({lane_rd, lane_avail, lane_overflow, lane_busy, lane_timeout, wr_reset_req, rd_clear,
+                      flush, in_valid, in_sob, in_last, in_first, in_abort, locked, in_block,
+                      err_sob_misplaced, err_sob_missing, err_overflow, err_starved})) begin
+        fail("a control output is unknown after reset");
+      end
+    end
+  end
+
   always @(posedge core_clk) begin
     cycle++;
     if (!core_rst) begin
@@ -296,11 +313,15 @@ module lanes_tb;
         if (lane_rd[k]) begin
           int position;
           position = position_of(lane_data[k][31:0]);
-          if (!word_sane(lane_data[k][31:0], k) || lane_data[k][32] != (position % BINS == 0)) begin
+          if (!word_sane(lane_data[k][31:0], k)
+              || lane_data[k][32] != (position % BINS == 0) && !(sobs_dropped[k] > 0 && !lane_data[k][32])) begin
             fail($sformatf("lane %0d head word %h is corrupt", k, lane_data[k]));
           end else if (position != lane_expected[k] && gaps_allowed[k] == 0) begin
             fail($sformatf("lane %0d lost words with no overflow: %0d after %0d",
                            k, position, lane_expected[k] - 1));
+          end
+          if (position % BINS == 0 && !lane_data[k][32] && sobs_dropped[k] > 0) begin
+            sobs_dropped[k]--;
           end
           if (position != lane_expected[k]) begin
             if (verbose) $display("%0t lane %0d gap %0d after %0d", $time, k, position, lane_expected[k] - 1);
@@ -338,10 +359,12 @@ module lanes_tb;
           if (in_data[k] != last_data[k][31:0]) begin
             fail($sformatf("lane %0d bin is not the word read one cycle before", k));
           end
-          if (int'(in_data[k][31:23]) != int'(in_index)) begin
+          if (injected) begin
+            // bins of a lane that was disturbed on purpose are not compared
+          end else if (int'(in_data[k][31:23]) != int'(in_index)) begin
             fail($sformatf("lane %0d bin %0d presented at index %0d", k, in_data[k][31:23], in_index));
           end
-          if (in_data[k][22:7] != in_data[0][22:7]) begin
+          if (!injected && in_data[k][22:7] != in_data[0][22:7]) begin
             fail($sformatf("lane %0d block %0d beside lane 0 block %0d", k, in_data[k][22:7], in_data[0][22:7]));
           end
         end
@@ -351,7 +374,7 @@ module lanes_tb;
           if (in_index != 0) fail("lock declared away from bin 0");
           first_block = 1'b1;
           presented = 0;
-        end else if (position_of(in_data[0]) != stream_position + 1) begin
+        end else if (!injected && position_of(in_data[0]) != stream_position + 1) begin
           fail("presented bins are not consecutive");
         end
         if (in_first != first_block) fail("in_first wrong");
@@ -375,6 +398,7 @@ module lanes_tb;
       end
       if (last_locked && !locked) begin
         lock_drops++;
+        injected = 1'b0;
         if (in_abort != (presented > 0 && !last_in_last)) begin
           fail("in_abort does not match a lock drop in mid-block");
         end
@@ -609,6 +633,61 @@ module lanes_tb;
     if (windows == 0) fail("the lost sob case never made a window fail");
   endtask
 
+  // sob and overflow errors while locked, each on one lane
+  task automatic wait_index(int index);
+    while (!(in_valid && int'(in_index) == index)) @(posedge core_clk);
+  endtask
+
+  // an expected count below 0 is not checked
+  task automatic expect_error(string what, int misplaced [4], int missing [4], int overflow [4], int abort);
+    core_cycles(600);
+    for (int k = 0; k < 4; k++) begin
+      if (errors_misplaced[k] != misplaced[k] || errors_missing[k] != missing[k]
+          || overflow[k] >= 0 && errors_overflow[k] != overflow[k] || errors_starved[k] != 0) begin
+        fail($sformatf("%s: lane %0d errors, %0d misplaced, %0d missing, %0d overflow, %0d starved", what, k,
+                       errors_misplaced[k], errors_missing[k], errors_overflow[k], errors_starved[k]));
+      end
+    end
+    if (aborts != abort) fail($sformatf("%s: %0d aborts", what, aborts));
+    clear_counts();
+    wait_lock(3 * BINS, $sformatf("relock after %s", what));
+    core_cycles(2 * BINS);
+    expect_clean($sformatf("after %s", what));
+    if (lock_drops != 0) fail($sformatf("after %s: lock dropped again", what));
+  endtask
+
+  task automatic test_errors();
+    release_core_reset_at(77, '{6, 0, 3, 5});
+    wait_lock(2 * BINS, "lock before errors");
+    core_cycles(BINS);
+
+    // lane 0 skips four words, so its next sob comes at bin 508
+    wait_index(200);
+    clear_counts();
+    injected = 1'b1;
+    gaps_allowed[0]++;
+    skew[0] = 2;
+    expect_error("skipped words", '{1, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 1);
+
+    // lane 3 sends no sob once
+    wait_index(300);
+    clear_counts();
+    injected = 1'b1;
+    sobs_dropped[3]++;
+    suppress_sob[3] = 1'b1;
+    expect_error("missing sob", '{0, 0, 0, 0}, '{0, 0, 0, 1}, '{0, 0, 0, 0}, 0);
+
+    // all four lanes held from the aligner, so that lane 1, five cycles ahead
+    // of lane 3, overflows while no lane is empty
+    wait_index(100);
+    clear_counts();
+    withhold = 4'b1111;
+    core_cycles(10);
+    withhold = 4'b0000;
+    // lane 0, two cycles behind lane 1, may overflow in the same cycle
+    expect_error("held lanes", '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{-1, 1, 0, 0}, 1);
+  endtask
+
   // watchdog
   initial begin
     #(64'd400_000_000);
@@ -640,6 +719,7 @@ module lanes_tb;
     if (test == "wander" || test == "all") test_wander();
     if (test == "lost_sob" || test == "all") test_lost_sob();
     if (test == "stopped_clock") test_stopped_clock();
+    if (test == "errors" || test == "all") test_errors();
 
     $display("%s: lock came at most %0d cycles after a reset ended", test, worst_lock);
     if (failures == 0) begin
