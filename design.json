@@ -110,8 +110,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/pnt_func.sdc",
-      "constraints/pnt_shift.sdc"
+      "constraints/pnt_func.sdc"
     ]
   },
   "goal": {

@@ -33,6 +33,15 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+set fwd_clk0_outside [at_mean_arrival fwd_clk0]
+set fwd_clk1_outside [at_mean_arrival fwd_clk1]
+set fwd_clk2_outside [at_mean_arrival fwd_clk2]
+set fwd_clk3_outside [at_mean_arrival fwd_clk3]
+
 # receive lanes
 # Data is valid from 200 ps before to 200 ps after each rising forwarded edge at the pins,
 # so it may change from 200 ps after an edge until 200 ps before the next one.
@@ -45,14 +54,11 @@ set_input_delay -clock fwd_clk2 -min 200 [get_ports {rx2_data* rx2_valid rx2_sob
 set_input_delay -clock fwd_clk3 -max 741.18 [get_ports {rx3_data* rx3_valid rx3_sob}]
 set_input_delay -clock fwd_clk3 -min 200 [get_ports {rx3_data* rx3_valid rx3_sob}]
 
-# east outputs, budgets from the mean clock arrival
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
+# east outputs
 set_output_delay {*}$core_outside -max 450 [get_ports {out*_data* out_valid out_sob}]
 set_output_delay {*}$core_outside -min 0 [get_ports {out*_data* out_valid out_sob}]
 
 # APB
-set apb_outside [at_mean_arrival apb_clk]
 set_input_delay {*}$apb_outside -max 3600 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_output_delay {*}$apb_outside -max 3600 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
@@ -61,18 +67,24 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_p
 # scan ports
 # The chain heads are deselected by scan_en here, and nothing outside samples the chain tails
 # in this mode, so the scan outputs are timed in mode shift only.
-set_input_delay -clock fwd_clk0 0 [get_ports {scan_in[0]}]
-set_input_delay -clock fwd_clk1 0 [get_ports {scan_in[1]}]
-set_input_delay -clock fwd_clk2 0 [get_ports {scan_in[2]}]
-set_input_delay -clock fwd_clk3 0 [get_ports {scan_in[3]}]
-set_input_delay -clock apb_clk 0 [get_ports {scan_in[4]}]
-set_input_delay -clock core_clk 0 [get_ports {scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_output_delay -clock fwd_clk0 0 [get_ports {scan_out[0]}]
-set_output_delay -clock fwd_clk1 0 [get_ports {scan_out[1]}]
-set_output_delay -clock fwd_clk2 0 [get_ports {scan_out[2]}]
-set_output_delay -clock fwd_clk3 0 [get_ports {scan_out[3]}]
-set_output_delay -clock apb_clk 0 [get_ports {scan_out[4]}]
-set_output_delay -clock core_clk 0 [get_ports {scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$fwd_clk0_outside -max 100 [get_ports {scan_in[0]}]
+set_input_delay {*}$fwd_clk0_outside -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$fwd_clk1_outside -max 100 [get_ports {scan_in[1]}]
+set_input_delay {*}$fwd_clk1_outside -min 0 [get_ports {scan_in[1]}]
+set_input_delay {*}$fwd_clk2_outside -max 100 [get_ports {scan_in[2]}]
+set_input_delay {*}$fwd_clk2_outside -min 0 [get_ports {scan_in[2]}]
+set_input_delay {*}$fwd_clk3_outside -max 100 [get_ports {scan_in[3]}]
+set_input_delay {*}$fwd_clk3_outside -min 0 [get_ports {scan_in[3]}]
+set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[4]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$core_outside -max 100 [get_ports {scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_output_delay {*}$fwd_clk0_outside 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$fwd_clk1_outside 0 [get_ports {scan_out[1]}]
+set_output_delay {*}$fwd_clk2_outside 0 [get_ports {scan_out[2]}]
+set_output_delay {*}$fwd_clk3_outside 0 [get_ports {scan_out[3]}]
+set_output_delay {*}$apb_outside 0 [get_ports {scan_out[4]}]
+set_output_delay {*}$core_outside 0 [get_ports {scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_false_path -to [get_ports scan_out*] ;# timed in mode shift
 
 # resets
