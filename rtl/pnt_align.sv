@@ -1,10 +1,10 @@
 // Lane aligner: finds a common block start on the four lanes and reads them in lockstep.
-// While unlocked it drops bins from every lane until a sob is at each head and
-// locks when all four sobs show within a 12-cycle window. Once locked it reads
-// all four lanes in every cycle in which all have data, counts the bin index and
-// drops lock on any error or busy lane. After a failed window or a lost lock it
-// stops reading until every lane has overflowed, so each FIFO sheds its
-// backlog, and drains the lanes empty before it hunts again.
+// While unlocked it drops bins until a sob is at every head, and locks when all
+// four show within 12 cycles. Once locked it reads all four lanes in every
+// cycle in which all have data and counts the bin index. Any error or busy lane
+// drops lock, and after that or a failed window it stops reading until every
+// lane has overflowed and drained empty, so no FIFO takes a backlog into the
+// next hunt.
 module pnt_align (
   input  logic             clk,
   input  logic             rst,
@@ -178,6 +178,7 @@ module pnt_align (
           end
         end
 
+        // drain
         default: begin
           drained <= drained | ~lane_avail;
           if (&drained) begin
@@ -201,7 +202,6 @@ module pnt_align (
   end
 
   // presented bins
-
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;

@@ -74,6 +74,7 @@ module pnt_reset_sequencer (
           end
         end
 
+        // idle
         default: begin
           if (lane_reset) begin
             state <= RESET;

@@ -1,10 +1,10 @@
 // Receive lane: capture column and 16-entry clock-crossing FIFO.
-// The pins are registered on the forwarded clock and every captured valid bin
-// is written into register storage with Gray-coded pointers, which cross into
-// the other domain through two-flop synchronizers. The core side shows the head
-// word without a read cycle. After an overflow the write side drops every word
-// until it sees the FIFO empty, so a lane that was held too long loses its
-// whole backlog instead of keeping it for good.
+// The pins are registered on the forwarded clock, and every captured valid bin
+// is written into register storage whose Gray-coded pointers cross through
+// two-flop synchronizers. The core side shows the head word without a read
+// cycle. After an overflow the write side drops every word until it sees the
+// FIFO empty, so a lane that was held too long loses its whole backlog instead
+// of keeping it.
 module pnt_rx_lane (
   input  logic        fwd_clk,
   input  logic [31:0] rx_data,

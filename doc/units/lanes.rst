@@ -127,7 +127,11 @@ The core reset holds every sequencer in RESET. The write side is reset by
 reset, synchronized back, is ``wr_reset_ack``. The read pointer is cleared in
 CLEAR, while the write side is in reset and ignores the read pointer it
 receives. CLEAR lasts at least four cycles, so the cleared pointer has
-crossed before the write side leaves reset. SETTLE gives the read side's copy
+crossed before the write side leaves reset. A core reset clears the read
+pointer at once, a few cycles before the write side is reset. A full that the
+write side works out from the moving pointer in those cycles can only drop
+words that the flush throws away, and the write side reset then clears it.
+SETTLE gives the read side's copy
 of the write pointer time to settle before the lane is offered again. A
 lane reset bit that rises in RELEASE or SETTLE is acted on in IDLE, and one
 that has already fallen again by then is lost, because the lane has just been
