@@ -28,7 +28,7 @@ export LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQ*
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish check pictures clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco gds check pictures clean FORCE
 
 all: place
 
@@ -81,16 +81,75 @@ $(BUILD_DIR)/%/pnt.png: $(BUILD_DIR)/%/pnt.odb flow/picture.tcl
 floorplan: $(BUILD_DIR)/floorplan/pnt.odb $(BUILD_DIR)/floorplan/pnt.png
 pdn: floorplan $(BUILD_DIR)/pdn/pnt.odb $(BUILD_DIR)/pdn/pnt.png
 place: pdn $(BUILD_DIR)/place/pnt.odb $(BUILD_DIR)/place/pnt.png
-pictures: $(foreach stage,floorplan pdn place,$(BUILD_DIR)/$(stage)/pnt.png)
+pictures: $(foreach stage,floorplan pdn place cts route finish final,$(BUILD_DIR)/$(stage)/pnt.png)
 
 # floorplan and scan targets on the placed design
 check: $(BUILD_DIR)/place/pnt.odb
 	$(PNR_RUN) $(PNR_LOG) $(BUILD_DIR)/place/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
 	  status=$$?; grep '^check' $(BUILD_DIR)/place/check_floorplan.log; exit $$status
 
-cts route finish:
-	@echo "$@: not yet"
-	@exit 1
+# Clock tree to GDS. These stages time at the slow and the fast corner, read the constraints of
+# both modes, and run on a pinned thread count so that a run repeats exactly.
+LAYOUT_THREADS := 8
+export FAST_LIB_FILES := $(foreach vt,$(VT_TAGS), \
+  $(foreach group,AO_$(vt)_FF_nldm_211120 INVBUF_$(vt)_FF_nldm_220122 OA_$(vt)_FF_nldm_211120 SIMPLE_$(vt)_FF_nldm_211120, \
+    $(LIB_DIR)/asap7sc7p5t_$(group).lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_32x46.lib
+export FUNC_SDC := $(SDC_FILE)
+export SHIFT_SDC := constraints/pnt_shift.sdc
+LAYOUT_RUN = $(PNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+
+$(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/pnt.odb flow/settings.tcl flow/corners.tcl flow/cts.tcl \
+  $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
+
+$(BUILD_DIR)/cts/pnt.odb: $(BUILD_DIR)/cts/inputs.sha
+	$(LAYOUT_RUN) $(PNR_LOG) $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
+	@grep '^cts:' $(@D)/cts.log | grep -v ' tap '
+
+$(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/cts/pnt.odb flow/settings.tcl flow/corners.tcl flow/route.tcl \
+  $(FUNC_SDC) FORCE
+	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
+
+$(BUILD_DIR)/route/pnt.odb: $(BUILD_DIR)/route/inputs.sha
+	$(LAYOUT_RUN) $(PNR_LOG) $(@D)/route.log flow/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
+	@grep '^\(route\|global_route\|repaired\):' $(@D)/route.log
+
+$(BUILD_DIR)/finish/inputs.sha: $(BUILD_DIR)/route/pnt.odb flow/settings.tcl flow/corners.tcl flow/finish.tcl \
+  $(FUNC_SDC) FORCE
+	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
+
+$(BUILD_DIR)/finish/pnt.odb: $(BUILD_DIR)/finish/inputs.sha
+	$(LAYOUT_RUN) $(PNR_LOG) $(@D)/finish.log flow/finish.tcl > /dev/null || { tail -20 $(@D)/finish.log; exit 1; }
+	@grep '^finish:' $(@D)/finish.log
+
+# the ECO stage writes the final database and DEF, which sign-off reads
+$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/finish/pnt.odb flow/settings.tcl flow/corners.tcl flow/eco.tcl \
+  $(FUNC_SDC) FORCE
+	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
+
+$(BUILD_DIR)/final/pnt.def: $(BUILD_DIR)/final/inputs.sha
+	$(LAYOUT_RUN) $(PNR_LOG) $(@D)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep '^\(eco\|eco_start\):' $(@D)/eco.log
+
+$(BUILD_DIR)/final/pnt.odb: $(BUILD_DIR)/final/pnt.def
+
+# GDS from the final DEF, with the kit's cell layouts; the SRAMs have none and stay abstract
+CELL_LAYOUTS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD_DIR)/final/pnt.gds: $(BUILD_DIR)/final/pnt.def flow/stream.py
+	$(STREAM_RUN) flow/stream.py -rd def=$< -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(LEF_FILES)" -rd layouts="$(CELL_LAYOUTS)" > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	@grep '^stream:' $(@D)/stream.log
+
+cts: place $(BUILD_DIR)/cts/pnt.odb $(BUILD_DIR)/cts/pnt.png
+route: cts $(BUILD_DIR)/route/pnt.odb $(BUILD_DIR)/route/pnt.png
+finish: route $(BUILD_DIR)/finish/pnt.odb $(BUILD_DIR)/finish/pnt.png
+eco: finish $(BUILD_DIR)/final/pnt.def $(BUILD_DIR)/final/pnt.png
+gds: eco $(BUILD_DIR)/final/pnt.gds
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# own sign-off checks
+include scripts/checks.mk

@@ -1,0 +1,105 @@
+# The project's own sign-off checks, beside the sign-off command: make signoff-own
+
+CHECKS_DIR ?= build/checks
+REPORTS_DIR ?= $(BUILD_DIR)/reports
+CHECK_TIMEOUT ?= 900
+
+# the latest layout stage that has been written
+CHECK_STAGE ?= $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(BUILD_DIR)/$(stage)/pnt.odb),$(stage))))
+CHECK_DB ?= $(BUILD_DIR)/$(CHECK_STAGE)/pnt.odb
+CHAIN_FILE ?= $(BUILD_DIR)/place/scan_chains.txt
+
+# the kit's cell models and the project's macro models
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020, \
+  $(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v) $(CELL_MODEL_DIR)/empty.v
+MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_32x46.v
+
+OWN_CHECKS := scan_shift xcheck clock_report lane_spread vt_share
+.PHONY: $(OWN_CHECKS) signoff-own checks-selftest
+
+# scan shift through all 16 chains of the stitched netlist
+scan_shift:
+	@mkdir -p $(CHECKS_DIR)/scan
+	@{ CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$(CHECKS_DIR)/scan/pnt.v CHAIN_FILE=$(CHAIN_FILE) NETLIST_SPOIL=$(NETLIST_SPOIL) \
+	     $(PNR_RUN) scripts/write_netlist.tcl \
+	   && tclsh scripts/scan_table.tcl $(CHAIN_FILE) $(CHECKS_DIR)/scan/chains.hex \
+	   && timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_DIR)/scan/pnt.v \
+	        tests/scan/pnt_scan_tb.sv --top pnt_scan_tb --seed 1 +chains=$(CHECKS_DIR)/scan/chains.hex; \
+	 } > $(CHECKS_DIR)/scan/shift.log 2>&1; \
+	 scripts/own_result.sh scan_shift $$? $(CHECKS_DIR)/scan_shift.result $(CHECKS_DIR)/scan/shift.log
+
+# control outputs after reset, four states from X, on the RTL and on the netlist
+xcheck:
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_OPTIONS) -f $(RTL_LIST) $(MACRO_MODELS) $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	   scripts/pnt_xcheck_tb.sv --top pnt_xcheck_tb --seed 1 > $(CHECKS_DIR)/xcheck/rtl.log 2>&1; \
+	 rtl=$$?; \
+	 { CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$(CHECKS_DIR)/xcheck/pnt.v NETLIST_SPOIL=$(NETLIST_SPOIL) $(PNR_RUN) scripts/write_netlist.tcl \
+	   && timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_DIR)/xcheck/pnt.v \
+	        scripts/pnt_xcheck_tb.sv --top pnt_xcheck_tb --seed 1; \
+	 } > $(CHECKS_DIR)/xcheck/netlist.log 2>&1; \
+	 scripts/own_result.sh xcheck $$rtl$$? $(CHECKS_DIR)/xcheck.result $(CHECKS_DIR)/xcheck/rtl.log $(CHECKS_DIR)/xcheck/netlist.log
+
+# clock insertion and skew, one corner a session
+clock_report:
+	@mkdir -p $(CHECKS_DIR)/clock
+	@status=; \
+	 for corner in SS FF; do \
+	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_REPORT_DIR=$(CHECKS_DIR)/clock \
+	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$$corner.log 2>&1; \
+	   status=$$status$$?; \
+	 done; \
+	 scripts/own_result.sh clock_report "$$status" $(CHECKS_DIR)/clock_report.result $(CHECKS_DIR)/clock/SS.log $(CHECKS_DIR)/clock/FF.log
+
+# data-to-clock spread in each lane, one of the hand-off reports
+lane_spread:
+	@mkdir -p $(CHECKS_DIR)/lane $(REPORTS_DIR)
+	@status=; \
+	 for corner in SS FF; do \
+	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_REPORT_DIR=$(CHECKS_DIR)/lane \
+	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/lane_spread.tcl > $(CHECKS_DIR)/lane/$$corner.log 2>&1; \
+	   status=$$status$$?; \
+	 done; \
+	 { echo "Data-to-clock arrival spread at the capture registers of each receive lane, limit 50 ps"; \
+	   for corner in SS FF; do echo; cat $(CHECKS_DIR)/lane/lane_spread_$$corner.txt 2>/dev/null || echo "Corner $$corner: no report"; done; \
+	 } > $(REPORTS_DIR)/lane_spread.txt; \
+	 scripts/own_result.sh lane_spread "$$status" $(CHECKS_DIR)/lane_spread.result $(CHECKS_DIR)/lane/SS.log $(CHECKS_DIR)/lane/FF.log
+
+# SLVT share of the instances
+vt_share:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DB=$(CHECK_DB) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1; \
+	 scripts/own_result.sh vt_share $$? $(CHECKS_DIR)/vt_share.result $(CHECKS_DIR)/vt_share.log
+
+# every own check, one line each in the report
+signoff-own:
+	@mkdir -p $(CHECKS_DIR) $(REPORTS_DIR)
+	@status=0; \
+	 for check in $(OWN_CHECKS); do \
+	   rm -f $(CHECKS_DIR)/$$check.result; \
+	   $(MAKE) --no-print-directory $$check > /dev/null 2>&1 || status=1; \
+	   [ -s $(CHECKS_DIR)/$$check.result ] || { echo "$$check FAIL did not run" > $(CHECKS_DIR)/$$check.result; status=1; }; \
+	 done; \
+	 { echo "# own checks of pnt on $(CHECK_DB)"; cat $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).result); } > $(REPORTS_DIR)/own.txt; \
+	 cat $(REPORTS_DIR)/own.txt; \
+	 exit $$status
+
+# Each check once on a spoiled input, where it must fail with its figure: a chain with one scan input
+# moved, out_valid's register without its reset, clock buffers at the weakest drive, one capture
+# register clocked from the pin, and every cell that can be SLVT made so.
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+
+$(SELFTEST_DIR)/%/spoiled.odb: $(CHECK_DB) scripts/spoil_layout.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$(CHECK_DB) LAYOUT_SPOIL=$* SPOILED_DB=$@ $(PNR_RUN) scripts/spoil_layout.tcl > $(@D)/spoil.log 2>&1 \
+	  || { tail -3 $(@D)/spoil.log; exit 1; }
+
+checks-selftest: $(foreach kind,clock lane vt,$(SELFTEST_DIR)/$(kind)/spoiled.odb)
+	@status=0; \
+	 scripts/own_selftest.sh scan_shift 'FAIL 1 of 16 chains mismatched' $(SELFTEST_DIR)/scan NETLIST_SPOIL=scan || status=1; \
+	 scripts/own_selftest.sh xcheck 'netlist: [0-9]+ of [0-9]+ samples with an unknown' $(SELFTEST_DIR)/reset NETLIST_SPOIL=reset || status=1; \
+	 scripts/own_selftest.sh clock_report 'FAIL SS: core_clk insertion [0-9.]+ ps' $(SELFTEST_DIR)/clock CHECK_DB=$(SELFTEST_DIR)/clock/spoiled.odb || status=1; \
+	 scripts/own_selftest.sh lane_spread 'FAIL SS: [0-9.]+ ps on lane 0' $(SELFTEST_DIR)/lane CHECK_DB=$(SELFTEST_DIR)/lane/spoiled.odb || status=1; \
+	 scripts/own_selftest.sh vt_share 'FAIL [0-9.]+% SLVT' $(SELFTEST_DIR)/vt CHECK_DB=$(SELFTEST_DIR)/vt/spoiled.odb || status=1; \
+	 exit $$status

@@ -1,0 +1,81 @@
+# One corner of a layout stage for the clock and lane reports: libraries, layout, constraints and
+# parasitics. A session holds one corner only, because with several loaded the latencies of
+# generated clocks mix them.
+set corner $env(CHECK_CORNER)
+set platform $env(PLATFORM_DIR)
+set report_dir $env(CHECK_REPORT_DIR)
+file mkdir $report_dir
+
+# libraries of the corner, every Vt, with the macros' views
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                   OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                   SEQ_${vt}_${corner}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$group
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_32x46.lib
+
+read_db $env(CHECK_DB)
+set block [ord::get_db_block]
+
+# a stage before the clock tree has nothing to judge
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+}
+if {$clock_nets == 0} {
+  puts "$check_name FAIL no clock tree in [file dirname $env(CHECK_DB)]"
+  exit 1
+}
+read_sdc $env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Insertion, skew and spread are judged without the OCV derates of the constraints.
+unset_timing_derate
+
+# parasitics: the sign-off run's SPEF of this layout if it has written one, else our own extraction,
+# else placement estimates before routing
+proc routed {block} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spef ""
+foreach file [glob -nocomplain build/signoff/pnt/*.spef build/signoff/pnt/*/*.spef build/signoff/pnt/*/*/*.spef] {
+  if {[file mtime $file] >= [file mtime $env(CHECK_DB)] && [regexp -nocase "(^|\[_./-\])$corner\[_./-\]" [file tail $file]]} {
+    set spef $file
+  }
+}
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "sign-off SPEF [file tail $spef]"
+} elseif {[routed $block]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $report_dir/pnt_$corner.spef
+  read_spef $report_dir/pnt_$corner.spef
+  set parasitics "own extraction"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate, not routed"
+}
+puts "corner $corner: [file dirname $env(CHECK_DB)], parasitics from $parasitics"
+
+# arrival of a pin in ps, or an error where the pin has none
+proc arrival {pin kind} {
+  set value [get_property $pin arrival_$kind]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "no $kind arrival at [get_full_name $pin]"
+  }
+  return $value
+}
