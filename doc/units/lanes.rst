@@ -401,6 +401,13 @@ all of them         9524   2716       worst path from a lane's read pointer
                                       a build for speed
 ==================  =====  =========  ===========================================
 
+The head word is read straight out of the storage, which is clocked by the
+forwarded clock, so the paths from the storage through the aligner are
+crossings. The block constrains them to 600 ps (a synchronized crossing), and
+with that limit the worst one (storage to the aligner's window timer) arrives
+after 390 ps in a build for speed, leaving about 210 ps for the wire from the
+lane to the aligner.
+
 The lane is larger than the plan's 1,400 cells because the storage of 528
 bits needs a hold multiplexer in front of each flop and a 16-to-1 read
 multiplexer on each of 33 bits. Gating the clock of each storage word would
