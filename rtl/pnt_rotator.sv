@@ -36,8 +36,8 @@ module pnt_rotator
   logic [WIDTH-1:0] live_cos;
   logic [WIDTH-1:0] live_sin;
   logic             block_start;
-  logic [WIDTH-1:0] start_cos;
-  logic [WIDTH-1:0] start_sin;
+  logic [WIDTH-1:0] next_cos;
+  logic [WIDTH-1:0] next_sin;
   logic [WIDTH-1:0] use_cos;
   logic [WIDTH-1:0] use_sin;
 
@@ -53,8 +53,19 @@ module pnt_rotator
   end
 
   assign block_start = in_valid && in_sob;
-  assign start_cos   = cfg_enable ? shadow_cos : UNIT;
-  assign start_sin   = cfg_enable ? shadow_sin : '0;
+
+  // The enable select is registered ahead of the block start to keep it off the product path.
+  // Both of its inputs settle at least five cycles before a block's first bin.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_cos <= UNIT;
+      next_sin <= '0;
+    end
+    else begin
+      next_cos <= cfg_enable ? shadow_cos : UNIT;
+      next_sin <= cfg_enable ? shadow_sin : '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -62,14 +73,14 @@ module pnt_rotator
       live_sin <= '0;
     end
     else if (block_start) begin
-      live_cos <= start_cos;
-      live_sin <= start_sin;
+      live_cos <= next_cos;
+      live_sin <= next_sin;
     end
   end
 
   // the first bin already uses the new pair
-  assign use_cos = block_start ? start_cos : live_cos;
-  assign use_sin = block_start ? start_sin : live_sin;
+  assign use_cos = block_start ? next_cos : live_cos;
+  assign use_sin = block_start ? next_sin : live_sin;
 
   // stage 1: products
   logic signed [15:0]          bin_i;

@@ -56,15 +56,16 @@ Coefficients
 ------------
 
 The coefficients are double-buffered. ``coef_load`` copies the CORDIC's
-outputs into the shadow register. The live register, which the multipliers
-use, takes the shadow value with the first bin of a block (``in_valid`` and
-``in_sob``), or the pair (1.0, 0) if ``cfg_enable`` is 0 at that bin. The
-first bin already uses the new pair, so every bin of a block is rotated by
-the same coefficient. A load that comes while a block is still leaving
-therefore takes effect at the next block. A load in the same cycle as a
-first bin also waits for the next block, which the block schedule never
-asks for (loads are at T0 + 192, first bins at T0 + 253). After reset both
-registers hold (1.0, 0).
+outputs into the shadow register. In every cycle the next pair is registered
+from the shadow register, or as (1.0, 0) if ``cfg_enable`` is 0, so the
+enable's select stays off the product path. The live register, which the
+multipliers use, takes that next pair with the first bin of a block
+(``in_valid`` and ``in_sob``). The first bin already uses the new pair, so
+every bin of a block is rotated by the same coefficient. A load or an enable
+change takes effect at a block only if it comes at least two cycles before
+the block's first bin. The block schedule keeps far more than that: loads
+are at T0 + 192, the enable switches at T0 + 247 and first bins come at
+T0 + 252. After reset both registers hold (1.0, 0).
 
 Pipeline
 --------

@@ -37,6 +37,7 @@ def write_width(width, folder, seed):
     unit = rotator.unit_coefficient(width)
     shadow = unit
     live = unit
+    upcoming = unit
     stimulus = []
     results = []
     block_left = 0
@@ -63,10 +64,12 @@ def write_width(width, folder, seed):
         if load:
             load_cos, load_sin = coefficient_pairs(width, rng)
 
-        # the first bin of a block takes the shadow pair, or 1.0 when rotation is off
+        # the first bin of a block takes the pair registered a cycle earlier from the shadow pair,
+        # or 1.0 when rotation is off
         if valid and sob:
-            live = shadow if enable else unit
+            live = upcoming
         out_i, out_q = rotator.rotate_bin(i, q, live[0], live[1], width)
+        upcoming = shadow if enable else unit
         if load:
             shadow = (load_cos, load_sin)
 
