@@ -131,11 +131,10 @@ crossed before the write side leaves reset. A core reset clears the read
 pointer at once, a few cycles before the write side is reset. A full that the
 write side works out from the moving pointer in those cycles can only drop
 words that the flush throws away, and the write side reset then clears it.
-SETTLE gives the read side's copy
-of the write pointer time to settle before the lane is offered again. A
-lane reset bit that rises in RELEASE or SETTLE is acted on in IDLE, and one
-that has already fallen again by then is lost, because the lane has just been
-reset anyway.
+SETTLE gives the read side's copy of the write pointer time to settle before
+the lane is offered again. A lane reset bit that rises in RELEASE or SETTLE is
+acted on in IDLE, and one that has already fallen again by then is lost,
+because the lane has just been reset anyway.
 
 RESET and RELEASE wait for the write side, which needs the forwarded clock.
 When such a wait reaches 1024 cycles, ``lane_timeout`` pulses for one cycle,
@@ -174,8 +173,8 @@ held at its head. The window opens in the first cycle in which some head
 shows a sob. If all four heads show a sob within 12 cycles of that cycle, the
 four sobs are read together as bin 0 in the next cycle and the aligner is
 locked. The extra cycle keeps the head words of the other lanes out of every
-read decision, so that the path to a lane's read pointer depends only on its
-own head and on registers. If the window runs out first, the window has
+read decision, so that the path to a lane's read pointer sees only its own
+head word, the pointers of the other lanes and registers. If the window runs out first, the window has
 failed and every held sob is dropped.
 
 Lockstep read
@@ -217,7 +216,8 @@ error                  condition
 
 The second case of ``err_starved`` names the cause of an overflow. A lane
 that stops feeds no more words, the lockstep read stops, and an early lane
-fills within about 8 cycles, well before the 12-cycle limit. The overflow of
+fills before the 12-cycle limit runs out (as the ``stopped_clock`` run shows
+when the rule is taken out). The overflow of
 the healthy lane is then reported as starvation of the empty one, and
 ``err_overflow`` stays 0.
 
@@ -247,8 +247,8 @@ one word on every lane for the cycle between the sobs showing and their read.
 Over a few lane resets an early lane then fills while locked.
 
 We therefore have the following rule. After a failed window or any lost lock,
-the aligner reads nothing for 24 cycles (STALL). Under continuous
-traffic every FIFO overflows in that time, however full it was, and so drops
+the aligner reads nothing for 24 cycles (STALL). Under continuous traffic
+every FIFO overflows in that time, however full it was, and so drops
 words until it has been read empty. The aligner then reads every lane until
 each one has been seen empty at least once (DRAIN), and goes back to waiting
 and hunting. From then on each lane's words reach the head as soon as the
@@ -362,8 +362,7 @@ run                     case and pass condition
 A run takes ``+seed=N`` for other clock phases and wander rates. Every run
 passes in the simulator (seeds 1 to 3) and in Verilator (seeds 1 to 30).
 Together the runs reach every line and every branch of the four modules, as
-Verilator's line and branch coverage counts them.
-Lock came at most 648 cycles after a core reset was released and at most 640
+Verilator's line and branch coverage counts them. Lock came at most 648 cycles after a core reset was released and at most 640
 cycles after a lane reset ended.
 
 The checks were seen to fail on altered RTL. The aligner without the stall
@@ -377,9 +376,9 @@ in flush fails ``nearly_full``, and an overflow reported on the full lane
 instead of the empty one fails ``stopped_clock``. Swapped sob error bits, an
 ``in_abort`` at bin 0 and a lost overflow error each fail ``errors``, and a
 lane that offers words in flush makes a control output unknown in
-``stopped_clock`` in the simulator. Changes that only matter when a synchronizer goes
-metastable (a shorter SETTLE, or a read pointer cleared before the
-acknowledge) pass, as RTL simulation cannot show them.
+``stopped_clock`` in the simulator. Changes that only matter when a
+synchronizer goes metastable (a shorter SETTLE, or a read pointer cleared
+before the acknowledge) pass, as RTL simulation cannot show them.
 
 Synthesis
 ---------
@@ -405,7 +404,7 @@ The head word is read straight out of the storage, which is clocked by the
 forwarded clock, so the paths from the storage through the aligner are
 crossings. The block constrains them to 600 ps (a synchronized crossing), and
 with that limit the worst one (storage to the aligner's window timer) arrives
-after 390 ps in a build for speed, leaving about 210 ps for the wire from the
+after 390 ps in a build for speed, leaving about 180 ps for the wire from the
 lane to the aligner.
 
 The lane is larger than the plan's 1,400 cells because the storage of 528
