@@ -28,3 +28,22 @@ set scan_chain_count 16
 set core_scan_chains 11
 set scan_domains {fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 apb_clk core_clk}
 set async_reset_ports {core_rst_n apb_rst_n}
+
+# clock trees
+set clock_wire_layer M5
+set clock_trunk_layers M6-M7
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 40
+set forwarded_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_clock_lead 50
+set setup_margin 5
+set hold_margin 12
+
+# routing
+set route_bottom_layer M2
+set route_top_layer M7
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,50 @@
+# ECO on the finished database: repair what extraction still shows, then the final views
+source flow/corners.tcl
+load_stage finish
+read_clocked_sdc $env(FUNC_SDC)
+set block [ord::get_db_block]
+
+proc count_violations {} {
+  set count 0
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      if {[sta::worst_slack -$side -corner $corner] < 0} {
+        incr count
+      }
+    }
+  }
+  incr count [sta::max_slew_violation_count]
+  incr count [sta::max_capacitance_violation_count]
+  return $count
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_corners eco_start
+set misses [count_violations]
+puts "eco: $misses kinds of miss on the extracted database"
+
+# Fillers come out for the repair and go back after it. The round routes only the nets that it
+# touches, and scan_en is free so that shift paths keep their hold.
+if {$misses > 0} {
+  remove_fillers
+  unset_case_analysis [get_ports scan_en]
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+  set_case_analysis 0 [get_ports scan_en]
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  puts "eco: [finish_route] router violations left"
+}
+
+save_stage final
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_corners eco
+report_clock_latency -corner slow
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -sort_by_slack > $build/final/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack > $build/final/hold_paths.rpt
+report_design_area
+puts "eco: [llength [$block getInsts]] instances"

@@ -1,0 +1,34 @@
+# Routing: global route on M2 to M7, repair on its wires, detailed route
+source flow/corners.tcl
+load_stage cts
+read_clocked_sdc $env(FUNC_SDC)
+set block [ord::get_db_block]
+
+global_route -congestion_report_file $build/route/congestion.rpt -verbose
+
+# timing on the global routes, repaired with scan_en free as in the tree stage
+estimate_parasitics -global_routing
+report_corners global_route
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_corners repaired
+
+# The macros are placed exactly where the floorplan computes them, so their M4 pins miss the
+# tracks. The router may move tracks to the pins.
+detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -spread_off_track -verbose 1
+
+# ASAP7's technology LEF has no antenna rules, so this check can only find nothing.
+check_antennas -report_file $build/route/antenna.rpt
+set violations [finish_route]
+puts "route: $violations router violations left"
+puts "route: [llength [$block getInsts]] instances"
+
+save_stage route
