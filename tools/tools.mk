@@ -17,6 +17,10 @@ PNR_LOG = -log
 # pictures need the GUI build of OpenROAD, which draws off screen
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
+# GDS merge of the final DEF with the kit's cell layouts: SCRIPT -rd NAME=VALUE ...
+STREAM ?= klayout
+STREAM_RUN = $(STREAM) -zz -r
+
 # four-state simulation of the unit and own testbenches: SIM_RUN FILES --top TOP --seed N
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
