@@ -133,7 +133,7 @@ module pnt_regs
   logic        write;
 
   assign word = apb_paddr[11:2];
-  assign transfer = apb_psel & apb_penable & ready;
+  assign transfer = apb_psel & apb_penable & apb_pready;
   assign write = transfer & apb_pwrite & ~response_error;
 
   // read decode
@@ -179,7 +179,9 @@ module pnt_regs
 
   // APB response
   // Read data and the error response are taken in the setup phase, so the access phase is driven
-  // from registers. While the reset is asserted, and in the cycle after it, pready stays low.
+  // from registers. The reset gates pready directly, because an access that ends in the first
+  // cycle of the reset would otherwise complete and be lost. In the cycle after the reset, ready
+  // is still low while the read data of a waiting access is taken.
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
       ready <= 1'b0;
@@ -195,7 +197,7 @@ module pnt_regs
     end
   end
 
-  assign apb_pready = ready;
+  assign apb_pready = ready & ~apb_rst;
   assign apb_pslverr = response_error;
 
   // register writes

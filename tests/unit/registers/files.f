@@ -1,0 +1,6 @@
+rtl/pnt_pkg.sv
+rtl/pnt_sync.sv
+rtl/pnt_regs_commit.sv
+rtl/pnt_regs_status.sv
+rtl/pnt_regs.sv
+tests/unit/registers/pnt_regs_tb.sv
