@@ -265,24 +265,19 @@ module lanes_tb;
     return word[6:5] == 2'(lane) && word[4:0] == (word[27:23] ^ word[11:7] ^ 5'(lane));
   endfunction
 
+  // event trace with +verbose
   bit verbose;
+  int last_state = 0;
 
   initial verbose = $test$plusargs("verbose");
 
   always @(posedge core_clk) begin
-    if (verbose && (lane_data[0][32] || lane_data[1][32]) && lane_avail != 0) begin
-      $display("%0t state %0d sob %b avail %b rd %b lp %b", $time, u_align.state, {lane_data[3][32], lane_data[2][32], lane_data[1][32], lane_data[0][32]}, lane_avail, lane_rd, u_align.lock_pending);
-    end
-    if (verbose && (locked != last_locked || lane_overflow != 0 || lane_busy != 0 && cycle % 8 == 0)) begin
+    if (verbose && (locked != last_locked || lane_overflow != 0 || lane_busy != last_busy)) begin
       $display("%0t locked %b overflow %b busy %b avail %b rd %b", $time, locked, lane_overflow, lane_busy,
                lane_avail, lane_rd);
     end
-  end
-
-  int last_state = 0;
-  always @(posedge core_clk) begin
     if (verbose && int'(u_align.state) != last_state) begin
-      $display("%0t align state %0d drained %b", $time, u_align.state, u_align.drained);
+      $display("%0t aligner state %0d", $time, u_align.state);
       last_state = int'(u_align.state);
     end
   end
