@@ -45,3 +45,4 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "place: utilization %.2f%% (cells, taps and macros over the core)" [expr {100.0 * $area / $core_area}]]
 
 save_stage place
+source flow/checks.tcl
