@@ -23,7 +23,7 @@ scan_shift:
 	@mkdir -p $(CHECKS_DIR)/scan
 	@{ CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$(CHECKS_DIR)/scan/pnt.v CHAIN_FILE=$(CHAIN_FILE) NETLIST_SPOIL=$(NETLIST_SPOIL) \
 	     $(PNR_RUN) scripts/write_netlist.tcl \
-	   && tclsh scripts/scan_table.tcl $(CHAIN_FILE) $(CHECKS_DIR)/scan/chains.hex \
+	   && tclsh scripts/scan_table.tcl $(CHAIN_FILE) $(CHECKS_DIR)/scan/chains.hex $(CHECK_DB) \
 	   && timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(CELL_MODELS) $(MACRO_MODELS) $(CHECKS_DIR)/scan/pnt.v \
 	        tests/scan/pnt_scan_tb.sv --top pnt_scan_tb --seed 1 +chains=$(CHECKS_DIR)/scan/chains.hex; \
 	 } > $(CHECKS_DIR)/scan/shift.log 2>&1; \
@@ -86,19 +86,26 @@ signoff-own:
 	 exit $$status
 
 # Each check once on a spoiled input, where it must fail with its figure: a chain with one scan input
-# moved, out_valid's register without its reset, clock buffers at the weakest drive, one capture
-# register clocked from the pin, and every cell that can be SLVT made so.
+# moved, out_valid's register without its reset (netlist and RTL), clock buffers at the weakest drive,
+# one capture register clocked from the pin, and every cell that can be SLVT made so.
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
+
+$(SELFTEST_DIR)/rtl/files.f: $(RTL_LIST) rtl/pnt_output.sv
+	@mkdir -p $(@D)
+	@grep -v "out_valid <= 1'b0;" rtl/pnt_output.sv > $(@D)/pnt_output.sv
+	@cmp -s rtl/pnt_output.sv $(@D)/pnt_output.sv && { echo "selftest: no reset line of out_valid found"; exit 1; } || true
+	@sed 's#^rtl/pnt_output.sv#$(@D)/pnt_output.sv#' $(RTL_LIST) > $@
 
 $(SELFTEST_DIR)/%/spoiled.odb: $(CHECK_DB) scripts/spoil_layout.tcl
 	@mkdir -p $(@D)
 	@CHECK_DB=$(CHECK_DB) LAYOUT_SPOIL=$* SPOILED_DB=$@ $(PNR_RUN) scripts/spoil_layout.tcl > $(@D)/spoil.log 2>&1 \
 	  || { tail -3 $(@D)/spoil.log; exit 1; }
 
-checks-selftest: $(foreach kind,clock lane vt,$(SELFTEST_DIR)/$(kind)/spoiled.odb)
+checks-selftest: $(foreach kind,clock lane vt,$(SELFTEST_DIR)/$(kind)/spoiled.odb) $(SELFTEST_DIR)/rtl/files.f
 	@status=0; \
 	 scripts/own_selftest.sh scan_shift 'FAIL 1 of 16 chains mismatched' $(SELFTEST_DIR)/scan NETLIST_SPOIL=scan || status=1; \
 	 scripts/own_selftest.sh xcheck 'netlist: [0-9]+ of [0-9]+ samples with an unknown' $(SELFTEST_DIR)/reset NETLIST_SPOIL=reset || status=1; \
+	 scripts/own_selftest.sh xcheck 'rtl: [0-9]+ of [0-9]+ samples with an unknown' $(SELFTEST_DIR)/rtl RTL_LIST=$(SELFTEST_DIR)/rtl/files.f || status=1; \
 	 scripts/own_selftest.sh clock_report 'FAIL SS: core_clk insertion [0-9.]+ ps' $(SELFTEST_DIR)/clock CHECK_DB=$(SELFTEST_DIR)/clock/spoiled.odb || status=1; \
 	 scripts/own_selftest.sh lane_spread 'FAIL SS: [0-9.]+ ps on lane 0' $(SELFTEST_DIR)/lane CHECK_DB=$(SELFTEST_DIR)/lane/spoiled.odb || status=1; \
 	 scripts/own_selftest.sh vt_share 'FAIL [0-9.]+% SLVT' $(SELFTEST_DIR)/vt CHECK_DB=$(SELFTEST_DIR)/vt/spoiled.odb || status=1; \

@@ -143,8 +143,9 @@ module pnt_xcheck_tb;
     if (unknowns == 0 && transfers == 4) begin
       $display("xcheck PASS %0d samples after reset, no control output unknown, %0d APB transfers", samples, transfers);
     end else begin
-      $error("xcheck FAIL %0d of %0d samples with an unknown control output, %0d of 4 APB transfers done",
-             unknowns, samples, transfers);
+      $display("xcheck FAIL %0d of %0d samples with an unknown control output, %0d of 4 APB transfers done",
+               unknowns, samples, transfers);
+      $error("unknown control output after reset");
     end
     $finish;
   end

@@ -1,5 +1,10 @@
 # Chain table for the scan shift testbench: one word a chain, {clock index, length} in hex
-lassign $argv chain_file table_file
+lassign $argv chain_file table_file layout
+
+# A chain list written after the layout belongs to a newer placement.
+if {[file mtime $chain_file] > [file mtime $layout]} {
+  error "scan table: $chain_file is newer than $layout"
+}
 set clocks {fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 apb_clk core_clk}
 
 set handle [open $chain_file]

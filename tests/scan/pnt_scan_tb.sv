@@ -141,7 +141,8 @@ module pnt_scan_tb;
     if (failed == 0) begin
       $display("scan_shift PASS 16 chains, %0d flops, every bit matched", flops);
     end else begin
-      $error("scan_shift FAIL %0d of 16 chains mismatched", failed);
+      $display("scan_shift FAIL %0d of 16 chains mismatched", failed);
+      $error("scan shift mismatch");
     end
     $finish;
   end
