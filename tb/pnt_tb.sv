@@ -6,7 +6,7 @@ module pnt_tb;
   import pnt_tb_pkg::*;
 
   // run limit in core cycles, far above the longest run
-  localparam longint WATCHDOG_CYCLES = 200_000;
+  localparam longint WATCHDOG_CYCLES = 80_000;
 
   // queue depth below which the feeder sends the next block
   localparam int FEED_LEVEL = 600;
@@ -17,7 +17,6 @@ module pnt_tb;
   logic core_rst_n = 1'b0;
   logic apb_rst_n = 1'b0;
   longint core_cycle = 0;
-  longint apb_cycle = 0;
   int core_period_ps = 941;
 
   // DUT ports
@@ -175,10 +174,6 @@ module pnt_tb;
     end
   end
 
-  always @(posedge apb_clk) begin
-    apb_cycle <= apb_cycle + 1;
-  end
-
   // run bookkeeping
   string test = "workload";
   string case_name = "";
@@ -203,10 +198,11 @@ module pnt_tb;
     end
     if (total == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL: %s: %0d failures", test, total);
+      $fatal(1, "%s failed", test);
     end
-    $finish;
 
     // the calling process must not run on into more checks
     forever @(posedge core_clk);
@@ -540,10 +536,6 @@ module pnt_tb;
     expect_poll(ADDR_COMMIT, 32'h1, 32'h0, 2000, "commit after reset", cycles);
   endtask
 
-  task automatic wait_locked(int limit_cycles, string what, output int cycles);
-    expect_poll(ADDR_STATUS, 32'h1 << STATUS_LOCKED, 32'h1 << STATUS_LOCKED, limit_cycles, what, cycles);
-  endtask
-
   task automatic wait_unlocked(int limit_cycles, string what);
     int cycles;
     expect_poll(ADDR_STATUS, 32'h1 << STATUS_LOCKED, 32'h0, limit_cycles, what, cycles);
@@ -568,6 +560,25 @@ module pnt_tb;
     end
   endtask
 
+  // status registers in the order of the case's words 16 to 30
+  logic [11:0] status_address[15] = '{
+    ADDR_XC_PHASE, ADDR_XC_MEASURE, ADDR_XC_MAG, ADDR_XC_POWER,
+    ADDR_XC_PHASE + 12'h010, ADDR_XC_MEASURE + 12'h010, ADDR_XC_MAG + 12'h010, ADDR_XC_POWER + 12'h010,
+    ADDR_XC_PHASE + 12'h020, ADDR_XC_MEASURE + 12'h020, ADDR_XC_MAG + 12'h020, ADDR_XC_POWER + 12'h020,
+    ADDR_BAND_PHASE, ADDR_BAND_PHASE + 12'h004, ADDR_BAND_PHASE + 12'h008
+  };
+
+  // status after the last update of a case, once the timer has sent a snapshot of the idle core
+  task automatic check_final_status();
+    if (case_cfg[31] != 32'h1) begin
+      return;
+    end
+    wait_cycles(2 * BINS);
+    foreach (status_address[index]) begin
+      reg_expect(status_address[index], 32'hFFFF_FFFF, case_cfg[16 + index], "status after the last block");
+    end
+  endtask
+
   // whole case against the model, locked on block 0 and never disturbed
   task automatic check_whole_case();
     wait_total_matched(case_out_blocks, (case_blocks + 4) * BINS, "case output");
@@ -580,6 +591,7 @@ module pnt_tb;
       fail($sformatf("%0d blocks out, %0d matched, %0d expected", u_monitor.received, u_monitor.matched,
                      case_out_blocks));
     end
+    check_final_status();
   endtask
 
   // the commit of the second settings lands inside the block before the switch block
@@ -686,19 +698,6 @@ module pnt_tb;
     expect_poll(ADDR_ERRORS, mask, value, 3 * BINS, what, cycles);
   endtask
 
-  task automatic wait_any_error(int limit_cycles, string what);
-    logic [31:0] data;
-    longint start;
-    start = core_cycle;
-    data = 32'h0;
-    while ((data & ERR_ALL) == 32'h0 && core_cycle - start < limit_cycles) begin
-      reg_read(ADDR_ERRORS, data);
-    end
-    if ((data & ERR_ALL) == 32'h0) begin
-      fail({what, ": no error bit set"});
-    end
-  endtask
-
   task automatic clear_errors();
     reg_write(ADDR_ERRORS, ERR_ALL);
     reg_expect(ADDR_ERRORS, ERR_ALL, 32'h0, "ERRORS after write-1-to-clear");
@@ -760,13 +759,8 @@ module pnt_tb;
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after write");
     reg_write(ADDR_ERRORS, 32'hFFFF_FFFF);
     reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after write of ones with none set");
-    for (int index = 0; index < 3; index++) begin
-      for (int word = 0; word < 4; word++) begin
-        reg_read(ADDR_XC_PHASE + 12'(16 * index + 4 * word), data);
-      end
-    end
-    for (int band = 1; band < 4; band++) begin
-      reg_read(ADDR_BAND_PHASE + 12'(4 * (band - 1)), data);
+    foreach (status_address[index]) begin
+      reg_read(status_address[index], data);
     end
 
     // holes in the map
@@ -835,8 +829,16 @@ module pnt_tb;
 
     offsets = '{0, 1, 2, 3};
     bring_up("workload", offsets, 0);
-    reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
     wait_matched(2, 5 * BINS, "output before the APB reset");
+
+    // settings that differ from both the defaults and the committed ones, never committed
+    reg_write(ADDR_CONTROL, 32'h0);
+    reg_write(ADDR_CORR_SHIFT, 32'h1);
+    reg_write(ADDR_NOISE_N0, ~pnt_pkg::N0_RESET);
+    reg_write(ADDR_MAG_FLOOR, ~pnt_pkg::FLOOR_RESET);
+    reg_write(ADDR_Q_PHASE, ~pnt_pkg::Q_PHASE_RESET);
+    reg_write(ADDR_Q_STEP, ~pnt_pkg::Q_STEP_RESET);
+    reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
 
     // a write issued in reset waits for it to end and then takes effect
     @(posedge apb_clk);
@@ -860,6 +862,9 @@ module pnt_tb;
     reg_expect(ADDR_CORR_SHIFT, 32'hFFFF_FFFF, 32'h3, "write held over APB reset");
     reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_000E, "CONTROL default after APB reset");
     reg_expect(ADDR_NOISE_N0, 32'hFFFF_FFFF, pnt_pkg::N0_RESET, "NOISE_N0 default after APB reset");
+    reg_expect(ADDR_MAG_FLOOR, 32'hFFFF_FFFF, pnt_pkg::FLOOR_RESET, "MAG_FLOOR default after APB reset");
+    reg_expect(ADDR_Q_PHASE, 32'hFFFF_FFFF, pnt_pkg::Q_PHASE_RESET, "Q_PHASE default after APB reset");
+    reg_expect(ADDR_Q_STEP, 32'hFFFF_FFFF, pnt_pkg::Q_STEP_RESET, "Q_STEP default after APB reset");
     reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE default after APB reset");
     reg_expect(ADDR_COMMIT, 32'h1, 32'h0, "no commit after APB reset");
     // STATUS reads its reset value until the next snapshot from the core
@@ -917,9 +922,18 @@ module pnt_tb;
       reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, $sformatf("ERRORS after lane %0d reset", lane));
     end
 
-    // lane 0 leads by the full six cycles of skew, so its FIFO is close to full when it is reset
+    // Lane 0 leads by the full six cycles of skew and the others pause for two cycles as its reset
+    // arrives, so its FIFO holds about 13 words when the flush starts.
     wait_bin(0, 300);
-    reg_write(ADDR_LANE_RESET, 32'h1);
+    fork
+      reg_write(ADDR_LANE_RESET, 32'h1);
+      begin
+        wait (apb_psel && apb_penable);
+        stall_lane(1, 2);
+        stall_lane(2, 2);
+        stall_lane(3, 2);
+      end
+    join
     u_monitor.resync();
     reg_write(ADDR_LANE_RESET, 32'h0);
     release_cycle = core_cycle;
@@ -974,7 +988,7 @@ module pnt_tb;
     u_lane1.set_clock(0);
     u_monitor.resync();
     wait_unlocked(BINS, "lock dropped when lane 1 clock stopped");
-    wait_any_error(BINS, "error after lane 1 clock stopped");
+    expect_error(ERR_ALL, lane_bit(ERR_STARVED, 1), "starvation of lane 1 after its clock stopped");
     expect_irq(1'b1, "interrupt after lane 1 clock stopped");
     reg_write(ADDR_LANE_RESET, 32'h2);
     expect_poll(ADDR_STATUS, 32'h1 << (STATUS_BUSY_LSB + 1), 32'h1 << (STATUS_BUSY_LSB + 1), BINS,

@@ -20,7 +20,6 @@ module pnt_tb_apb (
   int  wait_cycles;
   int  timeouts = 0;
   bit  busy = 0;
-  int  accesses = 0;
 
   initial begin
     apb_psel = 1'b0;
@@ -67,7 +66,6 @@ module pnt_tb_apb (
       read_data = apb_prdata;
       error = apb_pslverr;
     end
-    accesses++;
 
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;

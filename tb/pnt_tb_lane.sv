@@ -31,7 +31,6 @@ module pnt_tb_lane
 
   // what the pins showed at the last rising edge
   lane_item_t presented;
-  longint     edges = 0;
   longint     popped = 0;
   longint     block_end_cycle[int];
   longint     block_start_cycle[int];
@@ -149,7 +148,6 @@ module pnt_tb_lane
       if (clock_running) begin
         fwd_clk = 1'b1;
         presented = item;
-        edges++;
         if (item.valid && item.bin == 0) begin
           block_start_cycle[item.block] = core_cycle;
         end

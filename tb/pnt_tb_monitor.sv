@@ -38,9 +38,7 @@ module pnt_tb_monitor
   int     first_index = -1;
   int     matched = 0;
   int     received = 0;
-  int     cut_by_reset = 0;
   longint match_start[MAX_BLOCKS];
-  longint last_start = -1;
   int     last_index = -1;
 
   function automatic void fail(string message);
@@ -127,9 +125,6 @@ module pnt_tb_monitor
   // output rules, sampled on every core edge
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      if (count > 0) begin
-        cut_by_reset++;
-      end
       count = 0;
       synced = 0;
     end else if (checking) begin
@@ -157,7 +152,6 @@ module pnt_tb_monitor
           end
           count = 0;
           start_cycle = core_cycle;
-          last_start = core_cycle;
         end else if (count == 0) begin
           fail("out_valid without out_sob at the start of a block");
         end
