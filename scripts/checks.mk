@@ -87,7 +87,8 @@ signoff-own:
 
 # Each check once on a spoiled input, where it must fail with its figure: a chain with one scan input
 # moved, out_valid's register without its reset (netlist and RTL), clock buffers at the weakest drive,
-# one capture register clocked from the pin, and every cell that can be SLVT made so.
+# one capture register clocked from the pin, and every cell that can be SLVT made so. The clock and
+# lane runs need a stage with a clock tree.
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
 $(SELFTEST_DIR)/rtl/files.f: $(RTL_LIST) rtl/pnt_output.sv

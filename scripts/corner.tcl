@@ -21,17 +21,27 @@ read_liberty $lib_dir/fakeram_32x46.lib
 read_db $env(CHECK_DB)
 set block [ord::get_db_block]
 
-# a stage before the clock tree has nothing to judge
-set clock_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clock_nets
+# A stage before the clock tree has nothing to judge. There, every register clock pin is driven by
+# a port or a clock gate, never by a buffer.
+proc has_clock_tree {block} {
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
   }
+  return 0
 }
-if {$clock_nets == 0} {
+if {![has_clock_tree $block]} {
   puts "$check_name FAIL no clock tree in [file dirname $env(CHECK_DB)]"
   exit 1
 }
+
 read_sdc $env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -49,15 +59,33 @@ proc routed {block} {
   return 0
 }
 
+proc spef_files {dir depth} {
+  set files [glob -nocomplain -types f $dir/*.spef]
+  if {$depth > 0} {
+    foreach sub [glob -nocomplain -types d $dir/*] {
+      lappend files {*}[spef_files $sub [expr {$depth - 1}]]
+    }
+  }
+  return $files
+}
+
+set corner_names [dict get {SS {ss slow} FF {ff fast}} $corner]
 set spef ""
-foreach file [glob -nocomplain build/signoff/pnt/*.spef build/signoff/pnt/*/*.spef build/signoff/pnt/*/*/*.spef] {
-  if {[file mtime $file] >= [file mtime $env(CHECK_DB)] && [regexp -nocase "(^|\[_./-\])$corner\[_./-\]" [file tail $file]]} {
+foreach file [spef_files build/signoff/pnt 4] {
+  set words [split [string tolower [string range $file [string length build/signoff/pnt] end]] {/._-}]
+  set named 0
+  foreach name $corner_names {
+    if {$name in $words} {
+      set named 1
+    }
+  }
+  if {$named && [file mtime $file] >= [file mtime $env(CHECK_DB)]} {
     set spef $file
   }
 }
 if {$spef ne ""} {
   read_spef $spef
-  set parasitics "sign-off SPEF [file tail $spef]"
+  set parasitics "sign-off SPEF $spef"
 } elseif {[routed $block]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

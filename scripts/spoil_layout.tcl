@@ -19,15 +19,36 @@ switch -- $env(LAYOUT_SPOIL) {
     }
   }
   clock {
+    # buffers and inverters between the clock ports and the register clock pins, through clock gates
     set weak [$db findMaster BUFx2_ASAP7_75t_R]
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
+    set visited [dict create]
+    set pending {}
+    foreach inst [$block getInsts] {
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        lappend pending [$clock_pin getNet]
+      }
+    }
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $visited $net]} {
         continue
       }
+      dict set visited $net 1
       foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] && [$inst swapMaster $weak]} {
-          incr changed
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend pending [[$inst findITerm A] getNet]
+          if {[string match BUF* $master] && [$inst swapMaster $weak]} {
+            incr changed
+          }
+        } elseif {[string match ICG* $master]} {
+          lappend pending [[$inst findITerm CLK] getNet]
         }
       }
     }
