@@ -36,6 +36,8 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
+set clock_tap_tolerance 10
+set clock_delay_buffer BUFx4f_ASAP7_75t_SL
 set forwarded_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_lead 50
 set setup_margin 5
@@ -46,4 +48,6 @@ set route_bottom_layer M2
 set route_top_layer M7
 
 # finishing
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# a filler of each threshold voltage, so that every gap can match its neighbours' implant
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

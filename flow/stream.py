@@ -2,9 +2,9 @@
 # klayout -zz -r flow/stream.py -rd def=DEF -rd gds=OUT -rd tech=LYT -rd lefs="LEF ..." -rd layouts="GDS ..."
 import pya
 
-tech = pya.Technology()
-tech.load(tech_file := globals()["tech"])
-options = tech.load_layout_options
+technology = pya.Technology()
+technology.load(globals()["tech"])
+options = technology.load_layout_options
 config = options.lefdef_config
 config.lef_files = globals()["lefs"].split()
 config.macro_resolution_mode = 1
