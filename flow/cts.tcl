@@ -135,10 +135,8 @@ foreach tap $taps {
   dict set tap_nets $name [add_clock_buffer clock_tap_$name $clock_tap_buffer [dict get $branch_nets $branch] $x $y]
 }
 
-# Every register to its nearest tap. The clock gates of a region get a tap of their own on the
-# same branch, so that a gated branch has no more levels than a free one.
+# every register and clock gate to its nearest tap
 set region_sizes [dict create]
-set gate_tap_nets [dict create]
 foreach iterm [$clock_port_net getITerms] {
   set inst [$iterm getInst]
   if {[string match clock_root [$inst getName]]} {
@@ -158,18 +156,8 @@ foreach iterm [$clock_port_net getITerms] {
     }
   }
   $iterm disconnect
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    if {![dict exists $gate_tap_nets $nearest]} {
-      lassign [lsearch -inline -index 0 $taps $nearest] name branch tap_x tap_y
-      dict set gate_tap_nets $nearest \
-        [add_clock_buffer clock_gates_$name $clock_tap_buffer [dict get $branch_nets $branch] $tap_x [expr {$tap_y + 1.0}]]
-    }
-    $iterm connect [dict get $gate_tap_nets $nearest]
-    dict incr region_sizes gates_$nearest
-  } else {
-    $iterm connect [dict get $tap_nets $nearest]
-    dict incr region_sizes $nearest
-  }
+  $iterm connect [dict get $tap_nets $nearest]
+  dict incr region_sizes $nearest
 }
 dict for {name count} $region_sizes {
   puts "cts: tap $name drives $count clock pins"
@@ -180,6 +168,10 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
+  set_dont_touch [get_nets [$net getName]]
+}
+foreach name {clock_root clock_hub clock_branch_east clock_branch_centre clock_branch_west} {
+  set_dont_touch [get_cells $name]
 }
 
 # forwarded clocks: one buffer at the pin, its net a spine along the capture column
@@ -203,67 +195,15 @@ foreach inst [$block getInsts] {
 
 # leaf trees under every tap, the gates and the forwarded and APB pins
 set_wire_rc -clock -layer $clock_wire_layer
-set leaf_nets [concat [lmap net [concat [dict values $tap_nets] [dict values $gate_tap_nets]] {$net getName}] \
-  $gated_nets $forwarded_nets apb_clk]
+set leaf_nets [concat [lmap net [dict values $tap_nets] {$net getName}] $gated_nets $forwarded_nets apb_clk]
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_leaf_buffers -max_skew $clock_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# The tree builder does not balance the listed nets against each other, and the east taps sit
-# next to their branch, so taps that end early get delay buffers ahead of them.
-proc clock_sinks {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^BUF} $master]} {
-      lappend found {*}[clock_sinks [[$inst findITerm Y] getNet]]
-    } elseif {[string match ICG* $master]} {
-      lappend found {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
-    } elseif {[string match SDFH* $master]} {
-      lappend found "[$inst getName]/CLK"
-    }
-  }
-  return $found
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-set tap_sinks [dict create]
-foreach {name net} [concat $tap_nets $gate_tap_nets] {
-  set buffer [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-  dict set tap_sinks [$buffer getName] [clock_sinks $net]
-}
+# Branches behind clock gates come out late against the rest, and the tree builder does not
+# balance listed nets against each other, so the whole tree is evened out once more.
 estimate_parasitics -placement
-set latest 0.0
-dict for {buffer pins} $tap_sinks {
-  set latest [expr {max($latest, [mean_arrival $pins])}]
-}
-dict for {buffer pins} $tap_sinks {
-  set added 0
-  while {[mean_arrival $pins] < $latest - $clock_tap_tolerance && $added < 12} {
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $buffer/A] \
-      -buffer_name ${buffer}_delay$added -net_name ${buffer}_delay$added
-    estimate_parasitics -placement
-    incr added
-  }
-  puts [format "cts: %s mean arrival %.0f ps after %d delay buffers" $buffer [mean_arrival $pins] $added]
-}
 report_clock_latency -clock core_clk -corner slow
-foreach net $trunk_nets {
-  set_dont_touch [get_nets [$net getName]]
-}
-foreach name {clock_root clock_hub clock_branch_east clock_branch_centre clock_branch_west} {
-  set_dont_touch [get_cells $name]
-}
+repair_clock_tree -max_skew $clock_max_skew -rounds 4
 
 # Each SRAM clock pin joins the core_clk net whose arrival is closest to the sram_clock_lead ahead
 # of the registers around it, so that the macros' hold is met without chains of hold buffers.

@@ -36,8 +36,6 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
-set clock_tap_tolerance 10
-set clock_delay_buffer BUFx4f_ASAP7_75t_SL
 set forwarded_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_lead 50
 set setup_margin 5
