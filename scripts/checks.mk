@@ -5,7 +5,7 @@ REPORTS_DIR ?= $(BUILD_DIR)/reports
 CHECK_TIMEOUT ?= 900
 
 # the latest layout stage that has been written
-CHECK_STAGE ?= $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(BUILD_DIR)/$(stage)/pnt.odb),$(stage))))
+CHECK_STAGE ?= $(firstword $(foreach stage,final finish route cts place,$(if $(wildcard $(BUILD_DIR)/$(stage)/pnt.odb),$(stage))))
 CHECK_DB ?= $(BUILD_DIR)/$(CHECK_STAGE)/pnt.odb
 CHAIN_FILE ?= $(BUILD_DIR)/place/scan_chains.txt
 
