@@ -2,8 +2,9 @@
 //
 // A commit request from the APB side moves this side out of idle and raises commit_busy. While locked,
 // the correlators take the held settings at the next sob, the smoother at the T0 of that block and the
-// rotators at that block's output sob. While unlocked everything is taken at once, but only when no
-// output is running. The APB side keeps the settings stable until commit_busy has fallen again.
+// rotators when that block is read out for output (out_sob, which the top drives from the read start).
+// While unlocked everything is taken at once, but only when no output is running. The APB side keeps
+// the settings stable until commit_busy has fallen again.
 module pnt_regs_commit
   import pnt_pkg::*;
 (
@@ -52,11 +53,15 @@ module pnt_regs_commit
 
   state_t     state;
   logic       request;
+  logic       locked_last;
+  logic       idle_last;
+  logic       t0_last;
   logic       at_once;
   logic       lock_lost;
   logic [5:0] block_tag;
   logic       take_correlators;
   logic       take_smoother;
+  logic       load_smoother;
   logic       take_rotators;
 
   pnt_sync u_request_sync (
@@ -65,20 +70,35 @@ module pnt_regs_commit
     .q   (request)
   );
 
+  // Lock, output_idle and T0 are used one cycle late, which keeps the decisions short. A stale
+  // at_once can only fall in a cycle in which nothing is correlated or output with the old
+  // settings.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      locked_last <= 1'b0;
+      idle_last <= 1'b1;
+      t0_last <= 1'b0;
+    end else begin
+      locked_last <= locked;
+      idle_last <= output_idle;
+      t0_last <= evt_t0;
+    end
+  end
+
   // consumer events
-  assign at_once = ~locked & output_idle;
+  assign at_once = ~locked_last & idle_last;
 
   assign take_correlators = (state == WAIT_CORRELATORS) & (at_once | in_sob_locked);
 
   assign take_smoother = ((state == WAIT_CORRELATORS) & at_once)
-                       | ((state == WAIT_SMOOTHER) & (at_once | evt_t0));
+                       | ((state == WAIT_SMOOTHER) & (at_once | t0_last));
 
   // Once lock has been lost, the block that the rotators wait for may never be output, so they
   // also take the settings in any cycle without output.
   assign take_rotators = ((state == WAIT_CORRELATORS) & at_once)
                        | ((state == WAIT_SMOOTHER) & at_once)
                        | ((state == WAIT_ROTATORS)
-                          & (output_idle & (lock_lost | ~locked)
+                          & (idle_last & (lock_lost | ~locked_last)
                              | out_sob & (rd_block == block_tag)));
 
   // commit sequence
@@ -109,7 +129,7 @@ module pnt_regs_commit
         WAIT_SMOOTHER: begin
           if (at_once) begin
             state <= FINISHED;
-          end else if (evt_t0) begin
+          end else if (t0_last) begin
             state <= WAIT_ROTATORS;
           end
         end
@@ -130,7 +150,7 @@ module pnt_regs_commit
 
       // The tag follows every locked sob until the smoother has taken the settings, so that a block
       // abandoned by a lock loss is replaced by the first block of the next lock.
-      if (((state == WAIT_CORRELATORS) | (state == WAIT_SMOOTHER) & ~evt_t0) & in_sob_locked) begin
+      if (((state == WAIT_CORRELATORS) | (state == WAIT_SMOOTHER) & ~t0_last) & in_sob_locked) begin
         block_tag <= in_block;
       end
 
@@ -143,8 +163,11 @@ module pnt_regs_commit
   end
 
   // settings in use
+  // The smoother's 128 bits are loaded one cycle after they are taken, from a register, which
+  // leaves the whole cycle to the load enable's fanout. The smoother reads them from T0 + 28 on.
   always_ff @(posedge clk) begin
     if (rst) begin
+      load_smoother <= 1'b0;
       cfg_shift <= 3'd6;
       cfg_n0 <= N0_RESET;
       cfg_floor <= FLOOR_RESET;
@@ -152,10 +175,11 @@ module pnt_regs_commit
       cfg_q_step <= Q_STEP_RESET;
       cfg_rotate_enable <= 3'b111;
     end else begin
+      load_smoother <= take_smoother;
       if (take_correlators) begin
         cfg_shift <= hold_shift;
       end
-      if (take_smoother) begin
+      if (load_smoother) begin
         cfg_n0 <= hold_n0;
         cfg_floor <= hold_floor;
         cfg_q_phase <= hold_q_phase;

@@ -45,7 +45,8 @@ module pnt_regs_status (
   logic        locked_last;
   logic        due;
   logic [19:0] pending_errors;
-  logic        capture;
+  logic        start;
+  logic        loading;
 
   pnt_sync u_acknowledge_sync (
     .clk (clk),
@@ -53,7 +54,9 @@ module pnt_regs_status (
     .q   (acknowledge)
   );
 
-  assign capture = due & ~status_request & ~acknowledge;
+  // The snapshot is loaded one cycle after the decision to take it, so that its wide load enable
+  // comes straight from a register. A trigger in that cycle is already in the snapshot.
+  assign start = due & ~loading & ~status_request & ~acknowledge;
 
   // triggers and handshake
   always_ff @(posedge clk) begin
@@ -61,25 +64,27 @@ module pnt_regs_status (
       timer <= '0;
       locked_last <= 1'b0;
       due <= 1'b1;
+      loading <= 1'b0;
       pending_errors <= '0;
       status_request <= 1'b0;
     end else begin
       timer <= timer + 9'd1;
       locked_last <= locked;
+      loading <= start;
 
-      if (capture) begin
+      if (start | loading) begin
         due <= 1'b0;
       end else if ((timer == 9'd511) | (locked != locked_last) | (|errors)) begin
         due <= 1'b1;
       end
 
-      if (capture) begin
+      if (loading) begin
         pending_errors <= '0;
       end else begin
         pending_errors <= pending_errors | errors;
       end
 
-      if (capture) begin
+      if (loading) begin
         status_request <= 1'b1;
       end else if (acknowledge) begin
         status_request <= 1'b0;
@@ -90,7 +95,7 @@ module pnt_regs_status (
   // The snapshot has no reset: a core reset drops the request, and the APB side may still copy
   // the snapshot for a few cycles on its delayed view of it, so the data must not move then.
   always_ff @(posedge clk) begin
-    if (capture) begin
+    if (loading) begin
       snap_locked <= locked;
       snap_lane_busy <= lane_busy;
       snap_errors <= pending_errors | errors;

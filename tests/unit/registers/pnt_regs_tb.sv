@@ -14,6 +14,11 @@ module pnt_regs_tb;
   localparam int STATUS_LIMIT = 80;
   localparam int EVENT_LIMIT = 16;
 
+  // a commit is in force within this many apb_clk cycles of its write when nothing holds it back,
+  // and COMMIT reads 0 within the longer limit after the last unit has taken it
+  localparam int APPLY_LIMIT = 2;
+  localparam int COMMIT_LIMIT = 8;
+
   // addresses
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CONTROL = 12'h004;
@@ -286,7 +291,7 @@ module pnt_regs_tb;
 
   task automatic await_commit_done();
     int cycles;
-    await_register(COMMIT, 32'h1, 32'h0, 40, cycles);
+    await_register(COMMIT, 32'h1, 32'h0, COMMIT_LIMIT, cycles);
   endtask
 
   // status inputs and the register values they give
@@ -541,7 +546,9 @@ module pnt_regs_tb;
     output_idle = 1'b1;
     old = random_settings();
     write_settings(old);
-    commit();
+    write_register(COMMIT, 32'h1);
+    repeat (APPLY_LIMIT) @(posedge apb_clk);
+    expect_in_use(old, old, old, "unlocked commit with no output");
     await_commit_done();
     locked = 1'b1;
     output_idle = 1'b0;
@@ -619,7 +626,7 @@ module pnt_regs_tb;
     expect_in_use(old, old, old, "unlocked with output running");
     expect_register(COMMIT, 32'h1);
 
-    // everything switches in one cycle once the output stops
+    // everything switches within two cycles once the output stops
     @(negedge core_clk);
     output_idle = 1'b1;
     waited = 0;
@@ -627,7 +634,8 @@ module pnt_regs_tb;
       @(negedge core_clk);
       waited++;
     end
-    expect_in_use(next, next, next, "unlocked, first cycle after output_idle");
+    @(negedge core_clk);
+    expect_in_use(next, next, next, "unlocked, second cycle after output_idle");
     await_commit_done();
   endtask
 
@@ -807,6 +815,8 @@ module pnt_regs_tb;
     join
     read_register(12'h040, data);
     check(data === 32'h0 || data === {8'b0, st_phase[0]}, "status neither cleared nor new");
+    await_register(12'h044, 32'hFFFF_FFFF, {st_skipped[0], 10'b0, st_shift[0], st_angle[0]},
+                   STATUS_LIMIT, start);
     check(lane_reset === 4'h0, "lane_reset not cleared by the APB reset");
     check(apb_irq === 1'b0, "apb_irq high after the APB reset");
     expect_known("after APB reset");
@@ -822,8 +832,6 @@ module pnt_regs_tb;
     expect_register(COMMIT, 32'h0);
     expect_in_use(committed, committed, committed, "after APB reset");
     check(cfg_ready === 1'b1, "cfg_ready fell at an APB reset");
-    await_register(12'h044, 32'hFFFF_FFFF, {st_skipped[0], 10'b0, st_shift[0], st_angle[0]},
-                   STATUS_LIMIT, start);
 
     // a read whose setup phase falls in the first cycle after the reset
     fork

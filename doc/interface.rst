@@ -1,0 +1,302 @@
+Ports and registers
+===================
+
+The block has four receive lanes on its west edge, the four corrected bands on its east edge, an
+APB3 slave on its north edge and the core clock, the two resets and scan on its south edge. Each
+lane and the APB port run on their own clock, and everything between the lane FIFOs and the east
+pins runs on ``core_clk``. This page gives what a testbench sees at those pins and in the
+registers. The units behind them are described under ``doc/units/``.
+
+Ports
+-----
+
+Lanes are numbered 0 (north) to 3 (south), and so are the output bands. Every port is a plain
+scalar or packed vector, and the clock column gives the clock that a signal is timed against.
+
+=====  ===============  ===  =====  ==============  ===============================================
+edge   port             dir  width  clock           meaning
+=====  ===============  ===  =====  ==============  ===============================================
+west   ``fwd_clk{b}``   in   1                      forwarded clock of lane b, 1.0625 GHz
+west   ``rx{b}_data``   in   32     ``fwd_clk{b}``  bin {I[15:0], Q[15:0]}
+west   ``rx{b}_valid``  in   1      ``fwd_clk{b}``  a bin is on ``rx{b}_data``
+west   ``rx{b}_sob``    in   1      ``fwd_clk{b}``  the bin is bin 0 of a block
+east   ``out{b}_data``  out  34     ``core_clk``    corrected bin {I[16:0], Q[16:0]}
+east   ``out_valid``    out  1      ``core_clk``    a bin of every band is on the pins
+east   ``out_sob``      out  1      ``core_clk``    the bins are bin 0 of a block
+north  ``apb_clk``      in   1                      APB clock, 125 MHz
+north  ``apb_psel``     in   1      ``apb_clk``     APB select
+north  ``apb_penable``  in   1      ``apb_clk``     APB enable
+north  ``apb_pwrite``   in   1      ``apb_clk``     1 for a write
+north  ``apb_paddr``    in   12     ``apb_clk``     byte address
+north  ``apb_pwdata``   in   32     ``apb_clk``     write data
+north  ``apb_prdata``   out  32     ``apb_clk``     read data
+north  ``apb_pready``   out  1      ``apb_clk``     the access phase ends
+north  ``apb_pslverr``  out  1      ``apb_clk``     the access failed
+north  ``apb_irq``      out  1      ``apb_clk``     an enabled error is set
+south  ``core_clk``     in   1                      core clock, 1.0625 GHz, at the southeast corner
+south  ``core_rst_n``   in   1      asynchronous    core reset, active low
+south  ``apb_rst_n``    in   1      asynchronous    register file reset, active low
+south  ``scan_en``      in   1      static          1 in scan shift, 0 in function
+south  ``scan_in``      in   16     chain's clock   scan chain inputs
+south  ``scan_out``     out  16     chain's clock   scan chain outputs
+=====  ===============  ===  =====  ==============  ===============================================
+
+The six clocks are mutually asynchronous. Both resets are asynchronous at the pins and pass
+through two-flop synchronizers, so an assertion acts two or three cycles of the clock it resets
+after the pin falls. A reset must be held low for at least three cycles of that clock. At
+power-up both are asserted together.
+
+In scan shift every clock runs at 100 MHz and ``scan_en`` is 1. Chains 0 to 3 hold lanes 0 to 3,
+chain 4 the APB side of the register file and chains 5 to 15 the core. The chains are stitched
+after placement, so in the RTL ``scan_out`` is 0.
+
+Receive lanes
+-------------
+
+Each lane is source-synchronous. The channelizer drives ``rx{b}_data``, ``rx{b}_valid`` and
+``rx{b}_sob`` so that they are valid from 200 ps before to 200 ps after every rising edge of
+``fwd_clk{b}`` at the pins, and the block captures them on that edge. A bin is transferred in
+every cycle in which ``rx{b}_valid`` is 1, and ``rx{b}_sob`` is ignored while ``rx{b}_valid`` is 0.
+
+A block is 512 bins, numbered 0 to 511, and bin 0 carries ``rx{b}_sob`` = 1. Bins of a block may
+have idle cycles between them, but the rated throughput is one bin per cycle on every lane. The
+four channelizers must start their blocks within 6 cycles of each other at the pins.
+
+While locked, the four lanes are read in lockstep, so a gap on one lane stalls all four. A sob
+away from bin 0, a missing sob at bin 0, a FIFO overflow or a lane that stays empty for more than
+12 cycles while another has data is a lane error. It sets the lane's bit in ``ERRORS`` and drops
+lock. A lane in reset drops lock with no error bit. After lock is lost the aligner drains the
+lanes and hunts again, and lock is regained at a later sob of all four lanes. The hunt and its
+timing are given in the lanes description (``doc/units/lanes.rst``).
+
+Corrected output
+----------------
+
+Each corrected block leaves on all four bands at once. ``out_valid`` is 1 for 512 consecutive
+cycles with no gap, and ``out_sob`` is 1 in the first of them. While ``out_valid`` is 0 every
+``out{b}_data`` is 0. Band 0 is the received band 0, sign-extended to 17 bits per component.
+Bands 1 to 3 are rotated by the negative of their phase against band 0, or sign-extended like
+band 0 where ``CONTROL`` disables their rotation.
+
+The latency is fixed. Time 0 of block m (T0) is the cycle in which bin 511 of block m is
+presented in the core, one cycle after it is read from the lane FIFOs. ``out_sob`` of block m-1
+is at the pins 255 cycles after T0 of block m, which is L = 256 cycles after the FIFO read of bin
+511 of block m. The same holds for every band and every block. At the pins, that FIFO read
+follows the capture of bin 511 on the latest lane by the FIFO crossing of a few cycles, and the
+whole must stay within the 288 cycles of the Fersmite-PNT requirements (Targets).
+
+The first block after lock (m0) is output after T0 of block m0+1, and no block before it is.
+Once T0 of block m+1 has been reached while locked, block m is output in full, and a later loss
+of lock cancels nothing that is already due. A block cut short by a loss of lock is never output,
+and neither is the block before it. Output therefore always stops at a block boundary.
+
+APB port
+--------
+
+The port is an APB3 slave with a 12-bit byte address and 32-bit data. Inputs are sampled at the
+rising edge of ``apb_clk`` and outputs change just after it, and the constraints allow 3.6 ns
+outside the block on both sides. Every transfer has a setup phase and an access phase.
+
+In normal operation ``apb_pready`` is 1 in the first cycle of every access phase, so no transfer
+has a wait state. A write takes effect at the rising edge that ends the access phase, and a read
+returns the register as it stood at the end of the setup phase. ``apb_prdata`` is 0 for writes.
+
+While the APB reset is asserted, ``apb_pready`` is 0 and nothing is accepted. It stays 0 for one
+more cycle after the reset is removed, while the register file takes the read data of a waiting
+transfer. A transfer whose access phase meets the reset therefore completes afterwards, with the
+registers at their reset values, and a write lands at that point. For example, a write whose
+setup phase falls in the last cycle of the reset gets one wait state and is not lost, and a
+transfer whose setup phase falls in the first cycle after the reset gets none.
+
+``apb_pslverr`` is 1 at the end of an access phase in two cases. An access to an address that is
+not in the map returns 0 and changes nothing, and so does any address whose two low bits are not
+0. A ``COMMIT`` write while a commit is pending is ignored. Writes to read-only registers are
+ignored without an error, and bits not named in the map read 0 and ignore writes.
+
+Registers
+---------
+
+============  ==============  =======  ============  =================================================
+address       name            access   reset         fields
+============  ==============  =======  ============  =================================================
+0x000         ID              RO       0x504E5401
+0x004         CONTROL         RW       0x0000000E    [3:1] rotation enable of bands 3 to 1
+0x008         COMMIT          W1, RO   0x00000000    write [0] = 1: start a commit, read [0]: pending
+0x00C         LANE_RESET      RW       0x00000000    [3:0] lane b is held in reset while bit b is 1
+0x010         CORR_SHIFT      RW       0x00000006    [2:0] correlator rounding shift
+0x014         NOISE_N0        RW       0x0002AB6D    [31:0] measurement noise N0
+0x018         MAG_FLOOR       RW       0x00000400    [31:0] magnitude at and under which a
+                                                     measurement is skipped (0 acts as 1)
+0x01C         Q_PHASE         RW       0x00096FEB    [31:0] process noise of the phase
+0x020         Q_STEP          RW       0x00000100    [31:0] process noise of the phase step
+0x030         STATUS          RO       0x00000000    [0] locked, [7:4] lane b busy (in reset or
+                                                     flush), [8] commit pending
+0x034         ERRORS          RW1C     0x00000000    [3:0] sob misplaced, [7:4] sob missing,
+                                                     [11:8] overflow, [15:12] starved, [19:16] lane
+                                                     reset timeout, bit b of each group for lane b
+0x038         IRQ_ENABLE      RW       0x00000000    same layout as ERRORS
+0x040 + 16k   XC{k}_PHASE     RO       0x00000000    [23:0] smoothed phase of crossover k
+0x044 + 16k   XC{k}_MEASURE   RO       0x00000000    [15:0] angle of the correlation, [20:16] its
+                                                     normalization shift, [31] measurement skipped
+0x048 + 16k   XC{k}_MAG       RO       0x00000000    [19:0] CORDIC magnitude, [29:24] bins used
+0x04C + 16k   XC{k}_POWER     RO       0x00000000    [15:0] lower band power pa[24:9], [31:16]
+                                                     upper band power pb[24:9]
+0x084 + 4b-4  BAND{b}_PHASE   RO       0x00000000    [23:0] phase θb of band b against band 0
+============  ==============  =======  ============  =================================================
+
+Crossover k is 0 to 2 (bands k and k+1) and band b is 1 to 3. Every other address is unmapped.
+The reset values of the four smoother settings are ``N0_RESET``, ``FLOOR_RESET``,
+``Q_PHASE_RESET`` and ``Q_STEP_RESET`` in ``rtl/pnt_pkg.sv``, and their units are given in the
+smoother description (``doc/units/smoother.rst``). Angles and phases are unsigned fractions of a
+turn (24 bits, or 16 bits for the angle). The XC and BAND registers show the smoother's state and
+the last correlation at the time of the last status snapshot.
+
+``apb_irq`` is the OR of ``ERRORS`` and ``IRQ_ENABLE`` bit by bit, registered, so it follows a
+change of either register one ``apb_clk`` cycle later. ``LANE_RESET`` drives the lane reset
+sequencers directly, outside the commit.
+
+Configuration commit
+--------------------
+
+The settings (``CONTROL``, ``CORR_SHIFT``, ``NOISE_N0``, ``MAG_FLOOR``, ``Q_PHASE`` and
+``Q_STEP``) only take effect through a commit. Software writes them in any order and then writes
+1 to ``COMMIT``. The register file copies all six into a holding register in that cycle and hands
+them to the core, and ``COMMIT`` bit 0 and ``STATUS`` bit 8 read 1 until the last unit in the core
+has taken them. Writes to the settings are allowed while a commit is pending. They change the
+registers only and go into the next commit.
+
+While locked, each unit switches at the start of its own work on the first block after the
+commit reaches the core, so every block is correlated, filtered and rotated with one set of
+settings. Take a commit that reaches the core while block 11 is being received:
+
+==================================  ===============================================================
+event                               units that switch
+==================================  ===============================================================
+bin 0 of block 12 is presented      the correlators (``CORR_SHIFT``) from bin 0 of block 12 on
+T0 of block 12                      the CORDIC and smoother (``NOISE_N0``, ``MAG_FLOOR``,
+                                    ``Q_PHASE``, ``Q_STEP``) from the update with the correlation
+                                    of block 12
+start of the output of block 12     the rotators (``CONTROL``) from the first bin of block 12,
+(T0 of block 13 + 246)              which leaves the pins at T0 of block 13 + 255
+==================================  ===============================================================
+
+``COMMIT`` then reads 0 within 8 ``apb_clk`` cycles. A commit made while locked therefore stays
+pending for 1.2 to 1.7 µs.
+
+While unlocked, a commit applies to every unit at once, but only once no block is being output or
+due for output. With no output running it is in force within 2 ``apb_clk`` cycles of the write,
+and ``COMMIT`` reads 0 within 8. If lock is lost while a commit is partly applied, the units that
+have not yet switched switch together once the output has stopped. If lock is regained before
+that, the correlators and the smoother, where they have not switched, follow the first block of
+the new lock as above. Rotators that are the last to switch do so at the start of the output of
+that block or in the first cycle without output, whichever comes first.
+
+Two cases settle how a commit is staged:
+
+* After a commit, the smoother filters one correlation with the wrong N0 and floor. This is why
+  the CORDIC and smoother switch at T0 of the first block correlated with the new shift, and not
+  at its start. The correlation of block 11, taken with the old shift, is filtered with the old
+  N0 and floor, and that of block 12 with the new ones. The rotators switch at the output of that
+  same block, because block 11 leaves after T0 of block 12 with the old settings.
+* A second commit overwrites settings that later units have not yet taken. A commit is therefore
+  acknowledged only when the rotators have taken it, and a ``COMMIT`` write while one is pending
+  gets ``apb_pslverr`` and is ignored. Software polls ``COMMIT`` and writes it again once it
+  reads 0.
+
+After a core reset every unit runs on the reset values, and the core asks the register file for a
+commit. The register file starts one with the present register contents as soon as no commit is
+pending, so software never has to write the settings again. The lanes start to hunt only after
+that commit has landed, which is within 12 ``apb_clk`` cycles of the end of the core reset.
+
+Status
+------
+
+The core takes a snapshot of its status every 512 ``core_clk`` cycles, and at once when lock
+changes or a lane error occurs, locked or not, and hands it to the APB side through a handshake.
+``STATUS`` bits 0 and 7 to 4, the XC and BAND registers and new ``ERRORS`` bits all come from the
+snapshots. So the status keeps flowing when no block boundary ever comes, for example with a lane
+whose forwarded clock never started. A lock change or an error is in the registers within 16
+``apb_clk`` cycles, and any other change within 80.
+
+Lane errors are collected in the core between snapshots, so none is lost, however short. Each
+snapshot ORs them into ``ERRORS``, where a bit stays set until software writes 1 to it. Writing 0
+leaves a bit as it is. A toggle of lock shorter than the time between snapshots may not be seen in
+``STATUS``, but any lane error that caused it is in ``ERRORS``.
+
+Resets
+------
+
+Each reset acts on its own domain only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - reset
+     - during the reset
+     - after it
+   * - core reset
+     - The core and every lane are reset. The lane sequencers hold every lane in reset, lock is
+       lost, and ``out_valid``, ``out_sob`` and ``out{b}_data`` are 0 while it acts. An output
+       block is cut off. The APB port keeps working. The status registers keep their last
+       values, and a pending commit is dropped.
+     - The core runs on the reset values of the settings until the automatic commit lands with
+       the register contents. The lanes leave reset, the aligner hunts, and the first block after
+       lock is output as above. ``COMMIT`` reads 1 for a few cycles while the automatic commit
+       runs, then 0. Status snapshots resume at once.
+   * - APB reset
+     - ``apb_pready`` is 0 and no transfer is accepted. ``apb_irq`` and ``apb_prdata`` are 0.
+       ``LANE_RESET`` returns to 0, so a lane held in reset by software starts its release.
+     - Every register reads its reset value and ``ERRORS`` is 0. The status registers read 0
+       until the next snapshot, within 80 ``apb_clk`` cycles. The core keeps running on its
+       committed settings and asks for no commit. A commit that was pending completes with the
+       settings of before the reset, and ``COMMIT`` reads 1 until it has.
+   * - lane reset (bit b of ``LANE_RESET``)
+     - The lane's FIFO is flushed and its write side reset. Lock is lost at once with no error
+       bit, the block being received is abandoned and output stops at the end of the block being
+       sent. ``STATUS`` shows the lane busy, and the other lanes keep running. A lane whose
+       forwarded clock has stopped stays in reset and sets its lane reset timeout bit after 1024
+       ``core_clk`` cycles.
+     - The lane is released once its bit is 0 again. ``STATUS`` shows it busy until its sequence
+       has completed, and the aligner hunts once no lane is busy.
+
+Where requests meet
+-------------------
+
+Requests that can meet on one register or resource have these outcomes.
+
+================================  ==================================================================
+case                              outcome
+================================  ==================================================================
+``COMMIT`` write while a commit   ``apb_pslverr``, and the write is ignored. Pending is judged at
+is pending                        the end of the setup phase.
+``COMMIT`` write against the      The two merge into one commit, with no error. It carries every
+automatic commit of a core reset  write that completed before or in the cycle in which it started.
+Settings write in the cycle in    The write is carried by that commit.
+which a commit starts
+Write of 1 to an ``ERRORS`` bit   The bit stays set. A bit set in an earlier cycle is cleared.
+in the cycle in which a new error
+of that bit arrives
+Commit against status             Independent handshakes with no shared register, so the order is
+                                  free. ``STATUS`` bit 8 is the pending state at the read's setup
+                                  phase.
+Read against a status snapshot    The read returns the value before or after the snapshot, as it
+                                  stood at the end of the setup phase. The order is free.
+Commit against a lane reset       Independent, since lane reset is outside the commit. A lane reset
+                                  that drops lock while a commit is partly applied makes the rest
+                                  apply once the output has stopped.
+Lane reset against traffic        The lane's bins are dropped from a few ``core_clk`` cycles after
+                                  the write to ``LANE_RESET`` on, no error bit is set on any lane,
+                                  and output stops at a block boundary. Traffic on the other lanes
+                                  is dropped until lock is regained.
+Core reset against a pending      The commit is dropped and the automatic commit follows.
+commit
+APB reset against a pending       The commit completes with the settings of before the reset.
+commit
+Block buffer reads and writes     Each macro has fixed write and read cycles in a four-cycle access
+                                  frame, so they never meet. See the block buffer description
+                                  (``doc/units/buffer.rst``, Access frame).
+Correlator store read and write   The read of bin 511 and the write of the next bin 0 fall in
+                                  consecutive cycles, never in one. See the correlator
+                                  description.
+================================  ==================================================================
