@@ -169,7 +169,103 @@ While locked, each unit switches at the start of its own work on the first block
 commit reaches the core, so every block is correlated, filtered and rotated with one set of
 settings. Take a commit that reaches the core while block 11 is being received:
 
-==.. list-table::
+==================================  ===============================================================
+event                               units that switch
+==================================  ===============================================================
+bin 0 of block 12 is presented      the correlators (``CORR_SHIFT``) from bin 0 of block 12 on
+T0 of block 12                      the CORDIC and smoother (``NOISE_N0``, ``MAG_FLOOR``,
+                                    ``Q_PHASE``, ``Q_STEP``) from the update with the correlation
+                                    of block 12
+start of the output of block 12     the rotators (``CONTROL``) from the first bin of block 12,
+(T0 of block 13 + 246)              which leaves the pins at T0 of block 13 + 255
+==================================  ===============================================================
+
+``COMMIT`` then reads 0 within 8 ``apb_clk`` cycles. A commit made while locked therefore stays
+pending for 1.2 to 1.7 µs.
+
+While unlocked, a commit applies to every unit at once, but only once no block is being output or
+due for output. With no output running it is in force within 2 ``apb_clk`` cycles of the write,
+and ``COMMIT`` reads 0 within 8. If lock is lost while a commit is partly applied, the units that
+have not yet switched switch together once the output has stopped. If lock is regained before
+that, the correlators and the smoother, where they have not switched, follow the first block of
+the new lock as above. Rotators that are the last to switch do so at the start of the output of
+that block or in the first cycle without output, whichever comes first.
+
+Two cases settle how a commit is staged:
+
+* After a commit, the smoother filters one correlation with the wrong N0 and floor. This is why
+  the CORDIC and smoother switch at T0 of the first block correlated with the new shift, and not
+  at its start. The correlation of block 11, taken with the old shift, is filtered with the old
+  N0 and floor, and that of block 12 with the new ones. The rotators switch at the output of that
+  same block, because block 11 leaves after T0 of block 12 with the old settings.
+* A second commit overwrites settings that later units have not yet taken. A commit is therefore
+  acknowledged only when the rotators have taken it, and a ``COMMIT`` write while one is pending
+  gets ``apb_pslverr`` and is ignored. Software polls ``COMMIT`` and writes it again once it
+  reads 0.
+
+After a core reset every unit runs on the reset values, and the core asks the register file for a
+commit. The register file starts one with the present register contents as soon as no commit is
+pending, so software never has to write the settings again. The lanes start to hunt only after
+that commit has landed, which is within 12 ``apb_clk`` cycles of the end of the core reset.
+
+Status
+------
+
+The core takes a snapshot of its status every 512 ``core_clk`` cycles, and at once when lock
+changes or a lane error occurs, locked or not, and hands it to the APB side through a handshake.
+``STATUS`` bits 0 and 7 to 4, the XC and BAND registers and new ``ERRORS`` bits all come from the
+snapshots. So the status keeps flowing when no block boundary ever comes, for example with a lane
+whose forwarded clock never started. A lock change or an error is in the registers within 16
+``apb_clk`` cycles, and any other change within 80.
+
+Lane errors are collected in the core between snapshots, so none is lost, however short. Each
+snapshot ORs them into ``ERRORS``, where a bit stays set until software writes 1 to it. Writing 0
+leaves a bit as it is. A toggle of lock shorter than the time between snapshots may not be seen in
+``STATUS``, but any lane error that caused it is in ``ERRORS``.
+
+Resets
+------
+
+Each reset acts on its own domain only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - reset
+     - during the reset
+     - after it
+   * - core reset
+     - The core and every lane are reset. The lane sequencers hold every lane in reset, lock is
+       lost, and ``out_valid``, ``out_sob`` and ``out{b}_data`` are 0 while it acts. An output
+       block is cut off. The APB port keeps working. The status registers keep their last
+       values, and a pending commit is dropped.
+     - The core runs on the reset values of the settings until the automatic commit lands with
+       the register contents. The lanes leave reset, the aligner hunts, and the first block after
+       lock is output as above. ``COMMIT`` reads 1 for a few cycles while the automatic commit
+       runs, then 0. Status snapshots resume at once.
+   * - APB reset
+     - ``apb_pready`` is 0 and no transfer is accepted. ``apb_irq`` and ``apb_prdata`` are 0.
+       ``LANE_RESET`` returns to 0, so a lane held in reset by software starts its release.
+     - Every register reads its reset value and ``ERRORS`` is 0. The status registers read 0
+       until the next snapshot, within 80 ``apb_clk`` cycles. The core keeps running on its
+       committed settings and asks for no commit. A commit that was pending completes with the
+       settings of before the reset, and ``COMMIT`` reads 1 until it has.
+   * - lane reset (bit b of ``LANE_RESET``)
+     - The lane's FIFO is flushed and its write side reset. Lock is lost at once with no error
+       bit, the block being received is abandoned and output stops at the end of the block being
+       sent. ``STATUS`` shows the lane busy, and the other lanes keep running. A lane whose
+       forwarded clock has stopped stays in reset and sets its lane reset timeout bit after 1024
+       ``core_clk`` cycles.
+     - The lane is released once its bit is 0 again. ``STATUS`` shows it busy until its sequence
+       has completed, and the aligner hunts once no lane is busy.
+
+Where requests meet
+-------------------
+
+Requests that can meet on one register or resource have these outcomes.
+
+.. list-table::
    :header-rows: 1
    :widths: 35 65
 
