@@ -8,6 +8,7 @@ CHECK_TIMEOUT ?= 900
 CHECK_STAGE ?= $(firstword $(foreach stage,final finish route cts place,$(if $(wildcard $(BUILD_DIR)/$(stage)/pnt.odb),$(stage))))
 CHECK_DB ?= $(BUILD_DIR)/$(CHECK_STAGE)/pnt.odb
 CHAIN_FILE ?= $(BUILD_DIR)/place/scan_chains.txt
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 # the kit's cell models and the project's macro models
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
@@ -46,7 +47,7 @@ clock_report:
 	@mkdir -p $(CHECKS_DIR)/clock
 	@status=; \
 	 for corner in SS FF; do \
-	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_REPORT_DIR=$(CHECKS_DIR)/clock \
+	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) CHECK_REPORT_DIR=$(CHECKS_DIR)/clock \
 	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$$corner.log 2>&1; \
 	   status=$$status$$?; \
 	 done; \
@@ -57,7 +58,7 @@ lane_spread:
 	@mkdir -p $(CHECKS_DIR)/lane $(REPORTS_DIR)
 	@status=; \
 	 for corner in SS FF; do \
-	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_REPORT_DIR=$(CHECKS_DIR)/lane \
+	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) CHECK_REPORT_DIR=$(CHECKS_DIR)/lane \
 	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/lane_spread.tcl > $(CHECKS_DIR)/lane/$$corner.log 2>&1; \
 	   status=$$status$$?; \
 	 done; \

@@ -10,7 +10,7 @@ set figures [dict create]
 set handle [open $report_dir/clock_$corner.txt w]
 puts $handle "Clock insertion from the port and skew at corner $corner, parasitics from $parasitics"
 puts $handle ""
-puts $handle [format "%-9s %6s %6s %10s %10s %10s %6s  %s" clock flops macros "first (ps)" "last (ps)" "skew (ps)" limit "last sink"]
+puts $handle [format "%-9s %6s %6s %10s %10s %10s %6s  %s" clock flops macros "first (ps)" "last (ps)" "skew (ps)" limit "first and last flop"]
 
 foreach {clock limit} $insertion_limit {
   set first 1e9
@@ -18,6 +18,7 @@ foreach {clock limit} $insertion_limit {
   set flop_first 1e9
   set flop_last -1e9
   set last_pin ""
+  set first_pin ""
   set flops 0
   set macros 0
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
@@ -35,7 +36,10 @@ foreach {clock limit} $insertion_limit {
       incr macros
     } else {
       incr flops
-      set flop_first [expr {min($flop_first, $early)}]
+      if {$early < $flop_first} {
+        set flop_first $early
+        set first_pin [get_full_name $pin]
+      }
       set flop_last [expr {max($flop_last, $late)}]
     }
   }
@@ -44,7 +48,7 @@ foreach {clock limit} $insertion_limit {
     continue
   }
   set skew [expr {$flop_last - $flop_first}]
-  puts $handle [format "%-9s %6d %6d %10.1f %10.1f %10.1f %6.0f  %s" $clock $flops $macros $first $last $skew $limit $last_pin]
+  puts $handle [format "%-9s %6d %6d %10.1f %10.1f %10.1f %6.0f  %s, %s" $clock $flops $macros $first $last $skew $limit $first_pin $last_pin]
   dict set figures $clock [list $last $skew]
   if {$last > $limit} {
     lappend misses [format "%s insertion %.1f ps over %.0f" $clock $last $limit]
@@ -55,6 +59,15 @@ foreach {clock limit} $insertion_limit {
 }
 puts $handle ""
 puts $handle [expr {[llength $misses] ? "Missed: [join $misses {, }]" : "Every clock within its limits"}]
+
+# Skew above is over every flop of a clock. The timer's figure counts only registers that share a
+# path, and is kept beside it for comparison.
+sta::redirect_string_begin
+report_clock_skew -clock [get_clocks core_clk] -setup -digits 1
+set timer_skew [sta::redirect_string_end]
+puts $handle ""
+puts $handle "core_clk skew between registers that share a path, from the timer (uncertainty included):"
+puts $handle $timer_skew
 close $handle
 
 # one line: core_clk, then the worst forwarded clock

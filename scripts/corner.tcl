@@ -71,8 +71,9 @@ proc spef_files {dir depth} {
 
 set corner_names [dict get {SS {ss slow} FF {ff fast}} $corner]
 set spef ""
-foreach file [spef_files build/signoff/pnt 4] {
-  set words [split [string tolower [string range $file [string length build/signoff/pnt] end]] {/._-}]
+set signoff_dir $env(CHECK_SIGNOFF_DIR)
+foreach file [spef_files $signoff_dir 4] {
+  set words [split [string tolower [string range $file [string length $signoff_dir] end]] {/._-}]
   set named 0
   foreach name $corner_names {
     if {$name in $words} {
