@@ -579,6 +579,19 @@ module pnt_tb;
     end
   endtask
 
+  // With empty crossovers every measurement is skipped over 32 bins and every phase stays at 0.
+  task automatic check_steady_status();
+    for (int k = 0; k < 3; k++) begin
+      reg_expect(ADDR_XC_PHASE + 12'(16 * k), 32'hFFFF_FFFF, 32'h0, $sformatf("XC%0d_PHASE", k));
+      reg_expect(ADDR_XC_MEASURE + 12'(16 * k), 32'h801F_0000, 32'h8000_0000, $sformatf("XC%0d_MEASURE", k));
+      reg_expect(ADDR_XC_MAG + 12'(16 * k), 32'hFFFF_FFFF, 32'h2000_0000, $sformatf("XC%0d_MAG", k));
+      reg_expect(ADDR_XC_POWER + 12'(16 * k), 32'hFFFF_FFFF, 32'h0, $sformatf("XC%0d_POWER", k));
+    end
+    for (int band = 1; band < 4; band++) begin
+      reg_expect(ADDR_BAND_PHASE + 12'(4 * (band - 1)), 32'hFFFF_FFFF, 32'h0, $sformatf("BAND%0d_PHASE", band));
+    end
+  endtask
+
   // whole case against the model, locked on block 0 and never disturbed
   task automatic check_whole_case();
     wait_total_matched(case_out_blocks, (case_blocks + 4) * BINS, "case output");
@@ -590,6 +603,9 @@ module pnt_tb;
     if (u_monitor.matched != case_out_blocks || u_monitor.received != case_out_blocks) begin
       fail($sformatf("%0d blocks out, %0d matched, %0d expected", u_monitor.received, u_monitor.matched,
                      case_out_blocks));
+    end
+    for (int k = 0; k < 3; k++) begin
+      reg_expect(ADDR_XC_MAG + 12'(16 * k), 32'h3F00_0000, 32'h2000_0000, $sformatf("XC%0d_MAG count", k));
     end
     check_final_status();
   endtask
@@ -817,6 +833,8 @@ module pnt_tb;
 
       wait_new_lock(release_cycle, 2 * BINS, "lock after core reset");
       reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after core reset");
+      reg_expect(ADDR_COMMIT, 32'h1, 32'h0, "commit requested by the core has landed");
+      check_steady_status();
     end
   endtask
 
@@ -1071,6 +1089,7 @@ module pnt_tb;
     reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
     wait_matched(2, 5 * BINS, "output before the faults");
     expect_irq(1'b0, "no interrupt in clean traffic");
+    check_steady_status();
 
     // misplaced sob on lane 2
     wait_bin(2, 50);
