@@ -24,3 +24,6 @@ STREAM_RUN = $(STREAM) -zz -r
 # four-state simulation of the unit and own testbenches: SIM_RUN FILES --top TOP --seed N
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
+
+# gate-level runs of the simulator take the kit's cell models without their timing checks
+SIM_NETLIST_OPTIONS = -nospecify
