@@ -118,7 +118,7 @@ lappend pair_x [expr {[lindex $pair_x 2] + $macro_width + $buffer_channel}]
 set row_y [list [expr {$core_top - $macro_height}] $core_bottom]
 foreach {band row slot} {0 0 0  1 0 2  2 1 0  3 1 2} {
   lassign [band_macros $buffer_macros $band] west east
-  set y [snap_down [lindex $row_y $row] $row_height $core_bottom]
+  set y [snap_down [lindex $row_y $row] $macro_y_step $core_bottom]
   set west_x [snap [lindex $pair_x $slot] $site_width $core_left]
   set east_x [snap [lindex $pair_x [expr {$slot + 1}]] $site_width $core_left]
   place_macro -macro_name $west -location [list $west_x $y] -orientation MY -exact
@@ -142,7 +142,7 @@ for {set k 0} {$k < 3} {incr k} {
   }
   set boundary [expr {$core_top - ($k + 1) * $lane_height}]
   set x [snap [expr {$middle_left - 2 * $macro_halo - $small_width}] $site_width $core_left]
-  set y [snap [expr {$boundary - $small_height / 2.0}] $row_height $core_bottom]
+  set y [snap [expr {$boundary - $small_height / 2.0}] $macro_y_step $core_bottom]
   place_macro -macro_name [lindex $found 0] -location [list $x $y] -orientation R0 -exact
 }
 

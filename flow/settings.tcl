@@ -10,6 +10,9 @@ set buffer_macro fakeram_256x128
 set correlator_macro fakeram_32x46
 set buffer_channel 10.0
 set buffer_pair_gap 1.0
+# Macro origins sit on multiples of the row height (0.27 um) and of the M4 track pitch
+# (0.048 um) from the core origin, so every macro pin lands on a track.
+set macro_y_step 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
