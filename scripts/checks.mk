@@ -47,7 +47,7 @@ clock_report:
 	@mkdir -p $(CHECKS_DIR)/clock
 	@status=; \
 	 for corner in SS FF; do \
-	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) CHECK_REPORT_DIR=$(CHECKS_DIR)/clock \
+	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_REPORT_DIR=$(CHECKS_DIR)/clock \
 	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$$corner.log 2>&1; \
 	   status=$$status$$?; \
 	 done; \
@@ -58,11 +58,13 @@ lane_spread:
 	@mkdir -p $(CHECKS_DIR)/lane $(REPORTS_DIR)
 	@status=; \
 	 for corner in SS FF; do \
-	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) CHECK_REPORT_DIR=$(CHECKS_DIR)/lane \
+	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_REPORT_DIR=$(CHECKS_DIR)/lane \
 	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/lane_spread.tcl > $(CHECKS_DIR)/lane/$$corner.log 2>&1; \
 	   status=$$status$$?; \
 	 done; \
 	 { echo "Data-to-clock arrival spread at the capture registers of each receive lane, limit 50 ps"; \
+	   echo "Each figure is the data arrival at a capture register's D pin less its clock arrival at CLK, both"; \
+	   echo "counted from the forwarded edge at the pins. The spread is the highest less the lowest in a lane."; \
 	   for corner in SS FF; do echo; cat $(CHECKS_DIR)/lane/lane_spread_$$corner.txt 2>/dev/null || echo "Corner $$corner: no report"; done; \
 	 } > $(REPORTS_DIR)/lane_spread.txt; \
 	 scripts/own_result.sh lane_spread "$$status" $(CHECKS_DIR)/lane_spread.result $(CHECKS_DIR)/lane/SS.log $(CHECKS_DIR)/lane/FF.log
@@ -108,7 +110,7 @@ checks-selftest: $(foreach kind,clock lane vt,$(SELFTEST_DIR)/$(kind)/spoiled.od
 	 scripts/own_selftest.sh scan_shift 'FAIL 1 of 16 chains mismatched' $(SELFTEST_DIR)/scan NETLIST_SPOIL=scan || status=1; \
 	 scripts/own_selftest.sh xcheck 'netlist: [0-9]+ of [0-9]+ samples with an unknown' $(SELFTEST_DIR)/reset NETLIST_SPOIL=reset || status=1; \
 	 scripts/own_selftest.sh xcheck 'rtl: [0-9]+ of [0-9]+ samples with an unknown' $(SELFTEST_DIR)/rtl RTL_LIST=$(SELFTEST_DIR)/rtl/files.f || status=1; \
-	 scripts/own_selftest.sh clock_report 'FAIL SS: core_clk insertion [0-9.]+ ps' $(SELFTEST_DIR)/clock CHECK_DB=$(SELFTEST_DIR)/clock/spoiled.odb || status=1; \
-	 scripts/own_selftest.sh lane_spread 'FAIL SS: [0-9.]+ ps on lane 0' $(SELFTEST_DIR)/lane CHECK_DB=$(SELFTEST_DIR)/lane/spoiled.odb || status=1; \
+	 scripts/own_selftest.sh clock_report 'FAIL SS: core_clk insertion [0-9.]+ ps' $(SELFTEST_DIR)/clock CHECK_DB=$(SELFTEST_DIR)/clock/spoiled.odb CHECK_PARASITICS=estimate || status=1; \
+	 scripts/own_selftest.sh lane_spread 'FAIL SS: [0-9.]+ ps on lane 0' $(SELFTEST_DIR)/lane CHECK_DB=$(SELFTEST_DIR)/lane/spoiled.odb CHECK_PARASITICS=estimate || status=1; \
 	 scripts/own_selftest.sh vt_share 'FAIL [0-9.]+% SLVT' $(SELFTEST_DIR)/vt CHECK_DB=$(SELFTEST_DIR)/vt/spoiled.odb || status=1; \
 	 exit $$status

@@ -84,7 +84,14 @@ foreach file [spef_files $signoff_dir 4] {
     set spef $file
   }
 }
-if {$spef ne ""} {
+# The spoiled copies of a routed stage have pins that their wires no longer reach, so their runs
+# take placement estimates (CHECK_PARASITICS=estimate).
+set estimate_only [expr {[info exists env(CHECK_PARASITICS)] && $env(CHECK_PARASITICS) eq "estimate"}]
+if {$estimate_only} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate, as asked"
+} elseif {$spef ne ""} {
   read_spef $spef
   set parasitics "sign-off SPEF $spef"
 } elseif {[routed $block]} {

@@ -44,8 +44,11 @@ switch -- $env(LAYOUT_SPOIL) {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|INV)} $master]} {
           lappend pending [[$inst findITerm A] getNet]
-          if {[string match BUF* $master] && [$inst swapMaster $weak]} {
-            incr changed
+          if {[string match BUF* $master]} {
+            $inst setDoNotTouch 0
+            if {[$inst swapMaster $weak]} {
+              incr changed
+            }
           }
         } elseif {[string match ICG* $master]} {
           lappend pending [[$inst findITerm CLK] getNet]
@@ -58,8 +61,11 @@ switch -- $env(LAYOUT_SPOIL) {
     foreach iterm [$data_net getITerms] {
       if {[[$iterm getMTerm] getName] eq "D"} {
         set clock_pin [[$iterm getInst] findITerm CLK]
+        set port_net [[$block findBTerm fwd_clk0] getNet]
+        [$clock_pin getNet] setDoNotTouch 0
+        $port_net setDoNotTouch 0
         $clock_pin disconnect
-        $clock_pin connect [[$block findBTerm fwd_clk0] getNet]
+        $clock_pin connect $port_net
         incr changed
       }
     }
