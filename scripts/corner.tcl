@@ -48,8 +48,8 @@ set_propagated_clock [all_clocks]
 # Insertion, skew and spread are judged without the OCV derates of the constraints.
 unset_timing_derate
 
-# parasitics: the sign-off run's SPEF of this layout if it has written one, else our own extraction,
-# else placement estimates before routing
+# parasitics: the sign-off run's SPEF if it is newer than the final stage read here, else our own
+# extraction, else placement estimates before routing
 proc routed {block} {
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -72,7 +72,8 @@ proc spef_files {dir depth} {
 set corner_names [dict get {SS {ss slow} FF {ff fast}} $corner]
 set spef ""
 set signoff_dir $env(CHECK_SIGNOFF_DIR)
-foreach file [spef_files $signoff_dir 4] {
+set final_stage [expr {[file tail [file dirname $env(CHECK_DB)]] eq "final"}]
+foreach file [expr {$final_stage ? [spef_files $signoff_dir 4] : {}}] {
   set words [split [string tolower [string range $file [string length $signoff_dir] end]] {/._-}]
   set named 0
   foreach name $corner_names {
@@ -84,6 +85,7 @@ foreach file [spef_files $signoff_dir 4] {
     set spef $file
   }
 }
+
 # The spoiled copies of a routed stage have pins that their wires no longer reach, so their runs
 # take placement estimates (CHECK_PARASITICS=estimate).
 set estimate_only [expr {[info exists env(CHECK_PARASITICS)] && $env(CHECK_PARASITICS) eq "estimate"}]
