@@ -1,2 +1,5 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 01,a31553e,place,-6.6,-12.3,,,,18938,55725,first full-size placement on the planned floorplan; ideal clocks; hold and routing not yet judged
+02,9dc6830,cts,27.9,0,12.0,,,19865,61208,placed trunk and 15 taps; core_clk skew 174 ps at SS (limit 80); 4644 hold buffers; detailed route then stopped on macro pins off the M4 tracks
+03,9dc6830,gds,24.0,0,14.9,0,0,20075,63752,scratch floorplan with macros on tracks; router clean; ECO fixed 24 ps of FF hold; sign-off slack passes and port_buffers fails
+04,f322594,gds,13.7,0,13.3,0,0,20165,64212,delay padding of early taps (scratch); skew 142 ps but insertion 390 ps and 6517 hold buffers; reverted
