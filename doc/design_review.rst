@@ -145,8 +145,11 @@ Second round
      - A sob lost in flush while the other lanes arrive 4 cycles later: the failed window leaves
        a backlog in the FIFOs that never drains, and lock fails on every later block.
      - serious
-     - See :doc:`units/lanes`.
-     - run ``skew``.
+     - After a failed window or any lost lock the aligner stops reading for 24 cycles, so
+       every FIFO overflows and drops its backlog, then reads every lane until each has been
+       seen empty, and only then hunts again. A lane that overflowed drops every word until it
+       has been read empty (:doc:`units/lanes`).
+     - run ``skew``, and the lane unit run ``lost_sob``, which fails on the planned design.
    * - R2-2
      - A commit lowers the correlator shift and raises N0 to match. The block correlated with the
        new shift was filtered with the old N0, so R was 64 times too small for one update.
