@@ -153,3 +153,55 @@ clean:
 
 # own sign-off checks
 include scripts/checks.mk
+
+# equivalence of the placed, scan-stitched netlist and the RTL
+include tools/equiv.mk
+.PHONY: equiv
+equiv: $(BUILD_DIR)/place/pnt.odb
+	$(EQUIV_RUN)
+
+# Continuous integration: each step prints its commands and time, and the first failure ends the
+# run (CI_CONTINUE=1 runs every step and fails at the end)
+CI_DIR ?= build/ci
+CI_JOBS ?= 8
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+UNIT_DIRS = $(patsubst %/,%,$(sort $(dir $(wildcard tests/unit/*/Makefile tests/unit/*/run.sh))))
+.PHONY: ci
+
+define ci_step
+	@echo "ci: $(1)"; start=$$(date +%s); \
+	if ( set -x; $(2) ); then echo "ci: passed: $(1) in $$(( $$(date +%s) - start )) s"; \
+	else echo "ci: FAILED: $(1) after $$(( $$(date +%s) - start )) s"; echo "$(1)" >> $(CI_DIR)/failed; \
+	  [ -n "$(CI_CONTINUE)" ] || exit 1; fi
+endef
+
+# Each placement check must fail on a spoiled input: a name that matches nothing, the east output
+# delays removed, a macro moved off its grid and a supply pin disconnected.
+define ci_spoiled_checks
+	mkdir -p $(CI_DIR)/checks \
+	&& { cat $(SDC_FILE); echo 'set_false_path -hold -from [get_ports core_rst]'; } > $(CI_DIR)/checks/unmatched.sdc \
+	&& grep -v 'set_output_delay.*out\*_data' $(SDC_FILE) > $(CI_DIR)/checks/no_output_delay.sdc \
+	&& for spoil in unmatched:match.nothing no_output_delay:endpoints.unconstrained macro:macro.faults supply:supply.faults; do \
+	  name=$${spoil%%:*}; sdc=$(SDC_FILE); odb_spoil=; \
+	  if [ -f $(CI_DIR)/checks/$$name.sdc ]; then sdc=$(CI_DIR)/checks/$$name.sdc; else odb_spoil=$$name; fi; \
+	  if SDC_FILE=$$sdc PLACE_CHECK_SPOIL=$$odb_spoil PLACE_CHECK_DIR=$(CI_DIR)/checks \
+	    $(PNR_RUN) $(PNR_LOG) $(CI_DIR)/checks/$$name.log flow/checks.tcl > /dev/null; then \
+	    echo "placement checks passed with $$name spoiled"; exit 1; fi; \
+	  grep "^checks: FAIL: .*$${spoil#*:}" $(CI_DIR)/checks/$$name.log || exit 1; \
+	done
+endef
+
+ci:
+	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/failed
+	$(call ci_step,function,signoff run signoff/pnt.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function)
+	$(call ci_step,model,python3 model/pnt_model.py --selftest && rm -rf $(CI_DIR)/cases \
+	  && python3 model/gen_cases.py --directory $(CI_DIR)/cases > /dev/null && diff -r -x README.rst tests/cases $(CI_DIR)/cases)
+	$(call ci_step,unit,for dir in $(UNIT_DIRS); do \
+	  if [ -f $$dir/Makefile ]; then $(MAKE) --no-print-directory -C $$dir || exit 1; \
+	  else sh $$dir/run.sh $(CI_DIR)/unit/$$(basename $$dir) || exit 1; fi; done)
+	$(call ci_step,place,$(MAKE) --no-print-directory place NUM_THREADS=$(CI_JOBS) && $(ci_spoiled_checks))
+	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv NUM_THREADS=$(CI_JOBS))
+	$(call ci_step,early,signoff run signoff/pnt.toml --early $(BUILD_DIR)/place/pnt.def -j $(CI_JOBS) --out $(CI_DIR)/early)
+	$(call ci_step,check,$(MAKE) --no-print-directory check)
+	@if [ -s $(CI_DIR)/failed ]; then echo "ci: failed steps: $$(tr '\n' ' ' < $(CI_DIR)/failed)"; exit 1; fi
+	@echo "ci: every step passed"

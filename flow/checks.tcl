@@ -1,6 +1,6 @@
 # Checks on the placed design: constraints, macros and supplies; a fault stops the flow
 
-# Run alone, the script loads the placed design and can spoil it on purpose (CHECKS_SPOIL = macro or
+# Run alone, the script loads the placed design and can spoil it on purpose (PLACE_CHECK_SPOIL = macro or
 # supply), so that each check is seen to fail.
 if {[catch {ord::get_db_block} block] || $block eq "NULL"} {
   source flow/setup.tcl
@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set spoil [expr {[info exists env(CHECKS_SPOIL)] ? $env(CHECKS_SPOIL) : ""}]
+set spoil [expr {[info exists env(PLACE_CHECK_SPOIL)] ? $env(PLACE_CHECK_SPOIL) : ""}]
 switch -- $spoil {
   "" {}
   macro {
@@ -89,7 +89,7 @@ check_report "queries of $env(SDC_FILE) that match nothing" $unmatched
 # unconstrained endpoints
 # The timer lists an endpoint that only a set_max_delay bounds (the reset synchronizers) as
 # unconstrained, so an endpoint counts only when it has no finite slack either.
-set report [expr {[info exists env(CHECKS_DIR)] ? $env(CHECKS_DIR) : "$build/place"}]/unconstrained.txt
+set report [expr {[info exists env(PLACE_CHECK_DIR)] ? $env(PLACE_CHECK_DIR) : "$build/place"}]/unconstrained.txt
 check_setup -verbose -unconstrained_endpoints > $report
 set unconstrained {}
 set handle [open $report]
