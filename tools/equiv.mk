@@ -12,7 +12,7 @@ comma := ,
 # real folder with everything it reads one folder below.
 define EQUIV_RUN
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/input
-	EQUIV_DB=$(BUILD_DIR)/place/pnt.odb EQUIV_NETLIST=$(EQUIV_DIR)/input/netlist.v \
+	EQUIV_DB=$(BUILD_DIR)/place/pnt.odb EQUIV_NETLIST=$(EQUIV_DIR)/input/netlist.v EQUIV_SPOIL=$(EQUIV_SPOIL) \
 	  $(PNR_RUN) $(PNR_LOG) $(EQUIV_DIR)/netlist.log tools/equiv.tcl > /dev/null \
 	  || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
