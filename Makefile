@@ -165,6 +165,7 @@ equiv: $(BUILD_DIR)/place/pnt.odb
 CI_DIR ?= build/ci
 CI_JOBS ?= 8
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+CI_MAKE = $(MAKE) --no-print-directory NUM_THREADS=$(CI_JOBS)
 UNIT_DIRS = $(patsubst %/,%,$(sort $(dir $(wildcard tests/unit/*/Makefile tests/unit/*/run.sh))))
 .PHONY: ci
 
@@ -199,9 +200,9 @@ ci:
 	$(call ci_step,unit,for dir in $(UNIT_DIRS); do \
 	  if [ -f $$dir/Makefile ]; then $(MAKE) --no-print-directory -C $$dir || exit 1; \
 	  else sh $$dir/run.sh $(CI_DIR)/unit/$$(basename $$dir) || exit 1; fi; done)
-	$(call ci_step,place,$(MAKE) --no-print-directory place NUM_THREADS=$(CI_JOBS) && $(ci_spoiled_checks))
-	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv NUM_THREADS=$(CI_JOBS))
+	$(call ci_step,place,$(CI_MAKE) place && $(ci_spoiled_checks))
+	$(call ci_step,equiv,$(CI_MAKE) equiv)
 	$(call ci_step,early,signoff run signoff/pnt.toml --early $(BUILD_DIR)/place/pnt.def -j $(CI_JOBS) --out $(CI_DIR)/early)
-	$(call ci_step,check,$(MAKE) --no-print-directory check)
+	$(call ci_step,check,$(CI_MAKE) check)
 	@if [ -s $(CI_DIR)/failed ]; then echo "ci: failed steps: $$(tr '\n' ' ' < $(CI_DIR)/failed)"; exit 1; fi
 	@echo "ci: every step passed"
