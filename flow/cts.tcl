@@ -1,4 +1,4 @@
-# Clock trees: placed core_clk trunk with a tap for each region, leaf trees, repair at both corners
+# Clock trees: port buffers, placed core_clk trunk, balanced trees below it, repair at both corners
 source flow/corners.tcl
 load_stage place
 
@@ -9,14 +9,6 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} {
   global dbu
   return [expr {double($value) / $dbu}]
-}
-
-proc net_of {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    error "cts: no net $name"
-  }
-  return $net
 }
 
 # core and macro rows by query
@@ -53,50 +45,6 @@ set middle_right [lindex $north_boxes end 2]
 set channel_y [expr {($north_bottom + $south_top) / 2.0}]
 set east_x [expr {($middle_right + $core_right) / 2.0}]
 set west_x [expr {($core_left + $middle_left) / 2.0}]
-set lane_height [expr {($core_top - $core_bottom) / 4.0}]
-
-# each band's pair faces a channel that holds its buffer controller
-set pair_channels {}
-for {set i 1} {$i < [llength $north_boxes]} {incr i} {
-  set gap_left [lindex $north_boxes [expr {$i - 1}] 2]
-  set gap_right [lindex $north_boxes $i 0]
-  if {$gap_right - $gap_left > 5.0} {
-    lappend pair_channels [expr {($gap_left + $gap_right) / 2.0}]
-  }
-}
-
-# Taps: one for each lane at both strips, three along the central channel and one in each pair
-# channel of both rows. Each tap hangs off one of three branches, so every tap is four buffers
-# from the pin.
-set taps {}
-for {set b 0} {$b < 4} {incr b} {
-  set y [expr {$core_top - ($b + 0.5) * $lane_height}]
-  lappend taps [list east$b east $east_x $y] [list west$b west $west_x $y]
-}
-set middle_width [expr {$middle_right - $middle_left}]
-for {set i 0} {$i < 3} {incr i} {
-  lappend taps [list channel$i centre [expr {$middle_left + ($i + 0.5) * $middle_width / 3.0}] $channel_y]
-}
-set k 0
-foreach x $pair_channels {
-  lappend taps [list north$k centre $x [expr {($north_bottom + $core_top) / 2.0}]] \
-    [list south$k centre $x [expr {($core_bottom + $south_top) / 2.0}]]
-  incr k
-}
-
-# SRAM clock pins stay off the tree until its leaves are built
-set clock_port_net [[$block findBTerm core_clk] getNet]
-foreach iterm $sram_pins {
-  $iterm disconnect
-}
-
-# trunk cells, placed by hand and legalized with the rest
-proc snap_location {x y} {
-  global core_left core_bottom site_width row_height
-  set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
-  set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
-  return [list $x $y]
-}
 
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
@@ -107,6 +55,53 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
+proc snap_location {x y} {
+  global core_left core_bottom site_width row_height
+  set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+  set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+  return [list $x $y]
+}
+
+proc pin_location {port} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# port buffers
+# Every port that switches gets a buffer or a load of its own at the pin. The func constraints
+# hold scan_en at 0, and buffer_ports passes over inputs under case analysis, so those get
+# theirs by hand. Clock ports get the trunk root or a tree root instead.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set clock_ports {core_clk fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 apb_clk}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set net [[$block findBTerm $name] getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set location [snap_location {*}[pin_location $name]]
+    insert_buffer -buffer_cell $port_buffer -net $name -location $location \
+      -buffer_name ${name}_port -net_name ${name}_port
+    puts "cts: $name buffered by hand"
+  }
+}
+detailed_placement
+
+# SRAM clock pins stay off the tree until it is built
+set clock_port_net [[$block findBTerm core_clk] getNet]
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+
+# core_clk trunk: a root buffer at the southeast pin, a hub at the east end of the central
+# channel and a branch buffer for each of the east strip, the channel and the west strip
 proc add_clock_buffer {name cell input x y} {
   global block
   place_inst -name $name -cell $cell -location [snap_location $x $y] -status PLACED
@@ -115,98 +110,95 @@ proc add_clock_buffer {name cell input x y} {
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
+  set_dont_touch [get_cells $name]
   return $output
 }
 
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set pin_x [microns [$pin_box xMin]]
+lassign [pin_location core_clk] pin_x pin_y
 set root_net [add_clock_buffer clock_root $clock_trunk_buffer $clock_port_net $pin_x [expr {$core_bottom + 1.0}]]
 set hub_net [add_clock_buffer clock_hub $clock_trunk_buffer $root_net $east_x $channel_y]
+set branches [list \
+  east $east_x [expr {$channel_y + 2.0}] \
+  centre [expr {($middle_left + $middle_right) / 2.0}] $channel_y \
+  west $west_x $channel_y]
 set branch_nets [dict create]
-dict set branch_nets east [add_clock_buffer clock_branch_east $clock_trunk_buffer $hub_net $east_x [expr {$channel_y + 2.0}]]
-dict set branch_nets centre [add_clock_buffer clock_branch_centre $clock_trunk_buffer $hub_net \
-  [expr {($middle_left + $middle_right) / 2.0}] $channel_y]
-dict set branch_nets west [add_clock_buffer clock_branch_west $clock_trunk_buffer $hub_net $west_x $channel_y]
-set trunk_nets [concat [list $root_net $hub_net] [dict values $branch_nets]]
-
-set tap_nets [dict create]
-foreach tap $taps {
-  lassign $tap name branch x y
-  dict set tap_nets $name [add_clock_buffer clock_tap_$name $clock_tap_buffer [dict get $branch_nets $branch] $x $y]
+foreach {name x y} $branches {
+  dict set branch_nets $name [add_clock_buffer clock_branch_$name $clock_trunk_buffer $hub_net $x $y]
 }
 
-# every register and clock gate to its nearest tap
+# every register and clock gate to its nearest branch
 set region_sizes [dict create]
 foreach iterm [$clock_port_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match clock_root [$inst getName]]} {
+  if {[$inst getName] eq "clock_root"} {
     continue
   }
   lassign [$inst getLocation] x y
   set x [microns $x]
   set y [microns $y]
-  set nearest ""
   set best inf
-  foreach tap $taps {
-    lassign $tap name branch tap_x tap_y
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  foreach {name branch_x branch_y} $branches {
+    set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
     if {$distance < $best} {
       set best $distance
       set nearest $name
     }
   }
   $iterm disconnect
-  $iterm connect [dict get $tap_nets $nearest]
+  $iterm connect [dict get $branch_nets $nearest]
   dict incr region_sizes $nearest
 }
 dict for {name count} $region_sizes {
-  puts "cts: tap $name drives $count clock pins"
+  puts "cts: branch $name drives $count clock pins"
 }
 
-# trunk wires at double width and spacing on the upper layers, left alone by repair
+# Trunk wires at double width and spacing on the upper layers. Only the root net is held: the
+# tree builder may buffer the hub and branch nets, which is how it evens out the east branch
+# beside the hub against the far west one.
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
+foreach net [concat [list $root_net $hub_net] [dict values $branch_nets]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
-  set_dont_touch [get_nets [$net getName]]
 }
-foreach name {clock_root clock_hub clock_branch_east clock_branch_centre clock_branch_west} {
-  set_dont_touch [get_cells $name]
-}
+set_dont_touch [get_nets [$root_net getName]]
 
-# forwarded clocks: one buffer at the pin, its net a spine along the capture column
-set forwarded_nets {}
+# forwarded clocks: one buffer at the pin, the lane's tree below it
 for {set b 0} {$b < 4} {incr b} {
-  set box [[lindex [[$block findBTerm fwd_clk$b] getBPins] 0] getBBox]
-  set location [snap_location [expr {$core_left + 1.0}] [microns [$box yMin]]]
-  insert_buffer -buffer_cell $forwarded_clock_buffer -net fwd_clk$b -location $location \
+  lassign [pin_location fwd_clk$b] x y
+  insert_buffer -buffer_cell $forwarded_clock_buffer -net fwd_clk$b \
+    -location [snap_location [expr {$core_left + 1.0}] $y] \
     -buffer_name fwd_clk${b}_pin -net_name fwd_clk${b}_spine
-  set buffer [[lindex [[[$block findBTerm fwd_clk$b] getNet] getITerms] 0] getInst]
-  lappend forwarded_nets [[[$buffer findITerm Y] getNet] getName]
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets fwd_clk$b] -filter "direction == input"]]
 }
 
-# clock gates' outputs get their own trees
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-
-# leaf trees under every tap, the gates and the forwarded and APB pins
+# Trees from every clock source, with no list of nets. With a list, the builder makes each net's
+# tree alone, so the branches behind the buffer and correlator clock gates came out about
+# 100 ps behind the free registers. Built whole, it balances them and the three branches.
 set_wire_rc -clock -layer $clock_wire_layer
-set leaf_nets [concat [lmap net [dict values $tap_nets] {$net getName}] $gated_nets $forwarded_nets apb_clk]
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_leaf_buffers -max_skew $clock_max_skew -apply_ndr none
+clock_tree_synthesis -buf_list $clock_leaf_buffers -max_skew $clock_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Branches behind clock gates come out late against the rest, and the tree builder does not
-# balance listed nets against each other, so the whole tree is evened out once more.
-estimate_parasitics -placement
-report_clock_latency -clock core_clk -corner slow
-repair_clock_tree -max_skew $clock_max_skew -rounds 4
+# Timing repair resizes and swaps the threshold voltage of clock buffers on its own, which took
+# some cordic and register file sinks 90 ps late, so every cell that drives a clock net is held.
+set held 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      incr held
+    }
+  }
+}
+puts "cts: $held clock cells held"
 
-# Each SRAM clock pin joins the core_clk net whose arrival is closest to the sram_clock_lead ahead
-# of the registers around it, so that the macros' hold is met without chains of hold buffers.
+# SRAM clocks
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the core_clk net that brings
+# the pin closest to sram_clock_lead ahead of the registers around the macro, so that the macros'
+# 50 ps of hold is met without chains of hold buffers. The pin is 25 fF, so hung straight on a
+# tree net it held back every register below that net by up to 90 ps.
 proc clock_descendants {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -220,52 +212,91 @@ proc clock_descendants {net} {
   return $found
 }
 
-estimate_parasitics -placement
-set candidates {}
-foreach net [dict values $tap_nets] {
-  lappend candidates {*}[clock_descendants $net]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
 }
+
+proc rise_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set candidates [clock_descendants $hub_net]
+set sram_index 0
 foreach iterm $sram_pins {
   set inst [$iterm getInst]
+  set name [$inst getName]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set pin_x [microns $pin_x]
   set pin_y [microns $pin_y]
   set arrivals {}
   set nearby {}
   foreach net $candidates {
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
-    lassign [[$driver getInst] getLocation] x y
+    lassign [[net_driver $net] getLocation] x y
     set distance [expr {abs([microns $x] - $pin_x) + abs([microns $y] - $pin_y)}]
     if {$distance > 60.0} {
       continue
     }
-    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-    lappend nearby [list $net $arrival]
+    lappend nearby [list $net [rise_arrival [[net_driver $net] getName]/Y]]
     foreach other [$net getITerms] {
       if {[$other isInputSignal] && [string match SDFH* [[[$other getInst] getMaster] getName]]} {
-        lappend arrivals [get_property [get_pins [[$other getInst] getName]/CLK] arrival_max_rise]
+        lappend arrivals [rise_arrival [[$other getInst] getName]/CLK]
       }
     }
   }
   if {[llength $arrivals] == 0} {
-    error "cts: no registers near [$inst getName]"
+    error "cts: no registers near $name"
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_lead}]
-  set best [lindex [lsort -real -index 1 [lmap item $nearby {list [lindex $item 0] [expr {abs([lindex $item 1] - $target)}]}]] 0]
-  $iterm connect [lindex $best 0]
-  puts [format "cts: %s clocked from %s, %.0f ps from its aim" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
+
+  set buffer clock_sram$sram_index
+  place_inst -name $buffer -cell $sram_clock_buffer -location [snap_location $pin_x $pin_y] -status PLACED
+  set output [odb::dbNet_create $block ${buffer}_out]
+  $output setSigType CLOCK
+  [[$block findInst $buffer] findITerm Y] connect $output
+  $iterm connect $output
+  set input [[$block findInst $buffer] findITerm A]
+
+  # Up to three nets are tried. Each try measures the buffer's own delay and wire, which then
+  # picks the next net.
+  set delay $sram_buffer_delay
+  set best_error inf
+  set tried {}
+  for {set try 0} {$try < 3} {incr try} {
+    set guess [lindex [lsort -real -index 1 [lmap item $nearby \
+      {list [lindex $item 0] [expr {abs([lindex $item 1] + $delay - $target)}] [lindex $item 1]}]] 0]
+    lassign $guess net distance driver_arrival
+    if {$net in $tried} {
+      break
+    }
+    lappend tried $net
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [rise_arrival $name/clk]
+    set delay [expr {$arrival - $driver_arrival}]
+    set error [expr {$arrival - $target}]
+    if {abs($error) < abs($best_error)} {
+      set best_error $error
+      set best_net $net
+    }
+    $input disconnect
+  }
+  $input connect $best_net
+  set_dont_touch [get_cells $buffer]
+  puts [format "cts: %s clocked by %s from %s, %+.0f ps from its aim" $name $buffer [$best_net getName] $best_error]
+  incr sram_index
 }
 
 # Constraints again, with the tree built. The func constraints hold scan_en at 0, which would
 # leave the shift paths without hold repair, so it is free during the repairs.
 read_clocked_sdc $env(FUNC_SDC)
 estimate_parasitics -placement
-report_clock_latency -clock core_clk
+report_clock_latency -clock core_clk -corner slow
 report_corners tree
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -19,11 +19,10 @@ global_route -end_incremental
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_corners repaired
+report_clock_latency -corner slow
 
-# The macros are placed exactly where the floorplan computes them, so their M4 pins miss the
-# tracks. The router may move tracks to the pins.
 detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer $route_bottom_layer \
-  -top_routing_layer $route_top_layer -spread_off_track -verbose 1
+  -top_routing_layer $route_top_layer -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this check can only find nothing.
 check_antennas -report_file $build/route/antenna.rpt

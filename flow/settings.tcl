@@ -32,15 +32,19 @@ set core_scan_chains 11
 set scan_domains {fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 apb_clk core_clk}
 set async_reset_ports {core_rst_n apb_rst_n}
 
+# port buffers, placed with the clock tree
+set port_buffer BUFx2_ASAP7_75t_R
+
 # clock trees
 set clock_wire_layer M5
 set clock_trunk_layers M6-M7
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
-set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_leaf_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
 set forwarded_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_lead 50
+set sram_clock_buffer BUFx6f_ASAP7_75t_SL
+set sram_buffer_delay 20
 set setup_margin 5
 set hold_margin 12
 
