@@ -176,7 +176,6 @@ module pnt_tb;
 
   // run bookkeeping
   string test = "workload";
-  string case_name = "";
   int failures = 0;
 
   function automatic void fail(string message);
@@ -298,7 +297,6 @@ module pnt_tb;
     end
     $readmemh({base, ".in.hex"}, case_in, 0, case_blocks * BANDS * BINS - 1);
     u_monitor.load({base, ".out.hex"}, case_out_blocks);
-    case_name = name;
     note($sformatf("case %s: %0d blocks in, %0d out", name, case_blocks, case_out_blocks));
   endtask
 
@@ -384,6 +382,11 @@ module pnt_tb;
       2: u_lane2.stall(cycles);
       default: u_lane3.stall(cycles);
     endcase
+  endfunction
+
+  function automatic void hold_back(int lane, int cycles);
+    stall_lane(lane, cycles);
+    lane_offset[lane] += cycles;
   endfunction
 
   // Lane offsets change by holding back lanes with idle cycles, so only call this while unlocked.
@@ -592,6 +595,61 @@ module pnt_tb;
     end
   endtask
 
+  // correlator rounding of one 16-bit value to 10 bits
+  function automatic int round10(logic [15:0] value, int shift);
+    int rounded;
+    rounded = $signed(value);
+    if (shift > 0) begin
+      rounded = (rounded + (1 << (shift - 1))) >>> shift;
+    end
+    if (rounded > 511) rounded = 511;
+    if (rounded < -512) rounded = -512;
+    return rounded;
+  endfunction
+
+  // The correlators hold the sums of the last input block, so their powers and bin counts can be
+  // checked from the case's input once the traffic has ended.
+  task automatic check_last_powers();
+    int last;
+    int shift;
+    logic [31:0] lower;
+    logic [31:0] upper;
+    longint lower_power;
+    longint upper_power;
+    int lower_i;
+    int lower_q;
+    int upper_i;
+    int upper_q;
+    logic [24:0] pa;
+    logic [24:0] pb;
+
+    last = case_blocks - 1;
+    shift = int'(case_cfg[3] & 32'h7);
+    if (case_cfg[9] != 32'hFFFF_FFFF && last >= int'(case_cfg[9])) begin
+      shift = int'(case_cfg[10] & 32'h7);
+    end
+
+    for (int k = 0; k < 3; k++) begin
+      lower_power = 0;
+      upper_power = 0;
+      for (int j = 0; j < 32; j++) begin
+        lower = case_in[(last * BANDS + k) * BINS + BINS - 32 + j];
+        upper = case_in[(last * BANDS + k + 1) * BINS + j];
+        lower_i = round10(lower[31:16], shift);
+        lower_q = round10(lower[15:0], shift);
+        upper_i = round10(upper[31:16], shift);
+        upper_q = round10(upper[15:0], shift);
+        lower_power += lower_i * lower_i + lower_q * lower_q;
+        upper_power += upper_i * upper_i + upper_q * upper_q;
+      end
+      pa = 25'(lower_power);
+      pb = 25'(upper_power);
+      reg_expect(ADDR_XC_POWER + 12'(16 * k), 32'hFFFF_FFFF, {pb[24:9], pa[24:9]},
+                 $sformatf("XC%0d_POWER of the last block", k));
+      reg_expect(ADDR_XC_MAG + 12'(16 * k), 32'h3F00_0000, 32'h2000_0000, $sformatf("XC%0d_MAG count", k));
+    end
+  endtask
+
   // whole case against the model, locked on block 0 and never disturbed
   task automatic check_whole_case();
     wait_total_matched(case_out_blocks, (case_blocks + 4) * BINS, "case output");
@@ -604,9 +662,7 @@ module pnt_tb;
       fail($sformatf("%0d blocks out, %0d matched, %0d expected", u_monitor.received, u_monitor.matched,
                      case_out_blocks));
     end
-    for (int k = 0; k < 3; k++) begin
-      reg_expect(ADDR_XC_MAG + 12'(16 * k), 32'h3F00_0000, 32'h2000_0000, $sformatf("XC%0d_MAG count", k));
-    end
+    check_last_powers();
     check_final_status();
   endtask
 
@@ -631,7 +687,9 @@ module pnt_tb;
       fail("commit did not land in the middle of the block before the switch block");
     end
 
-    // a second commit while the first is pending is refused and changes nothing
+    // A second commit while the first is pending is refused. It would carry other rotate enables,
+    // which the output would show if it were taken.
+    reg_write(ADDR_CONTROL, case_cfg[15] ^ 32'hE);
     u_apb.access(1'b1, ADDR_COMMIT, 32'h1, data, error);
     if (error !== 1'b1) begin
       fail("second commit while pending was not refused with pslverr");
@@ -712,6 +770,15 @@ module pnt_tb;
   task automatic expect_error(logic [31:0] mask, logic [31:0] value, string what);
     int cycles;
     expect_poll(ADDR_ERRORS, mask, value, 3 * BINS, what, cycles);
+  endtask
+
+  // the interrupt follows exactly the enabled error bits
+  task automatic check_irq_mask(logic [31:0] errors, string what);
+    reg_write(ADDR_IRQ_ENABLE, ERR_ALL & ~errors);
+    expect_irq(1'b0, {what, ", its bits masked"});
+    reg_write(ADDR_IRQ_ENABLE, errors);
+    expect_irq(1'b1, {what, ", only its bits enabled"});
+    reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
   endtask
 
   task automatic clear_errors();
@@ -947,9 +1014,9 @@ module pnt_tb;
       reg_write(ADDR_LANE_RESET, 32'h1);
       begin
         wait (apb_psel && apb_penable);
-        stall_lane(1, 2);
-        stall_lane(2, 2);
-        stall_lane(3, 2);
+        hold_back(1, 2);
+        hold_back(2, 2);
+        hold_back(3, 2);
       end
     join
     u_monitor.resync();
@@ -1008,6 +1075,7 @@ module pnt_tb;
     wait_unlocked(BINS, "lock dropped when lane 1 clock stopped");
     expect_error(ERR_ALL, lane_bit(ERR_STARVED, 1), "starvation of lane 1 after its clock stopped");
     expect_irq(1'b1, "interrupt after lane 1 clock stopped");
+    check_irq_mask(lane_bit(ERR_STARVED, 1), "starvation");
     reg_write(ADDR_LANE_RESET, 32'h2);
     expect_poll(ADDR_STATUS, 32'h1 << (STATUS_BUSY_LSB + 1), 32'h1 << (STATUS_BUSY_LSB + 1), BINS,
                 "lane 1 busy in reset without clock", cycles);
@@ -1024,6 +1092,27 @@ module pnt_tb;
     wait_new_lock(release_cycle, 3 * BINS, "lock after lane 1 clock starts");
     wait_matched(1, 2 * BINS, "second block after lane 1 recovers");
     reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after lane 1 recovers");
+
+    // lane 3 clock stops while its reset is held, so the release waits for the write side
+    reg_write(ADDR_LANE_RESET, 32'h8);
+    u_monitor.resync();
+    expect_poll(ADDR_STATUS, 32'h1 << (STATUS_BUSY_LSB + 3), 32'h1 << (STATUS_BUSY_LSB + 3), BINS,
+                "lane 3 busy in reset", cycles);
+    u_lane3.set_clock(0);
+    reg_write(ADDR_LANE_RESET, 32'h0);
+    expect_poll(ADDR_ERRORS, lane_bit(ERR_TIMEOUT, 3), lane_bit(ERR_TIMEOUT, 3), 4 * BINS,
+                "timeout of lane 3 in its release", cycles);
+    reg_expect(ADDR_ERRORS, ERR_ALL, lane_bit(ERR_TIMEOUT, 3), "only the release timeout");
+    reg_expect(ADDR_STATUS, 32'h1 << (STATUS_BUSY_LSB + 3), 32'h1 << (STATUS_BUSY_LSB + 3),
+               "lane 3 busy without clock");
+    check_irq_mask(lane_bit(ERR_TIMEOUT, 3), "release timeout");
+
+    // the sequence completes by itself once the clock returns
+    u_lane3.set_clock(1);
+    release_cycle = core_cycle;
+    clear_errors();
+    wait_new_lock(release_cycle, 3 * BINS, "lock after lane 3 clock starts");
+    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after lane 3 recovers");
   endtask
 
   task automatic run_skew();
@@ -1041,6 +1130,29 @@ module pnt_tb;
     reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after the skewed run");
     if (u_monitor.syncs != 1) begin
       fail($sformatf("skewed output resynchronized %0d times", u_monitor.syncs));
+    end
+
+    // Each lane leads in turn by six cycles, and the others pause for two, which leaves about 13
+    // words in the leading lane's FIFO. The lead moves while that lane is held in reset.
+    for (int lane = 0; lane < BANDS; lane++) begin
+      if (lane > 0) begin
+        reg_write(ADDR_LANE_RESET, 32'h1 << lane);
+        u_monitor.resync();
+        offsets = '{6, 6, 6, 6};
+        offsets[lane] = 0;
+        set_skew(offsets);
+        reg_write(ADDR_LANE_RESET, 32'h0);
+        release_cycle = core_cycle;
+        wait_new_lock(release_cycle, 3 * BINS, $sformatf("lock with lane %0d leading", lane));
+      end
+      wait_bin(lane, 200);
+      for (int other = 0; other < BANDS; other++) begin
+        if (other != lane) hold_back(other, 2);
+      end
+      wait_cycles(32);
+      hold_back(lane, 2);
+      wait_matched(2, 3 * BINS, $sformatf("output with lane %0d leading", lane));
+      reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, $sformatf("ERRORS with lane %0d leading", lane));
     end
 
     // lane 0 loses a sob while the aligner hunts and the others are four cycles late
@@ -1091,18 +1203,19 @@ module pnt_tb;
     expect_irq(1'b0, "no interrupt in clean traffic");
     check_steady_status();
 
-    // misplaced sob on lane 2
-    wait_bin(2, 50);
-    u_lane2.misplace_sob(50);
+    // misplaced sob on lane 0
+    wait_bin(0, 50);
+    u_lane0.misplace_sob(50);
     u_monitor.resync();
     event_cycle = core_cycle;
     wait_unlocked(BINS, "lock dropped on a misplaced sob");
-    expect_error(ERR_ALL, lane_bit(ERR_MISPLACED, 2), "misplaced sob on lane 2");
+    expect_error(ERR_ALL, lane_bit(ERR_MISPLACED, 0), "misplaced sob on lane 0");
     expect_irq(1'b1, "interrupt for a misplaced sob");
+    check_irq_mask(lane_bit(ERR_MISPLACED, 0), "misplaced sob");
     wait_new_lock(event_cycle, 3 * BINS, "lock after a misplaced sob");
     reg_write(ADDR_ERRORS, 32'h0);
-    reg_expect(ADDR_ERRORS, ERR_ALL, lane_bit(ERR_MISPLACED, 2), "ERRORS kept on a write of zeros");
-    reg_write(ADDR_ERRORS, lane_bit(ERR_MISPLACED, 2));
+    reg_expect(ADDR_ERRORS, ERR_ALL, lane_bit(ERR_MISPLACED, 0), "ERRORS kept on a write of zeros");
+    reg_write(ADDR_ERRORS, lane_bit(ERR_MISPLACED, 0));
     reg_expect(ADDR_ERRORS, ERR_ALL, 32'h0, "ERRORS cleared by writing one");
     expect_irq(1'b0, "interrupt cleared with ERRORS");
 
@@ -1117,6 +1230,7 @@ module pnt_tb;
     expect_irq(1'b0, "missing sob masked");
     reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
     expect_irq(1'b1, "interrupt for a missing sob");
+    check_irq_mask(lane_bit(ERR_MISSING, 1), "missing sob");
     wait_new_lock(event_cycle, 3 * BINS, "lock after a missing sob");
     clear_errors();
     expect_irq(1'b0, "interrupt cleared after the missing sob");
@@ -1131,6 +1245,7 @@ module pnt_tb;
     u_lane0.set_period(core_period_ps);
     reg_expect(ADDR_ERRORS, ERR_ALL & ~lane_bit(ERR_OVERFLOW, 0), 32'h0, "only the overflow bit");
     expect_irq(1'b1, "interrupt for an overflow");
+    check_irq_mask(lane_bit(ERR_OVERFLOW, 0), "overflow");
     reg_expect(ADDR_STATUS, 32'h1, 32'h0, "lock dropped on an overflow");
     realign_lane0();
     event_cycle = core_cycle;

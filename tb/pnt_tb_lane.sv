@@ -43,11 +43,6 @@ module pnt_tb_lane
     return queue.size();
   endfunction
 
-  function automatic void clear();
-    queue.delete();
-    stall_cycles = 0;
-  endfunction
-
   // idle cycles sent ahead of the queue
   function automatic void stall(int cycles);
     stall_cycles += cycles;
