@@ -1,5 +1,6 @@
 # Equivalence of the placed, scan-stitched netlist and the RTL; the Makefile includes this file
-# and its equiv target runs EQUIV_RUN
+# and its equiv target runs EQUIV_RUN. With EQUIV_SPOIL set the netlist is spoiled, and the run
+# passes only when eqcheck finds the difference (exit 1).
 
 EQCHECK ?= eqcheck
 EQUIV_DIR ?= $(BUILD_DIR)/equiv
@@ -22,5 +23,6 @@ define EQUIV_RUN
 	sed -e "s|@LIBS@|$(quoted_libs)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
 	  tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(readlink -f $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
-	  status=$$?; grep -h 'Verdict' run.log || tail -5 run.log; exit $$status
+	  status=$$?; grep -h 'Verdict' run.log || tail -5 run.log; \
+	  if [ -n "$(EQUIV_SPOIL)" ]; then test $$status -eq 1; else test $$status -eq 0; fi
 endef
