@@ -176,8 +176,9 @@ define ci_step
 	  [ -n "$(CI_CONTINUE)" ] || exit 1; fi
 endef
 
-# Each placement check must fail on a spoiled input: a name that matches nothing, the east output
-# delays removed, a macro moved off its grid and a supply pin disconnected.
+# Each placement check must fail on a spoiled input (a name that matches nothing, the east output
+# delays removed, a macro moved off its grid, a supply pin disconnected), and the equivalence check
+# on a netlist with out_valid inverted.
 define ci_spoiled_checks
 	mkdir -p $(CI_DIR)/checks \
 	&& { cat $(SDC_FILE); echo 'set_false_path -hold -from [get_ports core_rst]'; } > $(CI_DIR)/checks/unmatched.sdc \
@@ -188,7 +189,7 @@ define ci_spoiled_checks
 	  if SDC_FILE=$$sdc PLACE_CHECK_SPOIL=$$odb_spoil PLACE_CHECK_DIR=$(CI_DIR)/checks \
 	    $(PNR_RUN) $(PNR_LOG) $(CI_DIR)/checks/$$name.log flow/checks.tcl > /dev/null; then \
 	    echo "placement checks passed with $$name spoiled"; exit 1; fi; \
-	  grep "^checks: FAIL: .*$${spoil#*:}" $(CI_DIR)/checks/$$name.log || exit 1; \
+	  grep "^place: checks: FAIL: .*$${spoil#*:}" $(CI_DIR)/checks/$$name.log || exit 1; \
 	done
 endef
 
@@ -197,11 +198,13 @@ ci:
 	$(call ci_step,function,signoff run signoff/pnt.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function)
 	$(call ci_step,model,python3 model/pnt_model.py --selftest && rm -rf $(CI_DIR)/cases \
 	  && python3 model/gen_cases.py --directory $(CI_DIR)/cases > /dev/null && diff -r -x README.rst tests/cases $(CI_DIR)/cases)
-	$(call ci_step,unit,for dir in $(UNIT_DIRS); do \
+	$(call ci_step,unit,for dir in $(filter-out $(UNIT_DIRS),$(patsubst %/,%,$(wildcard tests/unit/*/))); do \
+	  echo "ci: $$dir has no Makefile or run.sh and is not run"; done; \
+	  for dir in $(UNIT_DIRS); do \
 	  if [ -f $$dir/Makefile ]; then $(MAKE) --no-print-directory -C $$dir || exit 1; \
 	  else sh $$dir/run.sh $(CI_DIR)/unit/$$(basename $$dir) || exit 1; fi; done)
 	$(call ci_step,place,$(CI_MAKE) place && $(ci_spoiled_checks))
-	$(call ci_step,equiv,$(CI_MAKE) equiv)
+	$(call ci_step,equiv,$(CI_MAKE) equiv && $(CI_MAKE) equiv EQUIV_SPOIL=1 EQUIV_DIR=$(CI_DIR)/equiv_spoiled)
 	$(call ci_step,early,signoff run signoff/pnt.toml --early $(BUILD_DIR)/place/pnt.def -j $(CI_JOBS) --out $(CI_DIR)/early)
 	$(call ci_step,check,$(CI_MAKE) check)
 	@if [ -s $(CI_DIR)/failed ]; then echo "ci: failed steps: $$(tr '\n' ' ' < $(CI_DIR)/failed)"; exit 1; fi

@@ -14,12 +14,12 @@ set check_faults 0
 proc check_report {name faults} {
   global check_faults
   if {[llength $faults] == 0} {
-    puts "checks: 0 $name"
+    puts "place: checks: 0 $name"
     return
   }
-  puts "checks: FAIL: [llength $faults] $name"
+  puts "place: checks: FAIL: [llength $faults] $name"
   foreach fault [lrange $faults 0 19] {
-    puts "checks:   $fault"
+    puts "place: checks:   $fault"
   }
   incr check_faults [llength $faults]
 }
@@ -44,14 +44,14 @@ switch -- $spoil {
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + 7}] $y
-    puts "checks: spoiled: [$inst getName] moved 7 database units east"
+    puts "place: checks: spoiled: [$inst getName] moved 7 database units east"
   }
   supply {
     set inst [lindex $macros 0]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] eq "POWER"} {
         $iterm disconnect
-        puts "checks: spoiled: [$inst getName]/[[$iterm getMTerm] getName] disconnected"
+        puts "place: checks: spoiled: [$inst getName]/[[$iterm getMTerm] getName] disconnected"
         break
       }
     }
@@ -181,4 +181,4 @@ check_report "supply faults" $supply_faults
 if {$check_faults > 0} {
   error "checks: $check_faults faults in the placed design"
 }
-puts "checks: placed design passes"
+puts "place: checks: placed design passes"
