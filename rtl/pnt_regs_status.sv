@@ -47,6 +47,7 @@ module pnt_regs_status (
   logic [19:0] pending_errors;
   logic        start;
   logic        loading;
+  logic        snapshot_load;
 
   pnt_sync u_acknowledge_sync (
     .clk (clk),
@@ -54,8 +55,9 @@ module pnt_regs_status (
     .q   (acknowledge)
   );
 
-  // The snapshot is loaded one cycle after the decision to take it, so that its wide load enable
-  // comes straight from a register. A trigger in that cycle is already in the snapshot.
+  // The snapshot is loaded one cycle after the decision to take it, from a register of its own,
+  // so that its 400-bit load enable has a whole cycle for its buffer tree. A trigger in that cycle
+  // is already in the snapshot.
   assign start = due & ~loading & ~status_request & ~acknowledge;
 
   // triggers and handshake
@@ -65,12 +67,14 @@ module pnt_regs_status (
       locked_last <= 1'b0;
       due <= 1'b1;
       loading <= 1'b0;
+      snapshot_load <= 1'b0;
       pending_errors <= '0;
       status_request <= 1'b0;
     end else begin
       timer <= timer + 9'd1;
       locked_last <= locked;
       loading <= start;
+      snapshot_load <= start;
 
       if (start | loading) begin
         due <= 1'b0;
@@ -95,7 +99,7 @@ module pnt_regs_status (
   // The snapshot has no reset: a core reset drops the request, and the APB side may still copy
   // the snapshot for a few cycles on its delayed view of it, so the data must not move then.
   always_ff @(posedge clk) begin
-    if (loading) begin
+    if (snapshot_load) begin
       snap_locked <= locked;
       snap_lane_busy <= lane_busy;
       snap_errors <= pending_errors | errors;

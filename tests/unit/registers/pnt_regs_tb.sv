@@ -745,7 +745,9 @@ module pnt_regs_tb;
     expect_in_use(written, written, written, "after core reset");
     expect_known("after core reset");
 
-    // a core reset with nothing pending asks for the same settings again
+    // a core reset with nothing pending asks for the same settings again, and the status of
+    // the core after it comes through at once, long before the timer would bring it
+    randomize_status();
     core_reset(10);
     core_cycles(1);
     check(cfg_ready === 1'b0, "cfg_ready high just after core reset");
@@ -754,6 +756,7 @@ module pnt_regs_tb;
     check(cfg_ready === 1'b1, "cfg_ready low after the automatic commit");
     expect_in_use(written, written, written, "after the automatic commit");
     await_commit_done();
+    await_register(12'h040, 32'hFF_FFFF, {8'b0, st_phase[0]}, EVENT_LIMIT, cycles);
 
     // A settings write that completes in the cycle in which the automatic commit starts is
     // carried by it. The sweep finds that cycle by watching the start inside the register file.
