@@ -1,9 +1,10 @@
 // APB register file with the configuration commit and the status transfer
 //
-// The APB side answers every access without wait states. Read data and the error response are
-// registered in the setup phase, and writes take effect at the end of the access phase. A commit
-// copies the settings into a holding register that stays stable until the core side has switched
-// every consumer, and status snapshots from the core are copied in by a four-phase handshake.
+// Outside its reset the APB side answers every access without wait states. Read data and the
+// error response are registered in the setup phase, and writes take effect at the end of the
+// access phase. A commit copies the settings into a holding register that stays stable until the
+// core side has switched every consumer, and status snapshots from the core are copied in by a
+// four-phase handshake.
 module pnt_regs
   import pnt_pkg::*;
 (
