@@ -209,3 +209,62 @@ ci:
 	$(call ci_step,check,$(CI_MAKE) check)
 	@if [ -s $(CI_DIR)/failed ]; then echo "ci: failed steps: $$(tr '\n' ' ' < $(CI_DIR)/failed)"; exit 1; fi
 	@echo "ci: every step passed"
+
+# Hand-off views for channel integration, written from the final layout (HANDOFF_FROM may name
+# another routed final stage). Each corner's view is timed as one cell against the flat block, and
+# that check must also fail once on the fast view taken for the slow corner.
+HANDOFF_FROM ?= $(BUILD_DIR)/final
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
+HANDOFF_RUN = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DB=$(HANDOFF_FROM)/pnt.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+  HANDOFF_WORK=$(HANDOFF_WORK) $(PNR_RUN) $(PNR_LOG)
+.PHONY: handoff
+
+handoff: $(HANDOFF_FROM)/pnt.gds $(HANDOFF_FROM)/pnt.odb
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(HANDOFF_FROM)/pnt.gds $(HANDOFF_DIR)/pnt.gds
+	$(HANDOFF_RUN) $(HANDOFF_WORK)/views.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_WORK)/model.sdc
+	@: > $(HANDOFF_WORK)/view_check.txt; \
+	 for corner in SS TT FF; do \
+	   HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(HANDOFF_WORK)/corner_$$corner.log flow/handoff_corner.tcl > /dev/null \
+	     || { tail -20 $(HANDOFF_WORK)/corner_$$corner.log; exit 1; }; \
+	   HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(HANDOFF_WORK)/check_$$corner.log flow/handoff_check.tcl > /dev/null; \
+	   status=$$?; \
+	   grep '^handoff: \(PASS\|FAIL\)' $(HANDOFF_WORK)/check_$$corner.log >> $(HANDOFF_WORK)/view_check.txt \
+	     || echo "handoff: FAIL $$corner: no result" >> $(HANDOFF_WORK)/view_check.txt; \
+	   [ $$status -eq 0 ] || { cat $(HANDOFF_WORK)/view_check.txt; exit 1; }; \
+	 done; \
+	 cat $(HANDOFF_WORK)/view_check.txt
+	@if HANDOFF_CORNER=SS HANDOFF_VIEW=$(HANDOFF_DIR)/pnt_FF.lib $(HANDOFF_RUN) $(HANDOFF_WORK)/check_spoiled.log \
+	   flow/handoff_check.tcl > /dev/null; then echo "handoff: the view check passed the FF view at SS"; exit 1; fi; \
+	 grep '^handoff: FAIL SS: pnt_FF.lib' $(HANDOFF_WORK)/check_spoiled.log | sed 's/^handoff: /spoiled run, expected to fail: /' \
+	   | tee -a $(HANDOFF_WORK)/view_check.txt | grep -q .
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  HANDOFF_SDC=$$sdc $(HANDOFF_RUN) $(HANDOFF_WORK)/sdc_$$(basename $$sdc .sdc).log flow/handoff_sdc.tcl > /dev/null || exit 1; \
+	done
+	-$(MAKE) --no-print-directory lane_spread CHECK_DB=$(HANDOFF_FROM)/pnt.odb CHECKS_DIR=$(HANDOFF_WORK)/checks REPORTS_DIR=$(HANDOFF_WORK)
+	grep -q '^Corner SS,' $(HANDOFF_WORK)/lane_spread.txt && grep -q '^Corner FF,' $(HANDOFF_WORK)/lane_spread.txt
+	cp $(HANDOFF_WORK)/lane_spread.txt $(HANDOFF_DIR)/lane_spread.txt
+	@report=$(SIGNOFF_OUT)/report.json; \
+	 if ! grep -q '"bench_latency_cycles"' $$report 2>/dev/null; then \
+	   echo "handoff: no latency in $$report, running the testbench"; report=$(HANDOFF_WORK)/bench/report.json; \
+	   signoff run signoff/$(DESIGN).toml --only bench -j 2 --out $(HANDOFF_WORK)/bench > $(HANDOFF_WORK)/bench.log 2>&1 \
+	     || { tail -5 $(HANDOFF_WORK)/bench.log; exit 1; }; \
+	 fi; \
+	 HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LATENCY_REPORT=$$report \
+	   tclsh flow/handoff_manifest.tcl
+
+# Sign-off from a clean checkout: every stage to the GDS, the sign-off command, then the project's
+# own checks on that layout, which run whatever the command's verdict. SIGNOFF OPEN, with every
+# failure pending, passes; SIGNOFF FAIL fails the target.
+# The own checks are called as MAKE_COMMAND, not as a recursive make, because make -n runs every
+# line that names MAKE, and this one would start the checks.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+
+signoff: gds
+	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/signoff.failed
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || touch $(BUILD_DIR)/signoff.failed
+	$(MAKE_COMMAND) --no-print-directory signoff-own
+	@if [ -f $(BUILD_DIR)/signoff.failed ]; then echo "signoff: the sign-off command failed, see $(SIGNOFF_OUT)/report.json"; exit 1; fi
