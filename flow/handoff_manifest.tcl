@@ -11,6 +11,23 @@ proc written {file} {
   clock format [file mtime $file] -format "%Y-%m-%d %H:%M UTC" -timezone :UTC
 }
 
+# first entry of the earliest and the latest clock tree path of a clock pin in a Liberty view
+proc clock_tree {view clock} {
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$clock\")" $text]
+  set end [string first "pin(\"" $text [expr {$start + 1}]]
+  set pin [string range $text $start $end]
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\[,\"\]" $pin -> value]} {
+      error "no ${kind}_clock_tree_path of $clock in $view"
+    }
+    lappend found $value
+  }
+  return $found
+}
+
 # latency, from the testbench's figures in a sign-off report
 set handle [open $latency_source]
 set report [json::json2dict [read $handle]]
@@ -74,6 +91,16 @@ foreach {name contents source} $files {
   }
   set digest [string range [lindex [exec sha256sum $handoff/$name] 0] 0 11]
   puts $handle [format "%-16s %-13s %-21s %s" $name $digest [written $source] $contents]
+}
+puts $handle ""
+puts $handle "Clock insertion in the views, without derates, at zero slew on the clock port: earliest and latest clock pin of a register or macro (ps)"
+puts $handle [format "  %-10s %-17s %s" clock SS FF]
+foreach clock {core_clk fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 apb_clk} {
+  set ranges {}
+  foreach corner {SS FF} {
+    lappend ranges [format "%.1f to %.1f" {*}[clock_tree $handoff/pnt_$corner.lib $clock]]
+  }
+  puts $handle [format "  %-10s %-17s %s" $clock {*}$ranges]
 }
 puts $handle ""
 puts $handle "Check of the timing views against the flat block at each corner:"
