@@ -197,7 +197,7 @@ ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/failed
 	$(call ci_step,function,signoff run signoff/pnt.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function)
 	$(call ci_step,model,python3 model/pnt_model.py --selftest && rm -rf $(CI_DIR)/cases \
-	  && python3 model/gen_cases.py --directory $(CI_DIR)/cases > /dev/null && diff -r -x README.rst tests/cases $(CI_DIR)/cases)
+	  && python3 model/gen_cases.py --directory $(CI_DIR)/cases > /dev/null && diff -r -q -x README.rst tests/cases $(CI_DIR)/cases)
 	$(call ci_step,unit,for dir in $(filter-out $(UNIT_DIRS),$(patsubst %/,%,$(wildcard tests/unit/*/))); do \
 	  echo "ci: $$dir has no Makefile or run.sh and is not run"; done; \
 	  for dir in $(UNIT_DIRS); do \
