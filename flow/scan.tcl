@@ -155,6 +155,36 @@ proc chain_tail {chain first_stages} {
   error "scan: every flop of a chain is a first synchronizer stage"
 }
 
+# A net that nothing reads goes, with the cells that drove only it (the tie and its buffers),
+# so that no second driver stays on the name of the port it used to reach.
+proc remove_unread_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unread_net $input
+    }
+  }
+}
+
 proc connect_chain {block index chain} {
   set previous [port_net $block "scan_in\[$index\]"]
   foreach flop $chain {
@@ -169,20 +199,12 @@ proc connect_chain {block index chain} {
     }
   }
 
-  # scan_out leaves its tie cell and joins the last flop's output
+  # scan_out leaves its constant driver and joins the last flop's output
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
   if {$old ne "NULL"} {
     $port disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]]} {
-        $iterm disconnect
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_unread_net $old
   }
   $port connect $previous
 }

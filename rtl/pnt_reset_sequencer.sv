@@ -85,7 +85,15 @@ module pnt_reset_sequencer (
     end
   end
 
-  assign wr_reset_req = state == RESET || state == CLEAR;
+  // The request crosses into the lane's forwarded clock, so it leaves from a register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_reset_req <= 1'b1;
+    end else begin
+      wr_reset_req <= state == RESET || state == CLEAR;
+    end
+  end
+
   assign rd_clear     = state == CLEAR;
   assign flush        = state != IDLE;
 

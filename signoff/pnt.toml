@@ -100,3 +100,39 @@ sources.VSS = [
   ["M9", 132.16, 147.0], ["M9", 132.16, 151.0], ["M9", 132.16, 155.0], ["M9", 132.16, 159.0], ["M9", 132.16, 163.0],
   ["M9", 132.16, 197.0], ["M9", 132.16, 201.0], ["M9", 132.16, 205.0], ["M9", 132.16, 209.0], ["M9", 132.16, 213.0],
 ]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.write_gray", "g_lane[*].u_lane.read_gray", "g_lane[*].u_lane.overflow_toggle",
+        "g_lane[*].u_lane.u_write_reset_sync.stage", "u_reset.g_lane[*].u_sequencer.wr_reset_req",
+        "u_regs.commit_request", "u_regs.lane_reset", "u_regs.status_acknowledge",
+        "u_regs.u_commit.commit_busy", "u_regs.u_commit.config_request", "u_regs.u_status.status_request"]
+reason = "Gray pointers, toggles, levels and four-phase requests, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_reset_sync.stage"]
+reason = "asynchronous reset pin into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_reset.u_apb_reset_sync.stage"]
+reason = "asynchronous reset pin into its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_*"]
+reason = "settings held while the commit request is open; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_status.snap_*"]
+reason = "status snapshot held while its request is open; the APB side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
