@@ -198,7 +198,7 @@ puts "cts: $held clock cells held"
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the core_clk net that brings
 # the pin closest to sram_clock_lead ahead of the registers around the macro, so that the macros'
 # 50 ps of hold is met without chains of hold buffers. The pin is 25 fF, so hung straight on a
-# tree net it held back every register below that net by up to 90 ps.
+# tree net it held back every register below that net by up to 90 ps, and no net feeds two.
 proc clock_descendants {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -227,6 +227,7 @@ proc rise_arrival {pin} {
 
 estimate_parasitics -placement
 set candidates [clock_descendants $hub_net]
+set used {}
 set sram_index 0
 foreach iterm $sram_pins {
   set inst [$iterm getInst]
@@ -237,6 +238,9 @@ foreach iterm $sram_pins {
   set arrivals {}
   set nearby {}
   foreach net $candidates {
+    if {$net in $used} {
+      continue
+    }
     lassign [[net_driver $net] getLocation] x y
     set distance [expr {abs([microns $x] - $pin_x) + abs([microns $y] - $pin_y)}]
     if {$distance > 60.0} {
@@ -287,6 +291,7 @@ foreach iterm $sram_pins {
     $input disconnect
   }
   $input connect $best_net
+  lappend used $best_net
   set_dont_touch [get_cells $buffer]
   puts [format "cts: %s clocked by %s from %s, %+.0f ps from its aim" $name $buffer [$best_net getName] $best_error]
   incr sram_index
