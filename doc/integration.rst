@@ -6,8 +6,8 @@ on its west side and the synthesis stage that abuts its east edge. The block bri
 trees, power grid up to M9 and scan chains. The channel supplies the six clocks at the pins, the
 two resets, the APB port and the bumps over the block, and routes nothing across it.
 
-This page gives what the channel needs to know from outside. The ports and registers are
-described in :doc:`interface`, and the block's own floorplan and clocking in the plan.
+The ports and registers are described in :doc:`interface`, and the block's own floorplan and
+clocking in the plan.
 
 Hand-off views
 --------------
@@ -54,15 +54,15 @@ edge   layer  pins, in order
 west   M4     lane 0 at the north end to lane 3 at the south end, 54 um apart. Each lane runs
               north to south ``rx{b}_data[31:16]``, ``rx{b}_valid``, ``fwd_clk{b}``,
               ``rx{b}_sob``, ``rx{b}_data[15:0]``, so the forwarded clock is in the middle of its
-              lane (``fwd_clk0`` at y = 192.3 um, ``fwd_clk3`` at 29.3 um).
+              lane (``fwd_clk0`` at y = 192.6 um, ``fwd_clk3`` at 29.3 um).
 east   M4     ``out0_data[33:0]`` to ``out3_data[33:0]`` north to south, each band level with
               its lane on the west edge, then ``out_valid`` and ``out_sob`` at the south end.
-north  M5     at the east end, from x = 133.5 um going east: ``apb_clk``, ``apb_psel``,
+north  M5     at the east end, from x = 133.7 um going east: ``apb_clk``, ``apb_psel``,
               ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
               ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``.
 south  M5     ``scan_in[b]`` and ``scan_out[b]`` in pairs from the west end on a 9.8 um step,
               chain 0 first, then ``apb_rst_n``, ``core_rst_n``, ``scan_en`` and ``core_clk``
-              at the south-east corner (x = 167.4 um).
+              at the south-east corner (x = 167.6 um).
 =====  =====  ===============================================================================
 
 Clocks and port budgets
@@ -131,8 +131,8 @@ views, so the channel sets its own false path to ``scan_out`` in mode func.
 Every ``make handoff`` checks the views. The block is timed once flat and once as its own cell at
 each corner, with the same plain port delays, and the setup and hold slack of 15 ports on every
 clock must agree. A view may be up to 10 ps pessimistic, where one arc stands for the paths to many
-registers, and at most 3 ps optimistic. On the current layout the views were at most 0.9 ps
-optimistic, and at most 7.1 ps pessimistic (hold of ``apb_psel`` at SS). The same check fails, as
+registers, and at most 3 ps optimistic. On the current layout the views were at most 0.01 ps
+optimistic and at most 5.5 ps pessimistic (hold of ``apb_psel`` at SS). The same check fails, as
 it must, when the SS flat timing is compared with the FF view.
 
 Resets at the ports
