@@ -1093,26 +1093,29 @@ module pnt_tb;
     wait_matched(1, 2 * BINS, "second block after lane 1 recovers");
     reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after lane 1 recovers");
 
-    // lane 3 clock stops while its reset is held, so the release waits for the write side
-    reg_write(ADDR_LANE_RESET, 32'h8);
+    // A reset held by software with the clock running waits for nothing, so it never times out.
+    reg_write(ADDR_LANE_RESET, 32'h1);
     u_monitor.resync();
-    expect_poll(ADDR_STATUS, 32'h1 << (STATUS_BUSY_LSB + 3), 32'h1 << (STATUS_BUSY_LSB + 3), BINS,
-                "lane 3 busy in reset", cycles);
-    u_lane3.set_clock(0);
+    expect_poll(ADDR_STATUS, 32'h1 << STATUS_BUSY_LSB, 32'h1 << STATUS_BUSY_LSB, BINS, "lane 0 busy in reset",
+                cycles);
+    wait_cycles(1400);
+    reg_expect(ADDR_ERRORS, ERR_ALL, 32'h0, "no timeout while lane 0 is held in reset");
+
+    // lane 0 clock stops while its reset is held, so the release waits for the write side
+    u_lane0.set_clock(0);
     reg_write(ADDR_LANE_RESET, 32'h0);
-    expect_poll(ADDR_ERRORS, lane_bit(ERR_TIMEOUT, 3), lane_bit(ERR_TIMEOUT, 3), 4 * BINS,
-                "timeout of lane 3 in its release", cycles);
-    reg_expect(ADDR_ERRORS, ERR_ALL, lane_bit(ERR_TIMEOUT, 3), "only the release timeout");
-    reg_expect(ADDR_STATUS, 32'h1 << (STATUS_BUSY_LSB + 3), 32'h1 << (STATUS_BUSY_LSB + 3),
-               "lane 3 busy without clock");
-    check_irq_mask(lane_bit(ERR_TIMEOUT, 3), "release timeout");
+    expect_poll(ADDR_ERRORS, lane_bit(ERR_TIMEOUT, 0), lane_bit(ERR_TIMEOUT, 0), 4 * BINS,
+                "timeout of lane 0 in its release", cycles);
+    reg_expect(ADDR_ERRORS, ERR_ALL, lane_bit(ERR_TIMEOUT, 0), "only the release timeout");
+    reg_expect(ADDR_STATUS, 32'h1 << STATUS_BUSY_LSB, 32'h1 << STATUS_BUSY_LSB, "lane 0 busy without clock");
+    check_irq_mask(lane_bit(ERR_TIMEOUT, 0), "release timeout");
 
     // the sequence completes by itself once the clock returns
-    u_lane3.set_clock(1);
+    u_lane0.set_clock(1);
     release_cycle = core_cycle;
     clear_errors();
-    wait_new_lock(release_cycle, 3 * BINS, "lock after lane 3 clock starts");
-    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after lane 3 recovers");
+    wait_new_lock(release_cycle, 3 * BINS, "lock after lane 0 clock starts");
+    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after lane 0 recovers");
   endtask
 
   task automatic run_skew();
