@@ -20,6 +20,7 @@ format and rounding. The reference model in ``model/`` follows those description
    :maxdepth: 1
 
    interface
+   integration
    units/lanes
    units/correlator
    units/cordic
