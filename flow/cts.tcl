@@ -196,9 +196,10 @@ puts "cts: $held clock cells held"
 
 # SRAM clocks
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the core_clk net that brings
-# the pin closest to sram_clock_lead ahead of the registers around the macro, so that the macros'
-# 50 ps of hold is met without chains of hold buffers. The pin is 25 fF, so hung straight on a
-# tree net it held back every register below that net by up to 90 ps, and no net feeds two.
+# the pin closest to sram_clock_lead ahead of the registers that drive and capture the macro's
+# pins, so that the macros' 50 ps of hold is met without chains of hold buffers. The pin is 25 fF,
+# so hung straight on a tree net it held back every register below that net by up to 90 ps, and
+# no net feeds two.
 proc clock_descendants {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -225,6 +226,27 @@ proc rise_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+proc register_arrivals {macro} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells $macro]] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set ends [get_fanin -to $pin -startpoints_only -flat]
+    } else {
+      set ends [get_fanout -from $pin -endpoints_only -flat]
+    }
+    foreach end $ends {
+      set clock [get_pins -quiet -of_objects [get_cells -quiet -of_objects $end] -filter "lib_pin_name == CLK"]
+      if {[llength $clock] == 1} {
+        lappend arrivals [rise_arrival [get_full_name $clock]]
+      }
+    }
+  }
+  return $arrivals
+}
+
 estimate_parasitics -placement
 set candidates [clock_descendants $hub_net]
 set used {}
@@ -235,7 +257,6 @@ foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set pin_x [microns $pin_x]
   set pin_y [microns $pin_y]
-  set arrivals {}
   set nearby {}
   foreach net $candidates {
     if {$net in $used} {
@@ -243,18 +264,13 @@ foreach iterm $sram_pins {
     }
     lassign [[net_driver $net] getLocation] x y
     set distance [expr {abs([microns $x] - $pin_x) + abs([microns $y] - $pin_y)}]
-    if {$distance > 60.0} {
-      continue
-    }
-    lappend nearby [list $net [rise_arrival [[net_driver $net] getName]/Y]]
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal] && [string match SDFH* [[[$other getInst] getMaster] getName]]} {
-        lappend arrivals [rise_arrival [[$other getInst] getName]/CLK]
-      }
+    if {$distance <= $sram_clock_reach} {
+      lappend nearby [list $net [rise_arrival [[net_driver $net] getName]/Y]]
     }
   }
+  set arrivals [register_arrivals $name]
   if {[llength $arrivals] == 0} {
-    error "cts: no registers near $name"
+    error "cts: no registers at the pins of $name"
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_lead}]
 

@@ -45,6 +45,7 @@ set forwarded_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_lead 50
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set sram_buffer_delay 20
+set sram_clock_reach 100
 set setup_margin 5
 set hold_margin 12
 
