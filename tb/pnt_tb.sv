@@ -764,6 +764,9 @@ module pnt_tb;
     if (apb_reset_checking && apb_psel && apb_penable && apb_pready !== 1'b0) begin
       fail($sformatf("apb_pready %b during APB reset", apb_pready));
     end
+    if (apb_reset_checking && (apb_irq !== 1'b0 || apb_prdata !== 32'h0)) begin
+      fail($sformatf("apb_irq %b, apb_prdata %08h during APB reset", apb_irq, apb_prdata));
+    end
   end
 
   // error bits and interrupt after an injected fault
@@ -791,18 +794,18 @@ module pnt_tb;
     logic [31:0] data;
     logic error;
     int cycles;
-    logic [11:0] holes[10] = '{12'h024, 12'h028, 12'h02C, 12'h03C, 12'h07C, 12'h080, 12'h090, 12'h0FC,
-                               12'h100, 12'hFFC};
+    logic [11:0] holes[12] = '{12'h024, 12'h028, 12'h02C, 12'h03C, 12'h07C, 12'h080, 12'h090, 12'h0FC,
+                               12'h100, 12'hFFC, 12'h001, 12'h012};
 
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_000E, "CONTROL reset");
     reg_expect(ADDR_COMMIT, 32'hFFFF_FFFF, 32'h0, "COMMIT reset");
     reg_expect(ADDR_LANE_RESET, 32'hFFFF_FFFF, 32'h0, "LANE_RESET reset");
     reg_expect(ADDR_CORR_SHIFT, 32'hFFFF_FFFF, 32'h6, "CORR_SHIFT reset");
-    reg_expect(ADDR_NOISE_N0, 32'hFFFF_FFFF, pnt_pkg::N0_RESET, "NOISE_N0 reset");
-    reg_expect(ADDR_MAG_FLOOR, 32'hFFFF_FFFF, pnt_pkg::FLOOR_RESET, "MAG_FLOOR reset");
-    reg_expect(ADDR_Q_PHASE, 32'hFFFF_FFFF, pnt_pkg::Q_PHASE_RESET, "Q_PHASE reset");
-    reg_expect(ADDR_Q_STEP, 32'hFFFF_FFFF, pnt_pkg::Q_STEP_RESET, "Q_STEP reset");
+    reg_expect(ADDR_NOISE_N0, 32'hFFFF_FFFF, NOISE_N0_RESET, "NOISE_N0 reset");
+    reg_expect(ADDR_MAG_FLOOR, 32'hFFFF_FFFF, MAG_FLOOR_RESET, "MAG_FLOOR reset");
+    reg_expect(ADDR_Q_PHASE, 32'hFFFF_FFFF, Q_PHASE_RESET, "Q_PHASE reset");
+    reg_expect(ADDR_Q_STEP, 32'hFFFF_FFFF, Q_STEP_RESET, "Q_STEP reset");
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after reset");
     reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS reset");
     reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset");
@@ -842,8 +845,9 @@ module pnt_tb;
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after write");
     reg_write(ADDR_ERRORS, 32'hFFFF_FFFF);
     reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after write of ones with none set");
+    // the core reports its measurements as skipped until the first one
     foreach (status_address[index]) begin
-      reg_read(status_address[index], data);
+      reg_expect(status_address[index], 32'h7FFF_FFFF, 32'h0, "status register before traffic");
     end
 
     // holes in the map
@@ -919,10 +923,10 @@ module pnt_tb;
     // settings that differ from both the defaults and the committed ones, never committed
     reg_write(ADDR_CONTROL, 32'h0);
     reg_write(ADDR_CORR_SHIFT, 32'h1);
-    reg_write(ADDR_NOISE_N0, ~pnt_pkg::N0_RESET);
-    reg_write(ADDR_MAG_FLOOR, ~pnt_pkg::FLOOR_RESET);
-    reg_write(ADDR_Q_PHASE, ~pnt_pkg::Q_PHASE_RESET);
-    reg_write(ADDR_Q_STEP, ~pnt_pkg::Q_STEP_RESET);
+    reg_write(ADDR_NOISE_N0, ~NOISE_N0_RESET);
+    reg_write(ADDR_MAG_FLOOR, ~MAG_FLOOR_RESET);
+    reg_write(ADDR_Q_PHASE, ~Q_PHASE_RESET);
+    reg_write(ADDR_Q_STEP, ~Q_STEP_RESET);
     reg_write(ADDR_IRQ_ENABLE, ERR_ALL);
 
     // a write issued in reset waits for it to end and then takes effect
@@ -946,10 +950,10 @@ module pnt_tb;
     end
     reg_expect(ADDR_CORR_SHIFT, 32'hFFFF_FFFF, 32'h3, "write held over APB reset");
     reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_000E, "CONTROL default after APB reset");
-    reg_expect(ADDR_NOISE_N0, 32'hFFFF_FFFF, pnt_pkg::N0_RESET, "NOISE_N0 default after APB reset");
-    reg_expect(ADDR_MAG_FLOOR, 32'hFFFF_FFFF, pnt_pkg::FLOOR_RESET, "MAG_FLOOR default after APB reset");
-    reg_expect(ADDR_Q_PHASE, 32'hFFFF_FFFF, pnt_pkg::Q_PHASE_RESET, "Q_PHASE default after APB reset");
-    reg_expect(ADDR_Q_STEP, 32'hFFFF_FFFF, pnt_pkg::Q_STEP_RESET, "Q_STEP default after APB reset");
+    reg_expect(ADDR_NOISE_N0, 32'hFFFF_FFFF, NOISE_N0_RESET, "NOISE_N0 default after APB reset");
+    reg_expect(ADDR_MAG_FLOOR, 32'hFFFF_FFFF, MAG_FLOOR_RESET, "MAG_FLOOR default after APB reset");
+    reg_expect(ADDR_Q_PHASE, 32'hFFFF_FFFF, Q_PHASE_RESET, "Q_PHASE default after APB reset");
+    reg_expect(ADDR_Q_STEP, 32'hFFFF_FFFF, Q_STEP_RESET, "Q_STEP default after APB reset");
     reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE default after APB reset");
     reg_expect(ADDR_COMMIT, 32'h1, 32'h0, "no commit after APB reset");
     // STATUS reads its reset value until the next snapshot from the core

@@ -35,6 +35,12 @@ package pnt_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h504E_5401;
 
+  // smoother settings after reset
+  localparam logic [31:0] NOISE_N0_RESET = 32'h0002_AB6D;
+  localparam logic [31:0] MAG_FLOOR_RESET = 32'h0000_0400;
+  localparam logic [31:0] Q_PHASE_RESET = 32'h0009_6FEB;
+  localparam logic [31:0] Q_STEP_RESET = 32'h0000_0100;
+
   // STATUS fields
   localparam int STATUS_LOCKED = 0;
   localparam int STATUS_BUSY_LSB = 4;
