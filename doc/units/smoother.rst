@@ -262,7 +262,7 @@ carry is then the inverted rounding bit.
 Verification
 ------------
 
-``tests/unit/smoother/run.sh`` writes vectors with ``gen_vectors.py`` and runs
+``make -C tests/unit/smoother`` writes vectors with ``gen_vectors.py`` and runs
 ``pnt_smoother_tb`` in the simulator and in Verilator, and then a fault run
 (``+fault``, one expected lag phase off by one LSB) that must fail. The testbench drives
 the smoother together with the real ``pnt_cordic``, so the vectoring results
