@@ -106,7 +106,7 @@ $(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/pnt.odb flow/settings.tcl flow/c
 
 $(BUILD_DIR)/cts/pnt.odb: $(BUILD_DIR)/cts/inputs.sha
 	$(LAYOUT_RUN) $(PNR_LOG) $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
-	@grep '^cts:' $(@D)/cts.log | grep -v ' tap '
+	@grep '^\(cts\|tree\):' $(@D)/cts.log
 
 $(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/cts/pnt.odb flow/settings.tcl flow/corners.tcl flow/route.tcl \
   $(FUNC_SDC) FORCE
