@@ -178,8 +178,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_leaf_buffers -max_skew $clock_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Timing repair resizes and swaps the threshold voltage of clock buffers on its own, which took
-# some cordic and register file sinks 90 ps late, so every cell that drives a clock net is held.
+# Every cell that drives a clock net is held, so that the repairs of this and later stages can
+# neither resize it nor swap its threshold voltage and undo the balance.
 set held 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

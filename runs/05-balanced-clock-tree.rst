@@ -25,16 +25,17 @@ taps (run 04) could only move everything towards the latest branch.
 The fix keeps the placed root, hub and three branch buffers (east strip, channel, west strip) and
 lets the builder make the whole tree below them, with no list of nets. It then balances the gated
 branches against the free ones and the three branches against each other, buffering the hub and
-branch nets where it needs to. Only the root net is held. Two smaller faults came out on the way:
+branch nets where it needs to. Only the root net is held, and every cell that drives a clock net
+is held through the repairs.
 
-- Timing repair resized and swapped the threshold voltage of clock buffers on its own, which took
-  some cordic and register file sinks up to 90 ps late. Every cell that drives a clock net is now
-  held before the repairs.
-- An SRAM clock pin is 25 fF. Hung straight on a tree net it held back every register below that
-  net, the cordic's by up to 90 ps. Each macro now has a buffer of its own at its pin, fed from the
-  net that brings it closest to 50 ps ahead of the registers at the macro's own pins, never two on
-  one net, and chosen from nets up to 100 um away so that the north row, whose clock pins lie near
-  the top edge, finds an early one.
+A second fault came out on the way. The tree alone spread 241 to 262 ps, but after the SRAM clock
+pins were hung on it some cordic and register file sinks reached 344 ps. An SRAM clock pin is
+25 fF, and the old script had put up to four macros on one tree net, which held back every
+register below that net. Each macro now has a buffer of its own at its pin, fed from the net that
+brings it closest to 50 ps ahead of the registers at the macro's own pins, never two on one net,
+and chosen from nets up to 100 um away so that the north row, whose clock pins lie near the top
+edge, finds an early one. A buffer standing at the driver of the chosen net instead, with the long
+wire on its output, came out 70 to 120 ps slower and was dropped.
 
 .. image:: img/05-clock-tree.png
    :width: 45%
