@@ -13,6 +13,7 @@ if HERE not in sys.path:
     sys.path.insert(0, HERE)
 
 import pnt_model  # noqa: E402
+import xcorr  # noqa: E402
 from pnt_model import BANDS, BINS, CROSS_BINS, CROSSOVERS  # noqa: E402
 
 CASE_DIR = os.path.join(pnt_model.ROOT, "tests", "cases")
@@ -26,7 +27,12 @@ TONE_AMPLITUDE = 0.316 * FULL_SCALE
 COMMON_NOISE = 1500.0
 BAND_NOISE = 100.0
 
+# weak crossover signal, about 3 LSB rms per component after a shift of 7
+WEAK_NOISE = 400.0
+
 NO_BLOCK = 0xFFFFFFFF
+STATUS_WORD = 16
+STATUS_PRESENT = 31
 
 # every case starts from the register reset values
 BASE_CONFIG = pnt_model.reset_config()
@@ -95,6 +101,7 @@ class Case:
         self.config = config
         self.second = second
         self.second_from = second_from
+        self.looped = looped
         self.expected_skips = [[False] * CROSSOVERS for _ in blocks]
         self.notes = []
         pnt_model.check_bins(blocks, 16)
@@ -117,7 +124,14 @@ class Case:
             words[9] = self.second_from
             for index, key in enumerate(pnt_model.CONFIG_KEYS):
                 words[10 + index] = self.second[key]
+        if not self.looped:
+            words[STATUS_WORD:STATUS_WORD + len(pnt_model.STATUS_REGISTERS)] = self.status_words()
+            words[STATUS_PRESENT] = 1
         return words
+
+    def status_words(self):
+        """Status registers once the output has ended, from the update with the last input block."""
+        return pnt_model.status_registers(self.results[len(self.blocks) - 1])
 
     def files(self):
         config = "".join(f"{word & 0xFFFFFFFF:08x}\n" for word in self.config_words())
@@ -175,7 +189,9 @@ def offsets():
 
     # little band noise, so the residual shows the coefficient's rounding
     blocks = channelize(rng, spectra, lo_phases, 16.0)
-    case = Case("offsets", seed, blocks, lo_phases, BASE_CONFIG)
+    config = dict(BASE_CONFIG)
+    config["shift"] = 5
+    case = Case("offsets", seed, blocks, lo_phases, config)
 
     residual = pnt_model.check_alignment(case.outputs)
     error = pnt_model.check_theta(case.results, lo_phases)
@@ -204,20 +220,52 @@ def quiet():
         for position in crossover_bins(2):
             spectra[block][position] = 0j
 
+    # weak common signal in crossover 1 up to the last block
+    weak = range(7, 10)
+    for block in weak:
+        for position in crossover_bins(1):
+            spectra[block][position] = complex(rng.gauss(0.0, WEAK_NOISE), rng.gauss(0.0, WEAK_NOISE))
+
     blocks = channelize(rng, spectra, lo_phases, BAND_NOISE)
     for block in silent:
         for j in range(CROSS_BINS):
             blocks[block][0][STRIDE + j] = (0, 0)
             blocks[block][1][j] = (0, 0)
 
-    case = Case("quiet", seed, blocks, lo_phases, BASE_CONFIG)
+    # The floor is the largest |C| * K of the weak crossover, so that one block sits exactly on it.
+    config = dict(BASE_CONFIG)
+    config["shift"] = 7
+    weak_magnitudes = []
+    for block in weak:
+        _, measurements = pnt_model.measure(blocks[block], config["shift"])
+        _, mag, shift, _ = measurements[1]
+        weak_magnitudes.append((mag << 7) >> shift)
+    config["floor"] = max(weak_magnitudes)
+
+    case = Case("quiet", seed, blocks, lo_phases, config)
     for block in range(count):
         case.expected_skips[block] = [block in silent, False, block in noise_only]
+        if block in weak:
+            case.expected_skips[block][1] = True
     pnt_model.check_skips(case.results, case.expected_skips)
     for block in silent:
         real, imag, _, _, total = case.results[block]["correlation"][0]
         if (real, imag, total) != (0, 0, CROSS_BINS):
             raise AssertionError(f"quiet block {block}: correlation ({real}, {imag}) over {total} bins")
+
+    # the weak crossover must be skipped by the floor test alone
+    for block in weak:
+        _, mag, shift, total = case.results[block]["measurement"][1]
+        magnitude = (mag << 7) >> shift
+        if total == 0 or mag < 1 << 17 or magnitude > config["floor"]:
+            raise AssertionError(f"quiet block {block} crossover 1: count {total}, mag {mag}, "
+                                 f"|C| * K {magnitude} against floor {config['floor']}")
+    strong = [(result["measurement"][k][1] << 7) >> result["measurement"][k][2]
+              for result in case.results for k in range(CROSSOVERS) if not result["skipped"][k]]
+    if min(strong) < 4 * config["floor"]:
+        raise AssertionError(f"quiet: a measured crossover has |C| * K {min(strong)} near the floor")
+    case.notes.append(f"crossover 1 |C| * K {min(weak_magnitudes)} to {max(weak_magnitudes)} in blocks "
+                      f"{weak[0]} to {weak[-1]}, floor {config['floor']}, smallest measured {min(strong)}")
     return case
 
 
@@ -231,12 +279,14 @@ def commit():
     lo_phases = [[walks[band][block] for band in range(BANDS)] for block in range(count)]
     blocks = channelize(rng, spectra, lo_phases, BAND_NOISE)
 
-    # shift down by 3, N0 up 64 times, band 2 left unrotated
-    second = dict(BASE_CONFIG)
-    second["shift"] = BASE_CONFIG["shift"] - 3
-    second["n0"] = BASE_CONFIG["n0"] * 64
-    second["control"] = BASE_CONFIG["control"] & ~0x4
-    return Case("commit", seed, blocks, lo_phases, BASE_CONFIG, second, 5)
+    # shift 3 then 2, N0 up 64 times, band 2 left unrotated
+    first = dict(BASE_CONFIG)
+    first["shift"] = 3
+    second = dict(first)
+    second["shift"] = 2
+    second["n0"] = first["n0"] * 64
+    second["control"] = first["control"] & ~0x4
+    return Case("commit", seed, blocks, lo_phases, first, second, 5)
 
 
 def saturate():
@@ -293,19 +343,52 @@ def steady():
                           for _ in range(BINS)])
         blocks.append(block)
 
-    # empty crossovers, so every measurement is skipped and the band phases keep their restart value
+    # Crossover values of -1 and 0 round to 0 at shift 1, so every correlation and power is 0, every
+    # measurement is skipped and the band phases keep their restart value. A rounding offset that is
+    # lost turns each -1 into a power of 1.
     for block in blocks:
         for k in range(CROSSOVERS):
             for j in range(CROSS_BINS):
-                block[k][STRIDE + j] = (0, 0)
-                block[k + 1][j] = (0, 0)
+                block[k][STRIDE + j] = (rng.randrange(-1, 1), rng.randrange(-1, 1))
+                block[k + 1][j] = (rng.randrange(-1, 1), rng.randrange(-1, 1))
 
-    case = Case("steady", seed, blocks, None, BASE_CONFIG, looped=True)
+    config = dict(BASE_CONFIG)
+    config["shift"] = 1
+    case = Case("steady", seed, blocks, None, config, looped=True)
     for result in case.results:
-        if not all(result["skipped"]) or any(result["theta"]):
-            raise AssertionError(f"steady block {result['block']}: skipped {result['skipped']}, "
-                                 f"theta {result['theta']}")
+        empty = all(correlation[:4] == (0, 0, 0, 0) for correlation in result["correlation"])
+        if not empty or not all(result["skipped"]) or any(result["theta"]):
+            raise AssertionError(f"steady block {result['block']}: correlations {result['correlation']}, "
+                                 f"skipped {result['skipped']}, theta {result['theta']}")
     return case
+
+
+def rounding_shifts(case):
+    """CORR_SHIFT values at which some crossover value of the case needs the rounding offset."""
+    schedule = pnt_model.Schedule(case.config, case.second, case.second_from)
+    shifts = set()
+    for index, block in enumerate(case.blocks):
+        shift = schedule.at(index)["shift"]
+        if shift == 0:
+            continue
+        for k in range(CROSSOVERS):
+            for pair in block[k][STRIDE:] + block[k + 1][:CROSS_BINS]:
+                if any(xcorr.round10(value, shift) != max(-512, min(511, value >> shift)) for value in pair):
+                    shifts.add(shift)
+                    break
+    return shifts
+
+
+def check_shift_spread(cases):
+    """Every nonzero CORR_SHIFT must meet a crossover value whose rounding depends on its offset bit."""
+    covered = set()
+    for case in cases:
+        covered |= rounding_shifts(case)
+    missing = sorted(set(range(1, 8)) - covered)
+    if missing:
+        raise AssertionError("no case rounds a crossover value with its offset at CORR_SHIFT "
+                             + ", ".join(str(shift) for shift in missing))
+    return sorted(covered)
 
 
 CASES = {
@@ -345,9 +428,12 @@ def main():
     if unknown:
         parser.error("unknown case " + ", ".join(unknown))
 
+    cases = [build(name) for name in arguments.names or list(CASES)]
+    if not arguments.names:
+        check_shift_spread(cases)
+
     os.makedirs(arguments.directory, exist_ok=True)
-    for name in arguments.names or list(CASES):
-        case = build(name)
+    for case in cases:
         for filename, text in case.files():
             with open(os.path.join(arguments.directory, filename), "w", newline="\n") as output:
                 output.write(text)

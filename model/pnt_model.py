@@ -152,6 +152,26 @@ def run(blocks, first, second=None, second_from=None):
     return outputs, results
 
 
+# status registers in address order, as the register file packs them
+STATUS_REGISTERS = tuple(
+    f"XC{k}_{field}" for k in range(CROSSOVERS) for field in ("PHASE", "MEASURE", "MAG", "POWER")
+) + tuple(f"BAND{band}_PHASE" for band in range(1, BANDS))
+
+
+def status_registers(result):
+    """Values of STATUS_REGISTERS after the update of one block, while no newer one has run."""
+    words = []
+    for k in range(CROSSOVERS):
+        _, _, power_lower, power_upper, _ = result["correlation"][k]
+        angle, mag, shift, count = result["measurement"][k]
+        words.append(result["lag_phase"][k] & 0xFFFFFF)
+        words.append(int(result["skipped"][k]) << 31 | (shift & 0x1F) << 16 | (angle & 0xFFFF))
+        words.append((count & 0x3F) << 24 | (mag & 0xFFFFF))
+        words.append((power_upper >> 9 & 0xFFFF) << 16 | (power_lower >> 9 & 0xFFFF))
+    words.extend(theta & 0xFFFFFF for theta in result["theta"])
+    return words
+
+
 # checks shared by the case generator and the self-test
 
 def check_bins(blocks, width):
@@ -250,6 +270,21 @@ def selftest():
         count = sum(sum(flags) for flags in case.expected_skips)
         return f"{count} skipped measurements where expected, none elsewhere"
 
+    def shift_spread():
+        covered = gen_cases.check_shift_spread([gen_cases.build(name) for name in gen_cases.CASES])
+        return "rounding offset needed at CORR_SHIFT " + ", ".join(str(shift) for shift in covered)
+
+    def status():
+        case = gen_cases.build("steady")
+        words = status_registers(case.results[-1])
+
+        # the angle of a zero correlation is whatever the micro-rotations leave, so it is not compared
+        masks = [0xFFFFFFFF, 0xFFFF0000, 0xFFFFFFFF, 0xFFFFFFFF] * CROSSOVERS + [0xFFFFFFFF] * (BANDS - 1)
+        expected = [0, 1 << 31, CROSS_BINS << 24, 0] * CROSSOVERS + [0] * (BANDS - 1)
+        if [word & mask for word, mask in zip(words, masks)] != expected:
+            raise AssertionError(f"steady status {' '.join(f'{word:08x}' for word in words)}")
+        return "steady case packs to phases 0, skipped, 32 bins and no power"
+
     def determinism():
         digests = []
         for attempt in range(2):
@@ -267,6 +302,8 @@ def selftest():
 
     report("DR-1 alignment", alignment)
     report("quiet crossover skip", quiet)
+    report("CORR_SHIFT spread", shift_spread)
+    report("status packing", status)
     report("determinism", determinism)
     return 1 if failures else 0
 
