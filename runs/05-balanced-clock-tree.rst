@@ -60,6 +60,6 @@ The SRAM clock pins of the routed design arrive 17 to 54 ps ahead of the mean of
 30 ps). Most of the hold buffers left are on scan paths in mode shift (1,181 of 1,183).
 
 Not settled here: fwd_clk3 reaches 116.5 ps on the routed design against 120, because lane 3's
-write side is spread up to 110 um from its pin, far beyond its lane's rows. A region for each
+write side is spread up to 140 um from its pin (553 of its 586 registers lie outside its lane's rows). A region for each
 lane's write side belongs to placement. With lane 3's registers moved back into its rows in a
 scratch run the builder gave 87 ps.
