@@ -55,11 +55,11 @@ Instances after the tree stage   60,977         58,098
 Design area after the tree       19,872 um²     19,571 um²
 ================================ ============== ============== ====================
 
-The SRAM clock pins of the routed design arrive 17 to 54 ps ahead of the mean of their registers
-(nine of eleven within 20 ps of the 50 ps aim, the two north-row macros of band 1 at 17 and
-30 ps). Most of the hold buffers left are on scan paths in mode shift (1,181 of 1,183).
+The SRAM clock pins of the routed design arrive 17 to 54 ps ahead of the mean of their registers.
+Ten of the eleven are within 20 ps of the 50 ps aim, and band 1's odd macro in the north row is
+17 ps ahead. Most of the hold buffers left are on scan paths in mode shift (1,181 of 1,183).
 
 Not settled here: fwd_clk3 reaches 116.5 ps on the routed design against 120, because lane 3's
-write side is spread up to 140 um from its pin (553 of its 586 registers lie outside its lane's rows). A region for each
-lane's write side belongs to placement. With lane 3's registers moved back into its rows in a
-scratch run the builder gave 87 ps.
+write side is spread up to 140 um from its pin, with 553 of its 586 registers outside its lane's
+rows. A region for each lane's write side belongs to placement. With lane 3's registers moved
+back into its rows in a scratch run the builder gave 87 ps.
