@@ -216,14 +216,23 @@ Clock trees
 
 ``core_clk`` enters at the southeast corner, and its far sinks (the FIFO read sides and the
 correlators at the west edge) are about 300 um of wire away. A placed trunk of high-drive buffers
-runs north through the east strip and west along the central channel on M6 and M7, at double
-width and spacing. Its taps drive one branch for each region, and the tree builder makes only the
-leaf levels under each tap, with a skew bound. We plan 200 ps to the farthest tap and 100 ps in
-the leaves, 300 ps in all against the 350 ps limit, and 60 ps of skew against 80. Clock buffers may
-be SLVT. On paths between regions the west launch must not arrive late against the east capture
-by more than 30 ps, and flops on such paths may be LVT. The SRAM clock pins are tapped about 50 ps
-ahead of their registers, so the macros' hold is met without chains of hold buffers. The east
-output registers and the APB port registers are balanced to their clock's mean arrival.
+runs on M6 and M7 at double width and spacing: a root buffer at the pin, a hub at the east end of
+the central channel, and one branch buffer each for the east strip, the central channel and the
+west strip. The tree builder makes the whole tree below the branches under a 40 ps skew bound,
+the branches behind the buffer and correlator clock gates included, so gated and free registers
+are balanced against each other. We plan about 130 ps to the branches and 140 ps below them, 270 ps
+in all against the 350 ps limit, and a skew of about 50 ps against 80. Clock buffers may be SLVT.
+On paths between regions the west launch must not arrive late against the east capture by more
+than 30 ps, and flops on such paths may be LVT.
+
+Each SRAM clock pin (25 fF) has a buffer of its own beside the macro, fed from the tree net that
+brings it closest to 50 ps ahead of the registers at the macro's pins, so the macros' hold is met
+without chains of hold buffers. The east output registers and the APB port registers are balanced
+to their clock's mean arrival. Every input and output that switches has a buffer at its pin.
+
+A first version tapped the trunk once for each of 15 regions and built only the leaf trees below
+the taps. The tree builder then built each tap's tree on its own, and the registers behind a clock
+gate came out about 100 ps later than the others, a skew of 174 ps (runs/02 and runs/05).
 
 Each forwarded clock drives one buffer at its pin, which drives a spine along the lane's capture
 column and a small tree for the FIFO storage and write pointer. We plan 90 ps of insertion against

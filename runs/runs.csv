@@ -3,3 +3,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 02,9dc6830,cts,27.9,0,12.0,,,19865,61208,placed trunk and 15 taps; core_clk skew 174 ps at SS (limit 80); 4644 hold buffers; detailed route then stopped on macro pins off the M4 tracks
 03,9dc6830,gds,24.0,0,14.9,0,0,20075,63752,scratch floorplan with macros on tracks; router clean; ECO fixed 24 ps of FF hold; sign-off slack passes and port_buffers fails
 04,f322594,gds,13.7,0,13.3,0,0,20165,64212,delay padding of early taps (scratch); skew 142 ps but insertion 390 ps and 6517 hold buffers; reverted
+05,df3bed8,cts,20.7,0,12.0,,,19571,58098,tree built whole below the placed trunk with no list of nets and one buffer per SRAM clock; core_clk 272 ps and 53 ps skew at SS at the tree (taps of run 02: 356 ps and 184 ps); hold buffers at the tree 4333 to 1183
+06,df3bed8,final,29.1,0,13.8,0,0,19725,60055,make gds on the project's floorplan; port buffers; sign-off slack clocks electrical placement grid routing macros pass; core_clk 272 ps and 44 ps skew at SS; fwd_clk3 116.5 ps; lane spread 29.2 ps
