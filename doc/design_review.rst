@@ -164,3 +164,57 @@ Second round
      - A commit is acknowledged only once the rotators have taken it, and a later commit is
        refused until then. While unlocked, a commit applies once no block is being output.
      - run ``commit`` (a second COMMIT while one is pending gets pslverr).
+
+Changed clock plan
+------------------
+
+The clock tree of the plan changed after the first layouts (region taps gave 174 ps of skew), so
+the changed "Clock trees" section was reviewed again in the same way, from the requirements and the
+plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - SRAM clock pins 50 ps ahead of registers that may sit anywhere in a 40 ps window give a
+       spread of 90 ps over all core_clk sinks, and the tap moves in whole buffer levels, so the
+       offset can reach about 60 ps.
+     - serious
+     - Skew is defined over the flip-flops of core_clk; the SRAM offset is intended, stated as 20
+       to 60 ps, and every path into or out of a macro is timed with it.
+     - own check ``clock_report`` (skew over flip-flops, macro offsets listed); sign-off slack at
+       SS and FF.
+   * - R3-2
+     - The west branch ends about 10 ps after the east one, so with a 40 ps bound below the
+       branches a west launch is up to 50 ps late, not 30.
+     - minor
+     - The plan budgets 50 ps of adverse skew and shows a 640 ps stage still closing with about
+       10 ps to spare.
+     - sign-off slack at SS (runs/06: +29.1 ps).
+   * - R3-3
+     - Insertion and skew figures differed between two sections (270/50 and 300/60 ps), and the
+       wire to the far sinks is about 370 um, not 300.
+     - minor
+     - One set of figures, with the path length worked out.
+     - own check ``clock_report`` on the routed database.
+   * - R3-4
+     - "Chains 0 to 3 hold lanes 0 to 3" and "a chain never leaves its clock domain" contradict,
+       since a lane also has core_clk registers; a step from a forwarded-clock register to a
+       core_clk register would need about 120 ps of hold buffering in shift mode.
+     - minor
+     - Chains 0 to 3 hold only the forwarded-clock registers; the lanes' read sides are on the
+       core chains.
+     - own check ``scan_shift`` and the floorplan check's chain domains.
+   * - R3-5
+     - The schedule's text gave 59 cycles after the last step and a serial sum of 277, which the
+       listed steps do not give.
+     - minor
+     - Written out: 63 cycles after the last rotation, and 277 with the five cycles of coefficient
+       load, rotator and output register.
+     - run ``workload`` (measured latency).

@@ -48,8 +48,9 @@ Gray pointer through one, or data that is held stable while a synchronized reque
 
 There are two modes. In ``func`` every clock runs at its period and ``scan_en`` is 0. In ``shift``
 every clock runs at 10 ns (100 MHz) and ``scan_en`` is 1. Scan is full scan with 16 chains, and a
-chain never leaves its clock domain, so no lockup latches are needed. Chains 0 to 3 hold lanes 0
-to 3, chain 4 the APB side of the register file and chains 5 to 15 the core, balanced by length.
+chain never leaves its clock domain, so no lockup latches are needed. Chains 0 to 3 hold the
+forwarded-clock registers of lanes 0 to 3, chain 4 the APB side of the register file and chains 5
+to 15 every core_clk register, the lanes' read sides included, balanced by length.
 The clock gates of the block buffers and correlators take ``scan_en`` on their test enable.
 
 Data flow
@@ -128,9 +129,10 @@ Cycles      Step
 The update with the measurement of block m gives the one-block-lag smoothed phase of block m−1,
 so block m−1 is the one that leaves after T0(m). The latency L is 256 cycles from the FIFO read of
 bin 511 of block m to ``out_sob`` of block m−1 at the east pins. That is 32 cycles under the
-288-cycle limit of the Fersmite-PNT requirements (Targets), and 59 cycles after the schedule's
-last step. The fully serial sum of the steps is 277 cycles, so even a schedule with no overlap
-would stay under the limit.
+288-cycle limit of the Fersmite-PNT requirements (Targets), and 63 cycles after the last rotation
+ends (cycle 192). The fully serial sum of the steps, with five cycles for the coefficient load, the
+rotator and the output register, is 8 + 3 x 20 + 3 x 48 + 3 x 20 + 5 = 277 cycles, so even a
+schedule with no overlap would stay under the limit.
 
 An output block is 512 cycles without a gap. The next one starts 256 cycles after the following
 block's T0, which is never before the previous output has ended, because a block takes at least
@@ -215,19 +217,27 @@ Clock trees
 -----------
 
 ``core_clk`` enters at the southeast corner, and its far sinks (the FIFO read sides and the
-correlators at the west edge) are about 300 um of wire away. A placed trunk of high-drive buffers
+correlators at the west edge) are about 370 um of wire away (148 um from the pin to the hub, 109 um
+along the channel to the west branch and up to 114 um on to the north end of lane 0). A placed trunk of high-drive buffers
 runs on M6 and M7 at double width and spacing: a root buffer at the pin, a hub at the east end of
 the central channel, and one branch buffer each for the east strip, the central channel and the
 west strip. The tree builder makes the whole tree below the branches under a 40 ps skew bound,
 the branches behind the buffer and correlator clock gates included, so gated and free registers
 are balanced against each other. We plan about 130 ps to the branches and 140 ps below them, 270 ps
-in all against the 350 ps limit, and a skew of about 50 ps against 80. Clock buffers may be SLVT.
-On paths between regions the west launch must not arrive late against the east capture by more
-than 30 ps, and flops on such paths may be LVT.
+in all against the 350 ps limit, and a skew of about 50 ps against 80. Skew is taken over the
+flip-flops of core_clk. The SRAM clock pins are early on purpose (below) and are left out of it.
+Clock buffers may be SLVT.
+
+The west branch ends about 10 ps after the east one, because its trunk is 90 um longer. With the
+40 ps bound below the branches, a west launch can arrive up to 50 ps late against an east capture.
+A 640 ps stage still closes then: 941.18 ps less 28 ps of uncertainty, 1.05 x (110 + 640) ps of
+clock-to-output and logic, 45 ps of setup, 50 ps of skew and about 20 ps of clock-path OCV leaves
+about 10 ps. Flops on such paths may be LVT.
 
 Each SRAM clock pin (25 fF) has a buffer of its own beside the macro, fed from the tree net that
 brings it closest to 50 ps ahead of the registers at the macro's pins, so the macros' hold is met
-without chains of hold buffers. The east output registers and the APB port registers are balanced
+without chains of hold buffers. The tap moves in whole buffer levels, so the offset comes out
+between about 20 and 60 ps, and every path into or out of a macro is timed with it. The east output registers and the APB port registers are balanced
 to their clock's mean arrival. Every input and output that switches has a buffer at its pin.
 
 A first version tapped the trunk once for each of 15 regions and built only the leaf trees below
@@ -264,7 +274,7 @@ at SS                               clock-to-output, setup and skew             
                                                                                      view only)
 East outputs                        450 ps output delay from the mean clock arrival  200 ps inside
 APB                                 3.6 ns input and output delay
-core_clk insertion and skew         350 ps and 80 ps                                 300 ps and 60 ps
+core_clk insertion and skew         350 ps and 80 ps (skew over the flip-flops)      270 ps and 50 ps
 Forwarded clock insertion           120 ps                                           90 ps
 Data-minus-clock spread in a lane   50 ps                                            25 ps
 Latency                             288 cycles                                       256 cycles, fixed
