@@ -25,6 +25,10 @@ set pin_pitch 0.384
 set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
+# lane write-side fences in the west strip: gap from the core edge and width, in um
+set lane_region_type EXCLUSIVE
+set lane_region_gap 2.0
+set lane_region_width 11.0
 
 # scan
 set scan_chain_count 16

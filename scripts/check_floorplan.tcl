@@ -341,6 +341,39 @@ proc first_stage {flop domain} {
   return 0
 }
 
+# lane write sides: every fwd_clk register in its lane's rows of the west strip
+set row_tolerance 0.3
+set lane_registers [dict create]
+set strays [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  if {![regexp {^fwd_clk([0-3])$} [clock_port [$clock_pin getNet]] -> lane]} {
+    continue
+  }
+  dict incr lane_registers $lane
+  set box [$inst getBBox]
+  set top [expr {$core_top - $lane * $lane_height + $row_tolerance}]
+  set bottom [expr {$core_top - ($lane + 1) * $lane_height - $row_tolerance}]
+  if {[microns [$box yMax]] > $top || [microns [$box yMin]] < $bottom || [microns [$box xMax]] > $middle_left} {
+    dict lappend strays $lane [format "%s at (%.1f, %.1f)" [string map {\\ {}} [$inst getName]] \
+      [microns [$box xMin]] [microns [$box yMin]]]
+  }
+}
+for {set lane 0} {$lane < 4} {incr lane} {
+  if {![dict exists $lane_registers $lane]} {
+    fail "lane $lane has no fwd_clk$lane registers"
+  } elseif {[dict exists $strays $lane]} {
+    set found [dict get $strays $lane]
+    fail [format "%d of %d fwd_clk%d registers lie outside lane %d of the west strip, such as %s" \
+      [llength $found] [dict get $lane_registers $lane] $lane $lane [lindex $found 0]]
+  } else {
+    pass "[dict get $lane_registers $lane] fwd_clk$lane registers in lane $lane of the west strip"
+  }
+}
+
 set expected_domains {fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 apb_clk}
 for {set i 5} {$i < 16} {incr i} {
   lappend expected_domains core_clk
