@@ -220,11 +220,13 @@ def quiet():
         for position in crossover_bins(2):
             spectra[block][position] = 0j
 
-    # weak common signal in crossover 1 up to the last block
+    # weak common signal in crossovers 0 and 1 up to the last block
     weak = range(7, 10)
+    weak_crossovers = (0, 1)
     for block in weak:
-        for position in crossover_bins(1):
-            spectra[block][position] = complex(rng.gauss(0.0, WEAK_NOISE), rng.gauss(0.0, WEAK_NOISE))
+        for k in weak_crossovers:
+            for position in crossover_bins(k):
+                spectra[block][position] = complex(rng.gauss(0.0, WEAK_NOISE), rng.gauss(0.0, WEAK_NOISE))
 
     blocks = channelize(rng, spectra, lo_phases, BAND_NOISE)
     for block in silent:
@@ -232,39 +234,41 @@ def quiet():
             blocks[block][0][STRIDE + j] = (0, 0)
             blocks[block][1][j] = (0, 0)
 
-    # The floor is the largest |C| * K of the weak crossover, so that one block sits exactly on it.
+    # The floor is the largest |C| * K of the weak crossovers, so that one of them sits exactly on it.
     config = dict(BASE_CONFIG)
     config["shift"] = 7
     weak_magnitudes = []
     for block in weak:
         _, measurements = pnt_model.measure(blocks[block], config["shift"])
-        _, mag, shift, _ = measurements[1]
-        weak_magnitudes.append((mag << 7) >> shift)
+        for k in weak_crossovers:
+            _, mag, shift, _ = measurements[k]
+            weak_magnitudes.append((mag << 7) >> shift)
     config["floor"] = max(weak_magnitudes)
 
     case = Case("quiet", seed, blocks, lo_phases, config)
     for block in range(count):
         case.expected_skips[block] = [block in silent, False, block in noise_only]
-        if block in weak:
-            case.expected_skips[block][1] = True
+        for k in weak_crossovers:
+            case.expected_skips[block][k] |= block in weak
     pnt_model.check_skips(case.results, case.expected_skips)
     for block in silent:
         real, imag, _, _, total = case.results[block]["correlation"][0]
         if (real, imag, total) != (0, 0, CROSS_BINS):
             raise AssertionError(f"quiet block {block}: correlation ({real}, {imag}) over {total} bins")
 
-    # the weak crossover must be skipped by the floor test alone
+    # the weak crossovers must be skipped by the floor test alone
     for block in weak:
-        _, mag, shift, total = case.results[block]["measurement"][1]
-        magnitude = (mag << 7) >> shift
-        if total == 0 or mag < 1 << 17 or magnitude > config["floor"]:
-            raise AssertionError(f"quiet block {block} crossover 1: count {total}, mag {mag}, "
-                                 f"|C| * K {magnitude} against floor {config['floor']}")
+        for k in weak_crossovers:
+            _, mag, shift, total = case.results[block]["measurement"][k]
+            magnitude = (mag << 7) >> shift
+            if total == 0 or mag < 1 << 17 or magnitude > config["floor"]:
+                raise AssertionError(f"quiet block {block} crossover {k}: count {total}, mag {mag}, "
+                                     f"|C| * K {magnitude} against floor {config['floor']}")
     strong = [(result["measurement"][k][1] << 7) >> result["measurement"][k][2]
               for result in case.results for k in range(CROSSOVERS) if not result["skipped"][k]]
     if min(strong) < 4 * config["floor"]:
         raise AssertionError(f"quiet: a measured crossover has |C| * K {min(strong)} near the floor")
-    case.notes.append(f"crossover 1 |C| * K {min(weak_magnitudes)} to {max(weak_magnitudes)} in blocks "
+    case.notes.append(f"crossovers 0 and 1 |C| * K {min(weak_magnitudes)} to {max(weak_magnitudes)} in blocks "
                       f"{weak[0]} to {weak[-1]}, floor {config['floor']}, smallest measured {min(strong)}")
     return case
 
