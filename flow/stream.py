@@ -24,6 +24,12 @@ for cell in [layout.cell(index) for index in layout.each_top_cell()]:
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
+# The SRAMs have no layout in the kit. Their LEF abstract puts a signal pin 24 nm from a supply bar
+# on M4, which the kit's deck flags, so they stay empty instances, as in the kit's own flow.
+for cell in layout.each_cell():
+    if cell.name.startswith("fakeram"):
+        cell.clear()
+
 empty = [layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()]
 print(f"stream: {len(empty)} cells without a layout: {' '.join(sorted(set(empty))[:10])}")
 layout.write(globals()["gds"])
