@@ -85,6 +85,8 @@ Lane data-minus-clock spread, SS      29.2 ps      19.2 ps      50 ps
 SLVT share                            9.2%         8.4%         25%
 ===================================== ============ ============ ==========
 
-Not checked here: the fences are only tested at placement and on the final DEF by the floorplan
-check's register positions. DRC, LVS, IR drop and the other sign-off checks were not run on this
-layout.
+The other own checks (``make signoff-own``: scan shift through all 16 chains, the four-state check
+after reset, threshold share) passed as well, and a second ``make gds`` into a scratch build gave
+the same final DEF. The floorplan check passes on the new placement, and every member of the four
+groups was still inside its fence on the final database. DRC, LVS, IR drop and the other sign-off
+checks were not run on this layout.
