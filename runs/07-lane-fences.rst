@@ -86,7 +86,7 @@ SLVT share                            9.2%         8.4%         25%
 ===================================== ============ ============ ==========
 
 The other own checks (``make signoff-own``: scan shift through all 16 chains, the four-state check
-after reset, threshold share) passed as well, and a second ``make gds`` into a scratch build gave
+after reset, threshold share) passed as well, and the same ``make gds`` run earlier in a scratch build gave
 the same final DEF. The floorplan check passes on the new placement, and every member of the four
 groups was still inside its fence on the final database. DRC, LVS, IR drop and the other sign-off
 checks were not run on this layout.
