@@ -207,7 +207,11 @@ core_clk trunk. The west and east strips share what is left of the width (about 
 change in cell area moves the strips and never the rows.
 
 The west strip holds the four lanes, north to south, each about 52 um high. The capture column
-stands against the pins, the FIFO storage behind it, then the read side and the aligner.
+stands against the pins, the FIFO storage behind it, then the read side and the aligner. Each
+lane's forwarded-clock logic (capture registers, FIFO storage, write pointer and its
+synchronizers, about 1,780 cells) is fenced into an 11 um column of its own rows, 2 um from the
+west edge. Without the fence the placer spread lane 3's write side into the central channel, and
+fwd_clk3 needed 116.5 ps of insertion against the 120 ps limit (runs/07).
 Correlator k and its 32x46 sit on the boundary between lanes k and k+1. The east strip holds the
 rotators, the band 0 delay and the output registers, with the register file at its north end
 under the APB pins. Data moves west to east through every band, and the only long buses run over

@@ -5,3 +5,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 04,f322594,gds,13.7,0,13.3,0,0,20165,64212,delay padding of early taps (scratch); skew 142 ps but insertion 390 ps and 6517 hold buffers; reverted
 05,df3bed8,cts,20.7,0,12.0,,,19571,58098,tree built whole below the placed trunk with no list of nets and one buffer per SRAM clock; core_clk 272 ps and 53 ps skew at SS at the tree (taps of run 02: 356 ps and 184 ps); hold buffers at the tree 4333 to 1183
 06,df3bed8,final,29.1,0,13.8,0,0,19725,60055,make gds on the project's floorplan; port buffers; sign-off slack clocks electrical placement grid routing macros pass; core_clk 272 ps and 44 ps skew at SS; fwd_clk3 116.5 ps; lane spread 29.2 ps
+07,4aaffb4,final,27.6,0,13.4,0,0,19722,59862,lane write sides fenced into an 11 um column of their rows 2 um from the pins; forwarded insertion 80.7 to 83.5 ps at SS (fwd_clk3 was 116.5); core_clk 258 ps and 36 ps skew at SS; lane spread 19.2 ps
+08,df3bed8,signoff,29.1,0,13.8,0,250,19725,53149,first whole sign-off on the run 06 layout: 26 checks pass; ir 3.88% and 3.51%; DRC M4.S.2 inside the SRAM abstracts, cleared by streaming them empty
