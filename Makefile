@@ -261,10 +261,12 @@ handoff: $(HANDOFF_FROM)/pnt.gds $(HANDOFF_FROM)/pnt.odb
 # The own checks are called as MAKE_COMMAND, not as a recursive make, because make -n runs every
 # line that names MAKE, and this one would start the checks.
 SIGNOFF_JOBS ?= 8
+# extra words for the sign-off command, such as --record after a change that moves the figures
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 
 signoff: gds
 	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/signoff.failed
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || touch $(BUILD_DIR)/signoff.failed
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || touch $(BUILD_DIR)/signoff.failed
 	$(MAKE_COMMAND) --no-print-directory signoff-own
 	@if [ -f $(BUILD_DIR)/signoff.failed ]; then echo "signoff: the sign-off command failed, see $(SIGNOFF_OUT)/report.json"; exit 1; fi
