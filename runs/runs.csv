@@ -8,3 +8,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 07,4aaffb4,final,27.6,0,13.4,0,0,19722,59862,lane write sides fenced into an 11 um column of their rows 2 um from the pins; forwarded insertion 80.7 to 83.5 ps at SS (fwd_clk3 was 116.5); core_clk 258 ps and 36 ps skew at SS; lane spread 19.2 ps
 08,df3bed8,signoff,29.1,0,13.8,0,250,19725,53149,first whole sign-off on the run 06 layout: 26 checks pass; ir 3.88% and 3.51%; DRC M4.S.2 inside the SRAM abstracts, cleared by streaming them empty
 10,e91ea21,final,31.1,0,13.4,0,0,19682,59449,M8 and M9 mesh of 2.0 um straps on 8.333 um (was 1.6 on 25) and an M5 to M7 stack over each 32x46 store; static drop at SS 1.29% VDD and 1.33% VSS (run 08 3.88% and 3.51%); sign-off slack grid power ir and drc pass; tightest global-route area 96%
+11,f3dabe3,signoff,31.1,0,13.4,0,0,19682,52543,whole sign-off of the final layout with the run 10 grid: SIGNOFF PASS, 29 checks; ir 1.33%; own checks pass
