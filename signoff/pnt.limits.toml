@@ -76,3 +76,15 @@ max = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 288
+
+# outline at RTL freeze: 53% starting utilization gives a 170.75 x 221.94 um die
+[[goal]]
+figure = "die_area_um2"
+max = 37900
+
+# rectangle 1.3:1, west and east edges long
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.29
+max = 1.31
