@@ -28,7 +28,7 @@ export LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQ*
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish eco gds check pictures clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish eco gds check pictures placement_view clean FORCE
 
 all: place
 
@@ -142,11 +142,17 @@ $(BUILD_DIR)/final/pnt.gds: $(BUILD_DIR)/final/pnt.def flow/stream.py
 	  -rd lefs="$(LEF_FILES)" -rd layouts="$(CELL_LAYOUTS)" > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	@grep '^stream:' $(@D)/stream.log
 
+# placement view of the final layout: units shaded, SRAMs, lane fences and pins
+$(BUILD_DIR)/final/placement.png: $(BUILD_DIR)/final/pnt.def flow/floorplan_view.py
+	python3 flow/floorplan_view.py --def $< --lef $(LEF_FILES) --out $@
+
+placement_view: $(BUILD_DIR)/final/placement.png
+
 cts: place $(BUILD_DIR)/cts/pnt.odb $(BUILD_DIR)/cts/pnt.png
 route: cts $(BUILD_DIR)/route/pnt.odb $(BUILD_DIR)/route/pnt.png
 finish: route $(BUILD_DIR)/finish/pnt.odb $(BUILD_DIR)/finish/pnt.png
 eco: finish $(BUILD_DIR)/final/pnt.def $(BUILD_DIR)/final/pnt.png
-gds: eco $(BUILD_DIR)/final/pnt.gds
+gds: eco $(BUILD_DIR)/final/pnt.gds $(BUILD_DIR)/final/placement.png
 
 clean:
 	rm -rf $(BUILD_DIR)
