@@ -4,6 +4,7 @@ pnt,bench_latency_cycles,262
 pnt,cell_area_um2,8041.26
 pnt,core_area_um2,36218.1
 pnt,die_area_um2,37895.8
+pnt,die_aspect,1.29981
 pnt,excepted_endpoints,3912
 pnt,exceptions,47
 pnt,hold_slack_ns,0.013394
