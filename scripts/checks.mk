@@ -114,3 +114,56 @@ checks-selftest: $(foreach kind,clock lane vt,$(SELFTEST_DIR)/$(kind)/spoiled.od
 	 scripts/own_selftest.sh lane_spread 'FAIL SS: [0-9.]+ ps on lane 0' $(SELFTEST_DIR)/lane CHECK_DB=$(SELFTEST_DIR)/lane/spoiled.odb CHECK_PARASITICS=estimate || status=1; \
 	 scripts/own_selftest.sh vt_share 'FAIL [0-9.]+% SLVT' $(SELFTEST_DIR)/vt CHECK_DB=$(SELFTEST_DIR)/vt/spoiled.odb || status=1; \
 	 exit $$status
+
+# Five worst setup paths at SS and hold paths at FF of each mode on the final layout, with the
+# sign-off run's parasitics, and the hold buffers that each stage added. A stage's count from its
+# database must match the repairs' own count in its log.
+PATHS_DB ?= $(BUILD_DIR)/final/pnt.odb
+HOLD_STAGES := place cts route finish final
+.PHONY: worst_paths
+
+worst_paths:
+	@mkdir -p $(CHECKS_DIR)/paths $(REPORTS_DIR)
+	@rm -f $(CHECKS_DIR)/paths/*.txt $(CHECKS_DIR)/paths/*.part
+	@status=; \
+	 for mode in func shift; do \
+	   for corner in SS FF; do \
+	     PATHS_MODE=$$mode CHECK_DB=$(PATHS_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) CHECK_REPORT_DIR=$(CHECKS_DIR)/paths \
+	       timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/worst_paths.tcl > $(CHECKS_DIR)/paths/$${mode}_$$corner.log 2>&1; \
+	     status=$$status$$?; \
+	   done; \
+	 done; \
+	 { previous=0; found=0; \
+	   printf "%-8s %12s %6s %10s\n" stage database added "log" > $(CHECKS_DIR)/paths/hold_buffers.txt; \
+	   for stage in $(HOLD_STAGES); do \
+	     log=$(BUILD_DIR)/$$stage/$$(if [ $$stage = final ]; then echo eco; else echo $$stage; fi).log; \
+	     count=$$(CHECK_DB=$(BUILD_DIR)/$$stage/pnt.odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_buffers.tcl 2>&1 | sed -n 's/^hold_buffers //p'); \
+	     logged=$$([ -s $$log ] && awk '/Inserted [0-9]+ hold buffers/ { sum += $$(NF - 2) } END { print sum + 0 }' $$log); \
+	     if [ -z "$$count" ] || [ -z "$$logged" ]; then echo "worst_paths FAIL hold buffers: no count for stage $$stage"; found=1; break; fi; \
+	     printf "%-8s %12d %6d %10d\n" $$stage $$count $$((count - previous)) $$logged >> $(CHECKS_DIR)/paths/hold_buffers.txt; \
+	     if [ $$((count - previous)) -ne $$logged ]; then echo "worst_paths FAIL hold buffers: $$stage added $$((count - previous)), its log $$logged"; found=1; fi; \
+	     eval "added_$$stage=$$((count - previous))"; \
+	     previous=$$count; \
+	   done; \
+	   [ $$found = 0 ] && echo "worst_paths PASS hold buffers added by the clock stage $$added_cts, by the ECO stage $$added_final"; \
+	 } > $(CHECKS_DIR)/paths/hold_buffers.log; \
+	 status=$$status$$?; \
+	 { echo "Worst paths of pnt on $(PATHS_DB), with the sign-off run's parasitics under $(SIGNOFF_OUT)"; \
+	   echo; \
+	   echo "Worst slack in ps, over every path group"; \
+	   echo; \
+	   printf "%-6s %-6s %8s %8s\n" mode corner setup hold; \
+	   for mode in func shift; do for corner in SS FF; do \
+	     cat $(CHECKS_DIR)/paths/slack_$${mode}_$$corner.txt 2>/dev/null || echo "$$mode $$corner: no figures"; \
+	   done; done; \
+	   for mode in func shift; do for corner in SS FF; do \
+	     echo; cat $(CHECKS_DIR)/paths/paths_$${mode}_$$corner.txt 2>/dev/null || echo "Mode $$mode, corner $$corner: no report"; \
+	   done; done; \
+	   echo; \
+	   echo "Hold buffers (named hold and a number) in each stage's database, the number that stage added, and the"; \
+	   echo "number its log reports inserted"; \
+	   echo; \
+	   cat $(CHECKS_DIR)/paths/hold_buffers.txt; \
+	 } > $(REPORTS_DIR)/worst_paths.txt; \
+	 scripts/own_result.sh worst_paths "$$status" $(CHECKS_DIR)/worst_paths.result \
+	   $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS_DIR)/paths/$(mode)_$(corner).log)) $(CHECKS_DIR)/paths/hold_buffers.log
