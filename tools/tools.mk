@@ -27,3 +27,7 @@ SIM_RUN = $(SIM) sim
 
 # gate-level runs of the simulator take the kit's cell models without their timing checks
 SIM_NETLIST_OPTIONS = -nospecify
+
+# static timing of the hand-off views, which channel integration reads with OpenSTA
+STA ?= sta
+STA_RUN = $(STA) -no_init -no_splash -exit -threads $(NUM_THREADS)
