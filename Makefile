@@ -217,49 +217,95 @@ ci:
 	@echo "ci: every step passed"
 
 # Hand-off views for channel integration, written from the final layout (HANDOFF_FROM may name
-# another routed final stage). Each corner's view is timed as one cell against the flat block, and
-# that check must also fail once on the fast view taken for the slow corner.
+# another routed final stage), then read back and checked by make handoff-check
 HANDOFF_FROM ?= $(BUILD_DIR)/final
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
-HANDOFF_RUN = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DB=$(HANDOFF_FROM)/pnt.odb HANDOFF_DIR=$(HANDOFF_DIR) \
-  HANDOFF_WORK=$(HANDOFF_WORK) $(PNR_RUN) $(PNR_LOG)
-.PHONY: handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_ENV = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DB=$(HANDOFF_FROM)/pnt.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+  HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_RUN = $(HANDOFF_ENV) $(PNR_RUN) $(PNR_LOG)
+# The latency report's own generator takes over from the testbench's figure here: name its report
+# in HANDOFF_LATENCY_REPORT and it is copied in as latency.txt, where the report check reads its
+# figures from the pins and from the FIFO read side.
+HANDOFF_LATENCY_REPORT ?=
+.PHONY: handoff handoff-check
 
 handoff: $(HANDOFF_FROM)/pnt.gds $(HANDOFF_FROM)/pnt.odb
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(HANDOFF_FROM)/pnt.gds $(HANDOFF_DIR)/pnt.gds
 	$(HANDOFF_RUN) $(HANDOFF_WORK)/views.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_WORK)/model.sdc
-	@: > $(HANDOFF_WORK)/view_check.txt; \
-	 for corner in SS TT FF; do \
-	   HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(HANDOFF_WORK)/corner_$$corner.log flow/handoff_corner.tcl > /dev/null \
-	     || { tail -20 $(HANDOFF_WORK)/corner_$$corner.log; exit 1; }; \
-	   HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(HANDOFF_WORK)/check_$$corner.log flow/handoff_check.tcl > /dev/null; \
-	   status=$$?; \
-	   grep '^handoff: \(PASS\|FAIL\)' $(HANDOFF_WORK)/check_$$corner.log >> $(HANDOFF_WORK)/view_check.txt \
-	     || echo "handoff: FAIL $$corner: no result" >> $(HANDOFF_WORK)/view_check.txt; \
-	   [ $$status -eq 0 ] || { cat $(HANDOFF_WORK)/view_check.txt; exit 1; }; \
+	@for mode in $(HANDOFF_MODES); do \
+	   grep -v '^set_driving_cell' constraints/pnt_$$mode.sdc > $(HANDOFF_WORK)/model_$$mode.sdc || exit 1; \
+	   for corner in $(HANDOFF_CORNERS); do \
+	     HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(HANDOFF_WORK)/view_$${mode}_$$corner.log \
+	       flow/handoff_corner.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/view_$${mode}_$$corner.log; exit 1; }; \
+	   done; \
+	   HANDOFF_SDC=constraints/pnt_$$mode.sdc $(HANDOFF_RUN) $(HANDOFF_WORK)/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null \
+	     || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
 	 done; \
-	 cat $(HANDOFF_WORK)/view_check.txt
-	@if HANDOFF_CORNER=SS HANDOFF_VIEW=$(HANDOFF_DIR)/pnt_FF.lib $(HANDOFF_RUN) $(HANDOFF_WORK)/check_spoiled.log \
-	   flow/handoff_check.tcl > /dev/null; then echo "handoff: the view check passed the FF view at SS"; exit 1; fi; \
-	 grep '^handoff: FAIL SS: pnt_FF.lib' $(HANDOFF_WORK)/check_spoiled.log | sed 's/^handoff: /spoiled run, expected to fail: /' \
-	   | tee -a $(HANDOFF_WORK)/view_check.txt | grep -q .
-	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
-	  HANDOFF_SDC=$$sdc $(HANDOFF_RUN) $(HANDOFF_WORK)/sdc_$$(basename $$sdc .sdc).log flow/handoff_sdc.tcl > /dev/null || exit 1; \
-	done
+	 echo "handoff: Liberty views and SDC of $(HANDOFF_MODES) written"
 	-$(MAKE) --no-print-directory lane_spread CHECK_DB=$(HANDOFF_FROM)/pnt.odb CHECKS_DIR=$(HANDOFF_WORK)/checks REPORTS_DIR=$(HANDOFF_WORK)
-	grep -q '^Corner SS,' $(HANDOFF_WORK)/lane_spread.txt && grep -q '^Corner FF,' $(HANDOFF_WORK)/lane_spread.txt
 	cp $(HANDOFF_WORK)/lane_spread.txt $(HANDOFF_DIR)/lane_spread.txt
-	@report=$(SIGNOFF_OUT)/report.json; \
-	 if ! grep -q '"bench_latency_cycles"' $$report 2>/dev/null; then \
-	   echo "handoff: no latency in $$report, running the testbench"; report=$(HANDOFF_WORK)/bench/report.json; \
-	   signoff run signoff/$(DESIGN).toml --only bench -j 2 --out $(HANDOFF_WORK)/bench > $(HANDOFF_WORK)/bench.log 2>&1 \
-	     || { tail -5 $(HANDOFF_WORK)/bench.log; exit 1; }; \
-	 fi; \
-	 HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LATENCY_REPORT=$$report \
-	   tclsh flow/handoff_manifest.tcl
+	@if [ -n "$(HANDOFF_LATENCY_REPORT)" ]; then \
+	   cp $(HANDOFF_LATENCY_REPORT) $(HANDOFF_DIR)/latency.txt || exit 1; \
+	 else \
+	   report=$(SIGNOFF_OUT)/report.json; \
+	   if ! grep -q '"bench_latency_cycles"' $$report 2>/dev/null; then \
+	     echo "handoff: no latency in $$report, running the testbench"; report=$(HANDOFF_WORK)/bench/report.json; \
+	     signoff run signoff/$(DESIGN).toml --only bench -j 2 --out $(HANDOFF_WORK)/bench > $(HANDOFF_WORK)/bench.log 2>&1 \
+	       || { tail -5 $(HANDOFF_WORK)/bench.log; exit 1; }; \
+	   fi; \
+	   tclsh flow/handoff_latency.tcl $$report $(HANDOFF_DIR)/latency.txt || exit 1; \
+	 fi
+	$(MAKE_COMMAND) --no-print-directory handoff-check
+	$(HANDOFF_ENV) tclsh flow/handoff_manifest.tcl
+
+# Each view is read back by an open tool and checked, and each check must also fail on a spoiled
+# copy of its input. Every check runs, and the target fails at the end if any did not do as it must.
+HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
+HANDOFF_CHECK = flow/handoff_check.sh
+HANDOFF_SET = env $(HANDOFF_ENV)
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECKS)/spoiled && rm -f $(HANDOFF_CHECKS)/failed $(HANDOFF_CHECKS)/results.txt
+	@spoiled=$(HANDOFF_CHECKS)/spoiled; \
+	 python3 flow/handoff_spoil.py def $(HANDOFF_FROM)/pnt.def $$spoiled/pnt.def \
+	 && python3 flow/handoff_spoil.py lef $(HANDOFF_DIR)/pnt.lef $$spoiled/pnt.lef \
+	 && python3 flow/handoff_spoil.py sdc $(HANDOFF_DIR)/pnt_func.sdc $$spoiled/pnt_func.sdc \
+	 && python3 flow/handoff_spoil.py lane_spread $(HANDOFF_DIR)/lane_spread.txt $$spoiled/lane_spread.txt \
+	 && python3 flow/handoff_spoil.py latency $(HANDOFF_DIR)/latency.txt $$spoiled/latency.txt \
+	 || { echo "handoff-check: the spoiled inputs could not be made"; exit 1; }
+	-@$(HANDOFF_CHECK) gds pass $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py gds \
+	   --def $(HANDOFF_FROM)/pnt.def --gds $(HANDOFF_DIR)/pnt.gds --lef $(LEF_FILES)
+	-@$(HANDOFF_CHECK) gds_spoiled fail $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py gds \
+	   --def $(HANDOFF_CHECKS)/spoiled/pnt.def --gds $(HANDOFF_DIR)/pnt.gds --lef $(LEF_FILES)
+	-@$(HANDOFF_CHECK) lef pass $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py lef \
+	   --def $(HANDOFF_FROM)/pnt.def --abstract $(HANDOFF_DIR)/pnt.lef
+	-@$(HANDOFF_CHECK) lef_spoiled fail $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py lef \
+	   --def $(HANDOFF_FROM)/pnt.def --abstract $(HANDOFF_CHECKS)/spoiled/pnt.lef
+	-@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	   $(HANDOFF_CHECK) liberty_$${mode}_$$corner pass $(HANDOFF_CHECKS) \
+	     $(HANDOFF_SET) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(STA_RUN) flow/handoff_check.tcl; \
+	 done; done
+	-@$(HANDOFF_CHECK) liberty_spoiled fail $(HANDOFF_CHECKS) \
+	   $(HANDOFF_SET) HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_VIEW=$(HANDOFF_DIR)/pnt_func_FF.lib $(STA_RUN) \
+	     flow/handoff_check.tcl
+	-@for mode in $(HANDOFF_MODES); do \
+	   $(HANDOFF_CHECK) sdc_$$mode pass $(HANDOFF_CHECKS) $(HANDOFF_SET) HANDOFF_SDC=$(HANDOFF_DIR)/pnt_$$mode.sdc \
+	     $(STA_RUN) flow/handoff_sdc_check.tcl; \
+	 done
+	-@$(HANDOFF_CHECK) sdc_spoiled fail $(HANDOFF_CHECKS) \
+	   $(HANDOFF_SET) HANDOFF_SDC=$(HANDOFF_CHECKS)/spoiled/pnt_func.sdc $(STA_RUN) flow/handoff_sdc_check.tcl
+	-@$(HANDOFF_CHECK) reports pass $(HANDOFF_CHECKS) \
+	   tclsh flow/handoff_report_check.tcl $(HANDOFF_DIR)/lane_spread.txt $(HANDOFF_DIR)/latency.txt
+	-@$(HANDOFF_CHECK) reports_spoiled_spread fail $(HANDOFF_CHECKS) \
+	   tclsh flow/handoff_report_check.tcl $(HANDOFF_CHECKS)/spoiled/lane_spread.txt $(HANDOFF_DIR)/latency.txt
+	-@$(HANDOFF_CHECK) reports_spoiled_latency fail $(HANDOFF_CHECKS) \
+	   tclsh flow/handoff_report_check.tcl $(HANDOFF_DIR)/lane_spread.txt $(HANDOFF_CHECKS)/spoiled/latency.txt
+	@if [ -s $(HANDOFF_CHECKS)/failed ]; then echo "handoff-check: failed: $$(tr '\n' ' ' < $(HANDOFF_CHECKS)/failed)"; exit 1; fi
+	@echo "handoff-check: every view check passed, and failed on its spoiled input"
 
 # Sign-off from a clean checkout: every stage to the GDS, the sign-off command, then the project's
 # own checks on that layout, which run whatever the command's verdict. SIGNOFF OPEN, with every

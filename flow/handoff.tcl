@@ -23,19 +23,57 @@ foreach bterm [$block getBTerms] {
 }
 write_db $work/pnt.odb
 
-# netlist without fillers and taps
+# netlists without fillers and taps, once with the supply connections
 write_verilog -remove_cells {FILLER* TAPCELL*} $handoff/pnt.v
+write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $handoff/pnt_pg.v
 
-# abstract: every occupied layer blocked over the die, signal pins at the edges, the grid's M9
-# straps as the power pins
-write_abstract_lef -bloat_occupied_layers $handoff/pnt.lef
+# The abstract blocks every occupied layer over the die and gives the M9 straps as the power pins.
+# The channel meets the grid on M8 as well as on M9, so the M8 straps join the power pins, and only
+# M1 to M7 stay blocked: M8 and M9 hold nothing but the grid.
+write_abstract_lef -bloat_occupied_layers $work/abstract.lef
+set straps {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8"} {
+        set rect [lmap value [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] {
+          expr {$value / double([$block getDbUnitsPerMicron])}
+        }]
+        dict lappend straps $name "        RECT  [join $rect { }] ;"
+      }
+    }
+  }
+}
+set handle [open $work/abstract.lef]
+set lines [split [read $handle] \n]
+close $handle
+set handle [open $handoff/pnt.lef w]
+set pin ""
+set blocked_layer ""
+foreach line $lines {
+  if {[regexp {^  PIN (\S+)} $line -> pin]} {
+  } elseif {[regexp {^    END$} $line] && [dict exists $straps $pin]} {
+    puts $handle "      LAYER M8 ;"
+    puts $handle [join [dict get $straps $pin] \n]
+    set pin ""
+  } elseif {[regexp {^  OBS} $line]} {
+    set blocked_layer M1
+  } elseif {$blocked_layer ne "" && [regexp {^    LAYER (\S+) ;} $line -> blocked_layer]} {
+  } elseif {[regexp {^  END$} $line]} {
+    set blocked_layer ""
+  }
+  if {$blocked_layer eq "" || [regexp {^M[1-7]$} $blocked_layer]} {
+    puts $handle $line
+  }
+}
+close $handle
 
-# The kit has one set of extraction rules, so the three corners share one extraction; the corners
+# The kit has one set of extraction rules, so the slow and the fast corner share one extraction and
 # differ in their cell libraries only.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $work/pnt.spef
-foreach corner {SS TT FF} {
+foreach corner {SS FF} {
   file copy -force $work/pnt.spef $handoff/pnt_$corner.spef
 }
 

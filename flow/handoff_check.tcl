@@ -1,39 +1,62 @@
-# The block as one cell of its Liberty view and abstract, timed at its ports against the flat block
+# The block as one cell of its Liberty view, timed at every port against the flat block
 set corner $env(HANDOFF_CORNER)
-set platform $env(PLATFORM_DIR)
+set mode $env(HANDOFF_MODE)
 set handoff $env(HANDOFF_DIR)
 set work $env(HANDOFF_WORK)
-set view [expr {[info exists env(HANDOFF_VIEW)] && $env(HANDOFF_VIEW) ne "" ? $env(HANDOFF_VIEW) : "$handoff/pnt_$corner.lib"}]
-# A view may be a little pessimistic, where one arc stands for the paths to many registers, and
-# hardly optimistic at all.
+set view [expr {[info exists env(HANDOFF_VIEW)] && $env(HANDOFF_VIEW) ne "" ? $env(HANDOFF_VIEW) : "$handoff/pnt_${mode}_$corner.lib"}]
+set label "$mode $corner: [file tail $view]"
+source flow/handoff_ports.tcl
+
+# One arc of the view stands for the paths to many registers and takes the worst of them, so the
+# view may be a little pessimistic. An optimistic view would hide a miss at the top.
 set optimism_limit 3.0
 set pessimism_limit 10.0
 
-read_lef [lindex $env(LEF_FILES) 0]
-read_lef $handoff/pnt.lef
+# The resets are bounded from the pin with -ignore_clock_latency. The view can only give them a
+# setup arc, which counts the clock tree inside the block, so it is optimistic by the insertion
+# delay there and is not compared. scan_en is held by case analysis in both modes.
+set unchecked {apb_rst_n core_rst_n scan_en}
+
 read_liberty $view
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram_32x46.lib
+read_liberty $env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+read_liberty $env(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
 read_verilog $work/pnt_wrapper.v
 link_design pnt_wrapper
 
-read_sdc $work/model.sdc
-set_propagated_clock [all_clocks]
-
 # The view's clock-to-output arcs are nominal and its checks hold the derated clock tree, so the
 # derates of the constraints apply to the cell as they do to the flat block.
-source flow/handoff_ports.tcl
-set handle [open $work/flat_$corner.txt]
+read_sdc $work/model_$mode.sdc
+set_propagated_clock [all_clocks]
+
+set handle [open $work/flat_${mode}_$corner.txt]
+set flat [split [string trim [read $handle]] \n]
+close $handle
+set view_ports [checked_ports]
 set misses 0
 set optimism 0.0
 set pessimism 0.0
-while {[gets $handle line] >= 0} {
+foreach line $flat {
   lassign $line name flat_setup flat_hold
-  set port [get_ports $name]
-  set view_setup [port_slack $port max]
-  set view_hold [port_slack $port min]
+  if {$name in $unchecked} {
+    puts "handoff: $mode $corner $name not compared"
+    continue
+  }
+  if {$name ni $view_ports} {
+    puts "handoff: $mode $corner $name is not a port of the view, MISS"
+    incr misses
+    continue
+  }
+  set view_setup [port_slack $name max]
+  set view_hold [port_slack $name min]
   set verdict ok
-  foreach gap [list [expr {$view_setup - $flat_setup}] [expr {$view_hold - $flat_hold}]] {
+  foreach view_slack [list $view_setup $view_hold] flat_slack [list $flat_setup $flat_hold] {
+    if {$view_slack eq "none" || $flat_slack eq "none"} {
+      if {$view_slack ne $flat_slack} {
+        set verdict MISS
+      }
+      continue
+    }
+    set gap [expr {$view_slack - $flat_slack}]
     set optimism [expr {max($optimism, $gap)}]
     set pessimism [expr {max($pessimism, -$gap)}]
     if {$gap > $optimism_limit || -$gap > $pessimism_limit} {
@@ -43,15 +66,14 @@ while {[gets $handle line] >= 0} {
   if {$verdict ne "ok"} {
     incr misses
   }
-  puts [format "handoff: %s %-14s setup %8.2f flat %8.2f, hold %8.2f flat %8.2f, %s" \
-    $corner $name $view_setup $flat_setup $view_hold $flat_hold $verdict]
+  puts [format "handoff: %s %s %-16s setup %8s flat %8s, hold %8s flat %8s, %s" \
+    $mode $corner $name $view_setup $flat_setup $view_hold $flat_hold $verdict]
 }
-close $handle
 
-set summary [format "%s: %s against the flat block, up to %.2f ps optimistic and %.2f ps pessimistic" \
-  $corner [file tail $view] $optimism $pessimism]
-if {$misses} {
-  puts "handoff: FAIL $summary, $misses ports outside $optimism_limit and $pessimism_limit ps"
+set summary [format "%s against the flat block on %d ports, up to %.2f ps optimistic and %.2f ps pessimistic" \
+  $label [expr {[llength $flat] - [llength $unchecked]}] $optimism $pessimism]
+if {$misses || ![llength $flat]} {
+  puts "handoff: FAIL $summary, $misses ports outside $optimism_limit and $pessimism_limit ps or timed on one side only"
   exit 1
 }
 puts "handoff: PASS $summary"

@@ -1,11 +1,7 @@
-# Latency report and manifest of the hand-off folder; run by tclsh after the views are written
-package require json
-
+# Manifest of the hand-off folder, written once the views have passed their checks; run by tclsh
 set handoff $env(HANDOFF_DIR)
 set work $env(HANDOFF_WORK)
 set layout $env(HANDOFF_FROM)
-set latency_source $env(HANDOFF_LATENCY_REPORT)
-set latency_limit 288
 
 proc written {file} {
   clock format [file mtime $file] -format "%Y-%m-%d %H:%M UTC" -timezone :UTC
@@ -28,84 +24,62 @@ proc clock_tree {view clock} {
   return $found
 }
 
-# latency, from the testbench's figures in a sign-off report
-set handle [open $latency_source]
-set report [json::json2dict [read $handle]]
-close $handle
-set figures [dict get $report figures]
-foreach name {bench_latency_cycles bench_min_latency_cycles bench_cycles_per_block} {
-  if {![dict exists $figures $name]} {
-    puts stderr "handoff: $latency_source has no figure $name"
-    exit 1
-  }
-}
-set bench_status [expr {[dict exists $report checks bench status] ? [dict get $report checks bench status] : "not run"}]
-set latency [expr {int([dict get $figures bench_latency_cycles])}]
-set latency_verdict [expr {$latency <= $latency_limit && $bench_status eq "pass" ? "PASS" : "FAIL"}]
-set handle [open $handoff/latency.txt w]
-puts $handle "Latency of the corrected bands, limit $latency_limit core_clk cycles"
-puts $handle "Each figure counts core_clk cycles from the FIFO read of the last bin of block n+1 to the first"
-puts $handle "corrected bin of block n at the east pins, over every band and block of the testbench's runs."
-puts $handle ""
-puts $handle [format "%-28s %s" "largest latency" $latency]
-puts $handle [format "%-28s %s" "smallest latency" [expr {int([dict get $figures bench_min_latency_cycles])}]]
-puts $handle [format "%-28s %s" "cycles per block" [expr {int([dict get $figures bench_cycles_per_block])}]]
-puts $handle ""
-puts $handle "$latency_verdict $latency cycles against $latency_limit"
-puts $handle "From $latency_source, written [written $latency_source], where the testbench's check is $bench_status."
-close $handle
-
-# commit of the scripts and constraints that wrote the views
-set commit [exec git rev-parse --short HEAD]
-set changed [exec git status --porcelain -- rtl constraints flow scripts tools Makefile design.json]
-set state [expr {$changed eq "" ? "clean" : "with uncommitted changes in [llength [split $changed \n]] files"}]
-
-set lane_verdict [expr {[catch {exec grep {^lane_spread PASS} $work/checks/lane_spread.result}] ? "FAIL" : "PASS"}]
+# commit of the checkout that wrote the views, and whether it held changes of its own
+set commit [exec git rev-parse HEAD]
+set changed [split [string trim [exec git status --porcelain]] \n]
+set state [expr {[llength $changed] ? "the tree had uncommitted changes in [llength $changed] files" : "the tree was clean"}]
 
 set files [list \
-  pnt.gds "layout, streamed with the kit's cell layouts; the SRAMs stay abstract" $layout/pnt.gds \
-  pnt.v "netlist of the final layout, fillers and taps left out" $layout/pnt.odb \
-  pnt.lef "abstract: pins, M9 power pins, every occupied layer blocked" $layout/pnt.odb \
-  pnt_SS.lib "timing view at SS, 0.63 V, 100 C" $layout/pnt.odb \
-  pnt_TT.lib "timing view at TT" $layout/pnt.odb \
-  pnt_FF.lib "timing view at FF" $layout/pnt.odb \
-  pnt_SS.spef "parasitics, extracted here with the kit's rules, which are the same at every corner" $layout/pnt.odb \
-  pnt_TT.spef "the same parasitics" $layout/pnt.odb \
-  pnt_FF.spef "the same parasitics" $layout/pnt.odb \
-  pnt_func.sdc "constraints of mode func as the layout is timed" $layout/pnt.odb \
-  pnt_shift.sdc "constraints of mode shift as the layout is timed" $layout/pnt.odb \
-  lane_spread.txt "data-to-clock spread of each lane at SS and FF, $lane_verdict" $layout/pnt.odb \
-  latency.txt "latency measured in the testbench, $latency_verdict" $latency_source]
+  pnt.gds "layout with the kit's cell layouts, the SRAMs as empty instances of their abstracts, as streamed for sign-off" \
+  pnt.v "netlist of the final layout, fillers and taps left out" \
+  pnt_pg.v "the same netlist with the VDD and VSS connections" \
+  pnt.lef "abstract: outline, signal pins, M8 and M9 grid straps as supply pins, M1 to M7 blocked" \
+  pnt_func_SS.lib "timing view of mode func at SS, 0.63 V, 100 C" \
+  pnt_func_TT.lib "timing view of mode func at TT" \
+  pnt_func_FF.lib "timing view of mode func at FF" \
+  pnt_shift_SS.lib "timing view of mode shift at SS" \
+  pnt_shift_TT.lib "timing view of mode shift at TT" \
+  pnt_shift_FF.lib "timing view of mode shift at FF" \
+  pnt_SS.spef "parasitics for the slow corner, extracted with the kit's rules" \
+  pnt_FF.spef "parasitics for the fast corner, the same extraction, since the kit has one set of rules" \
+  pnt_func.sdc "constraints of mode func, port budgets resolved to register clock pins" \
+  pnt_shift.sdc "constraints of mode shift, likewise" \
+  lane_spread.txt "data-to-clock spread of each lane at SS and FF, from the routed database" \
+  latency.txt "latency of the corrected bands in the testbench"]
 
-set handle [open $handoff/README.txt w]
+set handle [open $handoff/manifest.txt w]
 puts $handle "Hand-off views of pnt for channel integration"
 puts $handle ""
-puts $handle "Written [clock format [clock seconds] -format {%Y-%m-%d %H:%M UTC} -timezone :UTC] at commit $commit ($state)."
+puts $handle "Written [clock format [clock seconds] -format {%Y-%m-%d %H:%M UTC} -timezone :UTC] at commit $commit, where $state."
 puts $handle "Layout: $layout/pnt.odb, written [written $layout/pnt.odb]."
+foreach line [lrange $changed 0 19] {
+  puts $handle "  changed: [string trim $line]"
+}
 puts $handle ""
-puts $handle [format "%-16s %-13s %-21s %s" file sha256 "source written" contents]
-foreach {name contents source} $files {
+puts $handle [format "%-64s  %-16s %s" sha256 file contents]
+foreach {name contents} $files {
   if {![file exists $handoff/$name]} {
     puts stderr "handoff: $name is missing"
     exit 1
   }
-  set digest [string range [lindex [exec sha256sum $handoff/$name] 0] 0 11]
-  puts $handle [format "%-16s %-13s %-21s %s" $name $digest [written $source] $contents]
+  puts $handle [format "%-64s  %-16s %s" [lindex [exec sha256sum $handoff/$name] 0] $name $contents]
 }
 puts $handle ""
-puts $handle "Clock insertion in the views, without derates, at zero slew on the clock port: earliest and latest clock pin of a register or macro (ps)"
+puts $handle "Clock insertion in the func views, without derates, at zero slew on the clock port: earliest and latest clock pin of a register or macro (ps)"
 puts $handle [format "  %-10s %-17s %s" clock SS FF]
 foreach clock {core_clk fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 apb_clk} {
   set ranges {}
   foreach corner {SS FF} {
-    lappend ranges [format "%.1f to %.1f" {*}[clock_tree $handoff/pnt_$corner.lib $clock]]
+    lappend ranges [format "%.1f to %.1f" {*}[clock_tree $handoff/pnt_func_$corner.lib $clock]]
   }
   puts $handle [format "  %-10s %-17s %s" $clock {*}$ranges]
 }
 puts $handle ""
-puts $handle "Check of the timing views against the flat block at each corner:"
-foreach line [split [string trim [exec cat $work/view_check.txt]] \n] {
-  puts $handle "  [regsub {^handoff: } $line {}]"
+puts $handle "View checks:"
+set results [open $work/checks/results.txt]
+foreach line [split [string trim [read $results]] \n] {
+  puts $handle "  $line"
 }
+close $results
 close $handle
-puts "handoff: [expr {[llength $files] / 3}] files listed in $handoff/README.txt, latency $latency_verdict, lane spread $lane_verdict"
+puts "handoff: [expr {[llength $files] / 2}] files listed in $handoff/manifest.txt"
