@@ -12,33 +12,119 @@ clocking in the plan.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final layout into ``build/pnt/handoff/``. Each file is
-listed in the folder's ``README.txt`` with its hash, the commit of the scripts, the layout it was
-written from and the results of the view check below.
+``make handoff`` writes the views from the final layout into ``build/pnt/handoff/`` after
+``make gds``, and then runs ``make handoff-check`` on them. The folder's ``manifest.txt`` gives
+the sha256 of every file, the commit that wrote them (and whether the tree held uncommitted
+changes), the layout they came from, the clock insertion of each view and the result of every
+check below. The whole target takes about two minutes on the current layout.
 
-===================  =========================================================================
-file                 contents
-===================  =========================================================================
-``pnt.gds``          the final layout, with the kit's cell layouts merged; the SRAMs stay abstract
-``pnt.v``            netlist of the final layout, without fillers and taps
-``pnt.lef``          abstract: outline, signal pins, the M9 power pins and blockages
-``pnt_SS.lib``       timing view at SS (0.63 V, 100 C), and likewise ``pnt_TT.lib``, ``pnt_FF.lib``
-``pnt_SS.spef``      parasitics of the final layout, and likewise ``pnt_TT.spef``, ``pnt_FF.spef``
-``pnt_func.sdc``     constraints of mode func as the block is timed, and ``pnt_shift.sdc``
-``lane_spread.txt``  data-to-clock spread at the capture registers of each lane, SS and FF
-``latency.txt``      latency of the corrected bands as measured in the testbench
-===================  =========================================================================
+=======================  ====================================================================
+file                     contents
+=======================  ====================================================================
+``pnt.gds``              the final layout as streamed for sign-off, with the kit's cell
+                         layouts merged and the SRAMs as empty instances of their abstracts
+``pnt.v``                netlist of the final layout, without fillers and taps
+``pnt_pg.v``             the same netlist with the ``VDD`` and ``VSS`` connections
+``pnt.lef``              abstract: outline, signal pins, the M8 and M9 grid straps as supply
+                         pins, and M1 to M7 blocked over the whole outline
+``pnt_func_SS.lib``      timing view of mode func at SS (0.63 V, 100 C), and likewise
+                         ``pnt_func_TT.lib`` and ``pnt_func_FF.lib``
+``pnt_shift_SS.lib``     timing view of mode shift at SS, and likewise at TT and FF
+``pnt_SS.spef``          parasitics of the final layout, and the same for FF in ``pnt_FF.spef``
+``pnt_func.sdc``         constraints of mode func as the block is timed, and ``pnt_shift.sdc``
+``lane_spread.txt``      data-to-clock spread at the capture registers of each lane, SS and FF
+``latency.txt``          latency of the corrected bands as measured in the testbench
+``manifest.txt``         hashes, commit and check results
+=======================  ====================================================================
 
 The parasitics are our own extraction with the kit's extraction rules. ASAP7 has one set of rules
-for every corner, so the three SPEF files are the same and the corners differ only in their cell
+for every corner, so the two SPEF files are the same and the corners differ only in their cell
 libraries. Scan stitching leaves the old tie nets of the scan outputs behind under the ports'
 names. They are renamed ``unused_scan_out_*`` before the netlist and the SPEF are written, so that
 no net of either file shares a port's name.
+
+The abstract gives every M8 and M9 strap of the grid as a shape of ``VDD`` or ``VSS``, so the
+channel can meet the grid from its bumps on M9 and from its own straps on M8. Nothing but the grid
+uses M8 and M9, so they carry no blockage.
 
 The project's constraints take the port budgets from the mean clock arrival at the registers
 through a helper of the sign-off command. The hand-off SDC files are written from the final
 layout with that reference resolved to one register clock pin per clock, so they read without the
 helper, but only together with ``pnt.v``.
+
+Each Liberty view is written in a session that holds one corner only, from the mode's own SDC
+with the ``set_driving_cell`` lines taken out. The mode shift view comes from the shift
+constraints, with ``scan_en`` at 1 and every clock at 10 ns.
+
+The latency is taken from the testbench's ``bench_latency_cycles`` in the last sign-off run's
+report, and the testbench is run for it when that report has none. This figure counts from the
+lane pins, so it over-states the latency against the limit's reference at the FIFO read. A
+latency report of its own can take its place: ``make handoff HANDOFF_LATENCY_REPORT=FILE`` copies
+that file in as ``latency.txt``.
+
+View checks
+~~~~~~~~~~~
+
+Every check reads a view back with an open tool, and each also runs once on a spoiled copy of its
+input, on which it must fail. A check that stops without its result line counts as failed, and
+a spoiled input that does not fail fails the target. None of them repeats a check of the sign-off
+command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - view
+     - read by
+     - must hold
+     - spoiled input
+   * - ``pnt.gds``
+     - KLayout
+     - every placed component of the final DEF is a cell instance of the same master, orientation
+       and position in the GDS, and no other cell is placed there
+     - a copy of the DEF with one cell moved 54 nm east
+   * - ``pnt.lef``
+     - Python
+     - the size is the DEF's outline, the pin names are the DEF's, each signal pin sits on the
+       same edge and layer as in the DEF, M1 to M7 are blocked over the outline and nothing else,
+       and the supply pins are on M8 and M9 with the DEF's M9 straps
+     - ``fwd_clk0`` and ``out0_data[0]`` swapped
+   * - the six Liberty views
+     - OpenSTA
+     - the setup and hold slack at every signal port, with the view as one cell, is within 3 ps
+       (optimistic) and 10 ps (pessimistic) of the flat block's, and a port is timed in both or
+       in neither
+     - the func FF view taken for SS
+   * - ``pnt_func.sdc``, ``pnt_shift.sdc``
+     - OpenSTA
+     - read with ``pnt.v`` and ``pnt_SS.spef``, without a warning or error, and without sourcing
+       any file
+     - a reference pin written with a module path (``u_regs/``)
+   * - ``lane_spread.txt``, ``latency.txt``
+     - tclsh
+     - four lanes at each of SS and FF, each spread at most 50 ps, and every latency figure at
+       most 288 cycles
+     - one lane at 50.1 ps, and a latency of 289 cycles
+
+The flat block is timed by the layout tool on the final database with its extracted parasitics, in
+the same session that writes the view, and with the same plain port delays as the view. The
+tolerance is lopsided because one arc of a view stands for the paths to many registers and takes
+the worst of them, so a view can be a little pessimistic, while an optimistic view would hide a
+miss at the top. The 3 ps allow for rounding in the view's tables. On the current layout the
+views were at most 0.01 ps optimistic and at most 6.4 ps pessimistic (hold of ``apb_psel`` at SS)
+in both modes, on 388 ports. The FF view read for SS is up to 561 ps optimistic.
+
+Three ports are left out of that comparison. ``scan_en`` is held by case analysis in both modes.
+The reset pins are bounded with ``set_max_delay -ignore_clock_latency``, which a view can only
+give as a setup arc that counts the clock tree inside the block, so their arcs are optimistic by
+that insertion (99 ps on ``apb_rst_n`` and 210 ps on ``core_rst_n`` at SS). The channel must keep
+its own bound of one core cycle from its reset source to these pins.
+
+OpenSTA times some of the kit's cells with several conditional arcs (``AO32x1``, for one) up to
+14 ps slower than the layout tool does. Timed flat in OpenSTA from ``pnt.v`` and ``pnt_SS.spef``,
+the APB inputs therefore show up to 8 ps more setup slack and 21 ps more hold slack than the
+func SS view gives them, which is on the safe side for the channel. Every other port is within
+0.2 ps of the view.
 
 Outline and pins
 ----------------
@@ -127,13 +213,6 @@ hold checks at the inputs include the block's clock tree with its 5% derates. Th
 arcs are nominal, so the channel must apply the same derates (0.95 early, 1.05 late) to the
 ``pnt`` instance as to its own cells. Exceptions given with ``-through`` or ``-to`` are left out of the
 views, so the channel sets its own false path to ``scan_out`` in mode func.
-
-Every ``make handoff`` checks the views. The block is timed once flat and once as its own cell at
-each corner, with the same plain port delays, and the setup and hold slack of 15 ports on every
-clock must agree. A view may be up to 10 ps pessimistic, where one arc stands for the paths to many
-registers, and at most 3 ps optimistic. On the current layout the views were at most 0.01 ps
-optimistic and at most 5.5 ps pessimistic (hold of ``apb_psel`` at SS). The same check fails, as
-it must, when the SS flat timing is compared with the FF view.
 
 Resets at the ports
 -------------------
