@@ -86,8 +86,8 @@ command.
    * - ``pnt.lef``
      - Python
      - the size is the DEF's outline, the pin names are the DEF's, each signal pin sits on the
-       same edge and layer as in the DEF, M1 to M7 are blocked over the outline and nothing else,
-       and the supply pins are on M8 and M9 with the DEF's M9 straps
+       same edge and layer as in the DEF and in the table of pins below, M1 to M7 are blocked over
+       the outline and nothing else, and the supply pins are on M8 and M9 with the DEF's M9 straps
      - ``fwd_clk0`` and ``out0_data[0]`` swapped
    * - the six Liberty views
      - OpenSTA

@@ -8,9 +8,17 @@ import klayout.db as db
 
 SIDES = ("west", "east", "south", "north")
 
+# edge and layer of each group of signal pins in the floorplan
+PLAN_PINS = [
+    (re.compile(r"(rx\d_|fwd_clk)"), "west", "M4"),
+    (re.compile(r"out"), "east", "M4"),
+    (re.compile(r"apb_(?!rst_n)"), "north", "M5"),
+    (re.compile(r"scan_|apb_rst_n|core_rst_n|core_clk"), "south", "M5"),
+]
+
 
 def def_sections(path, wanted):
-    """Statements of the named DEF sections, each as one string, and the header."""
+    """Header of a DEF and the statements of the named sections, each as a list of words."""
     header = {}
     sections = {name: [] for name in wanted}
     current = None
@@ -60,8 +68,8 @@ def lef_macros(paths):
     return sizes
 
 
-# DEF orientation: KLayout rotation or mirror code, and the corner of the placed box that the
-# cell's origin lands on, as a multiple of (width, height) of the unrotated cell
+# DEF orientation: KLayout's rotation or mirror code, and where the cell's origin lands, counted
+# from the lower left of the placed box, for a cell of width w and height h
 ORIENTATIONS = {
     "N": (db.Trans.R0.rot, lambda w, h: (0, 0)),
     "S": (db.Trans.R180.rot, lambda w, h: (w, h)),
@@ -110,7 +118,7 @@ def check_gds(args):
             if not name.startswith("VIA"):
                 others[name] += 1
             continue
-        if instance.is_regular_array() or instance.trans.disp.x % per_nm or instance.trans.disp.y % per_nm:
+        if instance.is_regular_array() or instance.is_complex() or instance.trans.disp.x % per_nm or instance.trans.disp.y % per_nm:
             others[name] += 1
             continue
         trans = instance.trans
@@ -238,7 +246,12 @@ def check_lef(args):
             placed |= places
         if len(placed) > 1:
             faults.append(f"pin {name} is on {sorted(placed, key=str)} between the abstract and the DEF")
-        sides.update(side for _, side in placed)
+        planned = [(side, layer) for pattern, side, layer in PLAN_PINS if pattern.match(name)]
+        lef_places = {(layer, side_of(rect, width, height)) for layer, rect in lef_pin["shapes"]}
+        sides.update(side for _, side in lef_places)
+        if len(planned) != 1 or lef_places != {planned[0][::-1]}:
+            expected = " or ".join(f"the {side} edge on {layer}" for side, layer in planned) or "no edge"
+            faults.append(f"pin {name} is on {sorted(lef_places, key=str)} in the abstract, the floorplan puts it on {expected}")
 
     # the channel routes over nothing of M1 to M7, and M8 and M9 hold the grid alone
     outline = (0.0, 0.0, width, height)
@@ -255,7 +268,8 @@ def check_lef(args):
     if faults:
         print(f"abstract: FAIL LEF against DEF, {len(faults)} faults")
         return 1
-    print("abstract: PASS LEF against DEF, size, pin names, pin edges and layers, blockages and supply pins")
+    print("abstract: PASS LEF against DEF, size, pin names, pin edges and layers as the DEF and the floorplan have them,"
+          " blockages and supply pins")
     return 0
 
 
