@@ -333,10 +333,26 @@ module pnt_tb;
     return depth;
   endfunction
 
+  // idle cycles that the next block pushed carries before one bin on every lane
+  int pause_bin = -1;
+  int pause_cycles = 0;
+
   function automatic void push_block(int block);
     lane_item_t item;
+    lane_item_t idle;
+    idle = '{valid: 1'b0, sob: 1'b0, data: 32'h0, block: -1, bin: -1};
     for (int band = 0; band < BANDS; band++) begin
       for (int bin = 0; bin < BINS; bin++) begin
+        if (bin == pause_bin) begin
+          repeat (pause_cycles) begin
+            case (band)
+              0: u_lane0.push(idle);
+              1: u_lane1.push(idle);
+              2: u_lane2.push(idle);
+              default: u_lane3.push(idle);
+            endcase
+          end
+        end
         item.valid = 1'b1;
         item.sob = (bin == 0);
         item.data = case_in[(block * BANDS + band) * BINS + bin];
@@ -350,6 +366,7 @@ module pnt_tb;
         endcase
       end
     end
+    pause_bin = -1;
   endfunction
 
   always @(posedge core_clk) begin
@@ -664,6 +681,10 @@ module pnt_tb;
     end
     check_last_powers();
     check_final_status();
+
+    // every lane has been empty since the case ended, which is no starvation and keeps lock
+    reg_expect(ADDR_ERRORS, ERR_ALL, 32'h0, "ERRORS once the lanes are idle");
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "locked once the lanes are idle");
   endtask
 
   // the commit of the second settings lands inside the block before the switch block
@@ -1028,6 +1049,19 @@ module pnt_tb;
     release_cycle = core_cycle;
     wait_new_lock(release_cycle, 3 * BINS, "lock after reset of a full lane");
     reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after reset of a full lane");
+
+    // Unlocked and with the output stopped, a commit lands at once. The output can run on for a
+    // block and a half after lock drops, so the commit waits three blocks.
+    wait_matched(1, 2 * BINS, "output before the unlocked commit");
+    reg_write(ADDR_LANE_RESET, 32'h2);
+    u_monitor.resync();
+    wait_unlocked(BINS, "lock dropped for the unlocked commit");
+    wait_cycles(3 * BINS);
+    reg_write(ADDR_COMMIT, 32'h1);
+    expect_poll(ADDR_COMMIT, 32'h1, 32'h0, 80, "commit while unlocked with no output", cycles);
+    reg_write(ADDR_LANE_RESET, 32'h0);
+    release_cycle = core_cycle;
+    wait_new_lock(release_cycle, 3 * BINS, "lock after the unlocked commit");
   endtask
 
   task automatic run_clock_stop();
@@ -1209,6 +1243,16 @@ module pnt_tb;
     wait_matched(2, 5 * BINS, "output before the faults");
     expect_irq(1'b0, "no interrupt in clean traffic");
     check_steady_status();
+
+    // A pause on all four lanes before the same bin only stalls the read, because no lane is
+    // empty while another has data. The feed runs a block ahead of the pins and the output a
+    // block and a half behind them, so the gap that the pause leaves in the output has passed
+    // after five blocks, before the next step arms the scoreboard's resynchronization.
+    pause_cycles = 40;
+    pause_bin = 100;
+    wait_matched(5, 7 * BINS, "output after a pause on every lane");
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "locked through a pause on every lane");
+    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after a pause on every lane");
 
     // misplaced sob on lane 0
     wait_bin(0, 50);
