@@ -766,6 +766,95 @@ module pnt_tb;
     $display("FIGURE latency_cycles %0d", largest);
   endtask
 
+  // Latency at the specification's reference, per band and block: from the FIFO read of bin 511
+  // of block n+1 to out_sob of block n. The probes reach inside the lanes, so only the RTL build of
+  // tests/unit/latency binds them in, and it sets +fifo_probe so that a missing probe fails.
+  localparam int LATENCY_LIMIT = 288;
+
+  task automatic report_fifo_latency();
+    longint pin_end;
+    longint fifo_read;
+    longint east;
+    longint from_fifo;
+    longint lowest[BANDS];
+    longint highest[BANDS];
+    longint reference;
+    int block;
+    bit agree;
+    string verdict;
+
+    if (fifo_probes == 0) begin
+      if ($test$plusargs("fifo_probe")) begin
+        fail("no FIFO probe in this build, so the latency from the FIFO read was not measured");
+      end else begin
+        $display("LATENCY_FIFO not measured: this build has no FIFO probe");
+      end
+      return;
+    end
+    if (fifo_probes != BANDS || fifo_probe_bands != 4'hF) begin
+      fail($sformatf("%0d FIFO probes on bands %b, expected one on each band", fifo_probes, fifo_probe_bands[3:0]));
+      return;
+    end
+
+    reference = -1;
+    agree = 1;
+    for (int band = 0; band < BANDS; band++) begin
+      lowest[band] = -1;
+      highest[band] = -1;
+    end
+
+    for (int index = 0; index < case_out_blocks; index++) begin
+      block = case_first + index + 1;
+      east = u_monitor.match_start[index];
+      for (int band = 0; band < BANDS; band++) begin
+        case (band)
+          0: pin_end = u_lane0.end_cycle(block);
+          1: pin_end = u_lane1.end_cycle(block);
+          2: pin_end = u_lane2.end_cycle(block);
+          default: pin_end = u_lane3.end_cycle(block);
+        endcase
+        if (!fifo_read_seen[band][block]) begin
+          fail($sformatf("no FIFO read of bin 511 of block %0d on band %0d", block, band));
+          agree = 0;
+          continue;
+        end
+        if (fifo_read_data[band][block] !== case_in[(block * BANDS + band) * BINS + BINS - 1]) begin
+          fail($sformatf("FIFO read counted as bin 511 of block %0d on band %0d holds %08h, expected %08h",
+                         block, band, fifo_read_data[band][block],
+                         case_in[(block * BANDS + band) * BINS + BINS - 1]));
+          agree = 0;
+        end
+        fifo_read = fifo_read_cycle[band][block];
+        from_fifo = east - fifo_read;
+        $display("LATENCY block %0d band %0d pin_end %0d fifo_read %0d east_sob %0d from_pins %0d from_fifo %0d",
+                 block - 1, band, pin_end, fifo_read, east, east - pin_end, from_fifo);
+        if (lowest[band] < 0 || from_fifo < lowest[band]) lowest[band] = from_fifo;
+        if (from_fifo > highest[band]) highest[band] = from_fifo;
+        if (reference < 0) reference = from_fifo;
+        if (from_fifo != reference) begin
+          fail($sformatf("latency from the FIFO read is %0d cycles for block %0d on band %0d, %0d before",
+                         from_fifo, block - 1, band, reference));
+          agree = 0;
+        end
+      end
+    end
+
+    for (int band = 0; band < BANDS; band++) begin
+      verdict = lowest[band] == highest[band] && lowest[band] == reference ? "agree" : "differ";
+      $display("LATENCY_FIFO band %0d min %0d max %0d blocks %0d %s", band, lowest[band], highest[band],
+               case_out_blocks, verdict);
+    end
+    if (reference > LATENCY_LIMIT) begin
+      fail($sformatf("latency from the FIFO read is %0d cycles, over the %0d-cycle limit", reference, LATENCY_LIMIT));
+      agree = 0;
+    end
+    $display("LATENCY_FIFO check %s: %0d bands, %0d blocks, %0d cycles, limit %0d", agree ? "PASS" : "FAIL", BANDS,
+             case_out_blocks, reference, LATENCY_LIMIT);
+    if (agree) begin
+      $display("FIGURE latency_fifo_cycles %0d", reference);
+    end
+  endtask
+
   // realigns a lane that ran ahead of lane 1 back to the offsets last set
   function automatic void realign_lane0();
     longint lead;
@@ -1322,6 +1411,7 @@ module pnt_tb;
         bring_up("workload", offsets, 0);
         check_whole_case();
         report_figures();
+        report_fifo_latency();
       end
       "offsets", "quiet", "saturate": begin
         offsets = '{1, 0, 2, 0};

@@ -58,4 +58,31 @@ package pnt_tb_pkg;
     return 32'h1 << (field + lane);
   endfunction
 
+  // Reads of bin 511 at the lane FIFOs, filled by pnt_tb_fifo_probe. Netlist runs have no lane
+  // instances to bind it into, so there the count stays at 0.
+  int          fifo_probes = 0;
+  int          fifo_probe_bands = 0;
+  longint      fifo_read_cycle[BANDS][MAX_BLOCKS];
+  logic [31:0] fifo_read_data[BANDS][MAX_BLOCKS];
+  bit          fifo_read_seen[BANDS][MAX_BLOCKS];
+
+  function automatic void fifo_probe_register(int band);
+    fifo_probes++;
+    if (band >= 0 && band < BANDS) begin
+      fifo_probe_bands |= 1 << band;
+    end
+  endfunction
+
+  // the first read after the last reset is kept
+  function automatic void fifo_last_read(int band, int block, longint cycle, logic [31:0] data);
+    if (band < 0 || band >= BANDS || block < 0 || block >= MAX_BLOCKS) begin
+      return;
+    end
+    if (!fifo_read_seen[band][block]) begin
+      fifo_read_seen[band][block] = 1;
+      fifo_read_cycle[band][block] = cycle;
+      fifo_read_data[band][block] = data;
+    end
+  endfunction
+
 endpackage
