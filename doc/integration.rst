@@ -3,11 +3,355 @@ Channel integration
 
 The channel places ``pnt`` as one hard block, four times per chip, between the band channelizers
 on its west side and the synthesis stage that abuts its east edge. The block brings its own clock
-trees, power grid up to M9 and scan chains. The channel supplies the six clocks at the pins, the
-two resets, the APB port and the bumps over the block, and routes nothing across it.
+trees, its power grid up to M9 and its scan chains. The channel supplies the six clocks and the
+two resets at the pins, drives the APB port and scan, feeds the grid from bumps over the block,
+and routes nothing across it on M1 to M7.
 
 The ports and registers are described in :doc:`interface`, and the block's own floorplan and
-clocking in the plan.
+clocking in the plan. Figures below are from the final layout of run 11 (``runs/``) unless
+another source is named. A rebuild of that layout gave the same figures.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of 170.748 by 221.940 um (1.30 high for 1 wide). Every signal pin is a
+shape 24 nm wide and 84 nm deep that touches its edge, on M4 on the west and east edges and on M5
+on the north and south edges, with neighbouring pins 0.384 um apart. Positions are pin centres in
+um from the south-west corner, taken from the final DEF, and move by a few tenths of a micron if
+the outline changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 55 30
+
+   * - edge
+     - layer
+     - pins, in order
+     - position (um)
+   * - west
+     - M4
+     - lane 0 at the north end to lane 3 at the south end. Each lane runs north to south
+       ``rx{b}_data[31:16]``, ``rx{b}_valid``, ``fwd_clk{b}``, ``rx{b}_sob``,
+       ``rx{b}_data[15:0]``, so the forwarded clock is in the middle of its lane.
+     - y = 199.116 to 186.060 (lane 0), 144.684 to 131.628 (lane 1), 90.300 to 77.244
+       (lane 2) and 35.868 to 22.812 (lane 3)
+   * - east
+     - M4
+     - ``out0_data[33:0]`` to ``out3_data[33:0]`` north to south, each band level with its lane
+       on the west edge, then ``out_valid`` and ``out_sob`` at the south end
+     - y = 198.924 to 186.252 (band 0), 144.492 to 131.820 (band 1), 90.108 to 77.436
+       (band 2), 36.060 to 23.388 (band 3), ``out_valid`` 23.004 and ``out_sob`` 22.620
+   * - north
+     - M5
+     - west to east ``apb_clk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr``, ``apb_irq``
+     - x = 133.692 (``apb_clk``) to 165.180 (``apb_irq``)
+   * - south
+     - M5
+     - ``scan_in[b]`` and ``scan_out[b]`` in pairs from the west end, chain 0 first, then
+       ``apb_rst_n``, ``core_rst_n``, ``scan_en`` and ``core_clk`` at the south-east corner
+     - x = 4.140 (``scan_in[0]``) to 156.588 (``scan_out[15]``), then 165.228, 165.612,
+       165.996 and 167.580
+
+The lanes are 54.4 um apart. The ``scan_in`` pin of chain b sits at x = 4.140 + 9.84 b um, less
+0.048 um from chain 8 on, and its ``scan_out`` pin 4.896 or 4.944 um further east. The north
+pins sit on the edge at y = 221.898 um, the south pins at y = 0.042 um, the west pins at
+x = 0.042 um and the east pins at x = 170.706 um.
+
+Clocks
+------
+
+All six clocks are asynchronous to each other. In mode func they run at the periods below, and in
+mode shift every clock runs at 10 ns with ``scan_en`` at 1.
+
+=============================  =========  ============  ========================================
+clock                          period     enters        pin centre (um)
+=============================  =========  ============  ========================================
+``core_clk``                   941.18 ps  south, M5     x = 167.580, at the south-east corner
+``fwd_clk0`` to ``fwd_clk3``   941.18 ps  west, M4      y = 192.588, 138.156, 83.772 and 29.340
+``apb_clk``                    8 ns       north, M5     x = 133.692
+=============================  =========  ============  ========================================
+
+The insertion below is the arrival at the clock pins of the registers and SRAMs, from the clock
+pin of the block, without derates. The first columns are from the project's clock report
+(``make clock_report``) on the run 11 layout with the sign-off run's extracted parasitics, with
+the constraints' ``BUFx2_ASAP7_75t_R`` driving the clock pin. The last columns are the ranges that
+the hand-off manifest gives for the timing views, which are written at zero slew on the clock pin
+and without that driver. They come out 12 to 17 ps earlier at SS and 6 to 8 ps earlier at FF. The
+clock report does not cover ``apb_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 17 17 17 16
+
+   * - clock
+     - SS, clock report (ps)
+     - FF, clock report (ps)
+     - SS, views (ps)
+     - FF, views (ps)
+     - limit at SS
+   * - ``core_clk``
+     - 185.9 to 265.6
+     - 130.0 to 176.9
+     - 171.7 to 249.0
+     - 122.7 to 169.0
+     - 350 ps, skew 80 ps
+   * - ``fwd_clk0``
+     - 70.5 to 81.0
+     - 43.8 to 50.7
+     - 58.7 to 67.0
+     - 38.0 to 44.2
+     - 120 ps
+   * - ``fwd_clk1``
+     - 71.7 to 82.8
+     - 44.2 to 51.8
+     - 59.8 to 68.7
+     - 38.4 to 45.2
+     - 120 ps
+   * - ``fwd_clk2``
+     - 70.9 to 81.8
+     - 43.6 to 51.2
+     - 58.9 to 67.7
+     - 37.8 to 44.6
+     - 120 ps
+   * - ``fwd_clk3``
+     - 72.3 to 82.2
+     - 44.9 to 51.4
+     - 60.0 to 67.8
+     - 39.0 to 44.6
+     - 120 ps
+   * - ``apb_clk``
+     - not measured
+     - not measured
+     - 102.4 to 112.1
+     - 68.2 to 75.0
+     - none
+
+The earliest ``core_clk`` sinks are SRAM clock pins, which are tapped about 50 ps ahead of their
+registers on purpose (see the record of worst paths, ``runs/worst-paths.rst``). Over the
+flip-flops alone ``core_clk`` arrives from 231.8 to 265.6 ps at SS and from 155.0 to 176.9 ps at
+FF, a skew of 33.9 and 21.9 ps. Over every sink the skew is 79.8 and 46.9 ps. The mean
+flip-flop arrival is 252.7 ps at SS and 169.7 ps at FF, and the channel should clock the
+registers of the synthesis stage that face the east pins with about that insertion, because the
+output budget counts from it. The SRAM clock pins lead the mean flip-flop arrival by 30.8 to
+59.1 ps at SS and by 17.5 to 35.0 ps at FF.
+
+Each lane's data is captured on its forwarded clock. The data-to-clock spread at the capture
+registers, the second of the hand-off reports, is from ``make lane_spread`` on the same layout
+and parasitics:
+
+====  ============  ============  =======
+lane  SS (ps)       FF (ps)       limit
+====  ============  ============  =======
+0     11.6          5.4           50 ps
+1     12.2          5.7           50 ps
+2     12.0          5.1           50 ps
+3     20.6          10.1          50 ps
+====  ============  ============  =======
+
+For data that changes at the pins together with the forwarded edge, the data reaches the capture
+registers 34.0 to 60.8 ps ahead of their clock at SS.
+
+Port budgets
+------------
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold on every clock. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF, or 10 fF on the APB outputs. The lane
+inputs in mode func are timed against the forwarded clock at its pin, as the channelizer launches
+them. Every other budget but the reset bound counts from the mean arrival of its clock at the
+block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 13 33 30
+
+   * - ports
+     - clock
+     - mode func
+     - mode shift
+   * - ``rx{b}_data``, ``rx{b}_valid``, ``rx{b}_sob``
+     - ``fwd_clk{b}``
+     - valid from 200 ps before to 200 ps after each rising edge at the pins (input delay 200 to
+       741.18 ps)
+     - input delay 200 to 741.18 ps, counted from the mean arrival at the lane's registers
+   * - ``out{b}_data``, ``out_valid``, ``out_sob``
+     - ``core_clk``
+     - output delay 0 to 450 ps
+     - output delay 0 to 450 ps
+   * - APB inputs
+     - ``apb_clk``
+     - input delay 0 to 3.6 ns
+     - input delay 0 to 3.6 ns
+   * - APB outputs
+     - ``apb_clk``
+     - output delay 0 to 3.6 ns
+     - output delay 0 to 3.6 ns
+   * - ``scan_in[b]``
+     - chain's clock
+     - input delay 0 to 100 ps
+     - input delay 5 ns, so the tester drives it at mid-cycle
+   * - ``scan_out[b]``
+     - chain's clock
+     - not timed
+     - output delay 0 to 2 ns, so the tester strobes it 2 ns ahead of the next edge
+   * - ``core_rst_n``, ``apb_rst_n``
+     - none
+     - at most 941.18 ps from the pin to the first synchronizer stage, no hold check
+     - as in mode func
+   * - ``scan_en``
+     - static
+     - 0
+     - 1
+
+The budgets that the Fersmite-PNT requirements leave open (the scan ports in both modes and the
+functional ports in mode shift) are set in the sign-off configuration and in
+``constraints/pnt_shift.sdc``. In mode shift the functional ports keep their func delays against
+a 10 ns period.
+
+Resets
+------
+
+Both resets are active low, asynchronous at the pins and synchronized inside by a two-flop
+synchronizer on the clock they reset. Every register of the block resets synchronously, so a
+reset acts only while its clock runs. An assertion takes effect two or three cycles after the pin
+falls, and a reset must be held low for at least three cycles of its clock.
+
+=================  ===========================================================================
+reset              at the ports while it acts
+=================  ===========================================================================
+``core_rst_n``     ``out_valid``, ``out_sob`` and every ``out{b}_data`` are 0, and the lane
+                   inputs are ignored. The APB port keeps working.
+``apb_rst_n``      ``apb_pready`` is 0 until one ``apb_clk`` cycle after the reset ends, and
+                   ``apb_prdata`` and ``apb_irq`` are 0. The outputs keep running on the
+                   committed settings.
+=================  ===========================================================================
+
+At power-up both resets are asserted together, with all six clocks running. The core reset resets
+each lane's write side through the lane's forwarded clock, so a lane whose clock has not started
+stays in reset and sets its lane reset timeout bit after 1024 ``core_clk`` cycles. The testbench
+holds both resets low for 48 ``core_clk`` cycles, releases ``apb_rst_n`` and then ``core_rst_n``
+at the next ``core_clk`` edge, and this is the order that has been simulated at power-up. After
+the core reset ends, the core takes the register contents through an automatic commit within 12
+``apb_clk`` cycles and then hunts for lock. Lock came at most 648 cycles after the release in the
+lane tests. Later, either reset can be asserted alone, and each acts on its own domain only. A
+lane can also be held in reset through ``LANE_RESET``. The full behaviour of each reset is in the
+resets section of :doc:`interface`.
+
+Scan
+----
+
+The block has full scan with 16 chains and 10,684 scan flops. A chain never leaves its clock
+domain, so there are no lockup latches. The chain list is written by the flow at placement
+(``scan_chains.txt`` in the placement stage's folder).
+
+==========  ================  ============  ==================================================
+chains      clock             length        contents
+==========  ================  ============  ==================================================
+0 to 3      ``fwd_clk0`` to   586 each      capture column, FIFO storage and write side of
+            ``fwd_clk3``                    lanes 0 to 3
+4           ``apb_clk``       746           APB side of the register file
+5 to 15     ``core_clk``      690 or 691    every ``core_clk`` register, the lanes' read
+                                            sides included (7,594 flops)
+==========  ================  ============  ==================================================
+
+Chain b runs from ``scan_in[b]`` to ``scan_out[b]``. Every stage takes its scan input from the
+previous flop's inverted output, so the data is inverted at each stage, and the patterns must be
+generated from the stitched netlist (``pnt.v``). Shift is entered by setting ``scan_en`` to 1,
+which selects the scan inputs and opens every clock gate through its test enable. All six clocks
+then run at 100 MHz (10 ns), and the longest chain takes 746 shift cycles. ``scan_en`` is static
+and is not timed as a signal. A capture with ``scan_en`` at 0 is covered by the timing of mode
+func, which is the only other mode the block is timed in. The project's shift simulation of the
+run 11 netlist passed through all 16 chains with every bit matched.
+
+Power grid and bumps
+--------------------
+
+The block has one supply, ``VDD`` and ``VSS``. Its grid, from ``flow/pdn.tcl``, is made of these
+layers:
+
+=========  ==================  ============  ============  =======================================
+layer      direction           width (um)    pitch (um)    notes
+=========  ==================  ============  ============  =======================================
+M1, M2     east to west        0.018         0.54          rails on the cell rows
+M5         north to south      0.12          5.4
+M6         east to west        0.288         5.4
+M7         north to south      0.544         10.8
+M8         east to west        2.0           8.333         26 straps of each net, VSS and VDD of a
+                                                           pair 3.2 um apart centre to centre
+M9         north to south      2.0           8.333         19 ``VDD`` and 20 ``VSS`` straps over the
+                                                           whole height
+=========  ==================  ============  ============  =======================================
+
+The 256x128 macros get M5 straps of 0.12 um on a 2.7 um pitch across their M4 supply bars. Each
+32x46 store has a stack of its own over it: M5 straps of 0.408 um, and M6 and M7 straps of
+0.544 um, all on a 2.7 um pitch, joined to M8. The ``VDD`` straps on M9 are centred at x = 10.360
++ 8.333 k um (k = 0 to 18) and the ``VSS`` straps at x = 7.160 + 8.333 k um (k = 0 to 19), from
+y = 2.151 to 219.789 um. The M8 straps of ``VDD`` are centred at y = 10.360 to 218.685 um and
+those of ``VSS`` at y = 7.160 to 215.485 um. Every M8 and M9 strap is a supply pin of the
+abstract.
+
+The channel must feed the block from bumps on the M9 straps, on a 50 um pitch for each rail, with
+the two rails offset by half a pitch. The static drop was judged with the bumps at these
+positions, each a 16 um pad over one strap, taken as five points 4 um apart along it. The
+``VSS`` columns lie on the ``VSS`` strap nearest the half-pitch point, 3.2 um west of it:
+
+======  ==================================  ========================
+rail    strap centres (x, um)               bump centres (y, um)
+======  ==================================  ========================
+VDD     10.36, 60.36, 110.36, 160.36        30, 80, 130, 180
+VSS     32.16, 82.16, 132.16                55, 105, 155, 205
+======  ==================================  ========================
+
+The static drop at SS is 8.1 mV (1.29%) on ``VDD`` and 8.4 mV (1.33%) on ``VSS`` (run 10, and
+run 11 on the same layout), against the specification's limit of 2% on each rail. It is counted
+from the bumps at the power of the sign-off run, 77.2 mW at SS from the workload:
+
+=========================================  ==================================================
+part                                       power at SS
+=========================================  ==================================================
+standard cells                             15.0 mW
+eight 256x128, by the kit's Liberty        3.00 mW each (2.86 mW internal, 0.13 mW leakage),
+                                           24.0 mW in all
+three 32x46, by the kit's Liberty          2.99 mW each, 9.0 mW in all
+stated macro power, added                  3.5 mW per 256x128 and 0.4 mW per 32x46, 29.2 mW
+                                           in all
+total                                      77.2 mW, of which 62.1 mW in the SRAMs
+=========================================  ==================================================
+
+The sign-off adds the stated power of each macro to the power that the kit's SRAM Liberty gives
+it, so each 256x128 is counted at 6.50 mW and each 32x46 at 3.39 mW. The Liberty figures are
+from the sign-off run's power report of every instance. The drop is judged with both parts, so it
+is higher than with the stated figures alone. Both parts rest on a typical-only model, so the
+drop is an estimate. The worst points are a cell in the top row at (66.8, 217.9) on ``VDD`` and
+a cell in the south-east corner at (167.6, 3.2) on ``VSS``, both far from a bump.
+
+In a hierarchy the IR-drop limit is shared between the levels, because their drops add. The 1.29%
+and 1.33% are the block's own drop from its bumps, so the chip must add the drop in the package,
+the bumps and whatever feeds them, and keep the sum within the chip's limit.
+
+Keep-outs
+---------
+
+The abstract blocks M1 to M7 over the whole outline, because the block's cells and signal routing
+use all of them. M8 and M9 carry only the grid, and every strap on them is a supply pin, so the
+abstract has no blockage there. The channel routes nothing on M1 to M7 over the block and may
+connect its own grid to the block's M8 and M9 straps. Between the strap pairs the abstract leaves
+3.13 um of M8 and M9 open in every 8.333 um. The block's own checks saw nothing there but its
+grid, so any channel wire in those gaps is left to the chip's DRC and extraction. Rows stop
+2.16 um inside the west, east and north edges and 2.43 um inside the south edge, and that margin
+holds only the wires to the pins, so no keep-out is needed outside the outline. The east output
+pins face the synthesis stage directly, and its input registers should sit close to them.
+
+SRAM views and estimates
+------------------------
+
+The kit's SRAM macros (``fakeram_256x128`` and ``fakeram_32x46``) have a typical view only. Their
+timing is read from it at every corner with a 10% derate, twice that of the cells. Their power is
+the Liberty's plus the stated macro power, as above. Slack on paths into and out of the macros,
+the SRAM clock pin leads, the power and the static drop are therefore estimates. Every SRAM input
+and output is registered, so no arc of the timing views passes through a macro. The GDS holds the
+SRAMs as empty instances of their abstracts.
 
 Hand-off views
 --------------
@@ -86,7 +430,7 @@ command.
    * - ``pnt.lef``
      - Python
      - the size is the DEF's outline, the pin names are the DEF's, each signal pin sits on the
-       same edge and layer as in the DEF and in the table of pins below, M1 to M7 are blocked over
+       same edge and layer as in the DEF and in the table of pins above, M1 to M7 are blocked over
        the outline and nothing else, and the supply pins are on M8 and M9 with the DEF's M9 straps
      - ``fwd_clk0`` and ``out0_data[0]`` swapped
    * - the six Liberty views
@@ -126,152 +470,42 @@ the APB inputs therefore show up to 8 ps more setup slack and 21 ps more hold sl
 func SS view gives them, which is on the safe side for the channel. Every other port is within
 0.2 ps of the view.
 
-Outline and pins
-----------------
-
-The outline is a rectangle 1.3 times as high as it is wide, about 171 by 222 um. The LEF gives the
-exact size of each layout. Signal pins sit on M4 on the west and east edges and on M5 on the north
-and south edges, on a 0.384 um pitch. Positions below are from the south-west corner of the
-current layout and move by a few tenths of a micron when the outline changes.
-
-=====  =====  ===============================================================================
-edge   layer  pins, in order
-=====  =====  ===============================================================================
-west   M4     lane 0 at the north end to lane 3 at the south end, 54 um apart. Each lane runs
-              north to south ``rx{b}_data[31:16]``, ``rx{b}_valid``, ``fwd_clk{b}``,
-              ``rx{b}_sob``, ``rx{b}_data[15:0]``, so the forwarded clock is in the middle of its
-              lane (``fwd_clk0`` at y = 192.6 um, ``fwd_clk3`` at 29.3 um).
-east   M4     ``out0_data[33:0]`` to ``out3_data[33:0]`` north to south, each band level with
-              its lane on the west edge, then ``out_valid`` and ``out_sob`` at the south end.
-north  M5     at the east end, from x = 133.7 um going east: ``apb_clk``, ``apb_psel``,
-              ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
-              ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``.
-south  M5     ``scan_in[b]`` and ``scan_out[b]`` in pairs from the west end on a 9.8 um step,
-              chain 0 first, then ``apb_rst_n``, ``core_rst_n``, ``scan_en`` and ``core_clk``
-              at the south-east corner (x = 167.6 um).
-=====  =====  ===============================================================================
-
-Clocks and port budgets
+Checks left to the chip
 -----------------------
 
-All six clocks are asynchronous to each other. In mode func they run at the periods below, and in
-mode shift every clock runs at 10 ns with ``scan_en`` at 1.
+The block was signed off on its own (run 11), from its pins inward. These checks rest with the
+chip:
 
-================================  =========  =========================================================
-clock                             period     limits inside the block, at SS
-================================  =========  =========================================================
-``core_clk``                      941.18 ps  insertion at most 350 ps from the corner pin, skew at most 80 ps
-``fwd_clk0`` to ``fwd_clk3``      941.18 ps  insertion at most 120 ps, data-to-clock spread at most 50 ps
-``apb_clk``                       8 ns       none beyond the slack
-================================  =========  =========================================================
-
-Clock uncertainty is 28 ps for setup and 8 ps for hold on every clock. Every input is driven by a
-``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, or 10 fF on the APB outputs.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 55
-
-   * - ports
-     - clock
-     - budget outside the block
-   * - ``rx{b}_data``, ``rx{b}_valid``, ``rx{b}_sob``
-     - ``fwd_clk{b}``
-     - data valid from 200 ps before to 200 ps after each rising edge at the pins (input delay
-       200 ps to 741.18 ps)
-   * - ``out{b}_data``, ``out_valid``, ``out_sob``
-     - ``core_clk``
-     - 450 ps output delay
-   * - APB inputs
-     - ``apb_clk``
-     - 3.6 ns input delay
-   * - APB outputs
-     - ``apb_clk``
-     - 3.6 ns output delay
-   * - ``scan_in``, ``scan_out``
-     - chain's clock
-     - in shift, 5 ns input delay and 2 ns output delay; in func, ``scan_in`` has 0 to 100 ps and
-       ``scan_out`` is not timed
-   * - ``core_rst_n``, ``apb_rst_n``
-     - none
-     - asynchronous, at most 941.18 ps from the pin to the first synchronizer stage
-
-The lane inputs are timed against the forwarded clock at its pin, as the channelizer launches
-them. Every other budget counts from the mean arrival of the clock at the block's registers, so
-the channel meets the 450 ps on the east outputs when its own registers there are clocked with the
-block's mean insertion. The insertion range of each clock in the views is listed in
-``README.txt``. Scan chains 0 to 3 are clocked by ``fwd_clk0`` to ``fwd_clk3``, chain 4 by
-``apb_clk`` and chains 5 to 15 by ``core_clk``. No chain crosses a clock domain.
-
-Timing views
-------------
-
-Each view is one cell ``pnt`` for one corner, written in a session that holds only that corner,
-from the final layout with its extracted parasitics and propagated clocks. The input driving cells
-are left out, so no arc holds the delay of a driver that the channel supplies itself. Setup and
-hold checks at the inputs include the block's clock tree with its 5% derates. The clock-to-output
-arcs are nominal, so the channel must apply the same derates (0.95 early, 1.05 late) to the
-``pnt`` instance as to its own cells. Exceptions given with ``-through`` or ``-to`` are left out of the
-views, so the channel sets its own false path to ``scan_out`` in mode func.
-
-Resets at the ports
--------------------
-
-Both resets are active low, asynchronous at the pins and synchronized inside. Each must be held
-low for at least three cycles of the clock it resets, and both are asserted together at power-up.
-
-=================  ===========================================================================
-reset              at the ports while it acts
-=================  ===========================================================================
-``core_rst_n``     ``out_valid``, ``out_sob`` and every ``out{b}_data`` are 0, and the lane
-                   inputs are ignored. The APB port keeps working.
-``apb_rst_n``      ``apb_pready`` is 0 until one ``apb_clk`` cycle after the reset ends, and
-                   ``apb_prdata`` and ``apb_irq`` are 0. The outputs keep running on the
-                   committed settings.
-=================  ===========================================================================
-
-A lane can also be held in reset through ``LANE_RESET``. The full behaviour of each reset is in
-the resets section of :doc:`interface`.
-
-Power grid and bumps
---------------------
-
-The block has one supply, ``VDD`` and ``VSS``. Its grid runs from the M1 and M2 rails through M5,
-M6 and M7 straps to a mesh of 1.6 um straps on M8 (east to west) and M9 (north to south), both on
-a 25 um pitch with the ``VSS`` and ``VDD`` straps of a pair 3.2 um apart. The SRAMs take M5 straps
-across their M4 supply bars. The seven M9 straps of each net, over the whole height of the block,
-are the power pins in the abstract.
-
-The channel must feed the block from bumps on those M9 straps, on a 50 um pitch for each rail,
-with the two rails offset by half a pitch. The static drop of the block was judged with the bumps
-at these positions:
-
-======  ==================================  ========================
-rail    strap centres (x, um)               bump centres (y, um)
-======  ==================================  ========================
-VDD     10.36, 60.36, 110.36, 160.36        30, 80, 130, 180
-VSS     32.16, 82.16, 132.16                55, 105, 155, 205
-======  ==================================  ========================
-
-The limit of 2% of the supply on each rail at SS is the block's own share, counted from the
-bumps. Drop in the package and in whatever feeds the bumps adds to it.
-
-Keep-outs
----------
-
-The abstract blocks every layer from M1 to M9 over the whole outline, because the block's cells,
-signal routing and grid use all of them. The channel therefore routes nothing over the block and
-places its own grid around it, not across it. Rows stop 2.16 um inside the outline, and that
-margin holds only the wires to the pins, so no keep-out is needed outside the outline. The east
-output pins face the synthesis stage directly, and its input registers should sit close to them.
-
-Estimates
----------
-
-The kit's SRAM macros have a typical view only. Their timing is read from it at every corner with
-a 10% derate, and their power is taken as 3.5 mW for each 256x128 and 0.4 mW for each 32x46.
-Slack on paths into and out of the macros and the static drop are therefore estimates. Every SRAM
-input and output is registered, so no arc of the timing views passes through a macro.
+* Static IR drop with the chip's own bumps and package. The block's figure holds only for bumps
+  at the positions above, and its 1.29% and 1.33% add to the chip's own drop, which must fit in
+  what is left of the chip's limit. Only static drop was judged, and current density was not
+  judged because the kit gives no limits.
+* The reset pins. The channel must bound ``core_rst_n`` and ``apb_rst_n`` to one core cycle from
+  their source to the pins, because the views give these arcs optimistic by the block's insertion
+  (see the hand-off views above).
+* Derates on the instance. The views' clock-to-output arcs are nominal, so the channel must apply
+  the same derates to ``pnt`` as to its own cells (0.95 early, 1.05 late).
+* The false path to ``scan_out`` in mode func. The views keep clock-to-output arcs on
+  ``scan_out``, so the channel sets this exception itself.
+* The lane window at the channelizer side. The block was checked with every lane's data valid
+  from 200 ps before to 200 ps after the rising forwarded edge at its pins. The channelizer's
+  launch and the skew between each lane's data and forwarded clock wires in the channel must fit
+  in that window. The four channelizers must also start their blocks within 6 cycles of each
+  other at the pins.
+* The ``core_clk`` insertion seen from the chip. The block's 265.6 ps at SS is counted from its
+  corner pin, and the spine's delay to that pin adds to it when the four channels are matched.
+* Drivers and loads. The block was timed with a ``BUFx2_ASAP7_75t_R`` on every input and with
+  4 fF (10 fF on the APB outputs) on every output, and the chip must time the real ones with the
+  views.
+* DRC over the whole block in the chip's run. The block's deck ran on 83 of the die's 414
+  windows in run 11, so most of the block has not been checked.
+* Antennas. The sign-off's antenna check had nothing to judge in run 11, so there is no antenna
+  result for the block, and the chip's antenna check must cover the block and the wires to its
+  pins.
+* LVS and the merged GDS. The GDS holds the SRAMs as empty instances, so the chip must merge the
+  kit's macro layouts before its own DRC and LVS.
+* Paths through the SRAMs and their power, which remain estimates until a characterized view of
+  the macros is available.
 
 Rebuilding the views
 --------------------
@@ -286,4 +520,5 @@ The views need a routed final layout and the tools listed in ``tools/README.rst`
 
 ``make handoff HANDOFF_FROM=DIR`` writes the views from another routed final stage. The latency
 is taken from the last sign-off run's report, and the testbench is run for it when that report has
-none.
+none. The clock figures above come from ``make clock_report`` and the lane spread from
+``make lane_spread``, both of which read the parasitics of the last sign-off run.
