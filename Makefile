@@ -226,9 +226,9 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_ENV = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DB=$(HANDOFF_FROM)/pnt.odb HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_WORK=$(HANDOFF_WORK)
 HANDOFF_RUN = $(HANDOFF_ENV) $(PNR_RUN) $(PNR_LOG)
-# The latency report's own generator takes over from the testbench's figure here: name its report
-# in HANDOFF_LATENCY_REPORT and it is copied in as latency.txt, where the report check reads its
-# figures from the pins and from the FIFO read side.
+# The latency report comes from the RTL workload run with the FIFO probes (tests/unit/latency), which
+# gives both references, the lane pins and the FIFO read side. HANDOFF_LATENCY_REPORT names another
+# report of the same format instead.
 HANDOFF_LATENCY_REPORT ?=
 .PHONY: handoff handoff-check
 
@@ -251,13 +251,9 @@ handoff: $(HANDOFF_FROM)/pnt.gds $(HANDOFF_FROM)/pnt.odb
 	@if [ -n "$(HANDOFF_LATENCY_REPORT)" ]; then \
 	   cp $(HANDOFF_LATENCY_REPORT) $(HANDOFF_DIR)/latency.txt || exit 1; \
 	 else \
-	   report=$(SIGNOFF_OUT)/report.json; \
-	   if ! grep -q '"bench_latency_cycles"' $$report 2>/dev/null; then \
-	     echo "handoff: no latency in $$report, running the testbench"; report=$(HANDOFF_WORK)/bench/report.json; \
-	     signoff run signoff/$(DESIGN).toml --only bench -j 2 --out $(HANDOFF_WORK)/bench > $(HANDOFF_WORK)/bench.log 2>&1 \
-	       || { tail -5 $(HANDOFF_WORK)/bench.log; exit 1; }; \
-	   fi; \
-	   tclsh flow/handoff_latency.tcl $$report $(HANDOFF_DIR)/latency.txt || exit 1; \
+	   $(MAKE_COMMAND) --no-print-directory -C tests/unit/latency report BUILD=$(abspath $(HANDOFF_WORK))/latency \
+	     > $(HANDOFF_WORK)/latency.log 2>&1 || { tail -20 $(HANDOFF_WORK)/latency.log; exit 1; }; \
+	   cp $(HANDOFF_WORK)/latency/latency_report.txt $(HANDOFF_DIR)/latency.txt || exit 1; \
 	 fi
 	$(MAKE_COMMAND) --no-print-directory handoff-check
 	$(HANDOFF_ENV) tclsh flow/handoff_manifest.tcl

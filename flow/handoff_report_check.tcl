@@ -50,6 +50,8 @@ foreach figure $latencies {
   }
 }
 set latency [expr {[llength $latencies] ? [tcl::mathfunc::max {*}$latencies] : "none"}]
+set fifo_latency [regexp -inline -line {^From the FIFO read side: +(\d+) cycles} $text]
+set fifo_text [expr {[llength $fifo_latency] ? ", [lindex $fifo_latency 1] from the FIFO read side" : ""}]
 if {[regexp -line {^(Result: )?FAIL.*$} $text line]} {
   lappend faults "the latency report says $line"
 }
@@ -57,7 +59,7 @@ if {[regexp -line {^(Result: )?FAIL.*$} $text line]} {
 foreach fault $faults {
   puts "reports: $fault"
 }
-set summary "lane spread up to $worst ps (limit $spread_limit), latency $latency cycles (limit $latency_limit)"
+set summary "lane spread up to $worst ps (limit $spread_limit), latency $latency cycles$fifo_text (limit $latency_limit)"
 if {[llength $faults]} {
   puts "reports: FAIL $summary"
   exit 1
