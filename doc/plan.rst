@@ -261,8 +261,11 @@ about 150 ps before and 170 ps after its data.
 Power grid
 ----------
 
-M1 and M2 carry the rails. Straps on M5 and M6 tie them to an M8 and M9 mesh, and the macros get
-M5 straps across their M4 pins. Signals stay on M1 to M7, and M8 and M9 carry only the grid. The
+M1 and M2 carry the rails. Straps on M5, M6 and M7 tie them to a mesh of 2.0 um straps on M8 and M9
+at an 8.333 um pitch, six to each 50 um bump pitch, so that every bump lands on a strap of its net.
+The 256x128 buffers get M5 straps across their M4 pins. Each 32x46 store sits in the correlator
+logic, where the drop was worst with the first grid of 1.6 um straps on 25 um (3.9% at SS, run 08),
+so it gets its own M5 to M7 stack up to M8 (run 10). Signals stay on M1 to M7, and M8 and M9 carry only the grid. The
 feed points are the chip's bumps over the block, on a 50 um pitch for each rail. The mesh is sized
 to keep the static drop at SS under 2% of the supply on each rail, with 3.5 mW for each 256x128
 and 0.4 mW for each 32x46 added to the simulated power.
