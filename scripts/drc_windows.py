@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Distinct 10 um windows of the die that the DRC deck ran on, over several sign-off runs."""
+
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+
+def window_index(path, columns, rows, die_width, die_height):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    boxes = []
+    for layer in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(layer))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        if box.width() >= die_width * 0.99 and box.height() >= die_height * 0.99:
+            continue
+        boxes.append((region.count(), box))
+
+    # The window's own shapes are clipped to it, while long wires that cross it come whole, so the
+    # busiest layers' boxes intersect to the window and its halo.
+    boxes.sort(key=lambda entry: -entry[0])
+    if not boxes:
+        raise ValueError(f"{path}: no clipped layer")
+    left = max(box.left for _, box in boxes[:3])
+    right = min(box.right for _, box in boxes[:3])
+    bottom = max(box.bottom for _, box in boxes[:3])
+    top_edge = min(box.top for _, box in boxes[:3])
+    column = int((left + right) / 2 / (die_width / columns))
+    row = int((bottom + top_edge) / 2 / (die_height / rows))
+    return min(column, columns - 1), min(row, rows - 1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="sign-off output folders of DRC runs")
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die size")
+    parser.add_argument("--window-um", type=float, default=10.0)
+    parser.add_argument("--need", type=float, default=0.8, help="share of windows that must be covered")
+    arguments = parser.parse_args()
+
+    with open(arguments.def_file) as handle:
+        units = None
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [float(word) for word in re.findall(r"-?\d+", line)]
+                die_width, die_height = numbers[2] / units, numbers[3] / units
+                break
+        else:
+            sys.exit(f"drc_windows: no DIEAREA in {arguments.def_file}")
+    columns = math.ceil(die_width / arguments.window_um)
+    rows = math.ceil(die_height / arguments.window_um)
+
+    covered = set()
+    failed = False
+    for run in arguments.runs:
+        report_path = os.path.join(run, "report.json")
+        if not os.path.exists(report_path):
+            print(f"{run}: no report.json, the run did not finish")
+            failed = True
+            continue
+        with open(report_path) as handle:
+            report = json.load(handle)
+        drc = report["checks"].get("drc")
+        if drc is None or drc["status"] != "pass":
+            print(f"{run}: drc did not pass ({None if drc is None else drc['status']})")
+            failed = True
+            continue
+        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        windows = {window_index(path, columns, rows, die_width, die_height) for path in files}
+        if len(windows) != len(files):
+            print(f"{run}: {len(files)} window files map to {len(windows)} windows")
+            failed = True
+        new = len(windows - covered)
+        covered |= windows
+        markers = drc["figures"]["drc_violations"]["value"]
+        print(f"{run}: {len(files)} windows, {new} not seen before, {markers} markers, "
+              f"{len(covered)} of {columns * rows} covered so far")
+    total = columns * rows
+    share = len(covered) / total
+    print(f"drc_windows: {len(covered)} of {total} windows ({100 * share:.1f}%) checked at least once, "
+          f"need {100 * arguments.need:.0f}%")
+    for row in reversed(range(rows)):
+        print("  " + "".join("#" if (column, row) in covered else "." for column in range(columns)))
+    if failed or share < arguments.need:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
