@@ -1,12 +1,15 @@
 Worst paths and SRAM clock pins on record
 =========================================
 
-These figures come from the final layout of run 11 (build/pnt/final/pnt.odb) with the sign-off
-run's extracted parasitics (build/signoff/pnt/parasitics/SS.spef and FF.spef), one corner loaded in
-each session. ``make worst_paths`` writes the path tables and the hold buffer count to
+These figures come from the final layout of run 11 (build/pnt/final/pnt.odb), rebuilt from commit
+7faeec7, with the sign-off run's extracted parasitics (build/signoff/pnt/parasitics/SS.spef and
+FF.spef), one corner loaded in each session. ``make worst_paths`` writes the path tables and the hold buffer count to
 ``$(REPORTS_DIR)/worst_paths.txt``, and ``make clock_report`` now adds the SRAM clock pins to
 ``$(CHECKS_DIR)/clock/clock_SS.txt`` and ``clock_FF.txt``. Both were run with CHECKS_DIR and
 REPORTS_DIR under build/timing-dev.
+
+``make worst_paths`` on the release build of run 12, the same layout, gave the same figures to the
+tenth of a picosecond.
 
 Worst slack
 -----------
