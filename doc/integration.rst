@@ -9,7 +9,8 @@ and routes nothing across it on M1 to M7.
 
 The ports and registers are described in :doc:`interface`, and the block's own floorplan and
 clocking in the plan. Figures below are from the final layout of run 11 (``runs/``) unless
-another source is named. A rebuild of that layout gave the same figures.
+another source is named. Release 1.0 (run 12, commit be134ee) rebuilt that layout from a clean
+checkout, byte for byte the same DEF, and gave the same figures.
 
 Outline and pins
 ----------------
