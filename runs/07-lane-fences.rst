@@ -30,7 +30,8 @@ more than about 5 um from where the tree builder put them.
    :width: 60%
 
 The picture shows the fwd_clk registers of lanes 0 to 3 (red, green, blue, orange) on the placement
-of run 06 (left) and of this run (right, with the fences drawn).
+of run 06 (left) and of this run (right, with the fences drawn). The script that drew this picture was
+not kept in the repository, so the picture cannot be rebuilt from it.
 
 Figures at the tree on placement estimates, with the clock check (SS, no derates):
 

@@ -98,7 +98,8 @@ still routed with no violation.
 
 The picture shows the worst drop in each 2 um tile, from 0 (dark blue) to 12.6 mV (red, the 2%
 limit). Tiles above the limit are white and tiles without cells are grey. From left to right: VDD
-in run 08, VDD in run 10, VSS in run 08, VSS in run 10.
+in run 08, VDD in run 10, VSS in run 08, VSS in run 10. The script that drew this picture was not kept
+in the repository, so the picture cannot be rebuilt from it.
 
 Not checked
 -----------
