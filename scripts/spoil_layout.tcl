@@ -12,7 +12,7 @@ switch -- $env(LAYOUT_SPOIL) {
     foreach inst [$block getInsts] {
       if {[regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin_name]} {
         set twin [$db findMaster $twin_name]
-        if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+        if {$twin ne "NULL" && ![$inst isDoNotTouch] && [$inst swapMaster $twin]} {
           incr changed
         }
       }
@@ -57,8 +57,26 @@ switch -- $env(LAYOUT_SPOIL) {
     }
   }
   lane {
-    set data_net [[$block findBTerm {rx0_data[0]}] getNet]
-    foreach iterm [$data_net getITerms] {
+    # the capture register may sit behind the port's input buffers
+    set pending [list [[$block findBTerm {rx0_data[0]}] getNet]]
+    set loads {}
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    foreach iterm $loads {
       if {[[$iterm getMTerm] getName] eq "D"} {
         set clock_pin [[$iterm getInst] findITerm CLK]
         set port_net [[$block findBTerm fwd_clk0] getNet]
