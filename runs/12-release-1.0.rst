@@ -200,6 +200,13 @@ made from a clean checkout so that no such edit could reach it.
 CI (``.ci/run``, with an empty HOME, from a fresh clone of commit 1783102) passed its 7 steps in
 550 s.
 
+After the release, ``make checks-selftest`` on this layout stopped before two of its cases: the
+spoiled copies for lane spread and SLVT share could not be made, since the final database has port
+buffers in front of the capture register and dont-touch clock gates that the spoil tried to swap.
+Commit 78d6f9a fixed the spoil script (no check changed), and all six cases then failed as they must
+(``lane_spread FAIL SS: 78.6 ps on lane 0``, ``vt_share FAIL 84.0% SLVT``, and the scan, unknown
+and clock cases as before).
+
 Not covered
 -----------
 
