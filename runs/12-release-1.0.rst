@@ -17,8 +17,9 @@ Step                                                 Time         Result
 
 The layout is the one of run 11. The final DEF of this run is byte for byte the DEF that
 ``make gds`` wrote from commit 7faeec7 before the runs below, since no input of the layout
-stages changed between the two commits, and every sign-off figure below equals run 11's. Four DRC streams with other window draws ran beside the last three
-steps, so those times are longer than on an idle machine.
+stages changed between the two commits, and every sign-off figure below equals run 11's. Two
+streams of DRC runs with other window draws (four threads each) ran beside every step, so the
+times are longer than on an idle machine.
 
 .. image:: img/12-final.png
    :width: 45%
