@@ -14,6 +14,9 @@ SDC_HELPER_DIR ?= /opt/signoff
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(NUM_THREADS)
 PNR_LOG = -log
 
+# procs for the layout steps that the router does with commands of its own
+export LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+
 # pictures need the GUI build of OpenROAD, which draws off screen
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
