@@ -100,7 +100,7 @@ export FUNC_SDC := $(SDC_FILE)
 export SHIFT_SDC := constraints/pnt_shift.sdc
 LAYOUT_RUN = $(PNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
-$(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/pnt.odb flow/settings.tcl flow/corners.tcl flow/cts.tcl \
+$(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/cts.tcl \
   $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
 
@@ -108,7 +108,7 @@ $(BUILD_DIR)/cts/pnt.odb: $(BUILD_DIR)/cts/inputs.sha
 	$(LAYOUT_RUN) $(PNR_LOG) $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
 	@grep '^\(cts\|tree\):' $(@D)/cts.log
 
-$(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/cts/pnt.odb flow/settings.tcl flow/corners.tcl flow/route.tcl \
+$(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/cts/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/route.tcl \
   $(FUNC_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
 
@@ -116,7 +116,7 @@ $(BUILD_DIR)/route/pnt.odb: $(BUILD_DIR)/route/inputs.sha
 	$(LAYOUT_RUN) $(PNR_LOG) $(@D)/route.log flow/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
 	@grep '^\(route\|global_route\|repaired\):' $(@D)/route.log
 
-$(BUILD_DIR)/finish/inputs.sha: $(BUILD_DIR)/route/pnt.odb flow/settings.tcl flow/corners.tcl flow/finish.tcl \
+$(BUILD_DIR)/finish/inputs.sha: $(BUILD_DIR)/route/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/finish.tcl \
   $(FUNC_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
 
@@ -125,7 +125,7 @@ $(BUILD_DIR)/finish/pnt.odb: $(BUILD_DIR)/finish/inputs.sha
 	@grep '^finish:' $(@D)/finish.log
 
 # the ECO stage writes the final database and DEF, which sign-off reads
-$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/finish/pnt.odb flow/settings.tcl flow/corners.tcl flow/eco.tcl \
+$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/finish/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/eco.tcl \
   $(FUNC_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
 

@@ -1,5 +1,6 @@
 # Technology and both timing corners, for the stages from the clock tree on
 source flow/settings.tcl
+source $env(LAYOUT_HOOKS)
 
 set platform $env(PLATFORM_DIR)
 set build $env(BUILD_DIR)
@@ -31,6 +32,14 @@ proc save_stage {stage} {
   file mkdir $build/$stage
   write_def $build/$stage/pnt.def
   write_db $build/$stage/pnt.odb
+}
+
+# The timer sees an extraction only once it is read back as SPEF.
+proc extract_for_timing {stage} {
+  global build platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$stage/pnt.spef
+  read_spef $build/$stage/pnt.spef
 }
 
 # constraints again once the tree is built, so that port budgets follow its mean arrival

@@ -25,7 +25,17 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  lappend sram_pins [$inst findITerm clk]
+  # A gated macro clock is hung at its clock gate, so that the gate stays in front of the macro.
+  set pin [$inst findITerm clk]
+  set clock_net [$pin getNet]
+  if {$clock_net ne "NULL"} {
+    foreach driver [$clock_net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set pin [[$driver getInst] findITerm CLK]
+      }
+    }
+  }
+  lappend sram_pins [list $inst $pin]
   if {[[$inst getMaster] getName] ne $buffer_macro} {
     continue
   }
@@ -96,8 +106,8 @@ detailed_placement
 
 # SRAM clock pins stay off the tree until it is built
 set clock_port_net [[$block findBTerm core_clk] getNet]
-foreach iterm $sram_pins {
-  $iterm disconnect
+foreach item $sram_pins {
+  [lindex $item 1] disconnect
 }
 
 # core_clk trunk: a root buffer at the southeast pin, a hub at the east end of the central
@@ -158,7 +168,7 @@ dict for {name count} $region_sizes {
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [concat [list $root_net $hub_net] [dict values $branch_nets]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
+  keep_net_layers $clock_trunk_layers [get_nets [$net getName]]
 }
 set_dont_touch [get_nets [$root_net getName]]
 
@@ -251,8 +261,8 @@ estimate_parasitics -placement
 set candidates [clock_descendants $hub_net]
 set used {}
 set sram_index 0
-foreach iterm $sram_pins {
-  set inst [$iterm getInst]
+foreach item $sram_pins {
+  lassign $item inst iterm
   set name [$inst getName]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set pin_x [microns $pin_x]
@@ -322,12 +332,12 @@ report_corners tree
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 
 # shift-mode hold, whose port delays differ
 read_clocked_sdc $env(SHIFT_SDC)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 
 read_clocked_sdc $env(FUNC_SDC)
 detailed_placement

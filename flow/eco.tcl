@@ -5,12 +5,14 @@ read_clocked_sdc $env(FUNC_SDC)
 set block [ord::get_db_block]
 
 proc count_violations {} {
+  global hold_margin
   set count 0
   foreach corner {slow fast} {
-    foreach side {max min} {
-      if {[sta::worst_slack -$side -corner $corner] < 0} {
-        incr count
-      }
+    if {[sta::worst_slack -max -corner $corner] < 0} {
+      incr count
+    }
+    if {[sta::worst_slack -min -corner $corner] < $hold_margin} {
+      incr count
     }
   }
   incr count [sta::max_slew_violation_count]
@@ -18,7 +20,8 @@ proc count_violations {} {
   return $count
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/final
+extract_for_timing final
 report_corners eco_start
 set misses [count_violations]
 puts "eco: $misses kinds of miss on the extracted database"
@@ -28,19 +31,18 @@ puts "eco: $misses kinds of miss on the extracted database"
 if {$misses > 0} {
   remove_fillers
   unset_case_analysis [get_ports scan_en]
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+  repair_extracted_timing $setup_margin $hold_margin $platform/rcx_patterns.rules $route_bottom_layer \
+    $route_top_layer
   set_case_analysis 0 [get_ports scan_en]
   filler_placement $fill_cells
   global_connect
   check_placement
-  puts "eco: [finish_route] router violations left"
+  puts "eco: [mend_routing] router violations left"
 }
 
 save_stage final
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing final
 report_corners eco
 report_clock_latency -corner slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -11,7 +11,7 @@ check_placement
 # The database and DEF go out before extraction, which drops the router's patches.
 save_stage finish
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing finish
 report_corners finish
 report_clock_latency -corner slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators

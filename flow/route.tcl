@@ -6,14 +6,15 @@ set block [ord::get_db_block]
 
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
 
-# timing on the global routes, repaired with scan_en free as in the tree stage
+# Setup on the global routes, repaired with scan_en free as in the tree stage. Hold waits for
+# the extracted wires of the ECO stage, since the global-route estimate asks for more hold
+# buffers than extraction needs.
 estimate_parasitics -global_routing
 report_corners global_route
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 set_case_analysis 0 [get_ports scan_en]
@@ -26,7 +27,7 @@ detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer $route_bot
 
 # ASAP7's technology LEF has no antenna rules, so this check can only find nothing.
 check_antennas -report_file $build/route/antenna.rpt
-set violations [finish_route]
+set violations [mend_routing]
 puts "route: $violations router violations left"
 puts "route: [llength [$block getInsts]] instances"
 

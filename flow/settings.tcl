@@ -51,7 +51,11 @@ set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set sram_buffer_delay 20
 set sram_clock_reach 100
 set setup_margin 5
-set hold_margin 12
+# Hold is repaired for misses only on the tree's placement estimate, and with a margin once, on
+# the extracted wires of the ECO stage. Sign-off's hold slack came 0.5 to 0.7 ps under the ECO
+# stage's, so 5 ps leaves about 4 ps at sign-off on top of the 8 ps hold uncertainty.
+set tree_hold_margin 0
+set hold_margin 5
 
 # routing
 set route_bottom_layer M2
