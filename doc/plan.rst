@@ -51,7 +51,41 @@ every clock runs at 10 ns (100 MHz) and ``scan_en`` is 1. Scan is full scan with
 chain never leaves its clock domain, so no lockup latches are needed. Chains 0 to 3 hold the
 forwarded-clock registers of lanes 0 to 3, chain 4 the APB side of the register file and chains 5
 to 15 every core_clk register, the lanes' read sides included, balanced by length.
-The clock gates of the block buffers and correlators take ``scan_en`` on their test enable.
+
+Every group of registers that takes a new value in fewer than half of the cycles of a block is
+clocked through ``pnt_clock_gate``, the kit's integrated clock gate, with ``scan_en`` on its test
+enable so that scan shift reaches every register. A gate's enable is exactly the load condition of
+its group, with the group's synchronous reset added where it has one, and is formed from registers
+of the gate's own clock. The registers behind a gate keep no load condition of their own, so a
+stuck enable changes what the block does and a test can see it. We gate this way because a
+register draws most of its power from its clock pin whether it loads or not: in release 1.0 the
+registers took 7.68 mW and the clock network 4.00 mW of the 15.03 mW of standard-cell power at SS
+with the workload's activity.
+
+=================  ==========================================================  =====  ==========
+Unit               Gated groups                                                Gates  Registers
+=================  ==========================================================  =====  ==========
+Receive lanes      each FIFO word, opened by its write (forwarded clock)        64     2,112
+Smoother           filter state per crossover, temporaries, NOISE_N0 stages,   45     1,598
+                   multiplier stages, divider, measurements, output tags
+CORDIC             x and y, z, vectoring results, rotation results             4      137
+Rotators           shadow, next and live coefficient pairs                     9      219
+Register file      status snapshot, collected errors, smoother settings        3      557
+Correlators        stages, accumulators, results, store read data              24     1,626
+Block buffers      assembly fields, holding register, read data, output bin    28     2,084
+=================  ==========================================================  =====  ==========
+
+The unit descriptions give each gate's enable and load share. The register file has none, so its
+three gates are listed here: the core side's status snapshot (409 registers) opens on its load, one
+cycle after a snapshot is decided, the collected error bits (20) on a snapshot or an error pulse,
+and the smoother's four settings (128) on the commit's load a cycle after the smoother takes them,
+each with the core reset. Registers that load in most cycles stay on the free clock, and so do the
+capture columns, the synchronizers, the reset sequencers and the port registers of the east outputs
+and of APB, because gating them would move a port's timing or a crossing. The APB side of the
+register file is not gated either: its settings load from the APB pins, and its status copy is the
+far end of a crossing. By the rule of about 1.2 uW of clock pin and tree power per register and
+idle cycle, the 128 gates added in release 1.1 save about 5.5 mW, less their own clock power, where
+2.3 mW must go to bring the standard cells to 12.75 mW.
 
 Data flow
 ---------

@@ -101,6 +101,7 @@ module pnt
       .rx_valid     (rx_valid[b]),
       .rx_sob       (rx_sob[b]),
       .core_clk     (core_clk),
+      .scan_en      (scan_en),
       .rst          (core_rst),
       .wr_reset_req (wr_reset_req[b]),
       .wr_reset_ack (wr_reset_ack[b]),
@@ -199,6 +200,7 @@ module pnt
   pnt_cordic u_cordic (
     .clk       (core_clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .start     (cordic_start),
     .mode      (cordic_mode),
     .vec_re    (cordic_re),
@@ -233,6 +235,7 @@ module pnt
   pnt_smoother u_smoother (
     .clk                 (core_clk),
     .rst                 (core_rst),
+    .scan_en             (scan_en),
     .in_valid            (in_valid),
     .in_last             (in_last),
     .in_first            (in_first),
@@ -303,6 +306,7 @@ module pnt
     pnt_rotator u_rotator (
       .clk        (core_clk),
       .rst        (core_rst),
+      .scan_en    (scan_en),
       .coef_load  (coef_load[b]),
       .coef_cos   (cordic_cos),
       .coef_sin   (cordic_sin),
@@ -346,6 +350,7 @@ module pnt
     .apb_rst           (apb_rst),
     .core_clk          (core_clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),

@@ -9,6 +9,7 @@ module pnt_cordic
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  start,
   input  logic                  mode,
   input  logic [25:0]           vec_re,
@@ -196,46 +197,104 @@ module pnt_cordic
 
   assign next_z = z + ((arctangent ^ {20{counterclockwise}}) + 20'(counterclockwise));
 
-  always_ff @(posedge clk) begin
+  // working registers, clocked only in the cycles of a pass that load them
+  // A vectoring start loads x and y alone, so z has a gate of its own.
+  logic vector_load;
+  logic angle_load;
+  logic vector_clk;
+  logic angle_clk;
+
+  assign vector_load = start || (loading && !rotation) || running;
+  assign angle_load  = (start && mode) || (loading && !rotation) || running;
+
+  pnt_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_load),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  pnt_clock_gate u_angle_gate (
+    .clk         (clk),
+    .enable      (angle_load),
+    .test_enable (scan_en),
+    .gated_clk   (angle_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
     if (start && mode) begin
       x <= 26'(rotation_x);
       y <= '0;
-      z <= rotation_z;
     end else if (start) begin
       x <= vec_re;
       y <= vec_im;
-    end else if (loading && !rotation) begin
+    end else if (loading) begin
       x <= 26'(load_x);
       y <= 26'(load_y);
-      z <= load_z;
-    end else if (running) begin
+    end else begin
       x <= 26'(next_x);
       y <= 26'(next_y);
+    end
+  end
+
+  always_ff @(posedge angle_clk) begin
+    if (start) begin
+      z <= rotation_z;
+    end else if (loading) begin
+      z <= load_z;
+    end else begin
       z <= next_z;
     end
   end
 
   // results
+  logic finishing;
+  logic measure_clk;
+  logic coefficient_clk;
+
+  assign finishing = running && last && !start;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       done <= 1'b0;
+    end else begin
+      done <= finishing;
+    end
+  end
+
+  pnt_clock_gate u_measure_gate (
+    .clk         (clk),
+    .enable      ((finishing && !rotation) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (measure_clk)
+  );
+
+  always_ff @(posedge measure_clk) begin
+    if (rst) begin
       angle <= '0;
       mag <= '0;
       shift <= '0;
+    end else begin
+      angle <= next_z[19:4];
+      mag <= next_x[22:3];
+      shift <= held_shift;
+    end
+  end
+
+  pnt_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      ((finishing && rotation) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
+    if (rst) begin
       cos_out <= '0;
       sin_out <= '0;
     end else begin
-      done <= running && last && !start;
-      if (running && last && !start) begin
-        if (rotation) begin
-          cos_out <= next_x[COEF_SHIFT +: COEF_WIDTH];
-          sin_out <= next_y[COEF_SHIFT +: COEF_WIDTH];
-        end else begin
-          angle <= next_z[19:4];
-          mag <= next_x[22:3];
-          shift <= held_shift;
-        end
-      end
+      cos_out <= next_x[COEF_SHIFT +: COEF_WIDTH];
+      sin_out <= next_y[COEF_SHIFT +: COEF_WIDTH];
     end
   end
 

@@ -12,6 +12,7 @@ module pnt_regs
   input  logic             apb_rst,
   input  logic             core_clk,
   input  logic             core_rst,
+  input  logic             scan_en,
 
   input  logic             apb_psel,
   input  logic             apb_penable,
@@ -322,6 +323,7 @@ module pnt_regs
   pnt_regs_commit u_commit (
     .clk                (core_clk),
     .rst                (core_rst),
+    .scan_en            (scan_en),
     .commit_request     (commit_request),
     .commit_busy        (commit_busy),
     .config_request     (config_request),
@@ -400,6 +402,7 @@ module pnt_regs
   pnt_regs_status u_status (
     .clk                (core_clk),
     .rst                (core_rst),
+    .scan_en            (scan_en),
     .status_request     (status_request),
     .status_acknowledge (status_acknowledge),
     .locked             (locked),

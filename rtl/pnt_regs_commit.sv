@@ -10,6 +10,7 @@ module pnt_regs_commit
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // handshake with the APB side
   input  logic        commit_request,
@@ -163,31 +164,44 @@ module pnt_regs_commit
   end
 
   // settings in use
-  // The smoother's 128 bits are loaded one cycle after they are taken, from a register, which
-  // leaves the whole cycle to the load enable's fanout. The smoother reads them from T0 + 28 on.
+  // The smoother's 128 bits are loaded one cycle after they are taken, through a clock gate opened
+  // from a register. The smoother reads them from T0 + 27 on.
   always_ff @(posedge clk) begin
     if (rst) begin
       load_smoother <= 1'b0;
       cfg_shift <= 3'd6;
-      cfg_n0 <= N0_RESET;
-      cfg_floor <= FLOOR_RESET;
-      cfg_q_phase <= Q_PHASE_RESET;
-      cfg_q_step <= Q_STEP_RESET;
       cfg_rotate_enable <= 3'b111;
     end else begin
       load_smoother <= take_smoother;
       if (take_correlators) begin
         cfg_shift <= hold_shift;
       end
-      if (load_smoother) begin
-        cfg_n0 <= hold_n0;
-        cfg_floor <= hold_floor;
-        cfg_q_phase <= hold_q_phase;
-        cfg_q_step <= hold_q_step;
-      end
       if (take_rotators) begin
         cfg_rotate_enable <= hold_rotate_enable;
       end
+    end
+  end
+
+  logic smoother_clk;
+
+  pnt_clock_gate u_smoother_gate (
+    .clk         (clk),
+    .enable      (load_smoother || rst),
+    .test_enable (scan_en),
+    .gated_clk   (smoother_clk)
+  );
+
+  always_ff @(posedge smoother_clk) begin
+    if (rst) begin
+      cfg_n0 <= N0_RESET;
+      cfg_floor <= FLOOR_RESET;
+      cfg_q_phase <= Q_PHASE_RESET;
+      cfg_q_step <= Q_STEP_RESET;
+    end else begin
+      cfg_n0 <= hold_n0;
+      cfg_floor <= hold_floor;
+      cfg_q_phase <= hold_q_phase;
+      cfg_q_step <= hold_q_step;
     end
   end
 

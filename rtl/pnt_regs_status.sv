@@ -6,6 +6,7 @@
 module pnt_regs_status (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // handshake with the APB side
   output logic             status_request,
@@ -55,9 +56,8 @@ module pnt_regs_status (
     .q   (acknowledge)
   );
 
-  // The snapshot is loaded one cycle after the decision to take it, from a register of its own,
-  // so that its 400-bit load enable has a whole cycle for its buffer tree. A trigger in that cycle
-  // is already in the snapshot.
+  // The snapshot is loaded one cycle after the decision to take it, from a register of its own
+  // that opens the snapshot's clock gate. A trigger in that cycle is already in the snapshot.
   assign start = due & ~loading & ~status_request & ~acknowledge;
 
   // triggers and handshake
@@ -68,7 +68,6 @@ module pnt_regs_status (
       due <= 1'b1;
       loading <= 1'b0;
       snapshot_load <= 1'b0;
-      pending_errors <= '0;
       status_request <= 1'b0;
     end else begin
       timer <= timer + 9'd1;
@@ -83,12 +82,6 @@ module pnt_regs_status (
       end
 
       if (loading) begin
-        pending_errors <= '0;
-      end else begin
-        pending_errors <= pending_errors | errors;
-      end
-
-      if (loading) begin
         status_request <= 1'b1;
       end else if (acknowledge) begin
         status_request <= 1'b0;
@@ -96,25 +89,50 @@ module pnt_regs_status (
     end
   end
 
+  // errors collected between snapshots, clocked only when one arrives or a snapshot clears them
+  logic pending_clk;
+
+  pnt_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (loading || |errors || rst),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (rst || loading) begin
+      pending_errors <= '0;
+    end else begin
+      pending_errors <= pending_errors | errors;
+    end
+  end
+
   // The snapshot has no reset: a core reset drops the request, and the APB side may still copy
   // the snapshot for a few cycles on its delayed view of it, so the data must not move then.
-  always_ff @(posedge clk) begin
-    if (snapshot_load) begin
-      snap_locked <= locked;
-      snap_lane_busy <= lane_busy;
-      snap_errors <= pending_errors | errors;
-      snap_phase <= st_phase;
-      snap_angle <= st_angle;
-      snap_mag <= st_mag;
-      snap_shift <= st_shift;
-      snap_count <= st_count;
-      for (int k = 0; k < 3; k++) begin
-        snap_pa[k] <= st_pa[k][24:9];
-        snap_pb[k] <= st_pb[k][24:9];
-      end
-      snap_theta <= st_theta;
-      snap_skipped <= st_skipped;
+  logic snapshot_clk;
+
+  pnt_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_load),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snap_locked <= locked;
+    snap_lane_busy <= lane_busy;
+    snap_errors <= pending_errors | errors;
+    snap_phase <= st_phase;
+    snap_angle <= st_angle;
+    snap_mag <= st_mag;
+    snap_shift <= st_shift;
+    snap_count <= st_count;
+    for (int k = 0; k < 3; k++) begin
+      snap_pa[k] <= st_pa[k][24:9];
+      snap_pb[k] <= st_pb[k][24:9];
     end
+    snap_theta <= st_theta;
+    snap_skipped <= st_skipped;
   end
 
 endmodule

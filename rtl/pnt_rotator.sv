@@ -9,6 +9,7 @@ module pnt_rotator
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             coef_load,
   input  logic [WIDTH-1:0] coef_cos,
   input  logic [WIDTH-1:0] coef_sin,
@@ -41,12 +42,24 @@ module pnt_rotator
   logic [WIDTH-1:0] use_cos;
   logic [WIDTH-1:0] use_sin;
 
-  always_ff @(posedge clk) begin
+  // coefficient clock gates
+  logic shadow_clk;
+  logic next_clk;
+  logic live_clk;
+
+  pnt_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (coef_load || rst),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (rst) begin
       shadow_cos <= UNIT;
       shadow_sin <= '0;
     end
-    else if (coef_load) begin
+    else begin
       shadow_cos <= coef_cos;
       shadow_sin <= coef_sin;
     end
@@ -55,24 +68,49 @@ module pnt_rotator
   assign block_start = in_valid && in_sob;
 
   // The enable select is registered ahead of the block start to keep it off the product path.
-  // Both of its inputs settle at least five cycles before a block's first bin.
+  // Both of its inputs settle at least five cycles before a block's first bin. The pair is only
+  // rebuilt when an input has moved: in the cycle after coef_load, and whenever cfg_enable
+  // differs from the enable that the pair was built with.
+  logic shadow_loaded;
+  logic enable_used;
+
   always_ff @(posedge clk) begin
+    shadow_loaded <= coef_load;
+  end
+
+  pnt_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (shadow_loaded || cfg_enable != enable_used || rst),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
     if (rst) begin
       next_cos <= UNIT;
       next_sin <= '0;
+      enable_used <= 1'b0;
     end
     else begin
       next_cos <= cfg_enable ? shadow_cos : UNIT;
       next_sin <= cfg_enable ? shadow_sin : '0;
+      enable_used <= cfg_enable;
     end
   end
 
-  always_ff @(posedge clk) begin
+  pnt_clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (block_start || rst),
+    .test_enable (scan_en),
+    .gated_clk   (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
     if (rst) begin
       live_cos <= UNIT;
       live_sin <= '0;
     end
-    else if (block_start) begin
+    else begin
       live_cos <= next_cos;
       live_sin <= next_sin;
     end

@@ -12,6 +12,7 @@ module pnt_rx_lane (
   input  logic        rx_sob,
 
   input  logic        core_clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        wr_reset_req,
   output logic        wr_reset_ack,
@@ -108,9 +109,19 @@ module pnt_rx_lane (
     end
   end
 
-  always_ff @(posedge fwd_clk) begin
-    if (write_enable) begin
-      storage[write_binary[ADDR_WIDTH-1:0]] <= {capture_sob, capture_data};
+  // storage, one clock gate per word, opened by its write
+  logic [DEPTH-1:0] word_clk;
+
+  for (genvar w = 0; w < DEPTH; w++) begin : g_word
+    pnt_clock_gate u_word_gate (
+      .clk         (fwd_clk),
+      .enable      (write_enable && write_binary[ADDR_WIDTH-1:0] == ADDR_WIDTH'(w)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[w])
+    );
+
+    always_ff @(posedge word_clk[w]) begin
+      storage[w] <= {capture_sob, capture_data};
     end
   end
 

@@ -8,6 +8,7 @@ module pnt_smoother
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic                  in_last,
   input  logic                  in_first,
@@ -164,21 +165,28 @@ module pnt_smoother
     end
   end
 
-  // measurements
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      st_angle <= '0;
-      st_mag <= '0;
-      st_shift <= '0;
-      st_skipped <= '1;
-    end else begin
-      for (int k = 0; k < 3; k++) begin
-        if (vector_done[k]) begin
-          st_angle[k] <= cordic_result_angle;
-          st_mag[k] <= cordic_mag;
-          st_shift[k] <= cordic_shift;
-          st_skipped[k] <= skip_measure[k];
-        end
+  // measurements, one clock gate per crossover
+  logic [2:0] measure_clk;
+
+  for (genvar k = 0; k < 3; k++) begin : g_measure
+    pnt_clock_gate u_measure_gate (
+      .clk         (clk),
+      .enable      (vector_done[k] || rst),
+      .test_enable (scan_en),
+      .gated_clk   (measure_clk[k])
+    );
+
+    always_ff @(posedge measure_clk[k]) begin
+      if (rst) begin
+        st_angle[k] <= '0;
+        st_mag[k] <= '0;
+        st_shift[k] <= '0;
+        st_skipped[k] <= 1'b1;
+      end else begin
+        st_angle[k] <= cordic_result_angle;
+        st_mag[k] <= cordic_mag;
+        st_shift[k] <= cordic_shift;
+        st_skipped[k] <= skip_measure[k];
       end
     end
   end
@@ -187,6 +195,7 @@ module pnt_smoother
   pnt_smoother_filter u_filter (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .restart         (time_zero && in_first),
     .start           (|update_next),
     .start_crossover (update_next[2] ? 2'd2 : update_next[1] ? 2'd1 : 2'd0),
@@ -207,12 +216,21 @@ module pnt_smoother
   logic [5:0] output_block;
   logic [9:0] output_left;
 
-  always_ff @(posedge clk) begin
+  logic block_clk;
+
+  pnt_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (time_zero || rst),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (rst) begin
       output_due <= 1'b0;
       previous_block <= '0;
       output_block <= '0;
-    end else if (time_zero) begin
+    end else begin
       output_due <= !in_first;
       previous_block <= in_block;
       output_block <= previous_block;

@@ -2,6 +2,7 @@
 module pnt_smoother_divider (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] remainder_start,
   input  logic [23:0] dividend_low,
@@ -37,28 +38,47 @@ module pnt_smoother_divider (
     end
   end
 
+  // step and divisor clock gates
+  logic step_clk;
+  logic divisor_clk;
+
+  pnt_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || busy),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  pnt_clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
   // The caller keeps remainder_start under the divisor, so every quotient digit fits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     if (start) begin
       remainder <= remainder_start;
       shifter <= dividend_low;
-      divisor_reg <= divisor;
-      divisor_triple <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
-    end else if (busy) begin
-      if (!minus_three[34]) begin
-        remainder <= minus_three[31:0];
-        shifter <= {shifter[21:0], 2'd3};
-      end else if (!minus_two[34]) begin
-        remainder <= minus_two[31:0];
-        shifter <= {shifter[21:0], 2'd2};
-      end else if (!minus_one[34]) begin
-        remainder <= minus_one[31:0];
-        shifter <= {shifter[21:0], 2'd1};
-      end else begin
-        remainder <= partial[31:0];
-        shifter <= {shifter[21:0], 2'd0};
-      end
+    end else if (!minus_three[34]) begin
+      remainder <= minus_three[31:0];
+      shifter <= {shifter[21:0], 2'd3};
+    end else if (!minus_two[34]) begin
+      remainder <= minus_two[31:0];
+      shifter <= {shifter[21:0], 2'd2};
+    end else if (!minus_one[34]) begin
+      remainder <= minus_one[31:0];
+      shifter <= {shifter[21:0], 2'd1};
+    end else begin
+      remainder <= partial[31:0];
+      shifter <= {shifter[21:0], 2'd0};
     end
+  end
+
+  always_ff @(posedge divisor_clk) begin
+    divisor_reg <= divisor;
+    divisor_triple <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
   end
 
   assign busy = count != 4'd0;

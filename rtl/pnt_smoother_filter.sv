@@ -5,6 +5,7 @@
 module pnt_smoother_filter (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             restart,
   input  logic             start,
   input  logic [1:0]       start_crossover,
@@ -179,13 +180,33 @@ module pnt_smoother_filter (
   logic signed [24:0] gain_1;
   logic signed [24:0] gain_2;
 
-  // N0 is normalized in two registered steps, ahead of any update that uses it
+  // N0 is normalized in two registered steps at the start of every update, ahead of step 1, the
+  // first that uses it. The setting only changes between T0 and the first update of a block.
   logic [31:0] n0_reg;
+  logic        n0_clk;
+  logic        n0_normal_clk;
 
-  always_ff @(posedge clk) begin
+  pnt_clock_gate u_n0_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (n0_clk)
+  );
+
+  always_ff @(posedge n0_clk) begin
     n0_reg <= cfg_n0;
     n0_zero <= cfg_n0 == '0;
     n0_shift <= leading_zeros(cfg_n0);
+  end
+
+  pnt_clock_gate u_n0_normal_gate (
+    .clk         (clk),
+    .enable      (at[STEP_LAG_COVARIANCE]),
+    .test_enable (scan_en),
+    .gated_clk   (n0_normal_clk)
+  );
+
+  always_ff @(posedge n0_normal_clk) begin
     n0_normal <= n0_reg << n0_shift;
   end
 
@@ -214,6 +235,7 @@ module pnt_smoother_filter (
   pnt_smoother_divider u_divider (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .start           (divider_start),
     .remainder_start (divider_remainder),
     .dividend_low    (divider_low),
@@ -239,9 +261,14 @@ module pnt_smoother_filter (
   end
 
   // multiplier
+  logic               multiply;
   logic signed [24:0] multiplicand;
   logic signed [32:0] multiplier;
   logic signed [57:0] product;
+
+  assign multiply = at[STEP_GAIN_0] || at[STEP_GAIN_1] || at[STEP_GAIN_2] || at[STEP_PHASE_PRODUCT]
+                    || at[STEP_STEP_PRODUCT] || at[STEP_LAG_PRODUCT] || at[STEP_P00_PRODUCT]
+                    || at[STEP_P01_PRODUCT] || at[STEP_P11_PRODUCT];
 
   always_comb begin
     multiplicand = '0;
@@ -290,6 +317,8 @@ module pnt_smoother_filter (
 
   pnt_smoother_multiplier u_multiplier (
     .clk     (clk),
+    .scan_en (scan_en),
+    .valid   (multiply),
     .a       (multiplicand),
     .b       (multiplier),
     .product (product)
@@ -417,103 +446,280 @@ module pnt_smoother_filter (
   assign cross_clamped = (cross_sum > 36'sh0_7FFF_FFFF) ? 32'h7FFF_FFFF : (cross_sum < -36'sh0_8000_0000) ? 32'h8000_0000 : cross_sum[31:0];
   assign lag_clamped = (lag_sum > 36'sh0_FFFF_FFFF) ? 33'h0_FFFF_FFFF : (lag_sum < -36'sh1_0000_0000) ? 33'h1_0000_0000 : lag_sum[32:0];
 
-  // temporaries
-  always_ff @(posedge clk) begin
-    if (at[STEP_LAG_COVARIANCE]) begin
-      lag_sum <= sum;
-    end
-    if (at[STEP_CROSS_COVARIANCE]) begin
-      cross_sum <= sum;
-      skipping <= skip_now;
-    end
-    if (at[STEP_COVARIANCE_SUM]) begin
-      variance_sum <= sum;
-      variance_exponent <= 7'(shift_now) + 7'sd2 - 7'(n0_shift);
-    end
-    if (at[STEP_STEP_VARIANCE]) begin
-      lag_covariance <= signed'(lag_clamped);
-    end
-    if (at[STEP_INNOVATION]) begin
-      innovation <= sum[23:0];
-    end
-    if (at[STEP_MEASUREMENT_VARIANCE]) begin
-      measurement_variance <= variance_scaled;
-    end
-    if (at[STEP_TOTAL_VARIANCE]) begin
-      total_variance <= sum_total;
-    end
-    if (at[STEP_TOTAL_SHIFT]) begin
-      total_shift <= leading_zeros(total_variance);
-      gain_shift <= 6'd32 - 6'(leading_zeros(total_variance));
-    end
-    if (at[STEP_NORMALIZE]) begin
-      total_normal <= total_variance << total_shift;
-    end
-    // a skipped measurement leaves the gains at zero, so the update only predicts
-    if (at[STEP_GAIN_0 + PRODUCT_DELAY]) begin
-      gain_0 <= skipping ? '0 : gain_new;
-    end
-    if (at[STEP_GAIN_1 + PRODUCT_DELAY]) begin
-      gain_1 <= skipping ? '0 : gain_new;
-    end
-    if (at[STEP_GAIN_2 + PRODUCT_DELAY]) begin
-      gain_2 <= skipping ? '0 : gain_new;
-    end
+  // temporaries, each clocked only in the step that writes it
+  logic lag_sum_clk;
+  logic cross_sum_clk;
+  logic variance_sum_clk;
+  logic lag_covariance_clk;
+  logic innovation_clk;
+  logic measurement_variance_clk;
+  logic total_variance_clk;
+  logic total_shift_clk;
+  logic total_normal_clk;
+  logic gain_0_clk;
+  logic gain_1_clk;
+  logic gain_2_clk;
+
+  pnt_clock_gate u_lag_sum_gate (
+    .clk         (clk),
+    .enable      (at[STEP_LAG_COVARIANCE]),
+    .test_enable (scan_en),
+    .gated_clk   (lag_sum_clk)
+  );
+
+  always_ff @(posedge lag_sum_clk) begin
+    lag_sum <= sum;
   end
 
-  // state
+  pnt_clock_gate u_cross_sum_gate (
+    .clk         (clk),
+    .enable      (at[STEP_CROSS_COVARIANCE]),
+    .test_enable (scan_en),
+    .gated_clk   (cross_sum_clk)
+  );
+
+  always_ff @(posedge cross_sum_clk) begin
+    cross_sum <= sum;
+    skipping <= skip_now;
+  end
+
+  pnt_clock_gate u_variance_sum_gate (
+    .clk         (clk),
+    .enable      (at[STEP_COVARIANCE_SUM]),
+    .test_enable (scan_en),
+    .gated_clk   (variance_sum_clk)
+  );
+
+  always_ff @(posedge variance_sum_clk) begin
+    variance_sum <= sum;
+    variance_exponent <= 7'(shift_now) + 7'sd2 - 7'(n0_shift);
+  end
+
+  pnt_clock_gate u_lag_covariance_gate (
+    .clk         (clk),
+    .enable      (at[STEP_STEP_VARIANCE]),
+    .test_enable (scan_en),
+    .gated_clk   (lag_covariance_clk)
+  );
+
+  always_ff @(posedge lag_covariance_clk) begin
+    lag_covariance <= signed'(lag_clamped);
+  end
+
+  pnt_clock_gate u_innovation_gate (
+    .clk         (clk),
+    .enable      (at[STEP_INNOVATION]),
+    .test_enable (scan_en),
+    .gated_clk   (innovation_clk)
+  );
+
+  always_ff @(posedge innovation_clk) begin
+    innovation <= sum[23:0];
+  end
+
+  pnt_clock_gate u_measurement_variance_gate (
+    .clk         (clk),
+    .enable      (at[STEP_MEASUREMENT_VARIANCE]),
+    .test_enable (scan_en),
+    .gated_clk   (measurement_variance_clk)
+  );
+
+  always_ff @(posedge measurement_variance_clk) begin
+    measurement_variance <= variance_scaled;
+  end
+
+  pnt_clock_gate u_total_variance_gate (
+    .clk         (clk),
+    .enable      (at[STEP_TOTAL_VARIANCE]),
+    .test_enable (scan_en),
+    .gated_clk   (total_variance_clk)
+  );
+
+  always_ff @(posedge total_variance_clk) begin
+    total_variance <= sum_total;
+  end
+
+  pnt_clock_gate u_total_shift_gate (
+    .clk         (clk),
+    .enable      (at[STEP_TOTAL_SHIFT]),
+    .test_enable (scan_en),
+    .gated_clk   (total_shift_clk)
+  );
+
+  always_ff @(posedge total_shift_clk) begin
+    total_shift <= leading_zeros(total_variance);
+    gain_shift <= 6'd32 - 6'(leading_zeros(total_variance));
+  end
+
+  pnt_clock_gate u_total_normal_gate (
+    .clk         (clk),
+    .enable      (at[STEP_NORMALIZE]),
+    .test_enable (scan_en),
+    .gated_clk   (total_normal_clk)
+  );
+
+  always_ff @(posedge total_normal_clk) begin
+    total_normal <= total_variance << total_shift;
+  end
+
+  // a skipped measurement leaves the gains at zero, so the update only predicts
+  pnt_clock_gate u_gain_0_gate (
+    .clk         (clk),
+    .enable      (at[STEP_GAIN_0 + PRODUCT_DELAY]),
+    .test_enable (scan_en),
+    .gated_clk   (gain_0_clk)
+  );
+
+  always_ff @(posedge gain_0_clk) begin
+    gain_0 <= skipping ? '0 : gain_new;
+  end
+
+  pnt_clock_gate u_gain_1_gate (
+    .clk         (clk),
+    .enable      (at[STEP_GAIN_1 + PRODUCT_DELAY]),
+    .test_enable (scan_en),
+    .gated_clk   (gain_1_clk)
+  );
+
+  always_ff @(posedge gain_1_clk) begin
+    gain_1 <= skipping ? '0 : gain_new;
+  end
+
+  pnt_clock_gate u_gain_2_gate (
+    .clk         (clk),
+    .enable      (at[STEP_GAIN_2 + PRODUCT_DELAY]),
+    .test_enable (scan_en),
+    .gated_clk   (gain_2_clk)
+  );
+
+  always_ff @(posedge gain_2_clk) begin
+    gain_2 <= skipping ? '0 : gain_new;
+  end
+
+  // state of each crossover, one clock gate per variable, opened in the steps that write it
+  // and by a reset or restart
   logic [2:0] chosen;
+  logic       clear;
 
   assign chosen = {crossover == 2'd2, crossover == 2'd1, crossover == 2'd0};
+  assign clear = rst || restart;
 
-  always_ff @(posedge clk) begin
-    if (rst || restart) begin
-      phase <= '0;
-      phase_step <= '0;
-      lag_phase <= '0;
-      p00 <= {3{START_PHASE_VARIANCE}};
-      p01 <= '0;
-      p11 <= {3{START_STEP_VARIANCE}};
-    end else begin
-      for (int k = 0; k < 3; k++) begin
-        if (chosen[k]) begin
-          if (at[STEP_PHASE_VARIANCE] || at[STEP_P00_CORRECT]) begin
-            p00[k] <= sum_unsigned;
-          end
-          if (at[STEP_STEP_VARIANCE] || at[STEP_P11_CORRECT]) begin
-            p11[k] <= sum_unsigned;
-          end
-          if (at[STEP_STEP_VARIANCE]) begin
-            p01[k] <= cross_clamped;
-          end
-          if (at[STEP_P01_CORRECT]) begin
-            p01[k] <= sum_signed;
-          end
-          if (at[STEP_PHASE_PREDICT]) begin
-            lag_phase[k] <= phase_now;
-          end
-          if (at[STEP_PHASE_PREDICT] || at[STEP_PHASE_CORRECT]) begin
-            phase[k] <= sum[23:0];
-          end
-          if (at[STEP_STEP_CORRECT]) begin
-            phase_step[k] <= sum[23:0];
-          end
-          if (at[STEP_LAG_CORRECT]) begin
-            lag_phase[k] <= sum[23:0];
-          end
-        end
+  for (genvar k = 0; k < 3; k++) begin : g_state
+    logic phase_clk;
+    logic step_clk;
+    logic lag_clk;
+    logic p00_clk;
+    logic p01_clk;
+    logic p11_clk;
+    logic theta_clk;
+
+    pnt_clock_gate u_phase_gate (
+      .clk         (clk),
+      .enable      (clear || chosen[k] && (at[STEP_PHASE_PREDICT] || at[STEP_PHASE_CORRECT])),
+      .test_enable (scan_en),
+      .gated_clk   (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk) begin
+      if (clear) begin
+        phase[k] <= '0;
+      end else begin
+        phase[k] <= sum[23:0];
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      theta <= '0;
-    end else if (at[STEP_BAND_SUM]) begin
-      for (int k = 0; k < 3; k++) begin
-        if (chosen[k]) begin
-          theta[k + 1] <= sum[23:0];
-        end
+    pnt_clock_gate u_step_gate (
+      .clk         (clk),
+      .enable      (clear || chosen[k] && at[STEP_STEP_CORRECT]),
+      .test_enable (scan_en),
+      .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+      if (clear) begin
+        phase_step[k] <= '0;
+      end else begin
+        phase_step[k] <= sum[23:0];
+      end
+    end
+
+    pnt_clock_gate u_lag_gate (
+      .clk         (clk),
+      .enable      (clear || chosen[k] && (at[STEP_PHASE_PREDICT] || at[STEP_LAG_CORRECT])),
+      .test_enable (scan_en),
+      .gated_clk   (lag_clk)
+    );
+
+    always_ff @(posedge lag_clk) begin
+      if (clear) begin
+        lag_phase[k] <= '0;
+      end else if (at[STEP_PHASE_PREDICT]) begin
+        lag_phase[k] <= phase_now;
+      end else begin
+        lag_phase[k] <= sum[23:0];
+      end
+    end
+
+    pnt_clock_gate u_p00_gate (
+      .clk         (clk),
+      .enable      (clear || chosen[k] && (at[STEP_PHASE_VARIANCE] || at[STEP_P00_CORRECT])),
+      .test_enable (scan_en),
+      .gated_clk   (p00_clk)
+    );
+
+    always_ff @(posedge p00_clk) begin
+      if (clear) begin
+        p00[k] <= START_PHASE_VARIANCE;
+      end else begin
+        p00[k] <= sum_unsigned;
+      end
+    end
+
+    pnt_clock_gate u_p01_gate (
+      .clk         (clk),
+      .enable      (clear || chosen[k] && (at[STEP_STEP_VARIANCE] || at[STEP_P01_CORRECT])),
+      .test_enable (scan_en),
+      .gated_clk   (p01_clk)
+    );
+
+    always_ff @(posedge p01_clk) begin
+      if (clear) begin
+        p01[k] <= '0;
+      end else if (at[STEP_STEP_VARIANCE]) begin
+        p01[k] <= cross_clamped;
+      end else begin
+        p01[k] <= sum_signed;
+      end
+    end
+
+    pnt_clock_gate u_p11_gate (
+      .clk         (clk),
+      .enable      (clear || chosen[k] && (at[STEP_STEP_VARIANCE] || at[STEP_P11_CORRECT])),
+      .test_enable (scan_en),
+      .gated_clk   (p11_clk)
+    );
+
+    always_ff @(posedge p11_clk) begin
+      if (clear) begin
+        p11[k] <= START_STEP_VARIANCE;
+      end else begin
+        p11[k] <= sum_unsigned;
+      end
+    end
+
+    // the band sums are cleared by a reset alone
+    pnt_clock_gate u_theta_gate (
+      .clk         (clk),
+      .enable      (rst || chosen[k] && at[STEP_BAND_SUM]),
+      .test_enable (scan_en),
+      .gated_clk   (theta_clk)
+    );
+
+    always_ff @(posedge theta_clk) begin
+      if (rst) begin
+        theta[k + 1] <= '0;
+      end else begin
+        theta[k + 1] <= sum[23:0];
       end
     end
   end

@@ -1,6 +1,7 @@
 // Wrapper of the 32x46 single-port macro with a registered read port
 module pnt_sram_32x46 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read,
   input  logic        write,
   input  logic [4:0]  address,
@@ -10,6 +11,7 @@ module pnt_sram_32x46 (
 
   logic [45:0] macro_data;
   logic        read_done;
+  logic        read_clk;
 
   fakeram_32x46 u_macro (
     .rd_out  (macro_data),
@@ -23,9 +25,17 @@ module pnt_sram_32x46 (
   // read data register, loaded only in the cycle after a read
   always_ff @(posedge clk) begin
     read_done <= read;
-    if (read_done) begin
-      read_data <= macro_data;
-    end
+  end
+
+  pnt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_data;
   end
 
   // one access per cycle on a single-port macro

@@ -246,6 +246,7 @@ module pnt_xcorr (
 
   pnt_sram_32x46 u_store (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (store_read),
     .write      (store_write),
     .address    (store_address),

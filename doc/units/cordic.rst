@@ -18,6 +18,7 @@ port               direction  meaning
 =================  =========  ===============================================
 ``clk``            in         core_clk
 ``rst``            in         synchronous reset, active high
+``scan_en``        in         test enable of the clock gates
 ``start``          in         begin a pass, one-cycle pulse
 ``mode``           in         0 vectoring, 1 rotation, sampled with ``start``
 ``vec_re[25:0]``   in         real part of the correlation, signed
@@ -156,6 +157,33 @@ adders, a shifter selected by the iteration counter and the arctangent table
 as a small constant lookup. In the last micro-rotation the rounding constant
 enters the same adders as a third operand, and the sums go straight into the
 output registers.
+
+The CORDIC works in six passes of 20 cycles per block, so its registers are
+clocked through four ``pnt_clock_gate`` instances, each opened by exactly the
+load condition of its group (and by the reset where the group has one).
+``scan_en`` opens them for scan shift.
+
+=====================  ====  ==============================================  ===============
+registers              bits  gate enable                                     loads per block
+=====================  ====  ==============================================  ===============
+x, y                   52    ``start``, a vectoring pass's cycle 1, running  up to 120 of 512
+z                      20    a rotation ``start``, a vectoring pass's cycle  up to 117 of 512
+                             1, running
+angle, mag, shift      41    reset, the last micro-rotation of a vectoring   3 of 512
+                             pass
+cos_out, sin_out       24    reset, the last micro-rotation of a rotation    3 of 512
+                             pass
+=====================  ====  ==============================================  ===============
+
+A vectoring start loads x and y with the raw input but leaves z alone, which
+is why z has a gate of its own. The pass control, the iteration counter, the
+held shift and ``done`` stay on the free clock. A test should see a stuck
+enable of each gate. Stuck at 0 freezes the group. Stuck at 1 on x, y or z
+loads the vectoring start vector over the rotation start vector in cycle 1
+of a rotation pass, which spoils the coefficients, and stuck at 1 on a result
+group overwrites the held results of the other mode, which the check of every
+output's hold value finds. Loads between passes are harmless, because every
+pass reloads x, y and z.
 
 In synthesis at SS, with 160 ps of uncertainty standing in for skew and OCV
 and inputs arriving 150 ps after the clock, the unit takes about 2,250 cells

@@ -26,7 +26,7 @@ port               direction  meaning
 =================  =========  =================================================
 ``clk``            in         core_clk
 ``rst``            in         synchronous reset, active high
-``scan_en``        in         test enable of the accumulator clock gate
+``scan_en``        in         test enable of the clock gates
 ``in_valid``       in         one bin of every band in this cycle
 ``in_index[8:0]``  in         bin number, 0 to 511
 ``in_block[5:0]``  in         block tag
@@ -102,8 +102,10 @@ Store
 
 ``pnt_sram_32x46`` wraps the single-port 32x46 macro. Its inputs come
 straight from the correlator's registers, and its read data is registered in
-the wrapper, loaded only in the cycle after a read, so a read's data is there
-two cycles after the request and holds until the next read. The wrapper
+the wrapper, clocked through a ``pnt_clock_gate`` that opens only in the
+cycle after a read, so a read's data is there two cycles after the request
+and holds until the next read. The wrapper has its own ``scan_en`` input for
+that gate's test enable. The wrapper
 asserts that no cycle requests both a read and a write.
 
 The lower band's read of bin 511 and the upper band's write of the next
@@ -138,9 +140,10 @@ registers are enabled by the valid bit of the bin that enters them, the
 accumulators by a lower bin leaving stage E (which covers both the restart at
 bin 480 and every addition), and the results by bin 511 leaving the
 accumulators or by reset. The valid bits, the store requests and the
-``xc_done`` pulse run on the free clock. Outside the two crossovers, and
-during stalls, only those few registers are clocked. ``scan_en`` opens every
-gate for scan shift.
+``xc_done`` pulse run on the free clock. The store's read data register is
+gated by its read, one cycle late (32 loads per block). Outside the two
+crossovers, and during stalls, only those few registers are clocked.
+``scan_en`` opens every gate for scan shift.
 
 Size and timing
 ---------------

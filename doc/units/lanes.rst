@@ -27,7 +27,13 @@ FIFO
 
 The storage is 16 words of 33 bits, {sob, I, Q}, in registers on
 ``fwd_clk``. A word is written in every cycle in which the captured valid is
-1, unless the FIFO is full or the write side is dropping (see below). The
+1, unless the FIFO is full or the write side is dropping (see below). Each
+word is clocked through its own ``pnt_clock_gate``, whose enable is that
+write decoded to the word's address, so a word takes a clock edge only when
+it is written (at most once in 16 cycles) and needs no hold multiplexer.
+``scan_en`` opens the 16 gates for scan shift. The enable comes from the
+capture register, the write pointer and the synchronized read pointer, all on
+``fwd_clk``. The
 write and read pointers are five-bit binary counters with a registered Gray
 copy, and each Gray copy crosses into the other domain through a
 ``pnt_sync`` of five bits. A pointer only ever steps by one, so its Gray code
@@ -84,6 +90,7 @@ port               direction  meaning
 ``rx_valid``       in         a bin is on ``rx_data``
 ``rx_sob``         in         the bin is bin 0 of a block
 ``core_clk``       in         core clock
+``scan_en``        in         test enable of the storage clock gates
 ``rst``            in         core reset, resets the read side
 ``wr_reset_req``   in         level from the sequencer, resets the write side
 ``wr_reset_ack``   out        the write side is in reset, seen on ``core_clk``
@@ -407,8 +414,16 @@ with that limit the worst one (storage to the aligner's window timer) arrives
 after 390 ps in a build for speed, leaving about 180 ps for the wire from the
 lane to the aligner.
 
-The lane is larger than the plan's 1,400 cells because the storage of 528
-bits needs a hold multiplexer in front of each flop and a 16-to-1 read
-multiplexer on each of 33 bits. Gating the clock of each storage word would
-save about 500 cells per lane, at the price of one clock gate level in the
-forwarded tree.
+With a hold multiplexer in front of each storage flop the lane took about
+2,100 cells, more than the plan's 1,400. The storage is now clocked through
+one gate per word instead, which leaves the 16-to-1 read multiplexer on each
+of 33 bits and brings a lane to 1,084 cells in the whole block's synthesis
+(4,334 for the four), at the price of one clock gate level between the
+forwarded clock's tree and the storage.
+
+A test of the gates needs a word that is written while another word holds
+data still to be read. An enable stuck at 1 overwrites that word with the
+current capture, and one stuck at 0 leaves a stale word, and either way the
+check that every word read is intact and follows the previous one fails. The
+``nearly_full`` and ``wander`` runs keep up to 12 words in flight, so every
+word is written while others wait.

@@ -22,6 +22,7 @@ Ports
 port                           dir    meaning
 =============================  =====  =================================================================
 ``clk``, ``rst``               in     core_clk and its synchronous reset, active high
+``scan_en``                    in     test enable of the clock gates
 ``in_valid``, ``in_last``      in     aligner bin strobe and bin 511 marker
 ``in_first``                   in     level, the first block after lock
 ``in_abort``                   in     not used (a cut block never reaches time 0, see below)
@@ -253,11 +254,63 @@ step     adder                                     multiplier, divider, other
 =======  =======================================  ===========================
 
 Step 47 is free. θ of update k is written in step 46, which is cycle
-74 + 48k, in time for the rotation that starts at 76 + 48k. The NOISE_N0
-normalization runs continuously in two register stages, so it is settled long
-before the first update of a block. Rounding of the corrections is done with
+74 + 48k, in time for the rotation that starts at 76 + 48k. NOISE_N0 is
+normalized in two register stages at the start of each update, in the cycle
+of the start and in step 0, so it is ready for the divider in step 1. The
+register file switches the setting only between time 0 and cycle 3, and never
+while unlocked with a schedule running, so every update of a block sees one
+value. Rounding of the corrections is done with
 the adder's carry in: a product that is subtracted is complemented, and the
 carry is then the inverted rounding bit.
+
+Clock gating
+------------
+
+Almost every register of the filter and the scheduler takes a new value in a
+few cycles of each 512-cycle block, so each group of registers that loads
+under one condition is clocked through its own ``pnt_clock_gate``. The gate's
+enable is exactly that load condition, together with the reset or restart
+where the group has one, and the registers behind it have no load condition
+of their own. ``scan_en`` opens every gate for scan shift. The load shares
+below are those of the sustained workload, with three updates per block.
+
+==============================  =====  =========================================  ============
+registers                       bits   gate enable                                loads
+==============================  =====  =========================================  ============
+p of crossover k                24     reset, restart, steps 5 and 40 of k        2 of 512
+w of crossover k                24     reset, restart, step 41 of k               1 of 512
+pl of crossover k               24     reset, restart, steps 5 and 42 of k        2 of 512
+P00 of crossover k              32     reset, restart, steps 3 and 43 of k        2 of 512
+P01 of crossover k              32     reset, restart, steps 4 and 44 of k        2 of 512
+P11 of crossover k              32     reset, restart, steps 4 and 45 of k        2 of 512
+θ of band k + 1                 24     reset, step 46 of k                        1 of 512
+each temporary of an update     11-43  its own step                               3 of 512
+NOISE_N0 register, zero, shift  38     update start                               3 of 512
+normalized NOISE_N0             32     step 0                                     3 of 512
+multiplier, one gate per stage  341    a multiply's operands in that stage        27 of 512
+divider remainder and quotient  56     divider start or busy                      up to 78 of 512
+divider divisor and triple      66     divider start                              up to 6 of 512
+measurements of crossover k     42     reset, end of the vectoring pass of k      1 of 512
+output tags and output_due      13     reset, time 0                              1 of 512
+==============================  =====  =========================================  ============
+
+The 12 temporaries are grouped by the step that writes them: the variance
+exponent shares the gate of the covariance sum, the skip flag that of the
+cross covariance, and the gain shift that of S's leading zeros. The
+multiplier carries a valid bit beside each of its first three stages, so a
+stage is only clocked when a multiply's operands reach it, and a product
+then stays in place until the next multiply. Nothing reads the product in
+any other step.
+
+A test should check, for each gate, that a stuck enable shows at the outputs.
+An enable stuck at 0 freezes the group, and the next update then gives a wrong
+lag phase or band phase. An enable stuck at 1 loads the group in steps that
+are meant to hold it (the state of the other two crossovers, a temporary
+after its step, the multiplier between multiplies), which the following steps
+read. The existing vectors reach every gate, since each block runs all three
+updates, but the checks of the lag phases, band phases and skip flags at
+cycle 200 are what must see it, together with a block after a restart and a
+block after a reset.
 
 Verification
 ------------
