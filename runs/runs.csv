@@ -10,3 +10,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 10,e91ea21,final,31.1,0,13.4,0,0,19682,59449,M8 and M9 mesh of 2.0 um straps on 8.333 um (was 1.6 on 25) and an M5 to M7 stack over each 32x46 store; static drop at SS 1.29% VDD and 1.33% VSS (run 08 3.88% and 3.51%); sign-off slack grid power ir and drc pass; tightest global-route area 96%
 11,f3dabe3,signoff,31.1,0,13.4,0,0,19682,52543,whole sign-off of the final layout with the run 10 grid: SIGNOFF PASS, 29 checks; ir 1.33%; own checks pass
 12,be134ee,release,31.1,0,13.4,0,0,19682,52543,release 1.0 from a clean checkout: make gds; make signoff SIGNOFF PASS 29 checks; --release SIGNOFF PASS with nothing added to the plain run; own checks and make handoff view checks pass; layout identical to run 11; FIFO latency 256 on every band; mutants 29/30 and 20/20
+13,d37e1fa,final,29.3,0,3.5,0,0,,,hold repaired for misses at the tree stage and once at the ECO stage on extraction read back as SPEF with a 5 ps margin and no padding of endpoints that meet it; release 1.0 netlist; 120 hold buffers (2594 in release 1.0); sign-off slack and electrical only
