@@ -87,6 +87,15 @@ far end of a crossing. By the rule of about 1.2 uW of clock pin and tree power p
 idle cycle, the 128 gates added in release 1.1 save about 5.5 mW, less their own clock power, where
 2.3 mW must go to bring the standard cells to 12.75 mW.
 
+The clock pin of each SRAM macro is gated as well, in its wrapper, by ``read | write``, which is the
+macro's own ``ce_in``. The kit's Liberty charges a macro the same energy for every clock edge,
+enabled or not, about 3.0 mW per macro at the full clock and 33.0 mW for all 11. In the sustained
+workload a buffer macro is accessed in one cycle of four and a correlator store in 64 cycles of 512,
+so the 11 gates take away about 26 mW of the macros' Liberty power. The figure is an estimate,
+because the macros' views are typical only. The stated power per macro that the IR-drop analysis
+adds is unchanged. A gated macro's output holds from a read to its next access, and every wrapper
+takes the read data only at the edge after the read.
+
 Data flow
 ---------
 

@@ -12,13 +12,23 @@ module pnt_sram_32x46 (
   logic [45:0] macro_data;
   logic        read_done;
   logic        read_clk;
+  logic        macro_clk;
+
+  // The macro's power follows its clock pin whether or not it is enabled, so its clock is gated
+  // by the access. Its output then holds from a read to the next access.
+  pnt_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (read | write),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
 
   fakeram_32x46 u_macro (
     .rd_out  (macro_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (read | write)
   );
 

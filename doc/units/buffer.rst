@@ -143,6 +143,25 @@ two read data registers of the wrappers are clocked through
 needs a load multiplexer. The output register's gate is also opened during
 reset, so that the synchronous reset reaches it.
 
+Each macro's clock pin is gated too, in the wrapper, by ``read | write``,
+which is the macro's own ``ce_in``. The kit's Liberty charges a macro the
+same energy for every clock edge, enabled or not, about 3.0 mW per macro at
+the full clock. In the sustained workload a buffer macro is written once in
+eight cycles and read once in eight, so three edges in four are idle. The
+gate takes the macro's idle edges away and changes nothing else: the read
+data register still takes the macro's output only at the edge after a read,
+which is also the macro's next edge when an access follows at once, and the
+register samples the output before that edge changes it. The tree builder
+hangs the gate, not the macro pin, at the early tap described in the plan,
+so the macro's clock stays ahead of the registers at its pins.
+
+A test of a gated macro clock should read a word in the cycle right after a
+write and right after another read (both happen in a playback that overlaps
+the writes of a later block), and check the bin against the one written. A
+gate stuck at 0 loses every access. One stuck at 1 gives back the clocking
+of release 1.0, which the outputs cannot show, because the read data
+register takes the macro's output only at the edge after a read.
+
 Size and timing
 ---------------
 
@@ -163,4 +182,7 @@ project's own model in ``tb/models/fakeram_256x128.v``, with the macro's
 name and ports. It overwrites on a write, returns the read word after the
 clock edge of a read, gives unknown read data after every other edge, and
 makes the whole array unknown when the enable, or the address or write
-enable of an enabled access, is unknown.
+enable of an enabled access, is unknown. With the gated clock the macro sees
+an edge only in an access, so its output holds from a read to the next
+access, and the read data register never takes an output that depends on an
+edge without an access.

@@ -105,7 +105,12 @@ straight from the correlator's registers, and its read data is registered in
 the wrapper, clocked through a ``pnt_clock_gate`` that opens only in the
 cycle after a read, so a read's data is there two cycles after the request
 and holds until the next read. The wrapper has its own ``scan_en`` input for
-that gate's test enable. The wrapper
+that gate's test enable. The macro's own clock is gated by ``read | write``
+(its ``ce_in``), because the macro's Liberty power follows the clock pin
+alone. It gets 64 edges per block instead of 512, and its output holds from
+a read to the next access. The read data register takes that output only at
+the edge after a read, so it never sees an output that depends on an edge
+without an access. The wrapper
 asserts that no cycle requests both a read and a write.
 
 The lower band's read of bin 511 and the upper band's write of the next
