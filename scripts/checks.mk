@@ -167,3 +167,86 @@ worst_paths:
 	 } > $(REPORTS_DIR)/worst_paths.txt; \
 	 scripts/own_result.sh worst_paths "$$status" $(CHECKS_DIR)/worst_paths.result \
 	   $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECKS_DIR)/paths/$(mode)_$(corner).log)) $(CHECKS_DIR)/paths/hold_buffers.log
+
+# Hold buffers of the final layout: the stage that inserted each, the endpoints it serves, and the
+# mode and corner whose check fails with its chain bypassed, timed with the sign-off run's SPEF.
+# TRACE_LAYOUT holds the stage folders, TRACE_SIGNOFF the sign-off run of its final layout.
+TRACE_LAYOUT ?= $(BUILD_DIR)
+TRACE_SIGNOFF ?= $(SIGNOFF_OUT)
+TRACE_DIR = $(CHECKS_DIR)/hold
+TRACE_STAGES := cts route finish final
+TRACE_SESSIONS := func_SS func_FF shift_SS shift_FF
+.PHONY: hold_trace hold_trace-eco hold_trace-repair hold_trace-selftest
+
+hold_trace:
+	@mkdir -p $(TRACE_DIR) $(REPORTS_DIR)
+	@status=; \
+	 for stage in $(TRACE_STAGES); do \
+	   TRACE_STEP=stage TRACE_DB=$(TRACE_LAYOUT)/$$stage/pnt.odb TRACE_OUT=$(TRACE_DIR)/$$stage.tsv \
+	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_trace.tcl > $(TRACE_DIR)/stage_$$stage.log 2>&1; \
+	   status=$$status$$?; \
+	 done; \
+	 for session in $(TRACE_SESSIONS); do \
+	   mode=$${session%_*}; corner=$${session#*_}; \
+	   TRACE_STEP=time TRACE_DB=$(TRACE_LAYOUT)/final/pnt.odb TRACE_MODE=$$mode TRACE_CORNER=$$corner \
+	   TRACE_SPEF=$(TRACE_SIGNOFF)/parasitics/$$corner.spef TRACE_OUT=$(TRACE_DIR)/trace_$$session.tsv \
+	   TRACE_LINKS=$(TRACE_DIR)/links_$$session.tsv TRACE_ENDPOINTS=$(TRACE_DIR)/endpoints_$$session.tsv \
+	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_trace.tcl > $(TRACE_DIR)/time_$$session.log 2>&1; \
+	   status=$$status$$?; \
+	 done; \
+	 python3 scripts/hold_table.py --stages $(TRACE_DIR) --timing $(TRACE_DIR) --buffers $(REPORTS_DIR)/hold_buffers.tsv \
+	   --endpoints $(REPORTS_DIR)/hold_endpoints.tsv --report $(REPORTS_DIR)/hold_trace.txt > $(TRACE_DIR)/table.log 2>&1; \
+	 status=$$status$$?; \
+	 scripts/own_result.sh hold_trace "$$status" $(CHECKS_DIR)/hold_trace.result $(TRACE_DIR)/table.log \
+	   $(foreach stage,$(TRACE_STAGES),$(TRACE_DIR)/stage_$(stage).log) $(foreach session,$(TRACE_SESSIONS),$(TRACE_DIR)/time_$(session).log)
+
+# The ECO stage's view of its starting database: hold slack of every endpoint with no wires (what
+# its miss count saw), with the extraction, and with global-route estimates as the routing stage
+# repaired; then the final layout as the flow extracts it, against the sign-off's figures. It reads
+# the tables of make hold_trace.
+hold_trace-eco:
+	@status=; \
+	 for mode in func shift; do \
+	   for parasitics in none extract global_route; do \
+	     TRACE_STEP=flow TRACE_MODE=$$mode TRACE_DB=$(TRACE_LAYOUT)/finish/pnt.odb TRACE_PARASITICS=$$parasitics \
+	     TRACE_OUT=$(TRACE_DIR)/flow_finish_$${parasitics}_$$mode.tsv \
+	       timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_trace.tcl > $(TRACE_DIR)/flow_finish_$${parasitics}_$$mode.log 2>&1; \
+	     status=$$status$$?; \
+	   done; \
+	   TRACE_STEP=flow TRACE_MODE=$$mode TRACE_DB=$(TRACE_LAYOUT)/final/pnt.odb TRACE_PARASITICS=extract \
+	   TRACE_OUT=$(TRACE_DIR)/flow_final_extract_$$mode.tsv \
+	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_trace.tcl > $(TRACE_DIR)/flow_final_extract_$$mode.log 2>&1; \
+	   status=$$status$$?; \
+	 done; \
+	 python3 scripts/hold_eco.py --folder $(TRACE_DIR) --buffers $(REPORTS_DIR)/hold_buffers.tsv \
+	   --report $(REPORTS_DIR)/hold_eco.txt > $(TRACE_DIR)/eco.log 2>&1; \
+	 status=$$status$$?; \
+	 scripts/own_result.sh hold_trace "$$status" $(CHECKS_DIR)/hold_trace-eco.result $(TRACE_DIR)/eco.log \
+	   $(foreach mode,func shift,$(foreach parasitics,none extract global_route,$(TRACE_DIR)/flow_finish_$(parasitics)_$(mode).log) \
+	   $(TRACE_DIR)/flow_final_extract_$(mode).log)
+
+# Hold repaired again on the ECO stage's starting database, in memory: the plain repair, which pads
+# every endpoint near its margin, at several margins, and the ECO hook, which pads only endpoints
+# under it
+TRACE_REPAIRS ?= padded:12 padded:8 padded:4 padded:0 under:12 under:3
+hold_trace-repair:
+	@mkdir -p $(TRACE_DIR)
+	@status=; \
+	 for trial in $(TRACE_REPAIRS); do \
+	   TRACE_STEP=repair TRACE_DB=$(TRACE_LAYOUT)/finish/pnt.odb TRACE_HOLD_REPAIR=$${trial%%:*} TRACE_HOLD_MARGIN=$${trial#*:} \
+	   TRACE_OUT=$(TRACE_DIR)/repair_$${trial%%:*}_$${trial#*:}.tsv \
+	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_trace.tcl > $(TRACE_DIR)/repair_$${trial%%:*}_$${trial#*:}.log 2>&1; \
+	   status=$$status$$?; \
+	   grep -h '^hold_trace ' $(TRACE_DIR)/repair_$${trial%%:*}_$${trial#*:}.log || echo "hold_trace FAIL $$trial: no result line"; \
+	 done; \
+	 case "$$status" in *[!0]*) exit 1;; esac
+
+# The trace once on a sign-off run without SPEF and once on a layout without databases, where it
+# must fail
+hold_trace-selftest:
+	@status=0; \
+	 scripts/own_selftest.sh hold_trace 'FAIL .*no file .*parasitics/(SS|FF).spef' $(CHECKS_DIR)/selftest/hold-spef \
+	   TRACE_SIGNOFF=$(CHECKS_DIR)/selftest/hold-spef/no-signoff || status=1; \
+	 scripts/own_selftest.sh hold_trace 'FAIL .*no database .*/final/pnt.odb' $(CHECKS_DIR)/selftest/hold-layout \
+	   TRACE_LAYOUT=$(CHECKS_DIR)/selftest/hold-layout/no-layout || status=1; \
+	 exit $$status
