@@ -190,6 +190,7 @@ def main():
     stage_by_name = {row["name"]: row["stage"] for row in rows}
 
     # without the buffers of its own stage and of later stages, the earlier ones left in place
+    least_without = {}
     for row in rows:
         rank = STAGES.index(row["stage"])
         for session in SESSIONS:
@@ -199,7 +200,10 @@ def main():
                     continue
                 taken = sum(delay for other, delay in timing["delays"].items()
                             if STAGES.index(stage_by_name.get(other, "final")) >= rank)
-                if min(timing["slack"], timing["via_slack"] - taken) < 0:
+                left = min(timing["slack"], timing["via_slack"] - taken)
+                key = (row["stage"], session)
+                least_without[key] = min(least_without.get(key, 1e9), left)
+                if left < 0:
                     row.setdefault("asked_own", set()).add(session)
         row.setdefault("asked_own", set())
 
@@ -251,6 +255,16 @@ def main():
     for stage in STAGES:
         for key in sorted(key for key in table if key[0] == stage):
             out(f"{STAGE_NAMES[stage]:<11} {key[1]:<32} {table[key]:>7}")
+
+    out("")
+    out("Least slack at the pins a stage's buffers serve, with that stage's and later buffers taken off, ps")
+    out("")
+    out(f"{'stage':<11} " + " ".join(f"{mode + ' ' + corner:>9}" for mode, corner in SESSIONS))
+    for stage in STAGES:
+        if any(row["stage"] == stage for row in rows):
+            out(f"{STAGE_NAMES[stage]:<11} " + " ".join(
+                f"{least_without[(stage, session)]:>9.1f}" if (stage, session) in least_without else f"{'-':>9}"
+                for session in SESSIONS))
 
     out("")
     out("Hold slack at the served endpoints, ps (each sink once, chains in place, sign-off SPEF)")
