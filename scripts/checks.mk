@@ -250,3 +250,84 @@ hold_trace-selftest:
 	 scripts/own_selftest.sh hold_trace 'FAIL .*no database .*/final/pnt.odb' $(CHECKS_DIR)/selftest/hold-layout \
 	   TRACE_LAYOUT=$(CHECKS_DIR)/selftest/hold-layout/no-layout || status=1; \
 	 exit $$status
+
+# Standard-cell power of a final layout at SS by unit and by class, checked against the sign-off
+# run whose SPEF and workload activity it reads, with the register load fractions and SRAM enables
+# of the RTL workload run. POWER_RTL_COMMIT takes the RTL and testbench of a commit instead of the
+# checkout's, and must be that of the sign-off run.
+POWER_DB ?= $(BUILD_DIR)/final/pnt.odb
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_OUT ?= $(BUILD_DIR)/power
+POWER_RTL_COMMIT ?=
+POWER_TOLERANCE ?= 1.0
+POWER_SPOIL ?=
+POWER_LOADS ?= $(POWER_OUT)/loads
+POWER_SOURCE = $(if $(POWER_RTL_COMMIT),$(POWER_LOADS)/source,$(CURDIR))
+POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique
+.PHONY: power_loads power_report power_report_spoiled
+
+# register loads and SRAM enables, counted by a probe that the netlist's register names give
+$(POWER_LOADS)/loads.tsv: $(POWER_SIGNOFF)/layout/final.v scripts/power_loads.py scripts/power_units.py \
+  tests/unit/power/files.f $(if $(POWER_RTL_COMMIT),,$(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v))
+	@rm -rf $(POWER_LOADS) && mkdir -p $(POWER_LOADS)
+	@if [ -n "$(POWER_RTL_COMMIT)" ]; then \
+	   mkdir -p $(POWER_LOADS)/source && git archive $(POWER_RTL_COMMIT) rtl tb tests/cases | tar -x -C $(POWER_LOADS)/source \
+	   && git rev-parse --short $(POWER_RTL_COMMIT) > $(POWER_LOADS)/commit || exit 1; \
+	 else \
+	   echo "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb tests/cases || echo ' with local changes')" \
+	     > $(POWER_LOADS)/commit; \
+	 fi
+	python3 scripts/power_loads.py probe --netlist $(POWER_SIGNOFF)/layout/final.v \
+	  --probe $(POWER_LOADS)/pnt_power_probe.sv --banks $(POWER_LOADS)/banks.tsv
+	cd $(POWER_SOURCE) && verilator $(POWER_VERILATOR_FLAGS) --top-module pnt_tb -Mdir $(abspath $(POWER_LOADS))/verilator \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v -f $(CURDIR)/tests/unit/power/files.f \
+	  $(abspath $(POWER_LOADS))/pnt_power_probe.sv > $(abspath $(POWER_LOADS))/verilator.log 2>&1 \
+	  || { tail -20 $(abspath $(POWER_LOADS))/verilator.log; exit 1; }
+	cd $(POWER_SOURCE) && $(abspath $(POWER_LOADS))/verilator/Vpnt_tb +test=workload +period_ns=0.94118 \
+	  +power_counts=$(abspath $(POWER_LOADS))/counts.txt > $(abspath $(POWER_LOADS))/workload.log 2>&1; \
+	  tail -n 5 $(abspath $(POWER_LOADS))/workload.log | grep -q "^BENCH PASS" \
+	  || { tail -20 $(abspath $(POWER_LOADS))/workload.log; echo "power_loads: the workload run failed"; exit 1; }
+	python3 scripts/power_loads.py count --banks $(POWER_LOADS)/banks.tsv --counts $(POWER_LOADS)/counts.txt \
+	  --output $@.part --macros $(POWER_LOADS)/macros.tsv
+	@mv $@.part $@
+
+power_loads:
+	@rm -f $(POWER_LOADS)/loads.tsv
+	@$(MAKE) --no-print-directory $(POWER_LOADS)/loads.tsv
+
+# POWER_SPOIL=activity scales every pin rate of the rotators by 1.25 in a copy of the annotation, and
+# POWER_SPOIL=total raises the combinational figure of a copy of report.json by 3%. Either must fail.
+power_report: $(POWER_LOADS)/loads.tsv
+	@mkdir -p $(POWER_OUT)
+	@case "$(POWER_SPOIL)" in \
+	   "") ;; \
+	   activity) awk '/^set "::so::activity\(g_rotator\\\[/ { match($$0, /\{[^ ]+ /); rate = substr($$0, RSTART + 1, RLENGTH - 2); \
+	                sub(/\{[^ ]+ /, "{" rate * 1.25 " ") } { print }' $(POWER_SIGNOFF)/activity/activity.tcl \
+	                > $(POWER_OUT)/activity.tcl || exit 1 ;; \
+	   total) python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	            report["figures"]["combinational_power_mw"] *= 1.03; json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+	            $(POWER_SIGNOFF)/report.json $(POWER_OUT)/report.json || exit 1 ;; \
+	   *) echo "power_report: unknown POWER_SPOIL $(POWER_SPOIL)"; exit 1 ;; \
+	 esac
+	@POWER_DB=$(POWER_DB) POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=$(POWER_OUT) \
+	   POWER_ACTIVITY=$(if $(filter activity,$(POWER_SPOIL)),$(POWER_OUT)/activity.tcl) \
+	   timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/power_report.tcl > $(POWER_OUT)/power.log 2>&1; \
+	 status=$$?; grep "^power_report" $(POWER_OUT)/power.log; [ $$status = 0 ] || { echo "power_report FAIL exit $$status"; exit 1; }
+	python3 scripts/power_report.py --instances $(POWER_OUT)/instances.tsv --signoff $(POWER_SIGNOFF) \
+	  $(if $(filter total,$(POWER_SPOIL)),--report-json $(POWER_OUT)/report.json) --database $(POWER_DB) \
+	  --loads $(POWER_LOADS) --rtl-root $(POWER_SOURCE) --tolerance $(POWER_TOLERANCE) \
+	  --output $(POWER_OUT)/power_report.txt --banks $(POWER_OUT)/banks.tsv
+
+# each spoiled input once, with the loads of the plain run; each run must fail on its figure
+power_report_spoiled: $(POWER_LOADS)/loads.tsv
+	@status=0; \
+	 for spoil in activity:combinational_power_mw total:combinational_power_mw; do \
+	   name=$${spoil%%:*}; mkdir -p $(POWER_OUT)/spoiled_$$name; \
+	   if $(MAKE) --no-print-directory power_report POWER_SPOIL=$$name POWER_OUT=$(POWER_OUT)/spoiled_$$name \
+	        POWER_LOADS=$(POWER_LOADS) > $(POWER_OUT)/spoiled_$$name/make.log 2>&1; then \
+	     echo "power_report_spoiled FAIL the report passed with the $$name spoiled"; status=1; \
+	   elif grep "^power_report FAIL .*$${spoil#*:}" $(POWER_OUT)/spoiled_$$name/make.log; then :; \
+	   else echo "power_report_spoiled FAIL the $$name run failed without its figure"; tail -5 $(POWER_OUT)/spoiled_$$name/make.log; status=1; fi; \
+	 done; \
+	 [ $$status = 0 ] && echo "power_report_spoiled PASS both spoiled runs failed on their figure"; exit $$status
