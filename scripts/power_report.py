@@ -6,6 +6,7 @@ import csv
 import hashlib
 import json
 import os
+import re
 import sys
 
 from power_units import UNITS, bank_of, unit_of
@@ -78,6 +79,7 @@ def classify(instances_path):
     counts = {unit: 0 for unit in UNITS}
     macros = []
     banks = {}
+    gates = []
     for row in rows:
         name = row["instance"]
         internal, switching, leakage, clock_pin, leaf = (
@@ -95,6 +97,8 @@ def classify(instances_path):
         dynamic = internal + switching
         if group == "clock":
             cells["clock tree"] += dynamic
+            if row["cell"].startswith("ICG"):
+                gates.append(dynamic)
         elif group == "register":
             cells["register clock pins"] += clock_pin
             cells["register data"] += dynamic - clock_pin
@@ -116,7 +120,7 @@ def classify(instances_path):
             groups[group] += dynamic + leakage
     if not macros:
         raise Failure(f"{instances_path} has no macros")
-    return table, groups, counts, macros, banks
+    return table, groups, counts, macros, banks, gates
 
 
 def fmt(value, digits=3):
@@ -187,7 +191,7 @@ def report(args):
     with open(commit_path) as handle:
         commit = handle.read().strip()
 
-    table, groups, counts, macros, banks = classify(args.instances)
+    table, groups, counts, macros, banks, gates = classify(args.instances)
     loads = read_table(os.path.join(args.loads, "loads.tsv"), LOAD_COLUMNS)
     enables = read_table(os.path.join(args.loads, "macros.tsv"), MACRO_COLUMNS)
     loads = {row["bank"]: row for row in loads}
@@ -336,6 +340,26 @@ def report(args):
                         [44, 13, 8, 5, 6, 7, 6, 6], left=3)
     lines += [f"All of them: {fmt(sum(item[0] for item in candidates))} mW of saving at most, "
               f"the full table in {args.banks}."]
+
+    # The same banks taken together over the instances of a unit and the words of an array, such as
+    # g_lane[*].u_lane.storage[*], which one change of the RTL gates at once.
+    variables = {}
+    for saving, bank, entry, fraction, gated, clock in candidates:
+        name = re.sub(r"\[\d+\]", "[*]", bank)
+        total = variables.setdefault(name, [0, 0, 0.0, 0.0, 0.0])
+        total[0] += 1
+        total[1] += entry["flops"]
+        total[2] += fraction * entry["flops"]
+        total[3] += entry["clock_pin"]
+        total[4] += saving
+    rows = [[name, count, flops, f"{weighted / flops:.4f}", fmt(clock_pin), fmt(saving)]
+            for name, (count, flops, weighted, clock_pin, saving)
+            in sorted(variables.items(), key=lambda item: (-item[1][4], item[0]))[:25]]
+    lines += ["", "The same banks by RTL variable over every instance and array word, the first 25 by saving", ""]
+    lines += table_text(["variable", "banks", "flops", "load", "clk pin", "saving"], rows, [44, 5, 5, 6, 7, 6])
+    if gates:
+        lines += [f"The layout's {len(gates)} clock gates draw {1e3 * sum(gates) / len(gates):.2f} uW each on average, "
+                  "which the savings above leave out."]
 
     verdict = [""]
     if failed:
