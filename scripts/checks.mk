@@ -267,7 +267,8 @@ POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(NUM_THREADS)
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique
 .PHONY: power_loads power_report power_report_spoiled
 
-# register loads and SRAM enables, counted by a probe that the netlist's register names give
+# Register loads and SRAM enables, counted by a probe that the netlist's register names give, in
+# Verilator as the sign-off's bench runs and again in the four-state simulator
 $(POWER_LOADS)/loads.tsv: $(POWER_SIGNOFF)/layout/final.v scripts/power_loads.py scripts/power_units.py \
   tests/unit/power/files.f $(if $(POWER_RTL_COMMIT),,$(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v))
 	@rm -rf $(POWER_LOADS) && mkdir -p $(POWER_LOADS)
@@ -288,8 +289,14 @@ $(POWER_LOADS)/loads.tsv: $(POWER_SIGNOFF)/layout/final.v scripts/power_loads.py
 	  +power_counts=$(abspath $(POWER_LOADS))/counts.txt > $(abspath $(POWER_LOADS))/workload.log 2>&1; \
 	  tail -n 5 $(abspath $(POWER_LOADS))/workload.log | grep -q "^BENCH PASS" \
 	  || { tail -20 $(abspath $(POWER_LOADS))/workload.log; echo "power_loads: the workload run failed"; exit 1; }
+	cd $(POWER_SOURCE) && $(SIM_RUN) -f $(CURDIR)/tests/unit/power/files.f $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(abspath $(POWER_LOADS))/pnt_power_probe.sv --top pnt_tb --seed 1 +test=workload +period_ns=0.94118 \
+	  +power_counts=$(abspath $(POWER_LOADS))/counts_simulator.txt > $(abspath $(POWER_LOADS))/simulator.log 2>&1; \
+	  tail -n 5 $(abspath $(POWER_LOADS))/simulator.log | grep -q "^BENCH PASS" \
+	  || { tail -20 $(abspath $(POWER_LOADS))/simulator.log; echo "power_loads: the four-state run failed"; exit 1; }
 	python3 scripts/power_loads.py count --banks $(POWER_LOADS)/banks.tsv --counts $(POWER_LOADS)/counts.txt \
-	  --output $@.part --macros $(POWER_LOADS)/macros.tsv
+	  --output $@.part --macros $(POWER_LOADS)/macros.tsv --other $(POWER_LOADS)/counts_simulator.txt \
+	  --differences $(POWER_LOADS)/differences.tsv
 	@mv $@.part $@
 
 power_loads:

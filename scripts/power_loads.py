@@ -314,6 +314,23 @@ def count(args):
     print(f"power_loads: {len(banks)} banks and {len(macro_cells)} macros over {cycles['core_clk']} core cycles, "
           f"{args.output}")
 
+    # The same run in the four-state simulator. Reset ends one core cycle later there, so a bank
+    # whose timing runs from reset and not from the data may count otherwise.
+    if args.other:
+        other_window, other_cycles, other_loads, other_macros = read_counts(args.other)
+        if other_window is None or other_cycles != cycles:
+            raise SystemExit(f"power_loads: {args.other} does not cover the same window")
+        differing = [bank for bank in sorted(banks) if other_loads.get(bank) != loads[bank]]
+        differing += [macro for macro in sorted(macro_cells) if other_macros.get(macro) != macros[macro]]
+        with open(args.differences, "w") as handle:
+            handle.write("name\tloads\tother\n")
+            for name in differing:
+                here = loads.get(name, macros.get(name))
+                there = other_loads.get(name, other_macros.get(name))
+                handle.write(f"{name}\t{here[0] if here else '-'}\t{there[0] if there else '-'}\n")
+        print(f"power_loads: {len(banks) + len(macro_cells) - len(differing)} of {len(banks) + len(macro_cells)} "
+              f"banks and macros count the same in {args.other}, the rest in {args.differences}")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -327,6 +344,8 @@ def main():
     counting.add_argument("--counts", required=True)
     counting.add_argument("--output", required=True)
     counting.add_argument("--macros", required=True)
+    counting.add_argument("--other", help="counts of the same run in another simulator")
+    counting.add_argument("--differences", help="banks and macros that count otherwise there")
     args = parser.parse_args()
     if args.command == "probe":
         probe(args)

@@ -38,7 +38,7 @@ class Failure(Exception):
     pass
 
 
-def read_table(path, columns):
+def read_table(path, columns, empty=False):
     if not os.path.isfile(path):
         raise Failure(f"missing input {path}")
     with open(path) as handle:
@@ -51,7 +51,7 @@ def read_table(path, columns):
             if len(row) != len(columns):
                 raise Failure(f"{path} line {number}: {len(row)} fields, expected {len(columns)}")
             rows.append(dict(zip(columns, row)))
-    if not rows:
+    if not rows and not empty:
         raise Failure(f"{path} has no rows")
     return rows
 
@@ -327,7 +327,12 @@ def report(args):
                      fmt(sum(item[0] for item in members if not item[4]))])
     lines += table_text(["unit", "banks", "flops", "gated", "load", "clk pin", "saving"], rows,
                         [14, 5, 6, 6, 6, 8, 7])
-    lines += ["gated: flops already behind a clock gate of the RTL. clk pin: their register clock-pin power."]
+    lines += ["gated: flops already behind a clock gate of the RTL. clk pin: their register clock-pin power.", ""]
+    differing = read_table(os.path.join(args.loads, "differences.tsv"), ["name", "loads", "other"], empty=True)
+    lines += [f"The four-state simulator counts {len(loads) + len(enables) - len(differing)} of the "
+              f"{len(loads) + len(enables)} banks and macros the same"
+              + ("." if not differing else ". These count otherwise there (loads here, there):")]
+    lines += [f"  {row['name']}  {row['loads']}, {row['other']}" for row in differing]
 
     candidates = [item for item in ranked if not item[4] and item[3] < 0.5]
     lines += ["", f"Register banks without a clock gate that load in fewer than half of the cycles "
