@@ -69,7 +69,7 @@ Receive lanes      each FIFO word, opened by its write (forwarded clock)        
 Smoother           filter state per crossover, temporaries, NOISE_N0 stages,   45     1,598
                    multiplier stages, divider, measurements, output tags
 CORDIC             x and y, z, vectoring results, rotation results             4      137
-Rotators           shadow, next and live coefficient pairs                     9      219
+Rotators           shadow and live coefficient pairs                           6      144
 Register file      status snapshot, collected errors, smoother settings        3      557
 Correlators        stages, accumulators, results, store read data              24     1,626
 Block buffers      assembly fields, holding register, read data, output bin    28     2,084
@@ -84,7 +84,7 @@ capture columns, the synchronizers, the reset sequencers and the port registers 
 and of APB, because gating them would move a port's timing or a crossing. The APB side of the
 register file is not gated either: its settings load from the APB pins, and its status copy is the
 far end of a crossing. By the rule of about 1.2 uW of clock pin and tree power per register and
-idle cycle, the 128 gates added in release 1.1 save about 5.5 mW, less their own clock power, where
+idle cycle, the 125 gates added in release 1.1 save about 5.4 mW, less their own clock power, where
 2.3 mW must go to bring the standard cells to 12.75 mW.
 
 The clock pin of each SRAM macro is gated as well, in its wrapper, by ``read | write``, which is the

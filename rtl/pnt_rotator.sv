@@ -44,7 +44,6 @@ module pnt_rotator
 
   // coefficient clock gates
   logic shadow_clk;
-  logic next_clk;
   logic live_clk;
 
   pnt_clock_gate u_shadow_gate (
@@ -68,33 +67,15 @@ module pnt_rotator
   assign block_start = in_valid && in_sob;
 
   // The enable select is registered ahead of the block start to keep it off the product path.
-  // Both of its inputs settle at least five cycles before a block's first bin. The pair is only
-  // rebuilt when an input has moved: in the cycle after coef_load, and whenever cfg_enable
-  // differs from the enable that the pair was built with.
-  logic shadow_loaded;
-  logic enable_used;
-
+  // Both of its inputs settle at least five cycles before a block's first bin.
   always_ff @(posedge clk) begin
-    shadow_loaded <= coef_load;
-  end
-
-  pnt_clock_gate u_next_gate (
-    .clk         (clk),
-    .enable      (shadow_loaded || cfg_enable != enable_used || rst),
-    .test_enable (scan_en),
-    .gated_clk   (next_clk)
-  );
-
-  always_ff @(posedge next_clk) begin
     if (rst) begin
       next_cos <= UNIT;
       next_sin <= '0;
-      enable_used <= 1'b0;
     end
     else begin
       next_cos <= cfg_enable ? shadow_cos : UNIT;
       next_sin <= cfg_enable ? shadow_sin : '0;
-      enable_used <= cfg_enable;
     end
   end
 

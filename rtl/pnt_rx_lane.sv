@@ -72,14 +72,14 @@ module pnt_rx_lane (
   );
 
   // write side
-  logic [ADDR_WIDTH:0] write_binary;
-  logic [ADDR_WIDTH:0] write_binary_next;
-  logic                write_full;
-  logic                write_empty;
-  logic                write_enable;
-  logic                dropping;
-  logic                overflow_toggle;
-  logic [32:0]         storage [DEPTH];
+  logic [ADDR_WIDTH:0]    write_binary;
+  logic [ADDR_WIDTH:0]    write_binary_next;
+  logic                   write_full;
+  logic                   write_empty;
+  logic                   write_enable;
+  logic                   dropping;
+  logic                   overflow_toggle;
+  logic [DEPTH-1:0][32:0] storage;
 
   assign write_full  = write_gray == {~read_gray_at_write[ADDR_WIDTH:ADDR_WIDTH-1],
                                       read_gray_at_write[ADDR_WIDTH-2:0]};

@@ -417,8 +417,8 @@ lane to the aligner.
 With a hold multiplexer in front of each storage flop the lane took about
 2,100 cells, more than the plan's 1,400. The storage is now clocked through
 one gate per word instead, which leaves the 16-to-1 read multiplexer on each
-of 33 bits and brings a lane to 1,084 cells in the whole block's synthesis
-(4,334 for the four), at the price of one clock gate level between the
+of 33 bits and brings a lane to 1,085 cells in the whole block's synthesis
+(4,340 for the four), at the price of one clock gate level between the
 forwarded clock's tree and the storage.
 
 A test of the gates needs a word that is written while another word holds

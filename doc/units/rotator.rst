@@ -68,27 +68,23 @@ the block's first bin. The block schedule keeps far more than that: loads
 are at T0 + 192, the enable switches at T0 + 247 and first bins come at
 T0 + 252. After reset both registers hold (1.0, 0).
 
-Each of the three pairs changes about once per block, so each is clocked
+The shadow and live pairs each load once per block, so each is clocked
 through its own ``pnt_clock_gate`` (``scan_en`` on the test enable), with
-the reset in every enable:
+the reset in its enable:
 
 ===========  ====  ================================================  ===============
 pair         bits  gate enable                                       loads per block
 ===========  ====  ================================================  ===============
 shadow       24    ``coef_load``                                     1 of 512
-next         25    the cycle after ``coef_load``, or ``cfg_enable``  1 or 2 of 512
-                   differing from the enable the pair holds
 live         24    the first bin of a block                          1 of 512
 ===========  ====  ================================================  ===============
 
-The next pair keeps the enable it was built with (one more bit), so it is
-rebuilt exactly when one of its inputs has moved and holds the same value as
-a pair rebuilt in every cycle. A test should check each gate with a stuck
-enable. Stuck at 0 on shadow or live keeps the old coefficient, stuck at 0
-on next misses a new coefficient or an enable change. Stuck at 1 on live
-switches the coefficient in mid-block, and stuck at 1 on shadow takes the
-CORDIC outputs of the other bands' rotation passes. A stuck-at-1 next gate
-is harmless by design, since the pair then follows its inputs as before.
+The next pair stays on the free clock. It changes just as rarely, but its
+load is the select of ``cfg_enable`` in every cycle, and a gate would need
+state of its own to tell when that select has moved. A test should check
+each gate with a stuck enable. Stuck at 0 keeps the old coefficient. Stuck
+at 1 on live switches the coefficient in mid-block, and stuck at 1 on shadow
+takes the CORDIC outputs of the other bands' rotation passes.
 
 Pipeline
 --------
