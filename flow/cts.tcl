@@ -26,12 +26,16 @@ foreach inst [$block getInsts] {
     continue
   }
   # A gated macro clock is hung at its clock gate, so that the gate stays in front of the macro.
+  # The wrapper's gate is the kit's smallest, which would drive the 25 fF pin with a slew over the
+  # macro's limit, so it takes a stronger cell.
   set pin [$inst findITerm clk]
   set clock_net [$pin getNet]
   if {$clock_net ne "NULL"} {
     foreach driver [$clock_net getITerms] {
       if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        set pin [[$driver getInst] findITerm CLK]
+        set gate [$driver getInst]
+        $gate swapMaster [$db findMaster $sram_clock_gate]
+        set pin [$gate findITerm CLK]
       }
     }
   }

@@ -48,6 +48,7 @@ set clock_max_skew 40
 set forwarded_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_lead 50
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
+set sram_clock_gate ICGx3_ASAP7_75t_SL
 set sram_buffer_delay 20
 set sram_clock_reach 100
 set setup_margin 5
