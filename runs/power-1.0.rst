@@ -95,9 +95,9 @@ The clock gates (49) sit in the units that hold them, which is why the buffers a
 a little clock tree power. By class, the register clock pins take 43.4% of the standard-cell
 power, the clock tree 26.0%, combinational logic 19.6%, register data 7.4%, leakage 3.0% and the
 hold buffers 0.7%. So 69% of it is the clock reaching the registers, and only 1.1 mW of the
-7.6 mW that the registers draw depends on their data. The lanes lead because their 2,112 FIFO
-storage flops are clocked every cycle, and the smoother's 1,643 flops cost 1.6 mW at their clock
-pins while their data moves 0.02 mW.
+7.6 mW that the registers draw depends on their data. The lanes come first because their 2,112
+FIFO storage flops are clocked every cycle, and the smoother's 1,643 flops cost 1.6 mW at their
+clock pins while their data moves 0.02 mW.
 
 Note that the sign-off's activity covers its whole workload run (14.2 us, including the bring-up
 before the first block and the idle end after the last), so data and combinational power are an
