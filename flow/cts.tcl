@@ -25,10 +25,11 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  # A gated macro clock is hung at its clock gate, so that the gate stays in front of the macro.
-  # The wrapper's gate is the kit's smallest, which would drive the 25 fF pin with a slew over the
-  # macro's limit, so it takes a stronger cell.
+  # A gated macro clock is hung at its clock gate, which then stands in for the macro's own
+  # buffer. The wrapper's gate is the kit's smallest, which would drive the 25 fF pin with a slew
+  # over the macro's limit, so it takes a stronger cell.
   set pin [$inst findITerm clk]
+  set gate NULL
   set clock_net [$pin getNet]
   if {$clock_net ne "NULL"} {
     foreach driver [$clock_net getITerms] {
@@ -39,7 +40,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  lappend sram_pins [list $inst $pin]
+  lappend sram_pins [list $inst $pin $gate]
   if {[[$inst getMaster] getName] ne $buffer_macro} {
     continue
   }
@@ -176,6 +177,21 @@ foreach net [concat [list $root_net $hub_net] [dict values $branch_nets]] {
 }
 set_dont_touch [get_nets [$root_net getName]]
 
+# Lane FIFO word gates stay off the tree and hang on the pin buffer's net once the tree is built.
+# Behind a tree level the gate's own delay put the words 150 ps after the pin, over the
+# forwarded insertion limit, and the builder then also buffered the 33 flops below each gate. A
+# stronger gate drives its word directly.
+set lane_gates {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match ICG* [[$inst getMaster] getName]] || ![regexp {^g_lane\[([0-3])\]\.u_lane\.} $name -> lane]} {
+    continue
+  }
+  $inst swapMaster [$db findMaster $lane_clock_gate]
+  [$inst findITerm CLK] disconnect
+  dict lappend lane_gates $lane $inst
+}
+
 # forwarded clocks: one buffer at the pin, the lane's tree below it
 for {set b 0} {$b < 4} {incr b} {
   lassign [pin_location fwd_clk$b] x y
@@ -191,6 +207,71 @@ for {set b 0} {$b < 4} {incr b} {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_leaf_buffers -max_skew $clock_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The lane's free registers (capture column, pointers, synchronizers) are then delayed at the root
+# of their tree, a buffer at a time, to meet the words behind the gates. Left early, every step from
+# a free register into a word, in data or along the scan chain, took hold buffers.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# clock pins below a net, through the tree's buffers
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+dict for {lane gates} $lane_gates {
+  set pin_buffer [[lindex [[[$block findBTerm fwd_clk$lane] getNet] getITerms] 0] getInst]
+  set spine [[$pin_buffer findITerm Y] getNet]
+  set roots [lmap iterm [$spine getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  set free_pins [clock_sinks $spine]
+  set gated_pins {}
+  foreach gate $gates {
+    [$gate findITerm CLK] connect $spine
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setDoNotTouch 1
+    lappend gated_pins {*}[clock_sinks [[$gate findITerm GCLK] getNet]]
+  }
+  estimate_parasitics -placement
+  set added 0
+  while {$added < $lane_delay_limit} {
+    set lag [expr {[mean_arrival $gated_pins] - [mean_arrival $free_pins]}]
+    if {$lag < $lane_delay_step} {
+      break
+    }
+    set root_net [[[lindex $roots 0] getNet] getName]
+    lassign [[$pin_buffer findITerm Y] getAvgXY] found x y
+    insert_buffer -buffer_cell $lane_delay_buffer -net $root_net \
+      -load_pins [lmap iterm $roots {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+      -location [snap_location [microns $x] [microns $y]] \
+      -buffer_name fwd_clk${lane}_delay$added -net_name fwd_clk${lane}_delayed$added
+    [[lindex $roots 0] getNet] setSigType CLOCK
+    incr added
+    estimate_parasitics -placement
+  }
+  set lag [expr {[mean_arrival $gated_pins] - [mean_arrival $free_pins]}]
+  puts [format "cts: %d word gates of lane %d on %s, %d delay buffers ahead of its free registers, words %+.0f ps after them" \
+    [llength $gates] $lane [$spine getName] $added $lag]
+}
 
 # Every cell that drives a clock net is held, so that the repairs of this and later stages can
 # neither resize it nor swap its threshold voltage and undo the balance.
@@ -266,7 +347,7 @@ set candidates [clock_descendants $hub_net]
 set used {}
 set sram_index 0
 foreach item $sram_pins {
-  lassign $item inst iterm
+  lassign $item inst iterm gate
   set name [$inst getName]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set pin_x [microns $pin_x]
@@ -288,17 +369,23 @@ foreach item $sram_pins {
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_lead}]
 
-  set buffer clock_sram$sram_index
-  place_inst -name $buffer -cell $sram_clock_buffer -location [snap_location $pin_x $pin_y] -status PLACED
-  set output [odb::dbNet_create $block ${buffer}_out]
-  $output setSigType CLOCK
-  [[$block findInst $buffer] findITerm Y] connect $output
-  $iterm connect $output
-  set input [[$block findInst $buffer] findITerm A]
+  if {$gate ne "NULL"} {
+    set buffer [$gate getName]
+    set input $iterm
+    set delay $sram_gate_delay
+  } else {
+    set buffer clock_sram$sram_index
+    place_inst -name $buffer -cell $sram_clock_buffer -location [snap_location $pin_x $pin_y] -status PLACED
+    set output [odb::dbNet_create $block ${buffer}_out]
+    $output setSigType CLOCK
+    [[$block findInst $buffer] findITerm Y] connect $output
+    $iterm connect $output
+    set input [[$block findInst $buffer] findITerm A]
+    set delay $sram_buffer_delay
+  }
 
-  # Up to three nets are tried. Each try measures the buffer's own delay and wire, which then
-  # picks the next net.
-  set delay $sram_buffer_delay
+  # Up to three nets are tried. Each try measures the buffer's or gate's own delay and wire, which
+  # then picks the next net.
   set best_error inf
   set tried {}
   for {set try 0} {$try < 3} {incr try} {
@@ -322,7 +409,7 @@ foreach item $sram_pins {
   }
   $input connect $best_net
   lappend used $best_net
-  set_dont_touch [get_cells $buffer]
+  [$block findInst $buffer] setDoNotTouch 1
   puts [format "cts: %s clocked by %s from %s, %+.0f ps from its aim" $name $buffer [$best_net getName] $best_error]
   incr sram_index
 }
