@@ -56,8 +56,11 @@ Every group of registers that takes a new value in fewer than half of the cycles
 clocked through ``pnt_clock_gate``, the kit's integrated clock gate, with ``scan_en`` on its test
 enable so that scan shift reaches every register. A gate's enable is exactly the load condition of
 its group, with the group's synchronous reset added where it has one, and is formed from registers
-of the gate's own clock. The registers behind a gate keep no load condition of their own, so a
-stuck enable changes what the block does and a test can see it. We gate this way because a
+of the gate's own clock. The registers behind a gate keep no load condition of their own, so an
+enable stuck at 0 always changes what the block does. An enable stuck at 1 shows in the outputs for
+most gates, but not for eleven of the smoother's (the four multiplier stages, the two NOISE_N0
+stages and five temporaries), whose extra loads write a value that nothing reads or the value
+already held. Those show only in the count of gated clock edges. We gate this way because a
 register draws most of its power from its clock pin whether it loads or not: in release 1.0 the
 registers took 7.68 mW and the clock network 4.00 mW of the 15.03 mW of standard-cell power at SS
 with the workload's activity.
@@ -66,7 +69,7 @@ with the workload's activity.
 Unit               Gated groups                                                Gates  Registers
 =================  ==========================================================  =====  ==========
 Receive lanes      each FIFO word, opened by its write (forwarded clock)        64     2,112
-Smoother           filter state per crossover, temporaries, NOISE_N0 stages,   45     1,598
+Smoother           filter state per crossover, temporaries, NOISE_N0 stages,   45     1,603
                    multiplier stages, divider, measurements, output tags
 CORDIC             x and y, z, vectoring results, rotation results             4      137
 Rotators           shadow and live coefficient pairs                           6      144
@@ -78,14 +81,20 @@ Block buffers      assembly fields, holding register, read data, output bin    2
 The unit descriptions give each gate's enable and load share. The register file has none, so its
 three gates are listed here: the core side's status snapshot (409 registers) opens on its load, one
 cycle after a snapshot is decided, the collected error bits (20) on a snapshot or an error pulse,
-and the smoother's four settings (128) on the commit's load a cycle after the smoother takes them,
-each with the core reset. Registers that load in most cycles stay on the free clock, and so do the
-capture columns, the synchronizers, the reset sequencers and the port registers of the east outputs
-and of APB, because gating them would move a port's timing or a crossing. The APB side of the
+and the smoother's four settings (128) on the commit's load a cycle after the smoother takes them.
+The last two open with the core reset as well; the snapshot has no reset. Registers that load in
+most cycles stay on the free clock, and so do groups of fewer than 8 registers (the commit side's
+``cfg_shift``, ``cfg_rotate_enable`` and ``block_tag``, the CORDIC's ``held_shift`` and the
+smoother's ``rd_block``), and so does the rotators' next coefficient pair, whose gate needed a
+register of its own. The capture columns, the synchronizers, the reset sequencers and the port
+registers of the east outputs and of APB stay free too, because gating them would move a port's
+timing or a crossing. The APB side of the
 register file is not gated either: its settings load from the APB pins, and its status copy is the
 far end of a crossing. By the rule of about 1.2 uW of clock pin and tree power per register and
-idle cycle, the 125 gates added in release 1.1 save about 5.4 mW, less their own clock power, where
-2.3 mW must go to bring the standard cells to 12.75 mW.
+idle cycle, the 125 gates added in release 1.1 save at most about 5.4 mW, less their own clock
+power, where 2.3 mW must go to bring the standard cells to 12.75 mW. That rule counts an even share
+of the whole clock network per register, trunk included, so it is an upper bound; the release 1.1
+power run gives the real figure.
 
 The clock pin of each SRAM macro is gated as well, in its wrapper, by ``read | write``, which is the
 macro's own ``ce_in``. The kit's Liberty charges a macro the same energy for every clock edge,
@@ -281,19 +290,30 @@ A 640 ps stage still closes then: 941.18 ps less 28 ps of uncertainty, 1.05 x (1
 clock-to-output and logic, 45 ps of setup, 50 ps of skew and about 20 ps of clock-path OCV leaves
 about 10 ps. Flops on such paths may be LVT.
 
-Each SRAM clock pin (25 fF) has a buffer of its own beside the macro, fed from the tree net that
-brings it closest to 50 ps ahead of the registers at the macro's pins, so the macros' hold is met
-without chains of hold buffers. The tap moves in whole buffer levels, so the offset comes out
-between about 20 and 60 ps, and every path into or out of a macro is timed with it. The east output registers and the APB port registers are balanced
+Each SRAM clock pin (25 fF) is driven by its clock gate, which the layout gives a strong cell
+(ICGx8DC, about 25 ps into the pin) in place of the wrapper's smallest one. The gate's clock input
+is fed from the tree net that brings the macro pin closest to 50 ps ahead of the registers at the
+macro's pins, so the macros' hold is met without chains of hold buffers. The gate thus takes the
+place of the buffer that each macro had of its own in release 1.0. The tap moves in whole buffer
+levels, so the offset comes out between about 20 and 60 ps, and every path into or out of a macro
+is timed with it. A gate's enable must then arrive a gate delay and about 50 ps ahead of the
+registers' clock, so a path that ends at an SRAM gate or at any other gate's enable has about
+100 ps less than a 640 ps register stage; the enables are single levels of logic after registers. The east output registers and the APB port registers are balanced
 to their clock's mean arrival. Every input and output that switches has a buffer at its pin.
 
 A first version tapped the trunk once for each of 15 regions and built only the leaf trees below
 the taps. The tree builder then built each tap's tree on its own, and the registers behind a clock
 gate came out about 100 ps later than the others, a skew of 174 ps (runs/02 and runs/05).
 
-Each forwarded clock drives one buffer at its pin, which drives a spine along the lane's capture
-column and a small tree for the FIFO storage and write pointer. We plan 90 ps of insertion against
-120. The capture registers stand opposite their pins with wires of equal length, so the spread of
+Each forwarded clock drives one buffer at its pin. The 16 FIFO word gates of the lane hang
+directly on that buffer's net, and each gate (ICGx5, SLVT) drives its 33 registers without a tree
+below it. The tree builder makes a small tree on the same net for the lane's free registers (the
+capture column, write pointer, dropping flag and read-pointer synchronizer), and the layout then
+delays that tree's root by whole buffers until the free registers meet the words, so that steps
+from the capture column into the words, in data or along the scan chain, need no hold buffers. We
+plan about 60 ps to the gates' clock pins and 45 ps through a gate, 105 ps of insertion against
+120. With the gates left on the tree, the builder put a buffer level above each gate and three
+below it, and the words came 150 ps after the pin. The capture registers stand opposite their pins with wires of equal length, so the spread of
 data-minus-clock arrival stays near 25 ps against the 50 ps limit.
 
 At the pins the data is valid from 200 ps before to 200 ps after each rising forwarded edge, so
@@ -325,7 +345,7 @@ at SS                               clock-to-output, setup and skew             
 East outputs                        450 ps output delay from the mean clock arrival  200 ps inside
 APB                                 3.6 ns input and output delay
 core_clk insertion and skew         350 ps and 80 ps (skew over the flip-flops)      270 ps and 50 ps
-Forwarded clock insertion           120 ps                                           90 ps
+Forwarded clock insertion           120 ps                                           105 ps
 Data-minus-clock spread in a lane   50 ps                                            25 ps
 Latency                             288 cycles                                       256 cycles, fixed
 Throughput                          one bin per cycle per band                       512 cycles per block

@@ -166,8 +166,8 @@ load condition of its group (and by the reset where the group has one).
 =====================  ====  ==============================================  ===============
 registers              bits  gate enable                                     loads per block
 =====================  ====  ==============================================  ===============
-x, y                   52    ``start``, a vectoring pass's cycle 1, running  up to 120 of 512
-z                      20    a rotation ``start``, a vectoring pass's cycle  up to 117 of 512
+x, y                   52    ``start``, a vectoring pass's cycle 1, running  up to 117 of 512
+z                      20    a rotation ``start``, a vectoring pass's cycle  up to 114 of 512
                              1, running
 angle, mag, shift      41    reset, the last micro-rotation of a vectoring   3 of 512
                              pass

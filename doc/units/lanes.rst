@@ -30,7 +30,10 @@ The storage is 16 words of 33 bits, {sob, I, Q}, in registers on
 1, unless the FIFO is full or the write side is dropping (see below). Each
 word is clocked through its own ``pnt_clock_gate``, whose enable is that
 write decoded to the word's address, so a word takes a clock edge only when
-it is written (at most once in 16 cycles) and needs no hold multiplexer.
+it is written and needs no hold multiplexer. In normal traffic that is at
+most once in 16 cycles. During a write-side reset the write pointer stays at 0,
+so word 0 is clocked in every cycle with a captured valid, as it was loaded in
+release 1.0.
 ``scan_en`` opens the 16 gates for scan shift. The enable comes from the
 capture register, the write pointer and the synchronized read pointer, all on
 ``fwd_clk``. The

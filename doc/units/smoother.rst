@@ -302,15 +302,20 @@ stage is only clocked when a multiply's operands reach it, and a product
 then stays in place until the next multiply. Nothing reads the product in
 any other step.
 
-A test should check, for each gate, that a stuck enable shows at the outputs.
-An enable stuck at 0 freezes the group, and the next update then gives a wrong
-lag phase or band phase. An enable stuck at 1 loads the group in steps that
-are meant to hold it (the state of the other two crossovers, a temporary
-after its step, the multiplier between multiplies), which the following steps
-read. The existing vectors reach every gate, since each block runs all three
-updates, but the checks of the lag phases, band phases and skip flags at
-cycle 200 are what must see it, together with a block after a restart and a
-block after a reset.
+An enable stuck at 0 freezes its group, and the next update then gives a
+wrong lag phase or band phase. An enable stuck at 1 loads the group in steps
+that are meant to hold it. For the filter state of the other two crossovers
+and most temporaries the following steps read the wrong value, so it shows at
+the outputs. For eleven gates it does not: the four multiplier stages, the
+two NOISE_N0 stages and the temporaries ``variance_sum``, ``lag_covariance``,
+``measurement_variance``, ``total_shift`` and ``total_normal``. Each of these
+is read in exactly one step after its load, or its input does not move
+between its load and its last read, so the extra loads write a value that
+nothing reads or the value it already holds. Those faults show only in the
+count of gated clock edges over a run. The existing vectors reach every
+gate, since each block runs all three updates, and the checks of the lag
+phases, band phases and skip flags at cycle 200 see the other faults, together
+with a block after a restart and a block after a reset.
 
 Verification
 ------------
