@@ -130,6 +130,7 @@ module lanes_tb;
   logic [3:0][32:0] lane_data;
   logic [3:0]       lane_overflow;
   logic [3:0]       withhold = 4'b0;
+  logic             scan_en = 1'b0;
 
   for (genvar b = 0; b < 4; b++) begin : g_lane
     pnt_rx_lane u_lane (
@@ -138,6 +139,7 @@ module lanes_tb;
       .rx_valid     (rx_valid[b]),
       .rx_sob       (rx_sob[b]),
       .core_clk     (core_clk),
+      .scan_en      (scan_en),
       .rst          (core_rst),
       .wr_reset_req (wr_reset_req[b]),
       .wr_reset_ack (wr_reset_ack[b]),
@@ -151,6 +153,8 @@ module lanes_tb;
   end
 
   assign lane_avail = fifo_avail & ~withhold;
+
+  bind pnt_clock_gate gate_probe u_probe (.*);
 
   // aligner
   logic             in_valid;
@@ -265,6 +269,15 @@ module lanes_tb;
     return word[6:5] == 2'(lane) && word[4:0] == (word[27:23] ^ word[11:7] ^ 5'(lane));
   endfunction
 
+  function automatic logic [32:0] lane_storage(int lane, int word);
+    case (lane)
+      0: return g_lane[0].u_lane.storage[word];
+      1: return g_lane[1].u_lane.storage[word];
+      2: return g_lane[2].u_lane.storage[word];
+      default: return g_lane[3].u_lane.storage[word];
+    endcase
+  endfunction
+
   // event trace with +verbose
   bit verbose;
   int last_state = 0;
@@ -293,9 +306,11 @@ module lanes_tb;
     end
   end
 
+  bit scanning = 1'b0;
+
   always @(posedge core_clk) begin
     cycle++;
-    if (!core_rst) begin
+    if (!core_rst && !scanning) begin
 
       // lane reads and counts
       for (int k = 0; k < 4; k++) begin
@@ -416,6 +431,51 @@ module lanes_tb;
       last_in_last = in_last;
     end
     last_index    = in_index;
+  end
+
+  // FIFO words. A forwarded clock edge may only change the word at the write pointer, and only to
+  // the captured bin, and a write that moves the pointer must land. Edges near a change of scan_en
+  // are left out. +no_word_check leaves the port checks alone to see a fault.
+  int hold_errors = 0;
+  bit word_check;
+
+  initial word_check = !$test$plusargs("no_word_check");
+
+  task automatic hold_fail(string message);
+    hold_errors++;
+    fail(message);
+  endtask
+
+  for (genvar b = 0; b < 4; b++) begin : g_words
+    logic [32:0] last_words [16];
+    logic [32:0] last_capture;
+    logic [4:0]  last_write = 'x;
+    logic        last_reset;
+    logic        scan_before = 1'b0;
+
+    always @(negedge fwd_clk[b]) begin
+      logic [4:0]  write_now;
+      logic [32:0] word;
+      write_now = g_lane[b].u_lane.write_binary;
+      if (word_check && !scan_en && !scan_before && !$isunknown({last_write, last_reset})) begin
+        for (int w = 0; w < 16; w++) begin
+          word = g_lane[b].u_lane.storage[w];
+          if (word !== last_words[w] && (w != int'(last_write[3:0]) || word !== last_capture)) begin
+            hold_fail($sformatf("lane %0d FIFO word %0d changed to %h without a write", b, w, word));
+          end
+        end
+        if (!last_reset && write_now == last_write + 5'd1
+            && g_lane[b].u_lane.storage[last_write[3:0]] !== last_capture) begin
+          hold_fail($sformatf("lane %0d FIFO word %0d kept %h over its write", b, last_write[3:0],
+                              g_lane[b].u_lane.storage[last_write[3:0]]));
+        end
+      end
+      for (int w = 0; w < 16; w++) last_words[w] = g_lane[b].u_lane.storage[w];
+      last_capture = {g_lane[b].u_lane.capture_sob, g_lane[b].u_lane.capture_data};
+      last_write = write_now;
+      last_reset = g_lane[b].u_lane.write_reset;
+      scan_before = scan_en;
+    end
   end
 
   // stimulus helpers
@@ -683,6 +743,58 @@ module lanes_tb;
     expect_error("held lanes", '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{-1, 1, 0, 0}, 1);
   endtask
 
+  // Scan shift with traffic running: every word of every lane takes the capture column at each
+  // forwarded edge, so all 16 words agree and the head word walks with the pins. A core reset
+  // then brings the lanes back.
+  int scan_errors = 0;
+
+  task automatic scan_fail(string message);
+    scan_errors++;
+    fail(message);
+  endtask
+
+  task automatic test_scan();
+    int first_position [4];
+    release_core_reset_at(150, '{6, 0, 3, 5});
+    wait_lock(2 * BINS, "lock before scan");
+    core_cycles(300);
+    withhold[2] = 1'b1;
+    core_cycles(8);
+    @(negedge core_clk);
+    scanning = 1'b1;
+    scan_en = 1'b1;
+    core_cycles(4);
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        int position;
+        position = position_of(lane_data[k][31:0]);
+        if (!word_sane(lane_data[k][31:0], k)) scan_fail($sformatf("scan: lane %0d head word %h", k, lane_data[k]));
+        for (int w = 0; w < 16; w++) begin
+          if (lane_storage(k, w) !== lane_data[k]) begin
+            scan_fail($sformatf("scan: lane %0d word %0d %h beside head word %h", k, w, lane_storage(k, w), lane_data[k]));
+          end
+        end
+        if (round == 0) begin
+          first_position[k] = position;
+        end else if (position - first_position[k] < 30 || position - first_position[k] > 50) begin
+          scan_fail($sformatf("scan: lane %0d head word moved %0d bins in 40 cycles", k, position - first_position[k]));
+        end
+      end
+      core_cycles(40);
+    end
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    withhold[2] = 1'b0;
+    if (gate_probe_pkg::scan_faults(64) != 0) scan_fail("scan: a clock gate did not pass the clock");
+
+    release_core_reset_at(310, '{6, 0, 3, 5});
+    scanning = 1'b0;
+    wait_lock(2 * BINS, "lock after scan");
+    core_cycles(2 * BINS);
+    expect_clean("after scan");
+    $display("scan: %0d errors", scan_errors);
+  endtask
+
   // watchdog
   initial begin
     #(64'd400_000_000);
@@ -715,8 +827,11 @@ module lanes_tb;
     if (test == "lost_sob" || test == "all") test_lost_sob();
     if (test == "stopped_clock") test_stopped_clock();
     if (test == "errors" || test == "all") test_errors();
+    if (test == "scan" || test == "all") test_scan();
 
     $display("%s: lock came at most %0d cycles after a reset ended", test, worst_lock);
+    $display("%s: %0d FIFO word errors", test, hold_errors);
+    failures += gate_probe_pkg::stuck_faults();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
