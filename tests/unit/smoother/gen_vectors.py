@@ -15,6 +15,7 @@ WORDS = 24
 TAKEN = 0
 ABORTED = 1
 UNLOCKED = 2
+RESET = 3
 
 DEFAULT_CONFIG = {"n0": 174957, "floor": 1024, "q_phase": 618475, "q_step": 256}
 
@@ -40,6 +41,7 @@ def main(path, seed, blocks):
     tag = rng.randrange(64)
     previous_tag = None
     first = True
+    after_reset = False
     records = []
 
     for index in range(blocks):
@@ -48,6 +50,16 @@ def main(path, seed, blocks):
             kind = ABORTED if rng.random() < 0.5 else UNLOCKED
             records.append([kind | rng.randrange(1, 300) << 20] + [0] * (WORDS - 1))
             first = True
+            previous_tag = None
+            tag = (tag + 1) % 64
+
+        # A reset in mid-schedule or between blocks loads the filters' start values, so the next
+        # block may also come without a restart. Its output is then due with no known tag.
+        if index in (40, 150) or (index > 5 and rng.random() < 0.01):
+            records.append([RESET | rng.randrange(20, 600) << 20] + [0] * (WORDS - 1))
+            smoother.restart()
+            first = rng.random() < 0.5
+            after_reset = True
             previous_tag = None
             tag = (tag + 1) % 64
 
@@ -88,9 +100,11 @@ def main(path, seed, blocks):
             measurements.append((angle, mag, shift, count))
         result = smoother.update(measurements, config)
 
-        output = previous_tag is not None
+        untagged = after_reset and not first
+        output = previous_tag is not None or untagged
         gap = rng.choice([0, 0, rng.randrange(1, 200)])
-        control = TAKEN | (first << 4) | (output << 5) | (tag << 6) | ((previous_tag or 0) << 12) | (gap << 20)
+        control = TAKEN | (first << 4) | (output << 5) | (tag << 6) | ((previous_tag or 0) << 12) | (untagged << 18)
+        control |= gap << 20
         words = [control]
         for re, im, _ in xc:
             words += [signed32(re), signed32(im)]
@@ -105,6 +119,7 @@ def main(path, seed, blocks):
         previous_tag = tag
         tag = (tag + 1) % 64
         first = False
+        after_reset = False
 
     with open(path, "w") as out:
         out.write(f"{len(records):08x}\n")
