@@ -37,6 +37,7 @@ module pnt_regs_tb;
   logic             core_clk = 1'b0;
   logic             apb_rst = 1'b1;
   logic             core_rst = 1'b1;
+  logic             scan_en = 1'b0;
   logic             apb_psel = 1'b0;
   logic             apb_penable = 1'b0;
   logic             apb_pwrite = 1'b0;
@@ -101,6 +102,56 @@ module pnt_regs_tb;
   always #(CORE_HALF) core_clk = ~core_clk;
 
   pnt_regs dut (.*);
+
+  bind pnt_clock_gate gate_probe u_probe (.*);
+
+  // The core side's snapshot must stay still while its request is open, because the APB side may
+  // copy it in any of those cycles.
+  int snapshot_moves = 0;
+  logic request_before = 1'b0;
+  logic scan_edge = 1'b0;
+  logic [408:0] snapshot_before;
+
+  function automatic logic [408:0] snapshot_now();
+    return {dut.u_status.snap_locked, dut.u_status.snap_lane_busy, dut.u_status.snap_errors,
+            dut.u_status.snap_phase, dut.u_status.snap_angle, dut.u_status.snap_mag, dut.u_status.snap_shift,
+            dut.u_status.snap_count, dut.u_status.snap_pa, dut.u_status.snap_pb, dut.u_status.snap_theta,
+            dut.u_status.snap_skipped};
+  endfunction
+
+  always @(posedge core_clk) scan_edge = scan_en;
+
+  // The three gates open about once a block, on an error pulse or for a commit. A gate held open
+  // passes every edge, even where its registers would take the same value again.
+  int core_cycles_run = 0;
+  int core_reset_cycles = 0;
+
+  always @(posedge core_clk) begin
+    core_cycles_run++;
+    if (core_rst) core_reset_cycles++;
+  end
+
+  function automatic int activity_faults();
+    int faults = 0;
+    int limit;
+    limit = core_cycles_run / 16 + core_reset_cycles;
+    $display("gate edges in %0d core cycles, %0d of them in reset: snapshot %0d, pending %0d, settings %0d",
+             core_cycles_run, core_reset_cycles, gate_probe_pkg::edges_of("u_snapshot_gate"),
+             gate_probe_pkg::edges_of("u_pending_gate"), gate_probe_pkg::edges_of("u_smoother_gate"));
+    faults += gate_probe_pkg::edge_faults("u_snapshot_gate", limit);
+    faults += gate_probe_pkg::edge_faults("u_pending_gate", limit);
+    faults += gate_probe_pkg::edge_faults("u_smoother_gate", limit);
+    return faults;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (request_before && !scan_edge && snapshot_now() !== snapshot_before) begin
+      snapshot_moves++;
+      if (snapshot_moves <= 5) $error("status snapshot moved while its request was open");
+    end
+    request_before = dut.u_status.status_request === 1'b1;
+    snapshot_before = snapshot_now();
+  end
 
   initial begin
     #(200_000_000);
@@ -323,6 +374,34 @@ module pnt_regs_tb;
     end
   endtask
 
+  // A snapshot taken for an error must hold the status of that moment, though the inputs move a
+  // few cycles later. The error is sent long after the last timer snapshot, with no transfer open,
+  // and the registers are read well before the next one.
+  task automatic test_snapshot_hold();
+    logic [2:0][23:0] phase;
+    logic [2:0][19:0] mag;
+    logic [2:0][5:0]  count;
+    logic [3:1][23:0] theta;
+    int               cycles;
+    for (int round = 0; round < 4; round++) begin
+      randomize_status();
+      while (dut.u_status.timer != 9'd150 || dut.u_status.status_request !== 1'b0) @(negedge core_clk);
+      phase = st_phase;
+      mag = st_mag;
+      count = st_count;
+      theta = st_theta;
+      pulse_errors(20'h00100 << round);
+      core_cycles(6);
+      randomize_status();
+      await_register(ERRORS, 32'h100 << round, 32'h100 << round, EVENT_LIMIT, cycles);
+      expect_register(12'h040 + 12'(16 * (round % 3)), {8'b0, phase[round % 3]});
+      expect_register(12'h048 + 12'(16 * (round % 3)), {2'b0, count[round % 3], 4'b0, mag[round % 3]});
+      expect_register(12'h084 + 12'(4 * (round % 3)), {8'b0, theta[round % 3 + 1]});
+      check(dut.u_status.timer < 9'd500, "snapshot hold test ran into the next timer snapshot");
+    end
+    write_register(ERRORS, 32'hF_FFFF);
+  endtask
+
   task automatic pulse_errors(input logic [19:0] bits);
     @(negedge core_clk);
     {lane_timeout, err_starved, err_overflow, err_sob_missing, err_sob_misplaced} = bits;
@@ -360,6 +439,49 @@ module pnt_regs_tb;
 
   // the requested test, or all of them
   string test_name;
+
+  // Scan shift with a commit waiting for its block: the smoother settings take the holding
+  // register and the snapshot takes the status inputs in every cycle. The commit then lands as
+  // usual, and a core reset follows.
+  task automatic test_scan();
+    settings_t old;
+    settings_t next;
+    old = {cfg_rotate_enable, cfg_shift, cfg_n0, cfg_floor, cfg_q_phase, cfg_q_step};
+    locked = 1'b1;
+    output_idle = 1'b0;
+    next = random_settings();
+    next.n0 = ~old.n0;
+    next.q_step = ~old.q_step;
+    write_settings(next);
+    commit();
+    core_cycles(4);
+    expect_in_use(old, old, old, "commit waiting before scan");
+
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    core_cycles(3);
+    check({cfg_n0, cfg_floor, cfg_q_phase, cfg_q_step} === {next.n0, next.floor, next.q_phase, next.q_step},
+          "scan: the smoother settings did not take the holding register");
+    randomize_status();
+    core_cycles(2);
+    check(dut.u_status.snap_phase === st_phase && dut.u_status.snap_theta === st_theta,
+          "scan: the snapshot did not take the status inputs");
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    check(gate_probe_pkg::scan_faults(3) == 0, "scan: a clock gate did not pass the clock");
+
+    pulse_sob(6'd22);
+    pulse_t0();
+    pulse_out_sob(6'd22);
+    await_commit_done();
+    expect_in_use(next, next, next, "commit after scan");
+    locked = 1'b0;
+    output_idle = 1'b1;
+    core_reset(4);
+    repeat (12) @(posedge apb_clk);
+    await_commit_done();
+    expect_in_use(next, next, next, "core reset after scan");
+  endtask
 
   task automatic test_reset_values();
     int cycles;
@@ -937,6 +1059,7 @@ module pnt_regs_tb;
     if (test_name == "all" || test_name == "status") begin
       test_status_timer();
       test_errors();
+      test_snapshot_hold();
     end
     if (test_name == "all" || test_name == "commit") begin
       test_commit_locked();
@@ -947,6 +1070,11 @@ module pnt_regs_tb;
       test_core_reset();
       test_apb_reset();
     end
+    if (test_name == "all" || test_name == "scan") begin
+      test_scan();
+    end
+
+    failures += snapshot_moves + activity_faults() + gate_probe_pkg::stuck_faults();
 
     $display("%0d checks, %0d failed, %0t ps", checks, failures, $time);
     if (failures == 0) begin
