@@ -2,14 +2,15 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tests/unit/gates.mk
 
 BUILD := $(ROOT)/build/buffers/unit
-KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
 
 BUFFER_FILES := rtl/pnt_pkg.sv rtl/pnt_clock_gate.sv rtl/pnt_sram_256x128.sv rtl/pnt_block_buffer.sv \
   tb/models/fakeram_256x128.v $(KIT_CELLS) tests/unit/buffers/buffer_tb.sv
-ROTATOR_FILES := rtl/pnt_pkg.sv rtl/pnt_rotator.sv tests/unit/buffers/rotator_tb.sv
+ROTATOR_FILES := rtl/pnt_pkg.sv rtl/pnt_clock_gate.sv rtl/pnt_rotator.sv $(KIT_CELLS) tests/unit/probes/gate_probe.sv \
+  tests/unit/buffers/rotator_tb.sv
 OUTPUT_FILES := rtl/pnt_pkg.sv rtl/pnt_output.sv tests/unit/buffers/output_tb.sv
 
 BUFFER_PASS := "+seed=1" "+seed=2 +stall=60" "+seed=3 +abort=6 +blocks=14" "+stall=0 +sweep +blocks=16" \
@@ -17,6 +18,12 @@ BUFFER_PASS := "+seed=1" "+seed=2 +stall=60" "+seed=3 +abort=6 +blocks=14" "+sta
 BUFFER_FAIL := "+misuse=start" "+misuse=slot" "+misuse=index"
 OUTPUT_PASS := "+seed=1"
 OUTPUT_FAIL := "+misuse=skew"
+
+# the shadow and live pairs of the 12-bit rotator held open or shut, and one gate that ignores
+# scan_en
+ROTATOR := g_width[2].dut
+ROTATOR_STUCK := $(ROTATOR).u_shadow_gate:1 $(ROTATOR).u_shadow_gate:0 $(ROTATOR).u_live_gate:1 \
+  $(ROTATOR).u_live_gate:0 $(ROTATOR).u_live_gate:scan
 
 # run NAME, COMMAND, ARGUMENTS: expect BENCH PASS (pass), or a failure with MESSAGE in the log (fail)
 define run
@@ -31,9 +38,9 @@ define run
 	done
 endef
 
-.PHONY: all simulator verilator vectors clean
+.PHONY: all simulator verilator gates sweep vectors clean
 
-all: simulator verilator
+all: simulator verilator gates
 	@if [ -s $(BUILD)/wrong ]; then echo "UNIT FAIL"; exit 1; else echo "UNIT PASS"; fi
 
 vectors:
@@ -61,3 +68,10 @@ verilator: $(BUILD)/buffer/bench $(BUILD)/rotator/bench $(BUILD)/output/bench
 
 clean:
 	rm -rf $(BUILD)
+
+gates: $(BUILD)/rotator/bench
+	$(call stuck_runs,rotator,$(BUILD)/rotator/bench +vectors=$(BUILD),$(ROTATOR_STUCK),$(BUILD)/stuck)
+
+# every rotator gate held at 0 and at 1, outside the default run
+sweep: $(BUILD)/rotator/bench
+	$(call stuck_sweep,rotator,$(BUILD)/rotator/bench +vectors=$(BUILD),$(BUILD)/sweep,$(SWEEP_JOBS))

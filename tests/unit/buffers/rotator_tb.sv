@@ -17,12 +17,18 @@ module rotator_tb;
   // clock and reset
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic scan_en = 1'b0;
+  logic scanning = 1'b0;
   int   cycle = 0;
 
   always #0.5 clk = ~clk;
 
   int errors [WIDTHS];
   int checked [WIDTHS];
+  int hold_errors = 0;
+  int scan_errors = 0;
+
+  bind pnt_clock_gate gate_probe u_probe (.*);
 
   for (genvar w = 0; w < WIDTHS; w++) begin : g_width
     localparam int WIDTH = FIRST_WIDTH + w;
@@ -30,6 +36,7 @@ module rotator_tb;
     logic [95:0] stimulus [CYCLES];
     logic [63:0] expected [CYCLES];
     logic [95:0] drive;
+    logic [95:0] scan_drive;
     logic        out_valid;
     logic        out_sob;
     logic [33:0] out_bin;
@@ -39,11 +46,12 @@ module rotator_tb;
       $readmemh($sformatf("%s/rotator_%0d.expect.hex", folder, WIDTH), expected);
     end
 
-    assign drive = (rst || cycle >= CYCLES) ? '0 : stimulus[cycle];
+    assign drive = scanning ? scan_drive : (rst || cycle >= CYCLES) ? '0 : stimulus[cycle];
 
     pnt_rotator #(.WIDTH(WIDTH)) dut (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (rst || drive[36]),
+      .scan_en    (scan_en),
       .coef_load  (drive[35]),
       .coef_cos   (drive[48 +: WIDTH]),
       .coef_sin   (drive[64 +: WIDTH]),
@@ -70,6 +78,60 @@ module rotator_tb;
         if (want[35]) checked[w]++;
       end
     end
+
+    // The shadow pair may only move after coef_load and the live pair only at a block's first
+    // bin, or at a reset.
+    logic [2 * WIDTH - 1:0] shadow_pair;
+    logic [2 * WIDTH - 1:0] next_pair;
+    logic [2 * WIDTH - 1:0] live_pair;
+    logic [2 * WIDTH - 1:0] last_shadow;
+    logic [2 * WIDTH - 1:0] last_live;
+    logic                   shadow_may_load = 1'b1;
+    logic                   live_may_load = 1'b1;
+
+    assign shadow_pair = {dut.shadow_cos, dut.shadow_sin};
+    assign next_pair = {dut.next_cos, dut.next_sin};
+    assign live_pair = {dut.live_cos, dut.live_sin};
+
+    always @(posedge clk) begin
+      shadow_may_load = drive[35] || rst || drive[36] || scan_en;
+      live_may_load = drive[33] && drive[32] || rst || drive[36] || scan_en;
+    end
+
+    always @(negedge clk) begin
+      if (!shadow_may_load && shadow_pair !== last_shadow) begin
+        hold_errors++;
+        if (hold_errors <= 5) $display("width %0d cycle %0d: shadow pair moved without coef_load", WIDTH, cycle);
+      end
+      if (!live_may_load && live_pair !== last_live) begin
+        hold_errors++;
+        if (hold_errors <= 5) $display("width %0d cycle %0d: live pair moved outside a first bin", WIDTH, cycle);
+      end
+      last_shadow = shadow_pair;
+      last_live = live_pair;
+    end
+
+    // scan shift: each pair takes its data path in every cycle, loads or no loads
+    localparam logic [2 * WIDTH - 1:0] UNIT_PAIR = {WIDTH'(1) << (WIDTH - 2), WIDTH'(0)};
+
+    task automatic scan_cycle();
+      logic [2 * WIDTH - 1:0] coefficients;
+      logic [2 * WIDTH - 1:0] shadow_before;
+      logic [2 * WIDTH - 1:0] next_before;
+      coefficients = {WIDTH'($urandom), WIDTH'($urandom)};
+      scan_drive = '0;
+      scan_drive[34] = 1'($urandom);
+      scan_drive[48 +: WIDTH] = coefficients[2 * WIDTH - 1:WIDTH];
+      scan_drive[64 +: WIDTH] = coefficients[WIDTH - 1:0];
+      shadow_before = shadow_pair;
+      next_before = next_pair;
+      @(negedge clk);
+      if (shadow_pair !== coefficients || next_pair !== (scan_drive[34] ? shadow_before : UNIT_PAIR)
+          || live_pair !== next_before) begin
+        scan_errors++;
+        if (scan_errors <= 5) $display("width %0d: a coefficient pair did not take its data path in scan", WIDTH);
+      end
+    endtask
   end
 
   always @(posedge clk) begin
@@ -81,7 +143,24 @@ module rotator_tb;
     repeat (3) @(negedge clk);
     rst = 1'b0;
     wait (cycle == CYCLES + ROTATOR_LATENCY + 2);
-    total = 0;
+
+    @(negedge clk);
+    scanning = 1'b1;
+    scan_en = 1'b1;
+    repeat (10) begin
+      fork
+        g_width[0].scan_cycle();
+        g_width[1].scan_cycle();
+        g_width[2].scan_cycle();
+        g_width[3].scan_cycle();
+        g_width[4].scan_cycle();
+      join
+    end
+    scan_en = 1'b0;
+    scan_errors += gate_probe_pkg::scan_faults(2 * WIDTHS);
+    $display("%0d coefficient hold errors, %0d scan errors", hold_errors, scan_errors);
+
+    total = hold_errors + scan_errors + gate_probe_pkg::stuck_faults();
     for (int w = 0; w < WIDTHS; w++) begin
       $display("width %0d: %0d bins checked, %0d errors", FIRST_WIDTH + w, checked[w], errors[w]);
       total += errors[w];

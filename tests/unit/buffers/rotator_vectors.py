@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "mo
 import rotator  # noqa: E402
 
 CYCLES = 3000
+RESET_CYCLES = range(1500, 1502)
 CORNER_BINS = [-32768, 32767, 0, -1, 1]
 
 
@@ -63,6 +64,18 @@ def write_width(width, folder, seed):
         load = 1 if rng.random() < 0.04 else 0
         if load:
             load_cos, load_sin = coefficient_pairs(width, rng)
+        else:
+            # the coefficient lines carry other values between loads, as the CORDIC's outputs do
+            load_cos, load_sin = rng.getrandbits(width), rng.getrandbits(width)
+
+        # a reset in mid-traffic returns every pair to 1.0 and cuts the two bins in flight
+        reset = cycle in RESET_CYCLES
+        if reset:
+            valid, sob, load = 0, 0, 0
+            block_left = 0
+            shadow = live = upcoming = unit
+            if results:
+                results[-1] = 0
 
         # the first bin of a block takes the pair registered a cycle earlier from the shadow pair,
         # or 1.0 when rotation is off
@@ -74,7 +87,7 @@ def write_width(width, folder, seed):
             shadow = (load_cos, load_sin)
 
         word = (i & 0xFFFF) << 16 | (q & 0xFFFF)
-        word |= sob << 32 | valid << 33 | enable << 34 | load << 35
+        word |= sob << 32 | valid << 33 | enable << 34 | load << 35 | reset << 36
         word |= (load_cos & 0xFFFF) << 48 | (load_sin & 0xFFFF) << 64
         stimulus.append(word)
         result = (out_i & 0x1FFFF) << 17 | (out_q & 0x1FFFF) if valid else 0
