@@ -7,7 +7,8 @@ BUILD ?= $(ROOT)/build/correlator/unit/correlator
 SEED ?= 1
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
-STORE_FILES := rtl/pnt_sram_32x46.sv tb/models/fakeram_32x46.v tests/unit/correlator/pnt_sram_32x46_tb.sv
+STORE_FILES := rtl/pnt_clock_gate.sv rtl/pnt_sram_32x46.sv tb/models/fakeram_32x46.v $(KIT_CELLS) \
+  tests/unit/correlator/pnt_sram_32x46_tb.sv
 
 .PHONY: all vectors store simulator verilator fault
 

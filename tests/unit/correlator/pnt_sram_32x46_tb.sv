@@ -3,6 +3,7 @@
 module pnt_sram_32x46_tb;
 
   logic        clk = 1'b0;
+  logic        scan_en = 1'b0;
   logic        read = 1'b0;
   logic        write = 1'b0;
   logic [4:0]  address = '0;
