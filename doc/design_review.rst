@@ -218,3 +218,83 @@ plan alone.
      - Written out: 63 cycles after the last rotation, and 277 with the five cycles of coefficient
        load, rotator and output register.
      - run ``workload`` (measured latency).
+
+Clock gating of release 1.1
+---------------------------
+
+Release 1.1 clocks the register groups that load in fewer than half of the cycles of a block, and
+the SRAM macros' clock pins, through clock gates. The change (the register gates and the macro gates
+as first committed) was reviewed before layout in the same way, from the requirements, the plan and
+the change alone. A later RTL commit, which put the FIFO storage into a packed array and moved the
+rotators' next coefficient pair back to the free clock, came after the review and was not part of
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The unit testbenches stopped at elaboration: their file lists lacked the clock gate wrapper
+       and the kit's gate cell, and several left the new ``scan_en`` ports open, so the unit step of
+       CI failed.
+     - serious
+     - File lists and benches updated, with the kit's cell model read by path, and each bench
+       given tests of its gates with ``scan_en`` at 0 and at 1.
+     - CI step ``unit``; each unit's ``make gates`` runs, in which a gate held open or shut must
+       fail the bench.
+   * - G-2
+     - Each FIFO word gate (ICGx1) driving 33 registers took 133 to 138 ps at SS, so with the tree
+       above it the words came about 150 ps after the forwarded clock pin, against 120 ps.
+     - serious
+     - The layout gives the word gates a strong cell, keeps them off the tree and feeds each half
+       of a lane's gates from a driver on the pin buffer's net; the lane's free registers are
+       delayed at their tree root to meet the words.
+     - own check ``clock_report`` (forwarded insertion at SS and FF) and ``lane_spread``; sign-off
+       ``clocks`` (clock slew).
+   * - G-3
+     - An ICGx1 driving a macro's 25 fF clock pin gives a 385 ps slew, over the macro's 227 ps
+       limit, and puts the pin 75 to 115 ps after the registers at its pins, so hold fails there.
+     - serious
+     - The layout gives each macro gate a strong cell and hangs its clock input on the tree net
+       that brings the macro pin closest to 50 ps ahead of its registers, in place of the macro's
+       own buffer.
+     - the tree stage's aim of each macro (``cts:`` lines) and the own ``clock_report`` record of
+       each macro pin; sign-off ``electrical`` and ``slack``.
+   * - G-4
+     - Eleven smoother gates (four multiplier stages, two NOISE_N0 stages, five temporaries) held
+       open change no output, so a stuck-at-1 enable there is invisible to output checks.
+     - minor
+     - The plan and the smoother description say so. The unit benches count each gate's clock
+       edges against the loads per block that the descriptions give.
+     - smoother unit bench (edge counts, ``make gates``); the check of gated clock edges over the
+       sustained workload in ``tests/unit/gating``.
+   * - G-5
+     - Counts and statements in the documents disagreed with the RTL (the snapshot's reset, small
+       ungated groups, CORDIC and smoother counts, word 0 during a write-side reset).
+     - note
+     - Text corrected.
+     - reading only.
+   * - G-6
+     - The 5.5 mW saving counted an even share of the whole clock network per register, so it is an
+       upper bound.
+     - note
+     - Given as an upper bound; the saving is taken from the power run of the laid-out block.
+     - sign-off ``power`` and ``make power_report`` on the release 1.1 layout.
+   * - G-7
+     - ``scan_en`` now reaches the test enables of 64 gates on the forwarded clocks.
+     - note
+     - None needed: ``scan_en`` is held at 0 in mode func and is 1 throughout mode shift, as for
+       the forwarded-clock scan flops of release 1.0.
+     - sign-off ``crossings``, ``constrained`` and ``slack`` in both modes.
+   * - G-8
+     - A gate's enable must arrive a gate delay and, for the macro gates, about 50 ps ahead of the
+       registers' clock, which the 640 ps stage budget does not allow for.
+     - note
+     - The plan gives the shorter budget of a path into a gate's enable; the enables are single
+       levels of logic after registers.
+     - sign-off ``slack`` (clock gating checks) at SS.

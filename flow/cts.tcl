@@ -177,10 +177,11 @@ foreach net [concat [list $root_net $hub_net] [dict values $branch_nets]] {
 }
 set_dont_touch [get_nets [$root_net getName]]
 
-# Lane FIFO word gates stay off the tree and hang on the pin buffer's net once the tree is built.
-# Behind a tree level the gate's own delay put the words 150 ps after the pin, over the
-# forwarded insertion limit, and the builder then also buffered the 33 flops below each gate. A
-# stronger gate drives its word directly.
+# Lane FIFO word gates stay off the tree, and once it is built they hang on two gate drivers on the
+# pin buffer's net. Behind a tree level the gate's own delay put the words 150 ps after the pin,
+# over the forwarded insertion limit, and the builder then also buffered the 33 flops below each
+# gate. A strong gate drives its word directly, and the drivers keep its clock input sharp, which
+# sixteen such gates straight on the pin buffer's net did not.
 set lane_gates {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -244,12 +245,25 @@ dict for {lane gates} $lane_gates {
     set iterm
   }]
   set free_pins [clock_sinks $spine]
+
+  # two gate drivers on the spine, one for each half of the lane's gates from north to south
+  set placed [lsort -real -index 1 [lmap gate $gates {
+    lassign [$gate getLocation] x y
+    list $gate [microns $y] [microns $x]
+  }]]
+  set half [expr {[llength $placed] / 2}]
   set gated_pins {}
-  foreach gate $gates {
-    [$gate findITerm CLK] connect $spine
-    [[$gate findITerm GCLK] getNet] setSigType CLOCK
-    $gate setDoNotTouch 1
-    lappend gated_pins {*}[clock_sinks [[$gate findITerm GCLK] getNet]]
+  foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] side {south north} {
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / [llength $part]}]
+    set driven [add_clock_buffer fwd_clk${lane}_words_$side $lane_gate_driver $spine $mean_x $mean_y]
+    foreach item $part {
+      set gate [lindex $item 0]
+      [$gate findITerm CLK] connect $driven
+      [[$gate findITerm GCLK] getNet] setSigType CLOCK
+      $gate setDoNotTouch 1
+      lappend gated_pins {*}[clock_sinks [[$gate findITerm GCLK] getNet]]
+    }
   }
   estimate_parasitics -placement
   set added 0

@@ -50,7 +50,8 @@ set sram_clock_lead 50
 set sram_clock_buffer BUFx6f_ASAP7_75t_SL
 set sram_clock_gate ICGx8DC_ASAP7_75t_SL
 set sram_gate_delay 30
-set lane_clock_gate ICGx5_ASAP7_75t_SL
+set lane_clock_gate ICGx8DC_ASAP7_75t_SL
+set lane_gate_driver BUFx16f_ASAP7_75t_SL
 set lane_delay_buffer BUFx4f_ASAP7_75t_SL
 set lane_delay_step 8
 set lane_delay_limit 4
