@@ -16,7 +16,7 @@ RULES = [
     ("registers", r"u_regs\."),
     ("reset", r"u_reset\."),
     ("top level", r"_\d+_$"),
-    ("clock tree", r"(clkbuf_\S+|clock_(root|hub|branch_\w+|sram\d+)|fwd_clk\d_pin\d+)$"),
+    ("clock tree", r"(clkbuf_\S+|clock_(root|hub|branch_\w+|sram\d+)|fwd_clk\d_(pin|delay)\d+|fwd_clk\d_words_(north|south))$"),
     ("port buffers", r"(input|output|scan_en_port)\d+$"),
     ("repair buffers", r"(rebuffer|load_slew|split|wire|max_length|max_cap)\d+$"),
     ("hold buffers", r"hold\d+$"),
