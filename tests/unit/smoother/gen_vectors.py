@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Writes the smoother unit testbench vectors, with expected results from the model."""
+import argparse
 import math
 import os
 import random
@@ -32,7 +33,30 @@ def signed32(value):
     return value & 0xFFFFFFFF
 
 
-def main(path, seed, blocks):
+def measure(smoother, xc, config):
+    measurements = []
+    for re, im, count in xc:
+        angle, mag, shift = cordic.vector(re, im)
+        measurements.append((angle, mag, shift, count))
+    return smoother.update(measurements, config)
+
+
+def taken_record(xc, config, result, first, output, tag, previous_tag, untagged, gap):
+    control = TAKEN | (first << 4) | (output << 5) | (tag << 6) | ((previous_tag or 0) << 12) | (untagged << 18)
+    control |= gap << 20
+    words = [control]
+    for re, im, _ in xc:
+        words += [signed32(re), signed32(im)]
+    words += [count for _, _, count in xc]
+    words += [config["n0"], config["floor"], config["q_phase"], config["q_step"]]
+    words += result["lag_phase"]
+    words += result["theta"]
+    words.append(sum(int(s) << k for k, s in enumerate(result["skipped"])))
+    words += [0] * (WORDS - len(words))
+    return words
+
+
+def random_records(seed, blocks):
     rng = random.Random(seed)
     smoother = kalman.Smoother()
     truth = [0.49, -0.25, 0.1]
@@ -94,34 +118,90 @@ def main(path, seed, blocks):
 
         if first:
             smoother.restart()
-        measurements = []
-        for re, im, count in xc:
-            angle, mag, shift = cordic.vector(re, im)
-            measurements.append((angle, mag, shift, count))
-        result = smoother.update(measurements, config)
+        result = measure(smoother, xc, config)
 
         untagged = after_reset and not first
         output = previous_tag is not None or untagged
         gap = rng.choice([0, 0, rng.randrange(1, 200)])
-        control = TAKEN | (first << 4) | (output << 5) | (tag << 6) | ((previous_tag or 0) << 12) | (untagged << 18)
-        control |= gap << 20
-        words = [control]
-        for re, im, _ in xc:
-            words += [signed32(re), signed32(im)]
-        words += [count for _, _, count in xc]
-        words += [config["n0"], config["floor"], config["q_phase"], config["q_step"]]
-        words += result["lag_phase"]
-        words += result["theta"]
-        words.append(sum(int(s) << k for k, s in enumerate(result["skipped"])))
-        words += [0] * (WORDS - len(words))
-        records.append(words)
+        records.append(taken_record(xc, config, result, first, output, tag, previous_tag, untagged, gap))
 
         previous_tag = tag
         tag = (tag + 1) % 64
         first = False
         after_reset = False
+    return records
 
-    with open(path, "w") as out:
+
+# Bin counts of each block of the zero_count case, with the settings that differ from the reset
+# values. The first block follows a restart.
+ZERO_COUNT_PLAN = [
+    ((32, 32, 0), {}),
+    ((32, 32, 32), {}),
+    ((32, 32, 32), {}),
+    ((0, 32, 32), {}),
+    ((32, 32, 32), {}),
+    ((32, 0, 32), {}),
+    ((32, 32, 32), {}),
+    ((0, 0, 0), {}),
+    ((1, 1, 1), {}),
+    ((0, 32, 0), {"floor": 0}),
+    ((32, 0, 32), {"n0": 0}),
+    ((32, 32, 32), {}),
+    ((0, 1, 32), {}),
+    ((32, 32, 32), {}),
+]
+
+
+def zero_count_records(seed):
+    """Strong correlations that come with a bin count of 0 and must be skipped.
+
+    Each one is a quarter turn off its crossover's track, so a filter that takes it moves far
+    from the model. Single-bin correlations beside them must still be measured.
+    """
+    rng = random.Random(seed)
+    smoother = kalman.Smoother()
+    truth = [0.2, -0.1, 0.35]
+    tag = rng.randrange(64)
+    previous_tag = None
+    records = []
+
+    for index, (counts, settings) in enumerate(ZERO_COUNT_PLAN):
+        config = dict(DEFAULT_CONFIG, **settings)
+        truth = [(t + rng.gauss(0, 0.003)) % 1.0 for t in truth]
+        xc = []
+        for k, count in enumerate(counts):
+            if count == 0:
+                re, im = correlation(truth[k] + 0.25, 2 ** 22, rng)
+            elif count == 1:
+                re, im = correlation(truth[k], 2 ** 16, rng)
+            else:
+                re, im = correlation(truth[k], 2 ** 20, rng)
+            xc.append((re, im, count))
+
+        first = index == 0
+        if first:
+            smoother.restart()
+        result = measure(smoother, xc, config)
+        gap = rng.choice([0, 0, rng.randrange(1, 200)])
+        records.append(taken_record(xc, config, result, first, not first, tag, previous_tag, False, gap))
+        previous_tag = tag
+        tag = (tag + 1) % 64
+    return records
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("path")
+    parser.add_argument("seed", nargs="?", type=int, default=1)
+    parser.add_argument("blocks", nargs="?", type=int, default=300)
+    parser.add_argument("--case", choices=["random", "zero_count"], default="random")
+    args = parser.parse_args()
+
+    if args.case == "zero_count":
+        records = zero_count_records(args.seed)
+    else:
+        records = random_records(args.seed, args.blocks)
+    with open(args.path, "w") as out:
         out.write(f"{len(records):08x}\n")
         for words in records:
             for word in words:
@@ -129,5 +209,4 @@ def main(path, seed, blocks):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], int(sys.argv[2]) if len(sys.argv) > 2 else 1,
-         int(sys.argv[3]) if len(sys.argv) > 3 else 300)
+    main()

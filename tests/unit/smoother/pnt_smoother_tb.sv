@@ -135,6 +135,7 @@ module pnt_smoother_tb;
   int          restarts = 0;
   int          outputs = 0;
   int          resets = 0;
+  int          empty_strong = 0;
 
   function automatic logic [31:0] word(int record, int index);
     return vectors[1 + record * WORDS + index];
@@ -350,6 +351,20 @@ module pnt_smoother_tb;
       if (st_skipped !== expect_words[20][2:0]) begin
         fail($sformatf("skipped %b, expected %b", st_skipped, expect_words[20][2:0]));
       end
+
+      // a correlation of no bins is skipped, however strong
+      for (int k = 0; k < 3; k++) begin
+        if (expect_words[7 + k][5:0] == '0) begin
+          if (st_skipped[k] !== 1'b1) begin
+            fail($sformatf("crossover %0d measured with a bin count of 0 (mag %0d, shift %0d)", k, st_mag[k],
+                           st_shift[k]));
+          end
+          if (st_mag[k][19:17] != '0
+              && ((longint'(st_mag[k]) << 7) >> st_shift[k]) > longint'(cfg_floor == '0 ? 1 : cfg_floor)) begin
+            empty_strong++;
+          end
+        end
+      end
     end
 
     if (rd_start !== (since == READ_AT && output_due)) begin
@@ -543,10 +558,15 @@ module pnt_smoother_tb;
 
   initial begin
     string path;
+    string test;
     int    watchdog_cycles;
+    bit    enough;
 
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "build/smoother/unit/vectors.hex";
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "random";
     end
     $readmemh(path, vectors);
     records = vectors[0];
@@ -602,8 +622,16 @@ module pnt_smoother_tb;
     $display("blocks %0d, restarts %0d, resets %0d, skipped measurements %0d, output blocks %0d", taken, restarts,
              resets, skips, outputs);
     $display("%0d state hold errors, %0d scan errors", hold_errors, scan_errors);
+    $display("%0d strong correlations with a bin count of 0", empty_strong);
     errors += gate_probe_pkg::stuck_faults();
-    if (errors == 0 && taken > 100 && skips > 10 && restarts > 2 && resets > 2) begin
+
+    // the zero_count vectors are a short directed case
+    if (test == "zero_count") begin
+      enough = taken >= 12 && empty_strong >= 8;
+    end else begin
+      enough = taken > 100 && skips > 10 && restarts > 2 && resets > 2 && empty_strong > 0;
+    end
+    if (errors == 0 && enough) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
