@@ -19,7 +19,7 @@ define expect_pass
 	@tail -n 5 $(1) | grep -q "^BENCH PASS" || { tail -n 5 $(1); echo "UNIT FAIL $(1)"; exit 1; }
 endef
 
-.PHONY: all simulator verilator gates sweep
+.PHONY: all simulator verilator gates sweep starve mutant mutant_spoiled
 
 all: simulator verilator gates
 	@echo "UNIT PASS"
@@ -49,3 +49,53 @@ gates: $(BUILD)/verilator/Vlanes_tb
 # every word gate of the four lanes held at 0 and at 1 in the nearly_full run, outside the default run
 sweep: $(BUILD)/verilator/Vlanes_tb
 	$(call stuck_sweep,lanes,$(BUILD)/verilator/Vlanes_tb +test=nearly_full,$(BUILD)/sweep,$(SWEEP_JOBS))
+
+# starvation alone, in both simulators
+starve: $(BUILD)/verilator/Vlanes_tb
+	cd $(ROOT) && $(SIM_RUN) -f tests/unit/lanes/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=starve \
+	  > $(BUILD)/sim_starve.log 2>&1 || true
+	$(call expect_pass,$(BUILD)/sim_starve.log)
+	@for seed in $(SEEDS); do log=$(BUILD)/v_starve_$$seed.log; \
+	  (cd $(ROOT) && $(BUILD)/verilator/Vlanes_tb +test=starve +seed=$$seed > $$log 2>&1); \
+	  tail -n 5 $$log | grep -q "^BENCH PASS" || { tail -n 5 $$log; echo "UNIT FAIL $$log"; exit 1; }; \
+	done
+
+# A mutant is a patch of the RTL, applied to a copy, and the run named for it must fail in both
+# simulators with a complaint of the bench. The run first passes on the RTL as it is.
+MUTANT ?= 111
+MUTANT_BUILD ?= $(ROOT)/build/mutant-tests/lanes/$(MUTANT)
+MUTANT_PATCH := $(ROOT)/tests/unit/lanes/mutants/$(MUTANT).patch
+MUTANT_TEST_111 := starve
+MUTANT_TEST_comment := starve
+MUTANT_TEST := $(MUTANT_TEST_$(MUTANT))
+
+# Each run must stop on an error of its test. Verilator stops at the first one, before the
+# verdict, so the error line is what counts and a crash is never taken for a caught mutant.
+define expect_kill
+	@! grep -q "^BENCH PASS" $(1) && grep -q -i "error.* $(MUTANT_TEST): " $(1) \
+	  || { tail -n 5 $(1); echo "MUTANT $(MUTANT) NOT CAUGHT in $(1)"; exit 1; }
+	@echo "mutant $(MUTANT) caught: $$(grep -m 1 -i "error.* $(MUTANT_TEST): " $(1) | sed 's/.* $(MUTANT_TEST): //')"
+endef
+
+mutant: starve
+	@test -n "$(MUTANT_TEST)" || { echo "no test named for mutant $(MUTANT)"; exit 1; }
+	@test -f $(MUTANT_PATCH) || { echo "no patch $(MUTANT_PATCH)"; exit 1; }
+	rm -rf $(MUTANT_BUILD)
+	mkdir -p $(MUTANT_BUILD)
+	cp -r $(ROOT)/rtl $(MUTANT_BUILD)/rtl
+	patch --fuzz=0 --no-backup-if-mismatch -d $(MUTANT_BUILD) -p1 < $(MUTANT_PATCH)
+	sed 's#^rtl/#$(MUTANT_BUILD)/rtl/#' $(ROOT)/tests/unit/lanes/files.f > $(MUTANT_BUILD)/files.f
+	cd $(ROOT) && $(SIM_RUN) -f $(MUTANT_BUILD)/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=$(MUTANT_TEST) \
+	  > $(MUTANT_BUILD)/sim.log 2>&1 || true
+	$(call expect_kill,$(MUTANT_BUILD)/sim.log)
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module lanes_tb -Mdir $(MUTANT_BUILD)/verilator \
+	  -f $(MUTANT_BUILD)/files.f $(KIT_CELLS) > $(MUTANT_BUILD)/verilator.log 2>&1
+	cd $(ROOT) && $(MUTANT_BUILD)/verilator/Vlanes_tb +test=$(MUTANT_TEST) +seed=1 > $(MUTANT_BUILD)/verilator_run.log 2>&1 || true
+	$(call expect_kill,$(MUTANT_BUILD)/verilator_run.log)
+
+# a patch that only changes a comment must be reported as not caught
+mutant_spoiled:
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory mutant MUTANT=comment > $(BUILD)/mutant_spoiled.log 2>&1; then \
+	  echo "a comment change was reported as a caught mutant"; exit 1; fi
+	@grep "NOT CAUGHT" $(BUILD)/mutant_spoiled.log

@@ -7,6 +7,7 @@ module lanes_tb;
   localparam int APB_PS = 8000;
   localparam int BINS = 512;
   localparam int WINDOW = 12;
+  localparam int STARVE_LIMIT = 12;
 
   string test;
   int    seed;
@@ -31,6 +32,10 @@ module lanes_tb;
   logic [3:0]       rx_sob;
   int               sent_position [4];
   logic [3:0]       suppress_sob = 4'b0;
+
+  // a pause sends no valid for pause_left edges before position pause_at
+  int               pause_at [4] = '{-1, -1, -1, -1};
+  int               pause_left [4] = '{0, 0, 0, 0};
 
   function automatic logic [31:0] encode(int position, int lane);
     logic [8:0]  bin;
@@ -77,15 +82,20 @@ module lanes_tb;
 
     always @(posedge raw_clk) begin
       int position;
-      count <= count + 1;
       position = count - skew[b];
-      sent_position[b] <= position;
-      rx_valid[b] <= 1'b1;
-      rx_sob[b]   <= position % BINS == 0 && !(suppress_sob[b] && position % BINS == 0);
-      if (suppress_sob[b] && position % BINS == 0) begin
-        suppress_sob[b] <= 1'b0;
+      if (pause_left[b] > 0 && position == pause_at[b]) begin
+        pause_left[b] = pause_left[b] - 1;
+        rx_valid[b] <= 1'b0;
+      end else begin
+        count <= count + 1;
+        sent_position[b] <= position;
+        rx_valid[b] <= 1'b1;
+        rx_sob[b]   <= position % BINS == 0 && !(suppress_sob[b] && position % BINS == 0);
+        if (suppress_sob[b] && position % BINS == 0) begin
+          suppress_sob[b] <= 1'b0;
+        end
+        rx_data[b]  <= encode(position, b);
       end
-      rx_data[b]  <= encode(position, b);
     end
   end
 
@@ -217,6 +227,7 @@ module lanes_tb;
   int lock_drops;
   int failed_windows;
   int max_backlog [4];
+  int longest_starve [4];
   int cycle = 0;
 
   task automatic clear_counts();
@@ -229,6 +240,7 @@ module lanes_tb;
       overflows_locked[k] = 0;
       timeouts[k] = 0;
       max_backlog[k] = 0;
+      longest_starve[k] = 0;
     end
     aborts = 0;
     lock_drops = 0;
@@ -260,6 +272,7 @@ module lanes_tb;
   int               sobs_dropped [4] = '{0, 0, 0, 0};
   logic             injected = 1'b0;
   int               hold_count [4] = '{0, 0, 0, 0};
+  int               starve_run [4] = '{0, 0, 0, 0};
 
   function automatic int position_of(logic [31:0] word);
     return int'(word[22:7]) * BINS + int'(word[31:23]);
@@ -351,6 +364,14 @@ module lanes_tb;
         if (err_sob_missing[k]) errors_missing[k]++;
         if (err_overflow[k]) errors_overflow[k]++;
         if (err_starved[k]) errors_starved[k]++;
+
+        // cycles locked with the lane empty while another lane has data
+        if (locked && !lane_avail[k] && (lane_avail & ~(4'b1 << k)) != 0) begin
+          starve_run[k]++;
+          if (starve_run[k] > longest_starve[k]) longest_starve[k] = starve_run[k];
+        end else begin
+          starve_run[k] = 0;
+        end
 
         // a sob held for the whole window without lock
         if (!locked && lane_avail[k] && lane_data[k][32] && !lane_rd[k]) begin
@@ -743,6 +764,63 @@ module lanes_tb;
     expect_error("held lanes", '{0, 0, 0, 0}, '{0, 0, 0, 0}, '{-1, 1, 0, 0}, 1);
   endtask
 
+  // Every lane pauses for the same number of edges, so the skew is kept, but the starved lane
+  // stops two bins before the others. The others then hold a word or two that cannot be read, and
+  // pause before they can fill.
+  task automatic pause_lanes(int starved, int edges);
+    int position;
+    wait_index(100);
+    position = position_of(in_data[0]) + 100;
+    for (int k = 0; k < 4; k++) begin
+      pause_at[k] = k == starved ? position : position + 2;
+      pause_left[k] = edges;
+    end
+  endtask
+
+  // Each lane in turn is left empty for about 9 cycles while the others have data, which is no
+  // error, and then for about 30, which must drop lock in the 13th cycle with err_starved of that
+  // lane alone and no overflow.
+  task automatic test_starve();
+    release_core_reset_at(240, '{6, 0, 3, 5});
+    wait_lock(2 * BINS, "lock before starving");
+    for (int lane = 0; lane < 4; lane++) begin
+      core_cycles(BINS);
+      clear_counts();
+      pause_lanes(lane, 9);
+      core_cycles(300);
+      $display("starve: lane %0d empty for at most %0d cycles in a short pause", lane, longest_starve[lane]);
+      if (longest_starve[lane] == 0) fail($sformatf("short pause of lane %0d left it never empty", lane));
+      if (error_bits() != 0 || lock_drops != 0) fail($sformatf("short pause of lane %0d dropped lock", lane));
+      expect_clean($sformatf("short pause of lane %0d", lane));
+
+      clear_counts();
+      pause_lanes(lane, 30);
+      core_cycles(300);
+      $display("starve: lane %0d empty for at most %0d cycles while locked in a long pause", lane,
+               longest_starve[lane]);
+      if (errors_starved[lane] != 1 || error_bits() != 1) begin
+        fail($sformatf("lane %0d empty while others have data: %0d starved, %0d error bits in all",
+                       lane, errors_starved[lane], error_bits()));
+      end
+      if (longest_starve[lane] != STARVE_LIMIT + 1) begin
+        fail($sformatf("lane %0d was empty for %0d cycles while locked, and lock must drop in cycle %0d", lane,
+                       longest_starve[lane], STARVE_LIMIT + 1));
+      end
+      if (lock_drops != 1 || aborts != 1) begin
+        fail($sformatf("starved lane %0d: %0d lock drops, %0d aborts", lane, lock_drops, aborts));
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (overflows_locked[k] != 0) fail($sformatf("starved lane %0d: overflow on lane %0d while locked", lane, k));
+      end
+
+      clear_counts();
+      wait_lock(3 * BINS, $sformatf("relock after lane %0d starved", lane));
+      core_cycles(2 * BINS);
+      expect_clean($sformatf("after lane %0d starved", lane));
+      if (lock_drops != 0) fail($sformatf("after lane %0d starved: lock dropped again", lane));
+    end
+  endtask
+
   // Scan shift with traffic running: every word of every lane takes the capture column at each
   // forwarded edge, so all 16 words agree and the head word walks with the pins. A core reset
   // then brings the lanes back.
@@ -827,6 +905,7 @@ module lanes_tb;
     if (test == "lost_sob" || test == "all") test_lost_sob();
     if (test == "stopped_clock") test_stopped_clock();
     if (test == "errors" || test == "all") test_errors();
+    if (test == "starve" || test == "all") test_starve();
     if (test == "scan" || test == "all") test_scan();
 
     $display("%s: lock came at most %0d cycles after a reset ended", test, worst_lock);
