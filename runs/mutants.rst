@@ -88,3 +88,35 @@ from the lane pins), and the eleven runs took 3.0 s of simulation together, agai
 allowed. The workload, offsets, lane_reset and errors runs also passed on the final netlist,
 built as the sign-off builds it, from a random start. The other gate-level runs and the coverage
 check were not repeated.
+
+Release 1.1
+-----------
+
+The clock gating of release 1.1 changed the RTL, so the sign-off drew a new set of mutants. In the
+whole sign-off runs of release 1.1 (run 15, plain and release bars) the testbench caught 30 of 30
+mutants over all modules and 18 of 20 in control logic, against bars of 85% and 70%. Thirteen were
+set aside by the sign-off's rule (idle RAM pins, unused reads, word order or scan mode) and
+redrawn. Two control mutants survived, both in code that the gating left as it was:
+
+=========== ======================================= ==========================================
+Mutant      Change                                  Why the locked testbench misses it
+=========== ======================================= ==========================================
+108         ``rtl/pnt_smoother.sv:164``, the term   A crossover with no bin in its sums has a
+            ``xc_count[k] == '0`` of                zero correlation, which the magnitude
+            ``skip_measure`` stuck at 0             floor skips anyway; a strong correlation
+                                                    behind a count of 0 never reaches the
+                                                    smoother from the lanes
+111         ``rtl/pnt_align.sv:92``, the term       No testbench run leaves one lane empty for
+            ``state == LOCKED && !lane_avail[k]``   12 cycles while the others have data and
+            of ``starving`` stuck at 0              none overflows
+=========== ======================================= ==========================================
+
+The testbench is locked, so the better tests went into the unit benches, which drive the units
+directly. ``tests/unit/smoother`` gained the case ``zero_count`` (strong correlations behind a bin
+count of 0, which must be skipped) and a check in every run that a count of 0 is flagged skipped;
+``tests/unit/lanes`` gained the run ``starve`` (one lane paused for 9 and for 30 forwarded edges
+while the others run: lock must hold through the short pause and drop in exactly the 13th empty
+cycle of the long one). ``make mutant MUTANT=108`` in the smoother folder and ``make mutant
+MUTANT=111`` in the lanes folder apply each mutation to a copy of the RTL and pass only if the new
+case then fails, in both simulators; both do. The sign-off's check still counts the two as
+survivors, since it runs the locked testbench alone.

@@ -367,7 +367,16 @@ run                     case and pass condition
                         mid-traffic: ``err_starved`` on that lane alone, one
                         timeout after its lane reset, lock again once the clock
                         returns.
+``test=starve``         Each lane in turn paused for 9 and for 30 forwarded edges
+                        while the others run, with no FIFO filling. Lock holds
+                        through the short pause, and drops in exactly the 13th
+                        empty cycle of the long one, with ``err_starved`` on that
+                        lane alone, ``in_abort`` and no overflow.
 ======================  ============================================================
+
+The testbench also checks at every forwarded edge that only the written FIFO
+word changes, to the captured bin, and ``make gates`` holds single word gates
+open or shut, each of which must fail the bench.
 
 A run takes ``+seed=N`` for other clock phases and wander rates. Every run
 passes in the simulator (seeds 1 to 3) and in Verilator (seeds 1 to 30).

@@ -333,7 +333,12 @@ include lock losses between blocks and inside a block, first blocks after
 lock, zero correlations, correlations under the floor, zero bin counts,
 settings changes including NOISE_N0 = 0, MAG_FLOOR = 0 and saturating values
 of Q_PHASE and Q_STEP, phases that wrap across half a turn, and block ends
-while unlocked or without ``in_valid``, which must be ignored.
+while unlocked or without ``in_valid``, which must be ignored. The case
+``zero_count`` puts strong correlations behind a bin count of 0, which must be
+skipped all the same, and every run checks that a count of 0 is flagged
+skipped. The bench also counts each clock gate's edges against the loads per
+block given above, and ``make gates`` holds single gates open or shut, each of
+which must fail the bench.
 
 A netlist from synthesis of the unit alone also passes the same testbench in
 the simulator, with the kit's cell models.
