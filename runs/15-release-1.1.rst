@@ -161,5 +161,9 @@ chains leaf by leaf after the tree would take most of the scan-link buffers away
 (``hold-buffers-1.0.rst``), at the cost of a new chain table; it was not needed for the aim and was
 not done.
 
+Release 1.0 stays buildable from its commit: ``make gds`` in a fresh clone of be134ee, with an
+empty build folder and the same tools, took 2 min 34 s and wrote a final DEF byte for byte equal to
+the one of run 12.
+
 Not run: DRC over other window draws (the default draw of 75 windows of 374 ran, with no marker),
 and the whole-chip checks listed in ``doc/integration.rst``.
