@@ -8,18 +8,21 @@ two resets at the pins, drives the APB port and scan, feeds the grid from bumps 
 and routes nothing across it on M1 to M7.
 
 The ports and registers are described in :doc:`interface`, and the block's own floorplan and
-clocking in the plan. Figures below are from the final layout of run 11 (``runs/``) unless
-another source is named. Release 1.0 (run 12, commit be134ee) rebuilt that layout from a clean
-checkout, byte for byte the same DEF, and gave the same figures.
+clocking in the plan. Figures below are from the final layout of run 15, which is release 1.1
+(commit 3f92d32), and from that run's sign-off unless another source is named. Release 1.1 made
+the block smaller, 168.264 by 218.700 um against 170.748 by 221.940 um in release 1.0 (run 12,
+commit be134ee), and every pin moved with its edge. An abstract, pin list or floorplan taken from
+release 1.0 therefore no longer fits, and the channel must take the release 1.1 abstract.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 170.748 by 221.940 um (1.30 high for 1 wide). Every signal pin is a
+The outline is a rectangle of 168.264 by 218.700 um (1.30 high for 1 wide). Every signal pin is a
 shape 24 nm wide and 84 nm deep that touches its edge, on M4 on the west and east edges and on M5
 on the north and south edges, with neighbouring pins 0.384 um apart. Positions are pin centres in
-um from the south-west corner, taken from the final DEF, and move by a few tenths of a micron if
-the outline changes.
+um from the south-west corner, taken from the final DEF. The floorplan places the pins from the
+core's edges, so they move whenever the outline does. From release 1.0 to 1.1 they moved by up to
+2.8 um along their edge.
 
 .. list-table::
    :header-rows: 1
@@ -34,31 +37,32 @@ the outline changes.
      - lane 0 at the north end to lane 3 at the south end. Each lane runs north to south
        ``rx{b}_data[31:16]``, ``rx{b}_valid``, ``fwd_clk{b}``, ``rx{b}_sob``,
        ``rx{b}_data[15:0]``, so the forwarded clock is in the middle of its lane.
-     - y = 199.116 to 186.060 (lane 0), 144.684 to 131.628 (lane 1), 90.300 to 77.244
-       (lane 2) and 35.868 to 22.812 (lane 3)
+     - y = 196.284 to 183.228 (lane 0), 142.668 to 129.612 (lane 1), 89.100 to 76.044
+       (lane 2) and 35.484 to 22.428 (lane 3)
    * - east
      - M4
      - ``out0_data[33:0]`` to ``out3_data[33:0]`` north to south, each band level with its lane
        on the west edge, then ``out_valid`` and ``out_sob`` at the south end
-     - y = 198.924 to 186.252 (band 0), 144.492 to 131.820 (band 1), 90.108 to 77.436
-       (band 2), 36.060 to 23.388 (band 3), ``out_valid`` 23.004 and ``out_sob`` 22.620
+     - y = 196.092 to 183.420 (band 0), 142.476 to 129.804 (band 1), 88.908 to 76.236
+       (band 2), 35.676 to 23.004 (band 3), ``out_valid`` 22.620 and ``out_sob`` 22.236
    * - north
      - M5
      - west to east ``apb_clk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
        ``apb_pslverr``, ``apb_irq``
-     - x = 133.692 (``apb_clk``) to 165.180 (``apb_irq``)
+     - x = 131.868 (``apb_clk``) to 163.356 (``apb_irq``)
    * - south
      - M5
      - ``scan_in[b]`` and ``scan_out[b]`` in pairs from the west end, chain 0 first, then
        ``apb_rst_n``, ``core_rst_n``, ``scan_en`` and ``core_clk`` at the south-east corner
-     - x = 4.140 (``scan_in[0]``) to 156.588 (``scan_out[15]``), then 165.228, 165.612,
-       165.996 and 167.580
+     - x = 4.140 (``scan_in[0]``) to 154.092 (``scan_out[15]``), then 162.732, 163.116,
+       163.500 and 165.084
 
-The lanes are 54.4 um apart. The ``scan_in`` pin of chain b sits at x = 4.140 + 9.84 b um, less
-0.048 um from chain 8 on, and its ``scan_out`` pin 4.896 or 4.944 um further east. The north
-pins sit on the edge at y = 221.898 um, the south pins at y = 0.042 um, the west pins at
-x = 0.042 um and the east pins at x = 170.706 um.
+The lanes are 53.6 um apart. The ``scan_in`` pin of chain b sits at x = 4.140 + 9.674 b um,
+rounded up to the next 48 nm step of the pin grid (at most 0.044 um further east), and its
+``scan_out`` pin 4.800 or 4.848 um further east. The north pins sit on the edge at
+y = 218.658 um, the south pins at y = 0.042 um, the west pins at x = 0.042 um and the east pins
+at x = 168.222 um.
 
 Clocks
 ------
@@ -69,17 +73,29 @@ mode shift every clock runs at 10 ns with ``scan_en`` at 1.
 =============================  =========  ============  ========================================
 clock                          period     enters        pin centre (um)
 =============================  =========  ============  ========================================
-``core_clk``                   941.18 ps  south, M5     x = 167.580, at the south-east corner
-``fwd_clk0`` to ``fwd_clk3``   941.18 ps  west, M4      y = 192.588, 138.156, 83.772 and 29.340
-``apb_clk``                    8 ns       north, M5     x = 133.692
+``core_clk``                   941.18 ps  south, M5     x = 165.084, at the south-east corner
+``fwd_clk0`` to ``fwd_clk3``   941.18 ps  west, M4      y = 189.756, 136.140, 82.572 and 28.956
+``apb_clk``                    8 ns       north, M5     x = 131.868
 =============================  =========  ============  ========================================
+
+``core_clk`` drives a placed trunk from its pin: a root buffer beside the pin, a hub at the east
+end of the central channel and three branch buffers, below which one balanced tree reaches every
+register and clock gate. Each SRAM clock pin is driven by its own clock gate (``ICGx8DC``), which
+in release 1.1 takes the place of the buffer that each macro had. The gate is fed from the tree
+net that brings the macro pin about 50 ps ahead of the registers at the macro's pins. Each
+forwarded clock drives one ``BUFx12f`` at its pin. On that buffer's net hang two gate drivers
+(``BUFx16f``), one for each half of the lane's 16 FIFO word gates, and each gate (``ICGx8DC``)
+drives the 33 registers of its word directly, without a tree below it. The lane's free registers
+(capture column, write pointer, dropping flag and read-pointer synchronizer) have a small tree of
+their own on the same net, and its root is delayed by one buffer (lane 1) or two (lanes 0, 2 and
+3) so that they meet the words.
 
 The insertion below is the arrival at the clock pins of the registers and SRAMs, from the clock
 pin of the block, without derates. The first columns are from the project's clock report
-(``make clock_report``) on the run 11 layout with the sign-off run's extracted parasitics, with
+(``make clock_report``) on the run 15 layout with the sign-off run's extracted parasitics, with
 the constraints' ``BUFx2_ASAP7_75t_R`` driving the clock pin. The last columns are the ranges that
 the hand-off manifest gives for the timing views, which are written at zero slew on the clock pin
-and without that driver. They come out 12 to 17 ps earlier at SS and 6 to 8 ps earlier at FF. The
+and without that driver. They come out 12 to 16 ps earlier at SS and 6 to 8 ps earlier at FF. The
 clock report does not cover ``apb_clk``.
 
 .. list-table::
@@ -93,50 +109,52 @@ clock report does not cover ``apb_clk``.
      - FF, views (ps)
      - limit at SS
    * - ``core_clk``
-     - 185.9 to 265.6
-     - 130.0 to 176.9
-     - 171.7 to 249.0
-     - 122.7 to 169.0
+     - 191.9 to 280.6
+     - 132.3 to 182.9
+     - 176.8 to 264.7
+     - 124.5 to 175.1
      - 350 ps, skew 80 ps
    * - ``fwd_clk0``
-     - 70.5 to 81.0
-     - 43.8 to 50.7
-     - 58.7 to 67.0
-     - 38.0 to 44.2
+     - 79.9 to 102.8
+     - 49.5 to 67.1
+     - 67.5 to 88.2
+     - 43.5 to 60.1
      - 120 ps
    * - ``fwd_clk1``
-     - 71.7 to 82.8
-     - 44.2 to 51.8
-     - 59.8 to 68.7
-     - 38.4 to 45.2
+     - 78.0 to 100.2
+     - 48.9 to 64.8
+     - 65.9 to 85.7
+     - 43.0 to 57.9
      - 120 ps
    * - ``fwd_clk2``
-     - 70.9 to 81.8
-     - 43.6 to 51.2
-     - 58.9 to 67.7
-     - 37.8 to 44.6
+     - 79.1 to 101.2
+     - 49.5 to 65.6
+     - 67.2 to 87.2
+     - 43.7 to 58.9
      - 120 ps
    * - ``fwd_clk3``
-     - 72.3 to 82.2
-     - 44.9 to 51.4
-     - 60.0 to 67.8
-     - 39.0 to 44.6
+     - 78.0 to 97.0
+     - 49.0 to 61.9
+     - 66.0 to 82.8
+     - 43.2 to 55.2
      - 120 ps
    * - ``apb_clk``
      - not measured
      - not measured
-     - 102.4 to 112.1
-     - 68.2 to 75.0
+     - 100.5 to 110.3
+     - 66.9 to 74.1
      - none
 
 The earliest ``core_clk`` sinks are SRAM clock pins, which are tapped about 50 ps ahead of their
 registers on purpose (see the record of worst paths, ``runs/worst-paths.rst``). Over the
-flip-flops alone ``core_clk`` arrives from 231.8 to 265.6 ps at SS and from 155.0 to 176.9 ps at
-FF, a skew of 33.9 and 21.9 ps. Over every sink the skew is 79.8 and 46.9 ps. The mean
-flip-flop arrival is 252.7 ps at SS and 169.7 ps at FF, and the channel should clock the
-registers of the synthesis stage that face the east pins with about that insertion, because the
-output budget counts from it. The SRAM clock pins lead the mean flip-flop arrival by 30.8 to
-59.1 ps at SS and by 17.5 to 35.0 ps at FF.
+flip-flops alone ``core_clk`` arrives from 228.8 to 280.6 ps at SS and from 150.2 to 182.9 ps at
+FF, a skew of 51.8 and 32.6 ps. The skew limit is judged over the flip-flops, because over every
+sink the early SRAM pins make it 88.6 and 50.6 ps. The mean flip-flop arrival is 258.9 ps at SS
+and 169.9 ps at FF, and the channel should clock the registers of the synthesis stage that face
+the east pins with about that insertion, because the output budget counts from it. The SRAM clock
+pins lead the mean flip-flop arrival by 32.9 to 56.7 ps at SS and by 17.0 to 31.1 ps at FF. On
+the forwarded clocks the FIFO words behind their gates are both the earliest and the latest
+sinks.
 
 Each lane's data is captured on its forwarded clock. The data-to-clock spread at the capture
 registers, the second of the hand-off reports, is from ``make lane_spread`` on the same layout
@@ -145,14 +163,26 @@ and parasitics:
 ====  ============  ============  =======
 lane  SS (ps)       FF (ps)       limit
 ====  ============  ============  =======
-0     11.6          5.4           50 ps
-1     12.2          5.7           50 ps
-2     12.0          5.1           50 ps
-3     20.6          10.1          50 ps
+0     13.0          5.2           50 ps
+1     11.9          5.2           50 ps
+2     12.6          4.5           50 ps
+3     14.8          5.9           50 ps
 ====  ============  ============  =======
 
 For data that changes at the pins together with the forwarded edge, the data reaches the capture
-registers 34.0 to 60.8 ps ahead of their clock at SS.
+registers 52.4 to 70.1 ps ahead of their clock at SS.
+
+Release 1.1 gates the clock of every register group that loads in fewer than half of the cycles of
+a block, and the clock pin of every SRAM, with 185 clock gates in all. The gates changed nothing at
+the ports: the port list, the modes, the budgets and the clocks that the channel supplies are those
+of release 1.0, and every enable is formed inside the block from registers of the gate's own clock.
+A group with a synchronous reset has that reset in its gate's enable, so a reset acts as before
+while its clock runs. In mode shift ``scan_en`` at 1 opens every gate through its test enable, so
+every scan flop sees every shift edge. An SRAM clock pin sees an edge only in a cycle that reads or
+writes the macro, in the sustained workload one cycle in four for a 256x128 and one in eight for a
+32x46. A power analysis of the chip should therefore take the block's activity from simulation,
+because clocking every macro at the full rate would count about 33 mW of SRAM Liberty power in
+place of 6.0 mW.
 
 Port budgets
 ------------
@@ -242,7 +272,7 @@ resets section of :doc:`interface`.
 Scan
 ----
 
-The block has full scan with 16 chains and 10,684 scan flops. A chain never leaves its clock
+The block has full scan with 16 chains and 10,687 scan flops. A chain never leaves its clock
 domain, so there are no lockup latches. The chain list is written by the flow at placement
 (``scan_chains.txt`` in the placement stage's folder).
 
@@ -253,7 +283,7 @@ chains      clock             length        contents
             ``fwd_clk3``                    lanes 0 to 3
 4           ``apb_clk``       746           APB side of the register file
 5 to 15     ``core_clk``      690 or 691    every ``core_clk`` register, the lanes' read
-                                            sides included (7,594 flops)
+                                            sides included (7,597 flops)
 ==========  ================  ============  ==================================================
 
 Chain b runs from ``scan_in[b]`` to ``scan_out[b]``. Every stage takes its scan input from the
@@ -263,7 +293,7 @@ which selects the scan inputs and opens every clock gate through its test enable
 then run at 100 MHz (10 ns), and the longest chain takes 746 shift cycles. ``scan_en`` is static
 and is not timed as a signal. A capture with ``scan_en`` at 0 is covered by the timing of mode
 func, which is the only other mode the block is timed in. The project's shift simulation of the
-run 11 netlist passed through all 16 chains with every bit matched.
+run 15 netlist passed through all 16 chains with every bit matched.
 
 Power grid and bumps
 --------------------
@@ -278,8 +308,9 @@ M1, M2     east to west        0.018         0.54          rails on the cell row
 M5         north to south      0.12          5.4
 M6         east to west        0.288         5.4
 M7         north to south      0.544         10.8
-M8         east to west        2.0           8.333         26 straps of each net, VSS and VDD of a
-                                                           pair 3.2 um apart centre to centre
+M8         east to west        2.0           8.333         25 ``VDD`` and 26 ``VSS`` straps, VSS and
+                                                           VDD of a pair 3.2 um apart centre to
+                                                           centre
 M9         north to south      2.0           8.333         19 ``VDD`` and 20 ``VSS`` straps over the
                                                            whole height
 =========  ==================  ============  ============  =======================================
@@ -288,9 +319,10 @@ The 256x128 macros get M5 straps of 0.12 um on a 2.7 um pitch across their M4 su
 32x46 store has a stack of its own over it: M5 straps of 0.408 um, and M6 and M7 straps of
 0.544 um, all on a 2.7 um pitch, joined to M8. The ``VDD`` straps on M9 are centred at x = 10.360
 + 8.333 k um (k = 0 to 18) and the ``VSS`` straps at x = 7.160 + 8.333 k um (k = 0 to 19), from
-y = 2.151 to 219.789 um. The M8 straps of ``VDD`` are centred at y = 10.360 to 218.685 um and
-those of ``VSS`` at y = 7.160 to 215.485 um. Every M8 and M9 strap is a supply pin of the
-abstract.
+y = 2.151 to 216.549 um. The M8 straps of ``VDD`` are centred at y = 10.360 + 8.333 k um
+(k = 0 to 24) and those of ``VSS`` at y = 7.160 + 8.333 k um (k = 0 to 25). The smaller outline
+of release 1.1 lost the top ``VDD`` strap on M8 and shortened the M9 straps by 3.24 um. Every M8
+and M9 strap is a supply pin of the abstract.
 
 The channel must feed the block from bumps on the M9 straps, on a 50 um pitch for each rail, with
 the two rails offset by half a pitch. The static drop was judged with the bumps at these
@@ -304,31 +336,33 @@ VDD     10.36, 60.36, 110.36, 160.36        30, 80, 130, 180
 VSS     32.16, 82.16, 132.16                55, 105, 155, 205
 ======  ==================================  ========================
 
-The static drop at SS is 8.1 mV (1.29%) on ``VDD`` and 8.4 mV (1.33%) on ``VSS`` (run 10, and
-run 11 on the same layout), against the specification's limit of 2% on each rail. It is counted
-from the bumps at the power of the sign-off run, 77.2 mW at SS from the workload:
+The static drop at SS is 6.1 mV (0.97%) on ``VDD`` and 7.5 mV (1.19%) on ``VSS``, against the
+specification's limit of 2% on each rail. It is counted from the bumps at the power of the
+sign-off run, 44.6 mW at SS from the workload:
 
 =========================================  ==================================================
 part                                       power at SS
 =========================================  ==================================================
-standard cells                             15.0 mW
-eight 256x128, by the kit's Liberty        3.00 mW each (2.86 mW internal, 0.13 mW leakage),
-                                           24.0 mW in all
-three 32x46, by the kit's Liberty          2.99 mW each, 9.0 mW in all
+standard cells                             9.35 mW
+eight 256x128, by the kit's Liberty        0.61 mW each (0.48 mW internal, 0.13 mW leakage),
+                                           4.89 mW in all
+three 32x46, by the kit's Liberty          0.37 mW each (0.24 mW internal, 0.13 mW leakage),
+                                           1.12 mW in all
 stated macro power, added                  3.5 mW per 256x128 and 0.4 mW per 32x46, 29.2 mW
                                            in all
-total                                      77.2 mW, of which 62.1 mW in the SRAMs
+total                                      44.6 mW, of which 35.2 mW in the SRAMs
 =========================================  ==================================================
 
 The sign-off adds the stated power of each macro to the power that the kit's SRAM Liberty gives
-it, so each 256x128 is counted at 6.50 mW and each 32x46 at 3.39 mW. The Liberty figures are
-from the sign-off run's power report of every instance. The drop is judged with both parts, so it
+it, so each 256x128 is counted at 4.11 mW and each 32x46 at 0.77 mW. The Liberty figures are
+from the sign-off run's power report of every instance, and they fell from 32.9 mW in release 1.0
+because each macro is now clocked only on its accesses. The drop is judged with both parts, so it
 is higher than with the stated figures alone. Both parts rest on a typical-only model, so the
-drop is an estimate. The worst points are a cell in the top row at (66.8, 217.9) on ``VDD`` and
-a cell in the south-east corner at (167.6, 3.2) on ``VSS``, both far from a bump.
+drop is an estimate. The worst points are clock tree buffers, at (65.2, 196.3) on ``VDD`` and at
+(109.7, 26.5) on ``VSS``.
 
-In a hierarchy the IR-drop limit is shared between the levels, because their drops add. The 1.29%
-and 1.33% are the block's own drop from its bumps, so the chip must add the drop in the package,
+In a hierarchy the IR-drop limit is shared between the levels, because their drops add. The 0.97%
+and 1.19% are the block's own drop from its bumps, so the chip must add the drop in the package,
 the bumps and whatever feeds them, and keep the sum within the chip's limit.
 
 Keep-outs
@@ -340,9 +374,9 @@ abstract has no blockage there. The channel routes nothing on M1 to M7 over the 
 connect its own grid to the block's M8 and M9 straps. Between the strap pairs the abstract leaves
 3.13 um of M8 and M9 open in every 8.333 um. The block's own checks saw nothing there but its
 grid, so any channel wire in those gaps is left to the chip's DRC and extraction. Rows stop
-2.16 um inside the west, east and north edges and 2.43 um inside the south edge, and that margin
-holds only the wires to the pins, so no keep-out is needed outside the outline. The east output
-pins face the synthesis stage directly, and its input registers should sit close to them.
+2.16 um inside every edge, and that margin holds only the wires to the pins, so no keep-out is
+needed outside the outline. The east output pins face the synthesis stage directly, and its input
+registers should sit close to them.
 
 SRAM views and estimates
 ------------------------
@@ -361,7 +395,9 @@ Hand-off views
 ``make gds``, and then runs ``make handoff-check`` on them. The folder's ``manifest.txt`` gives
 the sha256 of every file, the commit that wrote them (and whether the tree held uncommitted
 changes), the layout they came from, the clock insertion of each view and the result of every
-check below. The whole target takes about two minutes on the current layout.
+check below. The whole target took about three minutes in run 15, on a shared machine. The
+manifest of run 15 names commit 3f92d32, and the eight changed files that it lists are the run's
+own untracked logs and timings.
 
 =======================  ====================================================================
 file                     contents
@@ -384,9 +420,9 @@ file                     contents
 
 The parasitics are our own extraction with the kit's extraction rules. ASAP7 has one set of rules
 for every corner, so the two SPEF files are the same and the corners differ only in their cell
-libraries. Scan stitching leaves the old tie nets of the scan outputs behind under the ports'
-names. They are renamed ``unused_scan_out_*`` before the netlist and the SPEF are written, so that
-no net of either file shares a port's name.
+libraries. Scan stitching can leave the old tie net of a scan output behind under the port's
+name. Such a net is renamed ``unused_scan_out_*`` before the netlist and the SPEF are written, so
+that no net of either file shares a port's name. The run 15 layout had none.
 
 The abstract gives every M8 and M9 strap of the grid as a shape of ``VDD`` or ``VSS``, so the
 channel can meet the grid from its bumps on M9 and from its own straps on M8. Nothing but the grid
@@ -401,11 +437,11 @@ Each Liberty view is written in a session that holds one corner only, from the m
 with the ``set_driving_cell`` lines taken out. The mode shift view comes from the shift
 constraints, with ``scan_en`` at 1 and every clock at 10 ns.
 
-The latency is taken from the testbench's ``bench_latency_cycles`` in the last sign-off run's
-report, and the testbench is run for it when that report has none. This figure counts from the
-lane pins, so it over-states the latency against the limit's reference at the FIFO read. A
-latency report of its own can take its place: ``make handoff HANDOFF_LATENCY_REPORT=FILE`` copies
-that file in as ``latency.txt``.
+The latency report comes from the RTL workload run with probes on the FIFO read sides
+(``tests/unit/latency``), which gives both references for every band and block. In run 15 it gave
+at most 262 cycles from the lane pins and 256 from the FIFO read side, which is the limit's
+reference, against 288. Another report can take its place:
+``make handoff HANDOFF_LATENCY_REPORT=FILE`` copies that file in as ``latency.txt``.
 
 View checks
 ~~~~~~~~~~~
@@ -455,30 +491,31 @@ The flat block is timed by the layout tool on the final database with its extrac
 the same session that writes the view, and with the same plain port delays as the view. The
 tolerance is lopsided because one arc of a view stands for the paths to many registers and takes
 the worst of them, so a view can be a little pessimistic, while an optimistic view would hide a
-miss at the top. The 3 ps allow for rounding in the view's tables. On the current layout the
-views were at most 0.01 ps optimistic and at most 6.4 ps pessimistic (hold of ``apb_psel`` at SS)
-in both modes, on 388 ports. The FF view read for SS is up to 561 ps optimistic.
+miss at the top. The 3 ps allow for rounding in the view's tables. On the run 15 layout the
+views were at most 0.01 ps optimistic and at most 5.6 ps pessimistic (hold of ``apb_psel`` at SS)
+in both modes, on 388 ports. The FF view read for SS is up to 520 ps optimistic.
 
 Three ports are left out of that comparison. ``scan_en`` is held by case analysis in both modes.
 The reset pins are bounded with ``set_max_delay -ignore_clock_latency``, which a view can only
 give as a setup arc that counts the clock tree inside the block, so their arcs are optimistic by
-that insertion (99 ps on ``apb_rst_n`` and 210 ps on ``core_rst_n`` at SS). The channel must keep
-its own bound of one core cycle from its reset source to these pins.
+that insertion (98 ps on ``apb_rst_n`` and 215 ps on ``core_rst_n`` at SS, the early arrival at
+each reset synchronizer's first stage). The channel must keep its own bound of one core cycle
+from its reset source to these pins.
 
 OpenSTA times some of the kit's cells with several conditional arcs (``AO32x1``, for one) up to
-14 ps slower than the layout tool does. Timed flat in OpenSTA from ``pnt.v`` and ``pnt_SS.spef``,
-the APB inputs therefore show up to 8 ps more setup slack and 21 ps more hold slack than the
-func SS view gives them, which is on the safe side for the channel. Every other port is within
-0.2 ps of the view.
+14 ps slower than the layout tool does. Timed flat in OpenSTA from ``pnt.v`` and ``pnt_SS.spef``
+of run 15, the APB inputs therefore show up to 12 ps more setup slack and 6 ps more hold slack
+than the func SS view gives them, which is on the safe side for the channel. Every other port is
+within 0.5 ps of the view.
 
 Checks left to the chip
 -----------------------
 
-The block was signed off on its own (run 11), from its pins inward. These checks rest with the
+The block was signed off on its own (run 15), from its pins inward. These checks rest with the
 chip:
 
 * Static IR drop with the chip's own bumps and package. The block's figure holds only for bumps
-  at the positions above, and its 1.29% and 1.33% add to the chip's own drop, which must fit in
+  at the positions above, and its 0.97% and 1.19% add to the chip's own drop, which must fit in
   what is left of the chip's limit. Only static drop was judged, and current density was not
   judged because the kit gives no limits.
 * The reset pins. The channel must bound ``core_rst_n`` and ``apb_rst_n`` to one core cycle from
@@ -493,14 +530,14 @@ chip:
   launch and the skew between each lane's data and forwarded clock wires in the channel must fit
   in that window. The four channelizers must also start their blocks within 6 cycles of each
   other at the pins.
-* The ``core_clk`` insertion seen from the chip. The block's 265.6 ps at SS is counted from its
+* The ``core_clk`` insertion seen from the chip. The block's 280.6 ps at SS is counted from its
   corner pin, and the spine's delay to that pin adds to it when the four channels are matched.
 * Drivers and loads. The block was timed with a ``BUFx2_ASAP7_75t_R`` on every input and with
   4 fF (10 fF on the APB outputs) on every output, and the chip must time the real ones with the
   views.
-* DRC over the whole block in the chip's run. The block's deck ran on 83 of the die's 414
-  windows in run 11, so most of the block has not been checked.
-* Antennas. The sign-off's antenna check had nothing to judge in run 11, so there is no antenna
+* DRC over the whole block in the chip's run. The block's deck ran on 75 of the die's 374
+  windows in run 15, so most of the block has not been checked.
+* Antennas. The sign-off's antenna check had nothing to judge in run 15, so there is no antenna
   result for the block, and the chip's antenna check must cover the block and the wires to its
   pins.
 * LVS and the merged GDS. The GDS holds the SRAMs as empty instances, so the chip must merge the
@@ -520,6 +557,6 @@ The views need a routed final layout and the tools listed in ``tools/README.rst`
    make signoff     # every stage to GDS, the sign-off command and the project's own checks
 
 ``make handoff HANDOFF_FROM=DIR`` writes the views from another routed final stage. The latency
-is taken from the last sign-off run's report, and the testbench is run for it when that report has
-none. The clock figures above come from ``make clock_report`` and the lane spread from
-``make lane_spread``, both of which read the parasitics of the last sign-off run.
+report comes from the RTL workload run, whatever the layout. The clock figures above come from
+``make clock_report`` and the lane spread from ``make lane_spread``, both of which read the
+parasitics of the last sign-off run.
