@@ -305,13 +305,14 @@ A first version tapped the trunk once for each of 15 regions and built only the 
 the taps. The tree builder then built each tap's tree on its own, and the registers behind a clock
 gate came out about 100 ps later than the others, a skew of 174 ps (runs/02 and runs/05).
 
-Each forwarded clock drives one buffer at its pin. The 16 FIFO word gates of the lane hang
-directly on that buffer's net, and each gate (ICGx5, SLVT) drives its 33 registers without a tree
-below it. The tree builder makes a small tree on the same net for the lane's free registers (the
+Each forwarded clock drives one buffer at its pin. The 16 FIFO word gates of the lane hang on two
+gate drivers (BUFx16f) on that buffer's net, one for each half of the lane, and each gate
+(ICGx8DC, SLVT) drives its 33 registers without a tree below it. Sixteen gates straight on the pin
+buffer's net made its edge too slow, since a strong gate's clock input is 5.9 fF. The tree builder makes a small tree on the same net for the lane's free registers (the
 capture column, write pointer, dropping flag and read-pointer synchronizer), and the layout then
 delays that tree's root by whole buffers until the free registers meet the words, so that steps
 from the capture column into the words, in data or along the scan chain, need no hold buffers. We
-plan about 60 ps to the gates' clock pins and 45 ps through a gate, 105 ps of insertion against
+plan about 65 ps to the gates' clock pins and 35 ps through a gate, 105 ps of insertion against
 120. With the gates left on the tree, the builder put a buffer level above each gate and three
 below it, and the words came 150 ps after the pin. The capture registers stand opposite their pins with wires of equal length, so the spread of
 data-minus-clock arrival stays near 25 ps against the 50 ps limit.
