@@ -16,7 +16,7 @@ Layout                           Forwarded  core_clk   Hold buffers Macro aims  
 1 gates on the tree (ICGx1),     151.0 ps   283.2,     1,297, about -20 to +62   forwarded limit
   macro gate ICGx3 + own buffer             51.6 ps    1,330                     missed
 2 word gates on the pin buffer's 115.7 ps   275.3,     798, about   -4 to +43    thin; lane hold
-  net (ICGx4), macro gate as              46.0 ps    900                       buffers
+  net (ICGx4), macro gate as                46.0 ps    900                       buffers
   its buffer (ICGx8DC)
 3 as 2 with ICGx8DC word gates   122.3 ps   280.6,     1,317, about -12 to +12   gate inputs at
                                             53.6 ps    1,670                     86 ps (5.9 fF each)

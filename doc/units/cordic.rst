@@ -13,24 +13,24 @@ agree on every bit.
 Ports
 -----
 
-=================  =========  ===============================================
-port               direction  meaning
-=================  =========  ===============================================
-``clk``            in         core_clk
-``rst``            in         synchronous reset, active high
-``scan_en``        in         test enable of the clock gates
-``start``          in         begin a pass, one-cycle pulse
-``mode``           in         0 vectoring, 1 rotation, sampled with ``start``
-``vec_re[25:0]``   in         real part of the correlation, signed
-``vec_im[25:0]``   in         imaginary part of the correlation, signed
-``rot_angle[15:0]`` in        angle to rotate by, fraction of a turn
-``done``           out        one-cycle pulse, 20 cycles after ``start``
-``angle[15:0]``    out        vectoring angle, fraction of a turn
-``mag[19:0]``      out        vectoring magnitude, unsigned, includes the gain
-``shift[4:0]``     out        normalization shift of the vectoring input
-``cos_out``        out        cosine, signed ``COEF_WIDTH`` bits
-``sin_out``        out        sine, signed ``COEF_WIDTH`` bits
-=================  =========  ===============================================
+===================  =========  ===============================================
+port                 direction  meaning
+===================  =========  ===============================================
+``clk``              in         core_clk
+``rst``              in         synchronous reset, active high
+``scan_en``          in         test enable of the clock gates
+``start``            in         begin a pass, one-cycle pulse
+``mode``             in         0 vectoring, 1 rotation, sampled with ``start``
+``vec_re[25:0]``     in         real part of the correlation, signed
+``vec_im[25:0]``     in         imaginary part of the correlation, signed
+``rot_angle[15:0]``  in         angle to rotate by, fraction of a turn
+``done``             out        one-cycle pulse, 20 cycles after ``start``
+``angle[15:0]``      out        vectoring angle, fraction of a turn
+``mag[19:0]``        out        vectoring magnitude, unsigned, includes the gain
+``shift[4:0]``       out        normalization shift of the vectoring input
+``cos_out``          out        cosine, signed ``COEF_WIDTH`` bits
+``sin_out``          out        sine, signed ``COEF_WIDTH`` bits
+===================  =========  ===============================================
 
 Timing
 ------

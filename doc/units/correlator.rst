@@ -21,26 +21,26 @@ feed bins one at a time.
 Ports
 -----
 
-=================  =========  =================================================
-port               direction  meaning
-=================  =========  =================================================
-``clk``            in         core_clk
-``rst``            in         synchronous reset, active high
-``scan_en``        in         test enable of the clock gates
-``in_valid``       in         one bin of every band in this cycle
-``in_index[8:0]``  in         bin number, 0 to 511
-``in_block[5:0]``  in         block tag
-``in_abort``       in         the block in progress is abandoned
-``lower_bin``      in         bin of band k, {I[15:0], Q[15:0]}
-``upper_bin``      in         bin of band k+1, {I[15:0], Q[15:0]}
-``cfg_shift[2:0]`` in         rounding shift, 0 to 7
-``xc_done``        out        one-cycle pulse, new results
-``xc_re[25:0]``    out        Σ (aI·bI + aQ·bQ), signed
-``xc_im[25:0]``    out        Σ (aI·bQ - aQ·bI), signed
-``xc_pa[24:0]``    out        Σ (aI² + aQ²), unsigned
-``xc_pb[24:0]``    out        Σ (bI² + bQ²), unsigned
-``xc_count[5:0]``  out        bins in the sums, 0 to 32
-=================  =========  =================================================
+===================  =========  =================================================
+port                 direction  meaning
+===================  =========  =================================================
+``clk``              in         core_clk
+``rst``              in         synchronous reset, active high
+``scan_en``          in         test enable of the clock gates
+``in_valid``         in         one bin of every band in this cycle
+``in_index[8:0]``    in         bin number, 0 to 511
+``in_block[5:0]``    in         block tag
+``in_abort``         in         the block in progress is abandoned
+``lower_bin``        in         bin of band k, {I[15:0], Q[15:0]}
+``upper_bin``        in         bin of band k+1, {I[15:0], Q[15:0]}
+``cfg_shift[2:0]``   in         rounding shift, 0 to 7
+``xc_done``          out        one-cycle pulse, new results
+``xc_re[25:0]``      out        Σ (aI·bI + aQ·bQ), signed
+``xc_im[25:0]``      out        Σ (aI·bQ - aQ·bI), signed
+``xc_pa[24:0]``      out        Σ (aI² + aQ²), unsigned
+``xc_pb[24:0]``      out        Σ (bI² + bQ²), unsigned
+``xc_count[5:0]``    out        bins in the sums, 0 to 32
+===================  =========  =================================================
 
 Arithmetic
 ----------

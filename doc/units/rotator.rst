@@ -19,7 +19,7 @@ The coefficient pair (c, s) is the cosine and sine of the band phase, signed
 that is, the bin times (c - js) rounded half up, kept as 17-bit signed I and
 Q. The sums are formed at full width and only the 17 bits are kept. No
 saturation is needed, because a coefficient pair of magnitude under
-sqrt(2) keeps |oI| and |oQ| under 2^16 for any input. The CORDIC's
+sqrt(2) keeps \|oI\| and \|oQ\| under 2^16 for any input. The CORDIC's
 coefficients are within a few LSBs of the unit circle.
 
 A band whose rotation is disabled (``cfg_enable`` = 0) uses the pair

@@ -37,7 +37,8 @@ port                           dir    meaning
 ``cordic_angle[15:0]``         out    θb[23:8] of the band being rotated
 ``cordic_done`` and results    in     from ``pnt_cordic``
 ``cfg_n0``, ``cfg_floor``,     in     settings, switched by the register file at time 0
-``cfg_q_phase``, ``cfg_q_step``
+``cfg_q_phase``,
+``cfg_q_step``
 ``coef_load[3:1]``             out    pulse in the cycle of the rotation's ``done``
 ``rd_start``                   out    pulse, start of the output of one block
 ``rd_slot[1:0]``               out    ``rd_block[1:0]``
@@ -60,21 +61,21 @@ cycles after time 0 and always completes, whatever happens to the lock. A
 block end that comes while a schedule is still running is ignored. The
 aligner cannot produce one, because blocks are 512 cycles apart.
 
-=========  ============================================================
-cycle      event
-=========  ============================================================
-0          ``evt_t0``; block tag taken; restart of all filters if ``in_first``
-8, 28, 48  ``cordic_start``, vectoring of crossovers 0, 1, 2
-28, 48, 68 vectoring results and skip flag of crossover 0, 1, 2 captured
-28..75     update of crossover 0, ending with θ1
-76..123    update of crossover 1, ending with θ2
-124..171   update of crossover 2, ending with θ3
-76, 124,   ``cordic_start``, rotation of bands 1, 2, 3 by θb[23:8]
+===========  ============================================================
+cycle        event
+===========  ============================================================
+0            ``evt_t0``; block tag taken; restart of all filters if ``in_first``
+8, 28, 48    ``cordic_start``, vectoring of crossovers 0, 1, 2
+28, 48, 68   vectoring results and skip flag of crossover 0, 1, 2 captured
+28..75       update of crossover 0, ending with θ1
+76..123      update of crossover 1, ending with θ2
+124..171     update of crossover 2, ending with θ3
+76, 124,     ``cordic_start``, rotation of bands 1, 2, 3 by θb[23:8]
 172
-96, 144,   ``coef_load[1]``, ``[2]``, ``[3]`` with the ``done`` of that rotation
+96, 144,     ``coef_load[1]``, ``[2]``, ``[3]`` with the ``done`` of that rotation
 192
-246        ``rd_start`` for the block before, if it is due
-=========  ============================================================
+246          ``rd_start`` for the block before, if it is due
+===========  ============================================================
 
 ``rd_start`` comes at LATENCY - ALIGN_LATENCY - (BUFFER_LATENCY +
 ROTATOR_LATENCY + OUTPUT_LATENCY) = 255 - 9 = 246, so the first bin of the
@@ -106,17 +107,17 @@ Filter state and formats
 All phases are fractions of a turn. Variances are in units of 2\ :sup:`-36`
 turn², so 2\ :sup:`32` - 1 stands for 0.0625 turn² (0.25 turn rms).
 
-==============  ===============  ===========================================
-name            format           meaning
-==============  ===============  ===========================================
-p               unsigned 24 bits phase at block n, LSB 2\ :sup:`-24` turn
-w               signed 24 bits   phase step per block, same LSB, wraps
-pl              unsigned 24 bits phase at block n-1 (lag phase)
-P00             unsigned 32 bits variance of p
-P01             signed 32 bits   covariance of p and w
-P11             unsigned 32 bits variance of w
-K0, K1, K2      signed 25 bits   gains, 1.0 = 2\ :sup:`23`
-==============  ===============  ===========================================
+==============  ================  ===========================================
+name            format            meaning
+==============  ================  ===========================================
+p               unsigned 24 bits  phase at block n, LSB 2\ :sup:`-24` turn
+w               signed 24 bits    phase step per block, same LSB, wraps
+pl              unsigned 24 bits  phase at block n-1 (lag phase)
+P00             unsigned 32 bits  variance of p
+P01             signed 32 bits    covariance of p and w
+P11             unsigned 32 bits  variance of w
+K0, K1, K2      signed 25 bits    gains, 1.0 = 2\ :sup:`23`
+==============  ================  ===========================================
 
 The covariance terms of pl are not kept, because the prediction overwrites
 them from P00 and P01 before each update. At a restart every filter is set to
@@ -134,20 +135,20 @@ hardware never divides by it.
 =========  ===========  ==========================================================  =================
 register   reset value  meaning and unit                                            reset in units
 =========  ===========  ==========================================================  =================
-NOISE_N0   0x0002AB6D   N0 · K · 2\ :sup:`18`, where N0 is in turn² times |C|        16 LSB² per bin
-MAG_FLOOR  0x00000400   |C| · K at and under which a measurement is skipped          \|C\| = 622
+NOISE_N0   0x0002AB6D   N0 · K · 2\ :sup:`18`, where N0 is in turn² times \|C\|      16 LSB² per bin
+MAG_FLOOR  0x00000400   \|C\| · K at and under which a measurement is skipped        \|C\| = 622
 Q_PHASE    0x00096FEB   phase walk variance per block, 2\ :sup:`-36` turn²           0.003 turn rms
 Q_STEP     0x00000100   step walk variance per block, 2\ :sup:`-36` turn²            6.1e-5 turn rms
 =========  ===========  ==========================================================  =================
 
-|C| is in units of the correlator's sum of conj(a)·b over 10-bit bins. For
+\|C\| is in units of the correlator's sum of conj(a)·b over 10-bit bins. For
 crossover bins of equal amplitude A with complex noise of power σ² per bin,
-the angle of the correlation has a variance of about σ² / |C| rad², so
+the angle of the correlation has a variance of about σ² / \|C\| rad², so
 N0 = σ² / (4π²) turn² and NOISE_N0 = σ² · K · 2\ :sup:`18` / (4π²). The reset
 value is that of σ² = 16 LSB², 4 LSB rms of noise on each bin.
 
 Worked example. A crossover tone of amplitude 128 at phase 0 in both bands
-gives |C| = 32 · 128² = 524288. Vectoring returns angle 0, mag = 215845 and
+gives \|C\| = 32 · 128² = 524288. Vectoring returns angle 0, mag = 215845 and
 shift 5. The skip test sees (215845 · 2\ :sup:`7`) >> 5 = 863380, far above
 MAG_FLOOR. With the reset NOISE_N0, R = 53121, or 7.7e-7 turn² (0.00088 turn
 rms). With the reset Q_PHASE and Q_STEP the filter settles at a predicted
@@ -163,7 +164,7 @@ formed exactly before they are clamped.
 
 Skip rule, evaluated when the vectoring results are captured::
 
-  M    = (mag << 7) >> shift                     (|C| · K)
+  M    = (mag << 7) >> shift                     (\|C\| · K)
   skip = count == 0  or  mag < 2^17  or  M <= max(MAG_FLOOR, 1)
 
 A nonzero correlation is normalized to at least 2\ :sup:`17` before the
@@ -185,7 +186,7 @@ Reading the innovation y as a signed number takes it modulo one turn, which
 unwraps the phase: a measurement at 0.49 turn after a prediction of -0.49 turn
 is an innovation of -0.02 turn.
 
-Measurement variance R = N0 / |C|. With ln the leading zeros of NOISE_N0 in
+Measurement variance R = N0 / \|C\|. With ln the leading zeros of NOISE_N0 in
 32 bits and n the normalized NOISE_N0 << ln::
 
   q = (n << 9) / mag                             (fits 24 bits since mag >= 2^17)
