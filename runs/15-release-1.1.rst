@@ -165,5 +165,49 @@ Release 1.0 stays buildable from its commit: ``make gds`` in a fresh clone of be
 empty build folder and the same tools, took 2 min 34 s and wrote a final DEF byte for byte equal to
 the one of run 12.
 
-Not run: DRC over other window draws (the default draw of 75 windows of 374 ran, with no marker),
-and the whole-chip checks listed in ``doc/integration.rst``.
+DRC over the die
+----------------
+
+The deck runs on 75 of the die's 374 windows of 10 um in each run. Beside the release we ran
+``signoff run signoff/pnt.toml --only drc --seed N -j 4``, each with its own ``--out``, for seeds 1
+to 12 on the release layout. Every run passed with no marker. ``scripts/drc_windows.py`` counts
+the distinct windows over them and the plain run's default draw::
+
+  build/signoff/pnt: 75 windows, 75 not seen before, 0 markers, 75 of 374 covered so far
+  build/signoff/drc-seed1: 75 windows, 47 not seen before, 0 markers, 122 of 374 covered so far
+  ...
+  build/signoff/drc-seed12: 75 windows, 7 not seen before, 0 markers, 232 of 374 covered so far
+  drc_windows: 232 of 374 windows (62.0%) checked at least once, need 80%
+
+The script fails below four fifths, so the DRC coverage of release 1.1 is 62%, against 81% for
+release 1.0 after 48 draws; each draw took about 12 minutes here, and the streams were stopped
+after 12 draws to land the release. The map has north at the top, ``#`` for a window checked at
+least once::
+
+  ##....#...#..##..
+  ##.#.#....#.##..#
+  ###..##...#..#..#
+  ###..##...#....##
+  .###..#...##.#...
+  .###..#...##..#..
+  ####.##...##..###
+  ####..##.###.####
+  ####..###########
+  ################.
+  .################
+  .################
+  #################
+  #################
+  ######....#..####
+  ####.##...#..#...
+  #.#####...##.....
+  ###......##..####
+  ##...##...#.####.
+  ##...##...#..###.
+  ####.###..##.#...
+  #.....#.....#...#
+
+As in release 1.0, the windows never drawn lie mostly over the SRAM columns and in the empty
+south-west corner, which the draw favours least.
+
+Not run: the whole-chip checks listed in ``doc/integration.rst``.
