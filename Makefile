@@ -162,6 +162,9 @@ include scripts/checks.mk
 
 # equivalence of the placed, scan-stitched netlist and the RTL
 include tools/equiv.mk
+
+# release 1.2, the functional ECO on the release 1.1 database
+include eco/eco.mk
 .PHONY: equiv
 equiv: $(BUILD_DIR)/place/pnt.odb
 	$(EQUIV_RUN)

@@ -1,0 +1,73 @@
+# Release 1.2: the lock-lost interrupt as a functional ECO on the release 1.1 database.
+# The RTL and bench changes are patches applied to copies under ECO_DIR, the patched RTL is
+# synthesized as the release RTL is, and the ECO stage takes the release's final database to its
+# own final database and GDS.
+
+ECO_DIR ?= build/pnt_eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+TB_FILES := $(shell find tb -type f -not -name pending | sort)
+
+.PHONY: eco_sources eco_synth eco_layout eco_gds
+
+$(ECO_SRC)/inputs.sha: $(ECO_PATCHES) eco/tests.txt eco/design.py design.json $(RTL_LIST) $(RTL_FILES) $(TB_FILES) FORCE
+	$(call write_stamp,)
+
+$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  if [ -s $$patch ]; then patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; fi; \
+	done
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(RTL_LIST) > $(ECO_SRC)/files.f
+	python3 eco/design.py --design design.json --source $(ECO_SRC) --tests eco/tests.txt --out $@
+
+eco_sources: $(ECO_SRC)/design.json
+
+eco_synth: eco_sources
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_LIST=$(ECO_SRC)/files.f NUM_THREADS=$(NUM_THREADS) \
+	  $(ECO_DIR)/synth/pnt.v
+
+# The rest only in the top make: eco_synth runs make again with BUILD_DIR=$(ECO_DIR).
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+# changed cones: the start netlist against the new one, with the cells that the start layout holds
+ECO_START := $(BUILD_DIR)/final
+ECO_CONES := $(ECO_DIR)/cones/cones.tcl
+
+$(ECO_DIR)/cones/layout_cells.txt: $(ECO_START)/pnt.def
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" { print $$2 }' $< \
+	  | sed 's/\\//g' > $@
+
+$(ECO_CONES): $(BUILD_DIR)/synth/pnt.v $(ECO_DIR)/synth/pnt.v $(ECO_DIR)/cones/layout_cells.txt flow/eco_cones.py
+	python3 flow/eco_cones.py --start $(BUILD_DIR)/synth/pnt.v --new $(ECO_DIR)/synth/pnt.v \
+	  --lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES)) --lib $(filter-out %fakeram_256x128.lib %fakeram_32x46.lib,$(LIB_FILES)) \
+	  --layout_cells $(ECO_DIR)/cones/layout_cells.txt --out $@ > $(@D)/cones.log || { cat $(@D)/cones.log; exit 1; }
+	@cat $(@D)/cones.log
+
+$(ECO_DIR)/synth/pnt.v: eco_synth
+
+# the ECO stage on the release's final database
+ECO_ENV = BUILD_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/pnt.odb ECO_CONES=$(ECO_CONES) \
+  ECO_START_CHAINS=$(BUILD_DIR)/place/scan_chains.txt
+
+$(ECO_DIR)/final/inputs.sha: $(ECO_START)/pnt.odb $(ECO_CONES) $(BUILD_DIR)/place/scan_chains.txt flow/settings.tcl \
+  flow/corners.tcl flow/scan.tcl $(LAYOUT_HOOKS) flow/eco_change.tcl flow/eco_spares.tcl $(FUNC_SDC) FORCE
+	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
+
+$(ECO_DIR)/final/pnt.def: $(ECO_DIR)/final/inputs.sha
+	$(ECO_ENV) $(LAYOUT_RUN) $(PNR_LOG) $(@D)/eco_change.log flow/eco_change.tcl > /dev/null \
+	  || { tail -20 $(@D)/eco_change.log; exit 1; }
+	@grep '^\(eco_change\|spares\):' $(@D)/eco_change.log
+
+$(ECO_DIR)/final/pnt.odb: $(ECO_DIR)/final/pnt.def
+
+$(ECO_DIR)/final/pnt.gds: $(ECO_DIR)/final/pnt.def flow/stream.py
+	$(STREAM_RUN) flow/stream.py -rd def=$< -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(LEF_FILES)" -rd layouts="$(CELL_LAYOUTS)" > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	@grep '^stream:' $(@D)/stream.log
+
+eco_layout: gds $(ECO_DIR)/final/pnt.def
+eco_gds: eco_layout $(ECO_DIR)/final/pnt.gds
+
+endif
