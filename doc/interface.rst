@@ -64,8 +64,9 @@ four channelizers must start their blocks within 6 cycles of each other at the p
 
 While locked, the four lanes are read in lockstep, so a gap on one lane stalls all four. A sob
 away from bin 0, a missing sob at bin 0, a FIFO overflow or a lane that stays empty for more than
-12 cycles while another has data is a lane error. It sets the lane's bit in ``ERRORS`` and drops
-lock. A lane in reset drops lock with no error bit. After lock is lost the aligner drains the
+12 cycles while another has data is a lane error. It sets the lane's bit in ``ERRORS`` and, while
+locked, drops lock. A lane in reset drops lock with no lane error bit. From release 1.2 every loss of
+lock while the core is out of reset also sets the lock lost bit of ``ERRORS`` (see Status). After lock is lost the aligner drains the
 lanes and hunts again, and lock is regained at a later sob of all four lanes. The hunt and its
 timing are given in the lanes description (``doc/units/lanes.rst``).
 
@@ -133,7 +134,8 @@ address       name            access   reset         fields
                                                      flush), [8] commit pending
 0x034         ERRORS          RW1C     0x00000000    [3:0] sob misplaced, [7:4] sob missing,
                                                      [11:8] overflow, [15:12] starved, [19:16] lane
-                                                     reset timeout, bit b of each group for lane b
+                                                     reset timeout, bit b of each group for lane b;
+                                                     [20] lock lost (from release 1.2)
 0x038         IRQ_ENABLE      RW       0x00000000    same layout as ERRORS
 0x040 + 16k   XC{k}_PHASE     RO       0x00000000    [23:0] smoothed phase of crossover k
 0x044 + 16k   XC{k}_MEASURE   RO       0x00000000    [15:0] angle of the correlation, [20:16] its
@@ -223,6 +225,23 @@ snapshot ORs them into ``ERRORS``, where a bit stays set until software writes 1
 leaves a bit as it is. A toggle of lock shorter than the time between snapshots may not be seen in
 ``STATUS``, but any lane error that caused it is in ``ERRORS``.
 
+From release 1.2, ``ERRORS`` bit 20, lock lost, is set by every fall of lock while the core is out
+of reset, whatever its cause: a lane error, a lane reset, or a lane whose forwarded clock stopped
+while another lane still has data (which starves it). If all four lanes stop at once, nothing
+starves and lock is kept. The core collects falls of lock between snapshots like the lane errors,
+so none is lost however short the lock was, and each snapshot ORs them into bit 20, within the 16
+``apb_clk`` cycles given above. A toggle of lock too short for ``STATUS`` is therefore always in
+bit 20. The bit is RW1C like the others, and ``IRQ_ENABLE`` bit 20 enables it into ``apb_irq``. A
+lane error that drops lock sets two bits in the same snapshot: the lane's error bit and bit 20.
+
+What software learns from the bit is that the output has a gap. Every block that is output is
+whole (see Corrected output), but the block cut by the loss and the one before it are never
+output, and the smoother starts afresh with the first block after lock is regained. Software that
+pairs output blocks with its own record of the input uses the bit to find that gap. A fall of lock
+that the core reset itself causes sets no bit (see Resets). The ``ID`` register is unchanged, so
+software tells release 1.2 from earlier ones by writing 1 to ``IRQ_ENABLE`` bit 20 and reading it
+back.
+
 Resets
 ------
 
@@ -239,7 +258,10 @@ Each reset acts on its own domain only.
      - The core and every lane are reset. The lane sequencers hold every lane in reset, lock is
        lost, and ``out_valid``, ``out_sob`` and ``out{b}_data`` are 0 while it acts. An output
        block is cut off. The APB port keeps working. The status registers keep their last
-       values, and a pending commit is dropped.
+       values, and a pending commit is dropped. The fall of lock at the reset sets no lock lost
+       bit. ``ERRORS`` keeps every bit already set, and a snapshot already taken is still copied.
+       Lane errors and falls of lock that the core has collected but not yet put into a snapshot
+       are dropped with the reset (see Where requests meet).
      - The core runs on the reset values of the settings until the automatic commit lands with
        the register contents. The lanes leave reset, the aligner hunts, and the first block after
        lock is output as above. ``COMMIT`` reads 1 for a few cycles while the automatic commit
@@ -248,12 +270,15 @@ Each reset acts on its own domain only.
      - ``apb_pready`` is 0 and no transfer is accepted. ``apb_irq`` and ``apb_prdata`` are 0.
        ``LANE_RESET`` returns to 0, so a lane held in reset by software starts its release.
      - Every register reads its reset value and ``ERRORS`` is 0. The status registers read 0
-       until the next snapshot, within 80 ``apb_clk`` cycles. The core keeps running on its
+       until the next snapshot, within 80 ``apb_clk`` cycles. An error or fall of lock that the
+       APB side had not yet copied into ``ERRORS`` when the synchronized APB reset began, or that
+       comes during it, is set with the first snapshot copied after the reset. The core keeps running on its
        committed settings and asks for no commit. A commit that was pending completes with the
        settings of before the reset, and ``COMMIT`` reads 1 until it has.
    * - lane reset (bit b of ``LANE_RESET``)
-     - The lane's FIFO is flushed and its write side reset. Lock is lost at once with no error
-       bit, the block being received is abandoned and output stops at the end of the block being
+     - The lane's FIFO is flushed and its write side reset. Lock is lost a few ``core_clk``
+       cycles after the write with no lane error bit, but with the lock lost bit (bit 20) if the
+       core was locked, the block being received is abandoned and output stops at the end of the block being
        sent. ``STATUS`` shows the lane busy, and the other lanes keep running. A lane whose
        forwarded clock has stopped stays in reset and sets its lane reset timeout bit after 1024
        ``core_clk`` cycles.
@@ -279,7 +304,18 @@ Requests that can meet on one register or resource have these outcomes.
    * - Settings write in the cycle in which a commit starts
      - The write is carried by that commit.
    * - Write of 1 to an ``ERRORS`` bit in the cycle in which a new error of that bit arrives
-     - The bit stays set. A bit set in an earlier cycle is cleared.
+     - The bit stays set. A bit set in an earlier cycle is cleared. Bit 20 and a new fall of lock
+       behave the same way.
+   * - Fall of lock against a status snapshot
+     - The fall is in that snapshot or in the next one, never in neither, as for a lane error.
+   * - Fall of lock against an APB reset
+     - As given under Resets: bit 20 is 0 after the reset, and set again by the first snapshot
+       copied after it if the fall had not been copied before the reset began.
+   * - Fall of lock against a core reset
+     - A fall in a snapshot taken before the synchronized core reset reaches ``ERRORS``. A fall
+       not yet in a snapshot is dropped. Because a snapshot can wait for the previous transfer,
+       a fall up to 16 ``apb_clk`` cycles before the core reset may or may not set bit 20, and
+       one earlier than that always does.
    * - Commit against status
      - Independent handshakes with no shared register, so the order is free. ``STATUS`` bit 8 is
        the pending state at the read's setup phase.
@@ -291,8 +327,8 @@ Requests that can meet on one register or resource have these outcomes.
        commit is partly applied makes the rest apply once the output has stopped.
    * - Lane reset against traffic
      - The lane's bins are dropped from a few ``core_clk`` cycles after the write to ``LANE_RESET``
-       on, no error bit is set on any lane, and output stops at a block boundary. Traffic on the
-       other lanes is dropped until lock is regained.
+       on, no lane error bit is set on any lane (bit 20 is set if the core was locked), and output
+       stops at a block boundary. Traffic on the other lanes is dropped until lock is regained.
    * - Core reset against a pending commit
      - The commit is dropped and the automatic commit follows.
    * - APB reset against a pending commit
