@@ -1,7 +1,20 @@
 diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
 --- a/tb/pnt_tb.sv
 +++ b/tb/pnt_tb.sv
-@@ -337,6 +337,10 @@
+@@ -207,8 +207,11 @@
+     forever @(posedge core_clk);
+   endtask
+ 
++  // A run of several parts moves the limit on at the start of each part.
++  longint watchdog_cycle = WATCHDOG_CYCLES;
++
+   initial begin
+-    wait (core_cycle == WATCHDOG_CYCLES);
++    wait (core_cycle >= watchdog_cycle);
+     fail("watchdog expired");
+     finish_run();
+   end
+@@ -337,6 +340,10 @@
    int pause_bin = -1;
    int pause_cycles = 0;
  
@@ -12,7 +25,7 @@ diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
    function automatic void push_block(int block);
      lane_item_t item;
      lane_item_t idle;
-@@ -354,7 +358,7 @@
+@@ -354,7 +361,7 @@
            end
          end
          item.valid = 1'b1;
@@ -21,7 +34,7 @@ diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
          item.data = case_in[(block * BANDS + band) * BINS + bin];
          item.block = block;
          item.bin = bin;
-@@ -1118,7 +1122,8 @@
+@@ -1118,7 +1125,8 @@
        release_cycle = core_cycle;
        wait_new_lock(release_cycle, 3 * BINS, $sformatf("lock after lane %0d reset", lane));
        reg_expect(ADDR_STATUS, 32'h1, 32'h1, $sformatf("STATUS locked after lane %0d reset", lane));
@@ -31,7 +44,7 @@ diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
      end
  
      // Lane 0 leads by the full six cycles of skew and the others pause for two cycles as its reset
-@@ -1137,7 +1142,8 @@
+@@ -1137,7 +1145,8 @@
      reg_write(ADDR_LANE_RESET, 32'h0);
      release_cycle = core_cycle;
      wait_new_lock(release_cycle, 3 * BINS, "lock after reset of a full lane");
@@ -41,7 +54,7 @@ diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
  
      // Unlocked and with the output stopped, a commit lands at once. The output can run on for a
      // block and a half after lock drops, so the commit waits three blocks.
-@@ -1200,9 +1206,9 @@
+@@ -1200,9 +1209,9 @@
      u_lane1.set_clock(0);
      u_monitor.resync();
      wait_unlocked(BINS, "lock dropped when lane 1 clock stopped");
@@ -53,7 +66,7 @@ diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
      reg_write(ADDR_LANE_RESET, 32'h2);
      expect_poll(ADDR_STATUS, 32'h1 << (STATUS_BUSY_LSB + 1), 32'h1 << (STATUS_BUSY_LSB + 1), BINS,
                  "lane 1 busy in reset without clock", cycles);
-@@ -1226,16 +1232,16 @@
+@@ -1226,16 +1235,16 @@
      expect_poll(ADDR_STATUS, 32'h1 << STATUS_BUSY_LSB, 32'h1 << STATUS_BUSY_LSB, BINS, "lane 0 busy in reset",
                  cycles);
      wait_cycles(1400);
@@ -73,7 +86,7 @@ diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
  
      // the sequence completes by itself once the clock returns
      u_lane0.set_clock(1);
-@@ -1274,6 +1280,8 @@
+@@ -1274,6 +1283,8 @@
          reg_write(ADDR_LANE_RESET, 32'h0);
          release_cycle = core_cycle;
          wait_new_lock(release_cycle, 3 * BINS, $sformatf("lock with lane %0d leading", lane));
@@ -82,7 +95,7 @@ diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
        end
        wait_bin(lane, 200);
        for (int other = 0; other < BANDS; other++) begin
-@@ -1349,28 +1357,30 @@
+@@ -1349,28 +1360,30 @@
      u_monitor.resync();
      event_cycle = core_cycle;
      wait_unlocked(BINS, "lock dropped on a misplaced sob");
@@ -119,7 +132,7 @@ diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
      wait_new_lock(event_cycle, 3 * BINS, "lock after a missing sob");
      clear_errors();
      expect_irq(1'b0, "interrupt cleared after the missing sob");
-@@ -1383,9 +1393,9 @@
+@@ -1383,9 +1396,9 @@
      expect_poll(ADDR_ERRORS, lane_bit(ERR_OVERFLOW, 0), lane_bit(ERR_OVERFLOW, 0), 2 * BINS,
                  "overflow of lane 0", cycles);
      u_lane0.set_period(core_period_ps);
@@ -131,7 +144,7 @@ diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
      reg_expect(ADDR_STATUS, 32'h1, 32'h0, "lock dropped on an overflow");
      realign_lane0();
      event_cycle = core_cycle;
-@@ -1395,6 +1405,468 @@
+@@ -1395,6 +1408,580 @@
      expect_irq(1'b0, "interrupt cleared after the overflow");
    endtask
  
@@ -597,19 +610,159 @@ diff -ruN a/tb/pnt_tb.sv b/tb/pnt_tb.sv
 +    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS once the second sob has gone");
 +  endtask
 +
++  // Short core resets, each just after a timer snapshot of the idle core. With no traffic STATUS
++  // stays 0, and only a snapshot taken after the reset can show the lanes busy. The synchronized
++  // reset ends two cycles after the pin, snapshots wait 32 cycles more, a copy comes at least one
++  // apb_clk edge after its snapshot, and a read returns STATUS as it stood at the end of its setup
++  // phase. So a read that starts within 34 cycles of the pin's release must still read 0.
++  task automatic run_status_after_reset();
++    int offsets[BANDS];
++    int lengths[8] = '{3, 22, 7, 15, 4, 11, 18, 9};
++    logic [31:0] data;
++    longint release_cycle;
++    longint release_time;
++    longint read_time;
++    longint limit_time;
++    longint earliest_change;
++    longint change_time;
++    int trial;
++
++    load_case(traffic_case);
++    power_up();
++    wait_idle_lanes(2000);
++    expect_commit_idle();
++    configure(3);
++    commit_and_wait(2000);
++
++    // first reset at any point, so that the timer of every later one is known
++    wait_cycles(100);
++    core_rst_n <= 1'b0;
++    wait_cycles(3);
++    core_rst_n <= 1'b1;
++    release_cycle = core_cycle;
++
++    limit_time = 34 * core_period_ps;
++    earliest_change = -1;
++    trial = 0;
++    foreach (lengths[step]) begin
++      for (int delay = 0; delay < 4; delay++) begin
++
++        // The timer snapshot one period earlier has put the idle lanes into STATUS. The pin falls
++        // so that the synchronized reset acts 2, 4, 6 or 8 cycles after the second timer snapshot.
++        wait_cycles(int'(release_cycle + 2 * BINS - 64 - core_cycle));
++        reg_expect(ADDR_STATUS, 32'hF1, 32'h0, $sformatf("STATUS before core reset %0d", trial));
++        wait_cycles(int'(release_cycle + 2 * BINS + 4 + 2 * delay - core_cycle));
++        core_rst_n <= 1'b0;
++        wait_cycles(lengths[step]);
++        core_rst_n <= 1'b1;
++        release_cycle = core_cycle;
++        release_time = $time;
++
++        // back-to-back reads of STATUS from the release on
++        change_time = -1;
++        @(posedge apb_clk);
++        while ($time - release_time < 3 * limit_time) begin
++          read_time = $time;
++          read_now(ADDR_STATUS, data, $sformatf("STATUS after core reset %0d", trial));
++          if ((data & 32'hF1) !== 32'h0 && change_time < 0) begin
++            change_time = read_time - release_time;
++            if (change_time <= limit_time) begin
++              fail($sformatf("core reset %0d of %0d cycles: STATUS reads %08h %0d ps after the release, limit %0d ps",
++                             trial, lengths[step], data, change_time, limit_time));
++            end
++          end
++        end
++        if (change_time >= 0 && (earliest_change < 0 || change_time < earliest_change)) begin
++          earliest_change = change_time;
++        end
++        trial++;
++      end
++    end
++    if (earliest_change < 0) begin
++      note($sformatf("%0d core resets of 3 to 22 cycles: STATUS read 0 up to %0d ps after every release", trial,
++                     3 * limit_time));
++    end else begin
++      note($sformatf("%0d core resets of 3 to 22 cycles: first change of STATUS in a read %0d ps after the release",
++                     trial, earliest_change));
++    end
++
++    // the status registers with traffic after the last reset
++    offsets = '{0, 1, 2, 1};
++    set_skew(offsets);
++    start_feed(0, case_blocks - 1, 1);
++    wait_new_lock(release_cycle, 4 * BINS, "lock after the short core resets");
++    wait_matched(1, 2 * BINS, "output after the short core resets");
++    reg_expect(ADDR_STATUS, 32'hF1, 32'h1, "STATUS after the short core resets");
++    reg_expect(ADDR_ERRORS, 32'hFFFF_FFFF, 32'h0, "ERRORS after the short core resets");
++    check_steady_status();
++  endtask
++
++  // Between the parts of one run both resets are asserted, traffic stops and the lanes are emptied
++  // and set back to their start. The next part then powers up as a run of its own would.
++  task automatic next_part(string name);
++    u_monitor.checking = 0;
++    core_rst_n <= 1'b0;
++    apb_rst_n <= 1'b0;
++    feed_enable = 0;
++    u_lane0.restart();
++    u_lane1.restart();
++    u_lane2.restart();
++    u_lane3.restart();
++    lane_offset = '{0, 0, 0, 0};
++    pause_bin = -1;
++    pause_cycles = 0;
++    sob_fault_lane = 0;
++    sob_fault_bin = -1;
++    apb_reset_checking = 0;
++    irq_rise = -1;
++    write_lag = -1;
++    wait_cycles(2 * BINS);
++    locked_sob.delete();
++    watchdog_cycle = core_cycle + WATCHDOG_CYCLES;
++    note({"part ", name});
++  endtask
++
    // runs
    initial begin
      int offsets[BANDS];
-@@ -1430,6 +1902,9 @@
+@@ -1430,6 +2017,15 @@
        "clock_stop": run_clock_stop();
        "skew": run_skew();
        "errors": run_errors();
-+      "lock_lost": run_lock_lost();
-+      "lock_lost_resets": run_lock_lost_resets();
-+      "lock_lost_irq": run_lock_lost_irq();
++      "lock_lost": begin
++        run_lock_lost();
++        next_part("lock_lost_resets");
++        run_lock_lost_resets();
++        next_part("lock_lost_irq");
++        run_lock_lost_irq();
++        next_part("status_after_reset");
++        run_status_after_reset();
++      end
        default: begin
          fail({"unknown test ", test});
        end
+diff -ruN a/tb/pnt_tb_lane.sv b/tb/pnt_tb_lane.sv
+--- a/tb/pnt_tb_lane.sv
++++ b/tb/pnt_tb_lane.sv
+@@ -60,6 +60,18 @@
+     period_ps = ps;
+   endfunction
+ 
++  // queue and faults dropped, clock running, and the counts of a fresh run
++  function automatic void restart();
++    queue.delete();
++    stall_cycles = 0;
++    clock_running = 1;
++    drop_sob = 0;
++    extra_sob_after = 0;
++    popped = 0;
++    block_start_cycle.delete();
++    block_end_cycle.delete();
++  endfunction
++
+   // the next start of block goes out without its sob
+   function automatic void lose_next_sob();
+     drop_sob = 1;
 diff -ruN a/tb/pnt_tb_pkg.sv b/tb/pnt_tb_pkg.sv
 --- a/tb/pnt_tb_pkg.sv
 +++ b/tb/pnt_tb_pkg.sv

@@ -1,4 +1,2 @@
 # bench tests of the ECO copy, added to those of the release bench
 +test=lock_lost
-+test=lock_lost_resets
-+test=lock_lost_irq
