@@ -298,3 +298,88 @@ it.
      - The plan gives the shorter budget of a path into a gate's enable; the enables are single
        levels of logic after registers.
      - sign-off ``slack`` (clock gating checks) at SS.
+
+Lock-lost interrupt of release 1.2
+----------------------------------
+
+Release 1.2 adds ``ERRORS`` bit 20 (lock lost) and ``IRQ_ENABLE`` bit 20 as an ECO on the release
+1.1 layout. The change (the RTL patch, the interface description's new text and the plan) was
+reviewed before the ECO was laid out, from the requirements, the plan and the change alone. The
+reviewer ran its own testbench for L-2 and L-5 and the cone count of L-8; the other findings rest on
+reading. The hold-off of L-2 was added after the review and was not reviewed itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - No test covered the new bit, and the release benches failed on the patched RTL: the
+       register unit bench read ``IRQ_ENABLE`` with 21 bits set, and the top-level ``errors``,
+       ``lane_reset`` and ``clock_stop`` tests read bit 20 that they did not expect.
+     - serious
+     - The patched bench expects bit 20 wherever lock is lost, and its added run ``lock_lost``
+       covers every cause, each reset alone in mid-traffic with an access in the first cycle
+       after it, the interrupt, the clear against a new fall and short locks.
+     - sign-off ``bench`` and ``gatesim`` of the release 1.2 configuration; the run fails on the
+       release 1.1 RTL and on a copy with the bit never set.
+   * - L-2
+     - After a core reset of 3 to 22 cycles just after a status request rose, the APB side copied
+       the snapshot as little as 209 ps after the core loaded a new one, because the reset drops the
+       request while the APB side can still see it for three of its cycles. This predates the
+       change.
+     - moderate
+     - Snapshots are held off for 32 ``core_clk`` cycles after a core reset (``settle`` in the
+       status transfer), and the interface description says so.
+     - part ``status_after_reset`` of the run ``lock_lost``, which fails on 24 of 32 short resets
+       with the hold-off removed.
+   * - L-3
+     - The frozen check of the ECO configuration counts the removed cone cells and every added
+       flop, spare flops too, as changes.
+     - moderate
+     - Each is listed under ``except`` with its reason.
+     - sign-off ``frozen``.
+   * - L-4
+     - The first text told software to discard output blocks, although every block that is output
+       is whole.
+     - moderate
+     - The bit is described as marking a gap in the output.
+     - reading only.
+   * - L-5
+     - What a fall just before a core reset gives could not be checked from the ports: whether it
+       was put into a snapshot depends on the transfer in progress.
+     - moderate
+     - A row "Fall of lock against a core reset" gives the window of 16 ``apb_clk`` cycles in
+       which either outcome may occur.
+     - part ``lock_lost_resets``, which sweeps a core reset from 0 to 200 cycles after a lane
+       reset and requires the bit to be kept at 200 and the outcomes to be monotonic.
+   * - L-6
+     - Wording: "whatever its cause" against the core reset, "if the block was locked", the lane
+       reset row under collisions, the APB reset rule applying to every bit, and no way for
+       software to tell release 1.2 apart.
+     - minor
+     - Reworded; software tells release 1.2 by writing and reading back ``IRQ_ENABLE`` bit 20.
+     - reading only.
+   * - L-7
+     - If all four lanes stop together nothing starves, so lock is kept and no bit is set.
+     - minor
+     - The interface description states the condition.
+     - reading only.
+   * - L-8
+     - ECO hazards: the first cone count re-derived the APB address decode (80 cells), the status
+       register ``pending_lock_lost`` must stay on the free clock and not join the collected
+       errors' gate, and the paths into ``snap_errors[20]`` need a hold check at FF.
+     - minor
+     - Cones stop at nets whose function over a small support equals the start's (46 cells);
+       ``pending_lock_lost`` is clocked from the leaf of ``locked_last``; hold is repaired on the
+       extracted wires.
+     - the ECO stage's change list, sign-off ``equiv``, ``frozen`` and ``slack`` at FF.
+   * - L-9
+     - The plan's register counts of the register file were one short.
+     - minor
+     - Updated in the plan.
+     - reading only.

@@ -73,13 +73,14 @@ Smoother           filter state per crossover, temporaries, NOISE_N0 stages,   4
                    multiplier stages, divider, measurements, output tags
 CORDIC             x and y, z, vectoring results, rotation results             4      137
 Rotators           shadow and live coefficient pairs                           6      144
-Register file      status snapshot, collected errors, smoother settings        3      557
+Register file      status snapshot, collected errors, smoother settings        3      558
 Correlators        stages, accumulators, results, store read data              24     1,626
 Block buffers      assembly fields, holding register, read data, output bin    28     2,084
 =================  ==========================================================  =====  ==========
 
 The unit descriptions give each gate's enable and load share. The register file has none, so its
-three gates are listed here: the core side's status snapshot (409 registers) opens on its load, one
+three gates are listed here: the core side's status snapshot (410 registers from release 1.2, 409
+before) opens on its load, one
 cycle after a snapshot is decided, the collected error bits (20) on a snapshot or an error pulse,
 and the smoother's four settings (128) on the commit's load a cycle after the smoother takes them.
 The last two open with the core reset as well; the snapshot has no reset. Registers that load in
@@ -333,6 +334,28 @@ so it gets its own M5 to M7 stack up to M8 (run 10). Signals stay on M1 to M7, a
 feed points are the chip's bumps over the block, on a 50 um pitch for each rail. The mesh is sized
 to keep the static drop at SS under 2% of the supply on each rail, with 3.5 mW for each 256x128
 and 0.4 mW for each 32x46 added to the simulated power.
+
+Changes after tape-out
+----------------------
+
+Once the channel has taken a release's abstract, its outline, pins and layout are frozen, and the
+block changes by ECO on the last release's database. Release 1.2 adds the lock-lost bit that way.
+The RTL and bench changes are patches that the build applies to copies, so the release still
+builds as it was. The patched RTL is synthesized in full, and the ECO stage then compares that
+netlist with the one written from the start layout. A register whose next state differs, or that
+is new, has its input cone brought over from the new netlist, up to nets that the layout already
+has with the same function (the same structure, or the same truth table over at most 18 inputs).
+What the old cones leave undriven is removed. New cells are legalized with every start cell
+locked, new registers become scan flops in the chain of the nearest register of their bank and
+take its clock net, and only the nets whose pins changed are routed again.
+
+The ECO is also the last change to the base layers, so it adds spare cells. A cluster holds three
+DFFHQNx1, two NAND2x1, two NOR2x1, two INVx2, an AO22x1 (a multiplexer with one of the inverters),
+a BUFx2 and a TIELOx1 that ties every input low, 12 cells and 1.59 um2. Outputs stay open, and every
+spare is dont_touch. Clusters sit on a grid of 6 columns by 8 rows over the core (27.3 by 26.8 um),
+moved along the row off the SRAMs, so that every site lies within 20 um of one: the half-diagonal
+of a cell of that grid is 19.1 um. The 48 clusters take 76 um2, 1.0% of the standard-cell area.
+A later fix rewires spares on the metal layers only.
 
 Budgets
 -------
