@@ -205,6 +205,8 @@ endef
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/failed
 	$(call ci_step,function,signoff run signoff/pnt.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function)
+	$(call ci_step,eco,$(CI_MAKE) eco_sources && signoff run signoff/pnt_eco.toml --only lock,design,bench -j $(CI_JOBS) \
+	  --out $(CI_DIR)/eco)
 	$(call ci_step,model,python3 model/pnt_model.py --selftest && rm -rf $(CI_DIR)/cases \
 	  && python3 model/gen_cases.py --directory $(CI_DIR)/cases > /dev/null && diff -r -q -x README.rst tests/cases $(CI_DIR)/cases)
 	$(call ci_step,unit,for dir in $(filter-out $(UNIT_DIRS),$(patsubst %/,%,$(wildcard tests/unit/*/))); do \
@@ -219,11 +221,11 @@ ci:
 	@if [ -s $(CI_DIR)/failed ]; then echo "ci: failed steps: $$(tr '\n' ' ' < $(CI_DIR)/failed)"; exit 1; fi
 	@echo "ci: every step passed"
 
-# Hand-off views for channel integration, written from the final layout (HANDOFF_FROM may name
-# another routed final stage), then read back and checked by make handoff-check
-HANDOFF_FROM ?= $(BUILD_DIR)/final
-HANDOFF_DIR ?= $(BUILD_DIR)/handoff
-HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
+# Hand-off views for channel integration, written from the release 1.2 ECO layout (HANDOFF_FROM
+# may name another routed final stage), then read back and checked by make handoff-check
+HANDOFF_FROM ?= build/pnt_eco/final
+HANDOFF_DIR ?= build/pnt_eco/handoff
+HANDOFF_WORK ?= build/pnt_eco/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_ENV = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DB=$(HANDOFF_FROM)/pnt.odb HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -316,7 +318,22 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 
-signoff: gds
+# Release 1.2 is the ECO layout on the release 1.1 database, so make signoff builds both and signs
+# off the ECO configuration, with the own checks on the ECO layout and the patched RTL.
+ECO_SIGNOFF_OUT ?= build/signoff/pnt_eco
+ECO_CHECKS_DIR ?= build/checks_eco
+ECO_CHECK_VARS = CHECK_DB=$(ECO_DIR)/final/pnt.odb CHAIN_FILE=$(ECO_DIR)/final/scan_chains.txt \
+  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) REPORTS_DIR=$(ECO_DIR)/reports RTL_LIST=$(ECO_SRC)/files.f
+.PHONY: signoff signoff-1.1
+
+signoff: eco_gds
+	@mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/signoff.failed
+	signoff run signoff/pnt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || touch $(ECO_DIR)/signoff.failed
+	$(MAKE_COMMAND) --no-print-directory signoff-own $(ECO_CHECK_VARS)
+	@if [ -f $(ECO_DIR)/signoff.failed ]; then echo "signoff: the sign-off command failed, see $(ECO_SIGNOFF_OUT)/report.json"; exit 1; fi
+
+# the release 1.1 layout alone, with its own configuration
+signoff-1.1: gds
 	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/signoff.failed
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || touch $(BUILD_DIR)/signoff.failed
 	$(MAKE_COMMAND) --no-print-directory signoff-own
