@@ -39,8 +39,15 @@ $(ECO_DIR)/cones/layout_cells.txt: $(ECO_START)/pnt.def
 	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" { print $$2 }' $< \
 	  | sed 's/\\//g' > $@
 
-$(ECO_CONES): $(BUILD_DIR)/synth/pnt.v $(ECO_DIR)/synth/pnt.v $(ECO_DIR)/cones/layout_cells.txt flow/eco_cones.py
-	python3 flow/eco_cones.py --start $(BUILD_DIR)/synth/pnt.v --new $(ECO_DIR)/synth/pnt.v \
+# The start is the layout's own netlist, not its synthesis: the layout's repairs rewire inverters and
+# buffers, so a cell of the start synthesis can drive another function in the layout.
+$(ECO_DIR)/cones/start.v: $(ECO_START)/pnt.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/start_netlist.log 2>&1 \
+	  || { tail -5 $(@D)/start_netlist.log; exit 1; }
+
+$(ECO_CONES): $(ECO_DIR)/cones/start.v $(ECO_DIR)/synth/pnt.v $(ECO_DIR)/cones/layout_cells.txt flow/eco_cones.py
+	python3 flow/eco_cones.py --start $(ECO_DIR)/cones/start.v --new $(ECO_DIR)/synth/pnt.v \
 	  --lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES)) --lib $(filter-out %fakeram_256x128.lib %fakeram_32x46.lib,$(LIB_FILES)) \
 	  --layout_cells $(ECO_DIR)/cones/layout_cells.txt --out $@ > $(@D)/cones.log || { cat $(@D)/cones.log; exit 1; }
 	@cat $(@D)/cones.log
@@ -67,7 +74,14 @@ $(ECO_DIR)/final/pnt.gds: $(ECO_DIR)/final/pnt.def flow/stream.py
 	  -rd lefs="$(LEF_FILES)" -rd layouts="$(CELL_LAYOUTS)" > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	@grep '^stream:' $(@D)/stream.log
 
+# the routed view, and the ECO's cells over the start layout
+$(ECO_DIR)/final/pnt.png: $(ECO_DIR)/final/pnt.def flow/picture.tcl
+	BUILD_DIR=$(ECO_DIR) STAGE=final $(PICTURE_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+
+$(ECO_DIR)/final/eco_view.png: $(ECO_DIR)/final/pnt.def $(ECO_START)/pnt.def flow/eco_view.py flow/floorplan_view.py
+	python3 flow/eco_view.py --def $< --start $(ECO_START)/pnt.def --lef $(LEF_FILES) --out $@
+
 eco_layout: gds $(ECO_DIR)/final/pnt.def
-eco_gds: eco_layout $(ECO_DIR)/final/pnt.gds
+eco_gds: eco_layout $(ECO_DIR)/final/pnt.gds $(ECO_DIR)/final/pnt.png $(ECO_DIR)/final/eco_view.png
 
 endif
