@@ -154,7 +154,7 @@ foreach entry $eco_targets {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $iterm disconnect
-    lappend dead_candidates $old
+    lappend dead_candidates [$old getName]
     dict set touched_nets [$old getName] $old
   }
   $iterm connect $net
@@ -176,9 +176,9 @@ proc has_loads {net} {
 
 set removed_cells 0
 while {[llength $dead_candidates] > 0} {
-  set net [lindex $dead_candidates 0]
+  set net [$block findNet [lindex $dead_candidates 0]]
   set dead_candidates [lrange $dead_candidates 1 end]
-  if {[has_loads $net]} {
+  if {$net eq "NULL" || [has_loads $net]} {
     continue
   }
   set driver ""
@@ -208,7 +208,7 @@ while {[llength $dead_candidates] > 0} {
   incr removed_cells
   foreach input $inputs {
     dict set touched_nets [$input getName] $input
-    lappend dead_candidates $input
+    lappend dead_candidates [$input getName]
   }
 }
 
@@ -256,25 +256,68 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
-# A new register takes its clock and scan enable from the bank register nearest to it, and goes
-# into that register's chain just ahead of it.
+# A new register takes its clock and scan enable from a register of its bank: the nearest one
+# behind the same clock gate, or on the free clock tree if the bank is free, whose leaf net has
+# taken fewer than two new sinks, since a leaf with more breaks the clock slew limit. The new
+# register goes into that register's chain just ahead of it.
+proc clock_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set registers_by_base [dict create]
+set registers_by_source [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    dict set registers_by_base [lindex [split [string map {\\ ""} [$inst getName]] $] 0] $inst
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set registers_by_base [lindex [split [string map {\\ ""} [$inst getName]] $] 0] $inst
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock ne "NULL"} {
+    dict lappend registers_by_source [clock_source $clock] $inst
   }
 }
+
+set new_sinks [dict create]
 set chain_insertions {}
 dict for {key value} $new_registers {
   lassign $value flop bank
   lassign [$flop getLocation] x y
+  set reference ""
+  foreach member $bank {
+    if {[dict exists $registers_by_base $member]} {
+      set reference [dict get $registers_by_base $member]
+      break
+    }
+  }
+  if {$reference eq ""} {
+    error "eco: no register of the bank of $key is in the layout"
+  }
+  set source [clock_source [[$reference findITerm CLK] getNet]]
   set nearest ""
   set best 1e12
-  foreach member $bank {
-    if {![dict exists $registers_by_base $member]} {
+  foreach inst [dict get $registers_by_source $source] {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {[dict exists $new_sinks $leaf] && [dict get $new_sinks $leaf] >= 2} {
       continue
     }
-    set inst [dict get $registers_by_base $member]
     lassign [$inst getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best} {
@@ -283,8 +326,9 @@ dict for {key value} $new_registers {
     }
   }
   if {$nearest eq ""} {
-    error "eco: no register of the bank of $key is in the layout"
+    error "eco: no leaf of $source near $key has room for another sink"
   }
+  dict incr new_sinks [[[$nearest findITerm CLK] getNet] getName]
   foreach pin {CLK SE} {
     set net [[$nearest findITerm $pin] getNet]
     [$flop findITerm $pin] connect $net
@@ -296,7 +340,7 @@ dict for {key value} $new_registers {
   [$nearest findITerm SI] connect [dict get $new_register_nets $key]
   dict set touched_nets [$scan_in getName] $scan_in
   lappend chain_insertions [list [string map {\\ ""} [$flop getName]] [string map {\\ ""} [$nearest getName]]]
-  puts $report "clocked [$flop getName] from net [[[$flop findITerm CLK] getNet] getName] of [$nearest getName]"
+  puts $report "clocked [$flop getName] from net [[[$flop findITerm CLK] getNet] getName] of [$nearest getName] (clock source $source)"
   puts $report "stitched [$flop getName] ahead of [$nearest getName]"
 }
 
