@@ -207,23 +207,21 @@ proc report_spare_reach {cells reach} {
   }
 }
 
-# The start chain list with each new register ahead of the register it was stitched before.
+# The start chain list with each new register ahead of the register it was stitched before; two
+# stitched before the same register stand in the order of their insertion.
 proc write_chain_file {start_file out_file insertions} {
   set ahead [dict create]
   foreach pair $insertions {
     lassign $pair new_name next_name
-    dict set ahead $next_name $new_name
+    dict lappend ahead $next_name $new_name
   }
   set input [open $start_file]
-  set output [open $out_file w]
-  set lengths {}
-  set placed 0
-  set chain ""
   set lines {}
   while {[gets $input line] >= 0} {
     lappend lines $line
   }
   close $input
+
   set counts [dict create]
   set current -1
   foreach line $lines {
@@ -232,10 +230,13 @@ proc write_chain_file {start_file out_file insertions} {
     } elseif {$current >= 0 && [string match "  *" $line]} {
       set name [string map {\\ ""} [string trim $line]]
       if {[dict exists $ahead $name]} {
-        dict incr counts $current
+        dict incr counts $current [llength [dict get $ahead $name]]
       }
     }
   }
+
+  set output [open $out_file w]
+  set placed 0
   set current -1
   foreach line $lines {
     if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> current clock length]} {
@@ -245,15 +246,16 @@ proc write_chain_file {start_file out_file insertions} {
     if {$current >= 0 && [string match "  *" $line]} {
       set name [string map {\\ ""} [string trim $line]]
       if {[dict exists $ahead $name]} {
-        set new_name [dict get $ahead $name]
-        puts $output "  [string map {\[ \\\[ \] \\\]} $new_name]"
-        incr placed
+        foreach new_name [dict get $ahead $name] {
+          puts $output "  [string map {\[ \\\[ \] \\\]} $new_name]"
+          incr placed
+        }
       }
     }
     puts $output $line
   }
   close $output
-  if {$placed != [dict size $ahead]} {
-    error "chains: $placed of [dict size $ahead] new registers found a place in $start_file"
+  if {$placed != [llength $insertions]} {
+    error "chains: $placed of [llength $insertions] new registers found a place in $start_file"
   }
 }
