@@ -265,7 +265,9 @@ Each reset acts on its own domain only.
      - The core runs on the reset values of the settings until the automatic commit lands with
        the register contents. The lanes leave reset, the aligner hunts, and the first block after
        lock is output as above. ``COMMIT`` reads 1 for a few cycles while the automatic commit
-       runs, then 0. Status snapshots resume at once.
+       runs, then 0. Status snapshots resume 32 ``core_clk`` cycles after the reset ends (at
+       once before release 1.2), so that a transfer which the reset cut off is over on the APB
+       side before the snapshot changes.
    * - APB reset
      - ``apb_pready`` is 0 and no transfer is accepted. ``apb_irq`` and ``apb_prdata`` are 0.
        ``LANE_RESET`` returns to 0, so a lane held in reset by software starts its release.

@@ -54,7 +54,7 @@ index a670a87..89be404 100644
      end
    end
 diff --git a/rtl/pnt_regs_status.sv b/rtl/pnt_regs_status.sv
-index 5d09e61..54bfb64 100644
+index 5d09e61..f756d0c 100644
 --- a/rtl/pnt_regs_status.sv
 +++ b/rtl/pnt_regs_status.sv
 @@ -2,7 +2,8 @@
@@ -76,16 +76,37 @@ index 5d09e61..54bfb64 100644
    output logic [2:0][23:0] snap_phase,
    output logic [2:0][15:0] snap_angle,
    output logic [2:0][19:0] snap_mag,
-@@ -49,6 +50,8 @@ module pnt_regs_status (
+@@ -49,6 +50,9 @@ module pnt_regs_status (
    logic        start;
    logic        loading;
    logic        snapshot_load;
 +  logic        lock_lost;
 +  logic        pending_lock_lost;
++  logic [5:0]  settle;
  
    pnt_sync u_acknowledge_sync (
      .clk (clk),
-@@ -107,6 +110,17 @@ module pnt_regs_status (
+@@ -58,7 +62,18 @@ module pnt_regs_status (
+ 
+   // The snapshot is loaded one cycle after the decision to take it, from a register of its own
+   // that opens the snapshot's clock gate. A trigger in that cycle is already in the snapshot.
+-  assign start = due & ~loading & ~status_request & ~acknowledge;
++  // After a core reset no snapshot is taken for 32 cycles: the reset drops the request, but the APB
++  // side may still see it for three of its cycles and copy the snapshot, which must not move then.
++  // The count stops once its top bit is set, so that bit alone enables the next snapshot.
++  assign start = due & ~loading & ~status_request & ~acknowledge & settle[5];
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      settle <= '0;
++    end else if (~settle[5]) begin
++      settle <= settle + 6'd1;
++    end
++  end
+ 
+   // triggers and handshake
+   always_ff @(posedge clk) begin
+@@ -107,6 +122,17 @@ module pnt_regs_status (
      end
    end
  
@@ -103,7 +124,7 @@ index 5d09e61..54bfb64 100644
    // The snapshot has no reset: a core reset drops the request, and the APB side may still copy
    // the snapshot for a few cycles on its delayed view of it, so the data must not move then.
    logic snapshot_clk;
-@@ -121,7 +135,7 @@ module pnt_regs_status (
+@@ -121,7 +147,7 @@ module pnt_regs_status (
    always_ff @(posedge snapshot_clk) begin
      snap_locked <= locked;
      snap_lane_busy <= lane_busy;
