@@ -347,20 +347,22 @@ def rich(value):
 
 
 def endpoints(netlist):
-    """Registers, clock gates and macros by base name, with their input pins; and output ports."""
+    """Registers, clock gates and macros by base name, with their input pins; and the output ports
+    but the scan outputs, which the layout's chains drive and the RTL ties low."""
     found = {}
     for name, (master, connections) in netlist.cells.items():
         if netlist.is_leaf(master) and not master.startswith("TIE"):
             inputs = {p: n for p, n in connections.items() if p not in netlist.outputs_of[master]}
             found[base(name)] = (name, master, inputs)
     for port in netlist.outputs:
-        found["port:" + port] = (port, "PORT", {"port": port})
+        if not port.startswith("scan_out"):
+            found["port:" + port] = (port, "PORT", {"port": port})
     return found
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="netlist of the start layout's synthesis")
+    parser.add_argument("--start", required=True, help="netlist written from the start layout")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
@@ -377,6 +379,8 @@ def main():
     functions = read_functions(args.lib)
     start_signature = signatures(start, functions)
     new_signature = signatures(new, functions)
+    start_support = supports(start)
+    new_support = supports(new)
 
     # nets of the start netlist by signature, where the layout still holds the driver
     anchors = {}
@@ -384,7 +388,7 @@ def main():
         if inst in layout_cells:
             value = start_signature(net)
             master = start.cells[inst][0]
-            if rich(value) or (start.is_leaf(master) and not master.startswith("TIE")):
+            if start.is_leaf(master) and not master.startswith("TIE"):
                 anchors.setdefault(value, ("cell", inst, pin))
     for port in start.inputs:
         anchors.setdefault(start_signature(port), ("port", port, ""))
@@ -393,13 +397,13 @@ def main():
     start_structure = structures(start)
     new_structure = structures(new)
     structure_anchors = {}
+    for port in start.inputs:
+        structure_anchors.setdefault(start_structure(port), ("port", port, ""))
     for net, (inst, pin) in start.driver.items():
         if inst in layout_cells and not start.cells[inst][0].startswith("TIE"):
             structure_anchors.setdefault(start_structure(net), ("cell", inst, pin))
 
     # and by the exact function over a small support, for nets that synthesis built otherwise
-    start_support = supports(start)
-    new_support = supports(new)
     start_by_support = defaultdict(list)
     for net, (inst, pin) in start.driver.items():
         if inst in layout_cells and not start.is_leaf(start.cells[inst][0]):
@@ -477,6 +481,10 @@ def main():
             if (start_net is None or new_signature(pin_net) != start_signature(start_net)
                     or depends_on_new(pin_net)):
                 differing.append(pin)
+            elif (new_support(pin_net) and new_support(pin_net) == start_support(start_net)
+                  and truth_table(new, functions, new_support, pin_net)
+                  != truth_table(start, functions, start_support, start_net)):
+                differing.append(pin)
         if differing:
             changed.append((key, differing))
 
@@ -507,9 +515,6 @@ def main():
                     boundary[top] = ("new_register", base(inst), pin)
                     continue
             if not depends_on_new(top):
-                if signature in anchors:
-                    boundary[top] = anchors[signature]
-                    continue
                 if new_structure(top) in structure_anchors:
                     boundary[top] = structure_anchors[new_structure(top)]
                     continue
