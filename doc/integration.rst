@@ -7,6 +7,27 @@ trees, its power grid up to M9 and its scan chains. The channel supplies the six
 two resets at the pins, drives the APB port and scan, feeds the grid from bumps over the block,
 and routes nothing across it on M1 to M7.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the lock-lost interrupt (``ERRORS`` and ``IRQ_ENABLE`` bit 20) as an ECO on the
+release 1.1 layout, and nothing changes at the pins: the ports, the pin shapes and their order
+and the outline are those of release 1.1, as the sign-off's frozen check confirms against the
+release 1.1 layout, and the release 1.1 abstract still fits. What changes for the channel:
+
+- Software sees bit 20 of ``ERRORS`` and ``IRQ_ENABLE``, and status snapshots resume 32
+  ``core_clk`` cycles after a core reset instead of at once (:doc:`interface`). ``ID`` is
+  unchanged.
+- Scan chains 4, 9 and 11 are 2, 3 and 5 flops longer (10,697 scan flops), so test patterns must
+  be generated again from the release 1.2 netlist.
+- The Liberty views differ from release 1.1 only on the paths of ``apb_irq`` and
+  ``apb_prdata[20]``, and the clock figures below are those of release 1.1, since the clock tree
+  only gained the ten new registers as sinks of existing leaves.
+- The block holds 48 clusters of spare cells for later metal-only fixes (the plan, changes after
+  tape-out).
+
+The release 1.1 text below holds for release 1.2 where no figure of run 16 is given.
+
 The ports and registers are described in :doc:`interface`, and the block's own floorplan and
 clocking in the plan. Figures below are from the final layout of run 15, which is release 1.1
 (commit 3f92d32), and from that run's sign-off unless another source is named. Release 1.1 made
