@@ -15,3 +15,21 @@ pnt,setup_slack_ns,0.025528
 pnt,synth_cells,40172
 pnt,timed_endpoints,46006
 pnt,wire_length_um,282739
+pnt_eco,bench_cycles_per_block,512
+pnt_eco,bench_latency_cycles,262
+pnt_eco,cell_area_um2,7385.47
+pnt_eco,cell_power_mw,9.36674
+pnt_eco,core_area_um2,35146.3
+pnt_eco,die_area_um2,36799.3
+pnt_eco,die_aspect,1.29974
+pnt_eco,eco_cells_added,60
+pnt_eco,excepted_endpoints,3916
+pnt_eco,exceptions,47
+pnt_eco,hold_slack_ns,0.00358
+pnt_eco,max_delays_ns,1.54118
+pnt_eco,period_ns,0.94118
+pnt_eco,power_mw,44.568
+pnt_eco,setup_slack_ns,0.025338
+pnt_eco,synth_cells,40009
+pnt_eco,timed_endpoints,46046
+pnt_eco,wire_length_um,284284
