@@ -20,9 +20,13 @@ release 1.1 layout, and the release 1.1 abstract still fits. What changes for th
   unchanged.
 - Scan chains 4, 9 and 11 are 2, 3 and 5 flops longer (10,697 scan flops), so test patterns must
   be generated again from the release 1.2 netlist.
-- The Liberty views differ from release 1.1 only on the paths of ``apb_irq`` and
-  ``apb_prdata[20]``, and the clock figures below are those of release 1.1, since the clock tree
-  only gained the ten new registers as sinks of existing leaves.
+- The hand-off LEF abstract of release 1.2 is byte for byte that of release 1.1. The Liberty,
+  netlist and SPEF views are written again from the ECO layout. The hand-off SDC keeps every port
+  delay value of release 1.1 and names two other reference registers (the register at the mean
+  clock arrival of ``core_clk`` and of ``apb_clk`` changed with the new sinks).
+- The clock tree only gained the ten new registers as sinks of existing leaves, at most two on a
+  leaf. ``core_clk`` insertion and skew at SS are 280.6 and 51.9 ps (51.8 in release 1.1), and the
+  forwarded clocks and lane spread are unchanged (run 16).
 - The block holds 48 clusters of spare cells for later metal-only fixes (the plan, changes after
   tape-out).
 
@@ -293,28 +297,30 @@ resets section of :doc:`interface`.
 Scan
 ----
 
-The block has full scan with 16 chains and 10,687 scan flops. A chain never leaves its clock
-domain, so there are no lockup latches. The chain list is written by the flow at placement
-(``scan_chains.txt`` in the placement stage's folder).
+The block has full scan with 16 chains and 10,697 scan flops in release 1.2 (10,687 in release
+1.1). A chain never leaves its clock domain, so there are no lockup latches. The chain list is
+written by the flow at placement (``scan_chains.txt`` in the placement stage's folder), and again
+by the ECO stage of release 1.2 with its ten new flops (``build/pnt_eco/final/scan_chains.txt``).
 
 ==========  ================  ============  ==================================================
 chains      clock             length        contents
 ==========  ================  ============  ==================================================
 0 to 3      ``fwd_clk0`` to   586 each      capture column, FIFO storage and write side of
             ``fwd_clk3``                    lanes 0 to 3
-4           ``apb_clk``       746           APB side of the register file
-5 to 15     ``core_clk``      690 or 691    every ``core_clk`` register, the lanes' read
-                                            sides included (7,597 flops)
+4           ``apb_clk``       748           APB side of the register file
+5 to 15     ``core_clk``      690 to 696    every ``core_clk`` register, the lanes' read
+                                            sides included (7,605 flops; chains 9 and 11 have
+                                            694 and 696)
 ==========  ================  ============  ==================================================
 
 Chain b runs from ``scan_in[b]`` to ``scan_out[b]``. Every stage takes its scan input from the
 previous flop's inverted output, so the data is inverted at each stage, and the patterns must be
 generated from the stitched netlist (``pnt.v``). Shift is entered by setting ``scan_en`` to 1,
 which selects the scan inputs and opens every clock gate through its test enable. All six clocks
-then run at 100 MHz (10 ns), and the longest chain takes 746 shift cycles. ``scan_en`` is static
+then run at 100 MHz (10 ns), and the longest chain takes 748 shift cycles. ``scan_en`` is static
 and is not timed as a signal. A capture with ``scan_en`` at 0 is covered by the timing of mode
 func, which is the only other mode the block is timed in. The project's shift simulation of the
-run 15 netlist passed through all 16 chains with every bit matched.
+run 16 netlist passed through all 16 chains with every bit matched.
 
 Power grid and bumps
 --------------------
