@@ -325,8 +325,9 @@ reading. The hold-off of L-2 was added after the review and was not reviewed its
      - The patched bench expects bit 20 wherever lock is lost, and its added run ``lock_lost``
        covers every cause, each reset alone in mid-traffic with an access in the first cycle
        after it, the interrupt, the clear against a new fall and short locks.
-     - sign-off ``bench`` and ``gatesim`` of the release 1.2 configuration; the run fails on the
-       release 1.1 RTL and on a copy with the bit never set.
+     - sign-off ``bench`` and ``gatesim`` of the release 1.2 configuration (run 16); in scratch
+       runs of the bench, ``lock_lost`` failed on the release 1.1 RTL and on a copy with the bit
+       never set.
    * - L-2
      - After a core reset of 3 to 22 cycles just after a status request rose, the APB side copied
        the snapshot as little as 209 ps after the core loaded a new one, because the reset drops the
@@ -335,14 +336,14 @@ reading. The hold-off of L-2 was added after the review and was not reviewed its
      - moderate
      - Snapshots are held off for 32 ``core_clk`` cycles after a core reset (``settle`` in the
        status transfer), and the interface description says so.
-     - part ``status_after_reset`` of the run ``lock_lost``, which fails on 24 of 32 short resets
-       with the hold-off removed.
+     - part ``status_after_reset`` of the run ``lock_lost`` (run 16), which in a scratch run
+       failed on 24 of 32 short resets with the hold-off removed.
    * - L-3
      - The frozen check of the ECO configuration counts the removed cone cells and every added
        flop, spare flops too, as changes.
      - moderate
      - Each is listed under ``except`` with its reason.
-     - sign-off ``frozen``.
+     - sign-off ``frozen`` (run 16).
    * - L-4
      - The first text told software to discard output blocks, although every block that is output
        is whole.
@@ -377,7 +378,7 @@ reading. The hold-off of L-2 was added after the review and was not reviewed its
      - Cones stop at nets whose function over a small support equals the start's (46 cells);
        ``pending_lock_lost`` is clocked from the leaf of ``locked_last``; hold is repaired on the
        extracted wires.
-     - the ECO stage's change list, sign-off ``equiv``, ``frozen`` and ``slack`` at FF.
+     - the ECO stage's change list, sign-off ``equiv``, ``frozen`` and ``slack`` at FF (run 16).
    * - L-9
      - The plan's register counts of the register file were one short.
      - minor
