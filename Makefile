@@ -174,6 +174,7 @@ equiv: $(BUILD_DIR)/place/pnt.odb
 CI_DIR ?= build/ci
 CI_JOBS ?= 8
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+CI_ECO_CHECKS := lock,design,bench
 CI_MAKE = $(MAKE) --no-print-directory NUM_THREADS=$(CI_JOBS)
 UNIT_DIRS = $(patsubst %/,%,$(sort $(dir $(wildcard tests/unit/*/Makefile tests/unit/*/run.sh))))
 .PHONY: ci
@@ -205,7 +206,7 @@ endef
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/failed
 	$(call ci_step,function,signoff run signoff/pnt.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function)
-	$(call ci_step,eco,$(CI_MAKE) eco_sources && signoff run signoff/pnt_eco.toml --only lock,design,bench -j $(CI_JOBS) \
+	$(call ci_step,eco,$(CI_MAKE) eco_sources && signoff run signoff/pnt_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_JOBS) \
 	  --out $(CI_DIR)/eco)
 	$(call ci_step,model,python3 model/pnt_model.py --selftest && rm -rf $(CI_DIR)/cases \
 	  && python3 model/gen_cases.py --directory $(CI_DIR)/cases > /dev/null && diff -r -q -x README.rst tests/cases $(CI_DIR)/cases)
