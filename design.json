@@ -97,7 +97,8 @@
       "+test=lane_reset",
       "+test=clock_stop",
       "+test=skew",
-      "+test=errors"
+      "+test=errors",
+      "+test=lock_lost"
     ]
   },
   "spec": "doc/plan.rst",

@@ -81,8 +81,8 @@ module pnt_regs
   logic [31:0] mag_floor;
   logic [31:0] q_phase;
   logic [31:0] q_step;
-  logic [19:0] error_flags;
-  logic [19:0] irq_enable;
+  logic [20:0] error_flags;
+  logic [20:0] irq_enable;
 
   // commit, APB side
   logic        commit_request;
@@ -103,7 +103,7 @@ module pnt_regs
   logic             status_copy;
   logic             snap_locked;
   logic [3:0]       snap_lane_busy;
-  logic [19:0]      snap_errors;
+  logic [20:0]      snap_errors;
   logic [2:0][23:0] snap_phase;
   logic [2:0][15:0] snap_angle;
   logic [2:0][19:0] snap_mag;
@@ -153,8 +153,8 @@ module pnt_regs
       WORD_Q_PHASE:    read_value = q_phase;
       WORD_Q_STEP:     read_value = q_step;
       WORD_STATUS:     read_value[8:0] = {commit_pending, status_lane_busy, 3'b000, status_locked};
-      WORD_ERRORS:     read_value[19:0] = error_flags;
-      WORD_IRQ_ENABLE: read_value[19:0] = irq_enable;
+      WORD_ERRORS:     read_value[20:0] = error_flags;
+      WORD_IRQ_ENABLE: read_value[20:0] = irq_enable;
       10'h010:         read_value[23:0] = status_phase[0];
       10'h011:         read_value = {status_skipped[0], 10'b0, status_shift[0], status_angle[0]};
       10'h012:         read_value = {2'b00, status_count[0], 4'b0000, status_mag[0]};
@@ -261,7 +261,7 @@ module pnt_regs
         lane_reset <= apb_pwdata[3:0];
       end
       if (write_irq_enable) begin
-        irq_enable <= apb_pwdata[19:0];
+        irq_enable <= apb_pwdata[20:0];
       end
     end
   end
@@ -272,8 +272,8 @@ module pnt_regs
       error_flags <= '0;
       apb_irq <= 1'b0;
     end else begin
-      error_flags <= error_flags & ~({20{write_errors}} & apb_pwdata[19:0])
-                   | {20{status_copy}} & snap_errors;
+      error_flags <= error_flags & ~({21{write_errors}} & apb_pwdata[20:0])
+                   | {21{status_copy}} & snap_errors;
       apb_irq <= |(error_flags & irq_enable);
     end
   end

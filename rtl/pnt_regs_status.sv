@@ -2,7 +2,8 @@
 //
 // A snapshot of the status inputs is taken every 512 cycles and whenever lock changes or an error
 // pulse comes, and handed to the APB side by a four-phase handshake. Error pulses are collected
-// between snapshots, so none is lost while a transfer is open.
+// between snapshots, so none is lost while a transfer is open. A fall of lock is collected and
+// handed over the same way, as error bit 20.
 module pnt_regs_status (
   input  logic             clk,
   input  logic             rst,
@@ -29,7 +30,7 @@ module pnt_regs_status (
   // snapshot, stable while status_request is high
   output logic             snap_locked,
   output logic [3:0]       snap_lane_busy,
-  output logic [19:0]      snap_errors,
+  output logic [20:0]      snap_errors,
   output logic [2:0][23:0] snap_phase,
   output logic [2:0][15:0] snap_angle,
   output logic [2:0][19:0] snap_mag,
@@ -49,6 +50,9 @@ module pnt_regs_status (
   logic        start;
   logic        loading;
   logic        snapshot_load;
+  logic        lock_lost;
+  logic        pending_lock_lost;
+  logic [5:0]  settle;
 
   pnt_sync u_acknowledge_sync (
     .clk (clk),
@@ -58,7 +62,18 @@ module pnt_regs_status (
 
   // The snapshot is loaded one cycle after the decision to take it, from a register of its own
   // that opens the snapshot's clock gate. A trigger in that cycle is already in the snapshot.
-  assign start = due & ~loading & ~status_request & ~acknowledge;
+  // After a core reset no snapshot is taken for 32 cycles: the reset drops the request, but the APB
+  // side may still see it for three of its cycles and copy the snapshot, which must not move then.
+  // The count stops once its top bit is set, so that bit alone enables the next snapshot.
+  assign start = due & ~loading & ~status_request & ~acknowledge & settle[5];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= '0;
+    end else if (~settle[5]) begin
+      settle <= settle + 6'd1;
+    end
+  end
 
   // triggers and handshake
   always_ff @(posedge clk) begin
@@ -107,6 +122,17 @@ module pnt_regs_status (
     end
   end
 
+  // a fall of lock, collected like the errors; one register, so it is clocked every cycle
+  assign lock_lost = locked_last & ~locked;
+
+  always_ff @(posedge clk) begin
+    if (rst || loading) begin
+      pending_lock_lost <= 1'b0;
+    end else begin
+      pending_lock_lost <= pending_lock_lost | lock_lost;
+    end
+  end
+
   // The snapshot has no reset: a core reset drops the request, and the APB side may still copy
   // the snapshot for a few cycles on its delayed view of it, so the data must not move then.
   logic snapshot_clk;
@@ -121,7 +147,7 @@ module pnt_regs_status (
   always_ff @(posedge snapshot_clk) begin
     snap_locked <= locked;
     snap_lane_busy <= lane_busy;
-    snap_errors <= pending_errors | errors;
+    snap_errors <= {pending_lock_lost | lock_lost, pending_errors | errors};
     snap_phase <= st_phase;
     snap_angle <= st_angle;
     snap_mag <= st_mag;

@@ -60,6 +60,18 @@ module pnt_tb_lane
     period_ps = ps;
   endfunction
 
+  // queue and faults dropped, clock running, and the counts of a fresh run
+  function automatic void restart();
+    queue.delete();
+    stall_cycles = 0;
+    clock_running = 1;
+    drop_sob = 0;
+    extra_sob_after = 0;
+    popped = 0;
+    block_start_cycle.delete();
+    block_end_cycle.delete();
+  endfunction
+
   // the next start of block goes out without its sob
   function automatic void lose_next_sob();
     drop_sob = 1;

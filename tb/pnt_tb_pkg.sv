@@ -46,13 +46,15 @@ package pnt_tb_pkg;
   localparam int STATUS_BUSY_LSB = 4;
   localparam int STATUS_PENDING = 8;
 
-  // ERRORS fields, four lanes each
+  // ERRORS fields, four lanes each, and lock lost
   localparam int ERR_MISPLACED = 0;
   localparam int ERR_MISSING = 4;
   localparam int ERR_OVERFLOW = 8;
   localparam int ERR_STARVED = 12;
   localparam int ERR_TIMEOUT = 16;
-  localparam logic [31:0] ERR_ALL = 32'h000F_FFFF;
+  localparam int ERR_LOCK_LOST = 20;
+  localparam logic [31:0] LOCK_LOST = 32'h1 << ERR_LOCK_LOST;
+  localparam logic [31:0] ERR_ALL = 32'h001F_FFFF;
 
   function automatic logic [31:0] lane_bit(int field, int lane);
     return 32'h1 << (field + lane);

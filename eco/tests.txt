@@ -1,2 +1,0 @@
-# bench tests of the ECO copy, added to those of the release bench
-+test=lock_lost
