@@ -1,6 +1,14 @@
-# Fersmite-PNT, flat level pnt, the release layout
-include = "signoff/pnt_block.toml"
+# Fersmite-PNT, flat level pnt at 1.0625 GHz, the speed grade of the requirements
+include = ["signoff/pnt.limits.toml", "signoff/pnt_block.toml"]
 design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pnt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pnt_shift.sdc"]
 
 [files]
 synth = "build/pnt/synth/pnt.v"

@@ -1,15 +1,6 @@
-# Fersmite-PNT, flat level pnt: the parts of the sign-off configuration that the release layout
-# (pnt.toml) and the ECO layout of release 1.2 (pnt_eco.toml) share
-include = "signoff/pnt.limits.toml"
+# Fersmite-PNT, flat level pnt: the parts of the sign-off configuration that both speed grades
+# share. Each grade's configuration includes its own limits and names its own func constraints.
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pnt_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pnt_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
