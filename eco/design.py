@@ -10,7 +10,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--source", required=True, help="folder that holds the patched rtl/ and tb/")
-    parser.add_argument("--tests", required=True, help="file of added bench tests, one plusarg a line")
+    parser.add_argument("--tests", help="file of added bench tests, one plusarg a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -27,7 +27,7 @@ def main():
     bench["files"] = [moved(path) for path in bench["files"]]
 
     added = []
-    with open(args.tests) as handle:
+    with open(args.tests) if args.tests else open("/dev/null") as handle:
         for line in handle:
             line = line.split("#", 1)[0].strip()
             if line:

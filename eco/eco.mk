@@ -1,16 +1,17 @@
-# Release 1.2: the lock-lost interrupt as a functional ECO on the release 1.1 database.
-# The RTL and bench changes are patches applied to copies under ECO_DIR, the patched RTL is
-# synthesized as the release RTL is, and the ECO stage takes the release's final database to its
-# own final database and GDS.
+# A functional ECO on the release's final database. The RTL and bench changes are patches in eco/
+# applied to copies under ECO_DIR, the patched RTL is synthesized as the release RTL is, and the ECO
+# stage takes the release's final database to its own final database and GDS. Release 1.2 was made
+# so, and its patches and configuration stand at its own commit.
 
 ECO_DIR ?= build/pnt_eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES ?= $(wildcard eco/*.patch)
+ECO_TESTS ?= $(wildcard eco/tests.txt)
 TB_FILES := $(shell find tb -type f -not -name pending | sort)
 
 .PHONY: eco_sources eco_synth eco_layout eco_gds
 
-$(ECO_SRC)/inputs.sha: $(ECO_PATCHES) eco/tests.txt eco/design.py design.json $(RTL_LIST) $(RTL_FILES) $(TB_FILES) FORCE
+$(ECO_SRC)/inputs.sha: $(ECO_PATCHES) $(ECO_TESTS) eco/design.py design.json $(RTL_LIST) $(RTL_FILES) $(TB_FILES) FORCE
 	$(call write_stamp,)
 
 $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
@@ -19,7 +20,7 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
 	  if [ -s $$patch ]; then patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; fi; \
 	done
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(RTL_LIST) > $(ECO_SRC)/files.f
-	python3 eco/design.py --design design.json --source $(ECO_SRC) --tests eco/tests.txt --out $@
+	python3 eco/design.py --design design.json --source $(ECO_SRC) $(if $(ECO_TESTS),--tests $(ECO_TESTS)) --out $@
 
 eco_sources: $(ECO_SRC)/design.json
 

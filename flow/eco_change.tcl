@@ -358,9 +358,20 @@ foreach inst $movable {
   $inst setPlacementStatus PLACED
 }
 
-# spare cells in free sites over the whole core
-set spares [place_spares fillers]
-puts $report "spare cells: [llength $spares] in [spare_cluster_count] clusters"
+# Spare cells: those that the start layout was placed with, else new ones in free sites over the
+# whole core.
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+if {[llength $spares]} {
+  puts $report "spare cells: [llength $spares] from the start layout"
+} else {
+  set spares [place_spares fillers]
+  puts $report "spare cells: [llength $spares] in [spare_cluster_count] clusters"
+}
 lock_start_cells
 foreach inst $movable {
   $inst setPlacementStatus LOCKED
