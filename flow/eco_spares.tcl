@@ -1,15 +1,15 @@
-# Procs of the functional ECO: free sites among the fillers, spare cells, the chain list
+# Spare cells, placed with the design or in free sites of a routed one, and the chain list of an ECO
 
 # spare cluster: a few flops and gates of each kind, inputs tied low, outputs open
 set spare_cluster {
-  DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
-  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
   INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 }
 set spare_tie TIELOx1_ASAP7_75t_R
-# Cluster pitch: every site lies within 20 um of a cluster where the diagonal half-pitch is under
-# 20 um, so the pitch is at most 28.28 um in both directions.
-set spare_pitch_limit 28.0
+# Cluster pitch, across and up. At 24 um the diagonal half-pitch is 17 um, which leaves room for
+# legalization under the 20 um reach, and about 1% of the cell area goes to spares.
+set spare_pitch_limit {24.0 24.0}
 set spare_reach 20.0
 
 # fillers by row and 5 um bucket
@@ -78,8 +78,9 @@ proc spare_points {} {
   set core [$block getCoreArea]
   set width [expr {[$core xMax] - [$core xMin]}]
   set height [expr {[$core yMax] - [$core yMin]}]
-  set columns [expr {int(ceil(double($width) / ($spare_pitch_limit * $dbu)))}]
-  set rows [expr {int(ceil(double($height) / ($spare_pitch_limit * $dbu)))}]
+  lassign $spare_pitch_limit pitch_across pitch_up
+  set columns [expr {int(ceil(double($width) / ($pitch_across * $dbu)))}]
+  set rows [expr {int(ceil(double($height) / ($pitch_up * $dbu)))}]
   set margin [expr {round(2.0 * $dbu)}]
   set points {}
   for {set row 0} {$row < $rows} {incr row} {
@@ -97,7 +98,79 @@ proc spare_points {} {
       lappend points [list $x $y]
     }
   }
+
+  # Grid points moved off the macros can leave gaps. A cluster goes at the farthest site, on a
+  # coarse sample of the rows, until every site is within the reach less 1.5 um for legalization.
+  set target [expr {($::spare_reach - 1.5) * $dbu}]
+  set samples [site_samples 2.16 1]
+  for {set added 0} {$added < 40} {incr added} {
+    set worst 0.0
+    set worst_point {}
+    foreach sample $samples {
+      lassign $sample sx sy
+      set nearest 1e12
+      foreach point $points {
+        lassign $point px py
+        set distance [expr {hypot($sx - $px, $sy - $py)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          if {$nearest < $target} {
+            break
+          }
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_point $sample
+      }
+    }
+    if {$worst <= $target} {
+      break
+    }
+    lassign $worst_point x y
+    if {[inside_macro [expr {$x + 7 * $dbu}] $y $margin]} {
+      set x [expr {$x - 7 * $dbu}]
+    }
+    lappend points [list $x $y]
+  }
   return $points
+}
+
+# Points along the rows outside the macros, every step um and every stride-th row, in dbu.
+proc site_samples {step_um stride} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set step [expr {round($step_um * $dbu)}]
+  set samples {}
+  set index 0
+  foreach row [$block getRows] {
+    if {[incr index] % $stride} {
+      continue
+    }
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+      set blocked 0
+      foreach macro $macros {
+        lassign $macro x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set blocked 1
+          break
+        }
+      }
+      if {!$blocked} {
+        lappend samples [list $x $y]
+      }
+    }
+  }
+  return $samples
 }
 
 proc spare_cluster_count {} {
@@ -148,6 +221,64 @@ proc place_spares {index_name} {
   return $cells
 }
 
+# Spare clusters of the placement stage: each cluster's cells in a line from its grid point on the
+# site grid, for detailed placement to legalize with the rest. The flops stay touchable, because the tree builder
+# stops at a dont_touch flop, and their clock pins are tied low with their inputs.
+proc add_spares {} {
+  global spare_cluster spare_tie spare_cluster_points
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set spare_cluster_points [spare_points]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  lassign [$row getOrigin] origin_x origin_y
+  set cells {}
+  set number 0
+  foreach point $spare_cluster_points {
+    lassign $point x y
+    set x [expr {$origin_x + ($x - $origin_x) / $site_width * $site_width}]
+    set y [expr {$origin_y + ($y - $origin_y) / $row_height * $row_height}]
+    set orient R0
+    foreach candidate [$block getRows] {
+      if {[lindex [$candidate getOrigin] 1] == $y} {
+        set orient [$candidate getOrient]
+        break
+      }
+    }
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] "spare_${number}_tie"]
+    set low [odb::dbNet_create $block "spare_${number}_low"]
+    [$tie findITerm L] connect $low
+    $tie setOrient $orient
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    lappend cells $tie
+    set offset [[$tie getMaster] getWidth]
+    set kind 0
+    foreach master_name $spare_cluster {
+      set master [$db findMaster $master_name]
+      set inst [odb::dbInst_create $block $master "spare_${number}_$kind"]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      $inst setOrient $orient
+      $inst setLocation [expr {$x + $offset}] $y
+      $inst setPlacementStatus PLACED
+      set offset [expr {$offset + [$master getWidth]}]
+      if {[$inst findITerm CLK] eq "NULL"} {
+        $inst setDoNotTouch 1
+      }
+      lappend cells $inst
+      incr kind
+    }
+    $tie setDoNotTouch 1
+    incr number
+  }
+  return $cells
+}
+
 # Largest distance from a standard-cell site to the nearest spare cluster, sampled along every row
 # every 0.54 um outside the macros. Fails over the reach.
 proc report_spare_reach {cells reach} {
@@ -169,6 +300,7 @@ proc report_spare_reach {cells reach} {
   }
   set step [expr {round(0.54 * $dbu)}]
   set worst 0.0
+  set worst_place ""
   set samples 0
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -195,6 +327,7 @@ proc report_spare_reach {cells reach} {
       }
       if {$nearest > $worst} {
         set worst $nearest
+        set worst_place [format "%.1f %.1f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       }
       incr samples
     }
@@ -203,7 +336,7 @@ proc report_spare_reach {cells reach} {
   puts [format "spares: %d clusters, farthest sampled site %.2f um from a cluster (%d samples, reach %.1f um)" \
     [dict size $centres] $worst_um $samples $reach]
   if {$worst_um > $reach} {
-    error "spares: a site lies [format %.2f $worst_um] um from the nearest cluster"
+    error "spares: the site at $worst_place um lies [format %.2f $worst_um] um from the nearest cluster"
   }
 }
 

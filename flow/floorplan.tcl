@@ -40,8 +40,8 @@ if {[llength $buffer_macros] != 8 || [llength $correlator_macros] != 3} {
   error "floorplan: expected 8 $buffer_macro and 3 $correlator_macro, found [llength $buffer_macros] and [llength $correlator_macros]"
 }
 
-# Core from (cells + taps + macros) / utilization with the die at 1.3 high for 1 wide. Taps depend on
-# the core, so we go round the estimate a few times.
+# The outline is fixed: the channel floorplan holds the block in this place, and the abstract's
+# outline and pins must not change between releases.
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -50,21 +50,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set tap_area [master_area [$db findMaster $tap_master]]
-set tap_total 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set area [expr {($cell_area + $tap_total + $macro_area) / $core_utilization}]
-  set margin_term [expr {2.0 * $core_margin * ($die_aspect - 1.0)}]
-  set core_width [expr {(-$margin_term + sqrt($margin_term * $margin_term + 4.0 * $die_aspect * $area)) / (2.0 * $die_aspect)}]
-  set core_height [expr {$area / $core_width}]
-  set rows [expr {int(round($core_height / $row_height))}]
-  set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
-}
-set sites [expr {int(round($core_width / $site_width))}]
+lassign $die_size die_width die_height
+set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+if {abs($core_width + 2 * $core_margin - $die_width) > 1e-6 || abs($core_height + 2 * $core_margin - $die_height) > 1e-6} {
+  error "floorplan: the die $die_width x $die_height um is no whole number of sites and rows inside the margin"
+}
+set tap_area [master_area [$db findMaster $tap_master]]
+set tap_total [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
 puts [format "floorplan: cells %.0f um2 after the scan swap, taps about %.0f, macros %.0f" $cell_area $tap_total $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.3f high for 1 wide)" \
   $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}]]

@@ -88,6 +88,10 @@ global_placement -timing_driven -density $place_density
 
 # chains by location now that the flops have places
 stitch_scan_chains $build/place/scan_chains.txt
+
+# spare cells for metal-only changes, out of the chains
+source flow/eco_spares.tcl
+set spare_cells [add_spares]
 global_connect
 
 estimate_parasitics -placement
@@ -95,6 +99,13 @@ repair_design
 detailed_placement
 improve_placement
 check_placement
+set spare_area 0.0
+foreach inst $spare_cells {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "place: %d spare cells in %d clusters, %.1f um2" [llength $spare_cells] [spare_cluster_count] $spare_area]
+report_spare_reach $spare_cells $spare_reach
 puts "place: scan_en drives [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]]] pins"
 
 # figures, in mode func again
@@ -111,12 +122,18 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength [$block getInsts]] instances, [format %.1f [expr {100.0 * $slvt / [llength [$block getInsts]]}]]% SLVT"
 set area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {$area + $cell_area}]
+  if {[$master getType] eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $cell_area}]
+  }
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "place: utilization %.2f%% (cells, taps and macros over the core)" [expr {100.0 * $area / $core_area}]]
+puts [format "place: spare cells %.2f%% of the cell area" [expr {100.0 * $spare_area / ($area - $macro_area)}]]
 
 save_stage place
 source flow/checks.tcl

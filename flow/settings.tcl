@@ -1,8 +1,9 @@
 # Flow settings of pnt, by stage
 
 # floorplan
-set core_utilization 0.53
-set die_aspect 1.3
+# Release 1.0 sized the die for 53% utilization at 1.3 high for 1 wide. That outline is now the
+# channel's place for the block and stays fixed.
+set die_size {168.264 218.700}
 set core_margin 2.16
 set site_name asap7sc7p5t
 set macro_halo 1.0

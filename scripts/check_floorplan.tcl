@@ -36,8 +36,8 @@ foreach {name layer} [list signal $top_layer clock $top_clock_layer] {
     pass "$name routing up to $layer"
   }
 }
-if {abs($core_utilization - 0.53) > 1e-9} {
-  fail "floorplan sized at $core_utilization, not 0.53"
+if {$die_size ne {168.264 218.700}} {
+  fail "die set to $die_size, not the released 168.264 x 218.700 um"
 }
 if {$scan_chain_count != 16} {
   fail "$scan_chain_count scan chains set, not 16"
