@@ -11,8 +11,10 @@ crossover phases into a phase for each band. Bands 1 to 3 are then rotated by th
 their phase. Band 0 is the reference and is only delayed, so all four bands leave aligned and at
 one fixed latency.
 
-The block is built flat as level ``pnt`` (top module ``pnt``) in ASAP7 at 1.0625 GHz. It holds
-about 50,000 placed cells and 11 SRAM macros. What is seen at the ports and registers is in
+The block is built flat as level ``pnt`` (top module ``pnt``) in ASAP7 at 1.0625 GHz. One layout
+serves two speed grades: 1.0625 GHz, and a faster grade at 1.1875 GHz for the channel's faster
+product, in which core_clk and the four forwarded clocks run at 842.1 ps. It holds about 50,000
+placed cells and 11 SRAM macros. What is seen at the ports and registers is in
 :doc:`interface`. Each unit has its own description under ``doc/units/``, which fixes every
 format and rounding. The reference model in ``model/`` follows those descriptions bit for bit.
 
@@ -35,9 +37,9 @@ Clocks and modes
 =============== ============================ ========================= ============================================
 Clock           Period                       Enters                    Drives
 =============== ============================ ========================= ============================================
-``core_clk``    941.18 ps (1.0625 GHz)       south edge, southeast     FIFO read sides and everything after them
-                                             corner
-``fwd_clk0..3`` 941.18 ps                    west edge, centred in     the lane's capture column, FIFO storage,
+``core_clk``    941.18 ps (1.0625 GHz),      south edge, southeast     FIFO read sides and everything after them
+                842.1 ps (1.1875 GHz)        corner
+``fwd_clk0..3`` as core_clk                  west edge, centred in     the lane's capture column, FIFO storage,
                                              its lane                  write pointer and read-pointer synchronizer
 ``apb_clk``     8 ns (125 MHz)               north edge                the APB side of the register file
 =============== ============================ ========================= ============================================
@@ -45,6 +47,12 @@ Clock           Period                       Enters                    Drives
 The forwarded clocks share the channel's reference, but their phase is unknown and drifts, so all
 six clocks are treated as unrelated. Every crossing is a two-flop synchronizer (``pnt_sync``), a
 Gray pointer through one, or data that is held stable while a synchronized request is open.
+
+The two grades differ only in that period. Each has its own func constraints
+(``constraints/pnt_func.sdc`` and ``constraints/pnt_fast_func.sdc``, the second written from the
+first by ``scripts/fast_grade.py``), in which the receive window's late edge (the period less
+200 ps), the reset bound (one cycle) and the crossing bound (600 ps, 560 ps at the faster grade,
+two thirds of a cycle) follow the period. The layout is closed at the faster grade.
 
 There are two modes. In ``func`` every clock runs at its period and ``scan_en`` is 0. In ``shift``
 every clock runs at 10 ns (100 MHz) and ``scan_en`` is 1. Scan is full scan with 16 chains, and a
@@ -186,6 +194,29 @@ bin 511 of block m to ``out_sob`` of block m−1 at the east pins. That is 32 cy
 ends (cycle 192). The fully serial sum of the steps, with five cycles for the coefficient load, the
 rotator and the output register, is 8 + 3 x 20 + 3 x 48 + 3 x 20 + 5 = 277 cycles, so even a
 schedule with no overlap would stay under the limit.
+
+The schedule counts cycles, so it holds at both grades. At 1.1875 GHz the latency of 256 cycles is
+215.6 ns, against 240.9 ns at 1.0625 GHz. The serial chain of one block, with its room against the
+288-cycle limit, is:
+
+=============================== ====== ========================================================
+Step                            Cycles Where a further pipeline stage would go
+=============================== ====== ========================================================
+correlator tails                8      results held from cycle 8 (a stage moves that to 9)
+vectoring, 3 passes             60     20-cycle passes (a stage in the y adders adds 1 a pass)
+smoother updates, 3             144    48 steps each, the divider's 12 cycles twice in each
+rotation, 3 passes              60     as vectoring
+coefficient load, rotator,      5      ``ROTATOR_LATENCY`` and ``OUTPUT_LATENCY`` in
+output register                        ``rtl/pnt_pkg.sv``; the buffers' read start follows them
+total, serial                   277    11 cycles under 288
+as scheduled, overlapped        256    32 cycles under 288, 54 idle between cycle 192 and 246
+=============================== ====== ========================================================
+
+Release 2.0 adds no stage. The release 1.2 RTL, placed with the faster grade's constraints,
+missed by 22 ps at placement on one group of endpoints only (the divider's remainder loop, whose
+radix-4 step of three trial subtractions and a four-way select cannot be cut without doubling the
+divider's 12 cycles, which two divides per update cannot take). The layout's repair closes it and
+every other path at 842.1 ps. The run record gives the figures.
 
 An output block is 512 cycles without a gap. The next one starts 256 cycles after the following
 block's T0, which is never before the previous output has ended, because a block takes at least
@@ -349,13 +380,16 @@ What the old cones leave undriven is removed. New cells are legalized with every
 locked, new registers become scan flops in the chain of the nearest register of their bank and
 take its clock net, and only the nets whose pins changed are routed again.
 
-The ECO is also the last change to the base layers, so it adds spare cells. A cluster holds three
-DFFHQNx1, two NAND2x1, two NOR2x1, two INVx2, an AO22x1 (a multiplexer with one of the inverters),
-a BUFx2 and a TIELOx1 that ties every input low, 12 cells and 1.59 um2. Outputs stay open, and every
-spare is dont_touch. Clusters sit on a grid of 6 columns by 8 rows over the core (27.3 by 26.8 um),
-moved along the row off the SRAMs, so that every site lies within 20 um of one: the half-diagonal
-of a cell of that grid is 19.1 um. The 48 clusters take 76 um2, 1.0% of the standard-cell area.
-A later fix rewires spares on the metal layers only.
+From release 2.0 the spare cells are placed with the design, after global placement and before
+legalization, so that later fixes can rewire them on the metal layers only. A cluster holds two
+DFFHQNx1, two NAND2x1, a NOR2x1, two INVx2, an AO22x1 (a multiplexer with one of the inverters), a
+BUFx2 and a TIELOx1 that ties every input low, 10 cells and 1.21 um2. Outputs stay open, the gates
+are dont_touch, and the flops are left touchable because the tree builder stops at a dont_touch
+flop. Clusters sit on a grid of 7 columns by 9 rows over the core (23.4 by 23.8 um), moved along
+the row off the SRAMs, and the placement stage adds a cluster at the farthest site until every site
+lies within 18.5 um of one, 1.5 um inside the 20 um reach to allow for legalization. It then checks
+the 20 um reach on the legal placement. Release 1.2's ECO placed 48 clusters of 12 cells into the
+fillers of the routed release 1.1 layout, by the same rule.
 
 Budgets
 -------

@@ -14,7 +14,7 @@ set pessimism_limit 10.0
 
 # The resets are bounded from the pin with -ignore_clock_latency. The view can only give them a
 # setup arc, which counts the clock tree inside the block, so it is optimistic by the insertion
-# delay there and is not compared. scan_en is held by case analysis in both modes.
+# delay there and is not compared. scan_en is held by case analysis in every mode.
 set unchecked {apb_rst_n core_rst_n scan_en}
 
 read_liberty $view

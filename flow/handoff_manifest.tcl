@@ -34,15 +34,19 @@ set files [list \
   pnt.v "netlist of the final layout, fillers and taps left out" \
   pnt_pg.v "the same netlist with the VDD and VSS connections" \
   pnt.lef "abstract: outline, signal pins, M8 and M9 grid straps as supply pins, M1 to M7 blocked" \
-  pnt_func_SS.lib "timing view of mode func at SS, 0.63 V, 100 C" \
-  pnt_func_TT.lib "timing view of mode func at TT" \
-  pnt_func_FF.lib "timing view of mode func at FF" \
+  pnt_func_SS.lib "timing view of mode func at 1.0625 GHz at SS, 0.63 V, 100 C" \
+  pnt_func_TT.lib "timing view of mode func at 1.0625 GHz at TT" \
+  pnt_func_FF.lib "timing view of mode func at 1.0625 GHz at FF" \
+  pnt_fast_func_SS.lib "timing view of mode func at 1.1875 GHz at SS" \
+  pnt_fast_func_TT.lib "timing view of mode func at 1.1875 GHz at TT" \
+  pnt_fast_func_FF.lib "timing view of mode func at 1.1875 GHz at FF" \
   pnt_shift_SS.lib "timing view of mode shift at SS" \
   pnt_shift_TT.lib "timing view of mode shift at TT" \
   pnt_shift_FF.lib "timing view of mode shift at FF" \
   pnt_SS.spef "parasitics for the slow corner, extracted with the kit's rules" \
   pnt_FF.spef "parasitics for the fast corner, the same extraction, since the kit has one set of rules" \
-  pnt_func.sdc "constraints of mode func, port budgets resolved to register clock pins" \
+  pnt_func.sdc "constraints of mode func at 1.0625 GHz, port budgets resolved to register clock pins" \
+  pnt_fast_func.sdc "constraints of mode func at 1.1875 GHz, likewise" \
   pnt_shift.sdc "constraints of mode shift, likewise" \
   lane_spread.txt "data-to-clock spread of each lane at SS and FF, from the routed database" \
   latency.txt "latency of the corrected bands in the testbench"]
@@ -56,13 +60,13 @@ foreach line [lrange $changed 0 19] {
   puts $handle "  changed: [string trim $line]"
 }
 puts $handle ""
-puts $handle [format "%-64s  %-16s %s" sha256 file contents]
+puts $handle [format "%-64s  %-20s %s" sha256 file contents]
 foreach {name contents} $files {
   if {![file exists $handoff/$name]} {
     puts stderr "handoff: $name is missing"
     exit 1
   }
-  puts $handle [format "%-64s  %-16s %s" [lindex [exec sha256sum $handoff/$name] 0] $name $contents]
+  puts $handle [format "%-64s  %-20s %s" [lindex [exec sha256sum $handoff/$name] 0] $name $contents]
 }
 puts $handle ""
 puts $handle "Clock insertion in the func views, without derates, at zero slew on the clock port: earliest and latest clock pin of a register or macro (ps)"

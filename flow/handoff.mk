@@ -1,0 +1,92 @@
+# Hand-off views for channel integration, written from the final layout (HANDOFF_FROM may name
+# another routed final stage), then read back and checked by make handoff-check. The layout is
+# signed off at two speed grades, so mode func is handed off twice, as func (1.0625 GHz) and as
+# fast_func (1.1875 GHz), each from its own constraints file.
+HANDOFF_FROM ?= $(BUILD_DIR)/final
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
+HANDOFF_MODES := func fast_func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_ENV = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DB=$(HANDOFF_FROM)/pnt.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+  HANDOFF_WORK=$(HANDOFF_WORK)
+HANDOFF_RUN = $(HANDOFF_ENV) $(PNR_RUN) $(PNR_LOG)
+# The latency report comes from the RTL workload run with the FIFO probes (tests/unit/latency), which
+# gives both references, the lane pins and the FIFO read side. HANDOFF_LATENCY_REPORT names another
+# report of the same format instead.
+HANDOFF_LATENCY_REPORT ?=
+.PHONY: handoff handoff-check
+
+handoff: $(HANDOFF_FROM)/pnt.gds $(HANDOFF_FROM)/pnt.odb
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(HANDOFF_FROM)/pnt.gds $(HANDOFF_DIR)/pnt.gds
+	$(HANDOFF_RUN) $(HANDOFF_WORK)/views.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	@for mode in $(HANDOFF_MODES); do \
+	   grep -v '^set_driving_cell' constraints/pnt_$$mode.sdc > $(HANDOFF_WORK)/model_$$mode.sdc || exit 1; \
+	   for corner in $(HANDOFF_CORNERS); do \
+	     HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(HANDOFF_WORK)/view_$${mode}_$$corner.log \
+	       flow/handoff_corner.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/view_$${mode}_$$corner.log; exit 1; }; \
+	   done; \
+	   HANDOFF_SDC=constraints/pnt_$$mode.sdc $(HANDOFF_RUN) $(HANDOFF_WORK)/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null \
+	     || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	 done; \
+	 echo "handoff: Liberty views and SDC of $(HANDOFF_MODES) written"
+	-$(MAKE) --no-print-directory lane_spread CHECK_DB=$(HANDOFF_FROM)/pnt.odb CHECKS_DIR=$(HANDOFF_WORK)/checks REPORTS_DIR=$(HANDOFF_WORK)
+	cp $(HANDOFF_WORK)/lane_spread.txt $(HANDOFF_DIR)/lane_spread.txt
+	@if [ -n "$(HANDOFF_LATENCY_REPORT)" ]; then \
+	   cp $(HANDOFF_LATENCY_REPORT) $(HANDOFF_DIR)/latency.txt || exit 1; \
+	 else \
+	   $(MAKE_COMMAND) --no-print-directory -C tests/unit/latency report BUILD=$(abspath $(HANDOFF_WORK))/latency \
+	     > $(HANDOFF_WORK)/latency.log 2>&1 || { tail -20 $(HANDOFF_WORK)/latency.log; exit 1; }; \
+	   cp $(HANDOFF_WORK)/latency/latency_report.txt $(HANDOFF_DIR)/latency.txt || exit 1; \
+	 fi
+	$(MAKE_COMMAND) --no-print-directory handoff-check
+	$(HANDOFF_ENV) tclsh flow/handoff_manifest.tcl
+
+# Each view is read back by an open tool and checked, and each check must also fail on a spoiled
+# copy of its input. Every check runs, and the target fails at the end if any did not do as it must.
+HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
+HANDOFF_CHECK = flow/handoff_check.sh
+HANDOFF_SET = env $(HANDOFF_ENV)
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECKS)/spoiled && rm -f $(HANDOFF_CHECKS)/failed $(HANDOFF_CHECKS)/results.txt
+	@spoiled=$(HANDOFF_CHECKS)/spoiled; \
+	 python3 flow/handoff_spoil.py def $(HANDOFF_FROM)/pnt.def $$spoiled/pnt.def \
+	 && python3 flow/handoff_spoil.py lef $(HANDOFF_DIR)/pnt.lef $$spoiled/pnt.lef \
+	 $(foreach mode,$(HANDOFF_MODES),&& python3 flow/handoff_spoil.py sdc $(HANDOFF_DIR)/pnt_$(mode).sdc $$spoiled/pnt_$(mode).sdc) \
+	 && python3 flow/handoff_spoil.py lane_spread $(HANDOFF_DIR)/lane_spread.txt $$spoiled/lane_spread.txt \
+	 && python3 flow/handoff_spoil.py latency $(HANDOFF_DIR)/latency.txt $$spoiled/latency.txt \
+	 || { echo "handoff-check: the spoiled inputs could not be made"; exit 1; }
+	-@$(HANDOFF_CHECK) gds pass $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py gds \
+	   --def $(HANDOFF_FROM)/pnt.def --gds $(HANDOFF_DIR)/pnt.gds --lef $(LEF_FILES)
+	-@$(HANDOFF_CHECK) gds_spoiled fail $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py gds \
+	   --def $(HANDOFF_CHECKS)/spoiled/pnt.def --gds $(HANDOFF_DIR)/pnt.gds --lef $(LEF_FILES)
+	-@$(HANDOFF_CHECK) lef pass $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py lef \
+	   --def $(HANDOFF_FROM)/pnt.def --abstract $(HANDOFF_DIR)/pnt.lef
+	-@$(HANDOFF_CHECK) lef_spoiled fail $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py lef \
+	   --def $(HANDOFF_FROM)/pnt.def --abstract $(HANDOFF_CHECKS)/spoiled/pnt.lef
+	-@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	   $(HANDOFF_CHECK) liberty_$${mode}_$$corner pass $(HANDOFF_CHECKS) \
+	     $(HANDOFF_SET) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(STA_RUN) flow/handoff_check.tcl; \
+	 done; done
+	-@for mode in $(HANDOFF_MODES); do \
+	   $(HANDOFF_CHECK) liberty_spoiled_$$mode fail $(HANDOFF_CHECKS) \
+	     $(HANDOFF_SET) HANDOFF_MODE=$$mode HANDOFF_CORNER=SS HANDOFF_VIEW=$(HANDOFF_DIR)/pnt_$${mode}_FF.lib $(STA_RUN) \
+	       flow/handoff_check.tcl; \
+	 done
+	-@for mode in $(HANDOFF_MODES); do \
+	   $(HANDOFF_CHECK) sdc_$$mode pass $(HANDOFF_CHECKS) $(HANDOFF_SET) HANDOFF_SDC=$(HANDOFF_DIR)/pnt_$$mode.sdc \
+	     $(STA_RUN) flow/handoff_sdc_check.tcl; \
+	 done
+	-@for mode in $(HANDOFF_MODES); do \
+	   $(HANDOFF_CHECK) sdc_spoiled_$$mode fail $(HANDOFF_CHECKS) \
+	     $(HANDOFF_SET) HANDOFF_SDC=$(HANDOFF_CHECKS)/spoiled/pnt_$$mode.sdc $(STA_RUN) flow/handoff_sdc_check.tcl; \
+	 done
+	-@$(HANDOFF_CHECK) reports pass $(HANDOFF_CHECKS) \
+	   tclsh flow/handoff_report_check.tcl $(HANDOFF_DIR)/lane_spread.txt $(HANDOFF_DIR)/latency.txt
+	-@$(HANDOFF_CHECK) reports_spoiled_spread fail $(HANDOFF_CHECKS) \
+	   tclsh flow/handoff_report_check.tcl $(HANDOFF_CHECKS)/spoiled/lane_spread.txt $(HANDOFF_DIR)/latency.txt
+	-@$(HANDOFF_CHECK) reports_spoiled_latency fail $(HANDOFF_CHECKS) \
+	   tclsh flow/handoff_report_check.tcl $(HANDOFF_DIR)/lane_spread.txt $(HANDOFF_CHECKS)/spoiled/latency.txt
+	@if [ -s $(HANDOFF_CHECKS)/failed ]; then echo "handoff-check: failed: $$(tr '\n' ' ' < $(HANDOFF_CHECKS)/failed)"; exit 1; fi
+	@echo "handoff-check: every view check passed, and failed on its spoiled input"
