@@ -7,7 +7,6 @@ module pnt_regs_tb;
   import pnt_pkg::*;
 
   localparam int APB_HALF = 4000;
-  localparam int CORE_HALF = 471;
 
   // a snapshot must reach the registers within this many apb_clk cycles of a change, and within
   // the shorter limit after a lock change or an error
@@ -32,6 +31,10 @@ module pnt_regs_tb;
   localparam logic [11:0] STATUS = 12'h030;
   localparam logic [11:0] ERRORS = 12'h034;
   localparam logic [11:0] IRQ_ENABLE = 12'h038;
+
+  // ERRORS and IRQ_ENABLE bits
+  localparam logic [31:0] ERROR_BITS = 32'h001F_FFFF;
+  localparam logic [31:0] LOCK_LOST = 32'h0010_0000;
 
   logic             apb_clk = 1'b0;
   logic             core_clk = 1'b0;
@@ -99,9 +102,29 @@ module pnt_regs_tb;
   end
 
   always #(APB_HALF) apb_clk = ~apb_clk;
-  always #(CORE_HALF) core_clk = ~core_clk;
+
+  // core_clk period in whole picoseconds, from +period_ns
+  int core_period = 941;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period = int'(period_ns * 1000.0);
+    end
+    forever begin
+      #(core_period / 2);
+      core_clk = 1'b1;
+      #(core_period - core_period / 2);
+      core_clk = 1'b0;
+    end
+  end
 
   pnt_regs dut (.*);
+
+`ifdef LOCK_LOST_STUCK
+  // fault run with ERRORS bit 20 of the register file held at 0
+  initial force dut.error_flags[20] = 1'b0;
+`endif
 
   bind pnt_clock_gate gate_probe u_probe (.*);
 
@@ -110,9 +133,9 @@ module pnt_regs_tb;
   int snapshot_moves = 0;
   logic request_before = 1'b0;
   logic scan_edge = 1'b0;
-  logic [408:0] snapshot_before;
+  logic [409:0] snapshot_before;
 
-  function automatic logic [408:0] snapshot_now();
+  function automatic logic [409:0] snapshot_now();
     return {dut.u_status.snap_locked, dut.u_status.snap_lane_busy, dut.u_status.snap_errors,
             dut.u_status.snap_phase, dut.u_status.snap_angle, dut.u_status.snap_mag, dut.u_status.snap_shift,
             dut.u_status.snap_count, dut.u_status.snap_pa, dut.u_status.snap_pb, dut.u_status.snap_theta,
@@ -168,6 +191,33 @@ module pnt_regs_tb;
     end
   endtask
 
+  // Model of ERRORS bit 20. A fall of locked outside core reset is in ERRORS within EVENT_LIMIT
+  // apb_clk cycles, and the bit is not compared until then. Where a clear or a reset meets a fall
+  // in flight the outcome is free, so the model holds X until the next clear or fall.
+  logic lock_lost = 1'b0;
+  logic locked_last = 1'b0;
+  int   lock_lost_due = -1;
+
+  always @(posedge core_clk) begin
+    if (locked_last === 1'b1 && locked === 1'b0 && core_rst === 1'b0) begin
+      lock_lost = 1'b1;
+      lock_lost_due = cycle_count + EVENT_LIMIT;
+    end
+    locked_last = locked;
+  end
+
+  function automatic bit lock_lost_in_flight();
+    return cycle_count <= lock_lost_due;
+  endfunction
+
+  function automatic logic lock_lost_expected();
+    return lock_lost_in_flight() ? 1'bx : lock_lost;
+  endfunction
+
+  task automatic await_lock_lost_settled();
+    while (lock_lost_in_flight()) @(posedge apb_clk);
+  endtask
+
   // APB master
   // Inputs change and outputs are sampled at the falling edge, where both have settled. The setup
   // phase starts at the next falling edge, and the task returns at the rising edge that completes
@@ -205,6 +255,9 @@ module pnt_regs_tb;
     logic [31:0] read_data;
     logic        error;
     apb_transfer(1'b1, address, data, read_data, error);
+    if (address == ERRORS && data[20] && !error) begin
+      lock_lost = lock_lost_in_flight() ? 1'bx : 1'b0;
+    end
     apb_release();
     check(error === expect_error, $sformatf("write 0x%03h: pslverr %b, expected %b", address, error,
                                             expect_error));
@@ -227,6 +280,23 @@ module pnt_regs_tb;
                                             expect_error));
     check(data === expected, $sformatf("read 0x%03h: 0x%08h, expected 0x%08h", address, data,
                                        expected));
+  endtask
+
+  // ERRORS against the lane error bits given and the model's bit 20
+  task automatic expect_errors(input logic [19:0] lane_errors);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic        lost;
+    lost = lock_lost_expected();
+    read_register(ERRORS, data);
+    if (lost !== lock_lost_expected()) begin
+      lost = 1'bx;
+    end
+    expected = {11'b0, lost, lane_errors};
+    mask = $isunknown(lost) ? ~LOCK_LOST : 32'hFFFF_FFFF;
+    check((data & mask) === (expected & mask),
+          $sformatf("read 0x%03h: 0x%08h, expected 0x%08h", ERRORS, data, expected));
   endtask
 
   // poll a register until it shows a value, within a number of apb_clk cycles
@@ -399,7 +469,7 @@ module pnt_regs_tb;
       expect_register(12'h084 + 12'(4 * (round % 3)), {8'b0, theta[round % 3 + 1]});
       check(dut.u_status.timer < 9'd500, "snapshot hold test ran into the next timer snapshot");
     end
-    write_register(ERRORS, 32'hF_FFFF);
+    write_register(ERRORS, ERROR_BITS);
   endtask
 
   task automatic pulse_errors(input logic [19:0] bits);
@@ -412,19 +482,31 @@ module pnt_regs_tb;
   // resets as the reset synchronizers give them, changing one clock-to-output delay after an edge
   localparam int RESET_DELAY = 50;
 
+  // A fall not yet copied when an APB reset starts, or one during it, is set again by the first
+  // snapshot after it, which can take STATUS_LIMIT cycles.
   task automatic apb_reset(input int cycles);
+    int start;
     @(posedge apb_clk);
     #(RESET_DELAY);
     apb_rst = 1'b1;
+    start = cycle_count;
+    lock_lost = lock_lost_in_flight() ? 1'bx : 1'b0;
     repeat (cycles) @(posedge apb_clk);
     #(RESET_DELAY);
     apb_rst = 1'b0;
+    if (lock_lost_due >= start) begin
+      lock_lost_due = cycle_count + STATUS_LIMIT;
+    end
   endtask
 
+  // a core reset drops a fall that has not reached a snapshot yet
   task automatic core_reset(input int cycles);
     @(posedge core_clk);
     #(RESET_DELAY);
     core_rst = 1'b1;
+    if (lock_lost_in_flight()) begin
+      lock_lost = 1'bx;
+    end
     repeat (cycles) @(posedge core_clk);
     #(RESET_DELAY);
     core_rst = 1'b0;
@@ -488,7 +570,7 @@ module pnt_regs_tb;
     expect_register(ID, 32'h504E5401);
     expect_settings_registers(DEFAULTS);
     expect_register(LANE_RESET, 32'h0);
-    expect_register(ERRORS, 32'h0);
+    expect_errors(20'h0);
     expect_register(IRQ_ENABLE, 32'h0);
     await_register(COMMIT, 32'hFFFF_FFFF, 32'h0, 40, cycles);
     check(cfg_ready === 1'b1, "cfg_ready low after the commit that follows power-up");
@@ -515,7 +597,7 @@ module pnt_regs_tb;
       expect_register(MAG_FLOOR, ~pattern[i]);
       expect_register(Q_PHASE, pattern[i] ^ 32'h0F0F_0F0F);
       expect_register(Q_STEP, pattern[i] ^ 32'h3C3C_3C3C);
-      expect_register(IRQ_ENABLE, pattern[i] & 32'hF_FFFF);
+      expect_register(IRQ_ENABLE, pattern[i] & ERROR_BITS);
     end
 
     // read-only registers ignore writes
@@ -592,7 +674,8 @@ module pnt_regs_tb;
     int cycles;
     write_register(IRQ_ENABLE, 32'h0);
     pulse_errors(20'h00400);
-    await_register(ERRORS, 32'hFFFF_FFFF, 32'h400, EVENT_LIMIT, cycles);
+    await_register(ERRORS, ~LOCK_LOST, 32'h400, EVENT_LIMIT, cycles);
+    expect_errors(20'h400);
     repeat (3) @(posedge apb_clk);
     check(apb_irq === 1'b0, "apb_irq high with the error disabled");
     write_register(IRQ_ENABLE, 32'h0_0400);
@@ -603,11 +686,11 @@ module pnt_regs_tb;
     check(apb_irq === 1'b0, "apb_irq high after the error was disabled");
     write_register(IRQ_ENABLE, 32'h0_0400);
     write_register(ERRORS, 32'h0);
-    expect_register(ERRORS, 32'h400);
-    write_register(ERRORS, 32'hF_FBFF);
-    expect_register(ERRORS, 32'h400);
+    expect_errors(20'h400);
+    write_register(ERRORS, ERROR_BITS & ~32'h400);
+    expect_errors(20'h400);
     write_register(ERRORS, 32'h400);
-    expect_register(ERRORS, 32'h0);
+    expect_errors(20'h0);
     repeat (2) @(posedge apb_clk);
     check(apb_irq === 1'b0, "apb_irq high after the error was cleared");
 
@@ -618,14 +701,15 @@ module pnt_regs_tb;
     core_cycles(3);
     pulse_errors(20'h02000);
     pulse_errors(20'h40000);
-    await_register(ERRORS, 32'hFFFF_FFFF, 32'h42281, EVENT_LIMIT, cycles);
+    await_register(ERRORS, ~LOCK_LOST, 32'h42281, EVENT_LIMIT, cycles);
+    expect_errors(20'h42281);
     write_register(ERRORS, 32'h00080);
-    expect_register(ERRORS, 32'h42201);
+    expect_errors(20'h42201);
     write_register(IRQ_ENABLE, 32'h4_0000);
     repeat (2) @(posedge apb_clk);
     check(apb_irq === 1'b1, "apb_irq low with lane timeout enabled");
-    write_register(ERRORS, 32'hF_FFFF);
-    expect_register(ERRORS, 32'h0);
+    write_register(ERRORS, ERROR_BITS);
+    expect_errors(20'h0);
     repeat (2) @(posedge apb_clk);
     check(apb_irq === 1'b0, "apb_irq high after every error was cleared");
 
@@ -636,8 +720,9 @@ module pnt_regs_tb;
     end
     @(negedge core_clk);
     {lane_timeout, err_starved, err_overflow, err_sob_missing, err_sob_misplaced} = '0;
-    await_register(ERRORS, 32'hFFFF_FFFF, 32'hF_FFFF, EVENT_LIMIT, cycles);
-    write_register(ERRORS, 32'hF_FFFF);
+    await_register(ERRORS, ~LOCK_LOST, 32'hF_FFFF, EVENT_LIMIT, cycles);
+    expect_errors(20'hF_FFFF);
+    write_register(ERRORS, ERROR_BITS);
 
     // A clear meets the copy of a new error of the same bit at some offset of this sweep. The
     // error must then stay, so in every trial it is seen either on apb_irq or in ERRORS.
@@ -657,6 +742,117 @@ module pnt_regs_tb;
       repeat (3) @(negedge apb_clk);
     end
     write_register(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ERRORS bit 20 is set by a fall of lock while the core is out of reset, and by nothing else
+  task automatic test_lock_lost_bit();
+    logic [31:0] data;
+    int          cycles;
+    int          start;
+
+    @(negedge core_clk);
+    locked = 1'b0;
+    write_register(IRQ_ENABLE, 32'h0);
+    await_lock_lost_settled();
+    write_register(ERRORS, ERROR_BITS);
+    expect_errors(20'h0);
+
+    // a rise sets nothing
+    @(negedge core_clk);
+    locked = 1'b1;
+    await_register(STATUS, 32'h1, 32'h1, EVENT_LIMIT, cycles);
+    repeat (EVENT_LIMIT) @(posedge apb_clk);
+    expect_register(ERRORS, 32'h0);
+
+    // a fall sets bit 20 alone
+    @(negedge core_clk);
+    locked = 1'b0;
+    await_register(ERRORS, 32'hFFFF_FFFF, LOCK_LOST, EVENT_LIMIT, cycles);
+    repeat (3) @(posedge apb_clk);
+    check(apb_irq === 1'b0, "apb_irq high with lock lost disabled");
+
+    // apb_irq follows IRQ_ENABLE bit 20
+    write_register(IRQ_ENABLE, LOCK_LOST);
+    expect_register(IRQ_ENABLE, LOCK_LOST);
+    check(apb_irq === 1'b1, "apb_irq low with lock lost enabled");
+    write_register(IRQ_ENABLE, ERROR_BITS & ~LOCK_LOST);
+    repeat (2) @(posedge apb_clk);
+    check(apb_irq === 1'b0, "apb_irq high with every bit but lock lost enabled");
+    write_register(IRQ_ENABLE, LOCK_LOST);
+    repeat (2) @(posedge apb_clk);
+    check(apb_irq === 1'b1, "apb_irq low with lock lost enabled again");
+
+    // writes of 0 and of the other bits keep it, a write of 1 clears it
+    await_lock_lost_settled();
+    write_register(ERRORS, 32'h0);
+    expect_register(ERRORS, LOCK_LOST);
+    write_register(ERRORS, ERROR_BITS & ~LOCK_LOST);
+    expect_register(ERRORS, LOCK_LOST);
+    check(apb_irq === 1'b1, "apb_irq fell at a write that keeps lock lost");
+    write_register(ERRORS, LOCK_LOST);
+    expect_register(ERRORS, 32'h0);
+    repeat (2) @(posedge apb_clk);
+    check(apb_irq === 1'b0, "apb_irq high after lock lost was cleared");
+    expect_errors(20'h0);
+
+    // a drop of one cycle, which STATUS need not show, is still in bit 20
+    @(negedge core_clk);
+    locked = 1'b1;
+    await_register(STATUS, 32'h1, 32'h1, EVENT_LIMIT, cycles);
+    repeat (EVENT_LIMIT) @(posedge apb_clk);
+    @(negedge core_clk);
+    locked = 1'b0;
+    @(negedge core_clk);
+    locked = 1'b1;
+    await_register(ERRORS, 32'hFFFF_FFFF, LOCK_LOST, EVENT_LIMIT, cycles);
+    repeat (2) @(posedge apb_clk);
+    check(apb_irq === 1'b1, "apb_irq low after a drop of lock for one cycle");
+    await_register(STATUS, 32'h1, 32'h1, EVENT_LIMIT, cycles);
+    await_lock_lost_settled();
+    write_register(ERRORS, LOCK_LOST);
+    expect_errors(20'h0);
+
+    // a lane error that drops lock sets both bits in one snapshot
+    @(negedge core_clk);
+    err_starved = 4'h2;
+    locked = 1'b0;
+    @(negedge core_clk);
+    err_starved = 4'h0;
+    start = cycle_count;
+    do begin
+      read_register(ERRORS, data);
+    end while (data === 32'h0 && cycle_count - start <= EVENT_LIMIT);
+    check(data === (LOCK_LOST | 32'h2000),
+          $sformatf("starved lane with a fall of lock: ERRORS 0x%08h, expected 0x%08h", data,
+                    LOCK_LOST | 32'h2000));
+    await_lock_lost_settled();
+    write_register(ERRORS, ERROR_BITS);
+    expect_errors(20'h0);
+
+    // A clear meets the copy of a new fall at some offset of this sweep. The bit must then stay,
+    // so in every trial the fall is seen on apb_irq.
+    for (int offset = 0; offset < 12; offset++) begin
+      @(negedge core_clk);
+      locked = 1'b1;
+      repeat (EVENT_LIMIT) @(negedge apb_clk);
+      irq_seen = 1'b0;
+      fork
+        begin
+          @(negedge core_clk);
+          locked = 1'b0;
+        end
+        begin
+          repeat (offset) @(negedge apb_clk);
+          write_register(ERRORS, LOCK_LOST);
+        end
+      join
+      repeat (EVENT_LIMIT) @(negedge apb_clk);
+      check(irq_seen, $sformatf("fall of lock lost to a clear %0d cycles after it", offset));
+      write_register(ERRORS, LOCK_LOST);
+      repeat (3) @(negedge apb_clk);
+    end
+    write_register(IRQ_ENABLE, 32'h0);
+    expect_errors(20'h0);
   endtask
 
   task automatic test_commit_locked();
@@ -839,6 +1035,9 @@ module pnt_regs_tb;
     settings_t written;
     int        cycles;
 
+    await_lock_lost_settled();
+    write_register(ERRORS, ERROR_BITS);
+
     // a pending commit and settings that were written but never committed
     locked = 1'b1;
     output_idle = 1'b0;
@@ -866,6 +1065,9 @@ module pnt_regs_tb;
     check(cfg_ready === 1'b1, "cfg_ready low after the commit that follows a core reset");
     expect_in_use(written, written, written, "after core reset");
     expect_known("after core reset");
+
+    // the fall of lock inside the reset sets no lock lost bit
+    expect_errors(20'h0);
 
     // a core reset with nothing pending asks for the same settings again, and the status of
     // the core after it comes through at once, long before the timer would bring it
@@ -948,7 +1150,7 @@ module pnt_regs_tb;
     expect_register(NOISE_N0, 32'hC0DE_0001);
     write_register(NOISE_N0, N0_RESET);
     expect_settings_registers(DEFAULTS);
-    expect_register(ERRORS, 32'h0);
+    expect_errors(20'h0);
     expect_register(IRQ_ENABLE, 32'h0);
     expect_register(LANE_RESET, 32'h0);
 
@@ -1061,6 +1263,9 @@ module pnt_regs_tb;
       test_errors();
       test_snapshot_hold();
     end
+    if (test_name == "all" || test_name == "lock_lost") begin
+      test_lock_lost_bit();
+    end
     if (test_name == "all" || test_name == "commit") begin
       test_commit_locked();
       test_commit_unlocked();
@@ -1076,7 +1281,8 @@ module pnt_regs_tb;
 
     failures += snapshot_moves + activity_faults() + gate_probe_pkg::stuck_faults();
 
-    $display("%0d checks, %0d failed, %0t ps", checks, failures, $time);
+    $display("%0d checks, %0d failed, %0t ps, core_clk period %0d ps", checks, failures, $time,
+             core_period);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
