@@ -384,3 +384,156 @@ reading. The hold-off of L-2 was added after the review and was not reviewed its
      - minor
      - Updated in the plan.
      - reading only.
+
+Faster grade of release 2.0
+---------------------------
+
+Release 2.0 runs the release 1.2 RTL unchanged at a faster grade, with ``core_clk`` and the
+forwarded clocks at 1.1875 GHz and ``apb_clk`` at 125 MHz as before. The plan's speed grades and
+cycle budget, the fast grade's constraints and every part of the RTL that counts cycles for a time
+or crosses between ``core_clk`` and ``apb_clk`` were reviewed before layout in the same way. The
+status hold-off of release 1.2 (L-2), which had not been reviewed, is reviewed here as R-1. Own
+testbenches were run for R-1 to R-3, and the register unit bench and the top-level tests
+``lock_lost``, ``core_reset`` and ``apb_reset`` at both periods. Nothing was synthesized or laid
+out at 842.1 ps for the review, so R-6 and R-8 rest on the recorded figures and the plan's
+arithmetic. Release 2.0 changes no RTL, so every finding that needs an RTL change stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - A core reset drops a status request that the APB side may already have seen, and that
+       side still copies the snapshot and acknowledges. With a hold-off that is too short, the
+       late acknowledge reaches the core after the next request has risen, and the core ends
+       that transfer uncopied, with its error bits. The interface description gave only the other
+       reason (a snapshot moving under the copy), which is the weaker condition, and did not say
+       that the count depends on ``apb_clk``. With resets down to one cycle and no wire delay, 18
+       cycles were the least that passed at 0.94118 ns and 21 at 0.8421 ns. The review's own
+       bench, which missed a request ended in its first cycle, had given 16 and 18.
+     - note
+     - No RTL change, since 32 cycles leave 13 and 11 cycles to spare at 125 MHz. The interface
+       description (Resets) gives both conditions, the bound and the least ``apb_clk`` (70 MHz at
+       1.0625 GHz, 78 MHz at 1.1875 GHz). The comment in ``pnt_regs_status.sv`` still gives the
+       first reason only, and is corrected with the next RTL change.
+     - ``make -C tests/unit/status``, test ``cut`` at 0.94118 and 0.8421 ns. Its fault run, a
+       copy of the status side with a hold-off of 16 cycles, must fail at both periods.
+   * - R-2
+     - A snapshot taken less than one ``apb_clk`` cycle before the synchronized core reset can be
+       lost, because the reset drops its request before the APB side has sampled it. In the
+       status unit bench at 0.8421 ns, 2 of 40 snapshots taken one cycle before the reset were
+       kept, 37 of 40 at nine cycles, and every one from ten cycles (8.4 ns) on.
+       The interface description said that a snapshot already taken is always copied and that a
+       fall of lock in it always reaches ``ERRORS``.
+     - moderate
+     - Interface description corrected (Resets, and Fall of lock against a core reset). A
+       snapshot taken at least one ``apb_clk`` cycle before the reset reaches ``ERRORS``, and a
+       later one may be lost. The RTL is unchanged.
+     - ``make -C tests/unit/status``, test ``loss`` at both periods with that pass condition. Its
+       fault run, with the old sentence as the pass condition, must fail.
+   * - R-3
+     - ``NOISE_N0`` = A, ``COMMIT``, ``NOISE_N0`` = B, and a core reset before the APB side has
+       seen the core take the commit (17 to 21 ns after the ``COMMIT`` write at 0.8421 ns). The
+       commit request is still high after the reset, so the core runs that commit from the
+       holding register and clears its own request for a commit, so no automatic commit
+       follows. The core
+       runs A while ``NOISE_N0`` reads B and ``COMMIT`` reads 0. This predates release 2.0.
+     - moderate
+     - Open, not fixed in release 2.0, whose RTL is unchanged. The interface description states
+       the behaviour as a known fault (Where requests meet). The fix is for the core side to
+       acknowledge a request that is already high after its reset without taking the holding
+       register, and to keep its own request until a new one arrives.
+     - Not yet covered by a project bench. The review's sweep of a reset over 48 cycles around the
+       ``COMMIT`` becomes a case of the register unit bench with the fix.
+   * - R-4
+     - The register unit bench was not brought along when release 1.2 was folded into ``rtl/``.
+       It fails on ``ERRORS`` and ``IRQ_ENABLE`` bit 20 (read 0x001fffff, expected 0x000fffff,
+       and 10 of 719 checks in the four-state simulator), so the CI unit step fails. With bit 20
+       masked, every group passes at both periods.
+     - serious
+     - The bench takes 21-bit ``ERRORS`` and ``IRQ_ENABLE``, expects bit 20 wherever lock falls,
+       and has a case of its own for a fall of lock.
+     - ``make -C tests/unit/registers`` (CI step ``unit``).
+   * - R-5
+     - The locked top-level bench's ``lock_lost`` fails at ``+period_ns=0.8421`` on its own
+       coverage of the clear sweep (0 clears before the copy, 1 in its cycle, 8 after it). The
+       sweep starts at APB cycle 3, and at this period the copy comes at cycle 3 (cycle 6 at
+       0.94118 ns). Every register and ``apb_irq`` check of the sweep passed. Its part
+       ``status_after_reset`` cannot fail while the hold-off is 20 cycles or more, since the
+       lanes are idle again about 20 cycles after the reset.
+     - moderate
+     - Open, an item of the locked testbench. The sweep is to start at delay 0 or be placed from
+       the measured copy, and ``status_after_reset`` is to watch a value that changes after the
+       reset. The hold-off is covered by the status unit bench meanwhile.
+     - ``+test=lock_lost`` at 0.8421 ns in the sign-off of ``signoff/pnt_fast.toml`` (run 17).
+   * - R-6
+     - The plan's stage budget at 842.1 ps: 842.1 − 28 − 45 − 50 − 20 = 699.1 ps, divided by
+       1.05 and less 110 ps, leaves about 556 ps of logic against the 640 ps planned. The CORDIC
+       micro-rotation, the correlator's accumulate loop, the multiplier's first stage and the
+       shifts for S and R have 630 to 650 ps, and most are single-cycle loops of the fixed
+       schedule. The placement run that the plan cites for closure is not in ``runs/``.
+     - serious
+     - Open until the layout. The plan gives the budget for both grades, and the placement and
+       routed runs at 842.1 ps are recorded with WNS, TNS, endpoint count, SLVT share and cells.
+       If repair does not close the loops, they need RTL changes (carry-save accumulation, a
+       CORDIC step of two iterations, a shorter divider step).
+     - Sign-off ``slack`` of ``signoff/pnt_fast.toml``, the timing wall report and the SLVT
+       share on the routed layout (run 17).
+   * - R-7
+     - The synchronizer's resolution time shrinks by the full 99 ps, so the MTBF falls by about
+       1.25·e^(99 ps/τ), a factor of about 180 for τ = 20 ps and 25,000 for τ = 10 ps. No
+       document analyses it, and τ of the kit's flops at SS, 0.63 V and 100 °C is not known.
+     - moderate
+     - Open. An MTBF table per crossing for both grades, from a SPICE characterisation of the
+       synchronizer flop, goes into the plan. Three stages on the pointers would need the FIFO
+       depth worked out again.
+     - Not covered. No characterisation has been run.
+   * - R-8
+     - The crossing bound of 560 ps, two thirds of 842.1 ps, was checked for the Gray pointers,
+       the level signals and the held data, and is enough. The SDC comment's reason fits the
+       pointers only, and the head word of an empty FIFO relies on ``lane_avail`` masking it
+       without a glitch.
+     - note
+     - None needed. The SDC comment can give the reason for each scheme.
+     - Sign-off ``crossings`` and ``slack`` of ``signoff/pnt_fast.toml`` (run 17).
+   * - R-9
+     - Figures given for 1.0625 GHz only: the clocks and the commit's pending time in the
+       interface description, and in the plan the stage and output budgets (364 ps inside at
+       842.1 ps), the input delay, SRAM and register power and the IR drop loads. Also the
+       lanes description's bench period and wire allowance, the synthesis figures of the unit
+       descriptions, and the clocks, SRAM power and reset bound in the integration notes.
+     - minor
+     - The interface description gives the clocks by grade and the pending time in cycles and
+       for both grades. The plan, the unit descriptions and the integration notes are open.
+     - Reading only.
+   * - R-10
+     - Limits agreed with the channel at 1.0625 GHz: 6 cycles of lane start skew, starvation
+       after 12 empty cycles, the ±200 ps receive window and the 450 ps east output delay. If
+       part of the skew is a fixed time, 6 cycles at 941 ps become 6.7 at 842 ps, which takes
+       0.7 of the about three spare FIFO words.
+     - moderate
+     - Open. The channel confirms each figure for the faster grade, in cycles or in ps, and the
+       interface description then gives it.
+     - Lanes unit bench ``wander`` and ``nearly_full`` at 842 ps, once it runs at both periods
+       (R-12).
+   * - R-11
+     - ``Q_PHASE``, ``Q_STEP`` and the phase step are per block, and a block is 431 ns instead of
+       482 ns. For the same LOs a random-walk phase gives 17/19 of the variance per block, and a
+       random-walk frequency (17/19)³ of the step variance.
+     - minor
+     - Open. The smoother description is to say that the settings are per block and how they
+       scale between grades, and the reset values are kept or rescaled on purpose.
+     - Model run (``model/gen_cases.py``, phase noise case) with the LO noise given in time, at
+       both block times.
+   * - R-12
+     - The register, lanes, gating and latency unit benches are fixed at 941 ps, so the clock
+       ratio of 9.5 has no unit coverage.
+     - minor
+     - The status unit bench runs at both periods. The register and lanes benches are to take
+       the period from a plusarg and run at both grades in the unit step.
+     - ``make -C tests/unit/status``. The other benches are open.

@@ -16,7 +16,8 @@ scalar or packed vector, and the clock column gives the clock that a signal is t
 =====  ===============  ===  =====  ==============  ===============================================
 edge   port             dir  width  clock           meaning
 =====  ===============  ===  =====  ==============  ===============================================
-west   ``fwd_clk{b}``   in   1                      forwarded clock of lane b, 1.0625 GHz
+west   ``fwd_clk{b}``   in   1                      forwarded clock of lane b, at the frequency of
+                                                    ``core_clk``
 west   ``rx{b}_data``   in   32     ``fwd_clk{b}``  bin {I[15:0], Q[15:0]}
 west   ``rx{b}_valid``  in   1      ``fwd_clk{b}``  a bin is on ``rx{b}_data``
 west   ``rx{b}_sob``    in   1      ``fwd_clk{b}``  the bin is bin 0 of a block
@@ -33,7 +34,8 @@ north  ``apb_prdata``   out  32     ``apb_clk``     read data
 north  ``apb_pready``   out  1      ``apb_clk``     the access phase ends
 north  ``apb_pslverr``  out  1      ``apb_clk``     the access failed
 north  ``apb_irq``      out  1      ``apb_clk``     an enabled error is set
-south  ``core_clk``     in   1                      core clock, 1.0625 GHz, at the southeast corner
+south  ``core_clk``     in   1                      core clock, 1.0625 or 1.1875 GHz by grade, at
+                                                    the southeast corner
 south  ``core_rst_n``   in   1      asynchronous    core reset, active low
 south  ``apb_rst_n``    in   1      asynchronous    register file reset, active low
 south  ``scan_en``      in   1      static          1 in scan shift, 0 in function
@@ -179,11 +181,12 @@ T0 of block 12                      the CORDIC and smoother (``NOISE_N0``, ``MAG
                                     ``Q_PHASE``, ``Q_STEP``) from the update with the correlation
                                     of block 12
 start of the output of block 12     the rotators (``CONTROL``) from the first bin of block 12,
-(T0 of block 13 + 246)              which leaves the pins at T0 of block 13 + 255
+(T0 of block 13 + 245)              which leaves the pins at T0 of block 13 + 255
 ==================================  ===============================================================
 
 ``COMMIT`` then reads 0 within 8 ``apb_clk`` cycles. A commit made while locked therefore stays
-pending for 1.2 to 1.7 µs.
+pending for 1270 to 1781 ``core_clk`` cycles and up to 9 ``apb_clk`` cycles more, which is 1.2 to
+1.7 µs at 1.0625 GHz and 1.1 to 1.6 µs at 1.1875 GHz.
 
 While unlocked, a commit applies to every unit at once, but only once no block is being output or
 due for output. With no output running it is in force within 2 ``apb_clk`` cycles of the write,
@@ -207,8 +210,10 @@ Two cases settle how a commit is staged:
 
 After a core reset every unit runs on the reset values, and the core asks the register file for a
 commit. The register file starts one with the present register contents as soon as no commit is
-pending, so software never has to write the settings again. The lanes start to hunt only after
-that commit has landed, which is within 12 ``apb_clk`` cycles of the end of the core reset.
+pending, so software does not have to write the settings again. A commit that was still pending at
+the reset can take the place of this automatic commit, with older settings (see Where requests
+meet). The lanes start to hunt only after that commit has landed, which is within 12 ``apb_clk``
+cycles of the end of the core reset.
 
 Status
 ------
@@ -258,16 +263,17 @@ Each reset acts on its own domain only.
      - The core and every lane are reset. The lane sequencers hold every lane in reset, lock is
        lost, and ``out_valid``, ``out_sob`` and ``out{b}_data`` are 0 while it acts. An output
        block is cut off. The APB port keeps working. The status registers keep their last
-       values, and a pending commit is dropped. The fall of lock at the reset sets no lock lost
-       bit. ``ERRORS`` keeps every bit already set, and a snapshot already taken is still copied.
-       Lane errors and falls of lock that the core has collected but not yet put into a snapshot
-       are dropped with the reset (see Where requests meet).
+       values. A pending commit is handled as given under Where requests meet. The fall of lock
+       at the reset sets no lock lost bit. ``ERRORS`` keeps every bit already set. A snapshot
+       taken at least one ``apb_clk`` cycle before the synchronized reset is still copied, and
+       one taken later may be lost with the reset. Lane errors and falls of lock that the core
+       has collected but not yet put into a snapshot are dropped with the reset (see Where
+       requests meet).
      - The core runs on the reset values of the settings until the automatic commit lands with
        the register contents. The lanes leave reset, the aligner hunts, and the first block after
        lock is output as above. ``COMMIT`` reads 1 for a few cycles while the automatic commit
        runs, then 0. Status snapshots resume 32 ``core_clk`` cycles after the reset ends (at
-       once before release 1.2), so that a transfer which the reset cut off is over on the APB
-       side before the snapshot changes.
+       once before release 1.2), for the reason given below.
    * - APB reset
      - ``apb_pready`` is 0 and no transfer is accepted. ``apb_irq`` and ``apb_prdata`` are 0.
        ``LANE_RESET`` returns to 0, so a lane held in reset by software starts its release.
@@ -286,6 +292,18 @@ Each reset acts on its own domain only.
        ``core_clk`` cycles.
      - The lane is released once its bit is 0 again. ``STATUS`` shows it busy until its sequence
        has completed, and the aligner hunts once no lane is busy.
+
+A core reset drops the request of an open status transfer, but the APB side may have seen the
+request already. It then still copies the snapshot and returns an acknowledge. The hold-off after
+the reset must do two things. It keeps the snapshot still until that copy is made, and it lets the
+late acknowledge reach the core before the next request rises. Otherwise the core would take the
+acknowledge for the next transfer and drop that one uncopied, with any error bits in it. The second
+is the tighter condition. It holds while L + 30 ``core_clk`` cycles last at least two ``apb_clk``
+cycles plus twice the crossing bound, where L is the length of the synchronized reset (at least 2
+cycles for a reset of three cycles at the pin) and 30 is the hold-off less two cycles. The crossing
+bound is 600 ps at 1.0625 GHz and 560 ps at 1.1875 GHz. So ``apb_clk`` must run at 70 MHz or more at
+1.0625 GHz and at 78 MHz or more at 1.1875 GHz. At 125 MHz the hold-off is longer than it needs to
+be by 13 cycles at 1.0625 GHz and by 11 at 1.1875 GHz.
 
 Where requests meet
 -------------------
@@ -314,8 +332,9 @@ Requests that can meet on one register or resource have these outcomes.
      - As given under Resets: bit 20 is 0 after the reset, and set again by the first snapshot
        copied after it if the fall had not been copied before the reset began.
    * - Fall of lock against a core reset
-     - A fall in a snapshot taken before the synchronized core reset reaches ``ERRORS``. A fall
-       not yet in a snapshot is dropped. Because a snapshot can wait for the previous transfer,
+     - A fall in a snapshot taken at least one ``apb_clk`` cycle before the synchronized core
+       reset reaches ``ERRORS``. In a snapshot taken later it may be lost, and a fall not yet in
+       a snapshot is dropped. Because a snapshot can wait for the previous transfer,
        a fall up to 16 ``apb_clk`` cycles before the core reset may or may not set bit 20, and
        one earlier than that always does.
    * - Commit against status
@@ -332,7 +351,13 @@ Requests that can meet on one register or resource have these outcomes.
        on, no lane error bit is set on any lane (bit 20 is set if the core was locked), and output
        stops at a block boundary. Traffic on the other lanes is dropped until lock is regained.
    * - Core reset against a pending commit
-     - The commit is dropped and the automatic commit follows.
+     - Once the APB side has seen the core take the commit, about three ``apb_clk`` cycles after
+       the ``COMMIT`` write, the reset drops it and the automatic commit follows with the
+       register contents. Earlier than that, the commit is not dropped, which is a known fault of
+       release 2.0 and earlier releases. The core runs that commit after the reset
+       with the settings of its ``COMMIT`` write, and no automatic commit follows. A settings
+       write that completed after that ``COMMIT`` is then in the registers but not in force,
+       while ``COMMIT`` reads 0, until software commits again.
    * - APB reset against a pending commit
      - The commit completes with the settings of before the reset.
    * - Block buffer reads and writes
