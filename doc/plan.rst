@@ -183,7 +183,7 @@ Cycles      Step
 76, 124,    rotation for bands 1, 2 and 3, each after its own update (20 cycles each)
 172
 192         coefficients of block m−1 in the rotators' shadow registers
-246         the block buffers start reading block m−1
+245         the block buffers start reading block m−1
 255         first bin of block m−1 at the east pins
 =========== =========================================================================
 
@@ -191,8 +191,8 @@ The update with the measurement of block m gives the one-block-lag smoothed phas
 so block m−1 is the one that leaves after T0(m). The latency L is 256 cycles from the FIFO read of
 bin 511 of block m to ``out_sob`` of block m−1 at the east pins. That is 32 cycles under the
 288-cycle limit of the Fersmite-PNT requirements (Targets), and 63 cycles after the last rotation
-ends (cycle 192). The fully serial sum of the steps, with five cycles for the coefficient load, the
-rotator and the output register, is 8 + 3 x 20 + 3 x 48 + 3 x 20 + 5 = 277 cycles, so even a
+ends (cycle 192). The fully serial sum of the steps, with six cycles for the coefficient load, the
+rotator and the output register, is 8 + 3 x 20 + 3 x 48 + 3 x 20 + 6 = 278 cycles, so even a
 schedule with no overlap would stay under the limit.
 
 The schedule counts cycles, so it holds at both grades. At 1.1875 GHz the latency of 256 cycles is
@@ -206,17 +206,19 @@ correlator tails                8      results held from cycle 8 (a stage moves 
 vectoring, 3 passes             60     20-cycle passes (a stage in the y adders adds 1 a pass)
 smoother updates, 3             144    48 steps each, the divider's 12 cycles twice in each
 rotation, 3 passes              60     as vectoring
-coefficient load, rotator,      5      ``ROTATOR_LATENCY`` and ``OUTPUT_LATENCY`` in
+coefficient load, rotator,      6      ``ROTATOR_LATENCY`` (3) and ``OUTPUT_LATENCY`` in
 output register                        ``rtl/pnt_pkg.sv``; the buffers' read start follows them
-total, serial                   277    11 cycles under 288
-as scheduled, overlapped        256    32 cycles under 288, 54 idle between cycle 192 and 246
+total, serial                   278    10 cycles under 288
+as scheduled, overlapped        256    32 cycles under 288, 53 idle between cycle 192 and 245
 =============================== ====== ========================================================
 
-Release 2.0 adds no stage. The release 1.2 RTL, placed with the faster grade's constraints,
-missed by 22 ps at placement on one group of endpoints only (the divider's remainder loop, whose
-radix-4 step of three trial subtractions and a four-way select cannot be cut without doubling the
-divider's 12 cycles, which two divides per update cannot take). The layout's repair closes it and
-every other path at 842.1 ps. The run record gives the figures.
+The release 1.2 RTL, placed with the faster grade's constraints, missed by 22 ps at placement on
+one group of endpoints only (the divider's remainder loop, whose radix-4 step of three trial
+subtractions and a four-way select cannot be cut without doubling the divider's 12 cycles, which
+two divides per update cannot take). The layout's repair closes it and every other path at
+842.1 ps. The run record gives the figures. Release 2.0 adds one stage, the rotators' operand
+registers, because the rotators' product registers had about 100 endpoints within 5% of that
+period. The buffers start reading one cycle earlier, so the latency stays at 256 cycles.
 
 An output block is 512 cycles without a gap. The next one starts 256 cycles after the following
 block's T0, which is never before the previous output has ended, because a block takes at least

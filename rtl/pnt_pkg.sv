@@ -13,7 +13,7 @@ package pnt_pkg;
   // unit latencies that the block schedule counts on
   localparam int ALIGN_LATENCY = 1;
   localparam int BUFFER_LATENCY = 6;
-  localparam int ROTATOR_LATENCY = 2;
+  localparam int ROTATOR_LATENCY = 3;
   localparam int OUTPUT_LATENCY = 1;
 
   // smoother settings after reset

@@ -1,5 +1,6 @@
 // Rotation of one band by (cos, -sin) of its phase, rounded to 17-bit I and Q.
-// Products are registered in the first stage and summed and rounded in the second.
+// The first stage registers the bin and the coefficient pair that it uses, the second
+// registers the four products, and the third sums and rounds them.
 // The coefficient is double-buffered: coef_load fills the shadow register, and the
 // block's first bin moves it into the live register, so a block never mixes two phases.
 module pnt_rotator
@@ -39,8 +40,6 @@ module pnt_rotator
   logic             block_start;
   logic [WIDTH-1:0] next_cos;
   logic [WIDTH-1:0] next_sin;
-  logic [WIDTH-1:0] use_cos;
-  logic [WIDTH-1:0] use_sin;
 
   // coefficient clock gates
   logic shadow_clk;
@@ -66,7 +65,7 @@ module pnt_rotator
 
   assign block_start = in_valid && in_sob;
 
-  // The enable select is registered ahead of the block start to keep it off the product path.
+  // The enable select is registered ahead of the block start to keep it off the operand path.
   // Both of its inputs settle at least five cycles before a block's first bin.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -97,42 +96,60 @@ module pnt_rotator
     end
   end
 
+  // stage 1: operands
+  logic signed [15:0]      operand_i;
+  logic signed [15:0]      operand_q;
+  logic signed [WIDTH-1:0] operand_cos;
+  logic signed [WIDTH-1:0] operand_sin;
+  logic                    operand_valid;
+  logic                    operand_sob;
+
   // the first bin already uses the new pair
-  assign use_cos = block_start ? next_cos : live_cos;
-  assign use_sin = block_start ? next_sin : live_sin;
-
-  // stage 1: products
-  logic signed [15:0]          bin_i;
-  logic signed [15:0]          bin_q;
-  logic signed [SUM_WIDTH-1:0] product_ic;
-  logic signed [SUM_WIDTH-1:0] product_qs;
-  logic signed [SUM_WIDTH-1:0] product_qc;
-  logic signed [SUM_WIDTH-1:0] product_is;
-  logic                        stage_valid;
-  logic                        stage_sob;
-
-  assign bin_i = in_bin[31:16];
-  assign bin_q = in_bin[15:0];
-
   always_ff @(posedge clk) begin
-    product_ic <= bin_i * $signed(use_cos);
-    product_qs <= bin_q * $signed(use_sin);
-    product_qc <= bin_q * $signed(use_cos);
-    product_is <= bin_i * $signed(use_sin);
+    operand_i   <= in_bin[31:16];
+    operand_q   <= in_bin[15:0];
+    operand_cos <= block_start ? next_cos : live_cos;
+    operand_sin <= block_start ? next_sin : live_sin;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= 1'b0;
-      stage_sob   <= 1'b0;
+      operand_valid <= 1'b0;
+      operand_sob   <= 1'b0;
     end
     else begin
-      stage_valid <= in_valid;
-      stage_sob   <= block_start;
+      operand_valid <= in_valid;
+      operand_sob   <= block_start;
     end
   end
 
-  // stage 2: sums, rounding and the 17-bit result
+  // stage 2: products
+  logic signed [SUM_WIDTH-1:0] product_ic;
+  logic signed [SUM_WIDTH-1:0] product_qs;
+  logic signed [SUM_WIDTH-1:0] product_qc;
+  logic signed [SUM_WIDTH-1:0] product_is;
+  logic                        product_valid;
+  logic                        product_sob;
+
+  always_ff @(posedge clk) begin
+    product_ic <= operand_i * operand_cos;
+    product_qs <= operand_q * operand_sin;
+    product_qc <= operand_q * operand_cos;
+    product_is <= operand_i * operand_sin;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+      product_sob   <= 1'b0;
+    end
+    else begin
+      product_valid <= operand_valid;
+      product_sob   <= operand_sob;
+    end
+  end
+
+  // stage 3: sums, rounding and the 17-bit result
   logic signed [SUM_WIDTH-1:0] sum_i;
   logic signed [SUM_WIDTH-1:0] sum_q;
 
@@ -149,8 +166,8 @@ module pnt_rotator
       out_sob   <= 1'b0;
     end
     else begin
-      out_valid <= stage_valid;
-      out_sob   <= stage_sob;
+      out_valid <= product_valid;
+      out_sob   <= product_sob;
     end
   end
 

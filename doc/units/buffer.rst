@@ -122,8 +122,8 @@ A playback must never see a word that is still being written, and never a
 word of a newer block. Block n is written into its slot while it arrives,
 and its last word is in the macro at the latest four cycles after its bin
 511, which is presented at T0(n). The schedule issues its ``rd_start`` at
-T0(n+1) + 246, at least 758 cycles later, and its reads reach the macros
-from T0(n+1) + 247 to at most T0(n+1) + 756. During that time blocks n+2
+T0(n+1) + 245, at least 757 cycles later, and its reads reach the macros
+from T0(n+1) + 246 to at most T0(n+1) + 755. During that time blocks n+2
 and n+3 are written into two other slots. The next write into slot n mod 4
 belongs to block n+4, whose first bin comes after T0(n+3), that is at
 T0(n+1) + 1025 or later. Input stalls only widen these gaps.

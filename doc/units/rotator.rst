@@ -3,8 +3,8 @@ Rotators and output stage
 
 Bands 1 to 3 each pass through a ``pnt_rotator``, which turns every bin back
 by the band's phase against band 0. Band 0 is the reference and goes through
-a plain two-cycle delay in ``pnt_output``, so that all four bands reach the
-east output registers in the same cycle. The bit-exact model is
+a plain delay of ``ROTATOR_LATENCY`` cycles in ``pnt_output``, so that all four
+bands reach the east output registers in the same cycle. The bit-exact model is
 ``model/rotator.py`` (``rotate_bin`` and ``pass_bin``).
 
 Arithmetic
@@ -48,8 +48,8 @@ port                     direction  meaning
 ``in_valid``             in         a bin is on ``in_bin``
 ``in_sob``               in         the bin is bin 0 of a block
 ``in_bin[31:0]``         in         {I, Q}, 16 bits each
-``out_valid``            out        ``in_valid`` delayed by 2 cycles
-``out_sob``              out        ``in_sob`` delayed by 2 cycles
+``out_valid``            out        ``in_valid`` delayed by 3 cycles
+``out_sob``              out        ``in_sob`` delayed by 3 cycles
 ``out_bin[33:0]``        out        {oI, oQ}, 17 bits each
 =======================  =========  =========================================
 
@@ -59,14 +59,15 @@ Coefficients
 The coefficients are double-buffered. ``coef_load`` copies the CORDIC's
 outputs into the shadow register. In every cycle the next pair is registered
 from the shadow register, or as (1.0, 0) if ``cfg_enable`` is 0, so the
-enable's select stays off the product path. The live register, which the
-multipliers use, takes that next pair with the first bin of a block
-(``in_valid`` and ``in_sob``). The first bin already uses the new pair, so
-every bin of a block is rotated by the same coefficient. A load or an enable
+enable's select stays off the operand path. The live register takes that
+next pair with the first bin of a block (``in_valid`` and ``in_sob``). The
+operand stage registers the next pair with the first bin and the live pair
+with every later bin, so the first bin already uses the new pair and every
+bin of a block is rotated by the same coefficient. A load or an enable
 change takes effect at a block only if it comes at least two cycles before
 the block's first bin. The block schedule keeps far more than that: loads
-are at T0 + 192, the enable switches at T0 + 247 and first bins come at
-T0 + 252. After reset both registers hold (1.0, 0).
+are at T0 + 192, the enable switches at T0 + 246 and first bins come at
+T0 + 251. After reset both registers hold (1.0, 0).
 
 The shadow and live pairs each load once per block, so each is clocked
 through its own ``pnt_clock_gate`` (``scan_en`` on the test enable), with
@@ -81,7 +82,8 @@ live         24    the first bin of a block                          1 of 512
 
 The next pair stays on the free clock. It changes just as rarely, but its
 load is the select of ``cfg_enable`` in every cycle, and a gate would need
-state of its own to tell when that select has moved. A test should check
+state of its own to tell when that select has moved. The operand registers
+load with every bin and stay on the free clock as well. A test should check
 each gate with a stuck enable. Stuck at 0 keeps the old coefficient. Stuck
 at 1 on live switches the coefficient in mid-block, and stuck at 1 on shadow
 takes the CORDIC outputs of the other bands' rotation passes.
@@ -89,33 +91,50 @@ takes the CORDIC outputs of the other bands' rotation passes.
 Pipeline
 --------
 
-``ROTATOR_LATENCY`` is 2. In the first stage the four products I*c, Q*s,
-Q*c and I*s (16 by CW bits, signed) are formed and registered. In the second
-the two sums with the rounding constant are formed, bits CW+14 to CW-2 are
-kept, and the result is registered on ``out_bin``. Each stage has about one
-multiply or one three-input add of 30 bits. ``out_valid`` and ``out_sob``
-follow the same two registers and are 0 after reset. ``out_bin`` is
-undefined while ``out_valid`` is 0.
+``ROTATOR_LATENCY`` is 3. The first stage registers the bin's I and Q and
+the coefficient pair that the bin uses, the second forms and registers the
+four products I*c, Q*s, Q*c and I*s (16 by CW bits, signed), and the third
+forms the two sums with the rounding constant, keeps bits CW+14 to CW-2 and
+registers the result on ``out_bin``. ``out_valid`` and ``out_sob`` follow
+the same three registers and are 0 after reset. ``out_bin`` is undefined
+while ``out_valid`` is 0.
+
+We added the operand stage for the 1.1875 GHz grade, because the wire from
+the block buffers, the coefficient select and the multiply did not fit one
+842.1 ps cycle with margin. The schedule had a spare cycle, so the buffers
+start reading one cycle earlier and the latency at the pins is unchanged.
 
 Size and timing
 ---------------
 
 Synthesized alone under the same constraints as the block buffer (a 941 ps
-clock less 160 ps, inputs 80 ps after the edge), a rotator with
-``COEF_WIDTH`` = 12 has 2,389 cells, 194 of them registers. Synthesis meets
-the clock with 3 ps to spare because it trades the rest for area. Built for
-speed, the same RTL reaches a 773 ps period with 3,022 cells, so the
-product stage has room for the wire from the buffers. The worst path runs
-from ``in_valid`` through the coefficient select into a product register.
+clock less 160 ps, inputs 80 ps after the edge), the two-stage rotator with
+``COEF_WIDTH`` = 12 had 2,389 cells, 194 of them registers, and met the
+clock with 3 ps to spare. Built for speed, the same RTL reached a 773 ps
+period with 3,022 cells. The operand stage adds 58 registers (I and Q, the
+pair, valid and sob), and the three-stage rotator has not been synthesized
+alone yet.
+
+The worst path of the two-stage rotator ran from the block buffer's
+``out_sob`` and ``out_bin`` registers (scan flops with up to 150 ps from
+clock to output), or from ``live_cos`` on its late gated clock and
+``next_cos``, through the coefficient select and a 16 by 12 multiply into a
+product register. Placed at 842.1 ps, the product registers of the three
+rotators had about 100 endpoints within 5% of the period. The worst of them
+(``g_rotator[3].u_rotator.product_qc[24]``) had 8.2 ps of slack, with 713 ps
+of data through 25 cells from ``g_buffer[3].u_buffer.out_sob``. With the
+operand stage that path ends at the operand registers after the select, and
+the multiply starts at a register in the same rotator.
 
 Output stage
 ------------
 
-``pnt_output`` delays band 0's valid, first-bin flag and bin by two
-registers, then sign-extends the bin to 17-bit I and Q. The east output
-registers take all four bands in the same cycle, so ``OUTPUT_LATENCY`` is 1.
-``out_valid`` and ``out_sob`` are band 0's delayed flags, and the rotators'
-flags must agree with them in every cycle, which an assertion checks.
+``pnt_output`` delays band 0's valid, first-bin flag and bin by
+``ROTATOR_LATENCY`` registers, then sign-extends the bin to 17-bit I and Q.
+The east output registers take all four bands in the same cycle, so
+``OUTPUT_LATENCY`` is 1. ``out_valid`` and ``out_sob`` are band 0's delayed
+flags, and the rotators' flags must agree with them in every cycle, which an
+assertion checks.
 While ``out_valid`` is 0, every ``out{b}_data`` is 0.
 
 =======================  =========  =========================================

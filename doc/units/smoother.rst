@@ -74,11 +74,11 @@ cycle        event
 172
 96, 144,     ``coef_load[1]``, ``[2]``, ``[3]`` with the ``done`` of that rotation
 192
-246          ``rd_start`` for the block before, if it is due
+245          ``rd_start`` for the block before, if it is due
 ===========  ============================================================
 
 ``rd_start`` comes at LATENCY - ALIGN_LATENCY - (BUFFER_LATENCY +
-ROTATOR_LATENCY + OUTPUT_LATENCY) = 255 - 9 = 246, so the first bin of the
+ROTATOR_LATENCY + OUTPUT_LATENCY) = 255 - 10 = 245, so the first bin of the
 block reaches the pins 255 cycles after time 0, which is 256 cycles after the
 FIFO read of bin 511. The correlations are read straight from the correlators
 at cycle 8 and not registered first, because they only become valid in that
@@ -97,8 +97,8 @@ lock, restarts the filters and is not preceded by any output. A block cut by
 ``in_abort`` never reaches time 0, and the next block taken is again a first
 block, so neither the cut block nor the one before it is output.
 
-``output_idle`` is low from the cycle after time 0 to cycle 246 and, after a
-``rd_start``, for 520 more cycles (BUFFER_LATENCY + ROTATOR_LATENCY +
+``output_idle`` is low from the cycle after time 0 to cycle 245 and, after a
+``rd_start``, for 521 more cycles (BUFFER_LATENCY + ROTATOR_LATENCY +
 OUTPUT_LATENCY + 511), which ends with the last bin of the block at the pins.
 
 Filter state and formats

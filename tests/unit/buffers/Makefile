@@ -16,6 +16,7 @@ OUTPUT_FILES := rtl/pnt_pkg.sv rtl/pnt_output.sv tests/unit/buffers/output_tb.sv
 BUFFER_PASS := "+seed=1" "+seed=2 +stall=60" "+seed=3 +abort=6 +blocks=14" "+stall=0 +sweep +blocks=16" \
   "+seed=4 +reset"
 BUFFER_FAIL := "+misuse=start" "+misuse=slot" "+misuse=index"
+ROTATOR_FAIL := "+fault=late_switch" "+fault=early_switch"
 OUTPUT_PASS := "+seed=1"
 OUTPUT_FAIL := "+misuse=skew"
 
@@ -52,6 +53,7 @@ simulator: vectors
 	$(call run,sim_buffer,$(SIM_RUN) $(BUFFER_FILES) --top buffer_tb --seed 1,$(BUFFER_PASS),pass)
 	$(call run,sim_buffer,$(SIM_RUN) $(BUFFER_FILES) --top buffer_tb --seed 1,$(BUFFER_FAIL),fail,pnt_block_buffer: )
 	$(call run,sim_rotator,$(SIM_RUN) $(ROTATOR_FILES) --top rotator_tb --seed 1 +vectors=$(BUILD),"",pass)
+	$(call run,sim_rotator,$(SIM_RUN) $(ROTATOR_FILES) --top rotator_tb --seed 1 +vectors=$(BUILD),$(ROTATOR_FAIL),fail,mismatch at block start)
 	$(call run,sim_output,$(SIM_RUN) $(OUTPUT_FILES) --top output_tb --seed 1,$(OUTPUT_PASS),pass)
 	$(call run,sim_output,$(SIM_RUN) $(OUTPUT_FILES) --top output_tb --seed 1,$(OUTPUT_FAIL),fail,pnt_output: )
 
@@ -63,6 +65,7 @@ verilator: $(BUILD)/buffer/bench $(BUILD)/rotator/bench $(BUILD)/output/bench
 	$(call run,verilator_buffer,$(BUILD)/buffer/bench,$(BUFFER_PASS),pass)
 	$(call run,verilator_buffer,$(BUILD)/buffer/bench,$(BUFFER_FAIL),fail,pnt_block_buffer: )
 	$(call run,verilator_rotator,$(BUILD)/rotator/bench +vectors=$(BUILD),"",pass)
+	$(call run,verilator_rotator,$(BUILD)/rotator/bench +vectors=$(BUILD),$(ROTATOR_FAIL),fail,mismatch at block start)
 	$(call run,verilator_output,$(BUILD)/output/bench,$(OUTPUT_PASS),pass)
 	$(call run,verilator_output,$(BUILD)/output/bench,$(OUTPUT_FAIL),fail,pnt_output: )
 

@@ -81,7 +81,7 @@ module buffer_tb;
   int          pending_start_cycle [$];
   int          pending_start_block [$];
 
-  // a block is played back 246 cycles after the block that follows it ends
+  // a block is played back 245 cycles after the block that follows it ends
   localparam int START_OFFSET = LATENCY - ALIGN_LATENCY - BUFFER_LATENCY - ROTATOR_LATENCY - OUTPUT_LATENCY;
 
   task automatic send_block(input int number, input int cut);
