@@ -11,7 +11,9 @@ export NUM_THREADS BUILD_DIR PLATFORM_DIR
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
-export SDC_FILE ?= constraints/pnt_func.sdc
+# The layout is closed at the faster grade, whose func constraints differ from the 1.0625 GHz
+# grade's only in the period and what follows from it.
+export SDC_FILE ?= constraints/pnt_fast_func.sdc
 
 # slow corner, every Vt, the macros' views last
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -67,7 +69,7 @@ $(BUILD_DIR)/pdn/pnt.odb: $(BUILD_DIR)/pdn/inputs.sha
 	$(PNR_RUN) $(PNR_LOG) $(@D)/pdn.log flow/pdn.tcl > /dev/null || { tail -20 $(@D)/pdn.log; exit 1; }
 
 $(BUILD_DIR)/place/inputs.sha: $(BUILD_DIR)/pdn/pnt.odb flow/settings.tcl flow/setup.tcl flow/scan.tcl \
-  flow/place.tcl $(SDC_FILE) FORCE
+  flow/place.tcl flow/eco_spares.tcl $(SDC_FILE) FORCE
 	$(call write_stamp,$(NUM_THREADS))
 
 $(BUILD_DIR)/place/pnt.odb: $(BUILD_DIR)/place/inputs.sha
@@ -163,8 +165,11 @@ include scripts/checks.mk
 # equivalence of the placed, scan-stitched netlist and the RTL
 include tools/equiv.mk
 
-# release 1.2, the functional ECO on the release 1.1 database
+# functional ECOs on the release database
 include eco/eco.mk
+
+# the pins of the layout against the released table
+include scripts/pins.mk
 .PHONY: equiv
 equiv: $(BUILD_DIR)/place/pnt.odb
 	$(EQUIV_RUN)
@@ -174,7 +179,6 @@ equiv: $(BUILD_DIR)/place/pnt.odb
 CI_DIR ?= build/ci
 CI_JOBS ?= 8
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
-CI_ECO_CHECKS := lock,design,bench
 CI_MAKE = $(MAKE) --no-print-directory NUM_THREADS=$(CI_JOBS)
 UNIT_DIRS = $(patsubst %/,%,$(sort $(dir $(wildcard tests/unit/*/Makefile tests/unit/*/run.sh))))
 .PHONY: ci
@@ -205,9 +209,9 @@ endef
 
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/failed
+	$(call ci_step,grades,python3 scripts/fast_grade.py --check)
 	$(call ci_step,function,signoff run signoff/pnt.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function)
-	$(call ci_step,eco,$(CI_MAKE) eco_sources && signoff run signoff/pnt_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_JOBS) \
-	  --out $(CI_DIR)/eco)
+	$(call ci_step,lock_fast,signoff run signoff/pnt_fast.toml --only lock -j $(CI_JOBS) --out $(CI_DIR)/lock_fast)
 	$(call ci_step,model,python3 model/pnt_model.py --selftest && rm -rf $(CI_DIR)/cases \
 	  && python3 model/gen_cases.py --directory $(CI_DIR)/cases > /dev/null && diff -r -q -x README.rst tests/cases $(CI_DIR)/cases)
 	$(call ci_step,unit,for dir in $(filter-out $(UNIT_DIRS),$(patsubst %/,%,$(wildcard tests/unit/*/))); do \
@@ -218,96 +222,13 @@ ci:
 	$(call ci_step,place,$(CI_MAKE) place && $(ci_spoiled_checks))
 	$(call ci_step,equiv,$(CI_MAKE) equiv && $(CI_MAKE) equiv EQUIV_SPOIL=1 EQUIV_DIR=$(CI_DIR)/equiv_spoiled)
 	$(call ci_step,early,signoff run signoff/pnt.toml --early $(BUILD_DIR)/place/pnt.def -j $(CI_JOBS) --out $(CI_DIR)/early)
+	$(call ci_step,early_fast,signoff run signoff/pnt_fast.toml --early $(BUILD_DIR)/place/pnt.def -j $(CI_JOBS) \
+	  --out $(CI_DIR)/early_fast)
 	$(call ci_step,check,$(CI_MAKE) check)
 	@if [ -s $(CI_DIR)/failed ]; then echo "ci: failed steps: $$(tr '\n' ' ' < $(CI_DIR)/failed)"; exit 1; fi
 	@echo "ci: every step passed"
 
-# Hand-off views for channel integration, written from the release 1.2 ECO layout (HANDOFF_FROM
-# may name another routed final stage), then read back and checked by make handoff-check
-HANDOFF_FROM ?= build/pnt_eco/final
-HANDOFF_DIR ?= build/pnt_eco/handoff
-HANDOFF_WORK ?= build/pnt_eco/handoff_work
-HANDOFF_MODES := func shift
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_ENV = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DB=$(HANDOFF_FROM)/pnt.odb HANDOFF_DIR=$(HANDOFF_DIR) \
-  HANDOFF_WORK=$(HANDOFF_WORK)
-HANDOFF_RUN = $(HANDOFF_ENV) $(PNR_RUN) $(PNR_LOG)
-# The latency report comes from the RTL workload run with the FIFO probes (tests/unit/latency), which
-# gives both references, the lane pins and the FIFO read side. HANDOFF_LATENCY_REPORT names another
-# report of the same format instead.
-HANDOFF_LATENCY_REPORT ?=
-.PHONY: handoff handoff-check
-
-handoff: $(HANDOFF_FROM)/pnt.gds $(HANDOFF_FROM)/pnt.odb
-	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	cp $(HANDOFF_FROM)/pnt.gds $(HANDOFF_DIR)/pnt.gds
-	$(HANDOFF_RUN) $(HANDOFF_WORK)/views.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
-	@for mode in $(HANDOFF_MODES); do \
-	   grep -v '^set_driving_cell' constraints/pnt_$$mode.sdc > $(HANDOFF_WORK)/model_$$mode.sdc || exit 1; \
-	   for corner in $(HANDOFF_CORNERS); do \
-	     HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(HANDOFF_WORK)/view_$${mode}_$$corner.log \
-	       flow/handoff_corner.tcl > /dev/null || { tail -20 $(HANDOFF_WORK)/view_$${mode}_$$corner.log; exit 1; }; \
-	   done; \
-	   HANDOFF_SDC=constraints/pnt_$$mode.sdc $(HANDOFF_RUN) $(HANDOFF_WORK)/sdc_$$mode.log flow/handoff_sdc.tcl > /dev/null \
-	     || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
-	 done; \
-	 echo "handoff: Liberty views and SDC of $(HANDOFF_MODES) written"
-	-$(MAKE) --no-print-directory lane_spread CHECK_DB=$(HANDOFF_FROM)/pnt.odb CHECKS_DIR=$(HANDOFF_WORK)/checks REPORTS_DIR=$(HANDOFF_WORK)
-	cp $(HANDOFF_WORK)/lane_spread.txt $(HANDOFF_DIR)/lane_spread.txt
-	@if [ -n "$(HANDOFF_LATENCY_REPORT)" ]; then \
-	   cp $(HANDOFF_LATENCY_REPORT) $(HANDOFF_DIR)/latency.txt || exit 1; \
-	 else \
-	   $(MAKE_COMMAND) --no-print-directory -C tests/unit/latency report BUILD=$(abspath $(HANDOFF_WORK))/latency \
-	     > $(HANDOFF_WORK)/latency.log 2>&1 || { tail -20 $(HANDOFF_WORK)/latency.log; exit 1; }; \
-	   cp $(HANDOFF_WORK)/latency/latency_report.txt $(HANDOFF_DIR)/latency.txt || exit 1; \
-	 fi
-	$(MAKE_COMMAND) --no-print-directory handoff-check
-	$(HANDOFF_ENV) tclsh flow/handoff_manifest.tcl
-
-# Each view is read back by an open tool and checked, and each check must also fail on a spoiled
-# copy of its input. Every check runs, and the target fails at the end if any did not do as it must.
-HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
-HANDOFF_CHECK = flow/handoff_check.sh
-HANDOFF_SET = env $(HANDOFF_ENV)
-
-handoff-check:
-	@mkdir -p $(HANDOFF_CHECKS)/spoiled && rm -f $(HANDOFF_CHECKS)/failed $(HANDOFF_CHECKS)/results.txt
-	@spoiled=$(HANDOFF_CHECKS)/spoiled; \
-	 python3 flow/handoff_spoil.py def $(HANDOFF_FROM)/pnt.def $$spoiled/pnt.def \
-	 && python3 flow/handoff_spoil.py lef $(HANDOFF_DIR)/pnt.lef $$spoiled/pnt.lef \
-	 && python3 flow/handoff_spoil.py sdc $(HANDOFF_DIR)/pnt_func.sdc $$spoiled/pnt_func.sdc \
-	 && python3 flow/handoff_spoil.py lane_spread $(HANDOFF_DIR)/lane_spread.txt $$spoiled/lane_spread.txt \
-	 && python3 flow/handoff_spoil.py latency $(HANDOFF_DIR)/latency.txt $$spoiled/latency.txt \
-	 || { echo "handoff-check: the spoiled inputs could not be made"; exit 1; }
-	-@$(HANDOFF_CHECK) gds pass $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py gds \
-	   --def $(HANDOFF_FROM)/pnt.def --gds $(HANDOFF_DIR)/pnt.gds --lef $(LEF_FILES)
-	-@$(HANDOFF_CHECK) gds_spoiled fail $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py gds \
-	   --def $(HANDOFF_CHECKS)/spoiled/pnt.def --gds $(HANDOFF_DIR)/pnt.gds --lef $(LEF_FILES)
-	-@$(HANDOFF_CHECK) lef pass $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py lef \
-	   --def $(HANDOFF_FROM)/pnt.def --abstract $(HANDOFF_DIR)/pnt.lef
-	-@$(HANDOFF_CHECK) lef_spoiled fail $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py lef \
-	   --def $(HANDOFF_FROM)/pnt.def --abstract $(HANDOFF_CHECKS)/spoiled/pnt.lef
-	-@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	   $(HANDOFF_CHECK) liberty_$${mode}_$$corner pass $(HANDOFF_CHECKS) \
-	     $(HANDOFF_SET) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(STA_RUN) flow/handoff_check.tcl; \
-	 done; done
-	-@$(HANDOFF_CHECK) liberty_spoiled fail $(HANDOFF_CHECKS) \
-	   $(HANDOFF_SET) HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_VIEW=$(HANDOFF_DIR)/pnt_func_FF.lib $(STA_RUN) \
-	     flow/handoff_check.tcl
-	-@for mode in $(HANDOFF_MODES); do \
-	   $(HANDOFF_CHECK) sdc_$$mode pass $(HANDOFF_CHECKS) $(HANDOFF_SET) HANDOFF_SDC=$(HANDOFF_DIR)/pnt_$$mode.sdc \
-	     $(STA_RUN) flow/handoff_sdc_check.tcl; \
-	 done
-	-@$(HANDOFF_CHECK) sdc_spoiled fail $(HANDOFF_CHECKS) \
-	   $(HANDOFF_SET) HANDOFF_SDC=$(HANDOFF_CHECKS)/spoiled/pnt_func.sdc $(STA_RUN) flow/handoff_sdc_check.tcl
-	-@$(HANDOFF_CHECK) reports pass $(HANDOFF_CHECKS) \
-	   tclsh flow/handoff_report_check.tcl $(HANDOFF_DIR)/lane_spread.txt $(HANDOFF_DIR)/latency.txt
-	-@$(HANDOFF_CHECK) reports_spoiled_spread fail $(HANDOFF_CHECKS) \
-	   tclsh flow/handoff_report_check.tcl $(HANDOFF_CHECKS)/spoiled/lane_spread.txt $(HANDOFF_DIR)/latency.txt
-	-@$(HANDOFF_CHECK) reports_spoiled_latency fail $(HANDOFF_CHECKS) \
-	   tclsh flow/handoff_report_check.tcl $(HANDOFF_DIR)/lane_spread.txt $(HANDOFF_CHECKS)/spoiled/latency.txt
-	@if [ -s $(HANDOFF_CHECKS)/failed ]; then echo "handoff-check: failed: $$(tr '\n' ' ' < $(HANDOFF_CHECKS)/failed)"; exit 1; fi
-	@echo "handoff-check: every view check passed, and failed on its spoiled input"
+include flow/handoff.mk
 
 # Sign-off from a clean checkout: every stage to the GDS, the sign-off command, then the project's
 # own checks on that layout, which run whatever the command's verdict. SIGNOFF OPEN, with every
@@ -317,25 +238,18 @@ handoff-check:
 SIGNOFF_JOBS ?= 8
 # extra words for the sign-off command, such as --record after a change that moves the figures
 SIGNOFF_ARGS ?=
+
+# One layout, signed off at both speed grades: the faster grade first, since it binds, then the
+# 1.0625 GHz grade of the requirements. The own checks run on that layout at both grades.
+SIGNOFF_OUT_FAST ?= build/signoff/pnt_fast
 .PHONY: signoff
 
-# Release 1.2 is the ECO layout on the release 1.1 database, so make signoff builds both and signs
-# off the ECO configuration, with the own checks on the ECO layout and the patched RTL.
-ECO_SIGNOFF_OUT ?= build/signoff/pnt_eco
-ECO_CHECKS_DIR ?= build/checks_eco
-ECO_CHECK_VARS = CHECK_DB=$(ECO_DIR)/final/pnt.odb CHAIN_FILE=$(ECO_DIR)/final/scan_chains.txt \
-  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_DIR=$(ECO_CHECKS_DIR) REPORTS_DIR=$(ECO_DIR)/reports RTL_LIST=$(ECO_SRC)/files.f
-.PHONY: signoff signoff-1.1
-
-signoff: eco_gds
-	@mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/signoff.failed
-	signoff run signoff/pnt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) || touch $(ECO_DIR)/signoff.failed
-	$(MAKE_COMMAND) --no-print-directory signoff-own $(ECO_CHECK_VARS)
-	@if [ -f $(ECO_DIR)/signoff.failed ]; then echo "signoff: the sign-off command failed, see $(ECO_SIGNOFF_OUT)/report.json"; exit 1; fi
-
-# the release 1.1 layout alone, with its own configuration
-signoff-1.1: gds
+signoff: gds
 	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/signoff.failed
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || touch $(BUILD_DIR)/signoff.failed
-	$(MAKE_COMMAND) --no-print-directory signoff-own
-	@if [ -f $(BUILD_DIR)/signoff.failed ]; then echo "signoff: the sign-off command failed, see $(SIGNOFF_OUT)/report.json"; exit 1; fi
+	signoff run signoff/pnt_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT_FAST) \
+	  || echo pnt_fast >> $(BUILD_DIR)/signoff.failed
+	signoff run signoff/pnt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	  || echo pnt >> $(BUILD_DIR)/signoff.failed
+	$(MAKE_COMMAND) --no-print-directory signoff-own-grades
+	@if [ -f $(BUILD_DIR)/signoff.failed ]; then \
+	   echo "signoff: the sign-off command failed for $$(tr '\n' ' ' < $(BUILD_DIR)/signoff.failed)"; exit 1; fi

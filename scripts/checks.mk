@@ -1,5 +1,38 @@
 # The project's own sign-off checks, beside the sign-off command: make signoff-own
 
+# Speed grades
+# The one layout is signed off at 1.0625 GHz (base, signoff/pnt.toml, run in SIGNOFF_OUT) and at
+# 1.1875 GHz (fast, signoff/pnt_fast.toml, run in SIGNOFF_OUT_FAST). GRADE picks what the checks
+# below take from one of those runs.
+GRADE ?= fast
+GRADES := base fast
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT_FAST ?= build/signoff/$(DESIGN)_fast
+
+GRADE_CLOCK_base := 1.0625 GHz
+GRADE_SDC_base := constraints/pnt_func.sdc
+GRADE_PERIOD_NS_base := 0.94118
+GRADE_CONFIG_base := signoff/$(DESIGN).toml
+GRADE_SIGNOFF_base = $(SIGNOFF_OUT)
+GRADE_POWER_MW_base := 9.542
+
+GRADE_CLOCK_fast := 1.1875 GHz
+GRADE_SDC_fast := constraints/pnt_fast_func.sdc
+GRADE_PERIOD_NS_fast := 0.8421
+GRADE_CONFIG_fast := signoff/$(DESIGN)_fast.toml
+GRADE_SIGNOFF_fast = $(SIGNOFF_OUT_FAST)
+GRADE_POWER_MW_fast := 11.5
+
+ifneq ($(words $(GRADE)) $(words $(filter $(GRADES),$(GRADE))),1 1)
+$(error GRADE is one of $(GRADES), not '$(GRADE)')
+endif
+
+# These expand where they are used, so that a target's own GRADE takes effect.
+CHECK_SDC = $(GRADE_SDC_$(GRADE))
+BENCH_PERIOD_NS = $(GRADE_PERIOD_NS_$(GRADE))
+POWER_LIMIT_MW = $(GRADE_POWER_MW_$(GRADE))
+CHECK_SIGNOFF = $(GRADE_SIGNOFF_$(GRADE))
+
 CHECKS_DIR ?= build/checks
 REPORTS_DIR ?= $(BUILD_DIR)/reports
 CHECK_TIMEOUT ?= 900
@@ -8,7 +41,6 @@ CHECK_TIMEOUT ?= 900
 CHECK_STAGE ?= $(firstword $(foreach stage,final finish route cts place,$(if $(wildcard $(BUILD_DIR)/$(stage)/pnt.odb),$(stage))))
 CHECK_DB ?= $(BUILD_DIR)/$(CHECK_STAGE)/pnt.odb
 CHAIN_FILE ?= $(BUILD_DIR)/place/scan_chains.txt
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 # the kit's cell models and the project's macro models
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
@@ -16,8 +48,11 @@ CELL_MODELS := $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_
   $(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v) $(CELL_MODEL_DIR)/empty.v
 MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_32x46.v
 
-OWN_CHECKS := scan_shift xcheck clock_report lane_spread vt_share
-.PHONY: $(OWN_CHECKS) signoff-own checks-selftest
+# Scan shift, X after reset, the SLVT share and the pins read neither constraints nor parasitics, so their
+# results are the same at both grades, and signoff-own-grades runs them at the fast grade alone.
+OWN_CHECKS ?= scan_shift xcheck clock_report lane_spread vt_share worst_paths pin_check
+GRADED_CHECKS := clock_report lane_spread worst_paths
+.PHONY: scan_shift xcheck clock_report lane_spread vt_share signoff-own signoff-own-grades checks-selftest
 
 # scan shift through all 16 chains of the stitched netlist
 scan_shift:
@@ -47,7 +82,8 @@ clock_report:
 	@mkdir -p $(CHECKS_DIR)/clock
 	@status=; \
 	 for corner in SS FF; do \
-	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_REPORT_DIR=$(CHECKS_DIR)/clock \
+	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(CHECK_SIGNOFF) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_REPORT_DIR=$(CHECKS_DIR)/clock \
+	   SDC_FILE=$(CHECK_SDC) \
 	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$$corner.log 2>&1; \
 	   status=$$status$$?; \
 	 done; \
@@ -58,11 +94,13 @@ lane_spread:
 	@mkdir -p $(CHECKS_DIR)/lane $(REPORTS_DIR)
 	@status=; \
 	 for corner in SS FF; do \
-	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_REPORT_DIR=$(CHECKS_DIR)/lane \
+	   CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(CHECK_SIGNOFF) CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_REPORT_DIR=$(CHECKS_DIR)/lane \
+	   SDC_FILE=$(CHECK_SDC) \
 	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/lane_spread.tcl > $(CHECKS_DIR)/lane/$$corner.log 2>&1; \
 	   status=$$status$$?; \
 	 done; \
-	 { echo "Data-to-clock arrival spread at the capture registers of each receive lane, limit 50 ps"; \
+	 { echo "Data-to-clock arrival spread at the capture registers of each receive lane, limit 50 ps, with"; \
+	   echo "the constraints $(CHECK_SDC) ($(GRADE_CLOCK_$(GRADE)))"; \
 	   echo "Each figure is the data arrival at a capture register's D pin less its clock arrival at CLK, both"; \
 	   echo "counted from the forwarded edge at the pins. The spread is the highest less the lowest in a lane."; \
 	   for corner in SS FF; do echo; cat $(CHECKS_DIR)/lane/lane_spread_$$corner.txt 2>/dev/null || echo "Corner $$corner: no report"; done; \
@@ -84,8 +122,38 @@ signoff-own:
 	   $(MAKE) --no-print-directory $$check > /dev/null 2>&1 || status=1; \
 	   [ -s $(CHECKS_DIR)/$$check.result ] || { echo "$$check FAIL did not run" > $(CHECKS_DIR)/$$check.result; status=1; }; \
 	 done; \
-	 { echo "# own checks of pnt on $(CHECK_DB)"; cat $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).result); } > $(REPORTS_DIR)/own.txt; \
+	 { echo "# own checks of pnt on $(CHECK_DB) at $(GRADE_CLOCK_$(GRADE)) ($(GRADE)), sign-off run $(CHECK_SIGNOFF)"; \
+	   cat $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).result); } > $(REPORTS_DIR)/own.txt; \
 	 cat $(REPORTS_DIR)/own.txt; \
+	 exit $$status
+
+# The own checks and the power report at both grades, each grade in its own folder under
+# CHECKS_DIR and REPORTS_DIR. The checks are called as MAKE_COMMAND, so that make -n only prints them.
+GRADE_RESULTS = $(foreach check,$(OWN_CHECKS) power_report,$(CHECKS_DIR)/fast/$(check).result) \
+  $(foreach check,$(GRADED_CHECKS) power_report,$(CHECKS_DIR)/base/$(check).result)
+
+signoff-own-grades:
+	@mkdir -p $(foreach grade,$(GRADES),$(CHECKS_DIR)/$(grade)) $(REPORTS_DIR)
+	@rm -f $(GRADE_RESULTS)
+	@status=0; \
+	 $(MAKE_COMMAND) --no-print-directory signoff-own GRADE=fast \
+	   CHECKS_DIR=$(CHECKS_DIR)/fast REPORTS_DIR=$(REPORTS_DIR)/fast > /dev/null 2>&1 || status=1; \
+	 $(MAKE_COMMAND) --no-print-directory signoff-own GRADE=base OWN_CHECKS="$(GRADED_CHECKS)" \
+	   CHECKS_DIR=$(CHECKS_DIR)/base REPORTS_DIR=$(REPORTS_DIR)/base > /dev/null 2>&1 || status=1; \
+	 for grade in $(GRADES); do \
+	   $(MAKE_COMMAND) --no-print-directory power_report GRADE=$$grade > $(CHECKS_DIR)/$$grade/power_report.log 2>&1; \
+	   scripts/own_result.sh power_report $$? $(CHECKS_DIR)/$$grade/power_report.result \
+	     $(CHECKS_DIR)/$$grade/power_report.log > /dev/null || status=1; \
+	 done; \
+	 { echo "# own checks and power of pnt on $(CHECK_DB) at both speed grades"; \
+	   echo "# scan_shift, xcheck and vt_share do not depend on the grade and ran at the fast grade alone"; \
+	   for result in $(GRADE_RESULTS); do \
+	     grade=$$(basename $$(dirname $$result)); \
+	     if [ -s $$result ]; then echo "$$grade $$(cat $$result)"; \
+	     else echo "$$grade $$(basename $$result .result) FAIL did not run"; status=1; fi; \
+	   done; \
+	 } > $(REPORTS_DIR)/own_grades.txt; \
+	 cat $(REPORTS_DIR)/own_grades.txt; \
 	 exit $$status
 
 # Each check once on a spoiled input, where it must fail with its figure: a chain with one scan input
@@ -120,6 +188,7 @@ checks-selftest: $(foreach kind,clock lane vt,$(SELFTEST_DIR)/$(kind)/spoiled.od
 # database must match the repairs' own count in its log.
 PATHS_DB ?= $(BUILD_DIR)/final/pnt.odb
 HOLD_STAGES := place cts route finish final
+HOLD_BUFFER_LIMIT := 300
 .PHONY: worst_paths
 
 worst_paths:
@@ -127,8 +196,10 @@ worst_paths:
 	@rm -f $(CHECKS_DIR)/paths/*.txt $(CHECKS_DIR)/paths/*.part
 	@status=; \
 	 for mode in func shift; do \
+	   case $$mode in shift) sdc=$(SHIFT_SDC);; *) sdc=$(CHECK_SDC);; esac; \
 	   for corner in SS FF; do \
-	     PATHS_MODE=$$mode CHECK_DB=$(PATHS_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(SIGNOFF_OUT) CHECK_REPORT_DIR=$(CHECKS_DIR)/paths \
+	     PATHS_MODE=$$mode PATHS_SDC=$$sdc CHECK_DB=$(PATHS_DB) CHECK_CORNER=$$corner CHECK_SIGNOFF_DIR=$(CHECK_SIGNOFF) \
+	     CHECK_REPORT_DIR=$(CHECKS_DIR)/paths \
 	       timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/worst_paths.tcl > $(CHECKS_DIR)/paths/$${mode}_$$corner.log 2>&1; \
 	     status=$$status$$?; \
 	   done; \
@@ -145,10 +216,14 @@ worst_paths:
 	     eval "added_$$stage=$$((count - previous))"; \
 	     previous=$$count; \
 	   done; \
-	   [ $$found = 0 ] && echo "worst_paths PASS hold buffers added by the clock stage $$added_cts, by the ECO stage $$added_final"; \
+	   if [ $$found = 0 ] && [ $$count -gt $(HOLD_BUFFER_LIMIT) ]; then \
+	     echo "worst_paths FAIL hold buffers: $$count in the final layout, limit $(HOLD_BUFFER_LIMIT)"; found=1; fi; \
+	   [ $$found = 0 ] && echo "worst_paths PASS hold buffers added by the clock stage $$added_cts, by the ECO stage" \
+	     "$$added_final, $$count in the final layout (limit $(HOLD_BUFFER_LIMIT))"; \
 	 } > $(CHECKS_DIR)/paths/hold_buffers.log; \
 	 status=$$status$$?; \
-	 { echo "Worst paths of pnt on $(PATHS_DB), with the sign-off run's parasitics under $(SIGNOFF_OUT)"; \
+	 { echo "Worst paths of pnt on $(PATHS_DB), with the sign-off run's parasitics under $(CHECK_SIGNOFF)"; \
+	   echo "and the func constraints $(CHECK_SDC) ($(GRADE_CLOCK_$(GRADE)))"; \
 	   echo; \
 	   echo "Worst slack in ps, over every path group"; \
 	   echo; \
@@ -161,7 +236,7 @@ worst_paths:
 	   done; done; \
 	   echo; \
 	   echo "Hold buffers (named hold and a number) in each stage's database, the number that stage added, and the"; \
-	   echo "number its log reports inserted"; \
+	   echo "number its log reports inserted. The final layout may hold at most $(HOLD_BUFFER_LIMIT)."; \
 	   echo; \
 	   cat $(CHECKS_DIR)/paths/hold_buffers.txt; \
 	 } > $(REPORTS_DIR)/worst_paths.txt; \
@@ -172,7 +247,7 @@ worst_paths:
 # mode and corner whose check fails with its chain bypassed, timed with the sign-off run's SPEF.
 # TRACE_LAYOUT holds the stage folders, TRACE_SIGNOFF the sign-off run of its final layout.
 TRACE_LAYOUT ?= $(BUILD_DIR)
-TRACE_SIGNOFF ?= $(SIGNOFF_OUT)
+TRACE_SIGNOFF ?= $(CHECK_SIGNOFF)
 TRACE_DIR = $(CHECKS_DIR)/hold
 TRACE_STAGES := cts route finish final
 TRACE_SESSIONS := func_SS func_FF shift_SS shift_FF
@@ -188,7 +263,8 @@ hold_trace:
 	 done; \
 	 for session in $(TRACE_SESSIONS); do \
 	   mode=$${session%_*}; corner=$${session#*_}; \
-	   TRACE_STEP=time TRACE_DB=$(TRACE_LAYOUT)/final/pnt.odb TRACE_MODE=$$mode TRACE_CORNER=$$corner \
+	   case $$mode in shift) sdc=$(SHIFT_SDC);; *) sdc=$(CHECK_SDC);; esac; \
+	   TRACE_STEP=time TRACE_DB=$(TRACE_LAYOUT)/final/pnt.odb TRACE_MODE=$$mode TRACE_CORNER=$$corner TRACE_SDC=$$sdc \
 	   TRACE_SPEF=$(TRACE_SIGNOFF)/parasitics/$$corner.spef TRACE_OUT=$(TRACE_DIR)/trace_$$session.tsv \
 	   TRACE_LINKS=$(TRACE_DIR)/links_$$session.tsv TRACE_ENDPOINTS=$(TRACE_DIR)/endpoints_$$session.tsv \
 	     timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_trace.tcl > $(TRACE_DIR)/time_$$session.log 2>&1; \
@@ -253,11 +329,12 @@ hold_trace-selftest:
 
 # Standard-cell power of a final layout at SS by unit and by class, checked against the sign-off
 # run whose SPEF and workload activity it reads, with the register load fractions and SRAM enables
-# of the RTL workload run. POWER_RTL_COMMIT takes the RTL and testbench of a commit instead of the
-# checkout's, and must be that of the sign-off run.
+# of the RTL workload run, and held to the grade's limit. POWER_RTL_COMMIT takes the RTL and
+# testbench of a commit instead of the checkout's, and must be that of the sign-off run.
 POWER_DB ?= $(BUILD_DIR)/final/pnt.odb
-POWER_SIGNOFF ?= $(SIGNOFF_OUT)
-POWER_OUT ?= $(BUILD_DIR)/power
+POWER_SIGNOFF ?= $(CHECK_SIGNOFF)
+POWER_DIR ?= $(BUILD_DIR)/power
+POWER_OUT ?= $(POWER_DIR)/$(GRADE)
 POWER_RTL_COMMIT ?=
 POWER_TOLERANCE ?= 1.0
 POWER_SPOIL ?=
@@ -272,6 +349,7 @@ POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(NUM_THREADS)
 $(POWER_LOADS)/loads.tsv: $(POWER_SIGNOFF)/layout/final.v scripts/power_loads.py scripts/power_units.py \
   tests/unit/power/files.f $(if $(POWER_RTL_COMMIT),,$(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v))
 	@rm -rf $(POWER_LOADS) && mkdir -p $(POWER_LOADS)
+	@echo $(BENCH_PERIOD_NS) > $(POWER_LOADS)/period
 	@if [ -n "$(POWER_RTL_COMMIT)" ]; then \
 	   mkdir -p $(POWER_LOADS)/source && git archive $(POWER_RTL_COMMIT) rtl tb tests/cases | tar -x -C $(POWER_LOADS)/source \
 	   && git rev-parse --short $(POWER_RTL_COMMIT) > $(POWER_LOADS)/commit || exit 1; \
@@ -285,12 +363,12 @@ $(POWER_LOADS)/loads.tsv: $(POWER_SIGNOFF)/layout/final.v scripts/power_loads.py
 	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v -f $(CURDIR)/tests/unit/power/files.f \
 	  $(abspath $(POWER_LOADS))/pnt_power_probe.sv > $(abspath $(POWER_LOADS))/verilator.log 2>&1 \
 	  || { tail -20 $(abspath $(POWER_LOADS))/verilator.log; exit 1; }
-	cd $(POWER_SOURCE) && $(abspath $(POWER_LOADS))/verilator/Vpnt_tb +test=workload +period_ns=0.94118 \
+	cd $(POWER_SOURCE) && $(abspath $(POWER_LOADS))/verilator/Vpnt_tb +test=workload +period_ns=$(BENCH_PERIOD_NS) \
 	  +power_counts=$(abspath $(POWER_LOADS))/counts.txt > $(abspath $(POWER_LOADS))/workload.log 2>&1; \
 	  tail -n 5 $(abspath $(POWER_LOADS))/workload.log | grep -q "^BENCH PASS" \
 	  || { tail -20 $(abspath $(POWER_LOADS))/workload.log; echo "power_loads: the workload run failed"; exit 1; }
 	cd $(POWER_SOURCE) && $(SIM_RUN) -f $(CURDIR)/tests/unit/power/files.f $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(abspath $(POWER_LOADS))/pnt_power_probe.sv --top pnt_tb --seed 1 +test=workload +period_ns=0.94118 \
+	  $(abspath $(POWER_LOADS))/pnt_power_probe.sv --top pnt_tb --seed 1 +test=workload +period_ns=$(BENCH_PERIOD_NS) \
 	  +power_counts=$(abspath $(POWER_LOADS))/counts_simulator.txt > $(abspath $(POWER_LOADS))/simulator.log 2>&1; \
 	  tail -n 5 $(abspath $(POWER_LOADS))/simulator.log | grep -q "^BENCH PASS" \
 	  || { tail -20 $(abspath $(POWER_LOADS))/simulator.log; echo "power_loads: the four-state run failed"; exit 1; }
@@ -303,12 +381,13 @@ power_loads:
 	@rm -f $(POWER_LOADS)/loads.tsv
 	@$(MAKE) --no-print-directory $(POWER_LOADS)/loads.tsv
 
-# POWER_SPOIL=activity scales every pin rate of the rotators by 1.25 in a copy of the annotation, and
-# POWER_SPOIL=total raises the combinational figure of a copy of report.json by 3%. Either must fail.
+# POWER_SPOIL=activity scales every pin rate of the rotators by 1.25 in a copy of the annotation,
+# POWER_SPOIL=total raises the combinational figure of a copy of report.json by 3%, POWER_SPOIL=limit
+# sets a limit of 1 mW, and POWER_SPOIL=period asks for the other grade's period. Each must fail.
 power_report: $(POWER_LOADS)/loads.tsv
 	@mkdir -p $(POWER_OUT)
 	@case "$(POWER_SPOIL)" in \
-	   "") ;; \
+	   ""|limit|period) ;; \
 	   activity) awk '/^set "::so::activity\(g_rotator\\\[/ { match($$0, /\{[^ ]+ /); rate = substr($$0, RSTART + 1, RLENGTH - 2); \
 	                sub(/\{[^ ]+ /, "{" rate * 1.25 " ") } { print }' $(POWER_SIGNOFF)/activity/activity.tcl \
 	                > $(POWER_OUT)/activity.tcl || exit 1 ;; \
@@ -317,19 +396,23 @@ power_report: $(POWER_LOADS)/loads.tsv
 	            $(POWER_SIGNOFF)/report.json $(POWER_OUT)/report.json || exit 1 ;; \
 	   *) echo "power_report: unknown POWER_SPOIL $(POWER_SPOIL)"; exit 1 ;; \
 	 esac
-	@POWER_DB=$(POWER_DB) POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=$(POWER_OUT) \
+	@POWER_DB=$(POWER_DB) POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=$(POWER_OUT) SDC_FILE=$(CHECK_SDC) \
 	   POWER_ACTIVITY=$(if $(filter activity,$(POWER_SPOIL)),$(POWER_OUT)/activity.tcl) \
 	   timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/power_report.tcl > $(POWER_OUT)/power.log 2>&1; \
-	 status=$$?; grep "^power_report" $(POWER_OUT)/power.log; [ $$status = 0 ] || { echo "power_report FAIL exit $$status"; exit 1; }
+	 status=$$?; grep "^power_report" $(POWER_OUT)/power.log; \
+	 [ $$status = 0 ] || { grep -q "^power_report FAIL" $(POWER_OUT)/power.log || echo "power_report FAIL exit $$status"; exit 1; }
 	python3 scripts/power_report.py --instances $(POWER_OUT)/instances.tsv --signoff $(POWER_SIGNOFF) \
 	  $(if $(filter total,$(POWER_SPOIL)),--report-json $(POWER_OUT)/report.json) --database $(POWER_DB) \
 	  --loads $(POWER_LOADS) --rtl-root $(POWER_SOURCE) --tolerance $(POWER_TOLERANCE) \
-	  --output $(POWER_OUT)/power_report.txt --banks $(POWER_OUT)/banks.tsv
+	  --output $(POWER_OUT)/power_report.txt --banks $(POWER_OUT)/banks.tsv --config $(GRADE_CONFIG_$(GRADE)) \
+	  --period-ns $(if $(filter period,$(POWER_SPOIL)),$(GRADE_PERIOD_NS_$(filter-out $(GRADE),$(GRADES))),$(BENCH_PERIOD_NS)) \
+	  --limit-mw $(if $(filter limit,$(POWER_SPOIL)),1,$(POWER_LIMIT_MW))
 
 # each spoiled input once, with the loads of the plain run; each run must fail on its figure
 power_report_spoiled: $(POWER_LOADS)/loads.tsv
 	@status=0; \
-	 for spoil in activity:combinational_power_mw total:combinational_power_mw; do \
+	 for spoil in activity:combinational_power_mw total:combinational_power_mw limit:over.the.limit \
+	   period:not.at.the.grade; do \
 	   name=$${spoil%%:*}; mkdir -p $(POWER_OUT)/spoiled_$$name; \
 	   if $(MAKE) --no-print-directory power_report POWER_SPOIL=$$name POWER_OUT=$(POWER_OUT)/spoiled_$$name \
 	        POWER_LOADS=$(POWER_LOADS) > $(POWER_OUT)/spoiled_$$name/make.log 2>&1; then \
@@ -337,4 +420,4 @@ power_report_spoiled: $(POWER_LOADS)/loads.tsv
 	   elif grep "^power_report FAIL .*$${spoil#*:}" $(POWER_OUT)/spoiled_$$name/make.log; then :; \
 	   else echo "power_report_spoiled FAIL the $$name run failed without its figure"; tail -5 $(POWER_OUT)/spoiled_$$name/make.log; status=1; fi; \
 	 done; \
-	 [ $$status = 0 ] && echo "power_report_spoiled PASS both spoiled runs failed on their figure"; exit $$status
+	 [ $$status = 0 ] && echo "power_report_spoiled PASS every spoiled run failed on its figure"; exit $$status

@@ -315,7 +315,7 @@ if {$step ne "time"} {
 set mode $env(TRACE_MODE)
 set corner $env(TRACE_CORNER)
 set spef $env(TRACE_SPEF)
-set sdc constraints/pnt_$mode.sdc
+set sdc $env(TRACE_SDC)
 foreach file [list $spef $sdc] {
   if {$file ne "extract" && ![file readable $file]} {
     fail "$mode $corner: no file $file"

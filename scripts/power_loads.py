@@ -75,7 +75,7 @@ def find_banks(instances):
         if MACRO_CELL.match(cell):
             macros.append((name, cell))
             continue
-        if not REGISTER_CELL.match(cell):
+        if not REGISTER_CELL.match(cell) or unit_of(name) == "spare cells":
             continue
         found = bank_of(name)
         if found is None:

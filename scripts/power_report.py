@@ -8,6 +8,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 from power_units import UNITS, bank_of, unit_of
 
@@ -19,9 +20,6 @@ GROUPS = {
     "sequential_power_mw": "register",
     "combinational_power_mw": "logic",
 }
-
-# Macro power that the specification states (Power grid), which the sign-off adds to Liberty's
-STATED_MW = {"fakeram_256x128": 3.5, "fakeram_32x46": 0.4}
 
 # The read and write rates that the function needs, per macro and per 512-cycle block: a band's
 # block is 128 words of four bins over two 256x128 macros, written once and read once, and a
@@ -102,16 +100,18 @@ def classify(instances_path):
         elif group == "register":
             cells["register clock pins"] += clock_pin
             cells["register data"] += dynamic - clock_pin
-            found = bank_of(name)
-            if found is None:
-                raise Failure(f"register {name} has no RTL variable in its name")
-            bank = banks.setdefault(found[0], {"unit": unit, "flops": 0, "clock_pin": 0.0, "data": 0.0,
-                                               "leakage": 0.0, "leaf": 0.0})
-            bank["flops"] += 1
-            bank["clock_pin"] += clock_pin
-            bank["data"] += dynamic - clock_pin
-            bank["leakage"] += leakage
-            bank["leaf"] += leaf
+            # spare flops are tied off and belong to no RTL variable, so they form no bank
+            if unit != "spare cells":
+                found = bank_of(name)
+                if found is None:
+                    raise Failure(f"register {name} has no RTL variable in its name")
+                bank = banks.setdefault(found[0], {"unit": unit, "flops": 0, "clock_pin": 0.0, "data": 0.0,
+                                                   "leakage": 0.0, "leaf": 0.0})
+                bank["flops"] += 1
+                bank["clock_pin"] += clock_pin
+                bank["data"] += dynamic - clock_pin
+                bank["leakage"] += leakage
+                bank["leaf"] += leaf
         elif unit == "hold buffers":
             cells["hold buffers"] += dynamic
         else:
@@ -121,6 +121,23 @@ def classify(instances_path):
     if not macros:
         raise Failure(f"{instances_path} has no macros")
     return table, groups, counts, macros, banks, gates
+
+
+def stated_power(config):
+    """Macro power by cell that a sign-off configuration and its includes state, which the sign-off
+    adds to Liberty's. The faster grade scales the specification's figures with the clock."""
+    stated = {}
+    pending = [config]
+    while pending:
+        path = pending.pop()
+        if not os.path.isfile(path):
+            raise Failure(f"missing input {path}")
+        with open(path, "rb") as handle:
+            settings = tomllib.load(handle)
+        include = settings.get("include", [])
+        pending += [include] if isinstance(include, str) else include
+        stated.update(settings.get("power", {}).get("macro_mw", {}))
+    return stated
 
 
 def fmt(value, digits=3):
@@ -147,6 +164,9 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.0, help="percent")
     parser.add_argument("--output", required=True, help="report")
     parser.add_argument("--banks", required=True, help="bank table, ranked")
+    parser.add_argument("--config", required=True, help="the sign-off configuration of the speed grade")
+    parser.add_argument("--period-ns", type=float, required=True, help="core_clk period of the speed grade")
+    parser.add_argument("--limit-mw", type=float, required=True, help="standard-cell power limit of the grade")
     args = parser.parse_args()
     try:
         lines, verdict = report(args)
@@ -170,6 +190,25 @@ def report(args):
     absent = [name for name in needed if not isinstance(figures.get(name), (int, float))]
     if absent:
         raise Failure(f"{report_path} lacks the figures {', '.join(absent)}")
+
+    # the sign-off run and the load run must both be of the grade whose limit is applied
+    period_path = os.path.join(args.loads, "period")
+    if not os.path.isfile(period_path):
+        raise Failure(f"missing input {period_path}")
+    with open(period_path) as handle:
+        load_period = handle.read().strip()
+    signed_period = figures.get("period_core_clk_ns")
+    mismatched = []
+    for run, period in ((f"the sign-off run {args.signoff}", signed_period), (f"the load run {args.loads}", load_period)):
+        try:
+            matched = abs(float(period) - args.period_ns) <= 1e-4
+        except (TypeError, ValueError):
+            matched = False
+        if not matched:
+            mismatched.append(f"{run} clocks core_clk at {period} ns")
+    if mismatched:
+        raise Failure(f"{' and '.join(mismatched)}, not at the grade's {args.period_ns:g} ns")
+    stated_mw = stated_power(args.config)
 
     # the layout and the RTL must be those that the sign-off run read
     inputs = signoff.get("inputs", {})
@@ -208,7 +247,7 @@ def report(args):
         raise Failure(f"macro {missing[0]} is in only one of the power and enable tables")
 
     lines = [
-        "Power of pnt at SS by unit and class",
+        f"Power of pnt at SS by unit and class, core_clk period {args.period_ns:g} ns",
         "",
         f"Layout {args.database} (DEF {layout_def} as signed off), sign-off run {args.signoff}",
         f"Slow Liberty of every Vt, the macros' views as the sign-off reads them, the run's SS SPEF and its",
@@ -250,7 +289,10 @@ def report(args):
 
     # SRAMs
     liberty = sum(internal + switching + leakage for _, _, internal, switching, leakage, _ in macros)
-    stated = sum(STATED_MW[cell] for _, cell, *_ in macros)
+    unstated = sorted(set(cell for _, cell, *_ in macros) - set(stated_mw))
+    if unstated:
+        raise Failure(f"{args.config} states no power for the macro {unstated[0]}")
+    stated = sum(stated_mw[cell] for _, cell, *_ in macros)
     lines += ["", "SRAM macros, Liberty power and the stated power that the sign-off adds", ""]
     rows = []
     for name, cell, internal, switching, leakage, clock_pin in sorted(macros):
@@ -258,12 +300,12 @@ def report(args):
         cycles = int(enable["cycles"])
         reads, writes = NEEDED[cell]
         rows.append([name, cell, fmt(clock_pin), fmt(internal + switching - clock_pin), fmt(leakage),
-                     fmt(internal + switching + leakage), fmt(STATED_MW[cell], 1),
+                     fmt(internal + switching + leakage), fmt(stated_mw[cell], 2),
                      f"{int(enable['enabled']) / cycles:.4f}", f"{int(enable['written']) / cycles:.4f}",
                      f"{int(enable['read']) / cycles:.4f}", f"{(reads + writes) / BLOCK_CYCLES:.4f}"])
     lines += table_text(["macro", "cell", "clk pin", "pins", "leakage", "Liberty", "stated", "ce_in", "we_in",
                          "read", "needed"], rows, [40, 15, 7, 7, 7, 7, 6, 6, 6, 6, 6], left=2)
-    lines += [f"SRAMs: {fmt(liberty)} mW Liberty and {fmt(stated, 1)} mW stated, {fmt(liberty + stated)} mW.",
+    lines += [f"SRAMs: {fmt(liberty)} mW Liberty and {fmt(stated, 2)} mW stated, {fmt(liberty + stated)} mW.",
               "clk pin: Liberty internal power with every pin but clk quiet. pins: the rest of it. ce_in, we_in",
               "and read: share of core cycles with the enable high, with a write, with a read. needed: the share",
               "of cycles with an access that the function asks for (reads and writes per 512-cycle block), half",
@@ -289,6 +331,12 @@ def report(args):
         if not passed:
             failed.append(f"{name} {ours:.3f} mW against {theirs:.3f} mW ({deviation:+.2f}%)")
     lines += table_text(["figure", "here", "sign-off", "off by", ""], rows, [34, 9, 9, 8, 4])
+
+    # The grade's limit applies to our standard-cell figure and to the sign-off's, whichever is higher.
+    signed_cells = figures["power_mw"] - figures["macro_power_mw"]
+    cell_power = max(standard, signed_cells)
+    lines += ["", f"Standard-cell power: {fmt(standard)} mW here, {fmt(signed_cells)} mW in the sign-off's report "
+                  f"(power_mw less macro_power_mw), limit {args.limit_mw:g} mW at a core_clk period of {args.period_ns:g} ns."]
 
     # register loads
     cycles_note = {row["clock"]: row["cycles"] for row in loads.values()}
@@ -367,11 +415,16 @@ def report(args):
                   "which the savings above leave out."]
 
     verdict = [""]
+    misses = []
+    if cell_power > args.limit_mw:
+        misses.append(f"standard cells {fmt(cell_power)} mW over the limit of {args.limit_mw:g} mW")
     if failed:
-        verdict.append(f"power_report FAIL {'; '.join(failed)} (tolerance {tolerance:g}%)")
+        misses.append(f"{'; '.join(failed)} (tolerance {tolerance:g}%)")
+    if misses:
+        verdict.append(f"power_report FAIL {'; '.join(misses)}")
     else:
-        verdict.append(f"power_report PASS {fmt(standard)} mW in standard cells and {fmt(liberty + stated)} mW in "
-                       f"SRAMs, every figure within {tolerance:g}% of the sign-off's")
+        verdict.append(f"power_report PASS {fmt(standard)} mW in standard cells (limit {args.limit_mw:g} mW) and "
+                       f"{fmt(liberty + stated)} mW in SRAMs, every figure within {tolerance:g}% of the sign-off's")
     return lines + verdict, verdict
 
 

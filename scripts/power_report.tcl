@@ -226,9 +226,14 @@ proc pin_capacitance {master pin} {
   }
   return $pin_caps($master/$pin)
 }
+
+# Spare flops have their clock pin tied low, so they take no share.
 set leaf_share [dict create]
 foreach register $sequential {
   set inst [dict get $layout_insts [plain [get_full_name $register]]]
+  if {[regexp {^spare_\d+_\d+$} [plain [$inst getName]]]} {
+    continue
+  }
   set net [[clock_pin_of $inst] getNet]
   set driver [driver_of $net]
   if {$driver eq "" || ![dict exists $clock_cells [plain [$driver getName]]]} {

@@ -20,6 +20,7 @@ RULES = [
     ("port buffers", r"(input|output|scan_en_port)\d+$"),
     ("repair buffers", r"(rebuffer|load_slew|split|wire|max_length|max_cap)\d+$"),
     ("hold buffers", r"hold\d+$"),
+    ("spare cells", r"spare_\d+_(\d+|tie)$"),
     ("taps", r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\S+$"),
     ("fill", r"FILLER_\S+$"),
 ]

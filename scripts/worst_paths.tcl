@@ -7,6 +7,7 @@ set platform $env(PLATFORM_DIR)
 set report_dir $env(CHECK_REPORT_DIR)
 file mkdir $report_dir
 set path_count 5
+set sdc $env(PATHS_SDC)
 
 proc fail {text} {
   global check_name
@@ -25,6 +26,9 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_32x46.lib
+if {![file readable $sdc]} {
+  fail "$mode $corner: no constraints $sdc"
+}
 read_db $env(CHECK_DB)
 
 # sign-off SPEF of this corner, named by the corner in its path and newer than the layout
@@ -63,7 +67,7 @@ set clock_tree_built 1
 set sta_crpr_enabled 1
 set sta_gated_clock_checks_enabled 1
 set sta_recovery_removal_checks_enabled 1
-read_sdc constraints/pnt_$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
@@ -209,7 +213,7 @@ if {[llength $ends] < $path_count} {
 set report $report_dir/paths_${mode}_$corner.txt
 set handle [open $report.part w]
 puts $handle [format "Mode %s, corner %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner $setup_slack $hold_slack]
-puts $handle "Parasitics from $spef"
+puts $handle "Constraints $sdc, parasitics from $spef"
 puts $handle ""
 puts $handle "Five worst $kind paths, times in ps: launch is clock-to-output or SRAM access, data runs from the"
 puts $handle "launch pin to the end, wire is its share between cells, skew is the capture clock less the launch clock"
