@@ -61,9 +61,10 @@ set sram_clock_reach 100
 set setup_margin 5
 # Hold is repaired for misses only on the tree's placement estimate, and with a margin once, on
 # the extracted wires of the ECO stage. Sign-off's hold slack came 0.5 to 0.7 ps under the ECO
-# stage's, so 5 ps leaves about 4 ps at sign-off on top of the 8 ps hold uncertainty.
+# stage's, so 3 ps leaves about 2.5 ps at sign-off on top of the 8 ps hold uncertainty. A 5 ps
+# margin put 165 buffers on scan links that sign-off passes, 367 in all against the 300 allowed.
 set tree_hold_margin 0
-set hold_margin 5
+set hold_margin 3
 
 # routing
 set route_bottom_layer M2
