@@ -107,6 +107,27 @@ foreach port [get_ports -filter "direction == input"] {
     puts "cts: $name buffered by hand"
   }
 }
+
+# Timing repair removes buffers that it finds useless, and at 842 ps it took the buffer of an APB
+# address input. Every port buffer stays, since the port budgets and the sign-off count on it.
+set held 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "cts: $held port buffers held against removal"
 detailed_placement
 
 # SRAM clock pins stay off the tree until it is built
