@@ -16,8 +16,10 @@ module pnt_smoother_tb;
   localparam int ROTATE_AT[3] = '{76, 124, 172};
   localparam int LOAD_AT[3] = '{96, 144, 192};
   localparam int CHECK_AT = 200;
-  localparam int READ_AT = 246;
-  localparam int OUTPUT_END = 766;
+  localparam int READ_AT = pnt_pkg::LATENCY - pnt_pkg::ALIGN_LATENCY - pnt_pkg::BUFFER_LATENCY
+    - pnt_pkg::ROTATOR_LATENCY - pnt_pkg::OUTPUT_LATENCY;
+  localparam int OUTPUT_END = READ_AT + pnt_pkg::BUFFER_LATENCY + pnt_pkg::ROTATOR_LATENCY + pnt_pkg::OUTPUT_LATENCY
+    + pnt_pkg::BINS;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
