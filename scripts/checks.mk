@@ -14,7 +14,8 @@ GRADE_SDC_base := constraints/pnt_func.sdc
 GRADE_PERIOD_NS_base := 0.94118
 GRADE_CONFIG_base := signoff/$(DESIGN).toml
 GRADE_SIGNOFF_base = $(SIGNOFF_OUT)
-GRADE_POWER_MW_base := 9.542
+# standard-cell power at SS: release 1.2's energy per block plus 10%, at each grade's clock
+GRADE_POWER_MW_base := 10.29
 
 GRADE_CLOCK_fast := 1.1875 GHz
 GRADE_SDC_fast := constraints/pnt_fast_func.sdc
