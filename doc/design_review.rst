@@ -396,7 +396,9 @@ status hold-off of release 1.2 (L-2), which had not been reviewed, is reviewed h
 testbenches were run for R-1 to R-3, and the register unit bench and the top-level tests
 ``lock_lost``, ``core_reset`` and ``apb_reset`` at both periods. Nothing was synthesized or laid
 out at 842.1 ps for the review, so R-6 and R-8 rest on the recorded figures and the plan's
-arithmetic. Release 2.0 changes no RTL, so every finding that needs an RTL change stays open.
+arithmetic. The only RTL change of release 2.0, the rotator's operand stage, came after this review
+and was reviewed on its own (P-1 to P-8 below), so every other finding that needs an RTL change
+stays open.
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +536,79 @@ arithmetic. Release 2.0 changes no RTL, so every finding that needs an RTL chang
      - The register, lanes, gating and latency unit benches are fixed at 941 ps, so the clock
        ratio of 9.5 has no unit coverage.
      - minor
-     - The status unit bench runs at both periods. The register and lanes benches are to take
-       the period from a plusarg and run at both grades in the unit step.
-     - ``make -C tests/unit/status``. The other benches are open.
+     - The status and register unit benches run at both periods. The lanes, gating and latency
+       benches are to take the period from a plusarg and run at both grades in the unit step.
+     - ``make -C tests/unit/status`` and ``make -C tests/unit/registers``. The other benches are
+       open.
+
+Rotator operand stage of release 2.0
+------------------------------------
+
+At 842.1 ps the rotators' product registers were the worst routed class (run 17), so release 2.0
+registers each rotator's bin and selected coefficient pair ahead of the products and sets
+``ROTATOR_LATENCY`` to 3. The buffers then start reading one cycle earlier and the latency stays
+256 cycles. The change was reviewed before the release layout, against the plan, the buffer,
+smoother and rotator descriptions, with the unit benches of the buffers and the smoother, the
+top-level bench at 0.94118 ns, the latency bench, the gate edge check and the four-state check
+after reset run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The smoother unit bench held the buffers' read start at cycle 246, so with the new stage it
+       failed 583 checks, and with it the unit step of CI.
+     - major
+     - Fixed: the bench takes the read start and the output end from the package.
+     - ``make -C tests/unit/smoother``.
+   * - P-2
+     - The stage adds 208 registers on the free clock, by the plan's rule about 0.3 mW at
+       1.0625 GHz.
+     - minor
+     - Measured instead of estimated: the standard-cell power at both grades is in run 17,
+       against release 1.2's energy per block plus 10%.
+     - ``make signoff`` (``power_report`` at both grades), run 17.
+   * - P-3
+     - The operand stage's coefficient pair always holds what the live pair holds, so 72 of its
+       registers repeat the gated live pair on the free clock. Feeding the products from a free
+       live pair and removing the gated one passes the rotator bench and fails both of its fault
+       runs.
+     - minor
+     - Open: kept in release 2.0, which was laid out and signed off with it. The next RTL change
+       merges the two pairs.
+     - Rotator unit bench, ``+fault=late_switch`` and ``+fault=early_switch``.
+   * - P-4
+     - The figures that justify the stage were in no run record, and the placed report of the
+       release 1.2 RTL shows the worst rotator endpoint in the sum stage, not the products.
+     - minor
+     - Fixed: run 17 gives the wall before and after, placed and routed.
+     - Run 17.
+   * - P-5
+     - Register counts of the output stage and the planned cells per unit, and the scan chain
+       lengths of the integration notes, are those of release 1.2.
+     - minor
+     - Fixed in the integration notes for the scan chains (run 17). The planned cell counts in
+       the plan are plan figures and stay.
+     - Run 17, ``scan_shift``.
+   * - P-6
+     - The plan's serial sum leaves out the cycle from the FIFO read to time 0, so the worst case
+       is 279 cycles, 9 under 288.
+     - minor
+     - Fixed in the plan.
+     - Reading only.
+   * - P-7
+     - The new short register links could take hold buffers past the 300 allowed.
+     - minor
+     - Measured: 243 hold buffers in the release 2.0 layout, each traced by ``worst_paths``.
+     - ``worst_paths`` in ``make signoff``, run 17.
+   * - P-8
+     - Wording of the rotator description, and no row for this change here.
+     - minor
+     - Fixed.
+     - Reading only.

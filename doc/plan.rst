@@ -192,8 +192,8 @@ so block m−1 is the one that leaves after T0(m). The latency L is 256 cycles f
 bin 511 of block m to ``out_sob`` of block m−1 at the east pins. That is 32 cycles under the
 288-cycle limit of the Fersmite-PNT requirements (Targets), and 63 cycles after the last rotation
 ends (cycle 192). The fully serial sum of the steps, with six cycles for the coefficient load, the
-rotator and the output register, is 8 + 3 x 20 + 3 x 48 + 3 x 20 + 6 = 278 cycles, so even a
-schedule with no overlap would stay under the limit.
+rotator and the output register and one from the FIFO read to time 0, is 1 + 8 + 3 x 20 + 3 x 48
++ 3 x 20 + 6 = 279 cycles, so even a schedule with no overlap would stay under the limit.
 
 The schedule counts cycles, so it holds at both grades. At 1.1875 GHz the latency of 256 cycles is
 215.6 ns, against 240.9 ns at 1.0625 GHz. The serial chain of one block, with its room against the
@@ -208,17 +208,20 @@ smoother updates, 3             144    48 steps each, the divider's 12 cycles tw
 rotation, 3 passes              60     as vectoring
 coefficient load, rotator,      6      ``ROTATOR_LATENCY`` (3) and ``OUTPUT_LATENCY`` in
 output register                        ``rtl/pnt_pkg.sv``; the buffers' read start follows them
-total, serial                   278    10 cycles under 288
+FIFO read to time 0             1
+total, serial                   279    9 cycles under 288
 as scheduled, overlapped        256    32 cycles under 288, 53 idle between cycle 192 and 245
 =============================== ====== ========================================================
 
 The release 1.2 RTL, placed with the faster grade's constraints, missed by 22 ps at placement on
-one group of endpoints only (the divider's remainder loop, whose radix-4 step of three trial
-subtractions and a four-way select cannot be cut without doubling the divider's 12 cycles, which
-two divides per update cannot take). The layout's repair closes it and every other path at
-842.1 ps. The run record gives the figures. Release 2.0 adds one stage, the rotators' operand
-registers, because the rotators' product registers had about 100 endpoints within 5% of that
-period. The buffers start reading one cycle earlier, so the latency stays at 256 cycles.
+one group of endpoints only, the divider's remainder loop. Its radix-4 step of three trial
+subtractions and a four-way select cannot be cut without doubling the divider's 12 cycles, and
+with two divides in each update that would make an update 72 cycles and end the last rotation at
+cycle 264, after the buffers start reading. The layout's repair closes that loop. Routed, the worst
+class was the rotators' products, which took the buffer's start of block and the coefficient
+select into a 16 x 12 multiply. Release 2.0 therefore adds one stage, the rotators' operand
+registers, and the buffers start reading one cycle earlier, so the latency stays at 256 cycles.
+Run 17 gives the figures before and after.
 
 An output block is 512 cycles without a gap. The next one starts 256 cycles after the following
 block's T0, which is never before the previous output has ended, because a block takes at least
