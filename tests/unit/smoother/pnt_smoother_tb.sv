@@ -19,7 +19,7 @@ module pnt_smoother_tb;
   localparam int READ_AT = pnt_pkg::LATENCY - pnt_pkg::ALIGN_LATENCY - pnt_pkg::BUFFER_LATENCY
     - pnt_pkg::ROTATOR_LATENCY - pnt_pkg::OUTPUT_LATENCY;
   localparam int OUTPUT_END = READ_AT + pnt_pkg::BUFFER_LATENCY + pnt_pkg::ROTATOR_LATENCY + pnt_pkg::OUTPUT_LATENCY
-    + pnt_pkg::BINS;
+    + pnt_pkg::BINS - 1;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
