@@ -18,7 +18,7 @@ RULES = [
     ("top level", r"_\d+_$"),
     ("clock tree", r"(clkbuf_\S+|clock_(root|hub|branch_\w+|sram\d+)|fwd_clk\d_(pin|delay)\d+|fwd_clk\d_words_(north|south))$"),
     ("port buffers", r"(input|output|scan_en_port)\d+$"),
-    ("repair buffers", r"(rebuffer|load_slew|split|wire|max_length|max_cap)\d+$"),
+    ("repair cells", r"(rebuffer|load_slew|split|wire|max_length|max_cap|remap)\d+$"),
     ("hold buffers", r"hold\d+$"),
     ("spare cells", r"spare_\d+_(\d+|tie)$"),
     ("taps", r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\S+$"),
