@@ -1,20 +1,20 @@
 name,figure,value
 pnt,bench_cycles_per_block,512
 pnt,bench_latency_cycles,262
-pnt,cell_area_um2,7303.17
+pnt,cell_area_um2,7538.08
 pnt,core_area_um2,35146.3
 pnt,die_area_um2,36799.3
 pnt,die_aspect,1.29974
-pnt,excepted_endpoints,3912
+pnt,excepted_endpoints,3916
 pnt,exceptions,47
-pnt,hold_slack_ns,0.00357
+pnt,hold_slack_ns,0.002021
 pnt,max_delays_ns,1.54118
 pnt,period_ns,0.94118
-pnt,power_mw,44.556
-pnt,setup_slack_ns,0.025528
-pnt,synth_cells,40172
-pnt,timed_endpoints,46006
-pnt,wire_length_um,282739
+pnt,power_mw,45.3567
+pnt,setup_slack_ns,0.084382
+pnt,synth_cells,41270
+pnt,timed_endpoints,46854
+pnt,wire_length_um,290499
 pnt_eco,bench_cycles_per_block,512
 pnt_eco,bench_latency_cycles,262
 pnt_eco,cell_area_um2,7385.47
@@ -33,3 +33,19 @@ pnt_eco,setup_slack_ns,0.025338
 pnt_eco,synth_cells,40009
 pnt_eco,timed_endpoints,46046
 pnt_eco,wire_length_um,284284
+pnt_fast,bench_cycles_per_block,512
+pnt_fast,bench_latency_cycles,262
+pnt_fast,cell_area_um2,7538.08
+pnt_fast,core_area_um2,35146.3
+pnt_fast,die_area_um2,36799.3
+pnt_fast,die_aspect,1.29974
+pnt_fast,excepted_endpoints,3916
+pnt_fast,exceptions,47
+pnt_fast,hold_slack_ns,0.002021
+pnt_fast,max_delays_ns,2.94328
+pnt_fast,period_ns,0.8421
+pnt_fast,power_mw,50.4392
+pnt_fast,setup_slack_ns,0.027867
+pnt_fast,synth_cells,41270
+pnt_fast,timed_endpoints,46854
+pnt_fast,wire_length_um,290499
