@@ -7,30 +7,38 @@ trees, its power grid up to M9 and its scan chains. The channel supplies the six
 two resets at the pins, drives the APB port and scan, feeds the grid from bumps over the block,
 and routes nothing across it on M1 to M7.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 adds the lock-lost interrupt (``ERRORS`` and ``IRQ_ENABLE`` bit 20) as an ECO on the
-release 1.1 layout, and nothing changes at the pins: the ports, the pin shapes and their order
-and the outline are those of release 1.1, as the sign-off's frozen check confirms against the
-release 1.1 layout, and the release 1.1 abstract still fits. What changes for the channel:
+Release 2.0 is one new layout of the block that is signed off at two speed grades: 1.0625 GHz, and
+1.1875 GHz for the channel's faster product, where ``core_clk`` and the four forwarded clocks run
+at 842.1 ps. ``apb_clk`` stays at 125 MHz and scan shift at 100 MHz. The outline and every pin
+are those of release 1.2: the layout's pins equal the table written from the release 1.2 layout
+(``floorplan/pins_release.txt``, ``make pin_check``), so the block drops into the same place. What
+changes for the channel:
 
-- Software sees bit 20 of ``ERRORS`` and ``IRQ_ENABLE``, and status snapshots resume 32
-  ``core_clk`` cycles after a core reset instead of at once (:doc:`interface`). ``ID`` is
-  unchanged.
-- Scan chains 4, 9 and 11 are 2, 3 and 5 flops longer (10,697 scan flops), so test patterns must
-  be generated again from the release 1.2 netlist.
-- The hand-off LEF abstract of release 1.2 is byte for byte that of release 1.1. The Liberty,
-  netlist and SPEF views are written again from the ECO layout. The hand-off SDC keeps every port
-  delay value of release 1.1 and names two other reference registers (the register at the mean
-  clock arrival of ``core_clk`` and of ``apb_clk`` changed with the new sinks).
-- The clock tree only gained the ten new registers as sinks of existing leaves, at most two on a
-  leaf. ``core_clk`` insertion and skew at SS are 280.6 and 51.9 ps (51.8 in release 1.1), and the
-  forwarded clocks and lane spread are unchanged (run 16).
-- The block holds 48 clusters of spare cells for later metal-only fixes (the plan, changes after
-  tape-out).
+- Port timing at 1.1875 GHz: the lane inputs are valid from 200 ps before to 200 ps after each
+  forwarded edge at the pins, as before, so the input delay runs from 200 to 642.1 ps; the east
+  outputs keep their 450 ps output delay and APB its 3.6 ns. The hand-off writes Liberty views
+  and SDC of three modes, ``func`` (1.0625 GHz), ``fast_func`` (1.1875 GHz) and ``shift``, at SS,
+  TT and FF. The two func views differ only in what the period changes.
+- Latency stays 256 cycles from the FIFO read side (262 from the lane pins), which is 215.6 ns at
+  1.1875 GHz. Throughput is one bin per cycle per band at either grade.
+- Power and drop at 1.1875 GHz (run 17): 11.23 mW of standard cells and 39.21 mW in the SRAMs
+  (their stated power scaled by 19/17, 3.92 and 0.45 mW a macro), 50.44 mW in all; static drop at
+  SS 1.25% on the worse rail from the same bumps as before. The channel's grid and bumps need no
+  change.
+- The RTL gains one rotator stage (``ROTATOR_LATENCY`` 3), so the netlist, the scan chains and the
+  register counts differ from release 1.2. Test patterns must be generated from the release 2.0
+  netlist. ``ID`` is unchanged.
+- The spare cells are placed with the design: 65 clusters of 10 cells, every site within 20 um of
+  one (the plan, changes after tape-out).
+- A core reset against a pending commit re-runs the old commit (:doc:`interface`, a known fault),
+  and the lane limits agreed at 1.0625 GHz (6 cycles of start skew, starvation after 12 cycles)
+  are to be confirmed for the faster grade (:doc:`design_review`, R-3 and R-10).
 
-The release 1.1 text below holds for release 1.2 where no figure of run 16 is given.
+The release 1.1 text below holds for release 2.0 where no figure of run 17 is given, at either
+grade, since only the clock period differs between them.
 
 The ports and registers are described in :doc:`interface`, and the block's own floorplan and
 clocking in the plan. Figures below are from the final layout of run 15, which is release 1.1
@@ -229,7 +237,7 @@ block's registers.
    * - ``rx{b}_data``, ``rx{b}_valid``, ``rx{b}_sob``
      - ``fwd_clk{b}``
      - valid from 200 ps before to 200 ps after each rising edge at the pins (input delay 200 to
-       741.18 ps)
+       741.18 ps, 200 to 642.1 ps at 1.1875 GHz)
      - input delay 200 to 741.18 ps, counted from the mean arrival at the lane's registers
    * - ``out{b}_data``, ``out_valid``, ``out_sob``
      - ``core_clk``
