@@ -179,6 +179,9 @@ equiv: $(BUILD_DIR)/place/pnt.odb
 CI_DIR ?= build/ci
 CI_JOBS ?= 8
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+# The faster grade shares the RTL and bench, so it runs its lock and design checks only. Where no
+# lock is beside the checkout, the lock check has nothing to judge and a run of it alone fails.
+CI_FAST_CHECKS := lock,design
 CI_MAKE = $(MAKE) --no-print-directory NUM_THREADS=$(CI_JOBS)
 UNIT_DIRS = $(patsubst %/,%,$(sort $(dir $(wildcard tests/unit/*/Makefile tests/unit/*/run.sh))))
 .PHONY: ci
@@ -211,7 +214,7 @@ ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/failed
 	$(call ci_step,grades,python3 scripts/fast_grade.py --check)
 	$(call ci_step,function,signoff run signoff/pnt.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function)
-	$(call ci_step,lock_fast,signoff run signoff/pnt_fast.toml --only lock -j $(CI_JOBS) --out $(CI_DIR)/lock_fast)
+	$(call ci_step,design_fast,signoff run signoff/pnt_fast.toml --only $(CI_FAST_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/design_fast)
 	$(call ci_step,model,python3 model/pnt_model.py --selftest && rm -rf $(CI_DIR)/cases \
 	  && python3 model/gen_cases.py --directory $(CI_DIR)/cases > /dev/null && diff -r -q -x README.rst tests/cases $(CI_DIR)/cases)
 	$(call ci_step,unit,for dir in $(filter-out $(UNIT_DIRS),$(patsubst %/,%,$(wildcard tests/unit/*/))); do \
