@@ -427,12 +427,16 @@ for {set i 0} {$i < 16} {incr i} {
   }
   lappend lengths $length
 }
+# Spare flops stay out of the chains: their inputs are tied and their clock pins too.
 set flops 0
+set spares 0
 set plain {}
 set unchained {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFF} $master]} {
+  if {[regexp {^DFF} $master] && [regexp {^spare_\d+_\d+$} [$inst getName]]} {
+    incr spares
+  } elseif {[regexp {^DFF} $master]} {
     lappend plain [$inst getName]
   } elseif {[regexp {^SDF} $master]} {
     incr flops
@@ -448,7 +452,7 @@ if {[llength $unchained]} {
   fail "[llength $unchained] scan flops are on no chain, such as [lrange $unchained 0 2]"
 }
 if {$failures == $before} {
-  pass "scan chains of $lengths flops, $flops scan flops in all"
+  pass "scan chains of $lengths flops, $flops scan flops in all, $spares spare flops outside them"
 }
 
 if {$failures > 0} {
