@@ -29,8 +29,10 @@ changes for the channel:
   SS 1.25% on the worse rail from the same bumps as before. The channel's grid and bumps need no
   change.
 - The RTL gains one rotator stage (``ROTATOR_LATENCY`` 3), so the netlist, the scan chains and the
-  register counts differ from release 1.2. Test patterns must be generated from the release 2.0
-  netlist. ``ID`` is unchanged.
+  register counts differ from release 1.2: 10,899 scan flops in 16 chains of 586 (chains 0 to 3),
+  748 (chain 4) and 709 or 710 flops (chains 5 to 15). Test patterns must be generated from the
+  release 2.0 netlist. ``ID`` is unchanged.
+- The hand-off LEF abstract of release 2.0 is byte for byte that of release 1.2 (run 17).
 - The spare cells are placed with the design: 65 clusters of 10 cells, every site within 20 um of
   one (the plan, changes after tape-out).
 - A core reset against a pending commit re-runs the old commit (:doc:`interface`, a known fault),

@@ -7,8 +7,8 @@ grades on one layout: 1.0625 GHz (``signoff/pnt.toml``) and 1.1875 GHz (``signof
 It was built from a fresh clone of commit 93910ba with ``build/`` linked to an empty folder:
 ``make signoff SIGNOFF_ARGS=--record`` synthesized the RTL, laid it out at the faster grade, signed
 it off at both grades and recorded the figures (commit 51a90a0). The own power check stopped on
-cell names that it did not know (fixed in 98f4203, which changes no stage input) and was run again
-on that layout. The release bars and the hand-off then ran on the same layout. The final DEF
+cell names that it did not know (fixed in 98f4203, which changes no stage input), so the own checks
+were run again on that layout. The release bars and the hand-off then ran on the same layout. The final DEF
 (SHA-256 ``eb832958...``) equals the one of the working tree on which the DRC draws ran.
 
 Release 1.2 itself still builds: from a fresh clone of 5a21658, ``make eco_gds`` gave run 16's
@@ -78,11 +78,24 @@ Step                                            Time         Result
 GDS, both configurations, own checks)                        pnt_fast: SIGNOFF OPEN, 24 passed, 4
                                                              open (the locked bench's lock_lost
                                                              sweep, below)
-``make signoff-own-grades`` again (98f4203)     see below    every own check passes at both grades
-``signoff run signoff/pnt_fast.toml --release``              see below
-``signoff run signoff/pnt.toml --release``                   see below
-``make handoff``                                             see below
+``make signoff-own-grades`` again (11c566e)     4 min 54 s   every own check passes at both grades
+``signoff run signoff/pnt_fast.toml --release`` 17 min 9 s   SIGNOFF FAIL: 25 passed (record 18 of
+                                                             18); bench, coverage, mutants and
+                                                             gatesim fail on lock_lost, as the
+                                                             release bars admit no open item
+``signoff run signoff/pnt.toml --release``      18 min 56 s  SIGNOFF PASS, 29 checks (record 18 of
+                                                             18)
+``make handoff``                                4 min 9 s    every view check passed, and failed on
+                                                             its spoiled input; LEF byte for byte
+                                                             that of release 1.2
 =============================================== ============ ======================================
+
+The clone was moved from 93910ba to 51a90a0 (the recorded figures) for the release runs and to
+11c566e for the own checks and the hand-off; no input of any layout stage changed on the way
+(``make gds`` ran nothing). CI (``.ci/run`` with an empty HOME on a fresh clone of 11c566e) passed
+10 steps of 10 in 16 min 2 s. Two earlier CI runs failed and were fixed: a run of the lock check
+alone judges nothing in a checkout without the lock beside it (now with the design check), and
+the floorplan check took the spare flops for flops without scan (now counted apart).
 
 Report lines of the faster grade::
 
