@@ -195,10 +195,10 @@ What was not done or not met
 
 - The faster grade is not signed off: SIGNOFF OPEN, with the locked bench's ``lock_lost`` sweep
   as the only open run, above.
-- DRC windows: the default draw and seeded draws of this layout, listed with the map in
-  ``runs/drc-windows-2.0.txt``, cover fewer than the 80% targeted (the figure is there and in the
-  README). The draws take about 14 minutes on three cores each, and the windows overlap more with
-  each draw.
+- DRC windows: the default draw and 11 seeded draws of this layout cover 230 of 374 windows
+  (61.5%) against 80%, none with a marker (``runs/drc-windows-2.0.txt``, with the map). A draw
+  takes about 14 minutes on three cores, the last draws added 5 to 7 windows each, and the draws of
+  three earlier layouts of this run were discarded when the layout changed.
 - Hold at FF is +2.0 ps, less than release 1.2's +3.6 ps, since the ECO stage's margin is now 3 ps.
 - The review's open findings (R-3, R-6, R-7, R-10, R-11, P-3) are listed in
   ``doc/design_review.rst``. Survivor 108 stays (not killable at the pins, the smoother's unit
