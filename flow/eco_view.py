@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""ECO view of pnt: start cells in grey, SRAMs, the ECO's own cells, its hold buffers and the
-spare clusters, each large enough to see."""
+"""ECO view of pnt: the start layout's cells in grey, SRAMs, spare cells, the spares that the ECO
+uses and the wires of the nets it routed again, over the whole die and enlarged around the change."""
 
 import argparse
 import re
@@ -8,15 +8,53 @@ import re
 from floorplan_view import BLACK, SCALE, SRAM, Canvas, read_def, read_sizes
 
 START = (215, 215, 215)
-CHANGE = (220, 0, 0)
-HOLD = (0, 90, 220)
 SPARE = (0, 150, 0)
+USED = (220, 0, 0)
+WIRE = (0, 70, 220)
+ZOOM = 12
+
+
+def read_wires(path, names):
+    """Wire segments of the named nets, in um, from the NETS section of a DEF."""
+    units = 1000.0
+    segments = {name: [] for name in names}
+    section = False
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            if not section:
+                section = words[0] == "NETS" and len(words) > 1
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+                break
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            record, statement = statement, ""
+            name = record.split()[1].replace("\\", "")
+            if name not in segments:
+                continue
+            for part in re.split(r"\+ ROUTED|\bNEW\b", record)[1:]:
+                points = []
+                for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", part):
+                    last = points[-1] if points else (0.0, 0.0)
+                    points.append((last[0] if x == "*" else int(x) / units,
+                                   last[1] if y == "*" else int(y) / units))
+                segments[name] += list(zip(points, points[1:])) or [(point, point) for point in points]
+    missing = [name for name, found in segments.items() if not found]
+    return segments, missing
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the ECO layout")
     parser.add_argument("--start", required=True, help="the start layout, for its cell names")
+    parser.add_argument("--changes", required=True, help="eco_changes.txt of the ECO stage")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -25,49 +63,91 @@ def main():
     _, start_components, _, _ = read_def(arguments.start)
     start_names = {name for name, *_ in start_components}
     (die_width, die_height), components, _, _ = read_def(arguments.def_file)
+    used = set()
+    nets = []
+    with open(arguments.changes) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["spare"]:
+                used.add(words[1])
+            elif words[:2] == ["routed", "again"]:
+                nets.append(words[2])
+    if not used or not nets:
+        raise SystemExit("eco_view: the change list names no spare cell or no net")
+    added = [name for name, *_ in components if name not in start_names]
+    if added:
+        raise SystemExit(f"eco_view: {len(added)} cells are not in the start layout, such as {added[0]}")
+    wires, missing = read_wires(arguments.def_file, nets)
+    if missing:
+        raise SystemExit(f"eco_view: no wires for {len(missing)} nets, such as {missing[0]}")
+
+    points = [point for segments in wires.values() for segment in segments for point in segment]
+    left = max(0.0, min(x for x, _ in points) - 4)
+    right = min(die_width, max(x for x, _ in points) + 4)
+    bottom = max(0.0, min(y for _, y in points) - 4)
+    top = min(die_height, max(y for _, y in points) + 4)
+
     margin = 12
-    legend = 200
-    canvas = Canvas(int(die_width * SCALE) + 2 * margin + legend, int(die_height * SCALE) + 2 * margin)
+    legend = 190
+    whole_width = int(die_width * SCALE)
+    zoom_width = int((right - left) * ZOOM)
+    zoom_height = int((top - bottom) * ZOOM)
+    height = max(int(die_height * SCALE), zoom_height) + 2 * margin
+    canvas = Canvas(whole_width + zoom_width + 3 * margin + legend, height)
 
-    def box(x0, y0, x1, y1):
-        return (margin + x0 * SCALE, margin + (die_height - y1) * SCALE,
-                margin + x1 * SCALE, margin + (die_height - y0) * SCALE)
+    panels = (
+        (margin, margin, SCALE, 0.0, 0.0, die_height),
+        (2 * margin + whole_width, margin, ZOOM, left, bottom, top),
+    )
+    for origin_x, origin_y, scale, x_min, y_min, y_max in panels:
+        def box(x0, y0, x1, y1):
+            return (origin_x + (x0 - x_min) * scale, origin_y + (y_max - y1) * scale,
+                    origin_x + (x1 - x_min) * scale, origin_y + (y_max - y0) * scale)
 
-    marks = []
-    counts = {"change": 0, "hold": 0, "spare": 0}
-    for name, master, x, y, _ in components:
-        if master.startswith(("FILLER", "TAPCELL")) or master not in sizes:
-            continue
-        width, height = sizes[master]
-        if master.startswith("fakeram"):
-            canvas.fill(*box(x, y, x + width, y + height), SRAM)
-            continue
-        if name in start_names:
-            canvas.fill(*box(x, y, x + width, y + height), START)
-        elif name.startswith("spare_"):
-            marks.append((x, y, SPARE))
-            counts["spare"] += 1
-        elif re.match(r"hold\d+$", name.split(".")[-1]):
-            marks.append((x, y, HOLD))
-            counts["hold"] += 1
+        zoomed = scale == ZOOM
+        for name, master, x, y, _ in components:
+            if master.startswith(("FILLER", "TAPCELL")) or master not in sizes:
+                continue
+            width, height_um = sizes[master]
+            if zoomed and (x + width < left or x > right or y + height_um < bottom or y > top):
+                continue
+            colour = SRAM if master.startswith("fakeram") else START
+            if name in used:
+                colour = USED
+            elif name.startswith("spare_"):
+                colour = SPARE
+            x0, y0, x1, y1 = box(max(x, x_min if zoomed else x), y, min(x + width, right if zoomed else x + width),
+                                 min(y + height_um, y_max))
+            if colour in (USED, SPARE) and not zoomed:
+                canvas.fill(x0 - 1, y1 - 1, x0 + 2, y1 + 2, colour)
+            else:
+                canvas.fill(x0, y0, max(x1, x0 + 1), max(y1, y0 + 1), colour)
+        for segments in wires.values():
+            for (x0, y0), (x1, y1) in segments:
+                a0, b0, a1, b1 = box(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+                canvas.fill(a0, b0, max(a1, a0 + 1), max(b1, b0 + 1), WIRE)
+        for name, master, x, y, _ in components:
+            if name in used:
+                width, height_um = sizes[master]
+                x0, y0, x1, y1 = box(x, y, x + width, y + height_um)
+                canvas.fill(x0 - 1, y0 - 1, max(x1, x0 + 2) + 1, max(y1, y0 + 2) + 1, USED)
+        if zoomed:
+            canvas.outline(*box(left, bottom, right, top), BLACK)
         else:
-            marks.append((x, y, CHANGE))
-            counts["change"] += 1
-    for x, y, colour in marks:
-        x0, y0, x1, y1 = box(x, y, x, y)
-        canvas.fill(x0 - 2, y1 - 2, x0 + 3, y1 + 3, colour)
-    canvas.outline(*box(0, 0, die_width, die_height), BLACK)
+            canvas.outline(*box(0, 0, die_width, die_height), BLACK)
+            canvas.outline(*box(left, bottom, right, top), USED)
 
-    left = margin * 2 + int(die_width * SCALE)
-    top = margin
-    for label, colour, count in (("start cells", START, None), ("SRAM", SRAM, None),
-                                 ("changed cells", CHANGE, counts["change"]), ("hold buffers", HOLD, counts["hold"]),
-                                 ("spare cells", SPARE, counts["spare"])):
-        canvas.fill(left, top, left + 12, top + 12, colour)
-        canvas.text(left + 18, top + 3, label if count is None else f"{label} {count}")
-        top += 20
+    legend_x = 3 * margin + whole_width + zoom_width
+    legend_y = margin
+    for label, colour in (("release 2.0 cells", START), ("SRAM", SRAM), ("spare cells", SPARE),
+                          (f"spares used {len(used)}", USED), (f"nets routed again {len(nets)}", WIRE)):
+        canvas.fill(legend_x, legend_y, legend_x + 12, legend_y + 12, colour)
+        canvas.text(legend_x + 18, legend_y + 3, label)
+        legend_y += 20
+    canvas.text(legend_x, legend_y + 6, f"right: {right - left:.0f} x {top - bottom:.0f} um")
     canvas.write_png(arguments.out)
-    print(f"eco_view: {counts['change']} changed cells, {counts['hold']} hold buffers, {counts['spare']} spare cells")
+    print(f"eco_view: {len(used)} spare cells used, {len(nets)} nets routed again, "
+          f"window {left:.1f} {bottom:.1f} {right:.1f} {top:.1f} um")
 
 
 if __name__ == "__main__":
