@@ -242,17 +242,24 @@ SIGNOFF_JOBS ?= 8
 # extra words for the sign-off command, such as --record after a change that moves the figures
 SIGNOFF_ARGS ?=
 
-# One layout, signed off at both speed grades: the faster grade first, since it binds, then the
-# 1.0625 GHz grade of the requirements. The own checks run on that layout at both grades.
-SIGNOFF_OUT_FAST ?= build/signoff/pnt_fast
-.PHONY: signoff
+# Release 2.1 is the metal-only ECO of release 2.0: make rebuilds release 2.0, then the ECO, and
+# signs the ECO layout off at both speed grades, the faster first since it binds. The own checks
+# run on that layout at both grades; their stage logs are release 2.0's, since the ECO adds no cell.
+RELEASE_FINAL := $(ECO_DIR)/final
+RELEASE_OWN = CHECK_DB=$(RELEASE_FINAL)/pnt.odb CHAIN_FILE=$(RELEASE_FINAL)/scan_chains.txt \
+  POWER_DB=$(RELEASE_FINAL)/pnt.odb POWER_SOURCE=$(ECO_SRC) PIN_CHECK_DEF=$(RELEASE_FINAL)/pnt.def \
+  CHECKS_DIR=build/checks_eco REPORTS_DIR=$(ECO_DIR)/reports
+.PHONY: signoff signoff-own-release
 
-signoff: gds
+signoff: eco_gds
 	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/signoff.failed
-	signoff run signoff/pnt_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT_FAST) \
-	  || echo pnt_fast >> $(BUILD_DIR)/signoff.failed
-	signoff run signoff/pnt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
-	  || echo pnt >> $(BUILD_DIR)/signoff.failed
-	$(MAKE_COMMAND) --no-print-directory signoff-own-grades
+	signoff run signoff/pnt_fast_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT_FAST) \
+	  || echo pnt_fast_eco >> $(BUILD_DIR)/signoff.failed
+	signoff run signoff/pnt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	  || echo pnt_eco >> $(BUILD_DIR)/signoff.failed
+	$(MAKE_COMMAND) --no-print-directory signoff-own-release
 	@if [ -f $(BUILD_DIR)/signoff.failed ]; then \
 	   echo "signoff: the sign-off command failed for $$(tr '\n' ' ' < $(BUILD_DIR)/signoff.failed)"; exit 1; fi
+
+signoff-own-release:
+	$(MAKE_COMMAND) --no-print-directory signoff-own-grades $(RELEASE_OWN)

@@ -211,9 +211,9 @@ Two cases settle how a commit is staged:
 After a core reset every unit runs on the reset values, and the core asks the register file for a
 commit. The register file starts one with the present register contents as soon as no commit is
 pending, so software does not have to write the settings again. A commit that was still pending at
-the reset can take the place of this automatic commit, with older settings (see Where requests
-meet). The lanes start to hunt only after that commit has landed, which is within 12 ``apb_clk``
-cycles of the end of the core reset.
+the reset is acknowledged without being taken, and the automatic commit follows it (see Core reset
+and commit). The lanes start to hunt only after that commit has landed, which is within 12
+``apb_clk`` cycles of the end of the core reset.
 
 Status
 ------
@@ -305,6 +305,63 @@ bound is 600 ps at 1.0625 GHz and 560 ps at 1.1875 GHz. So ``apb_clk`` must run 
 1.0625 GHz and at 78 MHz or more at 1.1875 GHz. At 125 MHz the hold-off is longer than it needs to
 be by 13 cycles at 1.0625 GHz and by 11 at 1.1875 GHz.
 
+Core reset and commit
+~~~~~~~~~~~~~~~~~~~~~
+
+The core reset here is the synchronized one, from its first ``core_clk`` cycle to its last, and
+*the end* is the first cycle after it. The core side of the commit leaves the reset in a state of
+its own, in which a commit request that is still high was raised before the reset. Such a request
+is acknowledged but its holding register is not taken, and the core keeps asking for the automatic
+commit. Only a request that rises after the core has left that state starts a commit in the core.
+That request rose at most one crossing (about 3.4 ns) before the end of the reset, and a settings
+write completes only at an ``apb_clk`` edge a whole cycle or more after it, so no settings write
+can complete between the start of a commit that the core takes as new and the end of the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 31 31
+
+   * - order of events
+     - in the core after the reset
+     - at the registers
+   * - ``COMMIT`` taken by the core, and seen taken by the APB side, before the reset
+     - The reset drops the commit. The automatic commit follows as soon as the core's
+       acknowledge has fallen, with the register contents at its start.
+     - ``COMMIT`` reads 1 until the automatic commit has landed, then 0, except in the one
+       ``apb_clk`` cycle in which the automatic commit starts.
+   * - ``COMMIT`` before the reset, not yet seen taken by the APB side (taken by the core or not)
+     - The request is still high after the reset. The core acknowledges it without taking the
+       holding register. Once the request has fallen, and the acknowledge with it, the automatic
+       commit follows with the register contents at its start. A settings write that completed
+       after the ``COMMIT`` and before that start is in force.
+     - As above. A ``COMMIT`` write in that time gets ``apb_pslverr``.
+   * - ``COMMIT`` during the reset
+     - A write in the cycle in which the APB side starts the automatic commit merges with it.
+       A write while the automatic commit is pending gets ``apb_pslverr`` and is ignored. A write
+       before the APB side has seen the core's request starts a commit that is either still high
+       when the core leaves the reset, and handled as in the row above, or reaches the core after
+       it and takes the place of the automatic commit. Either way the core runs the register
+       contents at the start of the commit that it takes.
+     - As above.
+   * - ``COMMIT`` after the reset
+     - As ``COMMIT`` write against the automatic commit of a core reset.
+     - As above.
+   * - settings write after the start of the commit that the core takes
+     - Not in force, as after any commit.
+     - In the registers, and carried by the next commit.
+
+In every row the automatic commit, or the commit that takes its place, lands within 12
+``apb_clk`` cycles of the end of the core reset, and ``COMMIT`` reads 0 within 16, at 125 MHz and
+at either grade. Until the APB side has seen the core's request, and in the cycle in which the
+automatic commit starts, ``COMMIT`` reads 0, so software that has to know that the automatic
+commit has landed waits those 16 cycles rather than polling from the reset on.
+
+At power-up both resets must be asserted, and ``core_rst_n`` must be released no earlier than
+``apb_rst_n``. The synchronizers of the APB side come up in any state, and a core released first
+can take a commit that the APB side starts from its power-up contents before its own reset acts.
+The core then runs those contents, while the registers read their reset values and ``COMMIT``
+reads 0.
+
 Where requests meet
 -------------------
 
@@ -319,8 +376,9 @@ Requests that can meet on one register or resource have these outcomes.
    * - ``COMMIT`` write while a commit is pending
      - ``apb_pslverr``, and the write is ignored. Pending is judged at the end of the setup phase.
    * - ``COMMIT`` write against the automatic commit of a core reset
-     - The two merge into one commit, with no error. It carries every write that completed before
-       or in the cycle in which it started.
+     - A write in the cycle in which the automatic commit starts merges with it, with no error.
+       A later write while it is pending gets ``apb_pslverr``, as for any pending commit. The
+       commit carries every write that completed before or in the cycle in which it started.
    * - Settings write in the cycle in which a commit starts
      - The write is carried by that commit.
    * - Write of 1 to an ``ERRORS`` bit in the cycle in which a new error of that bit arrives
@@ -351,13 +409,13 @@ Requests that can meet on one register or resource have these outcomes.
        on, no lane error bit is set on any lane (bit 20 is set if the core was locked), and output
        stops at a block boundary. Traffic on the other lanes is dropped until lock is regained.
    * - Core reset against a pending commit
-     - Once the APB side has seen the core take the commit, about three ``apb_clk`` cycles after
-       the ``COMMIT`` write, the reset drops it and the automatic commit follows with the
-       register contents. Earlier than that, the commit is not dropped, which is a known fault of
-       release 2.0 and earlier releases. The core runs that commit after the reset
-       with the settings of its ``COMMIT`` write, and no automatic commit follows. A settings
-       write that completed after that ``COMMIT`` is then in the registers but not in force,
-       while ``COMMIT`` reads 0, until software commits again.
+     - A core reset never leaves the core on settings older than those the registers held when
+       the reset ended. From release 2.1 on, every order of a settings write, the ``COMMIT``
+       write, the core taking the commit and the reset has one of the outcomes given under Core
+       reset and commit, under Resets. In release 2.0 and earlier, a reset that came before
+       the APB side had seen the core take the commit (about three ``apb_clk`` cycles after the
+       ``COMMIT`` write) let the core run that commit with the settings of its ``COMMIT`` write
+       after the reset, and no automatic commit followed.
    * - APB reset against a pending commit
      - The commit completes with the settings of before the reset.
    * - Block buffer reads and writes

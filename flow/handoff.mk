@@ -1,10 +1,12 @@
-# Hand-off views for channel integration, written from the final layout (HANDOFF_FROM may name
+# Hand-off views for channel integration, written from the release layout (HANDOFF_FROM may name
 # another routed final stage), then read back and checked by make handoff-check. The layout is
 # signed off at two speed grades, so mode func is handed off twice, as func (1.0625 GHz) and as
 # fast_func (1.1875 GHz), each from its own constraints file.
-HANDOFF_FROM ?= $(BUILD_DIR)/final
-HANDOFF_DIR ?= $(BUILD_DIR)/handoff
-HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
+# Release 2.1 hands off its ECO layout, whose abstract must be that of release 2.0.
+HANDOFF_FROM ?= $(RELEASE_FINAL)
+HANDOFF_DIR ?= $(ECO_DIR)/handoff
+HANDOFF_WORK ?= $(ECO_DIR)/handoff_work
+LEF_RELEASE ?= floorplan/lef_release.sha256
 HANDOFF_MODES := func fast_func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_ENV = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DB=$(HANDOFF_FROM)/pnt.odb HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -65,6 +67,10 @@ handoff-check:
 	   --def $(HANDOFF_FROM)/pnt.def --abstract $(HANDOFF_DIR)/pnt.lef
 	-@$(HANDOFF_CHECK) lef_spoiled fail $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py lef \
 	   --def $(HANDOFF_FROM)/pnt.def --abstract $(HANDOFF_CHECKS)/spoiled/pnt.lef
+	-@$(HANDOFF_CHECK) lef_release pass $(HANDOFF_CHECKS) scripts/lef_release_check.sh $(HANDOFF_DIR)/pnt.lef \
+	   $(LEF_RELEASE)
+	-@$(HANDOFF_CHECK) lef_release_spoiled fail $(HANDOFF_CHECKS) scripts/lef_release_check.sh \
+	   $(HANDOFF_CHECKS)/spoiled/pnt.lef $(LEF_RELEASE)
 	-@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	   $(HANDOFF_CHECK) liberty_$${mode}_$$corner pass $(HANDOFF_CHECKS) \
 	     $(HANDOFF_SET) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(STA_RUN) flow/handoff_check.tcl; \

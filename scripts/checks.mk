@@ -1,18 +1,19 @@
 # The project's own sign-off checks, beside the sign-off command: make signoff-own
 
 # Speed grades
-# The one layout is signed off at 1.0625 GHz (base, signoff/pnt.toml, run in SIGNOFF_OUT) and at
-# 1.1875 GHz (fast, signoff/pnt_fast.toml, run in SIGNOFF_OUT_FAST). GRADE picks what the checks
-# below take from one of those runs.
+# The one layout is signed off at 1.0625 GHz (base, run in SIGNOFF_OUT) and at 1.1875 GHz (fast,
+# run in SIGNOFF_OUT_FAST), from the release 2.1 configurations (RELEASE_CONFIG = _eco) or those of
+# release 2.0 (RELEASE_CONFIG empty). GRADE picks what the checks below take from one of those runs.
 GRADE ?= fast
 GRADES := base fast
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-SIGNOFF_OUT_FAST ?= build/signoff/$(DESIGN)_fast
+RELEASE_CONFIG ?= _eco
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(RELEASE_CONFIG)
+SIGNOFF_OUT_FAST ?= build/signoff/$(DESIGN)_fast$(RELEASE_CONFIG)
 
 GRADE_CLOCK_base := 1.0625 GHz
 GRADE_SDC_base := constraints/pnt_func.sdc
 GRADE_PERIOD_NS_base := 0.94118
-GRADE_CONFIG_base := signoff/$(DESIGN).toml
+GRADE_CONFIG_base := signoff/$(DESIGN)$(RELEASE_CONFIG).toml
 GRADE_SIGNOFF_base = $(SIGNOFF_OUT)
 # standard-cell power at SS: release 1.2's energy per block plus 10%, at each grade's clock
 GRADE_POWER_MW_base := 10.29
@@ -20,7 +21,7 @@ GRADE_POWER_MW_base := 10.29
 GRADE_CLOCK_fast := 1.1875 GHz
 GRADE_SDC_fast := constraints/pnt_fast_func.sdc
 GRADE_PERIOD_NS_fast := 0.8421
-GRADE_CONFIG_fast := signoff/$(DESIGN)_fast.toml
+GRADE_CONFIG_fast := signoff/$(DESIGN)_fast$(RELEASE_CONFIG).toml
 GRADE_SIGNOFF_fast = $(SIGNOFF_OUT_FAST)
 GRADE_POWER_MW_fast := 11.5
 
@@ -340,7 +341,7 @@ POWER_RTL_COMMIT ?=
 POWER_TOLERANCE ?= 1.0
 POWER_SPOIL ?=
 POWER_LOADS ?= $(POWER_OUT)/loads
-POWER_SOURCE = $(if $(POWER_RTL_COMMIT),$(POWER_LOADS)/source,$(CURDIR))
+POWER_SOURCE ?= $(if $(POWER_RTL_COMMIT),$(POWER_LOADS)/source,$(CURDIR))
 POWER_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique
 .PHONY: power_loads power_report power_report_spoiled
