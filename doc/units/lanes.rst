@@ -317,9 +317,15 @@ Verification
 
 The unit testbench ``tests/unit/lanes/lanes_tb.sv`` (file list
 ``tests/unit/lanes/files.f``) connects ``pnt_reset``, four lanes and the
-aligner as the top level does. Each forwarded clock runs at 941 ps from its
-own start phase, and its phase wanders in a triangle of up to 470 ps at 1 to
-3 ps per cycle, so the crossings see every phase against ``core_clk``. Each
+aligner as the top level does. ``core_clk`` and the forwarded clocks run at
+the period of ``+period_ns``, rounded to whole picoseconds (941 ps by default,
+842 ps for the faster grade). Each forwarded clock starts from its own phase,
+and its phase wanders in a triangle of up to 470 ps at 1 to 3 ps per cycle,
+so the crossings see every phase against ``core_clk``. The wander is given in
+picoseconds and is the same at both periods, so at 842 ps it reaches 0.56 of a
+cycle instead of 0.5. The pins change on the forwarded edge itself, so this
+testbench has no receive window. The ±200 ps window is modelled by the
+top-level testbench and held by the constraints at both grades. Each
 lane sends continuous blocks whose position, lane number and a check field are
 coded into the bin, and the lane's skew is an offset of that position. A
 stopped clock is gated low while its lane keeps counting, so the lane comes
@@ -379,7 +385,9 @@ word changes, to the captured bin, and ``make gates`` holds single word gates
 open or shut, each of which must fail the bench.
 
 A run takes ``+seed=N`` for other clock phases and wander rates. Every run
-passes in the simulator (seeds 1 to 3) and in Verilator (seeds 1 to 30).
+passes at both periods in the simulator (seeds 1 to 3) and in Verilator (seeds
+1 to 30). At 842 ps the early lanes carried up to 13 words from pin to read in the
+``wander`` step of three seeds, one more than at 941 ps, and never overflowed.
 Together the runs reach every line and every branch of the four modules, as
 Verilator's line and branch coverage counts them. Lock came at most 648 cycles after a core reset was released and at most 640
 cycles after a lane reset ended.

@@ -98,8 +98,14 @@ module gate_edge_window;
     end
   end
 
-  // block boundaries as the power count takes them, at the output's start of block
+  // Block boundaries as the power count takes them, at the output's start of block. Blocks are
+  // split 100 ps after the falling core_clk edge, because the testbench's forwarded clocks rise 150
+  // to 900 ps after that edge. At 842 ps lane 3 wanders across the edge itself, and its word gates
+  // would see 511 or 513 clock edges in some blocks.
+  localparam int SPLIT_PS = 100;
+
   always @(negedge pnt_tb.core_clk) begin
+    #(SPLIT_PS);
     if (pnt_tb.out_valid && pnt_tb.out_sob) gate_edge_pkg::starts++;
     if (gate_edge_pkg::starts >= gate_edge_pkg::first
         && gate_edge_pkg::starts < gate_edge_pkg::first + gate_edge_pkg::blocks) begin

@@ -1,4 +1,5 @@
-# Lane, aligner and reset-sequencer unit testbench in the four-state simulator and in Verilator
+# Lane, aligner and reset-sequencer unit testbench in the four-state simulator and in Verilator, at
+# both core_clk periods
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 include $(ROOT)/tools/tools.mk
@@ -7,6 +8,15 @@ include $(ROOT)/tests/unit/gates.mk
 BUILD ?= $(ROOT)/build/lanes/unit
 SEEDS ?= 1 2 3
 VERILATOR_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
+SOURCES := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/tests/unit/lanes/files.f)) $(ROOT)/tests/unit/lanes/Makefile
+
+# core_clk and the forwarded clocks of the two speed grades, which the testbench rounds to whole
+# picoseconds (941 and 842 ps); apb_clk stays at 8 ns
+PERIODS ?= 0.94118 0.8421
+PERIOD_NS ?= $(firstword $(PERIODS))
+PERIOD_PS = $(shell awk 'BEGIN { printf "%d", $(PERIOD_NS) * 1000 + 0.5 }')
+RUN_DIR = $(BUILD)/$(PERIOD_NS)
+RUN_OPTIONS = +period_ns=$(PERIOD_NS)
 
 # one FIFO word held open and one held shut, seen by the word check and by the port checks alone,
 # and one word gate that ignores scan_en
@@ -14,50 +24,63 @@ WORD := g_lane[1].u_lane.g_word[5].u_word_gate
 STUCK_FILL := $(WORD):1 $(WORD):0
 STUCK_SCAN := g_lane[3].u_lane.g_word[12].u_word_gate:scan
 
-# each run must end in BENCH PASS
-define expect_pass
-	@tail -n 5 $(1) | grep -q "^BENCH PASS" || { tail -n 5 $(1); echo "UNIT FAIL $(1)"; exit 1; }
+# Each run must end in BENCH PASS, and at the period asked for, so that a binary built before the
+# testbench took the period cannot pass at the faster grade unseen.
+define pass_check
+	tail -n 5 $(1) | grep -q "^BENCH PASS" || { tail -n 5 $(1); echo "UNIT FAIL $(1)"; exit 1; }; \
+	grep -q ": core_clk period $(PERIOD_PS) ps$$" $(1) || { echo "UNIT FAIL $(1) did not run at $(PERIOD_PS) ps"; exit 1; }
 endef
 
-.PHONY: all simulator verilator gates sweep starve mutant mutant_spoiled
+.PHONY: all period simulator verilator gates sweep starve mutant mutant_spoiled
 
-all: simulator verilator gates
+all:
+	@for period in $(PERIODS); do \
+	  $(MAKE) --no-print-directory period PERIOD_NS=$$period || exit 1; \
+	done
 	@echo "UNIT PASS"
 
-simulator:
-	@mkdir -p $(BUILD)
-	cd $(ROOT) && $(SIM_RUN) -f tests/unit/lanes/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=all > $(BUILD)/sim_all.log 2>&1 || true
-	$(call expect_pass,$(BUILD)/sim_all.log)
+period: simulator verilator gates
+	@echo "lanes at $(PERIOD_NS) ns: pass"
 
-$(BUILD)/verilator/Vlanes_tb:
+simulator:
+	@mkdir -p $(RUN_DIR)
+	cd $(ROOT) && $(SIM_RUN) -f tests/unit/lanes/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=all $(RUN_OPTIONS) \
+	  > $(RUN_DIR)/sim_all.log 2>&1 || true
+	@$(call pass_check,$(RUN_DIR)/sim_all.log)
+	@echo "simulator +test=all: $$(grep '^all: lock came' $(RUN_DIR)/sim_all.log | sed 's/^all: //')"
+
+$(BUILD)/verilator/Vlanes_tb: $(SOURCES)
 	@mkdir -p $(BUILD)
 	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module lanes_tb -Mdir $(BUILD)/verilator \
 	  -f tests/unit/lanes/files.f $(KIT_CELLS) > $(BUILD)/verilator.log 2>&1
 
 verilator: $(BUILD)/verilator/Vlanes_tb
+	@mkdir -p $(RUN_DIR)
 	@for seed in $(SEEDS); do for test in all stopped_clock; do \
-	  log=$(BUILD)/v_$${test}_$$seed.log; \
-	  (cd $(ROOT) && $(BUILD)/verilator/Vlanes_tb +test=$$test +seed=$$seed > $$log 2>&1); \
-	  tail -n 5 $$log | grep -q "^BENCH PASS" || { tail -n 5 $$log; echo "UNIT FAIL $$log"; exit 1; }; \
+	  log=$(RUN_DIR)/v_$${test}_$$seed.log; \
+	  (cd $(ROOT) && $(BUILD)/verilator/Vlanes_tb +test=$$test +seed=$$seed $(RUN_OPTIONS) > $$log 2>&1); \
+	  $(call pass_check,$$log); \
+	  echo "verilator +test=$$test +seed=$$seed: $$(grep "^$$test: lock came" $$log | sed "s/^$$test: //")"; \
 	done; done
 
 gates: $(BUILD)/verilator/Vlanes_tb
-	$(call stuck_runs,nearly_full,$(BUILD)/verilator/Vlanes_tb +test=nearly_full,$(STUCK_FILL),$(BUILD)/stuck)
-	$(call stuck_runs,nearly_full_ports,$(BUILD)/verilator/Vlanes_tb +test=nearly_full +no_word_check,$(STUCK_FILL),$(BUILD)/stuck)
-	$(call stuck_runs,scan,$(BUILD)/verilator/Vlanes_tb +test=scan,$(STUCK_SCAN),$(BUILD)/stuck)
+	$(call stuck_runs,nearly_full,$(BUILD)/verilator/Vlanes_tb +test=nearly_full $(RUN_OPTIONS),$(STUCK_FILL),$(RUN_DIR)/stuck)
+	$(call stuck_runs,nearly_full_ports,$(BUILD)/verilator/Vlanes_tb +test=nearly_full +no_word_check $(RUN_OPTIONS),$(STUCK_FILL),$(RUN_DIR)/stuck)
+	$(call stuck_runs,scan,$(BUILD)/verilator/Vlanes_tb +test=scan $(RUN_OPTIONS),$(STUCK_SCAN),$(RUN_DIR)/stuck)
 
 # every word gate of the four lanes held at 0 and at 1 in the nearly_full run, outside the default run
 sweep: $(BUILD)/verilator/Vlanes_tb
-	$(call stuck_sweep,lanes,$(BUILD)/verilator/Vlanes_tb +test=nearly_full,$(BUILD)/sweep,$(SWEEP_JOBS))
+	$(call stuck_sweep,lanes,$(BUILD)/verilator/Vlanes_tb +test=nearly_full $(RUN_OPTIONS),$(RUN_DIR)/sweep,$(SWEEP_JOBS))
 
 # starvation alone, in both simulators
 starve: $(BUILD)/verilator/Vlanes_tb
-	cd $(ROOT) && $(SIM_RUN) -f tests/unit/lanes/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=starve \
-	  > $(BUILD)/sim_starve.log 2>&1 || true
-	$(call expect_pass,$(BUILD)/sim_starve.log)
-	@for seed in $(SEEDS); do log=$(BUILD)/v_starve_$$seed.log; \
-	  (cd $(ROOT) && $(BUILD)/verilator/Vlanes_tb +test=starve +seed=$$seed > $$log 2>&1); \
-	  tail -n 5 $$log | grep -q "^BENCH PASS" || { tail -n 5 $$log; echo "UNIT FAIL $$log"; exit 1; }; \
+	@mkdir -p $(RUN_DIR)
+	cd $(ROOT) && $(SIM_RUN) -f tests/unit/lanes/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=starve $(RUN_OPTIONS) \
+	  > $(RUN_DIR)/sim_starve.log 2>&1 || true
+	@$(call pass_check,$(RUN_DIR)/sim_starve.log)
+	@for seed in $(SEEDS); do log=$(RUN_DIR)/v_starve_$$seed.log; \
+	  (cd $(ROOT) && $(BUILD)/verilator/Vlanes_tb +test=starve +seed=$$seed $(RUN_OPTIONS) > $$log 2>&1); \
+	  $(call pass_check,$$log); \
 	done
 
 # A mutant is a patch of the RTL, applied to a copy, and the run named for it must fail in both
@@ -86,16 +109,16 @@ mutant: starve
 	patch --fuzz=0 --no-backup-if-mismatch -d $(MUTANT_BUILD) -p1 < $(MUTANT_PATCH)
 	sed 's#^rtl/#$(MUTANT_BUILD)/rtl/#' $(ROOT)/tests/unit/lanes/files.f > $(MUTANT_BUILD)/files.f
 	cd $(ROOT) && $(SIM_RUN) -f $(MUTANT_BUILD)/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=$(MUTANT_TEST) \
-	  > $(MUTANT_BUILD)/sim.log 2>&1 || true
+	  $(RUN_OPTIONS) > $(MUTANT_BUILD)/sim.log 2>&1 || true
 	$(call expect_kill,$(MUTANT_BUILD)/sim.log)
 	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module lanes_tb -Mdir $(MUTANT_BUILD)/verilator \
 	  -f $(MUTANT_BUILD)/files.f $(KIT_CELLS) > $(MUTANT_BUILD)/verilator.log 2>&1
-	cd $(ROOT) && $(MUTANT_BUILD)/verilator/Vlanes_tb +test=$(MUTANT_TEST) +seed=1 > $(MUTANT_BUILD)/verilator_run.log 2>&1 || true
+	cd $(ROOT) && $(MUTANT_BUILD)/verilator/Vlanes_tb +test=$(MUTANT_TEST) +seed=1 $(RUN_OPTIONS) > $(MUTANT_BUILD)/verilator_run.log 2>&1 || true
 	$(call expect_kill,$(MUTANT_BUILD)/verilator_run.log)
 
 # a patch that only changes a comment must be reported as not caught
 mutant_spoiled:
-	@mkdir -p $(BUILD)
-	@if $(MAKE) --no-print-directory mutant MUTANT=comment > $(BUILD)/mutant_spoiled.log 2>&1; then \
+	@mkdir -p $(RUN_DIR)
+	@if $(MAKE) --no-print-directory mutant MUTANT=comment PERIOD_NS=$(PERIOD_NS) > $(RUN_DIR)/mutant_spoiled.log 2>&1; then \
 	  echo "a comment change was reported as a caught mutant"; exit 1; fi
-	@grep "NOT CAUGHT" $(BUILD)/mutant_spoiled.log
+	@grep "NOT CAUGHT" $(RUN_DIR)/mutant_spoiled.log

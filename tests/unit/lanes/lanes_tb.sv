@@ -3,7 +3,6 @@
 
 module lanes_tb;
 
-  localparam int CORE_PS = 941;
   localparam int APB_PS = 8000;
   localparam int BINS = 512;
   localparam int WINDOW = 12;
@@ -12,13 +11,26 @@ module lanes_tb;
   string test;
   int    seed;
 
+  // The core period is read in the initializer, which runs before any process, so that the
+  // forwarded clocks and the seed's start phases see it at time 0.
+  function automatic int period_from_plusarg();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) return int'(period_ns * 1000.0);
+    return 941;
+  endfunction
+
+  int core_period = period_from_plusarg();
+
   // clocks
   logic       core_clk = 1'b0;
   logic       apb_clk = 1'b0;
   logic [3:0] fwd_clk;
   logic [3:0] fwd_run = 4'b1111;
 
-  always #(CORE_PS / 2) core_clk = ~core_clk;
+  always begin
+    #(core_period / 2) core_clk = 1'b1;
+    #(core_period - core_period / 2) core_clk = 1'b0;
+  end
   always #(APB_PS / 2) apb_clk = ~apb_clk;
 
   // lane stimulus settings
@@ -60,7 +72,7 @@ module lanes_tb;
       #(start_ps[b]);
       forever begin
         int period;
-        period = CORE_PS + direction * wander_rate[b];
+        period = core_period + direction * wander_rate[b];
         offset += direction * wander_rate[b];
         if (offset >= wander_amplitude[b]) begin
           direction = -1;
@@ -888,7 +900,7 @@ module lanes_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
       for (int k = 0; k < 4; k++) begin
-        start_ps[k] = $urandom_range(0, CORE_PS - 1);
+        start_ps[k] = $urandom_range(0, core_period - 1);
         wander_rate[k] = $urandom_range(1, 3);
       end
     end
@@ -908,6 +920,7 @@ module lanes_tb;
     if (test == "starve" || test == "all") test_starve();
     if (test == "scan" || test == "all") test_scan();
 
+    $display("%s: core_clk period %0d ps", test, core_period);
     $display("%s: lock came at most %0d cycles after a reset ended", test, worst_lock);
     $display("%s: %0d FIFO word errors", test, hold_errors);
     failures += gate_probe_pkg::stuck_faults();
