@@ -210,6 +210,15 @@ define ci_spoiled_checks
 	done
 endef
 
+# early checks of two configurations side by side on the placed layout, half the jobs each
+define ci_early
+	pids=""; for config in $(1); do \
+	  signoff run signoff/$$config.toml --early $(BUILD_DIR)/place/pnt.def -j $$(( $(CI_JOBS) / 2 )) \
+	    --out $(CI_DIR)/early_$$config > $(CI_DIR)/early_$$config.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(1); do tail -n 3 $(CI_DIR)/early_$$config.log; done; exit $$status
+endef
+
 ci:
 	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/failed
 	$(call ci_step,grades,python3 scripts/fast_grade.py --check)
@@ -224,9 +233,11 @@ ci:
 	  else sh $$dir/run.sh $(CI_DIR)/unit/$$(basename $$dir) || exit 1; fi; done)
 	$(call ci_step,place,$(CI_MAKE) place && $(ci_spoiled_checks))
 	$(call ci_step,equiv,$(CI_MAKE) equiv && $(CI_MAKE) equiv EQUIV_SPOIL=1 EQUIV_DIR=$(CI_DIR)/equiv_spoiled)
-	$(call ci_step,early,signoff run signoff/pnt.toml --early $(BUILD_DIR)/place/pnt.def -j $(CI_JOBS) --out $(CI_DIR)/early)
-	$(call ci_step,early_fast,signoff run signoff/pnt_fast.toml --early $(BUILD_DIR)/place/pnt.def -j $(CI_JOBS) \
-	  --out $(CI_DIR)/early_fast)
+	$(call ci_step,early,$(call ci_early,pnt pnt_fast))
+	$(call ci_step,eco_patches,$(CI_MAKE) eco_sources && for config in pnt_eco pnt_fast_eco; do \
+	  signoff run signoff/$$config.toml --only $(CI_FAST_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/design_$$config || exit 1; done)
+	$(call ci_step,eco_bench,$(CI_MAKE) eco_bench ECO_BENCH_DIR=$(CI_DIR)/eco_bench)
+	$(call ci_step,early_eco,$(call ci_early,pnt_eco pnt_fast_eco))
 	$(call ci_step,check,$(CI_MAKE) check)
 	@if [ -s $(CI_DIR)/failed ]; then echo "ci: failed steps: $$(tr '\n' ' ' < $(CI_DIR)/failed)"; exit 1; fi
 	@echo "ci: every step passed"
@@ -246,9 +257,9 @@ SIGNOFF_ARGS ?=
 # signs the ECO layout off at both speed grades, the faster first since it binds. The own checks
 # run on that layout at both grades; their stage logs are release 2.0's, since the ECO adds no cell.
 RELEASE_FINAL := $(ECO_DIR)/final
-RELEASE_OWN = CHECK_DB=$(RELEASE_FINAL)/pnt.odb CHAIN_FILE=$(RELEASE_FINAL)/scan_chains.txt \
+RELEASE_OWN = CHECK_DB=$(RELEASE_FINAL)/pnt.odb CHAIN_FILE=$(BUILD_DIR)/place/scan_chains.txt \
   POWER_DB=$(RELEASE_FINAL)/pnt.odb POWER_SOURCE=$(ECO_SRC) PIN_CHECK_DEF=$(RELEASE_FINAL)/pnt.def \
-  CHECKS_DIR=build/checks_eco REPORTS_DIR=$(ECO_DIR)/reports
+  POWER_DIR=$(ECO_DIR)/power CHECKS_DIR=build/checks_eco REPORTS_DIR=$(ECO_DIR)/reports
 .PHONY: signoff signoff-own-release
 
 signoff: eco_gds

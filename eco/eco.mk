@@ -35,6 +35,38 @@ eco_synth: eco_sources
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_LIST=$(ECO_SRC)/files.f NUM_THREADS=$(NUM_THREADS) \
 	  $(ECO_DIR)/synth/pnt.v
 
+# The patched bench's runs for the fix at both periods in the four-state simulator: core_reset, whose
+# last part steps a core reset around a COMMIT, and lock_lost on the patched RTL must pass, and
+# core_reset on the release RTL must fail in that part.
+ECO_BENCH_DIR ?= $(ECO_DIR)/bench
+ECO_BENCH_PERIODS := 0.94118 0.8421
+ECO_BENCH_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ECO_BENCH_TB = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['bench']['files']))")
+
+# eco_bench_run LABEL, RTL FILE LIST, TEST, PERIOD, EXPECTED (PASS or FAIL), LOG
+define eco_bench_run
+	$(SIM_RUN) $(ECO_BENCH_CELLS) -f $(2) $(ECO_BENCH_TB) --top pnt_tb --seed 1 +test=$(3) +period_ns=$(4) > $(6) 2>&1; \
+	  if tail -n 5 $(6) | grep -q '^BENCH PASS' && ! grep -q '^BENCH FAIL' $(6); then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "eco_bench: $(1) $(3) at $(4) ns: $$verdict ($(5) expected) $$(grep -m1 '^BENCH FAIL' $(6))"; \
+	  [ $$verdict = $(5) ]
+endef
+
+.PHONY: eco_bench
+eco_bench: eco_sources
+	@mkdir -p $(ECO_BENCH_DIR)
+	@test -n "$(ECO_BENCH_TB)" || { echo "eco_bench: no bench files"; exit 1; }
+	@sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(RTL_LIST) > $(ECO_BENCH_DIR)/patched.f
+	@status=0; for period in $(ECO_BENCH_PERIODS); do \
+	   for test in core_reset lock_lost; do \
+	     $(call eco_bench_run,patched,$(ECO_BENCH_DIR)/patched.f,$$test,$$period,PASS,$(ECO_BENCH_DIR)/$${test}_$$period.log) \
+	       || status=1; \
+	   done; \
+	   $(call eco_bench_run,release,$(RTL_LIST),core_reset,$$period,FAIL,$(ECO_BENCH_DIR)/release_core_reset_$$period.log) \
+	     || status=1; \
+	   grep -q '^BENCH FAIL: core_reset: .*the core runs shift' $(ECO_BENCH_DIR)/release_core_reset_$$period.log \
+	     || { echo "eco_bench: the release RTL did not fail in the commit part at $$period ns"; status=1; }; \
+	 done; exit $$status
+
 # The rest only in the top make: eco_synth runs make again with BUILD_DIR=$(ECO_DIR).
 ifneq ($(BUILD_DIR),$(ECO_DIR))
 
@@ -55,7 +87,6 @@ $(ECO_DIR)/final/pnt.def: $(ECO_DIR)/final/inputs.sha
 	$(ECO_ENV) $(LAYOUT_RUN) $(PNR_LOG) $(@D)/eco_metal.log flow/eco_metal.tcl > /dev/null \
 	  || { tail -20 $(@D)/eco_metal.log; exit 1; }
 	@grep '^eco_metal:' $(@D)/eco_metal.log
-	cp $(BUILD_DIR)/place/scan_chains.txt $(@D)/scan_chains.txt
 
 # nets whose wires differ from the start layout's
 $(ECO_DIR)/final/nets_rerouted.txt: $(ECO_DIR)/final/pnt.def $(ECO_START)/pnt.def scripts/def_nets_diff.py

@@ -213,14 +213,19 @@ def report(args):
     # the layout and the RTL must be those that the sign-off run read
     inputs = signoff.get("inputs", {})
     layout_def = os.path.splitext(args.database)[0] + ".def"
-    signed_def = [digest for name, digest in inputs.items() if name.endswith("final/pnt.def")]
+    signed_def = [digest for name, digest in inputs.items()
+                  if os.path.normpath(name) == os.path.normpath(layout_def)]
     if not os.path.isfile(layout_def) or len(signed_def) != 1:
         raise Failure(f"cannot match the layout: {layout_def} or the DEF entry of {report_path} is missing")
     if sha256(layout_def) != signed_def[0]:
         raise Failure(f"{layout_def} is not the layout of the sign-off run {args.signoff}")
-    sources = [name for name in inputs if name.startswith(("rtl/", "tb/"))]
-    changed = [name for name in sources if not os.path.isfile(os.path.join(args.rtl_root, name))
-               or sha256(os.path.join(args.rtl_root, name)) != inputs[name]]
+    # The sign-off names the sources from the project's root, and a patched copy lies under the root
+    # of the load run.
+    prefix = os.path.relpath(args.rtl_root) + "/" if os.path.relpath(args.rtl_root) != "." else ""
+    sources = [name for name in inputs if name[len(prefix):].startswith(("rtl/", "tb/"))
+               and name.startswith(prefix)]
+    changed = [name for name in sources if not os.path.isfile(os.path.join(args.rtl_root, name[len(prefix):]))
+               or sha256(os.path.join(args.rtl_root, name[len(prefix):])) != inputs[name]]
     if not sources or changed:
         raise Failure(f"the load run's RTL and testbench in {args.rtl_root} differ from the sign-off run's: "
                       f"{', '.join(changed[:4]) or 'none listed'}")
