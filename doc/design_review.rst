@@ -446,12 +446,11 @@ stays open.
        follows. The core
        runs A while ``NOISE_N0`` reads B and ``COMMIT`` reads 0. This predates release 2.0.
      - moderate
-     - Open, not fixed in release 2.0, whose RTL is unchanged. The interface description states
-       the behaviour as a known fault (Where requests meet). The fix is for the core side to
-       acknowledge a request that is already high after its reset without taking the holding
-       register, and to keep its own request until a new one arrives.
-     - Not yet covered by a project bench. The review's sweep of a reset over 48 cycles around the
-       ``COMMIT`` becomes a case of the register unit bench with the fix.
+     - Fixed in release 2.1 by a metal-only ECO: after a core reset the core acknowledges a
+       request that is still high without taking the holding register, and keeps its own request,
+       so the automatic commit follows with the register contents. Reviewed as C-1 to C-9 below.
+     - The patched top-level bench, ``core_reset`` part ``commit_reset``, at both periods, which
+       fails on the release 2.0 RTL (``make eco_bench``, run 18).
    * - R-4
      - The register unit bench was not brought along when release 1.2 was folded into ``rtl/``.
        It fails on ``ERRORS`` and ``IRQ_ENABLE`` bit 20 (read 0x001fffff, expected 0x000fffff,
@@ -469,10 +468,14 @@ stays open.
        ``status_after_reset`` cannot fail while the hold-off is 20 cycles or more, since the
        lanes are idle again about 20 cycles after the reset.
      - moderate
-     - Open, an item of the locked testbench. The sweep is to start at delay 0 or be placed from
-       the measured copy, and ``status_after_reset`` is to watch a value that changes after the
-       reset. The hold-off is covered by the status unit bench meanwhile.
-     - ``+test=lock_lost`` at 0.8421 ns in the sign-off of ``signoff/pnt_fast.toml`` (run 17).
+     - Fixed in the release 2.1 bench patch. The sweep places its lane resets from the status
+       timer's phase, so that at both periods clears land before the copy, in its cycle and after
+       it, with the three-class condition and every ``ERRORS`` and ``apb_irq`` check kept.
+       ``status_after_reset`` stops one lane's forwarded clock at each reset, so ``STATUS`` changes
+       after the reset, and a copy of the status side with a hold-off of 16 cycles fails it at
+       0.8421 ns (12 cycles fails at both periods).
+     - ``+test=lock_lost`` of the patched bench at both periods (``make eco_bench`` and the
+       sign-off of both ECO configurations, run 18).
    * - R-6
      - The plan's stage budget at 842.1 ps: 842.1 − 28 − 45 − 50 − 20 = 699.1 ps, divided by
        1.05 and less 110 ps, leaves about 556 ps of logic against the 640 ps planned. The CORDIC
@@ -536,10 +539,13 @@ stays open.
      - The register, lanes, gating and latency unit benches are fixed at 941 ps, so the clock
        ratio of 9.5 has no unit coverage.
      - minor
-     - The status and register unit benches run at both periods. The lanes, gating and latency
-       benches are to take the period from a plusarg and run at both grades in the unit step.
-     - ``make -C tests/unit/status`` and ``make -C tests/unit/registers``. The other benches are
-       open.
+     - Fixed in release 2.1: every unit bench takes the period from ``+period_ns`` and runs at
+       0.94118 and 0.8421 ns in the unit step. At 0.8421 ns the gating bench split its blocks on
+       the falling edge, where lane 3's drifting forwarded clock made a word gate count 511 to 513
+       edges, so blocks are now split 100 ps after it. The lanes bench showed an early lane holding
+       up to 13 words under phase wander at 842 ps, against 12 at 941 ps, with no overflow (R-10).
+     - ``make -C tests/unit/lanes``, ``gating``, ``latency``, ``status`` and ``registers`` (CI step
+       ``unit``); each new 0.8421 ns run was seen to fail on a planted fault.
 
 Rotator operand stage of release 2.0
 ------------------------------------
@@ -612,3 +618,106 @@ after reset run on it.
      - minor
      - Fixed.
      - Reading only.
+
+Release 2.1: core reset against a commit
+----------------------------------------
+
+Release 2.1 fixes R-3 as a metal-only ECO on the release 2.0 layout. The commit state machine of
+the core side leaves a core reset in a state of its own (STALE), in which it acknowledges a request
+that is still high without taking the holding register and keeps asking for the automatic commit.
+The review before the ECO layout was given the requirements, the plan, the interface description
+and the RTL patch, and looked for faults in the commit and reset paths at both grades. It ran its
+own testbench of the register file of both releases, with random delays on every synchronizer up to
+the crossing bound and random clock phase: 3,000 random orders of settings writes, ``COMMIT`` and
+core resets (one in ten with an APB reset as well) at each of 0.94118 and 0.8421 ns against
+125 MHz, and at 70 and 78 MHz. The patched RTL never left the core on settings older than the
+registers held at the end of the reset; release 2.0 did so in 580 to 585 of each 3,000. It also
+proved the spare-cell map equal to the patched next-state functions by SAT, and saw two altered
+maps fail. It did not run the top-level or unit benches, a one-cycle synchronized reset, or a reset
+of a locked core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - Power-up with both resets asserted and ``core_rst_n`` released after its three cycles while
+       ``apb_rst_n`` is held longer. The APB side's synchronizers come up in any state, and for one
+       or two ``apb_clk`` cycles it can start a commit from the register file's power-up contents,
+       which the core, already out of STALE, takes. The core then runs those contents while the
+       registers read their reset values and ``COMMIT`` reads 0. In the review's bench 41 and 43
+       of 512 forced start states failed at the two periods (release 2.0: 217 and 224), and none
+       with the core reset held 16 ns.
+     - moderate
+     - A metal-only ECO cannot add the state that would block it. The interface description
+       (Core reset and commit) and the integration notes require ``core_rst_n`` to be released no
+       earlier than ``apb_rst_n``. A later RTL release can block a commit until the APB side has
+       been in reset once.
+     - The review's power-up run. Not covered by a project bench, since the four-state simulator
+       starts the synchronizers unknown, not in a chosen state.
+   * - C-2
+     - ``COMMIT`` and ``STATUS`` bit 8 read 0 in the one ``apb_clk`` cycle in which the APB side
+       starts the automatic commit, between the fall of the core's acknowledge and the new
+       request, although the first form of the new table said that they read 1 until the
+       automatic commit has landed. The first form of the top-level bench case failed on this in
+       21 to 25 of its 80 steps.
+     - minor
+     - The interface description says so, and that software waits 16 ``apb_clk`` cycles after a
+       core reset rather than polling. Reading ``COMMIT`` with the core's request seen would
+       close it, at the cost of gates on the read path that the spare cells were not used for.
+     - The patched top-level bench, ``core_reset`` part ``commit_reset``, which allows a dip of one
+       cycle for each start of an automatic commit and no other (run 18).
+   * - C-3
+     - A ``COMMIT`` write during the reset after the APB side has seen the core's request gets
+       ``apb_pslverr``, since the automatic commit starts in the cycle in which the request is
+       seen. The table and the row of Where requests meet said that the two merge.
+     - minor
+     - Both rows reworded: only a write in the cycle in which the automatic commit starts merges.
+     - ``commit_reset`` checks the response of its ``COMMIT`` write (run 18).
+   * - C-4
+     - The fix had no project test when it was reviewed.
+     - moderate
+     - The bench patch in ``eco/`` adds the sweep of a core reset over 80 ``core_clk`` cycles
+       around the ``COMMIT`` write at both periods, and it fails on the release 2.0 RTL.
+     - ``make eco_bench`` (CI) and the sign-off ``bench`` of both ECO configurations (run 18).
+   * - C-5
+     - The timing figures of the first form of the table (16 and 20 ``apb_clk`` cycles with a
+       commit pending, 12 and 16 without) do not follow from the pending state, since a long reset
+       gives the same worst case. Worst measured in the review: landed 6.8 cycles and ``COMMIT``
+       at 0 after 12.2 cycles.
+     - note
+     - One pair of figures for every row: lands within 12, ``COMMIT`` reads 0 within 16.
+     - ``commit_reset`` checks the 16 cycles at both periods (run 18).
+   * - C-6
+     - The crossings at both periods against 125 MHz and the slowest allowed ``apb_clk``: the
+       acknowledge of a stale request ends within about 5 ns of the APB side clearing its
+       request, less than one ``apb_clk`` cycle, so it is never taken for the next one.
+     - note
+     - No fault found.
+     - The review's runs at 70, 78 and 125 MHz.
+   * - C-7
+     - The reason given in the patch comment and in the interface description for why a commit
+       taken as new misses no settings write was the length of a write, which is not what
+       matters.
+     - note
+     - Reworded: such a request rose at most one crossing before the end of the reset, and a
+       write completes only at an ``apb_clk`` edge a cycle or more later.
+     - Reading only.
+   * - C-8
+     - Whether the spare cells can build the change: 10 gates in two clusters, 6 to 11 µm from the
+       flops, on the complements of the flops' outputs and on the reset nets that the old next-state
+       logic already takes.
+     - note
+     - No fault found.
+     - Sign-off ``equiv``, ``rtl``, ``frozen`` and ``slack`` of both ECO configurations (run 18).
+   * - C-9
+     - After a core reset ``state[0]`` and ``state[2]`` hold 1, and the logic in front of four flops
+       changes. Scan chains, lengths and order are unchanged.
+     - note
+     - Test patterns are generated again from the ECO netlist (integration notes).
+     - ``scan_shift`` on the ECO layout (run 18).

@@ -7,6 +7,29 @@ trees, its power grid up to M9 and its scan chains. The channel supplies the six
 two resets at the pins, drives the APB port and scan, feeds the grid from bumps over the block,
 and routes nothing across it on M1 to M7.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO of the release 2.0 layout: every cell, fill included, stays where
+it is, and only wires and vias change. Ten spare cells of two clusters take the fix of a fault in
+the configuration commit (:doc:`design_review`, R-3), and 24 nets are routed again. It is signed
+off at both grades, 1.0625 GHz and 1.1875 GHz. What changes for the channel:
+
+- Nothing at the pins. The outline, the pins and the LEF abstract are byte for byte those of
+  release 2.0 (``make handoff`` checks the LEF against its SHA-256 in
+  ``floorplan/lef_release.sha256``), and the timing views differ only by the new wires.
+- After a core reset, a commit that was still pending is acknowledged and dropped, and the
+  automatic commit follows with the register contents, so the core never runs settings older
+  than those the registers held at the end of the reset. ``COMMIT`` reads 0 within 16
+  ``apb_clk`` cycles of the end of the reset. The outcome for every order of events is in
+  :doc:`interface` (Core reset and commit).
+- At power-up, ``core_rst_n`` must be released no earlier than ``apb_rst_n`` (:doc:`interface`,
+  Core reset and commit). A core released first can take a commit that the APB side starts from
+  its power-up contents.
+- Scan chains, lengths and order are those of release 2.0. After a core reset two registers of
+  the commit logic hold 1 instead of 0, and the logic in front of four flops changes, so test
+  patterns must be generated again from the release 2.1 netlist.
+
 Release 2.0
 -----------
 
@@ -35,8 +58,8 @@ changes for the channel:
 - The hand-off LEF abstract of release 2.0 is byte for byte that of release 1.2 (run 17).
 - The spare cells are placed with the design: 65 clusters of 10 cells, every site within 20 um of
   one (the plan, changes after tape-out).
-- A core reset against a pending commit re-runs the old commit (:doc:`interface`, a known fault),
-  and the lane limits agreed at 1.0625 GHz (6 cycles of start skew, starvation after 12 cycles)
+- In release 2.0 a core reset against a pending commit re-runs the old commit (fixed in release
+  2.1), and the lane limits agreed at 1.0625 GHz (6 cycles of start skew, starvation after 12 cycles)
   are to be confirmed for the faster grade (:doc:`design_review`, R-3 and R-10).
 
 The release 1.1 text below holds for release 2.0 where no figure of run 17 is given, at either
@@ -309,8 +332,8 @@ Scan
 
 The block has full scan with 16 chains and 10,697 scan flops in release 1.2 (10,687 in release
 1.1). A chain never leaves its clock domain, so there are no lockup latches. The chain list is
-written by the flow at placement (``scan_chains.txt`` in the placement stage's folder), and again
-by the ECO stage of release 1.2 with its ten new flops (``build/pnt_eco/final/scan_chains.txt``).
+written by the flow at placement (``scan_chains.txt`` in the placement stage's folder). The
+metal-only ECO of release 2.1 leaves the chains as they are.
 
 ==========  ================  ============  ==================================================
 chains      clock             length        contents

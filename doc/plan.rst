@@ -375,15 +375,18 @@ Changes after tape-out
 ----------------------
 
 Once the channel has taken a release's abstract, its outline, pins and layout are frozen, and the
-block changes by ECO on the last release's database. Release 1.2 adds the lock-lost bit that way.
-The RTL and bench changes are patches that the build applies to copies, so the release still
-builds as it was. The patched RTL is synthesized in full, and the ECO stage then compares that
-netlist with the one written from the start layout. A register whose next state differs, or that
-is new, has its input cone brought over from the new netlist, up to nets that the layout already
-has with the same function (the same structure, or the same truth table over at most 18 inputs).
-What the old cones leave undriven is removed. New cells are legalized with every start cell
-locked, new registers become scan flops in the chain of the nearest register of their bank and
-take its clock net, and only the nets whose pins changed are routed again.
+block changes by ECO on the last release's database. The RTL and bench changes are patches that
+the build applies to copies, so the release still builds as it was, and the patched RTL is
+synthesized in full for the equivalence check. Release 1.2 added the lock-lost bit as a functional
+ECO that brought new cells in; its scripts stand at its own commit.
+
+From release 2.1 an ECO is metal-only, as on a block already on masks. A map in ``eco/`` gives
+each new gate a spare cell of the layout and its input nets, named by the pins that carry them in
+the start layout, and the D pins that the gates take over. The ECO stage rewires the spares, routes
+again only the nets whose pins changed, and stops if any cell was added, removed, moved or resized.
+The sign-off's equivalence check then proves the rewired netlist equal to the patched RTL's, and
+its frozen check compares the base layers with the start. Release 2.1 takes 10 spare cells of two
+clusters for the commit fix, and 24 nets are routed again.
 
 From release 2.0 the spare cells are placed with the design, after global placement and before
 legalization, so that later fixes can rewire them on the metal layers only. A cluster holds two

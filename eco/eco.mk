@@ -107,7 +107,7 @@ $(ECO_DIR)/final/eco_view.png: $(ECO_DIR)/final/pnt.def $(ECO_START)/pnt.def flo
 	python3 flow/eco_view.py --def $< --start $(ECO_START)/pnt.def --changes $(ECO_DIR)/final/eco_changes.txt --lef $(LEF_FILES) --out $@
 
 eco_layout: gds $(ECO_DIR)/final/pnt.def
-eco_gds: eco_layout $(ECO_DIR)/final/pnt.gds $(ECO_DIR)/final/nets_rerouted.txt $(ECO_DIR)/final/pnt.png \
+eco_gds: eco_synth eco_layout $(ECO_DIR)/final/pnt.gds $(ECO_DIR)/final/nets_rerouted.txt $(ECO_DIR)/final/pnt.png \
   $(ECO_DIR)/final/eco_view.png
 
 endif

@@ -40,12 +40,63 @@ def window_index(path, columns, rows, die_width, die_height):
     return min(column, columns - 1), min(row, rows - 1)
 
 
+def wire_windows(def_path, nets_path, window_um):
+    """Windows that hold a wire of a net listed as changed (lines 'NETS added|changed NAME')."""
+    names = set()
+    with open(nets_path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and words[0] == "NETS" and words[1] in ("added", "changed"):
+                names.add(words[2])
+    if not names:
+        sys.exit(f"drc_windows: no changed nets in {nets_path}")
+    units = 1000.0
+    windows = set()
+    found = set()
+    section = False
+    statement = ""
+    with open(def_path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            if not section:
+                section = words[0] == "NETS" and len(words) > 1
+                continue
+            if words[:2] == ["END", "NETS"]:
+                break
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            record, statement = statement, ""
+            name = record.split()[1].replace("\\", "")
+            if name not in names:
+                continue
+            for part in re.split(r"\+ ROUTED|\bNEW\b", record)[1:]:
+                points = []
+                for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", part):
+                    last = points[-1] if points else (0.0, 0.0)
+                    points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+                for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
+                    found.add(name)
+                    for column in range(int(min(x0, x1) // window_um), int(max(x0, x1) // window_um) + 1):
+                        for row in range(int(min(y0, y1) // window_um), int(max(y0, y1) // window_um) + 1):
+                            windows.add((column, row))
+    if found != names:
+        sys.exit(f"drc_windows: no wires in {def_path} for {len(names - found)} changed nets")
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off output folders of DRC runs")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die size")
     parser.add_argument("--window-um", type=float, default=10.0)
     parser.add_argument("--need", type=float, default=0.8, help="share of windows that must be covered")
+    parser.add_argument("--changed", help="nets routed again by an ECO (scripts/def_nets_diff.py), whose "
+                        "windows in --def must all be covered")
     arguments = parser.parse_args()
 
     with open(arguments.def_file) as handle:
@@ -94,7 +145,14 @@ def main():
           f"need {100 * arguments.need:.0f}%")
     for row in reversed(range(rows)):
         print("  " + "".join("#" if (column, row) in covered else "." for column in range(columns)))
-    if failed or share < arguments.need:
+    changed_missed = False
+    if arguments.changed:
+        changed = wire_windows(arguments.def_file, arguments.changed, arguments.window_um)
+        missed = sorted(changed - covered)
+        print(f"drc_windows: {len(changed) - len(missed)} of {len(changed)} windows that hold a changed wire "
+              f"checked at least once" + (f", not {missed}" if missed else ""))
+        changed_missed = bool(missed)
+    if failed or share < arguments.need or changed_missed:
         sys.exit(1)
 
 
