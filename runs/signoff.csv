@@ -17,22 +17,20 @@ pnt,timed_endpoints,46854
 pnt,wire_length_um,290499
 pnt_eco,bench_cycles_per_block,512
 pnt_eco,bench_latency_cycles,262
-pnt_eco,cell_area_um2,7385.47
-pnt_eco,cell_power_mw,9.36674
+pnt_eco,cell_area_um2,7538.08
 pnt_eco,core_area_um2,35146.3
 pnt_eco,die_area_um2,36799.3
 pnt_eco,die_aspect,1.29974
-pnt_eco,eco_cells_added,60
 pnt_eco,excepted_endpoints,3916
 pnt_eco,exceptions,47
-pnt_eco,hold_slack_ns,0.00358
+pnt_eco,hold_slack_ns,0.002026
 pnt_eco,max_delays_ns,1.54118
 pnt_eco,period_ns,0.94118
-pnt_eco,power_mw,44.568
-pnt_eco,setup_slack_ns,0.025338
-pnt_eco,synth_cells,40009
-pnt_eco,timed_endpoints,46046
-pnt_eco,wire_length_um,284284
+pnt_eco,power_mw,45.3569
+pnt_eco,setup_slack_ns,0.084382
+pnt_eco,synth_cells,41164
+pnt_eco,timed_endpoints,46854
+pnt_eco,wire_length_um,290714
 pnt_fast,bench_cycles_per_block,512
 pnt_fast,bench_latency_cycles,262
 pnt_fast,cell_area_um2,7538.08
@@ -49,3 +47,19 @@ pnt_fast,setup_slack_ns,0.027867
 pnt_fast,synth_cells,41270
 pnt_fast,timed_endpoints,46854
 pnt_fast,wire_length_um,290499
+pnt_fast_eco,bench_cycles_per_block,512
+pnt_fast_eco,bench_latency_cycles,262
+pnt_fast_eco,cell_area_um2,7538.08
+pnt_fast_eco,core_area_um2,35146.3
+pnt_fast_eco,die_area_um2,36799.3
+pnt_fast_eco,die_aspect,1.29974
+pnt_fast_eco,excepted_endpoints,3916
+pnt_fast_eco,exceptions,47
+pnt_fast_eco,hold_slack_ns,0.002026
+pnt_fast_eco,max_delays_ns,2.94328
+pnt_fast_eco,period_ns,0.8421
+pnt_fast_eco,power_mw,50.4394
+pnt_fast_eco,setup_slack_ns,0.027867
+pnt_fast_eco,synth_cells,41164
+pnt_fast_eco,timed_endpoints,46854
+pnt_fast_eco,wire_length_um,290714

@@ -12,6 +12,11 @@ import sys
 import klayout.db as db
 
 
+# the area that the deck ran on in each window file read, in um: its grid cell, and the window with
+# its halo as the clipped layers give it
+checked_areas = []
+
+
 def window_index(path, columns, rows, die_width, die_height):
     layout = db.Layout()
     layout.read(path)
@@ -37,7 +42,11 @@ def window_index(path, columns, rows, die_width, die_height):
     top_edge = min(box.top for _, box in boxes[:3])
     column = int((left + right) / 2 / (die_width / columns))
     row = int((bottom + top_edge) / 2 / (die_height / rows))
-    return min(column, columns - 1), min(row, rows - 1)
+    column, row = min(column, columns - 1), min(row, rows - 1)
+    width, height = die_width / columns, die_height / rows
+    checked_areas.append(db.DBox(left, bottom, right, top_edge))
+    checked_areas.append(db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height))
+    return column, row
 
 
 def wire_windows(def_path, nets_path, window_um):
@@ -52,6 +61,7 @@ def wire_windows(def_path, nets_path, window_um):
         sys.exit(f"drc_windows: no changed nets in {nets_path}")
     units = 1000.0
     windows = set()
+    segments = []
     found = set()
     section = False
     statement = ""
@@ -81,12 +91,13 @@ def wire_windows(def_path, nets_path, window_um):
                     points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
                 for (x0, y0), (x1, y1) in zip(points, points[1:] or points):
                     found.add(name)
+                    segments.append((name, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
                     for column in range(int(min(x0, x1) // window_um), int(max(x0, x1) // window_um) + 1):
                         for row in range(int(min(y0, y1) // window_um), int(max(y0, y1) // window_um) + 1):
                             windows.add((column, row))
     if found != names:
         sys.exit(f"drc_windows: no wires in {def_path} for {len(names - found)} changed nets")
-    return windows
+    return windows, segments
 
 
 def main():
@@ -147,11 +158,26 @@ def main():
         print("  " + "".join("#" if (column, row) in covered else "." for column in range(columns)))
     changed_missed = False
     if arguments.changed:
-        changed = wire_windows(arguments.def_file, arguments.changed, arguments.window_um)
+        changed, segments = wire_windows(arguments.def_file, arguments.changed, arguments.window_um)
         missed = sorted(changed - covered)
         print(f"drc_windows: {len(changed) - len(missed)} of {len(changed)} windows that hold a changed wire "
               f"checked at least once" + (f", not {missed}" if missed else ""))
-        changed_missed = bool(missed)
+        # A wire near a window's edge can lie in the halo of a drawn neighbour, which the deck also
+        # ran on. Every changed wire must lie in some drawn window or halo.
+        area = db.Region()
+        for box in checked_areas:
+            area.insert(db.Box(round(box.left * 1000), round(box.bottom * 1000),
+                               round(box.right * 1000), round(box.top * 1000)))
+        area.merge()
+        outside = []
+        for name, x0, y0, x1, y1 in segments:
+            wire = db.Region(db.Box(round(x0 * 1000), round(y0 * 1000), round(x1 * 1000) + 1, round(y1 * 1000) + 1))
+            if not (wire - area).is_empty():
+                outside.append((name, x0, y0, x1, y1))
+        print(f"drc_windows: {len(segments) - len(outside)} of {len(segments)} changed wire segments lie in an "
+              f"area that a draw checked (window and halo)"
+              + (f", not {len(outside)}, such as {outside[0][0]} at {outside[0][1:]}" if outside else ""))
+        changed_missed = bool(outside)
     if failed or share < arguments.need or changed_missed:
         sys.exit(1)
 
