@@ -3,7 +3,7 @@
 # signed off at two speed grades, so mode func is handed off twice, as func (1.0625 GHz) and as
 # fast_func (1.1875 GHz), each from its own constraints file.
 # Release 2.1 hands off its ECO layout, whose abstract must be that of release 2.0.
-HANDOFF_FROM ?= $(RELEASE_FINAL)
+HANDOFF_FROM ?= $(ECO_DIR)/final
 HANDOFF_DIR ?= $(ECO_DIR)/handoff
 HANDOFF_WORK ?= $(ECO_DIR)/handoff_work
 LEF_RELEASE ?= floorplan/lef_release.sha256
