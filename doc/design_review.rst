@@ -682,7 +682,7 @@ of a locked core.
    * - C-4
      - The fix had no project test when it was reviewed.
      - moderate
-     - The bench patch in ``eco/`` adds the sweep of a core reset over 80 ``core_clk`` cycles
+     - The bench patch in ``eco/`` adds the sweep of a core reset over 48 ``core_clk`` cycles
        around the ``COMMIT`` write at both periods, and it fails on the release 2.0 RTL.
      - ``make eco_bench`` (CI) and the sign-off ``bench`` of both ECO configurations (run 18).
    * - C-5
