@@ -52,7 +52,8 @@ spare_64_5      INVx2        state[2] old n   15.7 um
 spare_64_2      NAND2x1      state[2] next    33.8 um
 ==============  ===========  ===============  ==========================================
 
-The clusters lie 6 to 11 um from the four flops; the far pins are those of the reset nets, whose
+The clusters lie 6 to 11 um from the four flops (read from the release 2.0 DEF in the review, C-8);
+the far pins are those of the reset nets, whose
 other loads are spread over the register file. The ECO stage (``flow/eco_metal.tcl``) rewired the
 spares, destroyed the wires of the 24 nets whose pins changed and routed them again by incremental
 global and detailed routing, with no router violation left. It compares every cell with the start
