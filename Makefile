@@ -165,7 +165,7 @@ include scripts/checks.mk
 # equivalence of the placed, scan-stitched netlist and the RTL
 include tools/equiv.mk
 
-# functional ECOs on the release database
+# metal-only ECOs on a released database (none in this release)
 include eco/eco.mk
 
 # the pins of the layout against the released table
@@ -234,10 +234,6 @@ ci:
 	$(call ci_step,place,$(CI_MAKE) place && $(ci_spoiled_checks))
 	$(call ci_step,equiv,$(CI_MAKE) equiv && $(CI_MAKE) equiv EQUIV_SPOIL=1 EQUIV_DIR=$(CI_DIR)/equiv_spoiled)
 	$(call ci_step,early,$(call ci_early,pnt pnt_fast))
-	$(call ci_step,eco_patches,$(CI_MAKE) eco_sources && for config in pnt_eco pnt_fast_eco; do \
-	  signoff run signoff/$$config.toml --only $(CI_FAST_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/design_$$config || exit 1; done)
-	$(call ci_step,eco_bench,$(CI_MAKE) eco_bench ECO_BENCH_DIR=$(CI_DIR)/eco_bench)
-	$(call ci_step,early_eco,$(call ci_early,pnt_eco pnt_fast_eco))
 	$(call ci_step,check,$(CI_MAKE) check)
 	@if [ -s $(CI_DIR)/failed ]; then echo "ci: failed steps: $$(tr '\n' ' ' < $(CI_DIR)/failed)"; exit 1; fi
 	@echo "ci: every step passed"
@@ -253,24 +249,16 @@ SIGNOFF_JOBS ?= 8
 # extra words for the sign-off command, such as --record after a change that moves the figures
 SIGNOFF_ARGS ?=
 
-# Release 2.1 is the metal-only ECO of release 2.0: make rebuilds release 2.0, then the ECO, and
-# signs the ECO layout off at both speed grades, the faster first since it binds. The own checks
-# run on that layout at both grades; their stage logs are release 2.0's, since the ECO adds no cell.
-RELEASE_FINAL := $(ECO_DIR)/final
-RELEASE_OWN = CHECK_DB=$(RELEASE_FINAL)/pnt.odb CHAIN_FILE=$(BUILD_DIR)/place/scan_chains.txt \
-  POWER_DB=$(RELEASE_FINAL)/pnt.odb POWER_SOURCE=$(ECO_SRC) PIN_CHECK_DEF=$(RELEASE_FINAL)/pnt.def \
-  POWER_DIR=$(ECO_DIR)/power CHECKS_DIR=build/checks_eco REPORTS_DIR=$(ECO_DIR)/reports
-.PHONY: signoff signoff-own-release
+# One layout, signed off at both speed grades: the faster grade first, since it binds, then the
+# 1.0625 GHz grade of the requirements. The own checks run on that layout at both grades.
+.PHONY: signoff
 
-signoff: eco_gds
+signoff: gds
 	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/signoff.failed
-	signoff run signoff/pnt_fast_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT_FAST) \
-	  || echo pnt_fast_eco >> $(BUILD_DIR)/signoff.failed
-	signoff run signoff/pnt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
-	  || echo pnt_eco >> $(BUILD_DIR)/signoff.failed
-	$(MAKE_COMMAND) --no-print-directory signoff-own-release
+	signoff run signoff/pnt_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT_FAST) \
+	  || echo pnt_fast >> $(BUILD_DIR)/signoff.failed
+	signoff run signoff/pnt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	  || echo pnt >> $(BUILD_DIR)/signoff.failed
+	$(MAKE_COMMAND) --no-print-directory signoff-own-grades
 	@if [ -f $(BUILD_DIR)/signoff.failed ]; then \
 	   echo "signoff: the sign-off command failed for $$(tr '\n' ' ' < $(BUILD_DIR)/signoff.failed)"; exit 1; fi
-
-signoff-own-release:
-	$(MAKE_COMMAND) --no-print-directory signoff-own-grades $(RELEASE_OWN)

@@ -1,8 +1,9 @@
 # A metal-only ECO on the release's final database. The RTL and bench changes are patches in eco/
 # applied to copies under ECO_DIR, the patched RTL is synthesized as the release RTL is, and the ECO
 # stage maps the change onto the release's spare cells (eco/*.map) and routes the touched nets again.
-# Release 1.2 was a functional ECO that added cells; its patches, scripts and configuration stand at
-# its own commit.
+# Release 1.2 was a functional ECO that added cells, and release 2.1 a metal-only one; the patches,
+# spare-cell map, configurations and bench runs of each stand at its own commit. This release has
+# none, and the targets below have nothing to apply until a map and patches are added.
 
 ECO_DIR ?= build/pnt_eco
 ECO_SRC := $(ECO_DIR)/src
@@ -34,38 +35,6 @@ eco_sources: $(ECO_SRC)/design.json
 eco_synth: eco_sources
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_LIST=$(ECO_SRC)/files.f NUM_THREADS=$(NUM_THREADS) \
 	  $(ECO_DIR)/synth/pnt.v
-
-# The patched bench's runs for the fix at both periods in the four-state simulator: core_reset, whose
-# last part steps a core reset around a COMMIT, and lock_lost on the patched RTL must pass, and
-# core_reset on the release RTL must fail in that part.
-ECO_BENCH_DIR ?= $(ECO_DIR)/bench
-ECO_BENCH_PERIODS := 0.94118 0.8421
-ECO_BENCH_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-ECO_BENCH_TB = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['bench']['files']))")
-
-# eco_bench_run LABEL, RTL FILE LIST, TEST, PERIOD, EXPECTED (PASS or FAIL), LOG
-define eco_bench_run
-	$(SIM_RUN) $(ECO_BENCH_CELLS) -f $(2) $(ECO_BENCH_TB) --top pnt_tb --seed 1 +test=$(3) +period_ns=$(4) > $(6) 2>&1; \
-	  if tail -n 5 $(6) | grep -q '^BENCH PASS' && ! grep -q '^BENCH FAIL' $(6); then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "eco_bench: $(1) $(3) at $(4) ns: $$verdict ($(5) expected) $$(grep -m1 '^BENCH FAIL' $(6))"; \
-	  [ $$verdict = $(5) ]
-endef
-
-.PHONY: eco_bench
-eco_bench: eco_sources
-	@mkdir -p $(ECO_BENCH_DIR)
-	@test -n "$(ECO_BENCH_TB)" || { echo "eco_bench: no bench files"; exit 1; }
-	@sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(RTL_LIST) > $(ECO_BENCH_DIR)/patched.f
-	@status=0; for period in $(ECO_BENCH_PERIODS); do \
-	   for test in core_reset lock_lost; do \
-	     $(call eco_bench_run,patched,$(ECO_BENCH_DIR)/patched.f,$$test,$$period,PASS,$(ECO_BENCH_DIR)/$${test}_$$period.log) \
-	       || status=1; \
-	   done; \
-	   $(call eco_bench_run,release,$(RTL_LIST),core_reset,$$period,FAIL,$(ECO_BENCH_DIR)/release_core_reset_$$period.log) \
-	     || status=1; \
-	   grep -q '^BENCH FAIL: core_reset: .*the core runs shift' $(ECO_BENCH_DIR)/release_core_reset_$$period.log \
-	     || { echo "eco_bench: the release RTL did not fail in the commit part at $$period ns"; status=1; }; \
-	 done; exit $$status
 
 # The rest only in the top make: eco_synth runs make again with BUILD_DIR=$(ECO_DIR).
 ifneq ($(BUILD_DIR),$(ECO_DIR))

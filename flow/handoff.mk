@@ -2,10 +2,11 @@
 # another routed final stage), then read back and checked by make handoff-check. The layout is
 # signed off at two speed grades, so mode func is handed off twice, as func (1.0625 GHz) and as
 # fast_func (1.1875 GHz), each from its own constraints file.
-# Release 2.1 hands off its ECO layout, whose abstract must be that of release 2.0.
-HANDOFF_FROM ?= $(ECO_DIR)/final
-HANDOFF_DIR ?= $(ECO_DIR)/handoff
-HANDOFF_WORK ?= $(ECO_DIR)/handoff_work
+# The LEF abstract is checked against that of the released outline and pins (release 2.1's, which is
+# release 2.0's); a difference fails the check until it is listed with its cause.
+HANDOFF_FROM ?= $(BUILD_DIR)/final
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
 LEF_RELEASE ?= floorplan/lef_release.sha256
 HANDOFF_MODES := func fast_func shift
 HANDOFF_CORNERS := SS TT FF

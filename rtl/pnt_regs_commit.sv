@@ -5,6 +5,14 @@
 // rotators when that block is read out for output (out_sob, which the top drives from the read start).
 // While unlocked everything is taken at once, but only when no output is running. The APB side keeps
 // the settings stable until commit_busy has fallen again.
+//
+// A core reset leaves this side in STALE with config_request high. A request that is high there was
+// raised before the reset, with settings that may be older than the registers: it is acknowledged
+// without taking the holding register, and config_request stays high, so that the APB side starts
+// the automatic commit with the register contents once the acknowledge has fallen. A request that
+// rises after STALE has been left is taken as usual. It carries every settings write that
+// completed before the reset ended: such a request rose at most one crossing before the end, and a
+// write completes only at an apb_clk edge, a whole cycle or more after the request rose.
 module pnt_regs_commit
   import pnt_pkg::*;
 (
@@ -49,7 +57,8 @@ module pnt_regs_commit
     WAIT_CORRELATORS,
     WAIT_SMOOTHER,
     WAIT_ROTATORS,
-    FINISHED
+    FINISHED,
+    STALE
   } state_t;
 
   state_t     state;
@@ -105,7 +114,7 @@ module pnt_regs_commit
   // commit sequence
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
+      state <= STALE;
       commit_busy <= 1'b0;
       config_request <= 1'b1;
       cfg_ready <= 1'b0;
@@ -137,6 +146,13 @@ module pnt_regs_commit
         WAIT_ROTATORS: begin
           if (take_rotators) begin
             state <= FINISHED;
+          end
+        end
+        // a request raised before the reset: acknowledged, never taken
+        STALE: begin
+          commit_busy <= request;
+          if (!request) begin
+            state <= IDLE;
           end
         end
         // FINISHED

@@ -62,8 +62,12 @@ module pnt_regs_status (
 
   // The snapshot is loaded one cycle after the decision to take it, from a register of its own
   // that opens the snapshot's clock gate. A trigger in that cycle is already in the snapshot.
-  // After a core reset no snapshot is taken for 32 cycles: the reset drops the request, but the APB
-  // side may still see it for three of its cycles and copy the snapshot, which must not move then.
+  // After a core reset no snapshot is taken for 32 cycles. The reset drops the request, but the APB
+  // side may already have seen it, and then still copies the snapshot and acknowledges. The hold-off
+  // keeps the snapshot still until that copy is made, and lets the late acknowledge reach this side
+  // before the next request rises; otherwise the acknowledge would end the next transfer uncopied.
+  // The second is the tighter condition and sets the least apb_clk (70 MHz at 1.0625 GHz, 78 MHz
+  // at 1.1875 GHz, given in the interface description under Resets).
   // The count stops once its top bit is set, so that bit alone enables the next snapshot.
   assign start = due & ~loading & ~status_request & ~acknowledge & settle[5];
 

@@ -2,11 +2,12 @@
 
 # Speed grades
 # The one layout is signed off at 1.0625 GHz (base, run in SIGNOFF_OUT) and at 1.1875 GHz (fast,
-# run in SIGNOFF_OUT_FAST), from the release 2.1 configurations (RELEASE_CONFIG = _eco) or those of
-# release 2.0 (RELEASE_CONFIG empty). GRADE picks what the checks below take from one of those runs.
+# run in SIGNOFF_OUT_FAST), from signoff/pnt.toml and signoff/pnt_fast.toml, or from a metal-only
+# ECO's configurations (RELEASE_CONFIG = _eco, none in this release). GRADE picks what the checks
+# below take from one of those runs.
 GRADE ?= fast
 GRADES := base fast
-RELEASE_CONFIG ?= _eco
+RELEASE_CONFIG ?=
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(RELEASE_CONFIG)
 SIGNOFF_OUT_FAST ?= build/signoff/$(DESIGN)_fast$(RELEASE_CONFIG)
 

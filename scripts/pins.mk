@@ -1,7 +1,7 @@
 # Outline and pins of the released layout, held for every later layout
 
 PIN_TABLE ?= floorplan/pins_release.txt
-PIN_TABLE_DEF ?= build/pnt_eco/final/pnt.def
+PIN_TABLE_DEF ?= $(BUILD_DIR)/final/pnt.def
 PIN_CHECK_DEF ?= $(BUILD_DIR)/final/pnt.def
 PIN_DIR = $(CHECKS_DIR)/pins
 .PHONY: pin_table pin_check pin_check_spoiled
