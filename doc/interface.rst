@@ -45,8 +45,9 @@ south  ``scan_out``     out  16     chain's clock   scan chain outputs
 
 The six clocks are mutually asynchronous. Both resets are asynchronous at the pins and pass
 through two-flop synchronizers, so an assertion acts two or three cycles of the clock it resets
-after the pin falls. A reset must be held low for at least three cycles of that clock. At
-power-up both are asserted together.
+after the pin falls. A reset must be held low for at least three cycles of that clock, with the
+clock running. At power-up both are asserted together, and they may be released in either order
+(see Resets).
 
 In scan shift every clock runs at 100 MHz and ``scan_en`` is 1. Chains 0 to 3 hold lanes 0 to 3,
 chain 4 the APB side of the register file and chains 5 to 15 the core. The chains are stitched
@@ -166,8 +167,9 @@ The settings (``CONTROL``, ``CORR_SHIFT``, ``NOISE_N0``, ``MAG_FLOOR``, ``Q_PHAS
 ``Q_STEP``) only take effect through a commit. Software writes them in any order and then writes
 1 to ``COMMIT``. The register file copies all six into a holding register in that cycle and hands
 them to the core, and ``COMMIT`` bit 0 and ``STATUS`` bit 8 read 1 until the last unit in the core
-has taken them. Writes to the settings are allowed while a commit is pending. They change the
-registers only and go into the next commit.
+has taken them. Both bits also read 1 while the APB side sees the core asking for the automatic
+commit of a core reset (see Core reset and commit). Writes to the settings are allowed while a
+commit is pending. They change the registers only and go into the next commit.
 
 While locked, each unit switches at the start of its own work on the first block after the
 commit reaches the core, so every block is correlated, filtered and rotated with one set of
@@ -250,7 +252,8 @@ back.
 Resets
 ------
 
-Each reset acts on its own domain only.
+Each reset acts on its own domain only, with one exception: where the two overlap, the core leaves
+its reset only once the APB reset has ended (see Overlapping resets).
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +263,8 @@ Each reset acts on its own domain only.
      - during the reset
      - after it
    * - core reset
-     - The core and every lane are reset. The lane sequencers hold every lane in reset, lock is
+     - The core and every lane are reset, for longer where the reset overlaps an APB reset (see
+       Overlapping resets). The lane sequencers hold every lane in reset, lock is
        lost, and ``out_valid``, ``out_sob`` and ``out{b}_data`` are 0 while it acts. An output
        block is cut off. The APB port keeps working. The status registers keep their last
        values. A pending commit is handled as given under Where requests meet. The fall of lock
@@ -308,14 +312,15 @@ be by 13 cycles at 1.0625 GHz and by 11 at 1.1875 GHz.
 Core reset and commit
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core reset here is the synchronized one, from its first ``core_clk`` cycle to its last, and
-*the end* is the first cycle after it. The core side of the commit leaves the reset in a state of
-its own, in which a commit request that is still high was raised before the reset. Such a request
-is acknowledged but its holding register is not taken, and the core keeps asking for the automatic
-commit. Only a request that rises after the core has left that state starts a commit in the core.
-That request rose at most one crossing (about 3.4 ns) before the end of the reset, and a settings
-write completes only at an ``apb_clk`` edge a whole cycle or more after it, so no settings write
-can complete between the start of a commit that the core takes as new and the end of the reset.
+The core reset here is the synchronized one, lengthened where it overlaps an APB reset, from its
+first ``core_clk`` cycle to its last, and *the end* is the first cycle after it. The core side of
+the commit leaves the reset in a state of its own, in which a commit request that is still high was
+raised before the reset. Such a request is acknowledged but its holding register is not taken, and
+the core keeps asking for the automatic commit. Only a request that rises after the core has left
+that state starts a commit in the core. That request rose at most one crossing (about 3.4 ns) before
+the end of the reset, and a settings write completes only at an ``apb_clk`` edge a whole cycle or
+more after it, so no settings write can complete between the start of a commit that the core takes
+as new and the end of the reset.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +332,10 @@ can complete between the start of a commit that the core takes as new and the en
    * - ``COMMIT`` taken by the core, and seen taken by the APB side, before the reset
      - The reset drops the commit. The automatic commit follows as soon as the core's
        acknowledge has fallen, with the register contents at its start.
-     - ``COMMIT`` reads 1 until the automatic commit has landed, then 0, except in the one
-       ``apb_clk`` cycle in which the automatic commit starts.
+     - ``COMMIT`` reads 1 until the automatic commit has landed, then 0. The core drops its
+       acknowledge and raises its request in one cycle, and the two may cross one cycle apart, so
+       ``COMMIT`` can read 0 for one ``apb_clk`` cycle before the APB side sees the request, never
+       after.
    * - ``COMMIT`` before the reset, not yet seen taken by the APB side (taken by the core or not)
      - The request is still high after the reset. The core acknowledges it without taking the
        holding register. Once the request has fallen, and the acknowledge with it, the automatic
@@ -352,15 +359,39 @@ can complete between the start of a commit that the core takes as new and the en
 
 In every row the automatic commit, or the commit that takes its place, lands within 12
 ``apb_clk`` cycles of the end of the core reset, and ``COMMIT`` reads 0 within 16, at 125 MHz and
-at either grade. Until the APB side has seen the core's request, and in the cycle in which the
-automatic commit starts, ``COMMIT`` reads 0, so software that has to know that the automatic
-commit has landed waits those 16 cycles rather than polling from the reset on.
+at either grade. The APB side sees the core's request within 3 ``apb_clk`` cycles of the fall of
+``core_rst_n``. From the cycle in which it does, the start of the automatic commit included,
+``COMMIT`` bit 0 and ``STATUS`` bit 8 read 1 with no gap until that commit, or the commit that takes
+its place, has landed. Software that has to know that the automatic commit has landed can therefore
+poll ``COMMIT`` from 3 ``apb_clk`` cycles after it asserted the core reset. Before release 2.2 both
+bits read 0 in the cycle in which the automatic commit started, and software waited the 16 cycles.
 
-At power-up both resets must be asserted, and ``core_rst_n`` must be released no earlier than
-``apb_rst_n``. The synchronizers of the APB side come up in any state, and a core released first
-can take a commit that the APB side starts from its power-up contents before its own reset acts.
-The core then runs those contents, while the registers read their reset values and ``COMMIT``
-reads 0.
+Overlapping resets
+~~~~~~~~~~~~~~~~~~
+
+The core also sees ``apb_rst_n``, through a synchronizer on ``core_clk`` of its own. If it sees both
+reset pins asserted in one ``core_clk`` cycle, its reset lasts until it sees ``apb_rst_n`` high,
+which is two or three ``core_clk`` cycles after that pin rises, or until the end of its own reset if
+that comes later. A core reset alone and an APB reset alone are not changed. The two resets may
+therefore be asserted and released in any order and with any overlap, at power-up and later.
+
+We need this at power-up. Until the APB reset has acted, the APB side's synchronizers, its commit
+request and its registers come up in any state, and for its first one or two ``apb_clk`` cycles the
+register file can start a commit from the power-up contents of its registers. In release 2.1 a core
+released first could take that commit and run those contents, while the registers read their reset
+values and ``COMMIT`` read 0, so ``core_rst_n`` had to be released no earlier than ``apb_rst_n``.
+The rule is lifted in release 2.2. A pin held low for three cycles of a running ``apb_clk`` lets
+the APB reset act at the third rising edge, before the pin rises, so a request raised by the
+power-up state rose at least one ``apb_clk`` cycle before the core leaves its reset. The core
+leaves its reset in the state in which a request that is still high is acknowledged and never taken
+(see Core reset and commit), so that request is dropped and the automatic commit follows with the
+register contents. Every request that rises later comes from an APB side that has been reset.
+
+For example, with both pins low from power-up, ``core_rst_n`` released after 3 ``core_clk`` cycles
+and ``apb_rst_n`` after 4 ``apb_clk`` cycles (32 ns at 125 MHz), the core stays in reset until 2 or 3
+``core_clk`` cycles after ``apb_rst_n`` rises. The APB side leaves its reset two ``apb_clk`` cycles
+after the pin, sees the core's request and starts the automatic commit, which the core takes at
+once. With ``apb_rst_n`` released first, nothing changes against release 2.1.
 
 Where requests meet
 -------------------
@@ -416,6 +447,10 @@ Requests that can meet on one register or resource have these outcomes.
        the APB side had seen the core take the commit (about three ``apb_clk`` cycles after the
        ``COMMIT`` write) let the core run that commit with the settings of its ``COMMIT`` write
        after the reset, and no automatic commit followed.
+   * - Core reset against an APB reset
+     - The order of assertion and release is free. Where the two overlap, the core stays in reset
+       until it sees ``apb_rst_n`` high (see Overlapping resets), so it takes no commit that the
+       APB side raised before its own reset acted.
    * - APB reset against a pending commit
      - The commit completes with the settings of before the reset.
    * - Block buffer reads and writes

@@ -88,6 +88,7 @@ module pnt_regs
   logic        commit_request;
   logic        commit_busy;
   logic        commit_pending;
+  logic        commit_shown;
   logic        config_request;
   logic        commit_start;
   logic [2:0]  hold_shift;
@@ -145,14 +146,14 @@ module pnt_regs
     case (word)
       WORD_ID:         read_value = ID_VALUE;
       WORD_CONTROL:    read_value[3:1] = rotate_enable;
-      WORD_COMMIT:     read_value[0] = commit_pending;
+      WORD_COMMIT:     read_value[0] = commit_shown;
       WORD_LANE_RESET: read_value[3:0] = lane_reset;
       WORD_CORR_SHIFT: read_value[2:0] = corr_shift;
       WORD_NOISE_N0:   read_value = noise_n0;
       WORD_MAG_FLOOR:  read_value = mag_floor;
       WORD_Q_PHASE:    read_value = q_phase;
       WORD_Q_STEP:     read_value = q_step;
-      WORD_STATUS:     read_value[8:0] = {commit_pending, status_lane_busy, 3'b000, status_locked};
+      WORD_STATUS:     read_value[8:0] = {commit_shown, status_lane_busy, 3'b000, status_locked};
       WORD_ERRORS:     read_value[20:0] = error_flags;
       WORD_IRQ_ENABLE: read_value[20:0] = irq_enable;
       10'h010:         read_value[23:0] = status_phase[0];
@@ -295,6 +296,11 @@ module pnt_regs
   );
 
   assign commit_pending = commit_request | busy_seen;
+
+  // A request of the core reads as pending, so that the cycle in which the automatic commit
+  // starts, and any gap between the core dropping a stale commit and that start, read 1. The
+  // error response of a COMMIT write keeps to commit_pending.
+  assign commit_shown = commit_pending | config_request_seen;
   assign commit_start = ~apb_rst & ~commit_pending & (write_commit | config_request_seen);
 
   always_ff @(posedge apb_clk) begin

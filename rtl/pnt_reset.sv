@@ -32,7 +32,28 @@ module pnt_reset (
     .q   (apb_rst_n_sync)
   );
 
-  assign core_rst = !core_rst_n_sync;
+  // The APB reset pin is seen on core_clk as well. When the two resets overlap, the core stays in
+  // reset until the APB reset pin is released. Before its own reset has acted, the APB side's flops
+  // can hold anything, a commit request among them, and the core must not be out of reset to take it.
+  // A core reset alone, with the APB pin high, is not lengthened.
+  logic apb_rst_n_core;
+  logic apb_reset_wait;
+
+  pnt_sync u_apb_reset_core_sync (
+    .clk (core_clk),
+    .d   (apb_rst_n),
+    .q   (apb_rst_n_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync && !apb_rst_n_core) begin
+      apb_reset_wait <= 1'b1;
+    end else if (apb_rst_n_core) begin
+      apb_reset_wait <= 1'b0;
+    end
+  end
+
+  assign core_rst = !core_rst_n_sync || apb_reset_wait;
   assign apb_rst  = !apb_rst_n_sync;
 
   // lane reset bits into the core

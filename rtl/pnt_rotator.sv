@@ -1,6 +1,6 @@
 // Rotation of one band by (cos, -sin) of its phase, rounded to 17-bit I and Q.
-// The first stage registers the bin and the coefficient pair that it uses, the second
-// registers the four products, and the third sums and rounds them.
+// The first stage registers the bin, the second registers the four products of the bin and
+// the live coefficient pair, and the third sums and rounds them.
 // The coefficient is double-buffered: coef_load fills the shadow register, and the
 // block's first bin moves it into the live register, so a block never mixes two phases.
 module pnt_rotator
@@ -33,13 +33,13 @@ module pnt_rotator
   localparam logic [SUM_WIDTH-1:0] HALF = SUM_WIDTH'(1) << (SHIFT - 1);
 
   // coefficient registers
-  logic [WIDTH-1:0] shadow_cos;
-  logic [WIDTH-1:0] shadow_sin;
-  logic [WIDTH-1:0] live_cos;
-  logic [WIDTH-1:0] live_sin;
-  logic             block_start;
-  logic [WIDTH-1:0] next_cos;
-  logic [WIDTH-1:0] next_sin;
+  logic        [WIDTH-1:0] shadow_cos;
+  logic        [WIDTH-1:0] shadow_sin;
+  logic signed [WIDTH-1:0] live_cos;
+  logic signed [WIDTH-1:0] live_sin;
+  logic                    block_start;
+  logic        [WIDTH-1:0] next_cos;
+  logic        [WIDTH-1:0] next_sin;
 
   // coefficient clock gates
   logic shadow_clk;
@@ -97,19 +97,16 @@ module pnt_rotator
   end
 
   // stage 1: operands
+  // The live pair loads in the same cycle as the first bin of a block, so it is the coefficient
+  // operand of the products for that bin and every later one.
   logic signed [15:0]      operand_i;
   logic signed [15:0]      operand_q;
-  logic signed [WIDTH-1:0] operand_cos;
-  logic signed [WIDTH-1:0] operand_sin;
   logic                    operand_valid;
   logic                    operand_sob;
 
-  // the first bin already uses the new pair
   always_ff @(posedge clk) begin
-    operand_i   <= in_bin[31:16];
-    operand_q   <= in_bin[15:0];
-    operand_cos <= block_start ? next_cos : live_cos;
-    operand_sin <= block_start ? next_sin : live_sin;
+    operand_i <= in_bin[31:16];
+    operand_q <= in_bin[15:0];
   end
 
   always_ff @(posedge clk) begin
@@ -132,10 +129,10 @@ module pnt_rotator
   logic                        product_sob;
 
   always_ff @(posedge clk) begin
-    product_ic <= operand_i * operand_cos;
-    product_qs <= operand_q * operand_sin;
-    product_qc <= operand_q * operand_cos;
-    product_is <= operand_i * operand_sin;
+    product_ic <= operand_i * live_cos;
+    product_qs <= operand_q * live_sin;
+    product_qc <= operand_q * live_cos;
+    product_is <= operand_i * live_sin;
   end
 
   always_ff @(posedge clk) begin

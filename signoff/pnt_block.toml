@@ -109,6 +109,12 @@ to = ["u_reset.u_apb_reset_sync.stage"]
 reason = "asynchronous reset pin into its reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_reset.u_apb_reset_core_sync.stage"]
+reason = "the APB reset pin seen on core_clk, which holds the core in reset while both resets overlap"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.hold_*"]
 reason = "settings held while the commit request is open; the core loads them on the synchronized request"

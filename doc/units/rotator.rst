@@ -60,10 +60,11 @@ The coefficients are double-buffered. ``coef_load`` copies the CORDIC's
 outputs into the shadow register. In every cycle the next pair is registered
 from the shadow register, or as (1.0, 0) if ``cfg_enable`` is 0, so the
 enable's select stays off the operand path. The live register takes that
-next pair with the first bin of a block (``in_valid`` and ``in_sob``). The
-operand stage registers the next pair with the first bin and the live pair
-with every later bin, so the first bin already uses the new pair and every
-bin of a block is rotated by the same coefficient. A load or an enable
+next pair with the first bin of a block (``in_valid`` and ``in_sob``), in the
+same cycle in which the operand stage registers that bin. The products then
+multiply the registered bin by the live pair, so the first bin already uses
+the new pair and every bin of a block is rotated by the same coefficient. A
+load or an enable
 change takes effect at a block only if it comes at least two cycles before
 the block's first bin. The block schedule keeps far more than that: loads
 are at T0 + 192, the enable switches at T0 + 246 and first bins come at
@@ -83,7 +84,7 @@ live         24    the first bin of a block                          1 of 512
 The next pair stays on the free clock. It changes just as rarely, but its
 load is the select of ``cfg_enable`` in every cycle, and a gate would need
 state of its own to tell when that select has moved. The operand registers
-load with every bin and stay on the free clock as well. A test should check
+of the bin load with every bin and stay on the free clock as well. A test should check
 each gate with a stuck enable. Stuck at 0 keeps the old coefficient. Stuck
 at 1 on live switches the coefficient in mid-block, and stuck at 1 on shadow
 takes the CORDIC outputs of the other bands' rotation passes.
@@ -91,9 +92,10 @@ takes the CORDIC outputs of the other bands' rotation passes.
 Pipeline
 --------
 
-``ROTATOR_LATENCY`` is 3. The first stage registers the bin's I and Q and
-the coefficient pair that the bin uses, the second forms and registers the
-four products I*c, Q*s, Q*c and I*s (16 by CW bits, signed), and the third
+``ROTATOR_LATENCY`` is 3. The first stage registers the bin's I and Q, and
+the live pair loads in the same cycle where the bin is a block's first. The
+second stage forms and registers the four products I*c, Q*s, Q*c and I*s
+(16 by CW bits, signed) from those two registers, and the third
 forms the two sums with the rounding constant, keeps bits CW+14 to CW-2 and
 registers the result on ``out_bin``. ``out_valid`` and ``out_sob`` follow
 the same three registers and are 0 after reset. ``out_bin`` is undefined
@@ -104,6 +106,16 @@ the block buffers, the coefficient select and the multiply did not fit one
 842.1 ps cycle with margin. The schedule had a spare cycle, so the buffers
 start reading one cycle earlier and the latency at the pins is unchanged.
 
+In release 2.0 the operand stage also registered a coefficient pair, the
+next pair with a block's first bin and the live pair with every later bin.
+That pair always held what the live pair held, so release 2.2 removes it and
+the products take the live pair directly, which saves 24 registers per
+rotator and 72 in all. Both inputs of every product are still registers, and
+the coefficient select stays ahead of the live pair. The live pair launches
+on its gated clock, whose gate is a cell deeper than the free clock's sinks,
+so the layout has to bring the gated sinks level with the tree (see Size and
+timing).
+
 Size and timing
 ---------------
 
@@ -111,9 +123,20 @@ Synthesized alone under the same constraints as the block buffer (a 941 ps
 clock less 160 ps, inputs 80 ps after the edge), the two-stage rotator with
 ``COEF_WIDTH`` = 12 had 2,389 cells, 194 of them registers, and met the
 clock with 3 ps to spare. Built for speed, the same RTL reached a 773 ps
-period with 3,022 cells. The operand stage adds 58 registers (I and Q, the
-pair, valid and sob), and the three-stage rotator has not been synthesized
-alone yet.
+period with 3,022 cells. The operand stage of release 2.0 added 58
+registers (I and Q, the pair, valid and sob). In release 2.2 it has 34,
+because the products take the live pair. The three-stage rotator has not
+been synthesized alone.
+
+In the synthesis of the whole block with the 842.1 ps constraints
+(``make synth``), the three rotators went from 7,043 cells and 810 registers
+in release 2.1 to 6,861 cells and 738 registers in release 2.2. Timed on the
+synthesized netlists with ideal clocks, the worst product endpoint had
+43.6 ps of slack in release 2.1 (from ``operand_cos``) and 92.9 ps in release
+2.2 (from ``operand_i``). Ideal clocks hide what the live pair's gate adds
+to its launch, which made ``live_cos`` a late start of the two-stage
+rotator's worst path above, so the product class has to be checked again
+after the clock tree of the next layout.
 
 The worst path of the two-stage rotator ran from the block buffer's
 ``out_sob`` and ``out_bin`` registers (scan flops with up to 150 ps from
@@ -123,8 +146,8 @@ product register. Placed at 842.1 ps, the product registers of the three
 rotators had about 100 endpoints within 5% of the period. The worst of them
 (``g_rotator[3].u_rotator.product_qc[24]``) had 8.2 ps of slack, with 713 ps
 of data through 25 cells from ``g_buffer[3].u_buffer.out_sob``. With the
-operand stage that path ends at the operand registers after the select, and
-the multiply starts at a register in the same rotator.
+operand stage that path ends at the live pair after the select, and the
+multiply starts at a register in the same rotator.
 
 Output stage
 ------------

@@ -154,6 +154,37 @@ MAG_FLOOR. With the reset NOISE_N0, R = 53121, or 7.7e-7 turn² (0.00088 turn
 rms). With the reset Q_PHASE and Q_STEP the filter settles at a predicted
 P00 of 682488, S = P00 + R = 735609 and K0 = 7782835 / 2\ :sup:`23` = 0.93.
 
+Settings at the two grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``Q_PHASE``, ``Q_STEP`` and the phase step w are all per block, and a block
+is 512 ``core_clk`` cycles: 481.9 ns at 1.0625 GHz and 431.2 ns at
+1.1875 GHz, a ratio of 17/19. The LO noise is a process in time, so the same
+LOs need different settings at the two grades. A random-walk phase adds
+variance in proportion to time, so ``Q_PHASE`` scales with the block time,
+by 17/19. A random-walk frequency adds frequency variance in proportion to
+time, and the step is that frequency times the block time, so ``Q_STEP``
+scales by (17/19)\ :sup:`3` = 0.716. A constant frequency offset gives a
+step w that is 17/19 as large at the faster grade.
+
+=========  ===================================  ===================================
+register   1.0625 GHz (reset value)             1.1875 GHz, same LO noise
+=========  ===================================  ===================================
+Q_PHASE    0x00096FEB, 0.0030 turn rms          0x0008719C, 0.0028 turn rms
+Q_STEP     0x00000100, 6.1e-5 turn rms          0x000000B7, 5.2e-5 turn rms
+=========  ===================================  ===================================
+
+The reset values are kept at both grades, on purpose. One netlist serves
+both grades and cannot tell which clock it runs on, and the reset values are
+only a starting point that software replaces with settings worked out from
+its own LO noise figures, as in the table. At the faster grade they assume
+12% more phase-walk variance and 40% more step-walk variance per block than
+the same LOs give, which moves the filter little. In the worked example
+above, iterating the prediction and correction in floating point gives a
+steady-state K0 of 0.928 and K1 of 0.0187 with the reset values, and 0.920
+and 0.0166 with the scaled ones, so the smoothed phase follows the
+measurements slightly more closely than it needs to.
+
 Update
 ------
 
