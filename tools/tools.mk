@@ -25,8 +25,10 @@ STREAM ?= klayout
 STREAM_RUN = $(STREAM) -zz -r
 
 # four-state simulation of the unit and own testbenches: SIM_RUN FILES --top TOP --seed N
+# The thread count is pinned, so that runs side by side share the cores as planned.
 SIM ?= poppy
-SIM_RUN = $(SIM) sim
+SIM_THREADS ?= 4
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # gate-level runs of the simulator take the kit's cell models without their timing checks
 SIM_NETLIST_OPTIONS = -nospecify
