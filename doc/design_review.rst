@@ -531,8 +531,10 @@ stays open.
        482 ns. For the same LOs a random-walk phase gives 17/19 of the variance per block, and a
        random-walk frequency (17/19)³ of the step variance.
      - minor
-     - Open. The smoother description is to say that the settings are per block and how they
-       scale between grades, and the reset values are kept or rescaled on purpose.
+     - Fixed in release 2.2: the smoother description gives the settings per block, their values
+       for the same LO noise at 1.1875 GHz (``Q_PHASE`` × 17/19, ``Q_STEP`` × (17/19)³), and
+       keeps the reset values, since one netlist serves both grades and the steady-state gain
+       moves from 0.920 to 0.928 with them.
      - Model run (``model/gen_cases.py``, phase noise case) with the LO noise given in time, at
        both block times.
    * - R-12
@@ -586,8 +588,8 @@ after reset run on it.
        live pair and removing the gated one passes the rotator bench and fails both of its fault
        runs.
      - minor
-     - Open: kept in release 2.0, which was laid out and signed off with it. The next RTL change
-       merges the two pairs.
+     - Fixed in release 2.2: the products read the gated live pair, and the operand pair is gone
+       (72 registers fewer).
      - Rotator unit bench, ``+fault=late_switch`` and ``+fault=early_switch``.
    * - P-4
      - The figures that justify the stage were in no run record, and the placed report of the
@@ -654,12 +656,14 @@ of a locked core.
        of 512 forced start states failed at the two periods (release 2.0: 217 and 224), and none
        with the core reset held 16 ns.
      - moderate
-     - A metal-only ECO cannot add the state that would block it. The interface description
-       (Core reset and commit) and the integration notes require ``core_rst_n`` to be released no
-       earlier than ``apb_rst_n``. A later RTL release can block a commit until the APB side has
-       been in reset once.
-     - The review's power-up run. Not covered by a project bench, since the four-state simulator
-       starts the synchronizers unknown, not in a chosen state.
+     - Release 2.1 required ``core_rst_n`` to be released no earlier than ``apb_rst_n``. Fixed in
+       release 2.2: while both resets are asserted the core stays in reset until the APB reset pin
+       is released (a synchronizer of ``apb_rst_n`` on ``core_clk`` and one flop in
+       ``pnt_reset``), so a commit that the APB side's power-up contents start is one the core
+       comes out of reset to find stale. The order of the two releases is free.
+     - Unit bench ``tests/unit/reset_order``: 512 forced start states of the APB side's
+       synchronizers and request register, core reset released first, at both periods and at
+       the slowest APB clocks. It fails on the release 2.1 RTL (``make release21``: 52 of 512).
    * - C-2
      - ``COMMIT`` and ``STATUS`` bit 8 read 0 in the one ``apb_clk`` cycle in which the APB side
        starts the automatic commit, between the fall of the core's acknowledge and the new
@@ -667,11 +671,12 @@ of a locked core.
        automatic commit has landed. The first form of the top-level bench case failed on this in
        21 to 25 of its 80 steps.
      - minor
-     - The interface description says so, and that software waits 16 ``apb_clk`` cycles after a
-       core reset rather than polling. Reading ``COMMIT`` with the core's request seen would
-       close it, at the cost of gates on the read path that the spare cells were not used for.
-     - The patched top-level bench, ``core_reset`` part ``commit_reset``, which allows a dip of one
-       cycle for each start of an automatic commit and no other (run 18).
+     - Fixed in release 2.2: ``COMMIT`` bit 0 and ``STATUS`` bit 8 read the pending commit or the
+       core's request as the APB side sees it, so they read 1 without a gap from the request until
+       the commit lands. The error response of a ``COMMIT`` write is unchanged (C-3).
+     - Unit bench ``tests/unit/commit_read``, every ``apb_clk`` cycle read around each automatic
+       commit at both periods; it fails on the release 2.1 RTL. The locked bench keeps its
+       allowance of one dip.
    * - C-3
      - A ``COMMIT`` write during the reset after the APB side has seen the core's request gets
        ``apb_pslverr``, since the automatic commit starts in the cycle in which the request is

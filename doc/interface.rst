@@ -221,11 +221,12 @@ Status
 ------
 
 The core takes a snapshot of its status every 512 ``core_clk`` cycles, and at once when lock
-changes or a lane error occurs, locked or not, and hands it to the APB side through a handshake.
+changes, a lane's busy flag changes or a lane error occurs, locked or not, and hands it to the APB
+side through a handshake.
 ``STATUS`` bits 0 and 7 to 4, the XC and BAND registers and new ``ERRORS`` bits all come from the
 snapshots. So the status keeps flowing when no block boundary ever comes, for example with a lane
-whose forwarded clock never started. A lock change or an error is in the registers within 16
-``apb_clk`` cycles, and any other change within 80.
+whose forwarded clock never started. A change of lock or of a busy flag, or an error, is in the
+registers within 16 ``apb_clk`` cycles, and any other change within 80.
 
 Lane errors are collected in the core between snapshots, so none is lost, however short. Each
 snapshot ORs them into ``ERRORS``, where a bit stays set until software writes 1 to it. Writing 0

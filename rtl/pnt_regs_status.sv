@@ -1,8 +1,8 @@
 // Core side of the status transfer
 //
-// A snapshot of the status inputs is taken every 512 cycles and whenever lock changes or an error
-// pulse comes, and handed to the APB side by a four-phase handshake. Error pulses are collected
-// between snapshots, so none is lost while a transfer is open. A fall of lock is collected and
+// A snapshot of the status inputs is taken every 512 cycles and whenever lock or a lane's busy flag
+// changes or an error pulse comes, and handed to the APB side by a four-phase handshake. Error
+// pulses are collected between snapshots, so none is lost while a transfer is open. A fall of lock is collected and
 // handed over the same way, as error bit 20.
 module pnt_regs_status (
   input  logic             clk,
@@ -45,6 +45,7 @@ module pnt_regs_status (
   logic        acknowledge;
   logic [8:0]  timer;
   logic        locked_last;
+  logic [3:0]  lane_busy_last;
   logic        due;
   logic [19:0] pending_errors;
   logic        start;
@@ -84,6 +85,7 @@ module pnt_regs_status (
     if (rst) begin
       timer <= '0;
       locked_last <= 1'b0;
+      lane_busy_last <= '0;
       due <= 1'b1;
       loading <= 1'b0;
       snapshot_load <= 1'b0;
@@ -91,12 +93,14 @@ module pnt_regs_status (
     end else begin
       timer <= timer + 9'd1;
       locked_last <= locked;
+      lane_busy_last <= lane_busy;
       loading <= start;
       snapshot_load <= start;
 
       if (start | loading) begin
         due <= 1'b0;
-      end else if ((timer == 9'd511) | (locked != locked_last) | (|errors)) begin
+      end else if ((timer == 9'd511) | (locked != locked_last) | (lane_busy != lane_busy_last)
+                   | (|errors)) begin
         due <= 1'b1;
       end
 
