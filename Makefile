@@ -128,6 +128,7 @@ $(BUILD_DIR)/finish/pnt.odb: $(BUILD_DIR)/finish/inputs.sha
 
 # the ECO stage writes the final database and DEF, which sign-off reads
 $(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/finish/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/eco.tcl \
+  flow/threshold_recovery.tcl \
   $(FUNC_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
 

@@ -40,6 +40,11 @@ if {$misses > 0} {
   puts "eco: [mend_routing] router violations left"
 }
 
+# thresholds up on cells with slack, timed on the extracted wires
+source flow/threshold_recovery.tcl
+puts "eco: [recover_thresholds $recovery_thresholds $recovery_setup_margin $hold_margin] cells on a higher threshold"
+report_corners eco_recovered
+
 save_stage final
 
 extract_for_timing final

@@ -44,7 +44,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_trunk_layers M6-M7
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
-set clock_leaf_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# The tree's own buffers are LVT. They toggle every cycle, and at SS an SLVT buffer takes about a
+# third more energy an edge and five times the leakage, for about 20% less delay.
+set clock_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 set forwarded_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_lead 50
@@ -65,6 +67,10 @@ set setup_margin 5
 # margin put 165 buffers on scan links that sign-off passes, 367 in all against the 300 allowed.
 set tree_hold_margin 0
 set hold_margin 3
+# Threshold recovery after the last repair keeps 10 ps of setup slack at the slow corner, twice the
+# repair's margin, because a moved cell changes the delay of every path through it at once.
+set recovery_thresholds {150 100 70 50 35 25 18}
+set recovery_setup_margin 10
 
 # routing
 set route_bottom_layer M2
