@@ -221,7 +221,10 @@ def report(args):
         raise Failure(f"{layout_def} is not the layout of the sign-off run {args.signoff}")
     # The sign-off names the sources from the project's root, and a patched copy lies under the root
     # of the load run.
+    # A commit's sources taken out under the load run are named from the root, as the checkout's are.
     prefix = os.path.relpath(args.rtl_root) + "/" if os.path.relpath(args.rtl_root) != "." else ""
+    if not any(name.startswith(prefix) for name in inputs):
+        prefix = ""
     sources = [name for name in inputs if name[len(prefix):].startswith(("rtl/", "tb/"))
                and name.startswith(prefix)]
     changed = [name for name in sources if not os.path.isfile(os.path.join(args.rtl_root, name[len(prefix):]))
