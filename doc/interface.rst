@@ -46,8 +46,9 @@ south  ``scan_out``     out  16     chain's clock   scan chain outputs
 The six clocks are mutually asynchronous. Both resets are asynchronous at the pins and pass
 through two-flop synchronizers, so an assertion acts two or three cycles of the clock it resets
 after the pin falls. A reset must be held low for at least three cycles of that clock, with the
-clock running. At power-up both are asserted together, and they may be released in either order
-(see Resets).
+clock running. At power-up both are asserted together, ``apb_rst_n`` for at least three
+``apb_clk`` edges while ``core_rst_n`` is low, and they may be released in either order (see
+Overlapping resets).
 
 In scan shift every clock runs at 100 MHz and ``scan_en`` is 1. Chains 0 to 3 hold lanes 0 to 3,
 chain 4 the APB side of the register file and chains 5 to 15 the core. The chains are stitched
@@ -371,10 +372,17 @@ Overlapping resets
 ~~~~~~~~~~~~~~~~~~
 
 The core also sees ``apb_rst_n``, through a synchronizer on ``core_clk`` of its own. If it sees both
-reset pins asserted in one ``core_clk`` cycle, its reset lasts until it sees ``apb_rst_n`` high,
-which is two or three ``core_clk`` cycles after that pin rises, or until the end of its own reset if
-that comes later. A core reset alone and an APB reset alone are not changed. The two resets may
-therefore be asserted and released in any order and with any overlap, at power-up and later.
+reset pins asserted in one ``core_clk`` cycle, its reset lasts up to and including the third
+``core_clk`` edge after ``apb_rst_n`` rises, one edge later than after its own pin, or until the
+end of its own reset if that comes later. A core reset alone and an APB reset alone are not
+changed.
+
+At power-up both pins must be asserted together: ``apb_rst_n`` must be low for at least three
+rising edges of a running ``apb_clk`` while ``core_rst_n`` is still low. The two may then be
+released in either order. The core cannot tell a power-up reset from a later one, so an APB reset
+that begins only after a power-up core reset has ended is not seen as an overlap, and the APB side
+can then start a commit from the power-up contents of its registers, which the core runs. Later in
+operation the two resets may be asserted and released in any order.
 
 We need this at power-up. Until the APB reset has acted, the APB side's synchronizers, its commit
 request and its registers come up in any state, and for its first one or two ``apb_clk`` cycles the
@@ -389,8 +397,8 @@ leaves its reset in the state in which a request that is still high is acknowled
 register contents. Every request that rises later comes from an APB side that has been reset.
 
 For example, with both pins low from power-up, ``core_rst_n`` released after 3 ``core_clk`` cycles
-and ``apb_rst_n`` after 4 ``apb_clk`` cycles (32 ns at 125 MHz), the core stays in reset until 2 or 3
-``core_clk`` cycles after ``apb_rst_n`` rises. The APB side leaves its reset two ``apb_clk`` cycles
+and ``apb_rst_n`` after 4 ``apb_clk`` cycles (32 ns at 125 MHz), the core stays in reset up to and
+including the third ``core_clk`` edge after ``apb_rst_n`` rises. The APB side leaves its reset two ``apb_clk`` cycles
 after the pin, sees the core's request and starts the automatic commit, which the core takes at
 once. With ``apb_rst_n`` released first, nothing changes against release 2.1.
 
@@ -449,9 +457,10 @@ Requests that can meet on one register or resource have these outcomes.
        ``COMMIT`` write) let the core run that commit with the settings of its ``COMMIT`` write
        after the reset, and no automatic commit followed.
    * - Core reset against an APB reset
-     - The order of assertion and release is free. Where the two overlap, the core stays in reset
-       until it sees ``apb_rst_n`` high (see Overlapping resets), so it takes no commit that the
-       APB side raised before its own reset acted.
+     - At power-up both are asserted together, and the order of release is free. Later, the order
+       of assertion and release is free. Where the two overlap, the core stays in reset until it
+       sees ``apb_rst_n`` high (see Overlapping resets), so it takes no commit that the APB side
+       raised before its own reset acted.
    * - APB reset against a pending commit
      - The commit completes with the settings of before the reset.
    * - Block buffer reads and writes

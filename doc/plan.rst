@@ -260,6 +260,12 @@ leaves the core running on its committed configuration. After its own reset the 
 commit, so software never has to rewrite the registers. The sequencer steps and the lock rules
 are in :doc:`units/lanes`.
 
+The core also sees the APB reset pin through a synchronizer of its own. Where the two resets
+overlap, the core reset lasts until the APB reset pin has been released, because until the APB
+reset has acted the register file's flops can hold anything, a commit request among them. At
+power-up both resets are asserted together, and the order of release is free (:doc:`interface`,
+Overlapping resets).
+
 Floorplan
 ---------
 
