@@ -46,9 +46,9 @@ south  ``scan_out``     out  16     chain's clock   scan chain outputs
 The six clocks are mutually asynchronous. Both resets are asynchronous at the pins and pass
 through two-flop synchronizers, so an assertion acts two or three cycles of the clock it resets
 after the pin falls. A reset must be held low for at least three cycles of that clock, with the
-clock running. At power-up both are asserted together, ``apb_rst_n`` for at least three
-``apb_clk`` edges while ``core_rst_n`` is low, and they may be released in either order (see
-Overlapping resets).
+clock running. At power-up both are asserted together, ``apb_rst_n`` from at least three
+``core_clk`` cycles before ``core_rst_n`` is released, and they may be released in either order
+(see Overlapping resets).
 
 In scan shift every clock runs at 100 MHz and ``scan_en`` is 1. Chains 0 to 3 hold lanes 0 to 3,
 chain 4 the APB side of the register file and chains 5 to 15 the core. The chains are stitched
@@ -377,9 +377,9 @@ reset pins asserted in one ``core_clk`` cycle, its reset lasts up to and includi
 end of its own reset if that comes later. A core reset alone and an APB reset alone are not
 changed.
 
-At power-up both pins must be asserted together: ``apb_rst_n`` must be low for at least three
-rising edges of a running ``apb_clk`` while ``core_rst_n`` is still low. The two may then be
-released in either order. The core cannot tell a power-up reset from a later one, so an APB reset
+At power-up both pins must be asserted together: ``apb_rst_n`` must fall at least three
+``core_clk`` cycles before ``core_rst_n`` is released, so that the core sees the overlap, and it is
+held for its own three ``apb_clk`` edges as usual. The two may then be released in either order. The core cannot tell a power-up reset from a later one, so an APB reset
 that begins only after a power-up core reset has ended is not seen as an overlap, and the APB side
 can then start a commit from the power-up contents of its registers, which the core runs. Later in
 operation the two resets may be asserted and released in any order.

@@ -16,20 +16,22 @@ RUNS ?= 0.94118:8 0.8421:8 0.94118:14.2857 0.8421:12.8205
 RELEASE ?= 4f8fe09
 RELEASE_DIR = $(BUILD)/release21
 
-# run_all FILE_LIST, LOG_DIR, EXPECT
+# run_all FILE_LIST, LOG_DIR, EXPECT, OPTIONS
 # EXPECT pass: every run must end in BENCH PASS. EXPECT fail: every run must end in BENCH FAIL with
-# at least one failing start state, so that a run that stopped early is not taken for a found fault.
+# at least one start state that fails a settings check, so that a run that stopped early, or one
+# that fails only on the length of the core reset, is not taken for the fault that the bench seeks.
 define run_all
 	@mkdir -p $(2)
 	@cd $(ROOT) && status=0; for run in $(RUNS); do \
 	  period=$${run%%:*}; apb=$${run#*:}; log=$(2)/run_$${period}_$${apb}.log; start=$$(date +%s); \
-	  $(SIM_RUN) -f $(1) $(KIT_CELLS) --top $(TOP) --seed 1 +period_ns=$$period +apb_period_ns=$$apb > $$log 2>&1; \
+	  $(SIM_RUN) $(4) -f $(1) $(KIT_CELLS) --top $(TOP) --seed 1 +period_ns=$$period +apb_period_ns=$$apb > $$log 2>&1; \
 	  took=$$(( $$(date +%s) - start )); \
-	  summary="$$(grep -m 1 '^start states that fail' $$log)"; \
+	  settings="$$(grep -m 1 '^start states that fail a settings check' $$log)"; \
+	  release="$$(grep '^first core_clk edge out of reset' $$log | sed 's/.*apb_rst_n: //' | paste -s -d ',' -)"; \
 	  if [ $(3) = pass ] && tail -n 3 $$log | grep -q '^BENCH PASS'; then \
-	    echo "ok    $$period ns, apb_clk $$apb ns: $$summary ($$took s)"; \
-	  elif [ $(3) = fail ] && tail -n 3 $$log | grep -q '^BENCH FAIL' && echo "$$summary" | grep -q 'fail in some order: [1-9]'; then \
-	    echo "ok    $$period ns, apb_clk $$apb ns fails: $$summary ($$took s)"; \
+	    echo "ok    $$period ns, apb_clk $$apb ns: $$settings, out of reset at $$release ($$took s)"; \
+	  elif [ $(3) = fail ] && tail -n 3 $$log | grep -q '^BENCH FAIL' && echo "$$settings" | grep -q 'check: [1-9]'; then \
+	    echo "ok    $$period ns, apb_clk $$apb ns fails: $$settings, out of reset at $$release ($$took s)"; \
 	  else \
 	    grep -m 5 '^FAIL' $$log; tail -n 3 $$log; echo "WRONG $$period ns, apb_clk $$apb ns, expected $(3), see $$log"; status=1; \
 	  fi; \
@@ -42,10 +44,11 @@ all:
 	$(call run_all,tests/unit/reset_order/files.f,$(BUILD),pass)
 	@echo "UNIT PASS"
 
-# The bench against the release 2.1 RTL, which must fail in every run.
+# The bench against the release 2.1 RTL, which must fail in every run. That RTL has no core flops
+# on the APB reset pin, so the bench leaves their start states out.
 release21:
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	cd $(ROOT) && git archive $(RELEASE) rtl | tar -x -C $(RELEASE_DIR)
 	sed 's|^rtl/|$(RELEASE_DIR)/rtl/|' $(HERE)/files.f > $(RELEASE_DIR)/files.f
-	$(call run_all,$(RELEASE_DIR)/files.f,$(RELEASE_DIR),fail)
+	$(call run_all,$(RELEASE_DIR)/files.f,$(RELEASE_DIR),fail,-D NO_APB_RESET_WAIT)
 	@echo "RELEASE 2.1 FAILS AS EXPECTED"

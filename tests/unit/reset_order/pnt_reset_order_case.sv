@@ -4,11 +4,18 @@ package reset_order_pkg;
 
   int finished = 0;
   int failed_cases = 0;
-  int printed = 0;
+  int printed[2] = '{0, 0};
   bit failed_states[int];
+  bit settings_failed_states[int];
+  bit settings_failed_apb_states[int];
+  int cases_by_order[string];
   int failures_by_order[string];
+  int release_edges[int];
 
-  localparam int PRINT_LIMIT = 40;
+  // kinds of failure, each with its own print limit
+  localparam int SETTINGS = 0;
+  localparam int RELEASE = 1;
+  localparam int PRINT_LIMIT = 20;
 
   function automatic int period_ps(string name, real default_ns);
     real period_ns = default_ns;
@@ -132,13 +139,17 @@ module pnt_reset_order_case #(
   );
 
   // start state
-  // Two digits per synchronizer, output stage first. The APB reset synchronizer holds the
+  // Two digits per synchronizer, output stage first. The APB side takes bits 8 to 0 and the core
+  // flops that the APB reset pin reaches take bits 11 to 9. Both APB reset synchronizers hold the
   // synchronized reset's complement, so 11 there means out of reset.
   localparam logic [1:0] APB_RESET_SYNC = 2'(STATE);
   localparam logic [1:0] BUSY_SYNC = 2'(STATE >> 2);
   localparam logic [1:0] CONFIG_REQUEST_SYNC = 2'(STATE >> 4);
   localparam logic [1:0] STATUS_REQUEST_SYNC = 2'(STATE >> 6);
   localparam logic COMMIT_REQUEST = 1'(STATE >> 8);
+  localparam logic [1:0] APB_RESET_CORE_SYNC = 2'(STATE >> 9);
+  localparam logic APB_RESET_WAIT = 1'(STATE >> 11);
+  localparam int APB_SIDE_STATE = STATE % 512;
 
   initial begin
     force u_reset.u_apb_reset_sync.stage = APB_RESET_SYNC;
@@ -146,22 +157,36 @@ module pnt_reset_order_case #(
     force u_regs.u_config_request_sync.stage = CONFIG_REQUEST_SYNC;
     force u_regs.u_status_request_sync.stage = STATUS_REQUEST_SYNC;
     force u_regs.commit_request = COMMIT_REQUEST;
+`ifndef NO_APB_RESET_WAIT
+    force u_reset.u_apb_reset_core_sync.stage = APB_RESET_CORE_SYNC;
+    force u_reset.apb_reset_wait = APB_RESET_WAIT;
+`endif
     #1;
     release u_reset.u_apb_reset_sync.stage;
     release u_regs.u_busy_sync.stage;
     release u_regs.u_config_request_sync.stage;
     release u_regs.u_status_request_sync.stage;
     release u_regs.commit_request;
+`ifndef NO_APB_RESET_WAIT
+    release u_reset.u_apb_reset_core_sync.stage;
+    release u_reset.apb_reset_wait;
+`endif
   end
 
   // apb_clk rises first at (PHASE + 1) quarters of its period, and the reset pin rises a quarter
   // period after the last edge that it is held for
-  int apb_period;
-  int first_edge;
+  int  apb_period;
+  int  first_edge;
+  time apb_release = -1;
 
   initial begin
     apb_period = reset_order_pkg::period_ps("apb_period_ns", 8.0);
     first_edge = (PHASE + 1) * apb_period / 4;
+    if (reset_order_pkg::cases_by_order.exists(order_name())) begin
+      reset_order_pkg::cases_by_order[order_name()]++;
+    end else begin
+      reset_order_pkg::cases_by_order[order_name()] = 1;
+    end
     fork
       begin
         #(first_edge);
@@ -175,33 +200,47 @@ module pnt_reset_order_case #(
       begin
         #(first_edge + (RESET_EDGES - 1) * apb_period + apb_period / 4);
         apb_rst_n = 1'b1;
+        apb_release = $time;
       end
     join_none
   end
 
   // failures
-  int faults = 0;
+  int faults[2] = '{0, 0};
 
   function automatic string order_name();
     return $sformatf("apb_clk first edge at %0.2f ns, APB reset %0d edges", real'(first_edge) / 1000.0,
                      RESET_EDGES);
   endfunction
 
-  function automatic void fault(string message);
-    faults++;
-    if (faults > 1) return;
-    reset_order_pkg::failed_cases++;
-    reset_order_pkg::failed_states[STATE] = 1'b1;
-    if (reset_order_pkg::failures_by_order.exists(order_name())) begin
-      reset_order_pkg::failures_by_order[order_name()]++;
-    end else begin
-      reset_order_pkg::failures_by_order[order_name()] = 1;
+  function automatic string start_state_name();
+    string name = $sformatf("APB reset sync %b, busy sync %b, config request sync %b, status request sync %b, commit request %b",
+                            APB_RESET_SYNC, BUSY_SYNC, CONFIG_REQUEST_SYNC, STATUS_REQUEST_SYNC, COMMIT_REQUEST);
+`ifndef NO_APB_RESET_WAIT
+    name = {name, $sformatf(", APB reset core sync %b, APB reset wait %b", APB_RESET_CORE_SYNC, APB_RESET_WAIT)};
+`endif
+    return name;
+  endfunction
+
+  function automatic void fault(int kind, string message);
+    faults[kind]++;
+    if (faults[kind] > 1) return;
+    if (kind == reset_order_pkg::SETTINGS) begin
+      reset_order_pkg::settings_failed_states[STATE] = 1'b1;
+      reset_order_pkg::settings_failed_apb_states[APB_SIDE_STATE] = 1'b1;
     end
-    if (reset_order_pkg::printed < reset_order_pkg::PRINT_LIMIT) begin
-      reset_order_pkg::printed++;
-      $display("FAIL start state 0x%03h (APB reset sync %b, busy sync %b, config request sync %b, status request sync %b, commit request %b), %s: %s",
-               STATE, APB_RESET_SYNC, BUSY_SYNC, CONFIG_REQUEST_SYNC, STATUS_REQUEST_SYNC, COMMIT_REQUEST,
-               order_name(), message);
+    if (faults[0] + faults[1] == 1) begin
+      reset_order_pkg::failed_cases++;
+      reset_order_pkg::failed_states[STATE] = 1'b1;
+      if (reset_order_pkg::failures_by_order.exists(order_name())) begin
+        reset_order_pkg::failures_by_order[order_name()]++;
+      end else begin
+        reset_order_pkg::failures_by_order[order_name()] = 1;
+      end
+    end
+    if (reset_order_pkg::printed[kind] < reset_order_pkg::PRINT_LIMIT) begin
+      reset_order_pkg::printed[kind]++;
+      $display("FAIL start state 0x%03h (%s), %s: %s", STATE, start_state_name(), order_name(), message);
     end
   endfunction
 
@@ -232,11 +271,55 @@ module pnt_reset_order_case #(
     end
 
     if (core_running && settings !== RESET_SETTINGS) begin
-      fault($sformatf("%0t ps, the core runs %0d %h %h %h %h %b, not the reset values", $time, cfg_shift,
-                      cfg_n0, cfg_floor, cfg_q_phase, cfg_q_step, cfg_rotate_enable));
+      fault(reset_order_pkg::SETTINGS, $sformatf("%0t ps, the core runs %0d %h %h %h %h %b, not the reset values",
+                                                 $time, cfg_shift, cfg_n0, cfg_floor, cfg_q_phase, cfg_q_step,
+                                                 cfg_rotate_enable));
     end
     if (core_running && !apb_running && cfg_ready !== 1'b0) begin
-      fault($sformatf("%0t ps, cfg_ready is %b before the APB reset has ended", $time, cfg_ready));
+      fault(reset_order_pkg::SETTINGS, $sformatf("%0t ps, cfg_ready is %b before the APB reset has ended", $time, cfg_ready));
+    end
+  end
+
+  // core_clk edges from the rise of apb_rst_n to the first one out of reset
+  // With both resets overlapping, the core stays in reset up to and including the third core_clk
+  // edge after apb_rst_n rises. An edge at the very time of the rise would make the count depend
+  // on the order of events, so it fails the case.
+  localparam int LAST_EDGE_IN_RESET = 3;
+  localparam int EDGE_LIMIT = 16;
+
+  time last_core_edge = -1;
+  int  release_edges = 0;
+  bit  release_counted = 1'b0;
+
+  always @(posedge core_clk) begin
+    last_core_edge = $time;
+    if (apb_rst_n === 1'b1 && !release_counted) begin
+      release_edges++;
+      if ($time == apb_release) begin
+        fault(reset_order_pkg::RELEASE, $sformatf("%0t ps, a core_clk edge meets the rise of apb_rst_n", $time));
+      end
+      if (core_rst === 1'b0) begin
+        release_counted = 1'b1;
+        if (reset_order_pkg::release_edges.exists(release_edges)) begin
+          reset_order_pkg::release_edges[release_edges]++;
+        end else begin
+          reset_order_pkg::release_edges[release_edges] = 1;
+        end
+        if (release_edges != LAST_EDGE_IN_RESET + 1) begin
+          fault(reset_order_pkg::RELEASE, $sformatf("the first core_clk edge out of reset is edge %0d after the rise of apb_rst_n, expected %0d",
+                                                    release_edges, LAST_EDGE_IN_RESET + 1));
+        end
+      end else if (core_rst !== 1'b1 || release_edges == EDGE_LIMIT) begin
+        release_counted = 1'b1;
+        fault(reset_order_pkg::RELEASE, $sformatf("core_rst is %b at core_clk edge %0d after the rise of apb_rst_n",
+                                                  core_rst, release_edges));
+      end
+    end
+  end
+
+  always @(posedge apb_rst_n) begin
+    if ($time == last_core_edge) begin
+      fault(reset_order_pkg::RELEASE, $sformatf("%0t ps, apb_rst_n rises at a core_clk edge", $time));
     end
   end
 
@@ -264,10 +347,10 @@ module pnt_reset_order_case #(
     logic [31:0] data;
     read_register(address, data);
     if (data !== expected) begin
-      fault($sformatf("0x%03h reads 0x%08h, expected its reset value 0x%08h", address, data, expected));
+      fault(reset_order_pkg::SETTINGS, $sformatf("0x%03h reads 0x%08h, expected its reset value 0x%08h", address, data, expected));
     end
     if (in_core !== data) begin
-      fault($sformatf("0x%03h reads 0x%08h, and the core runs 0x%08h", address, data, in_core));
+      fault(reset_order_pkg::SETTINGS, $sformatf("0x%03h reads 0x%08h, and the core runs 0x%08h", address, data, in_core));
     end
   endtask
 
@@ -280,8 +363,8 @@ module pnt_reset_order_case #(
       @(posedge apb_clk);
     end
     if (cfg_ready !== 1'b1) begin
-      fault($sformatf("no commit landed within %0d apb_clk cycles of the APB reset (cfg_ready %b)", LAND_CYCLES,
-                      cfg_ready));
+      fault(reset_order_pkg::SETTINGS, $sformatf("no commit landed within %0d apb_clk cycles of the APB reset (cfg_ready %b)",
+                                                 LAND_CYCLES, cfg_ready));
     end
     compare(CONTROL, 32'h0000_000E, {28'd0, cfg_rotate_enable, 1'b0});
     compare(CORR_SHIFT, 32'h0000_0006, {29'd0, cfg_shift});
@@ -291,7 +374,10 @@ module pnt_reset_order_case #(
     compare(Q_STEP, Q_STEP_RESET, cfg_q_step);
     read_register(COMMIT, data);
     if (data !== 32'h0) begin
-      fault($sformatf("COMMIT reads 0x%08h after the settings, expected 0", data));
+      fault(reset_order_pkg::SETTINGS, $sformatf("COMMIT reads 0x%08h after the settings, expected 0", data));
+    end
+    if (!release_counted) begin
+      fault(reset_order_pkg::RELEASE, "the end of the core reset after apb_rst_n was never seen");
     end
     reset_order_pkg::finished++;
   end

@@ -4,14 +4,22 @@ module pnt_reset_order_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  // Every start state of the APB side is powered up at four phases of apb_clk, and with each of the
-  // four lengths of the APB reset once, so that every length meets every phase on 128 states.
-  localparam int STATES = 512;
-  localparam int PHASES = 4;
-  localparam int CASES = STATES * PHASES;
+  // Every start state of the APB side (9 bits) meets every start state of the core flops that
+  // apb_rst_n reaches (3 bits) once. Over the 8 core states, each APB state is powered up twice at
+  // each of the four phases of apb_clk and twice with each of the four lengths of the APB reset,
+  // never twice with one pair, and each core state meets every pair 32 times.
+  localparam int APB_STATES = 512;
+  localparam int CORE_STATES = 8;
+  localparam int STATES = APB_STATES * CORE_STATES;
+  localparam int CASES = STATES + 2;
 
-  function automatic int reset_edges(int state, int phase);
-    case ((state + phase) % 4)
+  function automatic int phase(int state);
+    return (state % APB_STATES + state / APB_STATES) % 4;
+  endfunction
+
+  function automatic int reset_edges(int state);
+    int core = state / APB_STATES;
+    case ((core + core / 4 + state % APB_STATES / 4) % 4)
       0: return 3;
       1: return 4;
       2: return 5;
@@ -41,27 +49,48 @@ module pnt_reset_order_tb;
   end
 
   for (genvar state = 0; state < STATES; state++) begin : g_state
-    for (genvar phase = 0; phase < PHASES; phase++) begin : g_phase
-      pnt_reset_order_case #(
-        .STATE       (state),
-        .PHASE       (phase),
-        .RESET_EDGES (reset_edges(state, phase))
-      ) u_case (
-        .core_clk   (core_clk),
-        .core_rst_n (core_rst_n)
-      );
-    end
+    pnt_reset_order_case #(
+      .STATE       (state),
+      .PHASE       (phase(state)),
+      .RESET_EDGES (reset_edges(state))
+    ) u_case (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n)
+    );
   end
 
-  bind pnt_sync sync_probe u_probe (.clk (clk));
+  // Twins for the probe, alike but for the length of the APB reset. Twin 0 releases it first.
+  for (genvar twin = 0; twin < 2; twin++) begin : g_twin
+    pnt_reset_order_case #(
+      .STATE       (0),
+      .PHASE       (0),
+      .RESET_EDGES (twin == 0 ? 3 : 8)
+    ) u_case (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n)
+    );
+  end
+
+  initial begin
+    wait (g_twin[0].u_case.apb_rst === 1'b1);
+    wait (g_twin[0].u_case.apb_rst === 1'b0);
+    sync_probe_pkg::twins_open = 1'b0;
+  end
+
+  bind pnt_sync sync_probe #(
+    .WIDTH  (WIDTH),
+    .STAGES (STAGES)
+  ) u_probe (
+    .clk   (clk),
+    .d     (d),
+    .stage (stage)
+  );
 
   always @(posedge core_clk) sync_probe_pkg::core_edges++;
 
   // summary
   initial begin
     static int failures = 0;
-    sync_probe_pkg::forced = '{"u_reset.u_apb_reset_sync", "u_regs.u_busy_sync", "u_regs.u_config_request_sync",
-                               "u_regs.u_status_request_sync"};
     fork
       wait (reset_order_pkg::finished == CASES);
       #(2_000_000);
@@ -71,17 +100,22 @@ module pnt_reset_order_tb;
 
     $display("core_clk period %0d ps, apb_clk period %0d ps, %0d cases", core_period,
              reset_order_pkg::period_ps("apb_period_ns", 8.0), CASES);
+    failures += sync_probe_pkg::report();
     foreach (reset_order_pkg::failures_by_order[order]) begin
-      $display("%s: %0d of %0d start states fail", order, reset_order_pkg::failures_by_order[order], STATES / 4);
+      $display("%s: %0d of %0d cases fail", order, reset_order_pkg::failures_by_order[order],
+               reset_order_pkg::cases_by_order[order]);
     end
+    foreach (reset_order_pkg::release_edges[edge_count]) begin
+      $display("first core_clk edge out of reset after the rise of apb_rst_n: edge %0d in %0d cases", edge_count,
+               reset_order_pkg::release_edges[edge_count]);
+    end
+    $display("start states that fail a settings check: %0d of %0d (%0d of %0d on the APB side)",
+             reset_order_pkg::settings_failed_states.size(), STATES,
+             reset_order_pkg::settings_failed_apb_states.size(), APB_STATES);
     $display("start states that fail in some order: %0d of %0d", reset_order_pkg::failed_states.size(), STATES);
 
     if (reset_order_pkg::finished != CASES) begin
       $display("FAIL only %0d of %0d cases finished", reset_order_pkg::finished, CASES);
-      failures++;
-    end
-    foreach (sync_probe_pkg::unforced[name]) begin
-      $display("FAIL synchronizer %s on apb_clk has no forced start state", name);
       failures++;
     end
     failures += reset_order_pkg::failed_cases;
