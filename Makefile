@@ -175,69 +175,8 @@ include scripts/pins.mk
 equiv: $(BUILD_DIR)/place/pnt.odb
 	$(EQUIV_RUN)
 
-# Continuous integration: each step prints its commands and time, and the first failure ends the
-# run (CI_CONTINUE=1 runs every step and fails at the end)
-CI_DIR ?= build/ci
-CI_JOBS ?= 8
-CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
-# The faster grade shares the RTL and bench, so it runs its lock and design checks only. Where no
-# lock is beside the checkout, the lock check has nothing to judge and a run of it alone fails.
-CI_FAST_CHECKS := lock,design
-CI_MAKE = $(MAKE) --no-print-directory NUM_THREADS=$(CI_JOBS)
-UNIT_DIRS = $(patsubst %/,%,$(sort $(dir $(wildcard tests/unit/*/Makefile tests/unit/*/run.sh))))
-.PHONY: ci
-
-define ci_step
-	@echo "ci: $(1)"; start=$$(date +%s); \
-	if ( set -x; $(2) ); then echo "ci: passed: $(1) in $$(( $$(date +%s) - start )) s"; \
-	else echo "ci: FAILED: $(1) after $$(( $$(date +%s) - start )) s"; echo "$(1)" >> $(CI_DIR)/failed; \
-	  [ -n "$(CI_CONTINUE)" ] || exit 1; fi
-endef
-
-# Each placement check must fail on a spoiled input (a name that matches nothing, the east output
-# delays removed, a macro moved off its grid, a supply pin disconnected), and the equivalence check
-# on a netlist with out_valid inverted.
-define ci_spoiled_checks
-	mkdir -p $(CI_DIR)/checks \
-	&& { cat $(SDC_FILE); echo 'set_false_path -hold -from [get_ports core_rst]'; } > $(CI_DIR)/checks/unmatched.sdc \
-	&& grep -v 'set_output_delay.*out\*_data' $(SDC_FILE) > $(CI_DIR)/checks/no_output_delay.sdc \
-	&& for spoil in unmatched:match.nothing no_output_delay:endpoints.unconstrained macro:macro.faults supply:supply.faults; do \
-	  name=$${spoil%%:*}; sdc=$(SDC_FILE); odb_spoil=; \
-	  if [ -f $(CI_DIR)/checks/$$name.sdc ]; then sdc=$(CI_DIR)/checks/$$name.sdc; else odb_spoil=$$name; fi; \
-	  if SDC_FILE=$$sdc PLACE_CHECK_SPOIL=$$odb_spoil PLACE_CHECK_DIR=$(CI_DIR)/checks \
-	    $(PNR_RUN) $(PNR_LOG) $(CI_DIR)/checks/$$name.log flow/checks.tcl > /dev/null; then \
-	    echo "placement checks passed with $$name spoiled"; exit 1; fi; \
-	  grep "^place: checks: FAIL: .*$${spoil#*:}" $(CI_DIR)/checks/$$name.log || exit 1; \
-	done
-endef
-
-# early checks of two configurations side by side on the placed layout, half the jobs each
-define ci_early
-	pids=""; for config in $(1); do \
-	  signoff run signoff/$$config.toml --early $(BUILD_DIR)/place/pnt.def -j $$(( $(CI_JOBS) / 2 )) \
-	    --out $(CI_DIR)/early_$$config > $(CI_DIR)/early_$$config.log 2>&1 & pids="$$pids $$!"; done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(1); do tail -n 3 $(CI_DIR)/early_$$config.log; done; exit $$status
-endef
-
-ci:
-	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/failed
-	$(call ci_step,grades,python3 scripts/fast_grade.py --check)
-	$(call ci_step,function,signoff run signoff/pnt.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/function)
-	$(call ci_step,design_fast,signoff run signoff/pnt_fast.toml --only $(CI_FAST_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/design_fast)
-	$(call ci_step,model,python3 model/pnt_model.py --selftest && rm -rf $(CI_DIR)/cases \
-	  && python3 model/gen_cases.py --directory $(CI_DIR)/cases > /dev/null && diff -r -q -x README.rst tests/cases $(CI_DIR)/cases)
-	$(call ci_step,unit,for dir in $(filter-out $(UNIT_DIRS),$(patsubst %/,%,$(wildcard tests/unit/*/))); do \
-	  echo "ci: $$dir has no Makefile or run.sh and is not run"; done; \
-	  for dir in $(UNIT_DIRS); do \
-	  if [ -f $$dir/Makefile ]; then $(MAKE) --no-print-directory -C $$dir || exit 1; \
-	  else sh $$dir/run.sh $(CI_DIR)/unit/$$(basename $$dir) || exit 1; fi; done)
-	$(call ci_step,place,$(CI_MAKE) place && $(ci_spoiled_checks))
-	$(call ci_step,equiv,$(CI_MAKE) equiv && $(CI_MAKE) equiv EQUIV_SPOIL=1 EQUIV_DIR=$(CI_DIR)/equiv_spoiled)
-	$(call ci_step,early,$(call ci_early,pnt pnt_fast))
-	$(call ci_step,check,$(CI_MAKE) check)
-	@if [ -s $(CI_DIR)/failed ]; then echo "ci: failed steps: $$(tr '\n' ' ' < $(CI_DIR)/failed)"; exit 1; fi
-	@echo "ci: every step passed"
+# continuous integration
+include scripts/ci.mk
 
 include flow/handoff.mk
 
