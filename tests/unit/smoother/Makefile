@@ -17,9 +17,9 @@ STUCK := $(FILTER).g_state[1].u_p00_gate:1 $(FILTER).g_state[1].u_p00_gate:0 $(F
   $(FILTER).u_multiplier.g_stage[2].u_stage_gate:1 $(FILTER).u_divider.u_step_gate:0 \
   dut.g_measure[1].u_measure_gate:1 dut.u_block_gate:1 $(FILTER).u_innovation_gate:scan
 
-.PHONY: all vectors simulator verilator zero_count fault gates sweep mutant mutant_spoiled
+.PHONY: all vectors simulator verilator zero_count reset_start fault gates sweep mutant mutant_spoiled
 
-all: simulator verilator zero_count fault gates
+all: simulator verilator zero_count reset_start fault gates
 	@echo "UNIT PASS"
 
 vectors:
@@ -44,6 +44,13 @@ zero_count: $(BUILD)/verilator/Vpnt_smoother_tb
 	  +vectors=$(BUILD)/zero_count.hex +test=zero_count
 	cd $(ROOT) && $(BUILD)/verilator/Vpnt_smoother_tb +vectors=$(BUILD)/zero_count.hex +test=zero_count
 
+# blocks taken in the first cycles out of a reset
+reset_start: $(BUILD)/verilator/Vpnt_smoother_tb
+	cd $(ROOT) && python3 tests/unit/smoother/gen_vectors.py --case reset_start $(BUILD)/reset_start.hex $(SEED)
+	cd $(ROOT) && $(SIM_RUN) -f tests/unit/smoother/files.f $(KIT_CELLS) --top pnt_smoother_tb --seed $(SEED) \
+	  +vectors=$(BUILD)/reset_start.hex +test=reset_start
+	cd $(ROOT) && $(BUILD)/verilator/Vpnt_smoother_tb +vectors=$(BUILD)/reset_start.hex +test=reset_start
+
 # one expected result is spoiled on purpose, and the run must fail
 fault: $(BUILD)/verilator/Vpnt_smoother_tb
 	@cd $(ROOT) && if $(BUILD)/verilator/Vpnt_smoother_tb +vectors=$(BUILD)/vectors.hex +fault \
@@ -58,14 +65,16 @@ sweep: $(BUILD)/verilator/Vpnt_smoother_tb
 	$(call stuck_sweep,smoother,$(BUILD)/verilator/Vpnt_smoother_tb +vectors=$(BUILD)/vectors.hex,$(BUILD)/sweep,$(SWEEP_JOBS))
 
 # A mutant is a patch of the RTL, applied to a copy, and the run named for it must fail in both
-# simulators with the bench's verdict. The run first passes on the RTL as it is.
+# simulators with the bench's verdict. The run first passes on the RTL as it is. The RTL's own
+# assertions are off in the mutant's runs, as in the sign-off's, so that the bench does the catching.
 MUTANT ?= 108
 MUTANT_BUILD ?= $(ROOT)/build/mutant-tests/smoother/$(MUTANT)
 MUTANT_PATCH := $(ROOT)/tests/unit/smoother/mutants/$(MUTANT).patch
 MUTANT_TEST_108 := zero_count
+MUTANT_TEST_23 := reset_start
 MUTANT_TEST_comment := zero_count
 MUTANT_TEST := $(MUTANT_TEST_$(MUTANT))
-MUTANT_RUN := +vectors=$(BUILD)/$(MUTANT_TEST).hex +test=$(MUTANT_TEST)
+MUTANT_RUN := +vectors=$(BUILD)/$(MUTANT_TEST).hex +test=$(MUTANT_TEST) +no_rtl_assertions
 
 define expect_kill
 	@grep -q "^BENCH FAIL [0-9]* errors" $(1) || { tail -n 5 $(1); echo "MUTANT $(MUTANT) NOT CAUGHT in $(1)"; exit 1; }

@@ -41,9 +41,9 @@ def measure(smoother, xc, config):
     return smoother.update(measurements, config)
 
 
-def taken_record(xc, config, result, first, output, tag, previous_tag, untagged, gap):
+def taken_record(xc, config, result, first, output, tag, previous_tag, untagged, gap, after_reset=False):
     control = TAKEN | (first << 4) | (output << 5) | (tag << 6) | ((previous_tag or 0) << 12) | (untagged << 18)
-    control |= gap << 20
+    control |= (after_reset << 19) | (gap << 20)
     words = [control]
     for re, im, _ in xc:
         words += [signed32(re), signed32(im)]
@@ -189,16 +189,76 @@ def zero_count_records(seed):
     return records
 
 
+# Resets, each followed by a block whose time 0 comes the given number of cycles after the first
+# cycle out of reset, with or without a restart. A reset comes the given number of cycles after time
+# 0 of the block before: in the vectoring passes, the updates, the rotations, the output or between
+# blocks. Within 11 cycles the block's first vectoring start comes before a pass started in the
+# first cycle out of reset could end.
+RESET_START_PLAN = [
+    (3, 0, False),
+    (40, 0, True),
+    (150, 0, False),
+    (700, 0, True),
+    (20, 1, False),
+    (100, 2, True),
+    (245, 7, False),
+    (400, 8, False),
+    (60, 11, True),
+    (180, 12, False),
+    (30, 13, False),
+    (900, 19, True),
+    (90, 20, False),
+    (500, 21, False),
+]
+
+
+def reset_start_records(seed):
+    """Blocks taken in the first cycles out of a reset, and the block after each."""
+    rng = random.Random(seed)
+    smoother = kalman.Smoother()
+    config = dict(DEFAULT_CONFIG)
+    truth = [0.3, -0.45, 0.05]
+    tag = rng.randrange(64)
+    previous_tag = None
+    records = []
+
+    def block(first, after_reset, gap):
+        nonlocal truth, previous_tag, tag
+        truth = [(t + 0.002 + rng.gauss(0, 0.003)) % 1.0 for t in truth]
+        xc = [(*correlation(t, 2 ** rng.uniform(12, 22), rng), 32) for t in truth]
+        if first:
+            smoother.restart()
+        result = measure(smoother, xc, config)
+        untagged = after_reset and not first
+        output = previous_tag is not None or untagged
+        records.append(taken_record(xc, config, result, first, output, tag, previous_tag, untagged, gap, after_reset))
+        previous_tag = tag
+        tag = (tag + 1) % 64
+
+    block(True, False, 0)
+    block(False, False, 0)
+    for reset_at, gap, first in RESET_START_PLAN:
+        records.append([RESET | reset_at << 20] + [0] * (WORDS - 1))
+        smoother.restart()
+        previous_tag = None
+        tag = (tag + 1) % 64
+        block(first, True, gap)
+        block(False, False, rng.choice([0, rng.randrange(1, 100)]))
+    return records
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("path")
     parser.add_argument("seed", nargs="?", type=int, default=1)
     parser.add_argument("blocks", nargs="?", type=int, default=300)
-    parser.add_argument("--case", choices=["random", "zero_count"], default="random")
+    parser.add_argument("--case", choices=["random", "zero_count", "reset_start"], default="random")
     args = parser.parse_args()
 
     if args.case == "zero_count":
         records = zero_count_records(args.seed)
+    elif args.case == "reset_start":
+        records = reset_start_records(args.seed)
     else:
         records = random_records(args.seed, args.blocks)
     with open(args.path, "w") as out:

@@ -138,6 +138,8 @@ module pnt_smoother_tb;
   int          outputs = 0;
   int          resets = 0;
   int          empty_strong = 0;
+  int          after_reset = 0;
+  int          first_cycle = 0;
 
   function automatic logic [31:0] word(int record, int index);
     return vectors[1 + record * WORDS + index];
@@ -267,6 +269,7 @@ module pnt_smoother_tb;
   logic [159:0] last_group [GROUPS];
 
   crossover_t last_state [3];
+  logic [40:0] last_vectoring;
   logic       edge_clear = 1'b1;
   longint     edge_since = -1;
   logic       edge_reset_free = 1'b0;
@@ -296,6 +299,13 @@ module pnt_smoother_tb;
       end
       last_state[k] = state;
     end
+
+    // The CORDIC's vectoring results move only in the last cycle of a pass the schedule started.
+    if (!edge_clear && {cordic_result_angle, cordic_mag, cordic_shift} !== last_vectoring
+        && since != VECTOR_AT[0] + 19 && since != VECTOR_AT[1] + 19 && since != VECTOR_AT[2] + 19) begin
+      hold_fail($sformatf("CORDIC vectoring results moved %0d cycles after time 0", since));
+    end
+    last_vectoring = {cordic_result_angle, cordic_mag, cordic_shift};
     for (int g = 0; g < GROUPS; g++) begin
       if (!edge_clear && edge_reset_free && group_value(g) !== last_group[g] && !may_load(g, since)) begin
         hold_fail($sformatf("%s moved %0d cycles after time 0", GROUP_NAMES[g], since));
@@ -314,6 +324,7 @@ module pnt_smoother_tb;
     logic   start_expected = 1'b0;
     logic   mode_expected = 1'b0;
     logic [3:1] load_expected = '0;
+    logic   done_expected = 1'b0;
 
     for (int k = 0; k < 3; k++) begin
       if (since == VECTOR_AT[k]) begin
@@ -332,6 +343,9 @@ module pnt_smoother_tb;
       if (since == LOAD_AT[k]) begin
         load_expected[k + 1] = 1'b1;
       end
+      if (since == VECTOR_AT[k] + 20 || since == ROTATE_AT[k] + 20) begin
+        done_expected = 1'b1;
+      end
     end
 
     if (cordic_start !== start_expected || (start_expected && cordic_mode !== mode_expected)) begin
@@ -339,6 +353,9 @@ module pnt_smoother_tb;
     end
     if (coef_load !== load_expected) begin
       fail($sformatf("coef_load %b, expected %b", coef_load, load_expected));
+    end
+    if (cordic_done !== done_expected) begin
+      fail($sformatf("CORDIC done %b, expected %b", cordic_done, done_expected));
     end
 
     if (since == CHECK_AT) begin
@@ -430,11 +447,14 @@ module pnt_smoother_tb;
     end
   endtask
 
-  task automatic block_end(int record);
+  // With now set, time 0 is the cycle in progress, which may be the first one out of reset.
+  task automatic block_end(int record, bit now = 1'b0);
     logic [31:0] control = word(record, 0);
     logic [31:0] skipped = word(record, 20);
 
-    next_cycle();
+    if (!now) begin
+      next_cycle();
+    end
     locked = 1'b1;
     in_first = control[4];
     in_valid = 1'b1;
@@ -585,10 +605,21 @@ module pnt_smoother_tb;
       vectors[1 + 10 * WORDS + 14] ^= 32'd1;
     end
 
-    repeat (4) @(posedge clk);
+    // The sign-off's mutants have no RTL assertions, so mutant runs leave them out and only the
+    // checks of this bench count.
+    if ($test$plusargs("no_rtl_assertions")) begin
+      $assertoff(0, dut, u_cordic);
+    end
+
+    // power-up reset, judged from its first edge on and in the first cycle out of it
+    @(posedge clk);
     @(negedge clk);
-    rst = 1'b0;
-    #0.1;
+    settle_and_check();
+    for (int i = 0; i < 3; i++) begin
+      next_cycle();
+      rst = i < 2;
+      settle_and_check();
+    end
     reset_status = status_now();
     if ($isunknown(reset_status)) begin
       fail($sformatf("status unknown after the power-up reset: %h", reset_status));
@@ -597,17 +628,31 @@ module pnt_smoother_tb;
     idle_cycles(20, 1'b0, 1'b0);
     for (int record = 0; record < records; record++) begin
       logic [31:0] control;
+      logic [31:0] next_control;
       int          length;
       control = word(record, 0);
       length = int'(control[31:20]);
-      if (control[3:0] == TAKEN) begin
+      if (control[3:0] == TAKEN && control[19]) begin
+        // time 0 comes length cycles after the first cycle out of the reset before
+        after_reset++;
+        first_cycle += int'(length == 0);
+        if (length == 0) begin
+          block_end(record, 1'b1);
+        end else begin
+          idle_cycles(length - 1, 1'b1, control[4]);
+          block_end(record);
+        end
+      end else if (control[3:0] == TAKEN) begin
         // time 0 comes at least one block after the one before
         idle_cycles(510 + length, 1'b1, control[4]);
         block_end(record);
       end else if (control[3:0] == RESET) begin
         idle_cycles(length, 1'b1, 1'b0);
         apply_reset(3);
-        idle_cycles(50, 1'b0, 1'b0);
+        next_control = record + 1 < records ? word(record + 1, 0) : '0;
+        if (!(next_control[3:0] == TAKEN && next_control[19])) begin
+          idle_cycles(50, 1'b0, 1'b0);
+        end
       end else begin
         idle_cycles(length, 1'b1, 1'b0);
         next_cycle();
@@ -625,11 +670,14 @@ module pnt_smoother_tb;
              resets, skips, outputs);
     $display("%0d state hold errors, %0d scan errors", hold_errors, scan_errors);
     $display("%0d strong correlations with a bin count of 0", empty_strong);
+    $display("%0d blocks straight after a reset, %0d of them in its first cycle", after_reset, first_cycle);
     errors += gate_probe_pkg::stuck_faults();
 
     // the zero_count vectors are a short directed case
     if (test == "zero_count") begin
       enough = taken >= 12 && empty_strong >= 8;
+    end else if (test == "reset_start") begin
+      enough = after_reset >= 12 && first_cycle >= 4;
     end else begin
       enough = taken > 100 && skips > 10 && restarts > 2 && resets > 2 && empty_strong > 0;
     end
