@@ -37,6 +37,11 @@ proc swap_scan_flops {} {
     }
     lassign $twin twin_name needs_inverter
     set name [$inst getName]
+    # Synchronizer flops are LVT. At SS their resolution time constant is about 12 ps against
+    # 21 ps in RVT, which the MTBF of the crossings needs (the plan, Synchronizer MTBF).
+    if {[string match {*_sync.stage*} $name]} {
+      regsub {_ASAP7_75t_\w+$} $twin_name {_ASAP7_75t_L} twin_name
+    }
     set pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
