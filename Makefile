@@ -171,6 +171,9 @@ include eco/eco.mk
 
 # the pins of the layout against the released table
 include scripts/pins.mk
+
+# synchronizer MTBF at SS on the final layout, outside CI
+include scripts/mtbf.mk
 .PHONY: equiv
 equiv: $(BUILD_DIR)/place/pnt.odb
 	$(EQUIV_RUN)

@@ -365,6 +365,199 @@ the input delay is at most 741.18 ps and at least 200 ps from that edge at the p
 tree's insertion counts. A capture register meets setup and hold while its clock arrives between
 about 150 ps before and 170 ps after its data.
 
+Synchronizer MTBF
+-----------------
+
+Every crossing passes through a ``pnt_sync`` of two flops on the capturing clock, and one tracker
+holds 29 of them with 64 bits. The layout uses the kit's scan flop SDFHx1 for every stage, RVT in
+every first stage and RVT or LVT in the second. When the data changes close to the clock edge, the
+first flop takes longer than its nominal delay to settle, and we count a failure when it has not
+settled by the time the second flop samples. We use the usual estimate
+
+.. math::
+
+   \mathrm{MTBF} = \frac{e^{t_r/\tau}}{T_w \, f_c \, f_d}
+
+with τ the resolution time constant and T_w the window of the first flop, t_r the resolution time
+that the layout leaves, f_c the capturing clock and f_d the rate at which the data changes. The
+failure rates of all bits add up, and every bit is taken with the worse of a rising and a falling
+data edge.
+
+Characterisation
+~~~~~~~~~~~~~~~~
+
+We simulate the flop's extracted netlist from the PDK in ngspice with the PDK's BSIM-CMG models,
+at SS (0.63 V, 100 °C) and, for reference only, at TT (0.7 V, 25 °C). The clock and data edges
+have the median slews of the first stages in the layout at SS (29 ps and 38 ps, 10 to 90%), and QN
+drives their median load of 1.3 fF, an inverter to the second flop and the scan input of the next
+flop in the chain. For each flop, corner and data edge, a bisection finds the data-to-clock offset
+at which the flop stops taking the new value, to 0.1 as. A sweep then puts the data 1e-19 s to
+1e-10 s ahead of that point, half a decade apart, and records the delay from the clock to QN.
+Between 1e-17 s and 1e-14 s the delay follows t_0 − τ·ln(Δt) closely, and a least-squares fit of
+those seven points gives τ and t_0. Closer than about 1e-18 s the outcome is numerical noise, and
+beyond 1e-13 s the delay bends towards its nominal value, which we take with the data 200 ps ahead.
+
+T_w is the range of offsets in which the fitted delay exceeds the nominal one, counted on both sides
+of the metastable point, so T_w = 2·exp((t_0 − t_nom)/τ). Only the side on which the new value is
+taken was simulated. On the other side QN stays near its old level, so counting that side too
+errs on the safe side. The nominal delay agrees with the kit's Liberty figure at the same slew and
+load to within 5 ps, so T_w and the resolution time below rest on the same delay.
+
+.. figure:: img/mtbf_clock_to_output.png
+
+   Clock to QN of the synchronizer flops against the data offset past the metastable point, with
+   the fits in grey. From ``make mtbf`` at commit 06c5a27 on the final layout of that commit.
+
+Resolution time
+~~~~~~~~~~~~~~~
+
+The resolution time of a bit is the capturing period less the first flop's clock-to-QN, the wire
+and the inverter to the second flop, the second flop's setup time and the skew between the two
+flops' clocks. We take it from the routed database at SS with the sign-off run's extracted
+parasitics, as the setup slack from the first flop's clock pin to the second flop's D with the
+clock uncertainty set to 0 and without OCV derates, once with the constraints of each grade.
+Most bits have 770 to 805 ps at 1.0625 GHz and 670 to 705 ps at 1.1875 GHz, and the overflow
+synchronizers down to about 630 ps at the faster grade. ``u_reset.u_core_reset_sync`` has the least,
+540 ps at 1.1875 GHz, because its first flop drives 4.3 fF and its second flop stands about 140 ps
+of wire and buffering away.
+
+Rate of change
+~~~~~~~~~~~~~~
+
+Each rate is the most that the launching side can produce, taken at the clock's full frequency,
+and for the APB side at 125 MHz. A slower ``apb_clk`` only lowers f_d and f_c and gives the
+synchronizers on ``apb_clk`` more time.
+
+================================ ============================ ==================================================
+Class                            Most changes per second      Why
+================================ ============================ ==================================================
+Write pointers into core_clk,    bit k: f / 2^(k+1), top bit  A pointer steps at most once a cycle of its own
+read pointers into fwd_clk       f / 16                       clock, and does so at the rated throughput. Gray
+                                                              bit k changes once in 2^(k+1) steps, the top bit
+                                                              once in 16, so the five bits change once a step.
+Lane reset handshake             f / 4                        Each change of ``wr_reset_req`` or of its
+                                                              acknowledge waits for the other side's answer
+                                                              through two synchronizers, and CLEAR adds 4
+                                                              cycles.
+Overflow toggles                 f / 16                       Two flips are at least 16 reads apart.
+Handshakes into core_clk and     f_apb / 2                    The commit and status transfers are four-phase
+into apb_clk                                                  handshakes. Each change waits for the other side
+                                                              through a synchronizer on apb_clk, so we take the
+                                                              rate of APB transfers.
+``LANE_RESET`` bits              f_apb / 2                    A bit changes only with an APB write, and a
+                                                              transfer takes two apb_clk cycles.
+Reset pins                       1 MHz                        See below.
+================================ ============================ ==================================================
+
+The interface bounds the reset pins only by their least low time of three cycles, and a pin toggled
+that fast would hold the block in reset for good. We take one change per microsecond for both
+pins. A core reset that often would never let a block out, because the first block after lock
+leaves only after the next block's T0, at least 1024 cycles after lock. In any use the chip's
+reset controller releases these resets far less often. Lock and status cross only inside the
+status snapshot, which is held still while its request is open, so they add no synchronizer.
+
+Requirement
+~~~~~~~~~~~
+
+We plan for 10,000 instruments with one acquisition ASIC each and a service life of 10 years. For at
+most one synchronizer failure to be expected in the whole fleet over its life, the four trackers of
+one chip together need an MTBF of 10,000 × 10 = 1e5 years, at each grade. A class of crossings that
+alone takes the four trackers under that figure misses as well.
+
+Results
+~~~~~~~
+
+The first table gives the flops, the second each class and the totals for one tracker and for the
+chip, with the shortest resolution time in the class, and the third each synchronizer of one
+tracker. Columns for a grade are headed with its clock in GHz, and the data rates are those at
+1.1875 GHz. ``make mtbf`` runs the characterisation and the tables in about six
+minutes and fails where the chip or a class misses the requirement, where a tool, model or report
+is missing, or where the tables here differ from the generated ones. ``make mtbf_plan`` writes
+them here, and ``make mtbf_spoiled`` shortens every resolution time by 400 ps and must fail.
+
+.. Tables written by scripts/mtbf/table.py (make mtbf_plan), not edited by hand
+
+======  ======================  ====  ================  ========  ========  =================
+Corner  Flop                    Data  Clock to QN (ps)  tau (ps)  T_w (ps)  Fit residual (ps)
+======  ======================  ====  ================  ========  ========  =================
+SS      ``SDFHx1_ASAP7_75t_L``  fall  66.4              11.99     4.06      0.47
+SS      ``SDFHx1_ASAP7_75t_L``  rise  66.8              12.32     3.19      0.65
+SS      ``SDFHx1_ASAP7_75t_R``  fall  89.9              21.30     3.55      0.72
+SS      ``SDFHx1_ASAP7_75t_R``  rise  93.0              21.59     6.26      0.23
+TT      ``SDFHx1_ASAP7_75t_L``  fall  47.1              7.48      3.09      0.33
+TT      ``SDFHx1_ASAP7_75t_L``  rise  46.1              7.48      1.93      0.31
+TT      ``SDFHx1_ASAP7_75t_R``  fall  61.1              13.12     2.22      2.06
+TT      ``SDFHx1_ASAP7_75t_R``  rise  61.2              13.30     3.00      0.27
+======  ======================  ====  ================  ========  ========  =================
+
+============================  ====  ==========  ===============  ===============  ===================  ===================
+Class                         Bits  Data (MHz)  t_r 1.0625 (ps)  t_r 1.1875 (ps)  MTBF 1.0625 (years)  MTBF 1.1875 (years)
+============================  ====  ==========  ===============  ===============  ===================  ===================
+Write pointers into core_clk  20    593.8       767              667              12.0                 0.0979
+Read pointers into fwd_clk    20    593.8       795              696              14.7                 0.120
+Lane reset handshake          8     296.9       785              686              25.8                 0.210
+Overflow toggles              4     74.2        731              632              21.8                 0.177
+Handshakes into core_clk      2     62.5        791              692              332                  3.01
+Handshakes into apb_clk       3     62.5        7824             7824             7.3e144              7.3e144
+LANE_RESET bits               4     62.5        774              674              120                  1.09
+Reset pins                    3     1.0         639              540              33.9                 0.308
+One tracker                   64                                                  3.62                 0.0299
+Chip, 4 trackers              256                                                 0.904                7.5e-3
+============================  ====  ==========  ===============  ===============  ===================  ===================
+
+=========================================  ====  ========  ===============  ===============  ===================  ===================
+Synchronizer                               Bits  Clock     t_r 1.0625 (ps)  t_r 1.1875 (ps)  MTBF 1.0625 (years)  MTBF 1.1875 (years)
+=========================================  ====  ========  ===============  ===============  ===================  ===================
+``g_lane[0].u_lane.u_ack_sync``            1     core_clk  797              698              196                  1.59
+``g_lane[0].u_lane.u_overflow_sync``       1     core_clk  750              651              88.4                 0.719
+``g_lane[0].u_lane.u_read_pointer_sync``   5     fwd_clk0  800              701              61.2                 0.498
+``g_lane[0].u_lane.u_write_pointer_sync``  5     core_clk  802              703              64.9                 0.528
+``g_lane[0].u_lane.u_write_reset_sync``    1     fwd_clk0  804              705              263                  2.14
+``g_lane[1].u_lane.u_ack_sync``            1     core_clk  802              703              244                  1.99
+``g_lane[1].u_lane.u_overflow_sync``       1     core_clk  786              687              468                  3.81
+``g_lane[1].u_lane.u_read_pointer_sync``   5     fwd_clk1  798              699              58.6                 0.476
+``g_lane[1].u_lane.u_write_pointer_sync``  5     core_clk  792              693              41.8                 0.340
+``g_lane[1].u_lane.u_write_reset_sync``    1     fwd_clk1  800              701              227                  1.84
+``g_lane[2].u_lane.u_ack_sync``            1     core_clk  802              703              242                  1.97
+``g_lane[2].u_lane.u_overflow_sync``       1     core_clk  765              666              179                  1.45
+``g_lane[2].u_lane.u_read_pointer_sync``   5     fwd_clk2  795              696              56.8                 0.462
+``g_lane[2].u_lane.u_write_pointer_sync``  5     core_clk  799              699              59.2                 0.481
+``g_lane[2].u_lane.u_write_reset_sync``    1     fwd_clk2  802              703              249                  2.02
+``g_lane[3].u_lane.u_ack_sync``            1     core_clk  785              686              110                  0.898
+``g_lane[3].u_lane.u_overflow_sync``       1     core_clk  731              632              37.1                 0.302
+``g_lane[3].u_lane.u_read_pointer_sync``   5     fwd_clk3  798              698              58.8                 0.478
+``g_lane[3].u_lane.u_write_pointer_sync``  5     core_clk  767              667              37.1                 0.302
+``g_lane[3].u_lane.u_write_reset_sync``    1     fwd_clk3  802              703              245                  1.99
+``u_regs.u_busy_sync``                     1     apb_clk   7833             7833             2.4e145              2.4e145
+``u_regs.u_commit.u_request_sync``         1     core_clk  794              695              713                  6.48
+``u_regs.u_config_request_sync``           1     apb_clk   7837             7837             2.9e145              2.9e145
+``u_regs.u_status.u_acknowledge_sync``     1     core_clk  791              692              620                  5.64
+``u_regs.u_status_request_sync``           1     apb_clk   7824             7824             1.6e145              1.6e145
+``u_reset.u_apb_reset_core_sync``          1     core_clk  796              697              49500                450
+``u_reset.u_apb_reset_sync``               1     apb_clk   7868             7868             7.7e147              7.7e147
+``u_reset.u_core_reset_sync``              1     core_clk  639              540              34.0                 0.309
+``u_reset.u_lane_reset_sync``              4     core_clk  774              674              120                  1.09
+=========================================  ====  ========  ===============  ===============  ===================  ===================
+
+.. End of the tables written by scripts/mtbf/table.py
+
+The requirement is missed at both grades, by about five orders of magnitude at 1.0625 GHz and
+seven at 1.1875 GHz, and every class on core_clk and the forwarded clocks misses it on its own.
+The synchronizers on ``apb_clk`` have about 7.8 ns to resolve and do not count. The cause is τ of
+the RVT flop at SS, which is too long for some 700 ps of resolution time at data and clock rates
+near 1 GHz. Two changes close the gap, by the same characterisation (``scripts/mtbf/table.py``
+with ``--first-master`` and ``--shift-ps``):
+
+* The LVT flop ``SDFHx1_ASAP7_75t_L`` in every first stage, with τ of about 12 ps at SS, gives the
+  chip 7e10 years at 1.0625 GHz and 2e7 years at 1.1875 GHz, with the present resolution times.
+  Its shorter clock-to-QN would add about 25 ps to them. LVT is free under the Vt targets, and no
+  RTL changes.
+* A third stage adds about one cycle less clock-to-QN and setup, some 710 ps at 1.1875 GHz, and
+  gives more than 1e12 years at both grades. It delays every pointer by one more cycle, so the
+  FIFO depth in :doc:`units/lanes` (Depth) would have to be worked out again.
+
+``u_reset.u_core_reset_sync`` should in either case get its two flops placed together.
+
 Power grid
 ----------
 
