@@ -393,8 +393,9 @@ drives their median load of 1.3 fF, an inverter to the second flop and the scan 
 flop in the chain. For each flop, corner and data edge, a bisection finds the data-to-clock offset
 at which the flop stops taking the new value, to 0.1 as. A sweep then puts the data 1e-19 s to
 1e-10 s ahead of that point, half a decade apart, and records the delay from the clock to QN.
-Between 1e-17 s and 1e-14 s the delay follows t_0 − τ·ln(Δt) closely, and a least-squares fit of
-those seven points gives τ and t_0. Closer than about 1e-18 s the outcome is numerical noise, and
+Between 1e-16 s and 1e-14 s the delay follows t_0 − τ·ln(Δt) closely, and a least-squares fit of
+those five points gives τ and t_0. Closer than about 1e-17 s the outcome is numerical noise (the
+LVT flop at TT strayed by 1.8 ps there), and
 beyond 1e-13 s the delay bends towards its nominal value, which we take with the data 200 ps ahead.
 
 T_w is the range of offsets in which the fitted delay exceeds the nominal one, counted on both sides

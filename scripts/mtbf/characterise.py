@@ -35,7 +35,7 @@ POWER_UP = 20e-12
 # Bisection stops at 0.1 as, so that the sweep's offsets from 1 as up are known to 10%.
 RESOLUTION = 1e-19
 SWEEP_EXPONENTS = [k / 2 for k in range(-38, -19)]
-FIT_RANGE = (1e-17, 1e-14)
+FIT_RANGE = (1e-16, 1e-14)
 RUN_TIMEOUT = 600
 
 

@@ -87,7 +87,7 @@ def main():
         draw.append(text(plot_right + 46, legend_y + 4, f"{case['corner']} {flavour} {case['edge']}", 11))
         draw.append(text(plot_right + 46, legend_y + 18, f"tau {case['tau_ps']:.1f} ps, Tw {case['window_ps']:.1f} ps", 10))
         legend_y += 40
-    draw.append(text(plot_right + 12, legend_y + 4, "grey: fit, 1e-17 to 1e-14 s", 10))
+    draw.append(text(plot_right + 12, legend_y + 4, "grey: fit, 1e-16 to 1e-14 s", 10))
     draw.append(text(LEFT, HEIGHT - 2, f"{args.run}", 10))
 
     mvg = os.path.splitext(args.out)[0] + ".mvg"
