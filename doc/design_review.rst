@@ -494,10 +494,12 @@ stays open.
        1.25·e^(99 ps/τ), a factor of about 180 for τ = 20 ps and 25,000 for τ = 10 ps. No
        document analyses it, and τ of the kit's flops at SS, 0.63 V and 100 °C is not known.
      - moderate
-     - Open. An MTBF table per crossing for both grades, from a SPICE characterisation of the
-       synchronizer flop, goes into the plan. Three stages on the pointers would need the FIFO
-       depth worked out again.
-     - Not covered. No characterisation has been run.
+     - Closed in release 2.2. The plan gives the MTBF per synchronizer, class, tracker and chip at
+       both grades from a SPICE characterisation of the synchronizer flop at SS. With RVT flops
+       (τ 21.5 ps) the chip reached 0.9 years at 1.0625 GHz and 3 days at 1.1875 GHz against
+       1e5 years, so every synchronizer flop is now LVT (τ 12 ps): 6.6e10 and 1.6e7 years. No
+       third stage was needed, and the FIFO depth and latency are unchanged.
+     - ``make mtbf`` on the release 2.2 layout (run 19); ``make mtbf_spoiled`` fails.
    * - R-8
      - The crossing bound of 560 ps, two thirds of 842.1 ps, was checked for the Gray pointers,
        the level signals and the held data, and is enough. The SDC comment's reason fits the
@@ -535,8 +537,8 @@ stays open.
        for the same LO noise at 1.1875 GHz (``Q_PHASE`` × 17/19, ``Q_STEP`` × (17/19)³), and
        keeps the reset values, since one netlist serves both grades and the steady-state gain
        moves from 0.920 to 0.928 with them.
-     - Model run (``model/gen_cases.py``, phase noise case) with the LO noise given in time, at
-       both block times.
+     - Reading only: the figures were recomputed in the release 2.2 review (D-12). The model's
+       phase-noise case was not run at both block times.
    * - R-12
      - The register, lanes, gating and latency unit benches are fixed at 941 ps, so the clock
        ratio of 9.5 has no unit coverage.
@@ -726,3 +728,170 @@ of a locked core.
      - note
      - Test patterns are generated again from the ECO netlist (integration notes).
      - ``scan_shift`` on the ECO layout (run 18).
+
+Release 2.2: review before layout
+---------------------------------
+
+The review before the release 2.2 layout was given the requirements, the plan, the interface
+description and the RTL diff against release 2.1 (C-1, C-2, P-3 and R-11), and looked for faults
+in the reset, commit and crossing paths and against the power and MTBF budgets at both grades. It
+ran the register, reset-order, commit-read and buffer unit benches, the four-state check of the
+RTL and a testbench of its own of ``pnt_reset`` and ``pnt_regs`` at both periods with 125 MHz and
+the slowest ``apb_clk``, and timed the reset and rotator paths on a development layout of that RTL
+that is not on record. It did not run the top-level bench, any part of the sign-off, the netlist
+runs or the power report. The status change that came after it (a lane's busy flag takes a
+snapshot at once, found when the locked bench's ``clock_stop`` failed at 0.8421 ns on the new
+layout) was not reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-1
+     - Overlapping resets says that the two resets "may be asserted and released in any order and
+       with any overlap, at power-up and later". Where requests meet (Core reset against an APB
+       reset) also says that the order is free. Failing case: at power-up the APB side is out of
+       reset and holds ``CORR_SHIFT`` = 1. ``core_rst_n`` is low for 3 ns, and ``apb_rst_n`` falls
+       d later and is held for 4 ``apb_clk`` cycles. The core never sees the two resets low in the
+       same cycle, so ``apb_reset_wait`` stays 0. The APB side then starts the automatic commit from
+       its power-up contents. After the APB reset the core runs shift 1 while ``CORR_SHIFT`` reads 6
+       and ``COMMIT`` reads 0, and nothing corrects this until the next commit. This happens for
+       d ≥ 8 ns at 125 MHz and for d ≥ 12 or 14 ns at 78 and 70 MHz, in 24 to 27 of the 31 values of
+       d (0 to 60 ns) in each of the four runs. For d ≤ 6 ns the overlap is seen and the outcome is
+       right. The Ports section ("at power-up both are asserted together") already states the
+       condition that the RTL needs.
+     - moderate
+     - Fixed in the documents: at power-up both resets are asserted together, with ``apb_rst_n``
+       falling at least three ``core_clk`` cycles before ``core_rst_n`` is released, and only the
+       order of release is free (interface description, Ports and Overlapping resets, and the row
+       of Where requests meet). The RTL cannot tell a power-up core reset from a later one.
+     - Review bench ``build/review22/tb`` (case B) at both grades, with 125 MHz and the slowest
+       ``apb_clk``. No project bench covers this order.
+   * - D-2
+     - Overlapping resets says that the lengthened reset "lasts until it sees ``apb_rst_n`` high,
+       which is two or three ``core_clk`` cycles after that pin rises". The example repeats
+       "2 or 3". In simulation the first ``core_clk`` edge out of reset was the 4th after the pin
+       rose, for all 20 phases at all four clock pairs. For a core reset alone it was the 3rd.
+       ``apb_reset_wait`` adds one register after the synchronizer. The interface describes the
+       end of a reset as the first cycle after it (Core reset and commit). By that definition the
+       lengthened reset ends 3 to 4 cycles after the pin, not 2 to 3.
+     - minor
+     - Fixed: the interface description gives the end by edges, up to and including the third
+       ``core_clk`` edge after ``apb_rst_n`` rises. The automatic commit landed 2.2 to 3.1
+       ``apb_clk`` cycles after that end, inside the stated 12.
+     - ``make -C tests/unit/reset_order``, which checks the fourth edge as the first out of reset
+       in every power-up.
+   * - D-3
+     - The documents are stale after C-1. The integration notes (list at the top) still say that
+       "``core_rst_n`` must be released no earlier than ``apb_rst_n``". Their Resets section says
+       that later "each acts on its own domain only". The README lists the power-up order as "an
+       integration rule, not a design guarantee (C-1)". The plan's Resets section does not mention
+       the lengthened core reset.
+     - minor
+     - Fixed in the integration notes, the README and the plan.
+     - Reading only.
+   * - D-4
+     - The integration notes give 10,899 scan flops and core chains of 709 or 710 flops. The
+       synthesis of c82b400 has 10,830 flops, because P-3 removes 72 and C-1
+       adds 3. The chain lengths and the test patterns therefore change, although the notes still
+       describe release 2.0's chains.
+     - minor
+     - Fixed: the integration notes take the counts from the release 2.2 layout's ``scan_shift``
+       check. Test patterns are generated from the 2.2 netlist.
+     - Own check ``scan_shift`` on the release 2.2 layout (run 19).
+   * - D-5
+     - P-3 at 842.1 ps. In the development layout at SS the worst func setup path is
+       ``g_rotator[2].u_rotator.operand_i[2]`` to ``product_ic[26]`` with +11.3 ps. From the live
+       pair, the worst is ``live_sin[3]`` to ``product_qs[21]`` with +12.7 ps. The live pair's
+       clock arrives at 266.4 ps and ``operand_i`` at 265.1 ps, so after the clock tree the gate
+       adds nothing to the launch, which the rotator description feared it would. The products are
+       again the worst class of the block, though. Release 2.0 (run 17) had +27.9 ps worst. Both
+       the RTL and the flow changed since then, so the drop cannot be put on P-3 alone.
+     - minor
+     - None in RTL for now. The run record of the 2.2 layout should split the product class by
+       start point (live pair or operand) and give the clock arrival at the live pairs. If a later
+       tree makes the gated launch late, the fallback is release 2.0's P-3 proposal: the live pair
+       on the free clock with a load select, and the gated pair removed.
+     - Sign-off ``slack`` of ``signoff/pnt_fast.toml`` on the release 2.2 layout (run 19). Function:
+       ``make -C tests/unit/buffers`` passes, and the rotator's ``late_switch`` and
+       ``early_switch`` fault runs fail as they should.
+   * - D-6
+     - Core reset release timing. The core reset's OR output now drives the synchronous reset tree
+       and the ``|| rst`` clock-gate enables. In the development layout at SS and 842.1 ps, the
+       path from ``u_reset.apb_reset_wait`` through INVx1 and OR2x2 (89 ps) to
+       ``g_buffer[2].u_buffer.out_bin[10]`` has +51.5 ps. The OR's glitch can be seen when
+       ``apb_reset_wait`` rises at the same edge at which the synchronized core reset falls. That
+       happens when the APB pin is first seen low in the last cycle of the core's own reset. Every
+       use of ``core_rst`` is synchronous, and the clock-gate latches are transparent only while
+       the clock is low, when the gated clock is held low. So the glitch has no effect, and the
+       gating checks time the enable.
+     - note
+     - None needed.
+     - Sign-off ``slack`` of both grades on the release 2.2 layout, with gating checks on (run 19).
+   * - D-7
+     - The plan has no Synchronizer MTBF section, and R-7 is still open. ``u_apb_reset_core_sync``
+       adds one crossing at 1.1875 GHz. Its input changes only at APB reset edges. With τ = 20 ps,
+       a 20 ps window, about 690 ps of resolution time and one edge per second, its MTBF is about
+       4·10^16 s, so it does not change the budget. The two reset synchronizers reconverge in
+       ``apb_reset_wait``, which the crossing check does not judge. A one-cycle difference in
+       their resolution only decides whether a marginal overlap lengthens the core reset. Once
+       both resets have acted, either outcome is correct.
+     - note
+     - The plan's MTBF table lists this crossing with its toggle rate (Synchronizer MTBF). No RTL
+       change.
+     - ``make mtbf`` (run 19).
+   * - D-8
+     - Power. P-3 removes 72 registers from the free clock, about 0.086 mW at 1.0625 GHz and
+       0.097 mW at 1.1875 GHz by the plan's rule of 1.2 µW per register. C-1 adds three free
+       registers and an OR, about 4 µW. Against release 2.0's 10.163 and 11.232 mW and the limits
+       of 10.29 and 11.5 mW, both grades gain margin. The margins were 1.2% and 2.3%, and a new
+       layout's repair moves power by more than that.
+     - note
+     - None. The standard-cell power of the release 2.2 layout is measured at both grades.
+     - Own check ``power_report`` at both grades on the release 2.2 layout (run 19).
+   * - D-9
+     - C-2. ``commit_shown`` adds ``config_request_seen`` to the read only. ``apb_pslverr`` still
+       follows ``commit_pending``, so a ``COMMIT`` write meets a 1 read without an error only in
+       the cycle in which the automatic commit starts. The interface describes that case as a
+       merge. A core reset that hits a commit already taken drops the acknowledge and raises the
+       request in one cycle, so a read of 0 for one cycle can still come before the APB side sees
+       the request. The table allows that, and ``COMMIT`` is settled within 3 ``apb_clk`` cycles of
+       the pin at 125, 78 and 70 MHz. After overlapping resets the core's request is already seen
+       when the APB reset ends, so no gap opens.
+     - note
+     - No fault found.
+     - ``make -C tests/unit/commit_read``: no 0 in any window or while polling, in all four runs.
+   * - D-10
+     - ``tests/unit/reset_order`` forces every start state of the APB side. The three new
+       ``core_clk`` flops (``u_apb_reset_core_sync`` and ``apb_reset_wait``) start unknown instead,
+       and the bench's probe only looks for synchronizers on ``apb_clk``. With both pins low from
+       time 0, ``apb_reset_wait`` is set at the third ``core_clk`` edge whatever it started at. So
+       the case is safe by reasoning, but it was never simulated.
+     - note
+     - Fixed: the bench forces the 8 start states of these flops against every start state of the
+       APB side (4,096 power-ups a run), and its probe fails on any synchronizer that the APB reset
+       pin reaches on any clock and that the bench does not force. It was seen to fail with one
+       such force left out.
+     - ``make -C tests/unit/reset_order``, at both periods and the slowest APB clocks.
+   * - D-11
+     - Scan. The three new flops are ``core_clk`` scan flops in chains 5 to 15. In capture,
+       ``core_rst`` is the OR of two chain flops, so ATPG controls it fully. In shift the reset
+       tree toggles with the chain contents, as it did before from the synchronizer's last stage.
+       The clock-gate enables that include ``rst`` are overridden by ``scan_en``.
+     - note
+     - None needed.
+     - Own check ``scan_shift`` on the release 2.2 layout (run 19).
+   * - D-12
+     - R-11. The smoother table checks out. 0x00096FEB × 17/19 = 0x0008719C and
+       256 × (17/19)³ = 183 = 0xB7. A two-state steady-state filter with R = 53121 gives K0 = 0.928
+       and K1 = 0.0187 for the reset values, and 0.920 and 0.0166 for the scaled ones, as stated.
+       The "covered by" entry of R-11 names a model run at both block times, which was not made.
+     - note
+     - R-11 is closed by the description and covered by reading only; the model's phase-noise
+       case was not run at both block times.
+     - Reading only (the review's own recomputation).

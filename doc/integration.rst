@@ -7,6 +7,32 @@ trees, its power grid up to M9 and its scan chains. The channel supplies the six
 two resets at the pins, drives the APB port and scan, feeds the grid from bumps over the block,
 and routes nothing across it on M1 to M7.
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of all layers: every cell is placed and every net routed again, in the
+outline and at the pins of release 2.1, and one layout is signed off at both grades, 1.0625 GHz and
+1.1875 GHz. What changes for the channel:
+
+- Nothing at the pins. The outline and the 399 pins equal the released table
+  (``floorplan/pins_release.txt``, ``make pin_check``), and @LEFLINE@
+- The power-up order of the resets is free. Both resets are asserted together at power-up, with
+  ``apb_rst_n`` falling at least three ``core_clk`` cycles before ``core_rst_n`` is released, and
+  either may then be released first. Where the two overlap, the core stays in reset up to and
+  including the third ``core_clk`` edge after ``apb_rst_n`` rises (:doc:`interface`, Overlapping
+  resets). Release 2.1's rule that ``core_rst_n`` be released no earlier than ``apb_rst_n`` is
+  lifted. Later in operation either reset can be asserted alone, as before.
+- ``COMMIT`` bit 0 and ``STATUS`` bit 8 read 1 without a gap from the core's request for the
+  automatic commit until it lands, and a lane's busy flag reaches ``STATUS`` within 16
+  ``apb_clk`` cycles.
+- Power at SS in the sustained workload (run 19): 9.49 mW of standard cells at 1.0625 GHz and 10.51 mW at 1.1875 GHz (release 2.1: 10.16 and 11.23 mW), from threshold recovery of cells with slack, LVT clock-tree buffers and the rotators' removed operand pair. The SRAMs' figures are
+  unchanged. Static drop at SS is 0.93% at 1.0625 GHz and 1.03% at 1.1875 GHz on the worse rail from the same bumps as before.
+- Synchronizer MTBF: every synchronizer flop is LVT, and the four trackers of one chip reach 6.6e10 years at 1.0625 GHz and 1.6e7 years at 1.1875 GHz at SS and 100 °C, against the plan's 1e5 years (the plan, Synchronizer MTBF). The figure assumes that each reset pin changes at most once a microsecond.
+- The netlist, the scan chains and the register counts change: 10,834 scan flops in 16 chains of 586 (chains 0 to 3), 748 (chain 4) and 703 or 704 flops (chains 5 to 15). Test patterns must be
+  generated from the release 2.2 netlist. ``ID`` is unchanged.
+- The spare cells are placed with the design as before: 65 clusters of 10 cells, 1.04% of the cell
+  area, every sampled site within 19.2 um of one.
+
 Release 2.1
 -----------
 
@@ -25,7 +51,7 @@ off at both grades, 1.0625 GHz and 1.1875 GHz. What changes for the channel:
   :doc:`interface` (Core reset and commit).
 - At power-up, ``core_rst_n`` must be released no earlier than ``apb_rst_n`` (:doc:`interface`,
   Core reset and commit). A core released first can take a commit that the APB side starts from
-  its power-up contents.
+  its power-up contents. Release 2.2 lifts this rule.
 - Scan chains, lengths and order are those of release 2.0. After a core reset two registers of
   the commit logic hold 1 instead of 0, and the logic in front of four flops changes, so test
   patterns must be generated again from the release 2.1 netlist.
@@ -320,10 +346,13 @@ At power-up both resets are asserted together, with all six clocks running. The 
 each lane's write side through the lane's forwarded clock, so a lane whose clock has not started
 stays in reset and sets its lane reset timeout bit after 1024 ``core_clk`` cycles. The testbench
 holds both resets low for 48 ``core_clk`` cycles, releases ``apb_rst_n`` and then ``core_rst_n``
-at the next ``core_clk`` edge, and this is the order that has been simulated at power-up. After
+at the next ``core_clk`` edge. From release 2.2 the order of release is free: the unit bench
+``tests/unit/reset_order`` releases the core reset first, after 3 cycles, and the APB reset 3 to 8
+``apb_clk`` cycles later, from every start state of the flops that the APB reset reaches. After
 the core reset ends, the core takes the register contents through an automatic commit within 12
 ``apb_clk`` cycles and then hunts for lock. Lock came at most 648 cycles after the release in the
-lane tests. Later, either reset can be asserted alone, and each acts on its own domain only. A
+lane tests. Later, either reset can be asserted alone, and each acts on its own domain only,
+except that a core reset that overlaps an APB reset lasts until the APB reset pin is released. A
 lane can also be held in reset through ``LANE_RESET``. The full behaviour of each reset is in the
 resets section of :doc:`interface`.
 

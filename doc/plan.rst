@@ -369,8 +369,11 @@ Synchronizer MTBF
 -----------------
 
 Every crossing passes through a ``pnt_sync`` of two flops on the capturing clock, and one tracker
-holds 29 of them with 64 bits. The layout uses the kit's scan flop SDFHx1 for every stage, RVT in
-every first stage and RVT or LVT in the second. When the data changes close to the clock edge, the
+holds 29 of them with 64 bits. The layout uses the kit's scan flop SDFHx1 in LVT for every stage.
+The first characterisation, on a layout that left them RVT, found τ of 21.5 ps at SS and an MTBF of
+0.9 years at 1.0625 GHz and 3 days at 1.1875 GHz for the four trackers of one chip, far short of
+the requirement below. In LVT τ is about 12 ps, and the scan swap makes every synchronizer flop
+LVT. When the data changes close to the clock edge, the
 first flop takes longer than its nominal delay to settle, and we count a failure when it has not
 settled by the time the second flop samples. We use the usual estimate
 
@@ -407,7 +410,7 @@ load to within 5 ps, so T_w and the resolution time below rest on the same delay
 .. figure:: img/mtbf_clock_to_output.png
 
    Clock to QN of the synchronizer flops against the data offset past the metastable point, with
-   the fits in grey. From ``make mtbf`` at commit 06c5a27 on the final layout of that commit.
+   the fits in grey. From ``make mtbf`` on the release 2.2 layout (run 19).
 
 Resolution time
 ~~~~~~~~~~~~~~~
@@ -417,10 +420,11 @@ and the inverter to the second flop, the second flop's setup time and the skew b
 flops' clocks. We take it from the routed database at SS with the sign-off run's extracted
 parasitics, as the setup slack from the first flop's clock pin to the second flop's D with the
 clock uncertainty set to 0 and without OCV derates, once with the constraints of each grade.
-Most bits have 770 to 805 ps at 1.0625 GHz and 670 to 705 ps at 1.1875 GHz, and the overflow
-synchronizers down to about 630 ps at the faster grade. ``u_reset.u_core_reset_sync`` has the least,
-540 ps at 1.1875 GHz, because its first flop drives 4.3 fF and its second flop stands about 140 ps
-of wire and buffering away.
+Most bits have 805 to 840 ps at 1.0625 GHz and 705 to 740 ps at 1.1875 GHz, and the overflow
+synchronizers down to about 660 ps at the faster grade. ``u_reset.u_core_reset_sync`` has the
+least, 526 ps at 1.1875 GHz, because its second flop stands far from the first, by its fanout, and
+the wire and buffering between them take about 180 ps. It still leaves the reset pins' class over
+the requirement by a factor of 160 at the faster grade, so the placement was not constrained.
 
 Rate of change
 ~~~~~~~~~~~~~~
@@ -481,63 +485,59 @@ them here, and ``make mtbf_spoiled`` shortens every resolution time by 400 ps an
 ======  ======================  ====  ================  ========  ========  =================
 Corner  Flop                    Data  Clock to QN (ps)  tau (ps)  T_w (ps)  Fit residual (ps)
 ======  ======================  ====  ================  ========  ========  =================
-SS      ``SDFHx1_ASAP7_75t_L``  fall  66.4              11.99     4.06      0.47
-SS      ``SDFHx1_ASAP7_75t_L``  rise  66.8              12.32     3.19      0.65
-SS      ``SDFHx1_ASAP7_75t_R``  fall  89.9              21.30     3.55      0.72
-SS      ``SDFHx1_ASAP7_75t_R``  rise  93.0              21.59     6.26      0.23
-TT      ``SDFHx1_ASAP7_75t_L``  fall  47.1              7.48      3.09      0.33
-TT      ``SDFHx1_ASAP7_75t_L``  rise  46.1              7.48      1.93      0.31
-TT      ``SDFHx1_ASAP7_75t_R``  fall  61.1              13.12     2.22      2.06
-TT      ``SDFHx1_ASAP7_75t_R``  rise  61.2              13.30     3.00      0.27
+SS      ``SDFHx1_ASAP7_75t_L``  fall  67.6              11.88     4.38      0.25
+SS      ``SDFHx1_ASAP7_75t_L``  rise  68.0              12.06     3.67      0.21
+TT      ``SDFHx1_ASAP7_75t_L``  fall  48.0              7.69      2.67      0.55
+TT      ``SDFHx1_ASAP7_75t_L``  rise  46.9              7.40      2.05      0.17
 ======  ======================  ====  ================  ========  ========  =================
 
 ============================  ====  ==========  ===============  ===============  ===================  ===================
 Class                         Bits  Data (MHz)  t_r 1.0625 (ps)  t_r 1.1875 (ps)  MTBF 1.0625 (years)  MTBF 1.1875 (years)
 ============================  ====  ==========  ===============  ===============  ===================  ===================
-Write pointers into core_clk  20    593.8       767              667              12.0                 0.0979
-Read pointers into fwd_clk    20    593.8       795              696              14.7                 0.120
-Lane reset handshake          8     296.9       785              686              25.8                 0.210
-Overflow toggles              4     74.2        731              632              21.8                 0.177
-Handshakes into core_clk      2     62.5        791              692              332                  3.01
-Handshakes into apb_clk       3     62.5        7824             7824             7.3e144              7.3e144
-LANE_RESET bits               4     62.5        774              674              120                  1.09
-Reset pins                    3     1.0         639              540              33.9                 0.308
-One tracker                   64                                                  3.62                 0.0299
-Chip, 4 trackers              256                                                 0.904                7.5e-3
+Write pointers into core_clk  20    593.8       806              707              1.6e15               3.5e11
+Read pointers into fwd_clk    20    593.8       833              734              2.8e15               6.2e11
+Lane reset handshake          8     296.9       819              720              3.7e15               8.1e11
+Overflow toggles              4     74.2        762              663              3.2e14               6.9e10
+Handshakes into core_clk      2     62.5        824              725              3.9e16               9.4e12
+Handshakes into apb_clk       3     62.5        7868             7868             1.4e271              1.4e271
+LANE_RESET bits               4     62.5        815              716              1.1e16               2.6e12
+Reset pins                    3     1.0         625              526              2.7e11               6.4e7
+One tracker                   64                                                  2.6e11               6.4e7
+Chip, 4 trackers              256                                                 6.6e10               1.6e7
 ============================  ====  ==========  ===============  ===============  ===================  ===================
 
 =========================================  ====  ========  ===============  ===============  ===================  ===================
 Synchronizer                               Bits  Clock     t_r 1.0625 (ps)  t_r 1.1875 (ps)  MTBF 1.0625 (years)  MTBF 1.1875 (years)
 =========================================  ====  ========  ===============  ===============  ===================  ===================
-``g_lane[0].u_lane.u_ack_sync``            1     core_clk  797              698              196                  1.59
-``g_lane[0].u_lane.u_overflow_sync``       1     core_clk  750              651              88.4                 0.719
-``g_lane[0].u_lane.u_read_pointer_sync``   5     fwd_clk0  800              701              61.2                 0.498
-``g_lane[0].u_lane.u_write_pointer_sync``  5     core_clk  802              703              64.9                 0.528
-``g_lane[0].u_lane.u_write_reset_sync``    1     fwd_clk0  804              705              263                  2.14
-``g_lane[1].u_lane.u_ack_sync``            1     core_clk  802              703              244                  1.99
-``g_lane[1].u_lane.u_overflow_sync``       1     core_clk  786              687              468                  3.81
-``g_lane[1].u_lane.u_read_pointer_sync``   5     fwd_clk1  798              699              58.6                 0.476
-``g_lane[1].u_lane.u_write_pointer_sync``  5     core_clk  792              693              41.8                 0.340
-``g_lane[1].u_lane.u_write_reset_sync``    1     fwd_clk1  800              701              227                  1.84
-``g_lane[2].u_lane.u_ack_sync``            1     core_clk  802              703              242                  1.97
-``g_lane[2].u_lane.u_overflow_sync``       1     core_clk  765              666              179                  1.45
-``g_lane[2].u_lane.u_read_pointer_sync``   5     fwd_clk2  795              696              56.8                 0.462
-``g_lane[2].u_lane.u_write_pointer_sync``  5     core_clk  799              699              59.2                 0.481
-``g_lane[2].u_lane.u_write_reset_sync``    1     fwd_clk2  802              703              249                  2.02
-``g_lane[3].u_lane.u_ack_sync``            1     core_clk  785              686              110                  0.898
-``g_lane[3].u_lane.u_overflow_sync``       1     core_clk  731              632              37.1                 0.302
-``g_lane[3].u_lane.u_read_pointer_sync``   5     fwd_clk3  798              698              58.8                 0.478
-``g_lane[3].u_lane.u_write_pointer_sync``  5     core_clk  767              667              37.1                 0.302
-``g_lane[3].u_lane.u_write_reset_sync``    1     fwd_clk3  802              703              245                  1.99
-``u_regs.u_busy_sync``                     1     apb_clk   7833             7833             2.4e145              2.4e145
-``u_regs.u_commit.u_request_sync``         1     core_clk  794              695              713                  6.48
-``u_regs.u_config_request_sync``           1     apb_clk   7837             7837             2.9e145              2.9e145
-``u_regs.u_status.u_acknowledge_sync``     1     core_clk  791              692              620                  5.64
-``u_regs.u_status_request_sync``           1     apb_clk   7824             7824             1.6e145              1.6e145
-``u_reset.u_apb_reset_core_sync``          1     core_clk  796              697              49500                450
-``u_reset.u_apb_reset_sync``               1     apb_clk   7868             7868             7.7e147              7.7e147
-``u_reset.u_core_reset_sync``              1     core_clk  639              540              34.0                 0.309
-``u_reset.u_lane_reset_sync``              4     core_clk  774              674              120                  1.09
+``g_lane[0].u_lane.u_ack_sync``            1     core_clk  833              734              3.0e16               6.4e12
+``g_lane[0].u_lane.u_overflow_sync``       1     core_clk  796              696              5.5e15               1.2e12
+``g_lane[0].u_lane.u_read_pointer_sync``   5     fwd_clk0  836              737              1.1e16               2.5e12
+``g_lane[0].u_lane.u_write_pointer_sync``  5     core_clk  834              735              9.1e15               2.0e12
+``g_lane[0].u_lane.u_write_reset_sync``    1     fwd_clk0  839              740              5.0e16               1.1e13
+``g_lane[1].u_lane.u_ack_sync``            1     core_clk  835              736              3.7e16               8.0e12
+``g_lane[1].u_lane.u_overflow_sync``       1     core_clk  827              728              7.2e16               1.6e13
+``g_lane[1].u_lane.u_read_pointer_sync``   5     fwd_clk1  837              738              1.2e16               2.6e12
+``g_lane[1].u_lane.u_write_pointer_sync``  5     core_clk  833              734              1.0e16               2.2e12
+``g_lane[1].u_lane.u_write_reset_sync``    1     fwd_clk1  838              739              4.7e16               1.0e13
+``g_lane[2].u_lane.u_ack_sync``            1     core_clk  836              737              3.8e16               8.3e12
+``g_lane[2].u_lane.u_overflow_sync``       1     core_clk  806              707              1.3e16               2.8e12
+``g_lane[2].u_lane.u_read_pointer_sync``   5     fwd_clk2  837              738              1.2e16               2.6e12
+``g_lane[2].u_lane.u_write_pointer_sync``  5     core_clk  826              727              8.5e15               1.8e12
+``g_lane[2].u_lane.u_write_reset_sync``    1     fwd_clk2  839              740              5.3e16               1.1e13
+``g_lane[3].u_lane.u_ack_sync``            1     core_clk  819              720              9.9e15               2.1e12
+``g_lane[3].u_lane.u_overflow_sync``       1     core_clk  762              663              3.5e14               7.6e10
+``g_lane[3].u_lane.u_read_pointer_sync``   5     fwd_clk3  833              734              1.0e16               2.2e12
+``g_lane[3].u_lane.u_write_pointer_sync``  5     core_clk  806              707              3.5e15               7.7e11
+``g_lane[3].u_lane.u_write_reset_sync``    1     fwd_clk3  839              740              5.0e16               1.1e13
+``u_regs.u_busy_sync``                     1     apb_clk   7872             7872             3.7e271              3.7e271
+``u_regs.u_commit.u_request_sync``         1     core_clk  831              732              1.1e17               2.7e13
+``u_regs.u_config_request_sync``           1     apb_clk   7887             7887             1.3e272              1.3e272
+``u_regs.u_status.u_acknowledge_sync``     1     core_clk  824              725              6.0e16               1.5e13
+``u_regs.u_status_request_sync``           1     apb_clk   7868             7868             2.7e271              2.7e271
+``u_reset.u_apb_reset_core_sync``          1     core_clk  835              736              9.4e18               2.3e15
+``u_reset.u_apb_reset_sync``               1     apb_clk   7896             7896             1.8e274              1.8e274
+``u_reset.u_core_reset_sync``              1     core_clk  625              526              2.7e11               6.4e7
+``u_reset.u_lane_reset_sync``              4     core_clk  815              716              1.1e16               2.6e12
 =========================================  ====  ========  ===============  ===============  ===================  ===================
 
 .. End of the tables written by scripts/mtbf/table.py

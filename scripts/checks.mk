@@ -16,15 +16,15 @@ GRADE_SDC_base := constraints/pnt_func.sdc
 GRADE_PERIOD_NS_base := 0.94118
 GRADE_CONFIG_base := signoff/$(DESIGN)$(RELEASE_CONFIG).toml
 GRADE_SIGNOFF_base = $(SIGNOFF_OUT)
-# standard-cell power at SS: release 1.2's energy per block plus 10%, at each grade's clock
-GRADE_POWER_MW_base := 10.29
+# standard-cell power at SS: the release 2.2 targets
+GRADE_POWER_MW_base := 9.6
 
 GRADE_CLOCK_fast := 1.1875 GHz
 GRADE_SDC_fast := constraints/pnt_fast_func.sdc
 GRADE_PERIOD_NS_fast := 0.8421
 GRADE_CONFIG_fast := signoff/$(DESIGN)_fast$(RELEASE_CONFIG).toml
 GRADE_SIGNOFF_fast = $(SIGNOFF_OUT_FAST)
-GRADE_POWER_MW_fast := 11.5
+GRADE_POWER_MW_fast := 10.6
 
 ifneq ($(words $(GRADE)) $(words $(filter $(GRADES),$(GRADE))),1 1)
 $(error GRADE is one of $(GRADES), not '$(GRADE)')
