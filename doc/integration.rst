@@ -15,7 +15,7 @@ outline and at the pins of release 2.1, and one layout is signed off at both gra
 1.1875 GHz. What changes for the channel:
 
 - Nothing at the pins. The outline and the 399 pins equal the released table
-  (``floorplan/pins_release.txt``, ``make pin_check``), and @LEFLINE@
+  (``floorplan/pins_release.txt``, ``make pin_check``), and the hand-off LEF abstract is byte for byte that of release 2.1, which is release 2.0's (``make handoff`` checks it against ``floorplan/lef_release.sha256``). The timing views, netlist and GDS are new.
 - The power-up order of the resets is free. Both resets are asserted together at power-up, with
   ``apb_rst_n`` falling at least three ``core_clk`` cycles before ``core_rst_n`` is released, and
   either may then be released first. Where the two overlap, the core stays in reset up to and

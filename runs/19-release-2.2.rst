@@ -66,20 +66,20 @@ the order of release is free.
 New unit benches, each failing on the release 2.1 RTL (``make release21`` in each folder passes only
 if the bench fails there):
 
-=============================  ====================================================  ==================
-bench                          what it does                                          release 2.1
-=============================  ====================================================  ==================
-``tests/unit/reset_order``     4,096 power-ups a run: every start state of the APB   52 of 512 APB-side
-                               side's synchronizers and request register against     states fail, in all
-                               every start state of the core-side flops the APB      four runs
-                               pin reaches, core reset released first, at both
-                               periods and at 125 MHz and the slowest ``apb_clk``;
-                               checks the settings the core runs and the edge at
-                               which it leaves the lengthened reset
-``tests/unit/commit_read``     88 automatic commits a run, ``COMMIT`` and ``STATUS``  fails in every run,
-                               read in every ``apb_clk`` cycle around each, at both  24 to 35 one-cycle
-                               periods and both APB clocks; fails on any 0           dips
-=============================  ====================================================  ==================
+=============================  ======================================================  =====================
+bench                          what it does                                            release 2.1
+=============================  ======================================================  =====================
+``tests/unit/reset_order``     4,096 power-ups a run: every start state of the APB     52 of 512 APB-side
+                               side's synchronizers and request register against       states fail, in all
+                               every start state of the core-side flops the APB pin    four runs
+                               reaches, core reset released first, at both periods
+                               and at 125 MHz and the slowest ``apb_clk``; checks
+                               the settings the core runs and the edge at which it
+                               leaves the lengthened reset
+``tests/unit/commit_read``     88 automatic commits a run, ``COMMIT`` and ``STATUS``   fails in every run,
+                               read in every ``apb_clk`` cycle around each, at both    24 to 35 one-cycle
+                               periods and both APB clocks; fails on any 0             dips
+=============================  ======================================================  =====================
 
 Power
 -----
@@ -215,7 +215,15 @@ from the clock-tree stage, 1 from routing and 63 from the ECO stage.
 
 @RELEASE@
 
-@HANDOFF@
+``make handoff`` in the same checkout wrote the GDS, netlists, LEF, SPEF, Liberty and SDC of func
+at both grades and shift, and every view check passed and failed on its spoiled input, in
+10 min 4 s::
+
+  lef_release: PASS build/pnt/handoff/pnt.lef is byte for byte the released abstract (932c7d82...)
+  handoff-check: every view check passed, and failed on its spoiled input
+
+Release 2.1 rebuilt from its commit (ab3e0dd, fresh clone, ``make eco_gds``, 9 min 23 s): release
+2.0's final DEF ``eb832958...`` and the ECO's final DEF ``f23382a6...``, each byte for byte.
 
 DRC
 ---
@@ -277,14 +285,14 @@ standard cells / SRAMs at SS (mW)     10.16 / 35.19   11.23 / 39.21   9.49 / 35.
 clock / sequential / comb. (mW)       2.81/3.99/3.37  3.11/4.43/3.69  2.50/3.93/3.07  2.78/4.36/3.38
 static IR drop at SS                  1.12%           1.25%           0.93%           1.03%
 SLVT share                            14.9%           14.9%           8.3%            8.3%
-cells, synthesis / placed             41,270 / 44,951                 41,486 / 45,259
-cell area / wire length               7,538 um2 / 290,714 um          7,574 um2 / 283,120 um
-scan flops                            10,899                          10,834
-hold buffers                          243                             362
-core_clk insertion / skew SS (ps)     282.7 / 48.0                    292.4 / 49.7
-forwarded insertion SS (ps)           102.4                           106.4
-lane spread SS / FF (ps)              13.2 / 5.5                      17.3 / 6.5
-synchronizer MTBF, chip (years)       not analysed                    6.6e10          1.6e7
+cells, synthesis / placed             41,270/44,951   the same        41,486/45,259   the same
+cell area (um2) / wire (mm)           7,538 / 290.7   the same        7,574 / 283.1   the same
+scan flops                            10,899          10,899          10,834          10,834
+hold buffers                          243             243             362             362
+core_clk insertion / skew SS (ps)     282.7 / 48.0    282.7 / 48.0    292.4 / 49.7    292.4 / 49.7
+forwarded insertion SS (ps)           102.4           102.4           106.4           106.4
+lane spread SS / FF (ps)              13.2 / 5.5      13.2 / 5.5      17.3 / 6.5      17.3 / 6.5
+synchronizer MTBF, chip (years)       -               -               6.6e10          1.6e7
 ====================================  ==============  ==============  ==============  ==============
 
 The setup at 1.1875 GHz fell from +27.9 to +16.7 ps because threshold recovery spends slack down
