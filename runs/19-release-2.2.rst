@@ -213,7 +213,10 @@ The power checks ran against release 2.1's limits (11.5 and 10.29 mW); the limit
 release 2.2 targets, 10.6 and 9.6 mW, which both figures meet. Of the 362 hold buffers, 298 came
 from the clock-tree stage, 1 from routing and 63 from the ECO stage.
 
-@RELEASE@
+The release bars ran in the same checkout after the plain runs, on the same layout::
+
+  SIGNOFF PASS pnt_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (33 min 49 s)
+  SIGNOFF PASS pnt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (29 min 45 s)
 
 ``make handoff`` in the same checkout wrote the GDS, netlists, LEF, SPEF, Liberty and SDC of func
 at both grades and shift, and every view check passed and failed on its spoiled input, in
