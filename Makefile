@@ -103,12 +103,15 @@ export SHIFT_SDC := constraints/pnt_shift.sdc
 LAYOUT_RUN = $(PNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
 $(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/cts.tcl \
-  $(FUNC_SDC) $(SHIFT_SDC) FORCE
+  flow/scan.tcl flow/scan_order.tcl $(BUILD_DIR)/place/scan_chains.txt $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
+
+# the stitch of the placement stage, written with its database
+$(BUILD_DIR)/place/scan_chains.txt: $(BUILD_DIR)/place/pnt.odb ;
 
 $(BUILD_DIR)/cts/pnt.odb: $(BUILD_DIR)/cts/inputs.sha
 	$(LAYOUT_RUN) $(PNR_LOG) $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
-	@grep '^\(cts\|tree\):' $(@D)/cts.log
+	@grep '^\(cts\|tree\|scan_order\):\|^scan order: [0-9]' $(@D)/cts.log
 
 $(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/cts/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/route.tcl \
   $(FUNC_SDC) FORCE

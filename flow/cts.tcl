@@ -1,6 +1,9 @@
 # Clock trees: port buffers, placed core_clk trunk, balanced trees below it, repair at both corners
 source flow/corners.tcl
+source flow/scan.tcl
+source flow/scan_order.tcl
 load_stage place
+file mkdir $build/cts
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -455,6 +458,11 @@ read_clocked_sdc $env(FUNC_SDC)
 estimate_parasitics -placement
 report_clock_latency -clock core_clk -corner slow
 report_corners tree
+
+# Scan chains ordered by clock leaf, now that the leaves' arrivals are known (flow/scan_order.tcl)
+order_scan_chains $build/place/scan_chains.txt $build/cts/scan_chains.txt $scan_order_band
+estimate_parasitics -placement
+report_corners scan_order
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $setup_margin

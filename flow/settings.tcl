@@ -34,6 +34,9 @@ set lane_region_width 11.0
 # scan
 set scan_chain_count 16
 set core_scan_chains 11
+# After the clock tree, each chain is ordered by leaf in bands of early clock arrival of this width
+# (ps), so that no link goes to a leaf clocked later by more than that (flow/scan_order.tcl).
+set scan_order_band 5
 set scan_domains {fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 apb_clk core_clk}
 set async_reset_ports {core_rst_n apb_rst_n}
 

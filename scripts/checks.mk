@@ -43,7 +43,7 @@ CHECK_TIMEOUT ?= 900
 # the latest layout stage that has been written
 CHECK_STAGE ?= $(firstword $(foreach stage,final finish route cts place,$(if $(wildcard $(BUILD_DIR)/$(stage)/pnt.odb),$(stage))))
 CHECK_DB ?= $(BUILD_DIR)/$(CHECK_STAGE)/pnt.odb
-CHAIN_FILE ?= $(BUILD_DIR)/place/scan_chains.txt
+CHAIN_FILE ?= $(BUILD_DIR)/cts/scan_chains.txt
 
 # the kit's cell models and the project's macro models
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
