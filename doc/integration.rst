@@ -359,10 +359,11 @@ resets section of :doc:`interface`.
 Scan
 ----
 
-The block has full scan with 16 chains and 10,697 scan flops in release 1.2 (10,687 in release
-1.1). A chain never leaves its clock domain, so there are no lockup latches. The chain list is
-written by the flow at placement (``scan_chains.txt`` in the placement stage's folder). The
-metal-only ECO of release 2.1 leaves the chains as they are.
+The block has full scan with 16 chains and 10,834 scan flops in release 2.2 (10,697 in release
+1.2). A chain never leaves its clock domain, so there are no lockup latches. The chains are
+stitched by location at placement and ordered again by clock arrival in the clock-tree stage, which
+writes the chain list (``scan_chains.txt`` in that stage's folder). The order of the flops in a
+chain is therefore new in release 2.2; the chains' clocks, lengths and ports are as before.
 
 ==========  ================  ============  ==================================================
 chains      clock             length        contents
@@ -370,9 +371,9 @@ chains      clock             length        contents
 0 to 3      ``fwd_clk0`` to   586 each      capture column, FIFO storage and write side of
             ``fwd_clk3``                    lanes 0 to 3
 4           ``apb_clk``       748           APB side of the register file
-5 to 15     ``core_clk``      690 to 696    every ``core_clk`` register, the lanes' read
-                                            sides included (7,605 flops; chains 9 and 11 have
-                                            694 and 696)
+5 to 15     ``core_clk``      703 or 704    every ``core_clk`` register, the lanes' read
+                                            sides included (7,742 flops; chains 5 and 10
+                                            have 703)
 ==========  ================  ============  ==================================================
 
 Chain b runs from ``scan_in[b]`` to ``scan_out[b]``. Every stage takes its scan input from the

@@ -58,7 +58,9 @@ There are two modes. In ``func`` every clock runs at its period and ``scan_en`` 
 every clock runs at 10 ns (100 MHz) and ``scan_en`` is 1. Scan is full scan with 16 chains, and a
 chain never leaves its clock domain, so no lockup latches are needed. Chains 0 to 3 hold the
 forwarded-clock registers of lanes 0 to 3, chain 4 the APB side of the register file and chains 5
-to 15 every core_clk register, the lanes' read sides included, balanced by length.
+to 15 every core_clk register, the lanes' read sides included, balanced by length. The chains are
+stitched by location after global placement and ordered again in the clock-tree stage, once each
+register's clock arrival is known (Clock trees).
 
 Every group of registers that takes a new value in fewer than half of the cycles of a block is
 clocked through ``pnt_clock_gate``, the kit's integrated clock gate, with ``scan_en`` on its test
@@ -359,6 +361,17 @@ plan about 65 ps to the gates' clock pins and 35 ps through a gate, 105 ps of in
 120. With the gates left on the tree, the builder put a buffer level above each gate and three
 below it, and the words came 150 ps after the pin. The capture registers stand opposite their pins with wires of equal length, so the spread of
 data-minus-clock arrival stays near 25 ps against the 50 ps limit.
+
+The scan links are ordered by clock arrival once the trees are built (``flow/scan_order.tcl``). A
+chain stitched by location steps between registers of different gates and leaves, and where the
+capturing register's clock comes later than the launching one's by more than the link's
+clock-to-output, hold repair puts a buffer on the link: in release 2.2's first layout 253 of its
+362 hold buffers sat on such links, each between leaves of different clock gates. The clock-tree
+stage therefore keeps each chain's registers and scan ports, sorts the registers into bands of 5 ps
+of early clock arrival from the chain's latest down, and runs each band on the stitch's serpentine,
+every second band backwards. A link inside a band sees at most 5 ps of later capture clock, and a
+link between bands goes from a later clock to an earlier one. The chain list of the stitched
+netlist is then the clock-tree stage's (``scan_chains.txt`` in its folder).
 
 At the pins the data is valid from 200 ps before to 200 ps after each rising forwarded edge, so
 the input delay is at most 741.18 ps and at least 200 ps from that edge at the pin, and the capture
