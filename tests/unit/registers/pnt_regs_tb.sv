@@ -646,15 +646,14 @@ module pnt_regs_tb;
   task automatic test_status_timer();
     int cycles;
     locked = 1'b1;
-    lane_busy = 4'h0;
+    lane_busy = 4'h6;
     randomize_status();
     repeat (2 * STATUS_LIMIT) @(posedge apb_clk);
     expect_status_registers();
-    expect_register(STATUS, 32'h1);
+    expect_register(STATUS, 32'h61);
 
-    // no lock change and no error from here on, so only the timer brings the new values
+    // lock, busy flags and errors stay still, so only the timer brings the new values
     randomize_status();
-    lane_busy = 4'h6;
     await_register(12'h040, 32'hFF_FFFF, {8'b0, st_phase[0]}, STATUS_LIMIT, cycles);
     check(cycles <= STATUS_LIMIT, $sformatf("status took %0d apb_clk cycles", cycles));
     expect_status_registers();
@@ -668,6 +667,43 @@ module pnt_regs_tb;
       locked = ~locked;
       await_register(STATUS, 32'h1, {31'b0, locked}, EVENT_LIMIT, cycles);
     end
+  endtask
+
+  // A busy flag that changes just after a timer snapshot must reach STATUS within EVENT_LIMIT
+  // cycles, long before the next one. The offsets from the timer's trigger sweep the load of that
+  // snapshot, its open transfer and the quiet time after it.
+  task automatic test_busy();
+    int          offsets [8] = '{0, 1, 2, 5, 12, 30, 70, 150};
+    logic [3:0]  values [16] = '{4'h8, 4'hC, 4'h4, 4'h5, 4'h1, 4'h3, 4'h2, 4'hA,
+                                 4'hF, 4'h7, 4'h6, 4'hE, 4'h9, 4'hB, 4'hD, 4'h0};
+    logic [3:0]  value;
+    logic [31:0] data;
+    int          start;
+    int          cycles;
+    int          longest = 0;
+
+    for (int round = 0; round < 2; round++) begin
+      @(negedge core_clk);
+      locked = round == 0;
+      repeat (EVENT_LIMIT) @(posedge apb_clk);
+
+      foreach (offsets[i]) begin
+        value = values[8 * round + i];
+        while (dut.u_status.timer != 9'd511) @(negedge core_clk);
+        while (dut.u_status.timer != 9'(offsets[i])) @(negedge core_clk);
+        lane_busy = value;
+        start = cycle_count;
+        do begin
+          cycles = cycle_count - start;
+          read_register(STATUS, data);
+        end while (data[7:4] !== value && cycles <= EVENT_LIMIT);
+        check(data[7:4] === value && cycles <= EVENT_LIMIT,
+              $sformatf("busy: %b at %0d core cycles after the timer, locked %b, shows %b after %0d cycles",
+                        value, offsets[i], locked, data[7:4], cycles));
+        if (cycles > longest) longest = cycles;
+      end
+    end
+    $display("busy: longest wait for STATUS %0d apb_clk cycles", longest);
   endtask
 
   task automatic test_errors();
@@ -1262,6 +1298,9 @@ module pnt_regs_tb;
       test_status_timer();
       test_errors();
       test_snapshot_hold();
+    end
+    if (test_name == "all" || test_name == "busy") begin
+      test_busy();
     end
     if (test_name == "all" || test_name == "lock_lost") begin
       test_lock_lost_bit();
