@@ -895,3 +895,172 @@ layout) was not reviewed.
      - R-11 is closed by the description and covered by reading only; the model's phase-noise
        case was not run at both block times.
      - Reading only (the review's own recomputation).
+
+Release 2.2: status snapshot on a lane busy change
+---------------------------------------------------
+
+A change of a lane's busy flag takes a status snapshot at once (938a292), added after the review
+before the layout. It was reviewed on its own against the requirements, the plan and the interface
+description. The review ran the register file's unit bench and a testbench of its own of
+``pnt_reset`` with its four sequencers and ``pnt_regs``, with a synchronizer model of each lane's
+write side, at 0.94118 ns with 125 and 70 MHz and at 0.8421 ns with 125 and 78 MHz, 200 runs in all.
+Its checks each failed once, on the RTL without the busy term (16 failures) and without the collected
+errors in the snapshot (234 failures). That testbench is not kept in the repository, so rows that
+name it rest on the review's runs. The review did not run the top-level bench, the status and
+reset-order unit benches, synthesis, layout or sign-off. No snapshot was lost, doubled or torn. The
+findings are in the interface description and the unit benches. E-1 to E-3 are fixed in the
+interface description, E-10 by a new test and a mutant target of the register file's unit bench,
+and E-11 is open for the RTL comment (a rewrap would start a new layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A short lane reset never shows in ``STATUS``. Software writes ``LANE_RESET`` = 1 << b,
+       reads ``STATUS`` and writes ``LANE_RESET`` = 0, back to back. The lane is then busy for
+       about 6 ``apb_clk`` cycles plus its release. If a transfer is open when busy rises, and a
+       timer snapshot is enough for that, the next snapshot already finds the lane idle. Unseen in
+       27 of 2000 trials at 0.94118 ns with 125 MHz, 80 of 2000 at 0.94118 ns with 70 MHz, 48 of
+       2000 at 0.8421 ns with 125 MHz and 61 of 2000 at 0.8421 ns with 78 MHz. Each unseen lane was
+       busy for 40 ns at 125 MHz and for 59 to 66 ns at 78 and 70 MHz. Among random lane resets,
+       the longest value never shown lasted 40 ns (5.0 cycles) at 125 MHz and 77 ns (5.4 cycles)
+       at 70 MHz. The new sentence
+       in the interface description ("A change of lock or of a busy flag ... is in the registers
+       within 16 ``apb_clk`` cycles") has no exception here. Lock has one, and has bit 20
+       behind it, but no bit collects the busy flags.
+     - moderate
+     - Fixed in the interface description (Status): a state of lock or of a busy flag shorter
+       than one transfer may never show, one of 16 ``apb_clk`` cycles always does, and software
+       that must see a lane reset holds its bit that long. Collecting rises of busy in the core,
+       as falls of lock are, is left for a later RTL change.
+     - Review testbench (``pulse``, 20 runs). No project bench.
+   * - E-2
+     - A ``STATUS`` read straight after a ``LANE_RESET`` write shows the lane idle while it is
+       in reset. This happened in all 2000 trials at every clock pair. With the forwarded clock
+       stopped, a 1 then 0 then ``STATUS`` read showed the lane idle for 4 of 4 lanes in every run.
+       That lane was stuck in reset, and its timeout bit comes only after 1024 ``core_clk``
+       cycles. So software that polls for the end of a lane reset stops at its first read. The
+       lane reset row under Resets says "``STATUS`` shows the lane busy" without saying from
+       when.
+     - minor
+     - Fixed in the interface description (Resets, lane reset row): ``STATUS`` shows the lane
+       busy within 16 ``apb_clk`` cycles of the write, and software waits that long before it
+       polls. The core's flag rises 3 to 4 ``core_clk`` cycles after the write, and the worst time
+       to ``STATUS`` measured from there was 8.9 cycles.
+     - Review testbench (``pulse``, ``poll_stopped``). No project bench.
+   * - E-3
+     - A core reset holds every lane busy, but ``STATUS`` never shows it. The status registers keep
+       their last values through the reset. The lanes go idle about 20 ``core_clk`` cycles after
+       it, inside the 32-cycle hold-off, so the first snapshot already finds them idle. In 12
+       runs, each of 21 core resets of 100 ``apb_clk`` cycles, ``STATUS`` never read 0xF in bits
+       7 to 4. The Resets table says this ("The status registers keep their last values"), but
+       the new Status sentence gives the 16-cycle bound without that exception. Lock behaves the
+       same way, which was already the case before the change.
+     - minor
+     - Fixed in the interface description (Status): the bound holds outside a core reset and
+       the 32 ``core_clk`` cycles after it.
+     - Review testbench (``long_creset``). The top-level bench's ``run_status_after_reset``
+       relies on the same behaviour.
+   * - E-4
+     - After an APB reset, a lane that stays busy (forwarded clock stopped) reads idle until the
+       next timer snapshot. The longest was 53.5 ``apb_clk`` cycles at 0.94118 ns with 125 MHz,
+       46.5 at 0.8421 ns with 125 MHz, and 26.5 at 70 and 78 MHz. All are within the 80 cycles
+       that the Resets table gives. A lane that the reset releases (``LANE_RESET`` returns to 0)
+       changes its flag and shows at once. The behaviour predates 938a292 and is specified, but the
+       faster busy indication does not extend to this case.
+     - note
+     - None is needed. If it is wanted, the core can take a snapshot when its own synchronizer of
+       ``apb_rst_n`` sees the APB reset, and the APB side copies it once its reset has ended.
+     - Review testbench (``areset``, 20 runs)
+   * - E-5
+     - A trigger while a snapshot is in flight: none found. A change in the start or load cycle
+       is already in the snapshot, because the snapshot samples the load cycle. A later change
+       sets ``due``, which waits for the handshake. No snapshot was lost, doubled or torn. Every
+       copy's busy value matched the snapshot taken at its load, and every busy value lasting 16
+       ``apb_clk`` cycles reached ``STATUS``. The worst times were 8.76 and 8.83 cycles at 125 MHz,
+       8.87 at 0.94118 ns with 70 MHz and 8.87 at 0.8421 ns with 78 MHz. Below the specified
+       clock, at 0.8421 ns with 70 MHz, it was also 8.87.
+     - none found
+     - None.
+     - Review testbench (``lanes``, ``pulse``, ``storm``, ``creset``, ``areset``, 5 clock
+       pairs, 3 to 5 seeds)
+   * - E-6
+     - Trigger rates: none found. ``LANE_RESET`` was rewritten back to back with random values,
+       with four lanes in turn, lock toggling about every 20 cycles, an error pulse about every
+       30 cycles, and the timer running. The least gap between snapshot loads was 46 ``core_clk``
+       cycles at 125 MHz and 79 to 82 at 70 and 78 MHz. The handshake sets that limit, and error
+       pulses could already drive snapshots that fast before 938a292. No error bit and no fall of
+       lock was lost, and each was in ``ERRORS`` within 16 ``apb_clk`` cycles.
+     - none found
+     - None.
+     - Review testbench (``storm``, 12 runs)
+   * - E-7
+     - Hold-off after a core reset, and a core reset in mid-handshake: none found. ``start`` still
+       needs ``settle[5]``, the request low and the acknowledge low, so the hold-off derivation
+       under Resets is unchanged. The busy changes of the reset itself (busy in reset, idle about
+       20 cycles later) fall inside the hold-off and go into the snapshot that is already due.
+       Core resets of 3 to 20 cycles came at random points among lane resets, lock and error
+       traffic, with 400 trials per run. After each reset window closed (hold-off plus 16
+       ``apb_clk`` cycles), no busy value was late or lost.
+     - none found
+     - None.
+     - Review testbench (``creset``, 25 runs). ``tests/unit/status`` ``cut`` for the
+       handshake, with ``lane_busy`` tied to 0.
+   * - E-8
+     - ERRORS, bit 20 and the interrupt: none found. In a lane reset while locked, busy rises
+       at edge e and the aligner drops ``locked`` at e+1. The snapshot decided at e+1 loads at e+3
+       and carries busy, ``locked`` = 0 and bit 20 (``pending_lock_lost | lock_lost``) together.
+       ``apb_irq`` is unchanged.
+     - none found
+     - None.
+     - The review testbench's error and bit 20 checks in every run. The top-level bench's
+       ``run_skew`` expects bit 20 after each lane reset.
+   * - E-9
+     - Power: ``lane_busy_last`` adds 4 registers on the free clock and the compare adds 4 XOR
+       gates. By the plan's rule of about 1.2 uW a register, that is about 5 uW against the
+       release 2.2 margins of 110 uW (9.49 against 9.6 mW) and 90 uW (10.51 against 10.6 mW). The
+       sustained workload has no lane reset, so it takes no extra snapshot. 938a292 is an ancestor
+       of c0ed095, so the signed-off layout and its power figures already include it.
+     - note
+     - None.
+     - Run 19 power record (release 2.2)
+   * - E-10
+     - The unit benches do not cover the new trigger. With ``(lane_busy != lane_busy_last)``
+       removed, ``tests/unit/registers`` passes at both periods (807 and 835 checks, none
+       failed). ``tests/unit/status`` ties ``lane_busy`` to 0. The comment in
+       ``test_status_timer`` says "no lock change and no error from here on, so only the timer
+       brings the new values", which is now wrong: its ``lane_busy`` change from 0 to 6 is a
+       trigger, so that part no longer tests the timer. Only the top-level bench's
+       ``clock_stop``, which allows 512 ``core_clk`` cycles and failed without the change at
+       0.8421 ns only, and ``run_status_after_reset`` would notice.
+     - minor
+     - Fixed in ``tests/unit/registers``: the timer part of ``test_status_timer`` has no busy
+       change, and the new test ``busy`` makes 16 busy changes from 0 to 150 ``core_clk`` cycles
+       after a timer snapshot, locked and not, each due in ``STATUS`` bits 7 to 4 within 16
+       ``apb_clk`` cycles (9 at most on the RTL). ``make mutant`` removes the busy term in a copy
+       of the RTL and must see ``busy`` fail in both simulators; ``make mutant_spoiled`` must
+       report a comment change as not caught.
+     - ``tests/unit/registers`` ``busy`` at both periods, and its ``mutant`` and
+       ``mutant_spoiled`` targets (caught at 18 and 17 ``apb_clk`` cycles).
+   * - E-11
+     - Text: the rewrapped header comment of ``rtl/pnt_regs_status.sv`` has a 116-character
+       line (line 5). The README's release 2.2 paragraph says "a lane's busy flag takes a status
+       snapshot at once. The change was reviewed before layout (D-1 to D-12)", but
+       ``doc/design_review.rst`` says that this change was not reviewed.
+     - note
+     - The README says that the busy change was reviewed after the layout review. The comment
+       is left as it is, since an edit of the RTL file starts a new layout. Open.
+     - Reading only.
+   * - E-12
+     - Crossing and timing: none found. ``lane_busy`` is the sequencers' ``flush``, decoded from
+       their ``core_clk`` state registers, so no crossing is added. The new path from the state
+       through the compare into ``due`` is in the signed-off layout of c0ed095.
+     - none found
+     - None.
+     - Release 2.2 sign-off (not rerun)

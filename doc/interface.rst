@@ -226,8 +226,12 @@ changes, a lane's busy flag changes or a lane error occurs, locked or not, and h
 side through a handshake.
 ``STATUS`` bits 0 and 7 to 4, the XC and BAND registers and new ``ERRORS`` bits all come from the
 snapshots. So the status keeps flowing when no block boundary ever comes, for example with a lane
-whose forwarded clock never started. A change of lock or of a busy flag, or an error, is in the
-registers within 16 ``apb_clk`` cycles, and any other change within 80.
+whose forwarded clock never started. Outside a core reset and the 32 ``core_clk`` cycles after it
+(see Resets), a change of lock or of a busy flag that lasts at least 16 ``apb_clk`` cycles, or an
+error, is in the registers within 16 ``apb_clk`` cycles, and any other change within 80. A state of
+lock or of a busy flag that lasts less than one transfer (about 9 ``apb_clk`` cycles) may never be
+shown, so a lane reset written and cleared back to back can pass unseen in ``STATUS``. Software that
+must see a lane reset holds its bit for at least 16 ``apb_clk`` cycles.
 
 Lane errors are collected in the core between snapshots, so none is lost, however short. Each
 snapshot ORs them into ``ERRORS``, where a bit stays set until software writes 1 to it. Writing 0
@@ -293,7 +297,8 @@ its reset only once the APB reset has ended (see Overlapping resets).
      - The lane's FIFO is flushed and its write side reset. Lock is lost a few ``core_clk``
        cycles after the write with no lane error bit, but with the lock lost bit (bit 20) if the
        core was locked, the block being received is abandoned and output stops at the end of the block being
-       sent. ``STATUS`` shows the lane busy, and the other lanes keep running. A lane whose
+       sent. ``STATUS`` shows the lane busy within 16 ``apb_clk`` cycles of the write, so software
+       waits that long before it polls for the lane, and the other lanes keep running. A lane whose
        forwarded clock has stopped stays in reset and sets its lane reset timeout bit after 1024
        ``core_clk`` cycles.
      - The lane is released once its bit is 0 again. ``STATUS`` shows it busy until its sequence
