@@ -423,7 +423,7 @@ load to within 5 ps, so T_w and the resolution time below rest on the same delay
 .. figure:: img/mtbf_clock_to_output.png
 
    Clock to QN of the synchronizer flops against the data offset past the metastable point, with
-   the fits in grey. From ``make mtbf`` on the release 2.2 layout (run 19).
+   the fits in grey. From ``make mtbf`` on the release 2.2 layout (run 20).
 
 Resolution time
 ~~~~~~~~~~~~~~~
@@ -435,9 +435,10 @@ parasitics, as the setup slack from the first flop's clock pin to the second flo
 clock uncertainty set to 0 and without OCV derates, once with the constraints of each grade.
 Most bits have 805 to 840 ps at 1.0625 GHz and 705 to 740 ps at 1.1875 GHz, and the overflow
 synchronizers down to about 660 ps at the faster grade. ``u_reset.u_core_reset_sync`` has the
-least, 526 ps at 1.1875 GHz, because its second flop stands far from the first, by its fanout, and
+least, 533 ps at 1.1875 GHz, because its second flop stands far from the first, by its fanout, and
 the wire and buffering between them take about 180 ps. It still leaves the reset pins' class over
-the requirement by a factor of 160 at the faster grade, so the placement was not constrained.
+the chip over the requirement by a factor of 280 at the faster grade, so the placement was not constrained.
+The tables are from run 20; run 19's layout gave the chip 6.6e10 and 1.6e7 years.
 
 Rate of change
 ~~~~~~~~~~~~~~
@@ -507,50 +508,50 @@ TT      ``SDFHx1_ASAP7_75t_L``  rise  46.9              7.40      2.05      0.17
 ============================  ====  ==========  ===============  ===============  ===================  ===================
 Class                         Bits  Data (MHz)  t_r 1.0625 (ps)  t_r 1.1875 (ps)  MTBF 1.0625 (years)  MTBF 1.1875 (years)
 ============================  ====  ==========  ===============  ===============  ===================  ===================
-Write pointers into core_clk  20    593.8       806              707              1.6e15               3.5e11
-Read pointers into fwd_clk    20    593.8       833              734              2.8e15               6.2e11
-Lane reset handshake          8     296.9       819              720              3.7e15               8.1e11
-Overflow toggles              4     74.2        762              663              3.2e14               6.9e10
-Handshakes into core_clk      2     62.5        824              725              3.9e16               9.4e12
-Handshakes into apb_clk       3     62.5        7868             7868             1.4e271              1.4e271
-LANE_RESET bits               4     62.5        815              716              1.1e16               2.6e12
-Reset pins                    3     1.0         625              526              2.7e11               6.4e7
-One tracker                   64                                                  2.6e11               6.4e7
-Chip, 4 trackers              256                                                 6.6e10               1.6e7
+Write pointers into core_clk  20    593.8       824              725              1.7e15               3.8e11
+Read pointers into fwd_clk    20    593.8       827              727              2.6e15               5.6e11
+Lane reset handshake          8     296.9       811              712              2.3e15               5.0e11
+Overflow toggles              4     74.2        766              667              4.1e14               8.8e10
+Handshakes into core_clk      2     62.5        812              713              1.8e16               4.4e12
+Handshakes into apb_clk       3     62.5        7867             7867             1.2e271              1.2e271
+LANE_RESET bits               4     62.5        814              715              1.1e16               2.7e12
+Reset pins                    3     1.0         632              533              4.6e11               1.1e8
+One tracker                   64                                                  4.6e11               1.1e8
+Chip, 4 trackers              256                                                 1.1e11               2.8e7
 ============================  ====  ==========  ===============  ===============  ===================  ===================
 
 =========================================  ====  ========  ===============  ===============  ===================  ===================
 Synchronizer                               Bits  Clock     t_r 1.0625 (ps)  t_r 1.1875 (ps)  MTBF 1.0625 (years)  MTBF 1.1875 (years)
 =========================================  ====  ========  ===============  ===============  ===================  ===================
-``g_lane[0].u_lane.u_ack_sync``            1     core_clk  833              734              3.0e16               6.4e12
-``g_lane[0].u_lane.u_overflow_sync``       1     core_clk  796              696              5.5e15               1.2e12
-``g_lane[0].u_lane.u_read_pointer_sync``   5     fwd_clk0  836              737              1.1e16               2.5e12
-``g_lane[0].u_lane.u_write_pointer_sync``  5     core_clk  834              735              9.1e15               2.0e12
+``g_lane[0].u_lane.u_ack_sync``            1     core_clk  828              729              2.1e16               4.5e12
+``g_lane[0].u_lane.u_overflow_sync``       1     core_clk  796              697              5.6e15               1.2e12
+``g_lane[0].u_lane.u_read_pointer_sync``   5     fwd_clk0  836              737              1.1e16               2.4e12
+``g_lane[0].u_lane.u_write_pointer_sync``  5     core_clk  833              734              8.3e15               1.8e12
 ``g_lane[0].u_lane.u_write_reset_sync``    1     fwd_clk0  839              740              5.0e16               1.1e13
-``g_lane[1].u_lane.u_ack_sync``            1     core_clk  835              736              3.7e16               8.0e12
-``g_lane[1].u_lane.u_overflow_sync``       1     core_clk  827              728              7.2e16               1.6e13
-``g_lane[1].u_lane.u_read_pointer_sync``   5     fwd_clk1  837              738              1.2e16               2.6e12
-``g_lane[1].u_lane.u_write_pointer_sync``  5     core_clk  833              734              1.0e16               2.2e12
-``g_lane[1].u_lane.u_write_reset_sync``    1     fwd_clk1  838              739              4.7e16               1.0e13
-``g_lane[2].u_lane.u_ack_sync``            1     core_clk  836              737              3.8e16               8.3e12
-``g_lane[2].u_lane.u_overflow_sync``       1     core_clk  806              707              1.3e16               2.8e12
-``g_lane[2].u_lane.u_read_pointer_sync``   5     fwd_clk2  837              738              1.2e16               2.6e12
-``g_lane[2].u_lane.u_write_pointer_sync``  5     core_clk  826              727              8.5e15               1.8e12
-``g_lane[2].u_lane.u_write_reset_sync``    1     fwd_clk2  839              740              5.3e16               1.1e13
-``g_lane[3].u_lane.u_ack_sync``            1     core_clk  819              720              9.9e15               2.1e12
-``g_lane[3].u_lane.u_overflow_sync``       1     core_clk  762              663              3.5e14               7.6e10
-``g_lane[3].u_lane.u_read_pointer_sync``   5     fwd_clk3  833              734              1.0e16               2.2e12
-``g_lane[3].u_lane.u_write_pointer_sync``  5     core_clk  806              707              3.5e15               7.7e11
-``g_lane[3].u_lane.u_write_reset_sync``    1     fwd_clk3  839              740              5.0e16               1.1e13
-``u_regs.u_busy_sync``                     1     apb_clk   7872             7872             3.7e271              3.7e271
-``u_regs.u_commit.u_request_sync``         1     core_clk  831              732              1.1e17               2.7e13
-``u_regs.u_config_request_sync``           1     apb_clk   7887             7887             1.3e272              1.3e272
-``u_regs.u_status.u_acknowledge_sync``     1     core_clk  824              725              6.0e16               1.5e13
-``u_regs.u_status_request_sync``           1     apb_clk   7868             7868             2.7e271              2.7e271
-``u_reset.u_apb_reset_core_sync``          1     core_clk  835              736              9.4e18               2.3e15
-``u_reset.u_apb_reset_sync``               1     apb_clk   7896             7896             1.8e274              1.8e274
-``u_reset.u_core_reset_sync``              1     core_clk  625              526              2.7e11               6.4e7
-``u_reset.u_lane_reset_sync``              4     core_clk  815              716              1.1e16               2.6e12
+``g_lane[1].u_lane.u_ack_sync``            1     core_clk  835              736              3.7e16               8.1e12
+``g_lane[1].u_lane.u_overflow_sync``       1     core_clk  825              726              6.2e16               1.3e13
+``g_lane[1].u_lane.u_read_pointer_sync``   5     fwd_clk1  836              737              1.2e16               2.6e12
+``g_lane[1].u_lane.u_write_pointer_sync``  5     core_clk  836              737              1.1e16               2.3e12
+``g_lane[1].u_lane.u_write_reset_sync``    1     fwd_clk1  823              724              1.4e16               3.0e12
+``g_lane[2].u_lane.u_ack_sync``            1     core_clk  835              735              3.5e16               7.6e12
+``g_lane[2].u_lane.u_overflow_sync``       1     core_clk  799              700              7.2e15               1.6e12
+``g_lane[2].u_lane.u_read_pointer_sync``   5     fwd_clk2  827              727              8.3e15               1.8e12
+``g_lane[2].u_lane.u_write_pointer_sync``  5     core_clk  826              727              8.6e15               1.9e12
+``g_lane[2].u_lane.u_write_reset_sync``    1     fwd_clk2  839              740              5.0e16               1.1e13
+``g_lane[3].u_lane.u_ack_sync``            1     core_clk  811              712              5.1e15               1.1e12
+``g_lane[3].u_lane.u_overflow_sync``       1     core_clk  766              667              4.7e14               1.0e11
+``g_lane[3].u_lane.u_read_pointer_sync``   5     fwd_clk3  835              736              1.0e16               2.2e12
+``g_lane[3].u_lane.u_write_pointer_sync``  5     core_clk  824              725              4.2e15               9.0e11
+``g_lane[3].u_lane.u_write_reset_sync``    1     fwd_clk3  838              739              4.7e16               1.0e13
+``u_regs.u_busy_sync``                     1     apb_clk   7869             7869             3.0e271              3.0e271
+``u_regs.u_commit.u_request_sync``         1     core_clk  828              729              8.9e16               2.1e13
+``u_regs.u_config_request_sync``           1     apb_clk   7887             7887             1.4e272              1.4e272
+``u_regs.u_status.u_acknowledge_sync``     1     core_clk  812              713              2.3e16               5.5e12
+``u_regs.u_status_request_sync``           1     apb_clk   7867             7867             2.4e271              2.4e271
+``u_reset.u_apb_reset_core_sync``          1     core_clk  834              735              8.8e18               2.1e15
+``u_reset.u_apb_reset_sync``               1     apb_clk   7897             7897             1.9e274              1.9e274
+``u_reset.u_core_reset_sync``              1     core_clk  632              533              4.6e11               1.1e8
+``u_reset.u_lane_reset_sync``              4     core_clk  814              715              1.1e16               2.7e12
 =========================================  ====  ========  ===============  ===============  ===================  ===================
 
 .. End of the tables written by scripts/mtbf/table.py
