@@ -436,9 +436,10 @@ clock uncertainty set to 0 and without OCV derates, once with the constraints of
 Most bits have 805 to 840 ps at 1.0625 GHz and 705 to 740 ps at 1.1875 GHz, and the overflow
 synchronizers down to about 660 ps at the faster grade. ``u_reset.u_core_reset_sync`` has the
 least, 533 ps at 1.1875 GHz, because its second flop stands far from the first, by its fanout, and
-the wire and buffering between them take about 180 ps. It still leaves the reset pins' class over
-the chip over the requirement by a factor of 280 at the faster grade, so the placement was not constrained.
-The tables are from run 20; run 19's layout gave the chip 6.6e10 and 1.6e7 years.
+the wire and buffering between them take about 180 ps. The reset pins' class then sets the chip's
+figure, which still exceeds the requirement by a factor of 280 at the faster grade, so the placement
+was not constrained. The tables are from run 20. Run 19's layout gave the chip 6.6e10 and 1.6e7
+years.
 
 Rate of change
 ~~~~~~~~~~~~~~
