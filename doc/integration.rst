@@ -25,11 +25,15 @@ outline and at the pins of release 2.1, and one layout is signed off at both gra
 - ``COMMIT`` bit 0 and ``STATUS`` bit 8 read 1 without a gap from the core's request for the
   automatic commit until it lands, and a lane's busy flag reaches ``STATUS`` within 16
   ``apb_clk`` cycles.
-- Power at SS in the sustained workload (run 19): 9.49 mW of standard cells at 1.0625 GHz and 10.51 mW at 1.1875 GHz (release 2.1: 10.16 and 11.23 mW), from threshold recovery of cells with slack, LVT clock-tree buffers and the rotators' removed operand pair. The SRAMs' figures are
+- Power at SS in the sustained workload (run 20): 9.52 mW of standard cells at 1.0625 GHz and
+  10.54 mW at 1.1875 GHz (release 2.1: 10.16 and 11.23 mW), from threshold recovery of cells with
+  slack, LVT clock-tree buffers and the rotators' removed operand pair. The SRAMs' figures are
   unchanged. Static drop at SS is 0.93% at 1.0625 GHz and 1.03% at 1.1875 GHz on the worse rail from the same bumps as before.
 - Synchronizer MTBF: every synchronizer flop is LVT, and the four trackers of one chip reach 1.1e11 years at 1.0625 GHz and 2.8e7 years at 1.1875 GHz at SS and 100 °C (run 20), against the plan's 1e5 years (the plan, Synchronizer MTBF). The figure assumes that each reset pin changes at most once a microsecond.
-- The netlist, the scan chains and the register counts change: 10,834 scan flops in 16 chains of 586 (chains 0 to 3), 748 (chain 4) and 703 or 704 flops (chains 5 to 15). Test patterns must be
-  generated from the release 2.2 netlist. ``ID`` is unchanged.
+- The netlist, the scan chains and the register counts change: 10,834 scan flops in 16 chains of
+  586 (chains 0 to 3), 748 (chain 4) and 703 or 704 flops (chains 5 to 15). Each chain is ordered
+  by clock arrival after the clock tree, so the order of the flops in a chain is new. Test patterns
+  must be generated from the release 2.2 netlist. ``ID`` is unchanged.
 - The spare cells are placed with the design as before: 65 clusters of 10 cells, 1.04% of the cell
   area, every sampled site within 19.2 um of one.
 
