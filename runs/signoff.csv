@@ -1,20 +1,20 @@
 name,figure,value
 pnt,bench_cycles_per_block,512
 pnt,bench_latency_cycles,262
-pnt,cell_area_um2,7573.58
+pnt,cell_area_um2,7555.74
 pnt,core_area_um2,35146.3
 pnt,die_area_um2,36799.3
 pnt,die_aspect,1.29974
 pnt,excepted_endpoints,3920
 pnt,exceptions,47
-pnt,hold_slack_ns,0.001841
+pnt,hold_slack_ns,0.001794
 pnt,max_delays_ns,1.54118
 pnt,period_ns,0.94118
-pnt,power_mw,44.6863
-pnt,setup_slack_ns,0.082954
+pnt,power_mw,44.7145
+pnt,setup_slack_ns,0.058503
 pnt,synth_cells,41486
 pnt,timed_endpoints,46594
-pnt,wire_length_um,283120
+pnt,wire_length_um,290240
 pnt_eco,bench_cycles_per_block,512
 pnt_eco,bench_latency_cycles,262
 pnt_eco,cell_area_um2,7538.08
@@ -33,20 +33,20 @@ pnt_eco,timed_endpoints,46854
 pnt_eco,wire_length_um,290714
 pnt_fast,bench_cycles_per_block,512
 pnt_fast,bench_latency_cycles,262
-pnt_fast,cell_area_um2,7573.58
+pnt_fast,cell_area_um2,7555.74
 pnt_fast,core_area_um2,35146.3
 pnt_fast,die_area_um2,36799.3
 pnt_fast,die_aspect,1.29974
 pnt_fast,excepted_endpoints,3920
 pnt_fast,exceptions,47
-pnt_fast,hold_slack_ns,0.001841
+pnt_fast,hold_slack_ns,0.001794
 pnt_fast,max_delays_ns,2.94328
 pnt_fast,period_ns,0.8421
-pnt_fast,power_mw,49.7173
-pnt_fast,setup_slack_ns,0.016679
+pnt_fast,power_mw,49.7474
+pnt_fast,setup_slack_ns,0.016899
 pnt_fast,synth_cells,41486
 pnt_fast,timed_endpoints,46594
-pnt_fast,wire_length_um,283120
+pnt_fast,wire_length_um,290240
 pnt_fast_eco,bench_cycles_per_block,512
 pnt_fast_eco,bench_latency_cycles,262
 pnt_fast_eco,cell_area_um2,7538.08
