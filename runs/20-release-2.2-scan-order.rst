@@ -109,6 +109,10 @@ shift, and every view check passed and failed on its spoiled input::
   lef_release: PASS build/pnt/handoff/pnt.lef is byte for byte the released abstract (932c7d82...)
   handoff-check: every view check passed, and failed on its spoiled input
 
+CI (``.ci/run`` with an empty HOME in a fresh clone of a354076, beside two DRC draws) passed 9
+steps in 636 s; the function checks took 508 s and the unit benches, the register file's new test
+among them, 555 s.
+
 Power
 -----
 
