@@ -624,14 +624,15 @@ chip:
   launch and the skew between each lane's data and forwarded clock wires in the channel must fit
   in that window. The four channelizers must also start their blocks within 6 cycles of each
   other at the pins.
-* The ``core_clk`` insertion seen from the chip. The block's 280.6 ps at SS is counted from its
+* The ``core_clk`` insertion seen from the chip. The block's 293.5 ps at SS (run 20) is counted from its
   corner pin, and the spine's delay to that pin adds to it when the four channels are matched.
 * Drivers and loads. The block was timed with a ``BUFx2_ASAP7_75t_R`` on every input and with
   4 fF (10 fF on the APB outputs) on every output, and the chip must time the real ones with the
   views.
-* DRC over the whole block in the chip's run. The block's deck ran on 75 of the die's 374
-  windows in run 15, so most of the block has not been checked.
-* Antennas. The sign-off's antenna check had nothing to judge in run 15, so there is no antenna
+* DRC over the whole block in the chip's run. The block's deck runs on 75 of the die's 374
+  windows a draw; 32 draws of the run 20 layout covered 323 of them (86.4%) with no marker, and
+  the 51 others, mostly over the SRAMs and on the die's edge, have not been checked.
+* Antennas. The sign-off's antenna check had nothing to judge in run 20, so there is no antenna
   result for the block, and the chip's antenna check must cover the block and the wires to its
   pins.
 * LVS and the merged GDS. The GDS holds the SRAMs as empty instances, so the chip must merge the

@@ -147,22 +147,36 @@ DRC
 ---
 
 The sign-off's deck runs on 75 of the die's 374 windows of 10 um a draw. The default draw of the
-``--record`` run of ``pnt_fast`` and 13 ``--seed`` draws cover 244 windows, 65.2%, none with a
+``--record`` run of ``pnt_fast`` and 31 ``--seed`` draws cover 323 windows, 86.4%, none with a
 marker (``runs/drc-windows-2.2-run20.txt``, with the map)::
 
   default draw (pnt_fast): 75 windows, 75 not seen before, 0 markers, 75 of 374 covered so far
   --seed 1: 75 windows, 45 not seen before, 0 markers, 120 of 374 covered so far
-  --seed 19: 75 windows, 11 not seen before, 0 markers, 204 of 374 covered so far
   --seed 48: 75 windows, 6 not seen before, 0 markers, 244 of 374 covered so far
-  drc_windows: 244 of 374 windows (65.2%) checked at least once, need 80%
+  --seed 138: 75 windows, 7 not seen before, 0 markers, 289 of 374 covered so far
+  --seed 187: 75 windows, 5 not seen before, 0 markers, 323 of 374 covered so far
+  drc_windows: 323 of 374 windows (86.4%) checked at least once, need 80%
 
-Two draws ran side by side at a time, about 32 minutes each on three cores. The deck picks its
-windows within the first four minutes of a draw, so after seed 6 each draw's windows were compared
-with those already covered, and a draw that would add fewer than 12, then 9, then 6 new ones was
-stopped before the deck ran (56 seeds from 7 to 83 stopped so; most would have added 1 to 5). The
-windows left lie mostly over the SRAMs, which the draw seldom picks. One accepted draw (seed 70)
-was stopped unfinished when the session ended and is not counted. Run 19's draws were of another
-layout and do not count here.
+Every draw ran ``signoff run signoff/pnt_fast.toml --only drc --seed N -j 3`` into a folder of its
+own on the same GDS, and each ended with the drc check passed and 0 markers. The draw picks its
+windows in its first four minutes and picks them the same way whatever the thread count: seeds 1
+and 2, started again on one thread and stopped once the windows were written, picked exactly the
+windows of their full draws on three threads.
+
+The first 14 draws (the default and seeds 1 to 6, 19, 23, 25, 28, 30, 33 and 48) were run in the
+order of the seeds, and after seed 6 a draw that would add fewer than 12, then 9, then 6 new
+windows was stopped before the deck ran; they reached 244 windows (65.2%). The draw picks windows
+over the SRAMs seldom, so later draws added 1 to 8 windows each. The next 18 draws were chosen:
+198 seeds from 1 to 209 were started on one thread each, three to thirteen side by side, and
+stopped once their windows were written (about four minutes each); of the 374 windows, 367 were
+picked by at least one of them or by an earlier draw. Seeds were then taken one at a time for the
+most windows not yet covered, counting draws already under way, and drawn in full, four side by
+side on three threads each (27 to 34 minutes a draw). They added 3 to 7 windows each, 79 in all.
+Of the 51 windows left (the dots of the map), seven were picked by no seed; 32 lie at least half
+over an SRAM, 11 on the die's edge and 8 elsewhere. Run 19's draws were of another layout and do
+not count here. The script that started and stopped the screening draws and chose the seeds is not
+kept in the repository; ``runs/drc-windows-2.2-run20.txt`` lists the 32 counted draws, and any of
+them can be drawn again with its seed.
 
 Before and after
 ----------------
@@ -208,7 +222,8 @@ mutant target that removes the busy trigger, which the bench had missed (E-10).
 Not run or not met
 ------------------
 
-- DRC of the whole die: 244 of 374 windows (65.2%) over 14 draws, no marker, against 80% (``tb/pending``, ``drc_windows``).
+- DRC: 51 of the die's 374 windows were in no draw and were not checked (323, 86.4%, were, against
+  80%).
 - The scan order was judged on one layout after the clock-tree stage (298 to 70 hold buffers there)
   and kept; the other ideas of run 19 (SLVT leaf buffers under an LVT tree, a hold-aware leaf skew
   bound) were not tried, since the count is now well under its limit.

@@ -17,4 +17,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 17,93910ba,release,27.9,0,2.0,0,0,19176,44951,release 2.0 from a clean checkout at 1.1875 GHz (setup and hold above) and 1.0625 GHz: pnt SIGNOFF PASS 28 checks; pnt_fast SIGNOFF OPEN on the locked bench lock_lost sweep; own checks pass at both grades; rotator operand stage; standard cells 11.23 mW (10.16 at 1.0625 GHz); 243 hold buffers; outline and 399 pins equal to release 1.2
 18,30b75db,release,27.9,0,2.0,0,0,19176,44951,release 2.1 as a metal-only ECO of release 2.0 from a clean checkout: pnt_fast_eco and pnt_eco SIGNOFF PASS 29 checks each and --release PASS 30 each; frozen passes with 0 cells added/removed/moved/resized; 10 spare cells used and 24 nets routed again; own checks pass at both grades; 11.23 / 10.16 mW standard cells; LEF equal to release 2.0; DRC 228 of 374 windows (61.0%) with every changed wire drawn
 19,c0ed095,release,16.7,0,1.8,0,0,19213,45259,release 2.2 new layout from a clean checkout: pnt_fast and pnt SIGNOFF PASS 28 checks each; standard cells 10.51 / 9.49 mW by threshold recovery and LVT clock-tree buffers and P-3; synchronizer flops LVT for MTBF (chip 1.6e7 / 6.6e10 years); own checks pass but worst_paths (362 hold buffers against 300); DRC 193 of 374 windows (51.6%)
-20,a87e50f,release,16.9,0,1.8,0,0,19190,45102,release 2.2 second layout with scan chains ordered by clock arrival after the tree: pnt_fast and pnt SIGNOFF PASS 28 checks each (--record) and --release PASS 29 each from a clean checkout of a354076; hold buffers 362 -> 84; own checks pass at both grades; standard cells 10.54 / 9.52 mW; chip MTBF 2.8e7 / 1.1e11 years; DRC 244 of 374 windows (65.2%)
+20,a87e50f,release,16.9,0,1.8,0,0,19190,45102,release 2.2 second layout with scan chains ordered by clock arrival after the tree: pnt_fast and pnt SIGNOFF PASS 28 checks each (--record) and --release PASS 29 each from a clean checkout of a354076; hold buffers 362 -> 84; own checks pass at both grades; standard cells 10.54 / 9.52 mW; chip MTBF 2.8e7 / 1.1e11 years; DRC 323 of 374 windows (86.4%) over 32 draws
