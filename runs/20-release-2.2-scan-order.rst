@@ -111,7 +111,8 @@ shift, and every view check passed and failed on its spoiled input::
 
 CI (``.ci/run`` with an empty HOME in a fresh clone of a354076, beside two DRC draws) passed 9
 steps in 636 s; the function checks took 508 s and the unit benches, the register file's new test
-among them, 555 s.
+among them, 555 s. After the DRC draws were added to the documents and ``tb/pending`` was emptied,
+CI in a fresh clone of 49c996e with an empty HOME passed the same 9 steps in 619 s.
 
 Power
 -----
