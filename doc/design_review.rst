@@ -1064,3 +1064,30 @@ and E-11 is open for the RTL comment (a rewrap would start a new layout).
      - none found
      - None.
      - Release 2.2 sign-off (not rerun)
+
+Review of release 2.2
+---------------------
+
+Release 2.2 was reviewed again after its sign-off, this time on the repository as released rather
+than on a change of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - Compiled bytecode is committed: ``scripts/mtbf/__pycache__`` holds the three MTBF modules
+       compiled by Python 3.11. The files are build output of one interpreter version, and an
+       import of the modules writes them again, so the checkout shows changes that nobody made.
+     - minor
+     - The three files are removed, and ``.gitignore`` keeps out ``__pycache__/`` and ``*.pyc``.
+       With the files removed but no ignore entries, an import of the three modules listed three
+       untracked ``.pyc`` files in ``git status``. With the entries, the same import and
+       ``scripts/mtbf/table.py --help`` leave ``git status`` without any entry under
+       ``scripts/mtbf``.
+     - ``git status`` after importing the MTBF modules with bytecode writing on (not in CI)
