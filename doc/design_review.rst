@@ -1091,3 +1091,15 @@ than on a change of the design.
        ``scripts/mtbf/table.py --help`` leave ``git status`` without any entry under
        ``scripts/mtbf``.
      - ``git status`` after importing the MTBF modules with bytecode writing on (not in CI)
+   * - H-3
+     - The ``area_um2`` column of ``runs/runs.csv`` mixes stages. Row 20 gives 19,190 um², near
+       the clock-tree stage's design area, while the rows of the other releases give the final
+       layout's, and no text says what the column holds. A reader who compares run 19 with run 20
+       sees the area fall by 23 um² where the final layouts differ by 18 um².
+     - minor
+     - The README defines the column as the final layout's design area (standard cells, taps and
+       macros, without fillers) and gives the source of each row. Row 20 is 19,195 um², measured
+       on its final DEF with the command the README gives, and run 19's final DEF confirms its
+       19,213 um². Runs 01, 02 and 05, which never reached a final layout, are marked in their notes.
+       Runs 04 and 07 have no record of their area and are named as not checked.
+     - ``report_design_area`` on the final DEFs of runs 19 and 20 (not in CI)

@@ -1,14 +1,14 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-01,a31553e,place,-6.6,-12.3,,,,18938,55725,first full-size placement on the planned floorplan; ideal clocks; hold and routing not yet judged
-02,9dc6830,cts,27.9,0,12.0,,,19865,61208,placed trunk and 15 taps; core_clk skew 174 ps at SS (limit 80); 4644 hold buffers; detailed route then stopped on macro pins off the M4 tracks
+01,a31553e,place,-6.6,-12.3,,,,18938,55725,first full-size placement on the planned floorplan; ideal clocks; hold and routing not yet judged; area of the placed design before clock tree and routing
+02,9dc6830,cts,27.9,0,12.0,,,19865,61208,placed trunk and 15 taps; core_clk skew 174 ps at SS (limit 80); 4644 hold buffers; detailed route then stopped on macro pins off the M4 tracks; area after the clock tree (the run stopped there)
 03,9dc6830,gds,24.0,0,14.9,0,0,20075,63752,scratch floorplan with macros on tracks; router clean; ECO fixed 24 ps of FF hold; sign-off slack passes and port_buffers fails
 04,f322594,gds,13.7,0,13.3,0,0,20165,64212,delay padding of early taps (scratch); skew 142 ps but insertion 390 ps and 6517 hold buffers; reverted
-05,df3bed8,cts,20.7,0,12.0,,,19571,58098,tree built whole below the placed trunk with no list of nets and one buffer per SRAM clock; core_clk 272 ps and 53 ps skew at SS at the tree (taps of run 02: 356 ps and 184 ps); hold buffers at the tree 4333 to 1183
+05,df3bed8,cts,20.7,0,12.0,,,19571,58098,tree built whole below the placed trunk with no list of nets and one buffer per SRAM clock; core_clk 272 ps and 53 ps skew at SS at the tree (taps of run 02: 356 ps and 184 ps); hold buffers at the tree 4333 to 1183; area after the clock tree (the run stopped there)
 06,df3bed8,final,29.1,0,13.8,0,0,19725,60055,make gds on the project's floorplan; port buffers; sign-off slack clocks electrical placement grid routing macros pass; core_clk 272 ps and 44 ps skew at SS; fwd_clk3 116.5 ps; lane spread 29.2 ps
 07,4aaffb4,final,27.6,0,13.4,0,0,19722,59862,lane write sides fenced into an 11 um column of their rows 2 um from the pins; forwarded insertion 80.7 to 83.5 ps at SS (fwd_clk3 was 116.5); core_clk 258 ps and 36 ps skew at SS; lane spread 19.2 ps
-08,df3bed8,signoff,29.1,0,13.8,0,250,19725,53149,first whole sign-off on the run 06 layout: 26 checks pass; ir 3.88% and 3.51%; DRC M4.S.2 inside the SRAM abstracts, cleared by streaming them empty
+08,df3bed8,signoff,29.1,0,13.8,0,250,19725,53149,first whole sign-off on the run 06 layout: 26 checks pass; ir 3.88% and 3.51%; DRC M4.S.2 inside the SRAM abstracts; cleared by streaming them empty
 10,e91ea21,final,31.1,0,13.4,0,0,19682,59449,M8 and M9 mesh of 2.0 um straps on 8.333 um (was 1.6 on 25) and an M5 to M7 stack over each 32x46 store; static drop at SS 1.29% VDD and 1.33% VSS (run 08 3.88% and 3.51%); sign-off slack grid power ir and drc pass; tightest global-route area 96%
-11,f3dabe3,signoff,31.1,0,13.4,0,0,19682,52543,whole sign-off of the final layout with the run 10 grid: SIGNOFF PASS, 29 checks; ir 1.33%; own checks pass
+11,f3dabe3,signoff,31.1,0,13.4,0,0,19682,52543,whole sign-off of the final layout with the run 10 grid: SIGNOFF PASS 29 checks; ir 1.33%; own checks pass
 12,be134ee,release,31.1,0,13.4,0,0,19682,52543,release 1.0 from a clean checkout: make gds; make signoff SIGNOFF PASS 29 checks; --release SIGNOFF PASS with nothing added to the plain run; own checks and make handoff view checks pass; layout identical to run 11; FIFO latency 256 on every band; mutants 29/30 and 20/20
 13,d37e1fa,final,29.3,0,3.5,0,0,,,hold repaired for misses at the tree stage and once at the ECO stage on extraction read back as SPEF with a 5 ps margin and no padding of endpoints that meet it; release 1.0 netlist; 120 hold buffers (2594 in release 1.0); sign-off slack and electrical only
 14,6574cb1,final,,,,0,0,,,clock trees for the gated RTL in six scratch layouts: lane word gates off the tree on two drivers per lane and the free lane registers delayed to meet them; macro gates in place of the SRAM buffers; forwarded insertion 151 to 103 ps at SS; tree-stage hold buffers 1297 to 135; one whole sign-off (layout 4) failed only clock slew at TT (71.4 ps against 60)
@@ -17,4 +17,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 17,93910ba,release,27.9,0,2.0,0,0,19176,44951,release 2.0 from a clean checkout at 1.1875 GHz (setup and hold above) and 1.0625 GHz: pnt SIGNOFF PASS 28 checks; pnt_fast SIGNOFF OPEN on the locked bench lock_lost sweep; own checks pass at both grades; rotator operand stage; standard cells 11.23 mW (10.16 at 1.0625 GHz); 243 hold buffers; outline and 399 pins equal to release 1.2
 18,30b75db,release,27.9,0,2.0,0,0,19176,44951,release 2.1 as a metal-only ECO of release 2.0 from a clean checkout: pnt_fast_eco and pnt_eco SIGNOFF PASS 29 checks each and --release PASS 30 each; frozen passes with 0 cells added/removed/moved/resized; 10 spare cells used and 24 nets routed again; own checks pass at both grades; 11.23 / 10.16 mW standard cells; LEF equal to release 2.0; DRC 228 of 374 windows (61.0%) with every changed wire drawn
 19,c0ed095,release,16.7,0,1.8,0,0,19213,45259,release 2.2 new layout from a clean checkout: pnt_fast and pnt SIGNOFF PASS 28 checks each; standard cells 10.51 / 9.49 mW by threshold recovery and LVT clock-tree buffers and P-3; synchronizer flops LVT for MTBF (chip 1.6e7 / 6.6e10 years); own checks pass but worst_paths (362 hold buffers against 300); DRC 193 of 374 windows (51.6%)
-20,a87e50f,release,16.9,0,1.8,0,0,19190,45102,release 2.2 second layout with scan chains ordered by clock arrival after the tree: pnt_fast and pnt SIGNOFF PASS 28 checks each (--record) and --release PASS 29 each from a clean checkout of a354076; hold buffers 362 -> 84; own checks pass at both grades; standard cells 10.54 / 9.52 mW; chip MTBF 2.8e7 / 1.1e11 years; DRC 323 of 374 windows (86.4%) over 32 draws
+20,a87e50f,release,16.9,0,1.8,0,0,19195,45102,release 2.2 second layout with scan chains ordered by clock arrival after the tree: pnt_fast and pnt SIGNOFF PASS 28 checks each (--record) and --release PASS 29 each from a clean checkout of a354076; hold buffers 362 -> 84; own checks pass at both grades; standard cells 10.54 / 9.52 mW; chip MTBF 2.8e7 / 1.1e11 years; DRC 323 of 374 windows (86.4%) over 32 draws
