@@ -1103,3 +1103,17 @@ than on a change of the design.
        19,213 um². Runs 01, 02 and 05, which never reached a final layout, are marked in their notes.
        Runs 04 and 07 have no record of their area and are named as not checked.
      - ``report_design_area`` on the final DEFs of runs 19 and 20 (not in CI)
+   * - H-4
+     - The chip's synchronizer MTBF takes each reset pin to change at most once a microsecond,
+       but the interface description bounds the pins only by a low time of three cycles. With
+       run 20's tables, a channel that pulses ``core_rst_n`` low for three ``core_clk`` cycles at
+       1.1875 GHz and high for as long (an edge every 2.53 ns) leaves the chip 69,900 years
+       against 1e5.
+     - moderate
+     - ``scripts/mtbf/table.py`` takes the rate of each reset pin (``--reset-pin-hz``, 1 MHz by
+       default) and prints the least spacing of edges that keeps the chip at 1e5 years, rounded
+       up: 0.000873 ns at 1.0625 GHz and 3.62 ns at 1.1875 GHz from run 20's characterisation and
+       resolution times. The interface description (Resets) requires 3.62 ns at 1.1875 GHz and the
+       three-cycle low time at 1.0625 GHz, and the integration notes ask the channel for it.
+     - ``scripts/mtbf/table.py`` on run 20's ``make mtbf`` outputs (SPICE not run again): edges
+       3.62 ns apart pass and 3.61 ns apart fail, and a rate of 0, −1, nan, inf or text fails.

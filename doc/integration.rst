@@ -29,7 +29,12 @@ outline and at the pins of release 2.1, and one layout is signed off at both gra
   10.54 mW at 1.1875 GHz (release 2.1: 10.16 and 11.23 mW), from threshold recovery of cells with
   slack, LVT clock-tree buffers and the rotators' removed operand pair. The SRAMs' figures are
   unchanged. Static drop at SS is 0.93% at 1.0625 GHz and 1.03% at 1.1875 GHz on the worse rail from the same bumps as before.
-- Synchronizer MTBF: every synchronizer flop is LVT, and the four trackers of one chip reach 1.1e11 years at 1.0625 GHz and 2.8e7 years at 1.1875 GHz at SS and 100 °C (run 20), against the plan's 1e5 years (the plan, Synchronizer MTBF). The figure assumes that each reset pin changes at most once a microsecond.
+- Synchronizer MTBF: every synchronizer flop is LVT, and the four trackers of one chip reach
+  1.1e11 years at 1.0625 GHz and 2.8e7 years at 1.1875 GHz at SS and 100 °C (run 20), against the
+  plan's 1e5 years (the plan, Synchronizer MTBF), with each reset pin changing at most once a
+  microsecond. The reset synchronizers set these figures, so the channel must keep successive edges
+  of each reset pin at least 3.62 ns apart at 1.1875 GHz, low and high times alike, which still
+  gives 1e5 years (:doc:`interface`, Resets). At 1.0625 GHz the three-cycle low time is enough.
 - The netlist, the scan chains and the register counts change: 10,834 scan flops in 16 chains of
   586 (chains 0 to 3), 748 (chain 4) and 703 or 704 flops (chains 5 to 15). Each chain is ordered
   by clock arrival after the clock tree, so the order of the flops in a chain is new. Test patterns
@@ -334,7 +339,9 @@ Resets
 Both resets are active low, asynchronous at the pins and synchronized inside by a two-flop
 synchronizer on the clock they reset. Every register of the block resets synchronously, so a
 reset acts only while its clock runs. An assertion takes effect two or three cycles after the pin
-falls, and a reset must be held low for at least three cycles of its clock.
+falls, and a reset must be held low for at least three cycles of its clock. At 1.1875 GHz the
+channel must also keep successive edges of each reset pin at least 3.62 ns apart, for the
+synchronizer MTBF (:doc:`interface`, Resets).
 
 =================  ===========================================================================
 reset              at the ports while it acts

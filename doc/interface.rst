@@ -46,9 +46,9 @@ south  ``scan_out``     out  16     chain's clock   scan chain outputs
 The six clocks are mutually asynchronous. Both resets are asynchronous at the pins and pass
 through two-flop synchronizers, so an assertion acts two or three cycles of the clock it resets
 after the pin falls. A reset must be held low for at least three cycles of that clock, with the
-clock running. At power-up both are asserted together, ``apb_rst_n`` from at least three
-``core_clk`` cycles before ``core_rst_n`` is released, and they may be released in either order
-(see Overlapping resets).
+clock running, and at 1.1875 GHz the edges of each pin must also be spaced as Resets gives. At
+power-up both are asserted together, ``apb_rst_n`` from at least three ``core_clk`` cycles before
+``core_rst_n`` is released, and they may be released in either order (see Overlapping resets).
 
 In scan shift every clock runs at 100 MHz and ``scan_en`` is 1. Chains 0 to 3 hold lanes 0 to 3,
 chain 4 the APB side of the register file and chains 5 to 15 the core. The chains are stitched
@@ -315,6 +315,18 @@ cycles for a reset of three cycles at the pin) and 30 is the hold-off less two c
 bound is 600 ps at 1.0625 GHz and 560 ps at 1.1875 GHz. So ``apb_clk`` must run at 70 MHz or more at
 1.0625 GHz and at 78 MHz or more at 1.1875 GHz. At 125 MHz the hold-off is longer than it needs to
 be by 13 cycles at 1.0625 GHz and by 11 at 1.1875 GHz.
+
+The reset pins are asynchronous, so each of their edges is a crossing into the synchronizers, and
+the synchronizer MTBF of the chip depends on how often the pins change (the plan, Synchronizer
+MTBF). At 1.1875 GHz successive edges of each reset pin must be at least 3.62 ns apart. This holds
+for ``core_rst_n`` and ``apb_rst_n`` each on its own, and for the low time of a reset as well as for
+the high time between two resets. It is longer than three ``core_clk`` cycles (2.53 ns), so a core
+reset at that grade is held low for at least 3.62 ns. At 1.0625 GHz the three-cycle low time is the
+only bound. With these spacings the four trackers of one chip keep an MTBF of 1e5 years at SS and
+100 °C, with every other crossing at its highest rate. The spacings come from run 20's flop
+characterisation and resolution times, in which ``u_reset.u_core_reset_sync`` has 533 ps at
+1.1875 GHz and 632 ps at 1.0625 GHz. At 1.0625 GHz the same reckoning gives 0.9 ps, far below any
+real pulse, and edges 1 ns apart would still leave the chip 1.1e8 years.
 
 Core reset and commit
 ~~~~~~~~~~~~~~~~~~~~~

@@ -21,8 +21,9 @@ REQUIRED_YEARS = FLEET * SERVICE_YEARS
 
 # Rate classes, matched on the instance name. A rate is the most changes per second that the
 # launching side can make: a Gray counter bit, a fraction of the launching clock (core or apb), or
-# a fixed rate for the reset pins (see the plan, Synchronizer MTBF).
+# the rate of each reset pin (--reset-pin-hz, see the plan, Synchronizer MTBF).
 GRAY = "gray"
+PIN = "pin"
 RESET_PIN_HZ = 1e6
 CLASSES = [
     ("write_pointer", r"u_lane\.u_write_pointer_sync$", "Write pointers into core_clk", "core", GRAY),
@@ -34,8 +35,7 @@ CLASSES = [
     ("core_to_apb", r"u_regs\.u_(busy|config_request|status_request)_sync$",
      "Handshakes into apb_clk", "apb", 1 / 2),
     ("lane_reset", r"u_reset\.u_lane_reset_sync$", "LANE_RESET bits", "apb", 1 / 2),
-    ("reset_pins", r"u_reset\.u_(core_reset|apb_reset|apb_reset_core)_sync$", "Reset pins", None,
-     RESET_PIN_HZ),
+    ("reset_pins", r"u_reset\.u_(core_reset|apb_reset|apb_reset_core)_sync$", "Reset pins", None, PIN),
 ]
 BEGIN = ".. Tables written by scripts/mtbf/table.py (make mtbf_plan), not edited by hand"
 END = ".. End of the tables written by scripts/mtbf/table.py"
@@ -53,17 +53,17 @@ def rate_class(instance):
     fail(f"{instance} has no rate class")
 
 
-def change_rate(key, bit, width, clock_hz):
+def change_rate(key, bit, width, clock_hz, pin_hz):
     """Most changes per second of one bit.
 
     A Gray counter's bit k (k < width - 1) changes once in 2^(k+1) steps and its top bit once
     in 2^(width-1), so the bits of one pointer change once per step between them.
     """
-    launch, rate = next(entry[3:] for entry in CLASSES if entry[0] == key)
+    rate = next(entry[4] for entry in CLASSES if entry[0] == key)
     if rate == GRAY:
         return clock_hz / 2 ** min(bit + 1, width - 1)
-    if launch is None:
-        return rate
+    if rate == PIN:
+        return pin_hz
     return clock_hz * rate
 
 
@@ -86,6 +86,16 @@ def years(log10_rate):
     return f"{mantissa:.1f}e{exponent}"
 
 
+def pin_rate(text):
+    try:
+        value = float(text)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text!r} is not a number")
+    if not math.isfinite(value) or value <= 0:
+        raise argparse.ArgumentTypeError(f"{text} is not a positive rate")
+    return value
+
+
 def rst_table(header, rows):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -100,6 +110,8 @@ def main():
     parser.add_argument("--out-dir", required=True)
     parser.add_argument("--shift-ps", type=float, default=0.0, help="added to every resolution time")
     parser.add_argument("--first-master", help="take this characterised flop for every first stage")
+    parser.add_argument("--reset-pin-hz", type=pin_rate, default=RESET_PIN_HZ,
+                        help="most edges per second of each reset pin")
     parser.add_argument("--plan", help="check that this plan holds the tables")
     parser.add_argument("--figure", help="check that this figure is there")
     parser.add_argument("--update-plan", action="store_true", help="write the tables into the plan")
@@ -139,7 +151,7 @@ def main():
                 fail(f"{master} of {instance} not characterised at SS for both data edges")
             resolution = float(row["resolution_ps"]) + args.shift_ps
             capture_hz = 1e12 / float(row["period_ps"])
-            data_hz = change_rate(key, bit, widths[instance], launch_hz.get(launch))
+            data_hz = change_rate(key, bit, widths[instance], launch_hz.get(launch), args.reset_pin_hz)
 
             # the worse data edge, as log10 of failures per second
             log10_rate = max(math.log10(capture_hz * data_hz * case["window_ps"] * 1e-12)
@@ -199,6 +211,8 @@ def main():
     shift = f", every resolution time shifted by {args.shift_ps:+.0f} ps" if args.shift_ps else ""
     if args.first_master:
         shift += f", {args.first_master} in every first stage"
+    if args.reset_pin_hz != RESET_PIN_HZ:
+        shift += f", reset pins at {args.reset_pin_hz / 1e6:g} MHz"
     flop_rows = [[case["corner"], f"``{case['master']}``", case["edge"], f"{case['nominal_ps']:.1f}",
                   f"{case['tau_ps']:.2f}", f"{case['window_ps']:.2f}", f"{case['residual_ps']:.2f}"]
                  for case in sorted(characterisation["cases"], key=lambda c: (c["corner"] != "SS", c["master"], c["edge"]))]
@@ -240,6 +254,26 @@ def main():
                 fail(f"figure {args.figure} missing")
             if os.path.basename(args.figure) not in body:
                 fail(f"the section Synchronizer MTBF does not show {args.figure}")
+
+    # Least spacing of edges on each reset pin that keeps the chip at the requirement. The reset
+    # bits' failure rate grows in proportion to the pin rate, and every other class stays as it is.
+    spacings = []
+    allowed = -math.log10(REQUIRED_YEARS * SECONDS_PER_YEAR * TRACKERS_PER_CHIP)
+    if not any(e["class"] == "reset_pins" for e in bits.values()):
+        fail("no reset pin synchronizer in the resolution reports")
+    for grade, _ in GRADES:
+        pins = log10_sum([e[grade]["log10_rate"] for e in bits.values() if e["class"] == "reset_pins"])
+        others = [e[grade]["log10_rate"] for e in bits.values() if e["class"] != "reset_pins"]
+        others = log10_sum(others) if others else -math.inf
+        if others >= allowed:
+            spacings.append(f"{grade} none")
+            continue
+        margin = allowed + math.log10(1 - 10 ** (others - allowed))
+        spacing_s = 10 ** (pins - margin - math.log10(args.reset_pin_hz))
+        step = 10 ** (math.floor(math.log10(spacing_s * 1e9)) - 2)
+        spacings.append(f"{grade} {math.ceil(spacing_s * 1e9 / step) * step:.3g} ns")
+    print(f"mtbf reset pins: least spacing of edges on each pin for {REQUIRED_YEARS:.0e} years, rounded up, "
+          f"{', '.join(spacings)}")
 
     figures = ", ".join(f"{grade} {years(chip[grade])} years" for grade, _ in GRADES)
     if args.update_plan:
