@@ -2,7 +2,20 @@
 
 DESIGN := pnt
 NUM_THREADS ?= 4
-BUILD_DIR ?= build/$(DESIGN)
+
+# Products: the released outline (pnt) and the compact derivative (pnt_compact), built from the
+# same netlist sources into build folders of their own. The derivative's settings file overrides
+# the outline and what follows from it, after flow/settings.tcl.
+PRODUCT ?= pnt
+PRODUCTS := pnt pnt_compact
+ifeq ($(filter $(PRODUCTS),$(PRODUCT)),)
+$(error PRODUCT is one of $(PRODUCTS), not '$(PRODUCT)')
+endif
+PRODUCT_SETTINGS_pnt :=
+PRODUCT_SETTINGS_pnt_compact := flow/settings_compact.tcl
+export PRODUCT_SETTINGS := $(PRODUCT_SETTINGS_$(PRODUCT))
+SETTINGS := flow/settings.tcl $(PRODUCT_SETTINGS)
+BUILD_DIR ?= build/$(PRODUCT)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
@@ -11,9 +24,12 @@ export NUM_THREADS BUILD_DIR PLATFORM_DIR
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
-# The layout is closed at the faster grade, whose func constraints differ from the 1.0625 GHz
-# grade's only in the period and what follows from it.
-export SDC_FILE ?= constraints/pnt_fast_func.sdc
+# The released layout is closed at the faster grade, whose func constraints differ from the
+# 1.0625 GHz grade's only in the period and what follows from it. The derivative has only the
+# 1.0625 GHz grade.
+SDC_FILE_pnt := constraints/pnt_fast_func.sdc
+SDC_FILE_pnt_compact := constraints/pnt_func.sdc
+export SDC_FILE ?= $(SDC_FILE_$(PRODUCT))
 
 # slow corner, every Vt, the macros' views last
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -54,7 +70,7 @@ $(BUILD_DIR)/synth/pnt.v: $(BUILD_DIR)/synth/inputs.sha
 synth: $(BUILD_DIR)/synth/pnt.v
 
 # layout stages, each one run of the router on the stage before
-$(BUILD_DIR)/floorplan/inputs.sha: $(BUILD_DIR)/synth/pnt.v flow/settings.tcl flow/setup.tcl flow/scan.tcl \
+$(BUILD_DIR)/floorplan/inputs.sha: $(BUILD_DIR)/synth/pnt.v $(SETTINGS) flow/setup.tcl flow/scan.tcl \
   flow/floorplan.tcl $(SDC_FILE) FORCE
 	$(call write_stamp,$(LEF_FILES) $(LIB_FILES) $(DONT_USE_CELLS) $(NUM_THREADS))
 
@@ -62,13 +78,13 @@ $(BUILD_DIR)/floorplan/pnt.odb: export NETLIST = $(BUILD_DIR)/synth/pnt.v
 $(BUILD_DIR)/floorplan/pnt.odb: $(BUILD_DIR)/floorplan/inputs.sha
 	$(PNR_RUN) $(PNR_LOG) $(@D)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -20 $(@D)/floorplan.log; exit 1; }
 
-$(BUILD_DIR)/pdn/inputs.sha: $(BUILD_DIR)/floorplan/pnt.odb flow/settings.tcl flow/setup.tcl flow/pdn.tcl FORCE
+$(BUILD_DIR)/pdn/inputs.sha: $(BUILD_DIR)/floorplan/pnt.odb $(SETTINGS) flow/setup.tcl flow/pdn.tcl FORCE
 	$(call write_stamp,$(NUM_THREADS))
 
 $(BUILD_DIR)/pdn/pnt.odb: $(BUILD_DIR)/pdn/inputs.sha
 	$(PNR_RUN) $(PNR_LOG) $(@D)/pdn.log flow/pdn.tcl > /dev/null || { tail -20 $(@D)/pdn.log; exit 1; }
 
-$(BUILD_DIR)/place/inputs.sha: $(BUILD_DIR)/pdn/pnt.odb flow/settings.tcl flow/setup.tcl flow/scan.tcl \
+$(BUILD_DIR)/place/inputs.sha: $(BUILD_DIR)/pdn/pnt.odb $(SETTINGS) flow/setup.tcl flow/scan.tcl \
   flow/place.tcl flow/eco_spares.tcl $(SDC_FILE) FORCE
 	$(call write_stamp,$(NUM_THREADS))
 
@@ -102,7 +118,7 @@ export FUNC_SDC := $(SDC_FILE)
 export SHIFT_SDC := constraints/pnt_shift.sdc
 LAYOUT_RUN = $(PNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
-$(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/cts.tcl \
+$(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/pnt.odb $(SETTINGS) flow/corners.tcl $(LAYOUT_HOOKS) flow/cts.tcl \
   flow/scan.tcl flow/scan_order.tcl $(BUILD_DIR)/place/scan_chains.txt $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
 
@@ -113,7 +129,7 @@ $(BUILD_DIR)/cts/pnt.odb: $(BUILD_DIR)/cts/inputs.sha
 	$(LAYOUT_RUN) $(PNR_LOG) $(@D)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(@D)/cts.log; exit 1; }
 	@grep '^\(cts\|tree\|scan_order\):\|^scan order: [0-9]' $(@D)/cts.log
 
-$(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/cts/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/route.tcl \
+$(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/cts/pnt.odb $(SETTINGS) flow/corners.tcl $(LAYOUT_HOOKS) flow/route.tcl \
   $(FUNC_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
 
@@ -121,7 +137,7 @@ $(BUILD_DIR)/route/pnt.odb: $(BUILD_DIR)/route/inputs.sha
 	$(LAYOUT_RUN) $(PNR_LOG) $(@D)/route.log flow/route.tcl > /dev/null || { tail -20 $(@D)/route.log; exit 1; }
 	@grep '^\(route\|global_route\|repaired\):' $(@D)/route.log
 
-$(BUILD_DIR)/finish/inputs.sha: $(BUILD_DIR)/route/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/finish.tcl \
+$(BUILD_DIR)/finish/inputs.sha: $(BUILD_DIR)/route/pnt.odb $(SETTINGS) flow/corners.tcl $(LAYOUT_HOOKS) flow/finish.tcl \
   $(FUNC_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
 
@@ -130,7 +146,7 @@ $(BUILD_DIR)/finish/pnt.odb: $(BUILD_DIR)/finish/inputs.sha
 	@grep '^finish:' $(@D)/finish.log
 
 # the ECO stage writes the final database and DEF, which sign-off reads
-$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/finish/pnt.odb flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) flow/eco.tcl \
+$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/finish/pnt.odb $(SETTINGS) flow/corners.tcl $(LAYOUT_HOOKS) flow/eco.tcl \
   flow/threshold_recovery.tcl \
   $(FUNC_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))

@@ -80,9 +80,11 @@ set buffer_master [$db findMaster $buffer_macro]
 set macro_width [expr {double([$buffer_master getWidth]) / $dbu}]
 set macro_height [expr {double([$buffer_master getHeight]) / $dbu}]
 set middle_width [expr {4 * $macro_width + 2 * $buffer_channel + $buffer_pair_gap + 2 * $macro_halo}]
-set strip_width [expr {($core_width - $middle_width) / 2.0}]
-set middle_left [expr {$core_left + $strip_width}]
-puts [format "floorplan: middle %.2f um, strips %.2f um each" $middle_width $strip_width]
+set west_strip_width [expr {$west_strip_share * ($core_width - $middle_width)}]
+set east_strip_width [expr {$core_width - $middle_width - $west_strip_width}]
+set middle_left [expr {$core_left + $west_strip_width}]
+puts [format "floorplan: middle %.2f um, west strip %.2f um, east strip %.2f um" \
+  $middle_width $west_strip_width $east_strip_width]
 
 proc snap {value step origin} {
   return [expr {$origin + round(($value - $origin) / $step) * $step}]
@@ -199,7 +201,7 @@ for {set b 0} {$b < 4} {incr b} {
 # north: APB at the east end, over the register file
 set apb_pins [concat apb_clk apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
   [bus apb_prdata 32] apb_pready apb_pslverr apb_irq]
-place_run $apb_pins $pin_layer_north_south north [expr {$core_right - $strip_width / 2.0}]
+place_run $apb_pins $pin_layer_north_south north [expr {$core_right - $east_strip_width / 2.0}]
 
 # south: core_clk at the southeast corner, then resets and scan towards the west
 place_pin -pin_name core_clk -layer $pin_layer_north_south -location [list [expr {$core_right - 1.0}] 0] \

@@ -11,6 +11,8 @@ set buffer_macro fakeram_256x128
 set correlator_macro fakeram_32x46
 set buffer_channel 10.0
 set buffer_pair_gap 1.0
+# share of the width beside the macro rows that goes to the west strip
+set west_strip_share 0.5
 # Macro origins sit on multiples of the row height (0.27 um) and of the M4 track pitch
 # (0.048 um) from the core origin, so every macro pin lands on a track.
 set macro_y_step 2.16
@@ -83,3 +85,8 @@ set route_top_layer M7
 # a filler of each threshold voltage, so that every gap can match its neighbours' implant
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# the derivative's own outline and what follows from it
+if {[info exists ::env(PRODUCT_SETTINGS)] && $::env(PRODUCT_SETTINGS) ne ""} {
+  source $::env(PRODUCT_SETTINGS)
+}
