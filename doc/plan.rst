@@ -469,11 +469,12 @@ into apb_clk                                                  handshakes. Each c
 Reset pins                       1 MHz                        See below.
 ================================ ============================ ==================================================
 
-The interface bounds the reset pins only by their least low time of three cycles, and a pin toggled
-that fast would hold the block in reset for good. We take one change per microsecond for both
-pins. A core reset that often would never let a block out, because the first block after lock
-leaves only after the next block's T0, at least 1024 cycles after lock. In any use the chip's
-reset controller releases these resets far less often. Lock and status cross only inside the
+The MTBF tables take one change per microsecond for both reset pins. A core reset that often would
+never let a block out, because the first block after lock leaves only after the next block's T0, at
+least 1024 cycles after lock. The interface requires the spacing that the 1e5 years need at each
+grade (interface description, Resets): at least 3.62 ns between edges of a reset pin at 1.1875 GHz,
+and no more than the three-cycle low time at 1.0625 GHz, from run 20's characterisation and
+resolution times (``scripts/mtbf/table.py --reset-pin-hz``). Lock and status cross only inside the
 status snapshot, which is held still while its request is open, so they add no synchronizer.
 
 Requirement
@@ -585,6 +586,114 @@ so it gets its own M5 to M7 stack up to M8 (run 10). Signals stay on M1 to M7, a
 feed points are the chip's bumps over the block, on a 50 um pitch for each rail. The mesh is sized
 to keep the static drop at SS under 2% of the supply on each rail, with 3.5 mW for each 256x128
 and 0.4 mW for each 32x46 added to the simulated power.
+
+Compact derivative
+------------------
+
+The channel's compact product gives the tracker a slot of about 152 by 197.5 um, so a derivative of
+release 2.2 is laid out in an outline of at most 30,000 um² at 1.3 high for 1 wide, at 1.0625 GHz
+only. The RTL, testbench, clocks, modes, ports and pin sides are the released product's, and the
+level is still ``pnt``. The derivative is synthesized and closed against the 1.0625 GHz func
+constraints, where the released layout is closed at the faster grade, and it is built in
+``build/pnt_compact`` with ``make PRODUCT=pnt_compact``. Its settings
+(``flow/settings_compact.tcl``) are read after ``flow/settings.tcl`` and override only the outline.
+Everything else in its floorplan, grid and trees is found by query from the macros and the core,
+so the same scripts build both products.
+
+Outline
+~~~~~~~
+
+The die is the largest whole number of sites (0.054 um) and rows (0.27 um) inside the 2.16 um
+margin that stays under 30,000 um² with an aspect of 1.29 to 1.31: 151.902 by 197.370 um, 29,981 um²
+and 1.2993. The core is 147.582 by 193.050 um, 28,491 um². Synthesis at 1.0625 GHz gives 6,976 um²
+of cells after the scan swap (7,141 um² for the released product at 1.1875 GHz), taps add 167 um²
+and the macros 11,440 um², so the derivative starts at 65.3% utilization against 51% for the
+released die.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+A 256x128 is 16.72 by 84 um with every pin on one long edge in M4, which runs east and west, so a
+macro can only be mirrored, never rotated. Any column of the core that holds two of them keeps
+193.05 − 168 = 25 um for everything else, and one row of eight with their channels needs about
+177 um of width, more than the core has. Columns of one macro each, north and south in turn, would
+cut the logic into eight pockets between macros. The derivative therefore keeps the released
+topology: bands 0 and 1 in the north row, bands 2 and 3 in the south row, each band's pair facing a
+10 um channel that holds its buffer controller, pairs 1 um apart back to back. What changes is the
+room around the rows, and with it where the CORDIC and smoother go.
+
+=============================== ================== ================== ===================================
+Region                          Released (um)      Derivative (um)    Holds in the derivative
+=============================== ================== ================== ===================================
+West strip                      37.03 x 214.38     28.85 x 193.05     lanes (fenced), aligner,
+                                                                      correlators and their 32x46
+Middle, two rows of four        89.88 wide         89.88 wide         buffers, controllers in the
+                                                                      channels
+Central channel between rows    45.6 high          24 high            CORDIC, part of the correlators
+                                                                      and registers, core_clk trunk
+East strip                      37.03 x 214.38     28.85 x 193.05     smoother, rotators 1 and 3,
+                                                                      register file, outputs
+=============================== ================== ================== ===================================
+
+The data flow decides what can move. Every wide bus is a band stream of 33 bits: lane to aligner,
+aligner to the four buffer channels and to the correlators, buffer channel to rotator, rotator to
+the east pins. The CORDIC and the smoother take only the three correlations and return three
+phases and their coefficients, a few hundred bits that change once a block, so they can sit
+anywhere without a path into the 640 ps stage budget. The central channel of the derivative is
+too small for the smoother (1,311 um² of cells on the released layout), so it is left to find its
+place in the east strip beside the rotators, which take its coefficients. The register file
+stays under the APB pins at the north end of the east strip. Rotator 2 reads band 2's buffer in
+the south-west channel and may stand in that channel, since its output goes east over the
+macros on M5 to M7 like every other long bus.
+
+The free area of the core is 15,292 um² once the macros and their 1 um halos are taken out. The
+four buffer channels hold 2,688 um² of it (8 um between halos, 84 um high), of which their
+controllers need about 1,030 um², so the rest of the logic, about 6,100 um² with taps, goes into
+12,600 um² of strips and channel, about 48% on average. The west strip is the densest part: the
+fences take 11 by 48.3 um per lane for about 226 um² of cells each, and the correlators, aligner and
+reset logic (about 1,590 um²) share the remaining 15.8 um with the three 32x46. The split between
+the strips is a setting (``west_strip_share``, 0.5 in both products), so the west strip can be
+widened if its density binds.
+
+Pins
+~~~~
+
+The derivative has the released table's 399 pins on the same sides and in the same order, placed by
+the same script on the new edges (``floorplan/pins_compact.txt``, written from the derivative's
+DEF). Each lane's 35 pins run at 0.384 um centred on its quarter of the core height (48.26 um), so
+fwd_clk{b}, the 18th pin, stands at the lane's centre. The east runs of 34 bits per band are centred
+on the same quarters. The 83 APB pins run 31.5 um, longer than the east strip is wide, so the run
+ends at the core's east edge instead of centring on the strip. On the south edge core_clk stands
+1 um in from the core's south-east corner, then the resets and scan_en, and the 32 scan pins
+spread over the core's width.
+
+Clock trees
+~~~~~~~~~~~
+
+The trunk is built by the same script as the released one: a root buffer at the core_clk pin, a
+hub at the east end of the central channel, and branches for the east strip, the middle and the
+west strip, with the tree builder below them under the same 40 ps bound. The far sinks are the
+lane read sides at the north end of the west strip: 112 um from the pin to the hub, 119 um along
+the channel to the west branch and up to 96 um on to lane 0's north end, about 327 um against 371
+on the released die. The forwarded trees keep their structure, and a lane is 48.3 um high instead of
+53.6. The SRAM clock gates are tapped 50 ps ahead of the registers at the macro pins as before.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the released one with the same pitches and offsets, so the M9 straps of each net still
+pass under its bumps at x = 10.36 + 50k um (VDD) and 32.16 + 50k um (VSS). Twelve VDD bumps and nine
+VSS bumps fall on the 151.9 by 197.4 um die, against 16 and 12 on the released one
+(``signoff/pnt_compact_bumps.toml``). With about 9.5 mW of standard cells and 29.2 mW of macros on
+81% of the area, the load per bump rises by about a third, from 0.93% of drop at SS on the
+released die to an estimated 1.3%, against the 2% limit.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare clusters are placed by the released rule, which adds clusters until every site lies
+within 18.5 um of one. The trial placement of the derivative took 63 clusters (630 cells, 1.03%
+of the cell area) with the farthest sampled site 18.26 um from a cluster.
 
 Changes after tape-out
 ----------------------

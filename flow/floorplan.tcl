@@ -201,7 +201,10 @@ for {set b 0} {$b < 4} {incr b} {
 # north: APB at the east end, over the register file
 set apb_pins [concat apb_clk apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
   [bus apb_prdata 32] apb_pready apb_pslverr apb_irq]
-place_run $apb_pins $pin_layer_north_south north [expr {$core_right - $east_strip_width / 2.0}]
+# Where the strip is narrower than the run, the run ends at the core's east edge, out of the corner.
+set apb_half_span [expr {([llength $apb_pins] - 1) * $pin_pitch / 2.0}]
+set apb_centre [expr {min($core_right - $east_strip_width / 2.0, $core_right - $apb_half_span)}]
+place_run $apb_pins $pin_layer_north_south north $apb_centre
 
 # south: core_clk at the southeast corner, then resets and scan towards the west
 place_pin -pin_name core_clk -layer $pin_layer_north_south -location [list [expr {$core_right - 1.0}] 0] \
