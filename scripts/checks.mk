@@ -1,22 +1,29 @@
 # The project's own sign-off checks, beside the sign-off command: make signoff-own
 
 # Speed grades
-# The one layout is signed off at 1.0625 GHz (base, run in SIGNOFF_OUT) and at 1.1875 GHz (fast,
-# run in SIGNOFF_OUT_FAST), from signoff/pnt.toml and signoff/pnt_fast.toml, or from a metal-only
-# ECO's configurations (RELEASE_CONFIG = _eco, none in this release). GRADE picks what the checks
-# below take from one of those runs.
-GRADE ?= fast
-GRADES := base fast
+# The released layout is signed off at 1.0625 GHz (base, run in SIGNOFF_OUT) and at 1.1875 GHz
+# (fast, run in SIGNOFF_OUT_FAST), from signoff/pnt.toml and signoff/pnt_fast.toml, or from a
+# metal-only ECO's configurations (RELEASE_CONFIG = _eco, none in this release). The compact
+# derivative has the base grade alone, from signoff/pnt_compact.toml. GRADE picks what the checks
+# below take from one of those runs, by default the grade that the product's layout is closed at.
+PRODUCT_GRADES_pnt := base fast
+PRODUCT_GRADES_pnt_compact := base
+GRADES := $(PRODUCT_GRADES_$(PRODUCT))
+CLOSING_GRADE_pnt := fast
+CLOSING_GRADE_pnt_compact := base
+CLOSING_GRADE := $(CLOSING_GRADE_$(PRODUCT))
+OTHER_GRADES := $(filter-out $(CLOSING_GRADE),$(GRADES))
+GRADE ?= $(CLOSING_GRADE)
 RELEASE_CONFIG ?=
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(RELEASE_CONFIG)
+SIGNOFF_OUT ?= build/signoff/$(PRODUCT)$(RELEASE_CONFIG)
 SIGNOFF_OUT_FAST ?= build/signoff/$(DESIGN)_fast$(RELEASE_CONFIG)
 
 GRADE_CLOCK_base := 1.0625 GHz
 GRADE_SDC_base := constraints/pnt_func.sdc
 GRADE_PERIOD_NS_base := 0.94118
-GRADE_CONFIG_base := signoff/$(DESIGN)$(RELEASE_CONFIG).toml
+GRADE_CONFIG_base := signoff/$(PRODUCT)$(RELEASE_CONFIG).toml
 GRADE_SIGNOFF_base = $(SIGNOFF_OUT)
-# standard-cell power at SS: the release 2.2 targets
+# standard-cell power at SS: the release 2.2 targets, which the derivative keeps
 GRADE_POWER_MW_base := 9.6
 
 GRADE_CLOCK_fast := 1.1875 GHz
@@ -27,7 +34,7 @@ GRADE_SIGNOFF_fast = $(SIGNOFF_OUT_FAST)
 GRADE_POWER_MW_fast := 10.6
 
 ifneq ($(words $(GRADE)) $(words $(filter $(GRADES),$(GRADE))),1 1)
-$(error GRADE is one of $(GRADES), not '$(GRADE)')
+$(error GRADE of $(PRODUCT) is one of $(GRADES), not '$(GRADE)')
 endif
 
 # These expand where they are used, so that a target's own GRADE takes effect.
@@ -36,7 +43,9 @@ BENCH_PERIOD_NS = $(GRADE_PERIOD_NS_$(GRADE))
 POWER_LIMIT_MW = $(GRADE_POWER_MW_$(GRADE))
 CHECK_SIGNOFF = $(GRADE_SIGNOFF_$(GRADE))
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR_pnt := build/checks
+CHECKS_DIR_pnt_compact := $(BUILD_DIR)/checks
+CHECKS_DIR ?= $(CHECKS_DIR_$(PRODUCT))
 REPORTS_DIR ?= $(BUILD_DIR)/reports
 CHECK_TIMEOUT ?= 900
 
@@ -52,7 +61,7 @@ CELL_MODELS := $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_
 MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_32x46.v
 
 # Scan shift, X after reset, the SLVT share and the pins read neither constraints nor parasitics, so their
-# results are the same at both grades, and signoff-own-grades runs them at the fast grade alone.
+# results are the same at both grades, and signoff-own-grades runs them at the closing grade alone.
 OWN_CHECKS ?= scan_shift xcheck clock_report lane_spread vt_share worst_paths pin_check
 GRADED_CHECKS := clock_report lane_spread worst_paths
 .PHONY: scan_shift xcheck clock_report lane_spread vt_share signoff-own signoff-own-grades checks-selftest
@@ -125,31 +134,35 @@ signoff-own:
 	   $(MAKE) --no-print-directory $$check > /dev/null 2>&1 || status=1; \
 	   [ -s $(CHECKS_DIR)/$$check.result ] || { echo "$$check FAIL did not run" > $(CHECKS_DIR)/$$check.result; status=1; }; \
 	 done; \
-	 { echo "# own checks of pnt on $(CHECK_DB) at $(GRADE_CLOCK_$(GRADE)) ($(GRADE)), sign-off run $(CHECK_SIGNOFF)"; \
+	 { echo "# own checks of $(PRODUCT) on $(CHECK_DB) at $(GRADE_CLOCK_$(GRADE)) ($(GRADE)), sign-off run $(CHECK_SIGNOFF)"; \
 	   cat $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(check).result); } > $(REPORTS_DIR)/own.txt; \
 	 cat $(REPORTS_DIR)/own.txt; \
 	 exit $$status
 
-# The own checks and the power report at both grades, each grade in its own folder under
-# CHECKS_DIR and REPORTS_DIR. The checks are called as MAKE_COMMAND, so that make -n only prints them.
-GRADE_RESULTS = $(foreach check,$(OWN_CHECKS) power_report,$(CHECKS_DIR)/fast/$(check).result) \
-  $(foreach check,$(GRADED_CHECKS) power_report,$(CHECKS_DIR)/base/$(check).result)
+# The own checks and the power report at every grade of the product, each grade in its own folder
+# under CHECKS_DIR and REPORTS_DIR: every check at the closing grade, the graded ones at the other.
+# The checks are called as MAKE_COMMAND, so that make -n only prints them.
+GRADE_RESULTS = $(foreach check,$(OWN_CHECKS) power_report,$(CHECKS_DIR)/$(CLOSING_GRADE)/$(check).result) \
+  $(foreach grade,$(OTHER_GRADES),$(foreach check,$(GRADED_CHECKS) power_report,$(CHECKS_DIR)/$(grade)/$(check).result))
+
+GRADES_TITLE = own checks and power of $(PRODUCT) on $(CHECK_DB) at $(if $(OTHER_GRADES),both speed grades,$(GRADE_CLOCK_$(CLOSING_GRADE)) ($(CLOSING_GRADE)))
+GRADES_NOTE = scan_shift, xcheck and vt_share do not depend on the grade and ran at the $(CLOSING_GRADE) grade alone
 
 signoff-own-grades:
 	@mkdir -p $(foreach grade,$(GRADES),$(CHECKS_DIR)/$(grade)) $(REPORTS_DIR)
 	@rm -f $(GRADE_RESULTS)
 	@status=0; \
-	 $(MAKE_COMMAND) --no-print-directory signoff-own GRADE=fast \
-	   CHECKS_DIR=$(CHECKS_DIR)/fast REPORTS_DIR=$(REPORTS_DIR)/fast > /dev/null 2>&1 || status=1; \
-	 $(MAKE_COMMAND) --no-print-directory signoff-own GRADE=base OWN_CHECKS="$(GRADED_CHECKS)" \
-	   CHECKS_DIR=$(CHECKS_DIR)/base REPORTS_DIR=$(REPORTS_DIR)/base > /dev/null 2>&1 || status=1; \
+	 $(MAKE_COMMAND) --no-print-directory signoff-own GRADE=$(CLOSING_GRADE) \
+	   CHECKS_DIR=$(CHECKS_DIR)/$(CLOSING_GRADE) REPORTS_DIR=$(REPORTS_DIR)/$(CLOSING_GRADE) > /dev/null 2>&1 || status=1; \
+	 $(foreach grade,$(OTHER_GRADES),$(MAKE_COMMAND) --no-print-directory signoff-own GRADE=$(grade) OWN_CHECKS="$(GRADED_CHECKS)" \
+	   CHECKS_DIR=$(CHECKS_DIR)/$(grade) REPORTS_DIR=$(REPORTS_DIR)/$(grade) > /dev/null 2>&1 || status=1;) \
 	 for grade in $(GRADES); do \
 	   $(MAKE_COMMAND) --no-print-directory power_report GRADE=$$grade > $(CHECKS_DIR)/$$grade/power_report.log 2>&1; \
 	   scripts/own_result.sh power_report $$? $(CHECKS_DIR)/$$grade/power_report.result \
 	     $(CHECKS_DIR)/$$grade/power_report.log > /dev/null || status=1; \
 	 done; \
-	 { echo "# own checks and power of pnt on $(CHECK_DB) at both speed grades"; \
-	   echo "# scan_shift, xcheck and vt_share do not depend on the grade and ran at the fast grade alone"; \
+	 { echo "# $(GRADES_TITLE)"; \
+	   $(if $(OTHER_GRADES),echo "# $(GRADES_NOTE)";) \
 	   for result in $(GRADE_RESULTS); do \
 	     grade=$$(basename $$(dirname $$result)); \
 	     if [ -s $$result ]; then echo "$$grade $$(cat $$result)"; \
@@ -225,7 +238,7 @@ worst_paths:
 	     "$$added_final, $$count in the final layout (limit $(HOLD_BUFFER_LIMIT))"; \
 	 } > $(CHECKS_DIR)/paths/hold_buffers.log; \
 	 status=$$status$$?; \
-	 { echo "Worst paths of pnt on $(PATHS_DB), with the sign-off run's parasitics under $(CHECK_SIGNOFF)"; \
+	 { echo "Worst paths of $(PRODUCT) on $(PATHS_DB), with the sign-off run's parasitics under $(CHECK_SIGNOFF)"; \
 	   echo "and the func constraints $(CHECK_SDC) ($(GRADE_CLOCK_$(GRADE)))"; \
 	   echo; \
 	   echo "Worst slack in ps, over every path group"; \
@@ -386,7 +399,8 @@ power_loads:
 
 # POWER_SPOIL=activity scales every pin rate of the rotators by 1.25 in a copy of the annotation,
 # POWER_SPOIL=total raises the combinational figure of a copy of report.json by 3%, POWER_SPOIL=limit
-# sets a limit of 1 mW, and POWER_SPOIL=period asks for the other grade's period. Each must fail.
+# sets a limit of 1 mW, and POWER_SPOIL=period asks for the other grade's period (the fast grade's
+# for the derivative, which has no other). Each must fail.
 power_report: $(POWER_LOADS)/loads.tsv
 	@mkdir -p $(POWER_OUT)
 	@case "$(POWER_SPOIL)" in \
@@ -408,7 +422,7 @@ power_report: $(POWER_LOADS)/loads.tsv
 	  $(if $(filter total,$(POWER_SPOIL)),--report-json $(POWER_OUT)/report.json) --database $(POWER_DB) \
 	  --loads $(POWER_LOADS) --rtl-root $(POWER_SOURCE) --tolerance $(POWER_TOLERANCE) \
 	  --output $(POWER_OUT)/power_report.txt --banks $(POWER_OUT)/banks.tsv --config $(GRADE_CONFIG_$(GRADE)) \
-	  --period-ns $(if $(filter period,$(POWER_SPOIL)),$(GRADE_PERIOD_NS_$(filter-out $(GRADE),$(GRADES))),$(BENCH_PERIOD_NS)) \
+	  --period-ns $(if $(filter period,$(POWER_SPOIL)),$(GRADE_PERIOD_NS_$(filter-out $(GRADE),base fast)),$(BENCH_PERIOD_NS)) \
 	  --limit-mw $(if $(filter limit,$(POWER_SPOIL)),1,$(POWER_LIMIT_MW))
 
 # each spoiled input once, with the loads of the plain run; each run must fail on its figure
