@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import os
+import re
 import sys
 from fractions import Fraction
 
@@ -123,14 +124,14 @@ def read_def(path):
     return units, die, pins
 
 
-def write_table(def_path, out_path):
+def write_table(def_path, out_path, label):
     units, die, pins = read_def(def_path)
     digest = hashlib.sha256()
     with open(def_path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
 
-    lines = [f"# Written by scripts/pin_table.py from the released layout {def_path} "
+    lines = [f"# Written by scripts/pin_table.py from the {label} {def_path} "
              f"(SHA-256 {digest.hexdigest()[:12]}), not to be edited",
              f"units {units}",
              "die " + " ".join(f"{x} {y}" for x, y in die),
@@ -268,21 +269,117 @@ def check(def_path, table_path):
     return 0
 
 
+# Edge of a pin whose every shape lies within a micron of one die edge; None for the grid straps
+def side(port, units, die):
+    (left, bottom), (right, top) = die[0], die[-1]
+    x, y = port["place"][:2] if port["place"] else (0, 0)
+    edges = set()
+    for _, x1, y1, x2, y2 in port["shapes"]:
+        centre_x, centre_y = x + (x1 + x2) / 2, y + (y1 + y2) / 2
+        distances = {"west": centre_x - left, "east": right - centre_x, "south": centre_y - bottom, "north": top - centre_y}
+        edge = min(distances, key=distances.get)
+        edges.add(edge if distances[edge] <= units else None)
+    return edges.pop() if len(edges) == 1 else None
+
+
+def centre(port, units):
+    x, y = port["place"][:2] if port["place"] else (0, 0)
+    x1, y1, x2, y2 = port["shapes"][0][1:]
+    return Fraction(2 * x + x1 + x2, 2 * units), Fraction(2 * y + y1 + y2, 2 * units)
+
+
+# Signal pins of each edge in order: west and east from north to south, north and south from west
+# to east
+def edges(path):
+    units, die, pins = read_table(path)
+    found = {"west": [], "east": [], "north": [], "south": []}
+    straps = []
+    for name, (direction, ports) in pins.items():
+        where = side(ports[0], units, die) if len(ports) == 1 else None
+        if where is None:
+            straps.append(name)
+            continue
+        x, y = centre(ports[0], units)
+        found[where].append((-y if where in ("west", "east") else x, name, y))
+    return pins, {edge: sorted(items) for edge, items in found.items()}, sorted(straps)
+
+
+def order(table_path, reference_path):
+    pins, table, table_straps = edges(table_path)
+    reference_pins, reference, reference_straps = edges(reference_path)
+    faults = []
+
+    missing = sorted(set(reference_pins) - set(pins))
+    added = sorted(set(pins) - set(reference_pins))
+    if missing:
+        faults.append(f"{len(missing)} pins of the reference missing, such as {missing[0]}")
+    if added:
+        faults.append(f"{len(added)} pins not in the reference, such as {added[0]}")
+    if table_straps != reference_straps:
+        faults.append(f"grid pins {' '.join(table_straps)}, the reference {' '.join(reference_straps)}")
+
+    for edge in table:
+        names = [name for _, name, _ in table[edge]]
+        expected = [name for _, name, _ in reference[edge]]
+        if names == expected:
+            continue
+        position = next((i for i, pair in enumerate(zip(names, expected)) if pair[0] != pair[1]), min(len(names), len(expected)))
+        text = f"{edge} edge: {len(names)} pins, the reference {len(expected)}"
+        if position < min(len(names), len(expected)):
+            text += f"; pin {position + 1} from the {'north' if edge in ('west', 'east') else 'west'} end is {names[position]}, " \
+                    f"the reference {expected[position]}"
+        print(f"order {text}")
+        faults.append(text)
+
+    # Each lane's run of data, valid, start-of-block and clock pins has its clock in the middle.
+    lanes = 0
+    for lane in range(4):
+        run = sorted((y, name) for _, name, y in table["west"] if re.fullmatch(rf"rx{lane}_.*|fwd_clk{lane}", name))
+        clock = [index for index, (_, name) in enumerate(run) if name == f"fwd_clk{lane}"]
+        if not clock:
+            faults.append(f"lane {lane}: no fwd_clk{lane} on the west edge")
+            continue
+        index = clock[0]
+        middle = (run[0][0] + run[-1][0]) / 2
+        if index != len(run) - 1 - index or run[index][0] != middle:
+            text = (f"lane {lane}: fwd_clk{lane} is pin {len(run) - index} of {len(run)} from the north at "
+                    f"y {microns(run[index][0])} um, the run's centre {microns(middle)} um")
+            print(f"centre {text}")
+            faults.append(text)
+        else:
+            lanes += 1
+
+    if faults:
+        print(f"pin_check FAIL {table_path} against {reference_path}: {faults[0]}"
+              f"{f' and {len(faults) - 1} more' if len(faults) > 1 else ''}")
+        return 1
+    counts = ", ".join(f"{edge} {len(table[edge])}" for edge in table)
+    print(f"pin_check PASS {len(pins)} pins of {reference_path} on the same edges in the same order ({counts}, "
+          f"grid {' '.join(table_straps)}), fwd_clk0 to fwd_clk3 at the centres of their runs")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     write = commands.add_parser("write", help="write the table of a DEF")
     write.add_argument("--def", dest="def_file", required=True)
     write.add_argument("--out", required=True)
+    write.add_argument("--label", default="released layout", help="what the DEF is, for the table's first line")
     compare = commands.add_parser("check", help="compare a DEF with the table")
     compare.add_argument("--def", dest="def_file", required=True)
     compare.add_argument("--table", required=True)
+    arrange = commands.add_parser("order", help="compare the edges and order of a table's pins with another table")
+    arrange.add_argument("--table", required=True)
+    arrange.add_argument("--reference", required=True)
     arguments = parser.parse_args()
 
     try:
         if arguments.command == "write":
-            write_table(arguments.def_file, arguments.out)
+            write_table(arguments.def_file, arguments.out, arguments.label)
             return 0
+        if arguments.command == "order":
+            return order(arguments.table, arguments.reference)
         return check(arguments.def_file, arguments.table)
     except Unreadable as error:
         print(f"pin_{'table' if arguments.command == 'write' else 'check'} FAIL {error}")
