@@ -10,7 +10,7 @@ import re
 import sys
 
 SECONDS_PER_YEAR = 365.25 * 24 * 3600
-GRADES = [("base", "1.0625"), ("fast", "1.1875")]
+GRADE_CLOCKS = {"base": "1.0625", "fast": "1.1875"}
 
 # 10,000 instruments with one acquisition ASIC each, in service for 10 years, with at most one
 # synchronizer failure expected over the whole fleet and its life
@@ -106,7 +106,9 @@ def rst_table(header, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--characterisation", required=True)
-    parser.add_argument("--resolution", nargs=2, required=True, metavar=("BASE", "FAST"))
+    parser.add_argument("--grades", nargs="+", choices=list(GRADE_CLOCKS), default=list(GRADE_CLOCKS),
+                        help="the speed grades of the product, in the order of --resolution")
+    parser.add_argument("--resolution", nargs="+", required=True, help="one resolution report per grade")
     parser.add_argument("--out-dir", required=True)
     parser.add_argument("--shift-ps", type=float, default=0.0, help="added to every resolution time")
     parser.add_argument("--first-master", help="take this characterised flop for every first stage")
@@ -116,6 +118,9 @@ def main():
     parser.add_argument("--figure", help="check that this figure is there")
     parser.add_argument("--update-plan", action="store_true", help="write the tables into the plan")
     args = parser.parse_args()
+    if len(args.resolution) != len(args.grades) or len(set(args.grades)) != len(args.grades):
+        parser.error(f"one resolution report for each of the grades {' '.join(args.grades)}")
+    grades = [(grade, GRADE_CLOCKS[grade]) for grade in args.grades]
 
     if not os.path.isfile(args.characterisation):
         fail(f"characterisation {args.characterisation} missing")
@@ -126,9 +131,9 @@ def main():
         if case["corner"] == "SS":
             flops.setdefault(case["master"], []).append(case)
 
-    # every bit at both grades
+    # every bit at each grade
     bits = {}
-    for (grade, _), path in zip(GRADES, args.resolution):
+    for (grade, _), path in zip(grades, args.resolution):
         if not os.path.isfile(path):
             fail(f"resolution report {path} missing")
         with open(path) as handle:
@@ -159,17 +164,17 @@ def main():
             bits.setdefault((instance, bit), {"class": key, "clock": row["clock"], "master": master})
             bits[(instance, bit)][grade] = {"resolution": resolution, "data_hz": data_hz, "log10_rate": log10_rate}
     for (instance, bit), entry in bits.items():
-        if not all(grade in entry for grade, _ in GRADES):
-            fail(f"{instance} bit {bit} is not in both resolution reports")
+        if not all(grade in entry for grade, _ in grades):
+            fail(f"{instance} bit {bit} is not in every resolution report")
 
     os.makedirs(args.out_dir, exist_ok=True)
     with open(os.path.join(args.out_dir, "bits.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["instance", "bit", "class", "clock", "master"]
-                        + [f"{grade}_{name}" for grade, _ in GRADES for name in ("resolution_ps", "data_mhz", "mtbf_years")])
+                        + [f"{grade}_{name}" for grade, _ in grades for name in ("resolution_ps", "data_mhz", "mtbf_years")])
         for (instance, bit), entry in sorted(bits.items()):
             writer.writerow([instance, bit, entry["class"], entry["clock"], entry["master"]]
-                            + [value for grade, _ in GRADES for value in (
+                            + [value for grade, _ in grades for value in (
                                 f"{entry[grade]['resolution']:.1f}", f"{entry[grade]['data_hz'] / 1e6:.2f}",
                                 years(entry[grade]["log10_rate"]))])
 
@@ -180,12 +185,12 @@ def main():
     synchronizer_rows = []
     for instance, entries in sorted(instances.items()):
         row = [f"``{instance}``", len(entries), entries[0]["clock"]]
-        row += [f"{min(e[grade]['resolution'] for e in entries):.0f}" for grade, _ in GRADES]
-        row += [years(log10_sum([e[grade]["log10_rate"] for e in entries])) for grade, _ in GRADES]
+        row += [f"{min(e[grade]['resolution'] for e in entries):.0f}" for grade, _ in grades]
+        row += [years(log10_sum([e[grade]["log10_rate"] for e in entries])) for grade, _ in grades]
         synchronizer_rows.append(row)
 
-    tracker = {grade: log10_sum([e[grade]["log10_rate"] for e in bits.values()]) for grade, _ in GRADES}
-    chip = {grade: tracker[grade] + math.log10(TRACKERS_PER_CHIP) for grade, _ in GRADES}
+    tracker = {grade: log10_sum([e[grade]["log10_rate"] for e in bits.values()]) for grade, _ in grades}
+    chip = {grade: tracker[grade] + math.log10(TRACKERS_PER_CHIP) for grade, _ in grades}
     class_rows = []
     misses = []
     for key, _, title, _, _ in CLASSES:
@@ -193,20 +198,21 @@ def main():
         if not entries:
             continue
         row = [title, len(entries)]
-        row += [f"{max(e[grade]['data_hz'] for e in entries) / 1e6:.1f}" for grade, _ in GRADES[1:]]
-        row += [f"{min(e[grade]['resolution'] for e in entries):.0f}" for grade, _ in GRADES]
-        for grade, _ in GRADES:
+        row += [f"{max(e[grade]['data_hz'] for e in entries) / 1e6:.1f}" for grade, _ in grades[-1:]]
+        row += [f"{min(e[grade]['resolution'] for e in entries):.0f}" for grade, _ in grades]
+        for grade, _ in grades:
             class_rate = log10_sum([e[grade]["log10_rate"] for e in entries])
             row.append(years(class_rate))
             if -class_rate - math.log10(TRACKERS_PER_CHIP * SECONDS_PER_YEAR) < math.log10(REQUIRED_YEARS):
                 misses.append(f"{key} at {grade}")
         class_rows.append(row)
-    for grade, _ in GRADES:
+    for grade, _ in grades:
         if -chip[grade] - math.log10(SECONDS_PER_YEAR) < math.log10(REQUIRED_YEARS):
             misses.append(f"the chip at {grade}")
-    class_rows.append(["One tracker", len(bits), "", "", ""] + [years(tracker[grade]) for grade, _ in GRADES])
-    class_rows.append([f"Chip, {TRACKERS_PER_CHIP} trackers", TRACKERS_PER_CHIP * len(bits), "", "", ""]
-                      + [years(chip[grade]) for grade, _ in GRADES])
+    blank = [""] * (1 + len(grades))
+    class_rows.append(["One tracker", len(bits)] + blank + [years(tracker[grade]) for grade, _ in grades])
+    class_rows.append([f"Chip, {TRACKERS_PER_CHIP} trackers", TRACKERS_PER_CHIP * len(bits)] + blank
+                      + [years(chip[grade]) for grade, _ in grades])
 
     shift = f", every resolution time shifted by {args.shift_ps:+.0f} ps" if args.shift_ps else ""
     if args.first_master:
@@ -216,8 +222,8 @@ def main():
     flop_rows = [[case["corner"], f"``{case['master']}``", case["edge"], f"{case['nominal_ps']:.1f}",
                   f"{case['tau_ps']:.2f}", f"{case['window_ps']:.2f}", f"{case['residual_ps']:.2f}"]
                  for case in sorted(characterisation["cases"], key=lambda c: (c["corner"] != "SS", c["master"], c["edge"]))]
-    resolution_heads = [f"t_r {clock} (ps)" for _, clock in GRADES]
-    mtbf_heads = [f"MTBF {clock} (years)" for _, clock in GRADES]
+    resolution_heads = [f"t_r {clock} (ps)" for _, clock in grades]
+    mtbf_heads = [f"MTBF {clock} (years)" for _, clock in grades]
     text = "\n".join([
         BEGIN + shift,
         "",
@@ -261,7 +267,7 @@ def main():
     allowed = -math.log10(REQUIRED_YEARS * SECONDS_PER_YEAR * TRACKERS_PER_CHIP)
     if not any(e["class"] == "reset_pins" for e in bits.values()):
         fail("no reset pin synchronizer in the resolution reports")
-    for grade, _ in GRADES:
+    for grade, _ in grades:
         pins = log10_sum([e[grade]["log10_rate"] for e in bits.values() if e["class"] == "reset_pins"])
         others = [e[grade]["log10_rate"] for e in bits.values() if e["class"] != "reset_pins"]
         others = log10_sum(others) if others else -math.inf
@@ -275,7 +281,7 @@ def main():
     print(f"mtbf reset pins: least spacing of edges on each pin for {REQUIRED_YEARS:.0e} years, rounded up, "
           f"{', '.join(spacings)}")
 
-    figures = ", ".join(f"{grade} {years(chip[grade])} years" for grade, _ in GRADES)
+    figures = ", ".join(f"{grade} {years(chip[grade])} years" for grade, _ in grades)
     if args.update_plan:
         print(f"mtbf tables written into {args.plan}: chip MTBF {figures}, {len(misses)} misses{shift}")
         return
