@@ -1,14 +1,21 @@
-# Hand-off views for channel integration, written from the release layout (HANDOFF_FROM may name
-# another routed final stage), then read back and checked by make handoff-check. The layout is
-# signed off at two speed grades, so mode func is handed off twice, as func (1.0625 GHz) and as
-# fast_func (1.1875 GHz), each from its own constraints file.
-# The LEF abstract is checked against that of the released outline and pins (release 2.1's, which is
-# release 2.0's); a difference fails the check until it is listed with its cause.
+# Hand-off views for channel integration, written from the product's layout (HANDOFF_FROM may name
+# another routed final stage), then read back and checked by make handoff-check. The released
+# layout is signed off at two speed grades, so mode func is handed off twice, as func (1.0625 GHz)
+# and as fast_func (1.1875 GHz), each from its own constraints file. The derivative has func and
+# shift alone.
+# The LEF abstract is checked against the one recorded for the product's outline and pins, for the
+# released product release 2.1's (which is release 2.0's); a difference fails the check until it is
+# listed with its cause.
 HANDOFF_FROM ?= $(BUILD_DIR)/final
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
-LEF_RELEASE ?= floorplan/lef_release.sha256
-HANDOFF_MODES := func fast_func shift
+LEF_RECORD_pnt := floorplan/lef_release.sha256
+LEF_RECORD_pnt_compact := floorplan/lef_compact.sha256
+LEF_RELEASE ?= $(LEF_RECORD_$(PRODUCT))
+LEF_CHECK = $(basename $(notdir $(LEF_RELEASE)))
+HANDOFF_MODES_pnt := func fast_func shift
+HANDOFF_MODES_pnt_compact := func shift
+HANDOFF_MODES := $(HANDOFF_MODES_$(PRODUCT))
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_ENV = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DB=$(HANDOFF_FROM)/pnt.odb HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_WORK=$(HANDOFF_WORK)
@@ -43,7 +50,7 @@ handoff: $(HANDOFF_FROM)/pnt.gds $(HANDOFF_FROM)/pnt.odb
 	   cp $(HANDOFF_WORK)/latency/latency_report.txt $(HANDOFF_DIR)/latency.txt || exit 1; \
 	 fi
 	$(MAKE_COMMAND) --no-print-directory handoff-check
-	$(HANDOFF_ENV) tclsh flow/handoff_manifest.tcl
+	$(HANDOFF_ENV) HANDOFF_PRODUCT=$(PRODUCT) HANDOFF_MODES="$(HANDOFF_MODES)" tclsh flow/handoff_manifest.tcl
 
 # Each view is read back by an open tool and checked, and each check must also fail on a spoiled
 # copy of its input. Every check runs, and the target fails at the end if any did not do as it must.
@@ -68,9 +75,9 @@ handoff-check:
 	   --def $(HANDOFF_FROM)/pnt.def --abstract $(HANDOFF_DIR)/pnt.lef
 	-@$(HANDOFF_CHECK) lef_spoiled fail $(HANDOFF_CHECKS) python3 flow/handoff_layout_check.py lef \
 	   --def $(HANDOFF_FROM)/pnt.def --abstract $(HANDOFF_CHECKS)/spoiled/pnt.lef
-	-@$(HANDOFF_CHECK) lef_release pass $(HANDOFF_CHECKS) scripts/lef_release_check.sh $(HANDOFF_DIR)/pnt.lef \
+	-@$(HANDOFF_CHECK) $(LEF_CHECK) pass $(HANDOFF_CHECKS) scripts/lef_release_check.sh $(HANDOFF_DIR)/pnt.lef \
 	   $(LEF_RELEASE)
-	-@$(HANDOFF_CHECK) lef_release_spoiled fail $(HANDOFF_CHECKS) scripts/lef_release_check.sh \
+	-@$(HANDOFF_CHECK) $(LEF_CHECK)_spoiled fail $(HANDOFF_CHECKS) scripts/lef_release_check.sh \
 	   $(HANDOFF_CHECKS)/spoiled/pnt.lef $(LEF_RELEASE)
 	-@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	   $(HANDOFF_CHECK) liberty_$${mode}_$$corner pass $(HANDOFF_CHECKS) \
@@ -97,3 +104,19 @@ handoff-check:
 	   tclsh flow/handoff_report_check.tcl $(HANDOFF_DIR)/lane_spread.txt $(HANDOFF_CHECKS)/spoiled/latency.txt
 	@if [ -s $(HANDOFF_CHECKS)/failed ]; then echo "handoff-check: failed: $$(tr '\n' ' ' < $(HANDOFF_CHECKS)/failed)"; exit 1; fi
 	@echo "handoff-check: every view check passed, and failed on its spoiled input"
+
+# The derivative's abstract is recorded from a hand-off whose every other check passed, and held
+# from then on like the released one, whose record is never rewritten.
+.PHONY: lef_record
+
+lef_record:
+	@test "$(LEF_RELEASE)" != "$(LEF_RECORD_pnt)" || { echo "lef_record: $(LEF_RELEASE) is the released record"; exit 1; }
+	@test -s $(HANDOFF_CHECKS)/results.txt && test -s $(HANDOFF_DIR)/pnt.lef \
+	  || { echo "lef_record: no checked hand-off in $(HANDOFF_DIR)"; exit 1; }
+	@others=$$(grep -v -x '$(LEF_CHECK)' $(HANDOFF_CHECKS)/failed 2>/dev/null | tr '\n' ' '); \
+	 [ -z "$$others" ] || { echo "lef_record: the hand-off failed $$others"; exit 1; }
+	@{ echo "# SHA-256 of the LEF abstract of $(PRODUCT) (make handoff PRODUCT=$(PRODUCT) on its layout at"; \
+	   echo "# $$(git rev-parse --short HEAD)), which every later layout of its outline and pins keeps byte for byte;"; \
+	   echo "# read by scripts/lef_release_check.sh"; \
+	   echo "$$(sha256sum < $(HANDOFF_DIR)/pnt.lef | cut -d' ' -f1)  pnt.lef"; } > $(LEF_RELEASE)
+	@cat $(LEF_RELEASE)

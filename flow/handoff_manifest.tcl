@@ -29,30 +29,44 @@ set commit [exec git rev-parse HEAD]
 set changed [split [string trim [exec git status --porcelain]] \n]
 set state [expr {[llength $changed] ? "the tree had uncommitted changes in [llength $changed] files" : "the tree was clean"}]
 
+# The released product hands off func at both grades and shift, the derivative func and shift.
+set modes [expr {[info exists env(HANDOFF_MODES)] ? $env(HANDOFF_MODES) : {func fast_func shift}}]
+set product [expr {[info exists env(HANDOFF_PRODUCT)] ? $env(HANDOFF_PRODUCT) : "pnt"}]
+set mode_views {
+  func {"timing view of mode func at 1.0625 GHz at SS, 0.63 V, 100 C" "timing view of mode func at 1.0625 GHz at TT"
+    "timing view of mode func at 1.0625 GHz at FF"}
+  fast_func {"timing view of mode func at 1.1875 GHz at SS" "timing view of mode func at 1.1875 GHz at TT"
+    "timing view of mode func at 1.1875 GHz at FF"}
+  shift {"timing view of mode shift at SS" "timing view of mode shift at TT" "timing view of mode shift at FF"}
+}
+set mode_constraints {
+  func "constraints of mode func at 1.0625 GHz, port budgets resolved to register clock pins"
+  fast_func "constraints of mode func at 1.1875 GHz, likewise"
+  shift "constraints of mode shift, likewise"
+}
+
 set files [list \
   pnt.gds "layout with the kit's cell layouts, the SRAMs as empty instances of their abstracts, as streamed for sign-off" \
   pnt.v "netlist of the final layout, fillers and taps left out" \
   pnt_pg.v "the same netlist with the VDD and VSS connections" \
-  pnt.lef "abstract: outline, signal pins, M8 and M9 grid straps as supply pins, M1 to M7 blocked" \
-  pnt_func_SS.lib "timing view of mode func at 1.0625 GHz at SS, 0.63 V, 100 C" \
-  pnt_func_TT.lib "timing view of mode func at 1.0625 GHz at TT" \
-  pnt_func_FF.lib "timing view of mode func at 1.0625 GHz at FF" \
-  pnt_fast_func_SS.lib "timing view of mode func at 1.1875 GHz at SS" \
-  pnt_fast_func_TT.lib "timing view of mode func at 1.1875 GHz at TT" \
-  pnt_fast_func_FF.lib "timing view of mode func at 1.1875 GHz at FF" \
-  pnt_shift_SS.lib "timing view of mode shift at SS" \
-  pnt_shift_TT.lib "timing view of mode shift at TT" \
-  pnt_shift_FF.lib "timing view of mode shift at FF" \
+  pnt.lef "abstract: outline, signal pins, M8 and M9 grid straps as supply pins, M1 to M7 blocked"]
+foreach mode $modes {
+  foreach corner {SS TT FF} contents [dict get $mode_views $mode] {
+    lappend files pnt_${mode}_$corner.lib $contents
+  }
+}
+lappend files \
   pnt_SS.spef "parasitics for the slow corner, extracted with the kit's rules" \
-  pnt_FF.spef "parasitics for the fast corner, the same extraction, since the kit has one set of rules" \
-  pnt_func.sdc "constraints of mode func at 1.0625 GHz, port budgets resolved to register clock pins" \
-  pnt_fast_func.sdc "constraints of mode func at 1.1875 GHz, likewise" \
-  pnt_shift.sdc "constraints of mode shift, likewise" \
+  pnt_FF.spef "parasitics for the fast corner, the same extraction, since the kit has one set of rules"
+foreach mode $modes {
+  lappend files pnt_$mode.sdc [dict get $mode_constraints $mode]
+}
+lappend files \
   lane_spread.txt "data-to-clock spread of each lane at SS and FF, from the routed database" \
-  latency.txt "latency of the corrected bands in the testbench"]
+  latency.txt "latency of the corrected bands in the testbench"
 
 set handle [open $handoff/manifest.txt w]
-puts $handle "Hand-off views of pnt for channel integration"
+puts $handle "Hand-off views of pnt[expr {$product eq "pnt" ? "" : " ($product)"}] for channel integration"
 puts $handle ""
 puts $handle "Written [clock format [clock seconds] -format {%Y-%m-%d %H:%M UTC} -timezone :UTC] at commit $commit, where $state."
 puts $handle "Layout: $layout/pnt.odb, written [written $layout/pnt.odb]."
