@@ -103,7 +103,7 @@ pictures: $(foreach stage,floorplan pdn place cts route finish final,$(BUILD_DIR
 
 # floorplan and scan targets on the placed design
 check: $(BUILD_DIR)/place/pnt.odb
-	$(PNR_RUN) $(PNR_LOG) $(BUILD_DIR)/place/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
+	PRODUCT=$(PRODUCT) $(PNR_RUN) $(PNR_LOG) $(BUILD_DIR)/place/check_floorplan.log scripts/check_floorplan.tcl > /dev/null; \
 	  status=$$?; grep '^check' $(BUILD_DIR)/place/check_floorplan.log; exit $$status
 
 # Clock tree to GDS. These stages time at the slow and the fast corner, read the constraints of
@@ -211,16 +211,33 @@ SIGNOFF_JOBS ?= 8
 # extra words for the sign-off command, such as --record after a change that moves the figures
 SIGNOFF_ARGS ?=
 
-# One layout, signed off at both speed grades: the faster grade first, since it binds, then the
-# 1.0625 GHz grade of the requirements. The own checks run on that layout at both grades.
+# A make of the derivative from this one. BUILD_DIR and SDC_FILE reach it in the environment with
+# this product's values, which it would keep, so they are cleared.
+DERIVATIVE_MAKE = env -u BUILD_DIR -u SDC_FILE $(MAKE_COMMAND) --no-print-directory PRODUCT=pnt_compact
+
+# The released layout is signed off at both speed grades: the faster grade first, since it binds,
+# then the 1.0625 GHz grade of the requirements, and the own checks run on it at both grades. A
+# make without PRODUCT then does the same for the derivative, which has the 1.0625 GHz grade alone,
+# and fails if either product failed.
 .PHONY: signoff
 
+ifeq ($(PRODUCT),pnt)
 signoff: gds
 	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/signoff.failed
 	signoff run signoff/pnt_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT_FAST) \
 	  || echo pnt_fast >> $(BUILD_DIR)/signoff.failed
 	signoff run signoff/pnt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	  || echo pnt >> $(BUILD_DIR)/signoff.failed
-	$(MAKE_COMMAND) --no-print-directory signoff-own-grades
+	$(MAKE_COMMAND) --no-print-directory signoff-own-grades || echo "own checks of pnt" >> $(BUILD_DIR)/signoff.failed
+	$(DERIVATIVE_MAKE) signoff || echo pnt_compact >> $(BUILD_DIR)/signoff.failed
 	@if [ -f $(BUILD_DIR)/signoff.failed ]; then \
-	   echo "signoff: the sign-off command failed for $$(tr '\n' ' ' < $(BUILD_DIR)/signoff.failed)"; exit 1; fi
+	   echo "signoff: failed: $$(paste -s -d, $(BUILD_DIR)/signoff.failed | sed 's/,/, /g')"; exit 1; fi
+else
+signoff: gds
+	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/signoff.failed
+	signoff run signoff/$(PRODUCT).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	  || echo $(PRODUCT) >> $(BUILD_DIR)/signoff.failed
+	$(MAKE_COMMAND) --no-print-directory signoff-own-grades || echo "own checks of $(PRODUCT)" >> $(BUILD_DIR)/signoff.failed
+	@if [ -f $(BUILD_DIR)/signoff.failed ]; then \
+	   echo "signoff: failed: $$(paste -s -d, $(BUILD_DIR)/signoff.failed | sed 's/,/, /g')"; exit 1; fi
+endif

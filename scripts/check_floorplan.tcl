@@ -36,8 +36,19 @@ foreach {name layer} [list signal $top_layer clock $top_clock_layer] {
     pass "$name routing up to $layer"
   }
 }
-if {$die_size ne {168.264 218.700}} {
-  fail "die set to $die_size, not the released 168.264 x 218.700 um"
+# outline and starting utilization of each product, from the plan; repair may add up to 4 points
+set product [expr {[info exists env(PRODUCT)] ? $env(PRODUCT) : "pnt"}]
+set outlines {
+  pnt {die {168.264 218.700} name released start 53.0}
+  pnt_compact {die {151.902 197.370} name compact start 65.3}
+}
+if {![dict exists $outlines $product]} {
+  fail "no outline known for product $product"
+  set product pnt
+}
+set outline [dict get $outlines $product]
+if {$die_size ne [dict get $outline die]} {
+  fail "die set to $die_size, not the [dict get $outline name] [join [dict get $outline die] { x }] um"
 }
 if {$scan_chain_count != 16} {
   fail "$scan_chain_count scan chains set, not 16"
@@ -62,8 +73,10 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
-if {$utilization < 52.5 || $utilization > 57.0} {
-  fail [format "utilization %.2f%% is off the 53%% start (52.5 to 57 allowed after repair)" $utilization]
+set start [dict get $outline start]
+if {$utilization < $start - 0.5 || $utilization > $start + 4.0} {
+  fail [format "utilization %.2f%% is off the %g%% start (%g to %g allowed after repair)" $utilization $start \
+    [expr {$start - 0.5}] [expr {$start + 4.0}]]
 } else {
   pass [format "utilization %.2f%%" $utilization]
 }
