@@ -1,9 +1,10 @@
 # Continuous integration, included by the Makefile
 
 # Steps that need nothing from each other run side by side, each with its log in CI_DIR/STEP.log. The
-# thread counts below share out 15 cores while function, unit and the layout chain overlap.
+# thread counts below share out 15 cores while function, unit and the layout chains of both products
+# overlap: 6, 2, 3 and 2 + 2 during placement, then 6, 3, 2, three early runs of 1 and the checks.
 CI_DIR ?= build/ci
-CI_STEPS := grades function design_fast model unit place equiv early check
+CI_STEPS := grades function design_fast model unit place place_compact equiv early early_compact check check_compact
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 # The faster grade shares the RTL and bench, so it runs its lock and design checks only. Where no
 # lock is beside the checkout, the lock check has nothing to judge and a run of it alone fails.
@@ -11,8 +12,8 @@ CI_FAST_CHECKS := lock,design
 CI_FUNCTION_JOBS ?= 6
 CI_FAST_JOBS ?= 2
 CI_UNIT_JOBS ?= 3
-CI_PLACE_THREADS ?= 4
-CI_EARLY_JOBS ?= 2
+CI_PLACE_THREADS ?= 2
+CI_EARLY_JOBS ?= 1
 CI_EQUIV_THREADS ?= 1
 CI_CHECK_THREADS ?= 1
 UNIT_DIRS = $(patsubst %/,%,$(sort $(dir $(wildcard tests/unit/*/Makefile tests/unit/*/run.sh))))
@@ -25,6 +26,11 @@ CI_MAKE = $(MAKE) --no-print-directory NUM_THREADS=$(NUM_THREADS)
 # The steps after placement take the placed database as it is, because a second make that checks
 # the stage stamps at the same time as another could rewrite them and start the flow again.
 CI_PLACED = -o $(BUILD_DIR)/place/pnt.odb
+
+# The derivative's steps run a make of their own, which would take this make's BUILD_DIR and SDC_FILE
+# from the environment.
+CI_COMPACT_DIR := build/pnt_compact
+CI_COMPACT_MAKE = env -u BUILD_DIR -u SDC_FILE $(CI_MAKE) PRODUCT=pnt_compact
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -77,10 +83,10 @@ define ci_unit
 	! grep -q FAILED $(CI_DIR)/unit/results
 endef
 
-# early checks of both configurations on the placed layout
+# early checks of the configurations of one placed layout: configurations, then the layout folder
 define ci_early
 	pids=""; for config in $(1); do \
-	  signoff run signoff/$$config.toml --early $(BUILD_DIR)/place/pnt.def -j $(CI_EARLY_JOBS) \
+	  signoff run signoff/$$config.toml --early $(2)/place/pnt.def -j $(CI_EARLY_JOBS) \
 	    --out $(CI_DIR)/early_$$config > $(CI_DIR)/early_$$config.log 2>&1 & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(1); do tail -n 3 $(CI_DIR)/early_$$config.log; done; exit $$status
@@ -99,11 +105,11 @@ ci:
 	@rm -rf $(CI_DIR)/steps $(CI_DIR)/unit/results && mkdir -p $(CI_DIR)/steps && date +%s > $(CI_DIR)/start
 	@$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
 	@echo "ci: summary"; \
-	printf '%-12s %-8s %8s %8s\n' step result start seconds; \
+	printf '%-14s %-8s %8s %8s\n' step result start seconds; \
 	for step in $(CI_STEPS); do result=missing; start=-; seconds=-; \
 	  [ -f $(CI_DIR)/steps/$$step ] && read result start seconds < $(CI_DIR)/steps/$$step; \
-	  printf '%-12s %-8s %6s s %6s s\n' $$step $$result $$start $$seconds; done; \
-	printf '%-12s %-8s %8s %6s s\n' total "" "" $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )); \
+	  printf '%-14s %-8s %6s s %6s s\n' $$step $$result $$start $$seconds; done; \
+	printf '%-14s %-8s %8s %6s s\n' total "" "" $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )); \
 	if [ -s $(CI_DIR)/unit/results ]; then sort -k3 $(CI_DIR)/unit/results; fi
 	@failed=; for step in $(CI_STEPS); do grep -q '^passed' $(CI_DIR)/steps/$$step 2> /dev/null || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "ci: failed or skipped steps: $$failed"; exit 1; fi
@@ -127,9 +133,9 @@ ci-model:
 ci-unit:
 	$(call ci_step,unit,$(ci_unit))
 
-ci-place: NUM_THREADS = $(CI_PLACE_THREADS)
+ci-place ci-place_compact: NUM_THREADS = $(CI_PLACE_THREADS)
 ci-equiv: NUM_THREADS = $(CI_EQUIV_THREADS)
-ci-check: NUM_THREADS = $(CI_CHECK_THREADS)
+ci-check ci-check_compact: NUM_THREADS = $(CI_CHECK_THREADS)
 ci-place:
 	$(call ci_step,place,$(CI_MAKE) place && $(ci_spoiled_checks))
 
@@ -139,7 +145,19 @@ ci-equiv:
 	$(call ci_step,equiv,$(ci_equiv),place)
 
 ci-early:
-	$(call ci_step,early,$(call ci_early,pnt pnt_fast),place)
+	$(call ci_step,early,$(call ci_early,pnt pnt_fast,$(BUILD_DIR)),place)
 
 ci-check:
 	$(call ci_step,check,$(CI_MAKE) $(CI_PLACED) check,place)
+
+# the compact derivative through placement, its early check and its floorplan check
+ci-place_compact:
+	$(call ci_step,place_compact,$(CI_COMPACT_MAKE) place)
+
+ci-early_compact ci-check_compact: ci-place_compact
+
+ci-early_compact:
+	$(call ci_step,early_compact,$(call ci_early,pnt_compact,$(CI_COMPACT_DIR)),place_compact)
+
+ci-check_compact:
+	$(call ci_step,check_compact,$(CI_COMPACT_MAKE) -o $(CI_COMPACT_DIR)/place/pnt.odb check,place_compact)
