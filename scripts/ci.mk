@@ -102,6 +102,7 @@ define ci_equiv
 endef
 
 ci:
+	@test "$(PRODUCT)" = pnt || { echo "ci: runs the steps of both products, so PRODUCT stays at pnt"; exit 1; }
 	@rm -rf $(CI_DIR)/steps $(CI_DIR)/unit/results && mkdir -p $(CI_DIR)/steps && date +%s > $(CI_DIR)/start
 	@$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(addprefix ci-,$(CI_STEPS))
 	@echo "ci: summary"; \
