@@ -1117,3 +1117,76 @@ than on a change of the design.
        three-cycle low time at 1.0625 GHz, and the integration notes ask the channel for it.
      - ``scripts/mtbf/table.py`` on run 20's ``make mtbf`` outputs (SPICE not run again): edges
        3.62 ns apart pass and 3.61 ns apart fail, and a rate of 0, −1, nan, inf or text fails.
+
+Compact derivative: review of its floorplan
+-------------------------------------------
+
+The plan's section Compact derivative was reviewed before the sign-off layout by a reviewer who had
+the requirements, the plan with that section, the derivative's limits, the floorplan and grid
+scripts and the kit's LEF, and no run record or layout. The reviewer worked area, pins, routing over
+the macros, clock insertion and skew, hold at the SRAM pins, IR drop and the west strip's density
+through the plan by hand. Cases it found to hold (pin runs and corner clearance, M6 tracks over the
+rows, the central channel's tracks, the core_clk path of 327 um, forwarded insertion and lane
+spread, SRAM read time) are not listed. The trial layout of run 21 had been built before the
+review, and its figures settle K-1, K-2 and K-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K-1
+     - The area budget by region did not close. With the correlators, aligner and read sides
+       (about 1,800 um²) in the west strip beside the fences, its 2,740 um² would be 65% full, and
+       the east strip with the smoother and two rotators about 60%, both above the placer's 0.60,
+       while the central channel held only the CORDIC.
+     - major
+     - The plan gives the density of each region from the trial layout, measured by
+       ``scripts/region_density.py``: west strip 46.3%, fences 44.1%, central channel 51.2% (the
+       correlators spread into it), east strip 49.6%, buffer channels 47% to 59%.
+     - ``scripts/region_density.py`` on the final DEF of run 21 and of the sign-off layout
+   * - K-2
+     - Rotator 2 (about 430 um²) and band 2's buffer controller (about 260 um²) would fill the
+       channel's 672 um² to 102%.
+     - major
+     - The placer puts rotator 2 in that channel and the west half of the central channel. The
+       channel is at 59.1% in run 21. The plan says so and names the M6 crossing of its outputs.
+     - ``scripts/region_density.py``, run 21 and the sign-off layout
+   * - K-3
+     - The plan's 399 pins do not match the port list, which has 397.
+     - minor
+     - The table's 399 are 397 signal pins and the supply pins VDD and VSS. The plan says so.
+     - ``make pin_check PRODUCT=pnt_compact`` and the table comparison with the released one
+   * - K-4
+     - The outline is called the largest that fits, but 151.578 by 197.910 um (29,999 um², 1.3057)
+       is larger.
+     - minor
+     - The plan states the rule with its margin: the largest with an aspect of 1.295 to 1.305.
+     - ``make check PRODUCT=pnt_compact`` (outline and aspect)
+   * - K-5
+     - Utilization was given on mixed bases (65.3% of the core for the derivative against 51% of
+       the die for the released one), and the derivative had no target for the floorplan check.
+     - minor
+     - One definition (cells after the scan swap, taps and macros over the core): 65.3% at the
+       floorplan and 66.2% placed, against 53.4% and 54.1%. The floorplan check holds the
+       derivative to its 65.3% start.
+     - ``make check PRODUCT=pnt_compact`` in CI
+   * - K-6
+     - A macro clock lead as short as the plan's 20 ps would leave each of a macro's 138 inputs
+       up to about 15 ps short of hold at FF, and could take a third of the 300 hold buffers.
+     - minor
+     - The clock-tree stage logs each macro's lead against its aim, and the hold buffers are
+       counted and traced. Run 21: every lead within 12 ps of its aim, 107 hold buffers.
+     - clock-tree log and ``make worst_paths PRODUCT=pnt_compact`` on the sign-off layout
+   * - K-7
+     - The IR figure rests on a bump map that nothing gives: the bumps are the released block's
+       grid at the same offsets. At a worse offset one net could keep as few as six bumps, with up
+       to about twice the drop.
+     - minor
+     - The plan states the assumption, and the integration notes ask the channel for its bump map.
+       The drop is checked again on that map when it comes.
+     - sign-off IR check on the assumed bumps; open until the channel's map is known

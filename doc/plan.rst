@@ -604,11 +604,15 @@ Outline
 ~~~~~~~
 
 The die is the largest whole number of sites (0.054 um) and rows (0.27 um) inside the 2.16 um
-margin that stays under 30,000 um² with an aspect of 1.29 to 1.31: 151.902 by 197.370 um, 29,981 um²
-and 1.2993. The core is 147.582 by 193.050 um, 28,491 um². Synthesis at 1.0625 GHz gives 6,976 um²
-of cells after the scan swap (7,141 um² for the released product at 1.1875 GHz), taps add 167 um²
-and the macros 11,440 um², so the derivative starts at 65.3% utilization against 51% for the
-released die.
+margin that stays under 30,000 um² with an aspect of 1.295 to 1.305, which keeps half of the goal's
+tolerance of 1.29 to 1.31 in hand: 151.902 by 197.370 um, 29,981 um² and 1.2993. (Without that
+margin, 151.578 by 197.910 um would give 29,999 um² at 1.3057.) The core is 147.582 by 193.050 um,
+28,491 um². Synthesis at 1.0625 GHz gives 6,976 um² of cells after the scan swap (7,141 um² for the
+released product at 1.1875 GHz), taps add 167 um² and the macros 11,440 um². Counted as the
+Floorplan section counts it (cells after the scan swap, taps and macros over the core), the
+derivative starts at 65.3% against 53.4% for the released die, and placement brings it to 66.2%
+against 54.1%. Over the die, as the slot's description counts it, the released die is at 50.5%.
+The floorplan check holds each product to its own start, with up to 4 points added by repair.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -643,24 +647,43 @@ anywhere without a path into the 640 ps stage budget. The central channel of the
 too small for the smoother (1,311 um² of cells on the released layout), so it is left to find its
 place in the east strip beside the rotators, which take its coefficients. The register file
 stays under the APB pins at the north end of the east strip. Rotator 2 reads band 2's buffer in
-the south-west channel and may stand in that channel, since its output goes east over the
-macros on M5 to M7 like every other long bus.
+the south-west channel and may stand there and in the central channel, since its output goes east
+over the macros on M6 like every other long bus.
 
-The free area of the core is 15,292 um² once the macros and their 1 um halos are taken out. The
-four buffer channels hold 2,688 um² of it (8 um between halos, 84 um high), of which their
-controllers need about 1,030 um², so the rest of the logic, about 6,100 um² with taps, goes into
-12,600 um² of strips and channel, about 48% on average. The west strip is the densest part: the
-fences take 11 by 48.3 um per lane for about 226 um² of cells each, and the correlators, aligner and
-reset logic (about 1,590 um²) share the remaining 15.8 um with the three 32x46. The split between
-the strips is a setting (``west_strip_share``, 0.5 in both products), so the west strip can be
-widened if its density binds.
+The free area of the core is 15,535 um² once the macros and their 1 um halos are taken out. A
+first estimate put the correlators, aligner and lane read sides (about 1,800 um²) in the west strip
+beside the fences, which would have filled its 2,740 um² to 65%, and the smoother with rotators 1
+and 3 in the east strip at about 60%, with the central channel nearly empty. The trial layout of
+run 21 shows the placer spreading the correlators into the central channel instead, since they
+feed the CORDIC there. ``scripts/region_density.py`` counts cells and taps by their centres on its
+final DEF, against the released layout of run 20:
+
+=========================  ==================  ==================  ==================
+Region                     Free area (um²)     Run 20, released    Run 21, derivative
+=========================  ==================  ==================  ==================
+West strip, less fences    5,257 / 3,128       30.7%               46.3%
+Lane fences                2,358 / 2,124       39.7%               44.1%
+Central channel            3,919 / 1,978       51.6%               51.2%
+East strip                 7,940 / 5,565       25.1%               49.6%
+Buffer channels, each      681 to 689          42% to 45%          47% to 59%
+Core                       22,210 / 15,535     34.9%               48.9%
+=========================  ==================  ==================  ==================
+
+No region is above 60%, the placer's target density. The densest region is band 2's buffer
+channel (59.1%). Rotator 2 stands there beside the buffer controller whose words it reads, and in
+the west half of the central channel, and its 34 output bits cross the south row over the macros to
+the output registers at the east edge. Rotators 1 and 3 stand in the east strip, north and south of
+the smoother. The split between the strips is a
+setting (``west_strip_share``, 0.5 in both products), so the west strip can be widened if its
+density binds.
 
 Pins
 ~~~~
 
-The derivative has the released table's 399 pins on the same sides and in the same order, placed by
+The derivative has the released table's 399 pins (397 signal pins, VDD and VSS) on the same sides
+and in the same order, placed by
 the same script on the new edges (``floorplan/pins_compact.txt``, written from the derivative's
-DEF). Each lane's 35 pins run at 0.384 um centred on its quarter of the core height (48.26 um), so
+DEF). The supply pins are the M9 straps of the grid, as on the released die. Each lane's 35 pins run at 0.384 um centred on its quarter of the core height (48.26 um), so
 fwd_clk{b}, the 18th pin, stands at the lane's centre. The east runs of 34 bits per band are centred
 on the same quarters. The 83 APB pins run 31.5 um, longer than the east strip is wide, so the run
 ends at the core's east edge instead of centring on the strip. On the south edge core_clk stands
@@ -676,7 +699,12 @@ west strip, with the tree builder below them under the same 40 ps bound. The far
 lane read sides at the north end of the west strip: 112 um from the pin to the hub, 119 um along
 the channel to the west branch and up to 96 um on to lane 0's north end, about 327 um against 371
 on the released die. The forwarded trees keep their structure, and a lane is 48.3 um high instead of
-53.6. The SRAM clock gates are tapped 50 ps ahead of the registers at the macro pins as before.
+53.6. The SRAM clock gates are tapped 50 ps ahead of the registers at the macro pins as before. The
+tap moves in whole buffer levels, and a lead as short as 20 ps would leave each of a macro's 138
+inputs up to about 15 ps short of its 50 ps hold at FF, so the clock-tree log gives each macro's
+lead against its aim and the hold buffers are traced to their endpoints. In run 21 every lead came
+within 12 ps of its aim and the final layout has 107 hold buffers, against 84 on the released one
+and the limit of 300.
 
 Power grid
 ~~~~~~~~~~
@@ -686,7 +714,11 @@ pass under its bumps at x = 10.36 + 50k um (VDD) and 32.16 + 50k um (VSS). Twelv
 VSS bumps fall on the 151.9 by 197.4 um die, against 16 and 12 on the released one
 (``signoff/pnt_compact_bumps.toml``). With about 9.5 mW of standard cells and 29.2 mW of macros on
 81% of the area, the load per bump rises by about a third, from 0.93% of drop at SS on the
-released die to an estimated 1.3%, against the 2% limit.
+released die to an estimated 1.3%, against the 2% limit. The compact product's own bump map is
+not given, so the bumps are taken on the released block's grid, at the same offsets from the
+block's origin. A resistive model of the M8 and M9 mesh shows that another offset of the 50 um grid
+could leave as few as six bumps of one net wholly on the die and up to about twice the drop, so the
+integration notes ask the channel for the bump map, and the drop is checked again on it.
 
 Spare cells
 ~~~~~~~~~~~
