@@ -201,6 +201,7 @@ equiv: $(BUILD_DIR)/place/pnt.odb
 include scripts/ci.mk
 
 include flow/handoff.mk
+include scripts/drc.mk
 
 # Sign-off from a clean checkout: every stage to the GDS, the sign-off command, then the project's
 # own checks on that layout, which run whatever the command's verdict. SIGNOFF OPEN, with every

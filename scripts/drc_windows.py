@@ -100,17 +100,9 @@ def wire_windows(def_path, nets_path, window_um):
     return windows, segments
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="+", help="sign-off output folders of DRC runs")
-    parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die size")
-    parser.add_argument("--window-um", type=float, default=10.0)
-    parser.add_argument("--need", type=float, default=0.8, help="share of windows that must be covered")
-    parser.add_argument("--changed", help="nets routed again by an ECO (scripts/def_nets_diff.py), whose "
-                        "windows in --def must all be covered")
-    arguments = parser.parse_args()
-
-    with open(arguments.def_file) as handle:
+def die_grid(def_path, window_um):
+    """Columns and rows of windows, and the die's width and height in um."""
+    with open(def_path) as handle:
         units = None
         for line in handle:
             words = line.split()
@@ -121,9 +113,21 @@ def main():
                 die_width, die_height = numbers[2] / units, numbers[3] / units
                 break
         else:
-            sys.exit(f"drc_windows: no DIEAREA in {arguments.def_file}")
-    columns = math.ceil(die_width / arguments.window_um)
-    rows = math.ceil(die_height / arguments.window_um)
+            sys.exit(f"drc_windows: no DIEAREA in {def_path}")
+    return math.ceil(die_width / window_um), math.ceil(die_height / window_um), die_width, die_height
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="sign-off output folders of DRC runs")
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die size")
+    parser.add_argument("--window-um", type=float, default=10.0)
+    parser.add_argument("--need", type=float, default=0.8, help="share of windows that must be covered")
+    parser.add_argument("--changed", help="nets routed again by an ECO (scripts/def_nets_diff.py), whose "
+                        "windows in --def must all be covered")
+    arguments = parser.parse_args()
+
+    columns, rows, die_width, die_height = die_grid(arguments.def_file, arguments.window_um)
 
     covered = set()
     failed = False
