@@ -1091,6 +1091,27 @@ than on a change of the design.
        ``scripts/mtbf/table.py --help`` leave ``git status`` without any entry under
        ``scripts/mtbf``.
      - ``git status`` after importing the MTBF modules with bytecode writing on (not in CI)
+   * - H-2
+     - The DRC coverage of release 2.2 (323 of 374 windows, 86.4%, over the default draw and 31
+       seeded draws of run 20) rests on seeds that stand only in the text of
+       ``runs/drc-windows-2.2-run20.txt``, and the script that screened and chose them is not
+       kept. The coverage cannot be drawn again from the repository, and nothing shows that a draw
+       folder under ``build/signoff`` is of the released GDS and of the seed its name gives.
+     - minor
+     - ``signoff/drc_seeds_pnt.txt`` lists the 32 draws, ``default`` being the draw without
+       ``--seed``. ``make drc-windows`` (``scripts/drc.mk``) draws the listed seeds, four side by
+       side on three threads each, and writes the window map with its 80% verdict. A draw folder
+       is reused only when its record gives the same GDS, merged configuration, sign-off version
+       and seed and its report passed with every window written, and the target fails on a
+       failed or missing draw. ``make drc-seeds-choose`` screens seeds on one thread each and
+       chooses them for the most windows not yet covered.
+     - ``make drc-windows`` on run 20's folders (not in CI): the 31 seeded draws were taken from
+       their reports, the default draw was drawn again with ``--only drc`` (32 min, the same 75
+       windows as the ``--record`` run), and the map is run 20's, 323 of 374 (86.4%). It failed on
+       a missing draw, on copies of a draw with the DRC check failed, with markers, without its
+       report, without a window file or with another seed's record, on run 19's draws of another
+       GDS, and on a draw that the sign-off could not run. ``make drc-seeds-choose`` screened 10
+       seeds, and seeds 1 and 2 picked the windows of their full draws.
    * - H-3
      - The ``area_um2`` column of ``runs/runs.csv`` mixes stages. Row 20 gives 19,190 um², near
        the clock-tree stage's design area, while the rows of the other releases give the final
