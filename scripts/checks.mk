@@ -125,13 +125,14 @@ vt_share:
 	@CHECK_DB=$(CHECK_DB) timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1; \
 	 scripts/own_result.sh vt_share $$? $(CHECKS_DIR)/vt_share.result $(CHECKS_DIR)/vt_share.log
 
-# every own check, one line each in the report
+# Every own check, one line each in the report. The checks are called as MAKE_COMMAND, so that
+# make -n prints them and writes no result.
 signoff-own:
 	@mkdir -p $(CHECKS_DIR) $(REPORTS_DIR)
 	@status=0; \
 	 for check in $(OWN_CHECKS); do \
 	   rm -f $(CHECKS_DIR)/$$check.result; \
-	   $(MAKE) --no-print-directory $$check > /dev/null 2>&1 || status=1; \
+	   $(MAKE_COMMAND) --no-print-directory $$check > /dev/null 2>&1 || status=1; \
 	   [ -s $(CHECKS_DIR)/$$check.result ] || { echo "$$check FAIL did not run" > $(CHECKS_DIR)/$$check.result; status=1; }; \
 	 done; \
 	 { echo "# own checks of $(PRODUCT) on $(CHECK_DB) at $(GRADE_CLOCK_$(GRADE)) ($(GRADE)), sign-off run $(CHECK_SIGNOFF)"; \
@@ -431,7 +432,7 @@ power_report_spoiled: $(POWER_LOADS)/loads.tsv
 	 for spoil in activity:combinational_power_mw total:combinational_power_mw limit:over.the.limit \
 	   period:not.at.the.grade; do \
 	   name=$${spoil%%:*}; mkdir -p $(POWER_OUT)/spoiled_$$name; \
-	   if $(MAKE) --no-print-directory power_report POWER_SPOIL=$$name POWER_OUT=$(POWER_OUT)/spoiled_$$name \
+	   if $(MAKE_COMMAND) --no-print-directory power_report POWER_SPOIL=$$name POWER_OUT=$(POWER_OUT)/spoiled_$$name \
 	        POWER_LOADS=$(POWER_LOADS) > $(POWER_OUT)/spoiled_$$name/make.log 2>&1; then \
 	     echo "power_report_spoiled FAIL the report passed with the $$name spoiled"; status=1; \
 	   elif grep "^power_report FAIL .*$${spoil#*:}" $(POWER_OUT)/spoiled_$$name/make.log; then :; \
