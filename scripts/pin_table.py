@@ -294,7 +294,7 @@ def edges(path):
     units, die, pins = read_table(path)
     found = {"west": [], "east": [], "north": [], "south": []}
     straps = []
-    for name, (direction, ports) in pins.items():
+    for name, (_, ports) in pins.items():
         where = side(ports[0], units, die) if len(ports) == 1 else None
         if where is None:
             straps.append(name)
@@ -332,7 +332,6 @@ def order(table_path, reference_path):
         faults.append(text)
 
     # Each lane's run of data, valid, start-of-block and clock pins has its clock in the middle.
-    lanes = 0
     for lane in range(4):
         run = sorted((y, name) for _, name, y in table["west"] if re.fullmatch(rf"rx{lane}_.*|fwd_clk{lane}", name))
         clock = [index for index, (_, name) in enumerate(run) if name == f"fwd_clk{lane}"]
@@ -346,8 +345,6 @@ def order(table_path, reference_path):
                     f"y {microns(run[index][0])} um, the run's centre {microns(middle)} um")
             print(f"centre {text}")
             faults.append(text)
-        else:
-            lanes += 1
 
     if faults:
         print(f"pin_check FAIL {table_path} against {reference_path}: {faults[0]}"
