@@ -60,12 +60,15 @@ proc read_chain_file {path} {
 
 # The load that scan_out takes from the chain's last flop: the port itself, or the input of the
 # first of the buffers that drive it (a port buffer, and a buffer that a repair put on the flop's
-# output).
+# output). A buffer whose output also feeds other logic stays with the flop, since moving its input
+# would hand that logic the new last flop's output (run 22: a slew buffer that fed both scan_out[5]
+# and a macro's write data).
 proc scan_out_sink {block index last_flop} {
   set port [$block findBTerm "scan_out\[$index\]"]
   set tail [[$last_flop findITerm QN] getNet]
   set net [$port getNet]
   set sink [list port $port]
+  set movable 1
   for {set depth 0} {$depth < 4} {incr depth} {
     if {$net eq $tail} {
       return $sink
@@ -83,7 +86,14 @@ proc scan_out_sink {block index last_flop} {
     if {$next eq ""} {
       break
     }
-    set sink [list iterm $next]
+    set loads [expr {[llength [$net getBTerms]] + [llength [lsearch -all -inline -not \
+      [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]}]
+    if {$loads > 1} {
+      set movable 0
+    }
+    if {$movable} {
+      set sink [list iterm $next]
+    }
     set net [$next getNet]
   }
   error "scan order: scan_out\[$index\] is not driven by [$last_flop getName] or buffers behind it"
