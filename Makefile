@@ -202,6 +202,7 @@ include scripts/ci.mk
 
 include flow/handoff.mk
 include scripts/drc.mk
+include scripts/congestion.mk
 
 # Sign-off from a clean checkout: every stage to the GDS, the sign-off command, then the project's
 # own checks on that layout, which run whatever the command's verdict. SIGNOFF OPEN, with every
