@@ -15,6 +15,22 @@ pnt,setup_slack_ns,0.058503
 pnt,synth_cells,41486
 pnt,timed_endpoints,46594
 pnt,wire_length_um,290240
+pnt_compact,bench_cycles_per_block,512
+pnt_compact,bench_latency_cycles,262
+pnt_compact,cell_area_um2,7413.62
+pnt_compact,core_area_um2,28490.7
+pnt_compact,die_area_um2,29980.9
+pnt_compact,die_aspect,1.29932
+pnt_compact,excepted_endpoints,3920
+pnt_compact,exceptions,47
+pnt_compact,hold_slack_ns,0.000884
+pnt_compact,max_delays_ns,1.54118
+pnt_compact,period_ns,0.94118
+pnt_compact,power_mw,44.605
+pnt_compact,setup_slack_ns,0.018218
+pnt_compact,synth_cells,39799
+pnt_compact,timed_endpoints,46594
+pnt_compact,wire_length_um,313496
 pnt_eco,bench_cycles_per_block,512
 pnt_eco,bench_latency_cycles,262
 pnt_eco,cell_area_um2,7538.08
