@@ -1201,7 +1201,9 @@ review, and its figures settle K-1, K-2 and K-6.
        up to about 15 ps short of hold at FF, and could take a third of the 300 hold buffers.
      - minor
      - The clock-tree stage logs each macro's lead against its aim, and the hold buffers are
-       counted and traced. Run 21: every lead within 12 ps of its aim, 107 hold buffers.
+       counted and traced. Run 23: every lead within 12 ps of its aim at the clock-tree stage,
+       but 34 ps late (a lead of 12 ps) at band 0's odd macro on the routed layout, and 202 hold
+       buffers against 300. The fault is shown, and it is kept open for the next layout.
      - clock-tree log and ``make worst_paths PRODUCT=pnt_compact`` on the sign-off layout
    * - K-7
      - The IR figure rests on a bump map that nothing gives: the bumps are the released block's

@@ -702,9 +702,10 @@ on the released die. The forwarded trees keep their structure, and a lane is 48.
 53.6. The SRAM clock gates are tapped 50 ps ahead of the registers at the macro pins as before. The
 tap moves in whole buffer levels, and a lead as short as 20 ps would leave each of a macro's 138
 inputs up to about 15 ps short of its 50 ps hold at FF, so the clock-tree log gives each macro's
-lead against its aim and the hold buffers are traced to their endpoints. In run 21 every lead came
-within 12 ps of its aim and the final layout has 107 hold buffers, against 84 on the released one
-and the limit of 300.
+lead against its aim and the hold buffers are traced to their endpoints. In run 23 every lead came
+within 12 ps of its aim at the clock-tree stage, but on the routed layout with the sign-off SPEF
+the odd macro of band 0 arrives 34 ps after its aim, a lead of 12 ps, and the final layout has 202
+hold buffers (84 on the released one), against the limit of 300.
 
 Power grid
 ~~~~~~~~~~
