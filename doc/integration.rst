@@ -7,6 +7,75 @@ trees, its power grid up to M9 and its scan chains. The channel supplies the six
 two resets at the pins, drives the APB port and scan, feeds the grid from bumps over the block,
 and routes nothing across it on M1 to M7.
 
+Compact derivative (release 3.0)
+--------------------------------
+
+Release 3.0 is the release 2.2 function in the channel's compact slot, for the compact product at
+1.0625 GHz only. It is a new layout of all layers (run 23) in a new outline, built from the same
+RTL, constraints and scripts as release 2.2 with ``make PRODUCT=pnt_compact``, and signed off by
+``signoff/pnt_compact.toml``. The register map, reset rules, port budgets, scan and clocks are
+those of release 2.2 at 1.0625 GHz, and what the sections below say of them holds for the
+derivative too. What differs for the channel:
+
+- The outline is 151.902 by 197.370 um (29,981 um², 1.2993 high for 1 wide), with the core inset
+  by 2.16 um as before.
+- The 397 signal pins stand on the released edges in the released order, on the same layers and at
+  the same 0.384 um pitch, placed from the new core's edges (``floorplan/pins_compact.txt``,
+  ``make pin_check PRODUCT=pnt_compact``). Each forwarded clock is at the centre of its lane's run.
+  Positions are pin centres in um from the south-west corner:
+
+  ========  =========================================================================
+  edge      positions
+  ========  =========================================================================
+  west      x = 0.042; lane 0 y = 177.612 to 164.556, lane 1 129.324 to 116.268, lane 2
+            81.084 to 68.028, lane 3 32.796 to 19.740; ``fwd_clk0`` to ``fwd_clk3`` at
+            y = 171.084, 122.796, 74.556 and 26.268
+  east      x = 151.860; band 0 y = 177.420 to 164.748, band 1 129.132 to 116.460, band 2
+            80.892 to 68.220, band 3 32.988 to 20.316, ``out_valid`` 19.932, ``out_sob``
+            19.548
+  north     y = 197.328; ``apb_clk`` x = 118.236 to ``apb_irq`` 149.724, which is the core's
+            east edge, since the 83 pins run longer than the east strip is wide
+  south     y = 0.042; ``scan_in[0]`` x = 4.140 to ``scan_out[15]`` 137.724, then
+            ``apb_rst_n`` 146.364, ``core_rst_n`` 146.748, ``scan_en`` 147.132 and
+            ``core_clk`` 148.764
+  ========  =========================================================================
+
+- The grid has the released layers, widths, pitches and offsets, so the M9 straps of ``VDD`` stand
+  at x = 10.36 + 50k um and those of ``VSS`` at 32.16 + 50k um as before. The static drop of
+  0.91% at SS (run 23) assumes the chip's bumps on the released block's 50 um grid at the same
+  offsets from the block's origin, which puts 12 ``VDD`` and 9 ``VSS`` bumps on the die
+  (``signoff/pnt_compact_bumps.toml``). The compact product's bump map is not known to the
+  project. At another offset of the grid as few as six bumps of one net can fall wholly on the die,
+  with up to about twice the drop (the plan, Compact derivative). The channel must give its bump
+  map over the block, and the drop is then checked again on it.
+- The reset pins need only the three-cycle low time of the interface description. The derivative
+  runs at 1.0625 GHz alone, and its own MTBF (below) is well above 1e5 years.
+- Hand-off views come from ``make handoff PRODUCT=pnt_compact`` in ``build/pnt_compact/handoff``,
+  with modes func and shift only. The LEF abstract is new, and its SHA-256 is recorded in
+  ``floorplan/lef_compact.sha256``, against which later derivative releases are checked.
+- The netlist and scan chains are new: 10,834 scan flops in the released 16 chains, ordered by
+  clock arrival. Test patterns must be generated from the release 3.0 netlist.
+
+Figures of run 23 at 1.0625 GHz, from its sign-off and the project's own checks:
+
+=====================================  ==========================================
+figure                                 run 23
+=====================================  ==========================================
+setup at SS / hold at FF, func         +18.2 / +0.9 ps
+core_clk insertion / skew at SS        321.8 / 76.8 ps (limits 350 / 80)
+forwarded insertion at SS / FF         105.6 / 67.5 ps (limit 120)
+lane spread at SS / FF                 17.8 / 7.0 ps (limit 50)
+standard cells / SRAMs at SS           9.40 / 35.20 mW
+static IR drop at SS, worst rail       0.91%, on the assumed bumps
+synchronizer MTBF, four trackers       1.0e12 years at SS and 100 °C
+latency, FIFO side / lane pins         256 / 262 cycles, every band
+=====================================  ==========================================
+
+The insertion is the arrival at the register clock pins from the block's clock pin, as in the
+Clocks section below. The core_clk skew is within 3.2 ps of its limit, and the sign-off's
+latency figure, with its own reference, is 267.0 ps. The channel's clock plan should take the
+insertion from the hand-off manifest of the derivative's views.
+
 Release 2.2
 -----------
 

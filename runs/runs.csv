@@ -18,3 +18,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 18,30b75db,release,27.9,0,2.0,0,0,19176,44951,release 2.1 as a metal-only ECO of release 2.0 from a clean checkout: pnt_fast_eco and pnt_eco SIGNOFF PASS 29 checks each and --release PASS 30 each; frozen passes with 0 cells added/removed/moved/resized; 10 spare cells used and 24 nets routed again; own checks pass at both grades; 11.23 / 10.16 mW standard cells; LEF equal to release 2.0; DRC 228 of 374 windows (61.0%) with every changed wire drawn
 19,c0ed095,release,16.7,0,1.8,0,0,19213,45259,release 2.2 new layout from a clean checkout: pnt_fast and pnt SIGNOFF PASS 28 checks each; standard cells 10.51 / 9.49 mW by threshold recovery and LVT clock-tree buffers and P-3; synchronizer flops LVT for MTBF (chip 1.6e7 / 6.6e10 years); own checks pass but worst_paths (362 hold buffers against 300); DRC 193 of 374 windows (51.6%)
 20,a87e50f,release,16.9,0,1.8,0,0,19195,45102,release 2.2 second layout with scan chains ordered by clock arrival after the tree: pnt_fast and pnt SIGNOFF PASS 28 checks each (--record) and --release PASS 29 each from a clean checkout of a354076; hold buffers 362 -> 84; own checks pass at both grades; standard cells 10.54 / 9.52 mW; chip MTBF 2.8e7 / 1.1e11 years; DRC 323 of 374 windows (86.4%) over 32 draws
+21,e7b6555,trial,13.0,0,,0,,,,compact derivative first layout (151.902 x 197.370 um): routed with 0 violations; ECO stage setup +13.0 ps and hold +2.7 ps as the flow logged them (its databases were overwritten by run 22); sign-off stopped after its SRAM checks once the APB pin run was moved off the die corner; 107 hold buffers
+22,db7b467,trial,12.5,0,3.1,0,,,,compact derivative with the APB run ended at the core edge (setup and hold of the ECO stage as the flow logged them): sign-off FAIL (equivalence: band 2 SRAM wd_in[21] driven from a correlator register after the scan order moved a shared slew buffer; workload run failed); fixed in flow/scan_order.tcl
+23,fdce095,release,18.2,0,0.9,0,0,19038,43775,release 3.0 compact derivative (29981 um2 at 1.2993): pnt_compact SIGNOFF PASS 28 checks (--record at d10fe1e); own checks pass (skew 76.8 ps of 80; 202 hold buffers); standard cells 9.40 mW; chip MTBF 1.0e12 years; released product's final DEF unchanged (a92fb2b9)
