@@ -177,7 +177,9 @@ Of the 51 windows left (the dots of the map), seven were picked by no seed; 32 l
 over an SRAM, 11 on the die's edge and 8 elsewhere. Run 19's draws were of another layout and do
 not count here. The script that started and stopped the screening draws and chose the seeds is not
 kept in the repository; ``runs/drc-windows-2.2-run20.txt`` lists the 32 counted draws, and any of
-them can be drawn again with its seed.
+them can be drawn again with its seed. (Added after release 2.2: the list now stands as an input in
+``signoff/drc_seeds_pnt.txt``, ``make drc-windows`` rebuilt this map from it, reusing these draws,
+and ``make drc-seeds-choose`` screens and chooses seeds as described here.)
 
 Before and after
 ----------------
