@@ -284,6 +284,20 @@ The share meets 80% with no window to spare. Of the 64 windows left, 58 lie in t
 SRAMs (x = 40 to 50, 60 to 90 and 110 to 120 um), which the draws pick seldom, and they were not
 checked.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of b3a5fe8 with an empty HOME passed its 12 steps in 861 s, the
+longest being the two early checks side by side (777 s for the released product, 753 s for the
+derivative)::
+
+  place          passed        0 s     83 s
+  place_compact  passed        0 s     67 s
+  early          passed       83 s    777 s
+  early_compact  passed       67 s    753 s
+  check_compact  passed       67 s      1 s
+  ci: exit 0 after 861 s
+
 Not run
 -------
 
