@@ -6,7 +6,7 @@ most 30,000 um² at 1.3 high for 1 wide, signed off at 1.0625 GHz only. The RTL,
 modes, ports and pin sides are release 2.2's. The derivative is built with ``make PRODUCT=pnt_compact``
 in ``build/pnt_compact``, synthesized and closed against the 1.0625 GHz func constraints, and signed
 off by ``signoff/pnt_compact.toml``. Its floorplan and derivation are in the plan (section Compact
-derivative), with the review of that section in :doc:`../doc/design_review` (K-1 to K-7).
+derivative), with the review of that section in ``doc/design_review.rst`` (K-1 to K-7).
 
 Run 23 is the layout of commit fdce095, every stage from synthesis started empty. Its final DEF has
 SHA-256 ``5546f282...`` and its GDS ``4e04a4d8...``. Runs 21 and 22 were the derivative's first two
