@@ -8,7 +8,9 @@ in ``build/pnt_compact``, synthesized and closed against the 1.0625 GHz func con
 off by ``signoff/pnt_compact.toml``. Its floorplan and derivation are in the plan (section Compact
 derivative), with the review of that section in ``doc/design_review.rst`` (K-1 to K-7).
 
-Run 23 is the layout of commit fdce095, every stage from synthesis started empty. Its final DEF has
+Run 23 is the layout of commit fdce095. Its synthesis is run 21's and its floorplan to placement
+run 22's, whose inputs did not change since, and every stage from the clock tree on was built
+again after the scan order fix. It was not built again from empty folders. Its final DEF has
 SHA-256 ``5546f282...`` and its GDS ``4e04a4d8...``. Runs 21 and 22 were the derivative's first two
 layouts and are described below.
 
