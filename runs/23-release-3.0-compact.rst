@@ -10,7 +10,7 @@ derivative), with the review of that section in ``doc/design_review.rst`` (K-1 t
 
 Run 23 is the layout of commit fdce095. Its synthesis is run 21's and its floorplan to placement
 run 22's, whose inputs did not change since, and every stage from the clock tree on was built
-again after the scan order fix. Built again at 26f972a from synthesis in an empty folder
+again after the scan order fix. Built again at 8ef4201 from synthesis in an empty folder
 (``build/pnt_compact_check``), it gave the same final DEF byte for byte. Its final DEF has
 SHA-256 ``5546f282...`` and its GDS ``4e04a4d8...``. Runs 21 and 22 were the derivative's first two
 layouts and are described below.
