@@ -308,8 +308,9 @@ Not run
   signing off ``pnt.toml``, ``pnt_fast.toml`` and ``pnt_compact.toml``, ``--release`` on all three,
   ``make handoff`` for both) was not run. The derivative's plain and ``--release`` runs, own checks,
   MTBF, hold trace and hand-off ran in the working checkout on the build folder of run 23.
-- The released product was not signed off again. Its final DEF is byte for byte release 2.2's, and
-  ``signoff run signoff/pnt.toml --only ir`` on the split bump file gives run 20's 0.926%.
+- The released product was signed off again at 1.0625 GHz only: ``signoff run signoff/pnt.toml``
+  at 8757494, with the bumps in their own file, passes with 29 checks and run 20's figures (setup
+  +58.5 ps, hold +1.8 ps, 0.926% of drop). ``signoff/pnt_fast.toml`` was not run again.
 - The own checks' spoiled inputs (``make checks-selftest``) were not run on the derivative; each
   was seen to fail on the released product.
 - ``make equiv PRODUCT=pnt_compact`` (the placed, stitched netlist against the RTL) gives
