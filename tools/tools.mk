@@ -17,6 +17,9 @@ PNR_LOG = -log
 # procs for the layout steps that the router does with commands of its own
 export LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
+# and those of the ECO stage alone, so that the release's stages do not depend on them
+export ECO_HOOKS ?= tools/eco_hooks.tcl
+
 # pictures need the GUI build of OpenROAD, which draws off screen
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
