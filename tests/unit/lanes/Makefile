@@ -31,7 +31,8 @@ define pass_check
 	grep -q ": core_clk period $(PERIOD_PS) ps$$" $(1) || { echo "UNIT FAIL $(1) did not run at $(PERIOD_PS) ps"; exit 1; }
 endef
 
-.PHONY: all period simulator verilator gates sweep starve mutant mutant_spoiled
+.PHONY: all period simulator verilator gates sweep starve mutant mutant_spoiled late_clock late_clock_period \
+  late_clock_unfixed
 
 all:
 	@for period in $(PERIODS); do \
@@ -122,3 +123,84 @@ mutant_spoiled:
 	@if $(MAKE) --no-print-directory mutant MUTANT=comment PERIOD_NS=$(PERIOD_NS) > $(RUN_DIR)/mutant_spoiled.log 2>&1; then \
 	  echo "a comment change was reported as a caught mutant"; exit 1; fi
 	@grep "NOT CAUGHT" $(RUN_DIR)/mutant_spoiled.log
+
+# Forwarded clocks that start long after the core reset, on the RTL in RTL_DIR, so that a patched
+# copy can be run. Each period runs the forced power-up state in both simulators, then LATE_SEEDS
+# random power-up states in Verilator. With LATE_EXPECT=fault every run must instead stop on an
+# error of the bench, which is how late_clock_unfixed shows the fault of the RTL as it is.
+RTL_DIR ?= $(ROOT)/rtl
+LATE_BUILD ?= $(BUILD)/late_clock
+LATE_SEEDS ?= $(shell seq 1 40)
+LATE_EXPECT ?= pass
+LATE_RUN_DIR = $(LATE_BUILD)/$(PERIOD_NS)
+LATE_SOURCES := $(wildcard $(RTL_DIR)/*.sv) $(ROOT)/tests/unit/probes/gate_probe.sv \
+  $(ROOT)/tests/unit/lanes/lanes_tb.sv $(ROOT)/tests/unit/lanes/Makefile
+
+# The random build starts some kit cell pins away from their drivers until the driver first changes,
+# which can open a word gate that the RTL holds shut, so the word check is left out of those runs.
+LATE_RANDOM = +test=late_clock +random_start +no_word_check +verilator+rand+reset+2
+
+# late_verdict LOG: the run passed at the period asked for, or with LATE_EXPECT=fault, it stopped on
+# an error line of the late_clock run, not on a crash or on a forced state that did not hold
+define late_verdict
+	if [ "$(LATE_EXPECT)" = fault ]; then \
+	  ! grep -q "^BENCH PASS" $(1) && grep -q -i "error.* late_clock: " $(1) && ! grep -q "forced power-up" $(1) \
+	    || { tail -n 5 $(1); echo "LATE CLOCK FAULT NOT SEEN in $(1)"; exit 1; }; \
+	  echo "fault seen in $(1): $$(grep -m 1 -i "error.* late_clock: " $(1) | sed 's/.* late_clock: //')"; \
+	else \
+	  tail -n 5 $(1) | grep -q "^BENCH PASS" || { grep -m 3 -i "error" $(1); tail -n 3 $(1); echo "UNIT FAIL $(1)"; exit 1; }; \
+	  grep -q ": core_clk period $(PERIOD_PS) ps$$" $(1) || { echo "UNIT FAIL $(1) did not run at $(PERIOD_PS) ps"; exit 1; }; \
+	  echo "pass $(1): $$(grep '^late_clock: lock came .* started' $(1) | sed 's/^late_clock: //')"; \
+	fi
+endef
+
+$(LATE_BUILD)/files.f: FORCE
+	@mkdir -p $(LATE_BUILD)
+	@sed 's#^rtl/#$(RTL_DIR)/#' $(ROOT)/tests/unit/lanes/files.f > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(LATE_BUILD)/verilator/Vlanes_tb: $(LATE_BUILD)/files.f $(LATE_SOURCES)
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module lanes_tb -Mdir $(LATE_BUILD)/verilator \
+	  -f $(LATE_BUILD)/files.f $(KIT_CELLS) > $(LATE_BUILD)/verilator.log 2>&1
+
+$(LATE_BUILD)/random/Vlanes_tb: $(LATE_BUILD)/files.f $(LATE_SOURCES)
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --x-initial unique --top-module lanes_tb -Mdir $(LATE_BUILD)/random \
+	  -f $(LATE_BUILD)/files.f $(KIT_CELLS) > $(LATE_BUILD)/random.log 2>&1
+
+late_clock: $(LATE_BUILD)/verilator/Vlanes_tb $(LATE_BUILD)/random/Vlanes_tb
+	@for period in $(PERIODS); do \
+	  $(MAKE) --no-print-directory late_clock_period PERIOD_NS=$$period || exit 1; \
+	done
+	@echo "late_clock on $(RTL_DIR): $(if $(filter fault,$(LATE_EXPECT)),fault seen in both simulators,pass)"
+
+late_clock_period: $(LATE_BUILD)/verilator/Vlanes_tb $(LATE_BUILD)/random/Vlanes_tb
+	@mkdir -p $(LATE_RUN_DIR)
+	cd $(ROOT) && $(SIM_RUN) -f $(LATE_BUILD)/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=late_clock \
+	  $(RUN_OPTIONS) > $(LATE_RUN_DIR)/sim.log 2>&1 || true
+	@$(call late_verdict,$(LATE_RUN_DIR)/sim.log)
+	cd $(ROOT) && $(LATE_BUILD)/verilator/Vlanes_tb +test=late_clock $(RUN_OPTIONS) > $(LATE_RUN_DIR)/verilator.log 2>&1 || true
+	@$(call late_verdict,$(LATE_RUN_DIR)/verilator.log)
+	@cd $(ROOT) && for seed in $(LATE_SEEDS); do echo $$seed; done | xargs -P $(SWEEP_JOBS) -I SEED sh -c \
+	  '$(LATE_BUILD)/random/Vlanes_tb $(LATE_RANDOM) +verilator+seed+SEED +seed=SEED $(RUN_OPTIONS) \
+	   > $(LATE_RUN_DIR)/random_SEED.log 2>&1 || true'
+	@passed=0; faults=0; broken=""; \
+	for seed in $(LATE_SEEDS); do log=$(LATE_RUN_DIR)/random_$$seed.log; \
+	  if tail -n 5 $$log | grep -q "^BENCH PASS" && grep -q ": core_clk period $(PERIOD_PS) ps$$" $$log; then \
+	    passed=$$((passed + 1)); \
+	  elif grep -q -i "error.* late_clock: " $$log; then \
+	    faults=$$((faults + 1)); \
+	    [ "$(LATE_EXPECT)" = fault ] || echo "seed $$seed: $$(grep -m 1 -i "error.* late_clock: " $$log | sed 's/.* late_clock: //')"; \
+	  else \
+	    broken="$$broken $$seed"; \
+	  fi; \
+	done; \
+	echo "random power-up at $(PERIOD_NS) ns: $$passed seeds passed, $$faults failed on a bench error"; \
+	[ -z "$$broken" ] || { echo "UNIT FAIL no verdict for seeds$$broken in $(LATE_RUN_DIR)"; exit 1; }; \
+	if [ "$(LATE_EXPECT)" = fault ]; then [ $$faults -gt 0 ] || { echo "LATE CLOCK FAULT NOT SEEN at random"; exit 1; }; \
+	else [ $$faults -eq 0 ] || { echo "UNIT FAIL random power-up"; exit 1; }; fi
+
+# the RTL as it is must show the fault in both simulators
+late_clock_unfixed:
+	@$(MAKE) --no-print-directory late_clock RTL_DIR=$(ROOT)/rtl LATE_BUILD=$(BUILD)/late_clock_unfixed LATE_EXPECT=fault
+
+FORCE:

@@ -49,6 +49,13 @@ module lanes_tb;
   int               pause_at [4] = '{-1, -1, -1, -1};
   int               pause_left [4] = '{0, 0, 0, 0};
 
+  // a stop gates the clock off for stop_left edges before position stop_at
+  int               stop_at [4] = '{-1, -1, -1, -1};
+  int               stop_left [4] = '{0, 0, 0, 0};
+
+  // time at which each position was put on the pins, by position modulo 1024
+  longint           pin_time [4][1024];
+
   function automatic logic [31:0] encode(int position, int lane);
     logic [8:0]  bin;
     logic [15:0] block;
@@ -87,7 +94,7 @@ module lanes_tb;
     end
 
     always @(negedge raw_clk) begin
-      run_gate <= fwd_run[b];
+      run_gate <= fwd_run[b] && !(stop_left[b] > 0 && count - skew[b] == stop_at[b]);
     end
 
     assign fwd_clk[b] = raw_clk && run_gate;
@@ -95,11 +102,14 @@ module lanes_tb;
     always @(posedge raw_clk) begin
       int position;
       position = count - skew[b];
-      if (pause_left[b] > 0 && position == pause_at[b]) begin
+      if (stop_left[b] > 0 && position == stop_at[b]) begin
+        stop_left[b] = stop_left[b] - 1;
+      end else if (pause_left[b] > 0 && position == pause_at[b]) begin
         pause_left[b] = pause_left[b] - 1;
         rx_valid[b] <= 1'b0;
       end else begin
         count <= count + 1;
+        pin_time[b][position % 1024] = $time;
         sent_position[b] <= position;
         rx_valid[b] <= 1'b1;
         rx_sob[b]   <= position % BINS == 0 && !(suppress_sob[b] && position % BINS == 0);
@@ -175,6 +185,64 @@ module lanes_tb;
   end
 
   assign lane_avail = fifo_avail & ~withhold;
+
+  // Power-up state of lanes whose forwarded clock is idle: the last stage of the write side's reset
+  // synchronizer at 1 and a write pointer away from 0, in other values on each lane. The values are
+  // forced at time 0 and released, so that the lanes' own registers hold them until the first
+  // forwarded edge. +random_start leaves the power-up state to the simulator.
+  int start_pointer [4] = '{4, 11, 19, 30};
+
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "late_clock" && !$test$plusargs("random_start")) begin
+      force g_lane[0].u_lane.u_write_reset_sync.stage = 2'b10;
+      force g_lane[0].u_lane.write_binary = 5'd4;
+      force g_lane[0].u_lane.write_gray = 5'b00110;
+      force g_lane[1].u_lane.u_write_reset_sync.stage = 2'b11;
+      force g_lane[1].u_lane.write_binary = 5'd11;
+      force g_lane[1].u_lane.write_gray = 5'b01110;
+      force g_lane[1].u_lane.dropping = 1'b1;
+      force g_lane[2].u_lane.u_write_reset_sync.stage = 2'b10;
+      force g_lane[2].u_lane.write_binary = 5'd19;
+      force g_lane[2].u_lane.write_gray = 5'b11010;
+      force g_lane[2].u_lane.overflow_toggle = 1'b1;
+      force g_lane[3].u_lane.u_write_reset_sync.stage = 2'b11;
+      force g_lane[3].u_lane.write_binary = 5'd30;
+      force g_lane[3].u_lane.write_gray = 5'b10001;
+      #1;
+      release g_lane[0].u_lane.u_write_reset_sync.stage;
+      release g_lane[0].u_lane.write_binary;
+      release g_lane[0].u_lane.write_gray;
+      release g_lane[1].u_lane.u_write_reset_sync.stage;
+      release g_lane[1].u_lane.write_binary;
+      release g_lane[1].u_lane.write_gray;
+      release g_lane[1].u_lane.dropping;
+      release g_lane[2].u_lane.u_write_reset_sync.stage;
+      release g_lane[2].u_lane.write_binary;
+      release g_lane[2].u_lane.write_gray;
+      release g_lane[2].u_lane.overflow_toggle;
+      release g_lane[3].u_lane.u_write_reset_sync.stage;
+      release g_lane[3].u_lane.write_binary;
+      release g_lane[3].u_lane.write_gray;
+      #1;
+      for (int k = 0; k < 4; k++) begin
+        logic [4:0] pointer;
+        pointer = 5'(start_pointer[k]);
+        if (lane_start_state(k) !== {1'b1, pointer, pointer ^ (pointer >> 1)}) begin
+          fail($sformatf("lane %0d did not keep its forced power-up state", k));
+        end
+      end
+    end
+  end
+
+  function automatic logic [10:0] lane_start_state(int lane);
+    case (lane)
+      0: return {g_lane[0].u_lane.write_reset, g_lane[0].u_lane.write_binary, g_lane[0].u_lane.write_gray};
+      1: return {g_lane[1].u_lane.write_reset, g_lane[1].u_lane.write_binary, g_lane[1].u_lane.write_gray};
+      2: return {g_lane[2].u_lane.write_reset, g_lane[2].u_lane.write_binary, g_lane[2].u_lane.write_gray};
+      default: return {g_lane[3].u_lane.write_reset, g_lane[3].u_lane.write_binary, g_lane[3].u_lane.write_gray};
+    endcase
+  endfunction
 
   bind pnt_clock_gate gate_probe u_probe (.*);
 
@@ -333,12 +401,52 @@ module lanes_tb;
 
   bit scanning = 1'b0;
 
+  // Words that each lane has written since its write side was last reset, counted at the forwarded
+  // edges below. The late_clock run holds every offered and read word against them.
+  int written [4] = '{0, 0, 0, 0};
+  int first_written [4] = '{0, 0, 0, 0};
+  int latest_written [4] = '{0, 0, 0, 0};
+  longint write_time [4][1024];
+  longint youngest_read = 64'd1_000_000_000;
+  bit write_check = 1'b0;
+
+  // pin-to-output delay of the presented bins, per lane
+  bit     measuring = 1'b0;
+  longint delay_min [4];
+  longint delay_max [4];
+
+  // A power-up with random register values can leave the core reset low for its first cycles,
+  // so nothing is checked before the reset has been seen.
+  bit reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
     cycle++;
-    if (!core_rst && !scanning) begin
+    if (core_rst === 1'b1) reset_seen = 1'b1;
+    if (!core_rst && reset_seen && !scanning) begin
 
       // lane reads and counts
       for (int k = 0; k < 4; k++) begin
+        if (write_check && fifo_avail[k] === 1'b1 && written[k] == 0) begin
+          fail($sformatf("lane %0d offers a word before it has written one", k));
+        end
+        if (write_check && lane_rd[k]) begin
+          int position;
+          position = position_of(lane_data[k][31:0]);
+          if ($isunknown(lane_data[k])) begin
+            fail($sformatf("lane %0d offered the unknown word %h", k, lane_data[k]));
+          end else if (position < first_written[k] || position > latest_written[k]) begin
+            fail($sformatf("lane %0d offered bin %0d of block %0d, which it never wrote (written %0d to %0d)", k,
+                           position % BINS, position / BINS, first_written[k], latest_written[k]));
+          end else begin
+            longint age;
+            age = $time - write_time[k][position % 1024];
+            if (age < youngest_read) youngest_read = age;
+            if (age < 2 * core_period) begin
+              fail($sformatf("lane %0d read bin %0d of block %0d %0d ps after its write, before its pointer crossed", k,
+                             position % BINS, position / BINS, age));
+            end
+          end
+        end
         if (lane_rd[k] && !lane_avail[k]) begin
           fail($sformatf("lane %0d read while empty", k));
         end
@@ -397,6 +505,14 @@ module lanes_tb;
       // presented bins
       if (in_valid) begin
         if (!locked) fail("in_valid while unlocked");
+        if (measuring) begin
+          for (int k = 0; k < 4; k++) begin
+            longint delay;
+            delay = $time - pin_time[k][position_of(in_data[k]) % 1024];
+            if (delay < delay_min[k]) delay_min[k] = delay;
+            if (delay > delay_max[k]) delay_max[k] = delay;
+          end
+        end
         if (last_rd != 4'b1111) fail("in_valid without a read of all four lanes in the cycle before");
         for (int k = 0; k < 4; k++) begin
           if (in_data[k] != last_data[k][31:0]) begin
@@ -485,12 +601,13 @@ module lanes_tb;
     logic [4:0]  last_write = 'x;
     logic        last_reset;
     logic        scan_before = 1'b0;
+    bit          primed = 1'b0;
 
     always @(negedge fwd_clk[b]) begin
       logic [4:0]  write_now;
       logic [32:0] word;
       write_now = g_lane[b].u_lane.write_binary;
-      if (word_check && !scan_en && !scan_before && !$isunknown({last_write, last_reset})) begin
+      if (primed && word_check && !scan_en && !scan_before && !$isunknown({last_write, last_reset})) begin
         for (int w = 0; w < 16; w++) begin
           word = g_lane[b].u_lane.storage[w];
           if (word !== last_words[w] && (w != int'(last_write[3:0]) || word !== last_capture)) begin
@@ -503,11 +620,25 @@ module lanes_tb;
                               g_lane[b].u_lane.storage[last_write[3:0]]));
         end
       end
+
       for (int w = 0; w < 16; w++) last_words[w] = g_lane[b].u_lane.storage[w];
       last_capture = {g_lane[b].u_lane.capture_sob, g_lane[b].u_lane.capture_data};
       last_write = write_now;
       last_reset = g_lane[b].u_lane.write_reset;
       scan_before = scan_en;
+      primed = 1'b1;
+    end
+
+    // words written, seen before the edge acts
+    always @(posedge fwd_clk[b]) begin
+      if (g_lane[b].u_lane.write_reset !== 1'b0) begin
+        written[b] = 0;
+      end else if (g_lane[b].u_lane.write_enable === 1'b1) begin
+        if (written[b] == 0) first_written[b] = position_of(g_lane[b].u_lane.capture_data);
+        latest_written[b] = position_of(g_lane[b].u_lane.capture_data);
+        write_time[b][latest_written[b] % 1024] = $time;
+        written[b]++;
+      end
     end
   end
 
@@ -885,6 +1016,111 @@ module lanes_tb;
     $display("scan: %0d errors", scan_errors);
   endtask
 
+  // pin-to-output delay over two blocks
+  task automatic measure_delay(output longint low [4], output longint high [4]);
+    for (int k = 0; k < 4; k++) begin
+      delay_min[k] = 64'd1_000_000_000;
+      delay_max[k] = 0;
+    end
+    measuring = 1'b1;
+    core_cycles(2 * BINS);
+    measuring = 1'b0;
+    low = delay_min;
+    high = delay_max;
+  endtask
+
+  // Forwarded clocks held low from power-up and started together long after the core reset, so
+  // that the write sides leave their power-up state only then. Lock must come as after a core
+  // reset with running clocks, with the same pin-to-output delay, which is measured at the end
+  // with the same phases and skew.
+  task automatic test_late_clock();
+    int     pattern [4] = '{0, 3, 1, 2};
+    int     stop_edges = 300;
+    int     timeout_cycle [4] = '{0, 0, 0, 0};
+    int     started;
+    int     waited;
+    int     block_end;
+    int     last_presented;
+    longint late_low [4];
+    longint late_high [4];
+    longint stop_low [4];
+    longint stop_high [4];
+    longint reset_low [4];
+    longint reset_high [4];
+
+    // clocks idle through the core reset and the lane timeout
+    release_core_reset_at(100, pattern);
+    @(negedge core_rst);
+    for (int i = 1; i <= 1300; i++) begin
+      @(posedge core_clk);
+      for (int k = 0; k < 4; k++) begin
+        if (lane_timeout[k] && timeout_cycle[k] == 0) timeout_cycle[k] = i;
+      end
+      if (lane_busy != 4'b1111) fail($sformatf("lane busy %b with every clock idle", lane_busy));
+      if (locked) fail("locked with every clock idle");
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (timeouts[k] != 1) fail($sformatf("lane %0d: %0d timeouts with its clock idle", k, timeouts[k]));
+      if (timeout_cycle[k] < 1000) fail($sformatf("lane %0d timed out after only %0d cycles", k, timeout_cycle[k]));
+    end
+    $display("late_clock: lane timeouts %0d, %0d, %0d and %0d cycles after the core reset", timeout_cycle[0],
+             timeout_cycle[1], timeout_cycle[2], timeout_cycle[3]);
+
+    // all four clocks start together
+    clear_counts();
+    fwd_run = 4'b1111;
+    started = cycle;
+    wait_lock(3 * BINS, "lock after the clocks started");
+    $display("late_clock: lock came %0d cycles after the clocks started", cycle - started);
+    measure_delay(late_low, late_high);
+    expect_clean("after the late start");
+    if (lock_drops != 0) fail($sformatf("late start: %0d lock drops", lock_drops));
+
+    // every clock stops once bin 511 of a block is in its FIFO, and starts again 300 edges later
+    clear_counts();
+    block_end = 0;
+    for (int k = 0; k < 4; k++) begin
+      if ((sent_position[k] / BINS + 2) * BINS > block_end) block_end = (sent_position[k] / BINS + 2) * BINS;
+    end
+    for (int k = 0; k < 4; k++) begin
+      stop_at[k] = block_end + 2;
+      stop_left[k] = stop_edges;
+    end
+    last_presented = -1;
+    waited = 0;
+    while (stop_left[0] + stop_left[1] + stop_left[2] + stop_left[3] != 0) begin
+      @(posedge core_clk);
+      if (in_valid) last_presented = int'(in_index);
+      if (stop_left[0] < stop_edges && stop_left[1] < stop_edges && stop_left[2] < stop_edges
+          && stop_left[3] < stop_edges && !in_valid) begin
+        waited++;
+      end
+      if (!locked && lock_drops == 0) fail("lock lost with every clock stopped");
+    end
+    if (last_presented != BINS - 1) fail($sformatf("output stopped after bin %0d", last_presented));
+    if (waited < stop_edges - 20) fail($sformatf("output paused for only %0d cycles", waited));
+    $display("late_clock: output paused for %0d cycles after bin %0d with every clock stopped", waited, last_presented);
+    measure_delay(stop_low, stop_high);
+    expect_clean("after every clock stopped");
+    if (lock_drops != 0) fail($sformatf("stop: %0d lock drops", lock_drops));
+
+    // the same phases and skew after a core reset with running clocks
+    release_core_reset_at(100, pattern);
+    wait_lock(2 * BINS, "lock after a core reset");
+    measure_delay(reset_low, reset_high);
+    expect_clean("after a core reset");
+    $display("late_clock: every word was read at least %0d ps after its write", youngest_read);
+    for (int k = 0; k < 4; k++) begin
+      $display("late_clock: lane %0d pin to output %0d to %0d ps after the late start, %0d to %0d after a core reset",
+               k, late_low[k], late_high[k], reset_low[k], reset_high[k]);
+      $display("late_clock: lane %0d pin to output at least %0d ps after the stop", k, stop_low[k]);
+      if (late_low[k] != reset_low[k] || late_high[k] != reset_high[k]) begin
+        fail($sformatf("lane %0d pin to output %0d to %0d ps after the late start, %0d to %0d ps after a core reset",
+                       k, late_low[k], late_high[k], reset_low[k], reset_high[k]));
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     #(64'd400_000_000);
@@ -906,7 +1142,14 @@ module lanes_tb;
     end
     for (int k = 0; k < 4; k++) lane_expected[k] = 0;
     clear_counts();
-    fwd_run = test == "stopped_clock" ? 4'b1011 : 4'b1111;
+    fwd_run = test == "stopped_clock" ? 4'b1011 : test == "late_clock" ? 4'b0000 : 4'b1111;
+
+    // Without wander, the core reset at the end of late_clock meets the same phases as the late
+    // start, so the two delays must agree to the picosecond.
+    if (test == "late_clock") begin
+      wander_rate = '{0, 0, 0, 0};
+      write_check = 1'b1;
+    end
     core_cycles(10);
     apb_rst_n = 1'b1;
 
@@ -919,6 +1162,7 @@ module lanes_tb;
     if (test == "errors" || test == "all") test_errors();
     if (test == "starve" || test == "all") test_starve();
     if (test == "scan" || test == "all") test_scan();
+    if (test == "late_clock") test_late_clock();
 
     $display("%s: core_clk period %0d ps", test, core_period);
     $display("%s: lock came at most %0d cycles after a reset ended", test, worst_lock);
