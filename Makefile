@@ -217,29 +217,37 @@ SIGNOFF_ARGS ?=
 # this product's values, which it would keep, so they are cleared.
 DERIVATIVE_MAKE = env -u BUILD_DIR -u SDC_FILE $(MAKE_COMMAND) --no-print-directory PRODUCT=pnt_compact
 
-# The released layout is signed off at both speed grades: the faster grade first, since it binds,
-# then the 1.0625 GHz grade of the requirements, and the own checks run on it at both grades. A
-# make without PRODUCT then does the same for the derivative, which has the 1.0625 GHz grade alone,
-# and fails if either product failed.
-.PHONY: signoff
+# The current releases, 2.3 and 3.1, are the lane start fix made as an ECO on the layouts of
+# releases 2.2 and 3.0: make rebuilds the start layout, then the ECO, and signs the ECO layout off.
+# The released layout is signed off at both speed grades, the faster first since it binds, and the
+# derivative at the 1.0625 GHz grade alone. The own checks run on the ECO layout, with the patched
+# RTL, the ECO's chain order and its sign-off runs.
+RELEASE_OWN = RELEASE_CONFIG=_eco CHECK_DB=$(ECO_DIR)/final/pnt.odb CHAIN_FILE=$(ECO_DIR)/final/scan_chains.txt \
+  RTL_LIST=$(ECO_SRC)/files.f PATHS_DB=$(ECO_DIR)/final/pnt.odb POWER_DB=$(ECO_DIR)/final/pnt.odb \
+  POWER_SOURCE=$(ECO_SRC) POWER_DIR=$(ECO_DIR)/power PIN_CHECK_DEF=$(ECO_DIR)/final/pnt.def \
+  CHECKS_DIR=$(ECO_DIR)/checks REPORTS_DIR=$(ECO_DIR)/reports
+.PHONY: signoff signoff-own-release
+
+signoff-own-release:
+	$(MAKE_COMMAND) --no-print-directory signoff-own-grades $(RELEASE_OWN)
 
 ifeq ($(PRODUCT),pnt)
-signoff: gds
+signoff: eco_gds
 	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/signoff.failed
-	signoff run signoff/pnt_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT_FAST) \
-	  || echo pnt_fast >> $(BUILD_DIR)/signoff.failed
-	signoff run signoff/pnt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
-	  || echo pnt >> $(BUILD_DIR)/signoff.failed
-	$(MAKE_COMMAND) --no-print-directory signoff-own-grades || echo "own checks of pnt" >> $(BUILD_DIR)/signoff.failed
-	$(DERIVATIVE_MAKE) signoff || echo pnt_compact >> $(BUILD_DIR)/signoff.failed
+	signoff run signoff/pnt_fast_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/pnt_fast_eco \
+	  || echo pnt_fast_eco >> $(BUILD_DIR)/signoff.failed
+	signoff run signoff/pnt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/pnt_eco \
+	  || echo pnt_eco >> $(BUILD_DIR)/signoff.failed
+	$(MAKE_COMMAND) --no-print-directory signoff-own-release || echo "own checks of pnt_eco" >> $(BUILD_DIR)/signoff.failed
+	$(DERIVATIVE_MAKE) signoff || echo pnt_compact_eco >> $(BUILD_DIR)/signoff.failed
 	@if [ -f $(BUILD_DIR)/signoff.failed ]; then \
 	   echo "signoff: failed: $$(paste -s -d, $(BUILD_DIR)/signoff.failed | sed 's/,/, /g')"; exit 1; fi
 else
-signoff: gds
+signoff: eco_gds
 	@mkdir -p $(BUILD_DIR) && rm -f $(BUILD_DIR)/signoff.failed
-	signoff run signoff/$(PRODUCT).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
-	  || echo $(PRODUCT) >> $(BUILD_DIR)/signoff.failed
-	$(MAKE_COMMAND) --no-print-directory signoff-own-grades || echo "own checks of $(PRODUCT)" >> $(BUILD_DIR)/signoff.failed
+	signoff run signoff/$(PRODUCT)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(PRODUCT)_eco \
+	  || echo $(PRODUCT)_eco >> $(BUILD_DIR)/signoff.failed
+	$(MAKE_COMMAND) --no-print-directory signoff-own-release || echo "own checks of $(PRODUCT)_eco" >> $(BUILD_DIR)/signoff.failed
 	@if [ -f $(BUILD_DIR)/signoff.failed ]; then \
 	   echo "signoff: failed: $$(paste -s -d, $(BUILD_DIR)/signoff.failed | sed 's/,/, /g')"; exit 1; fi
 endif

@@ -1,11 +1,9 @@
-# A metal-only ECO on the release's final database. The RTL and bench changes are patches in eco/
+# A functional ECO on the release's final database. The RTL and bench changes are patches in eco/
 # applied to copies under ECO_DIR, the patched RTL is synthesized as the release RTL is, and the ECO
-# stage maps the change onto the release's spare cells (eco/*.map) and routes the touched nets again.
-# Release 1.2 was a functional ECO that added cells, and release 2.1 a metal-only one; the patches,
-# spare-cell map, configurations and bench runs of each stand at its own commit. This release has
-# none, and the targets below have nothing to apply until a map and patches are added.
+# stage brings the changed cones from that netlist into the routed layout, with every start cell
+# locked, and routes the touched nets again. Each product has its own ECO folder.
 
-ECO_DIR ?= build/pnt_eco
+ECO_DIR ?= build/$(PRODUCT)_eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES ?= $(wildcard eco/*.patch)
 ECO_TESTS ?= $(wildcard eco/tests.txt)
@@ -39,23 +37,45 @@ eco_synth: eco_sources
 # The rest only in the top make: eco_synth runs make again with BUILD_DIR=$(ECO_DIR).
 ifneq ($(BUILD_DIR),$(ECO_DIR))
 
-# The ECO stage: the spare cells of the start layout take the new functions as eco/*.map gives
-# them, and the nets whose pins changed are routed again. The map is checked against the patched
-# RTL by the sign-off's equivalence check.
+# changed cones: the start layout's own netlist against the new one. The layout's repairs rewire
+# inverters and buffers, so a cell of the start synthesis can drive another function there.
 ECO_START := $(BUILD_DIR)/final
-ECO_MAP ?= $(wildcard eco/*.map)
-ECO_ENV = BUILD_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/pnt.odb ECO_MAP=$(ECO_MAP)
+ECO_CONES := $(ECO_DIR)/cones/cones.tcl
 
-$(ECO_DIR)/final/inputs.sha: $(ECO_START)/pnt.odb $(ECO_MAP) flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS) \
-  flow/eco_metal.tcl $(FUNC_SDC) FORCE
+$(ECO_DIR)/cones/layout_cells.txt: $(ECO_START)/pnt.def
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" { print $$2 }' $< \
+	  | sed 's/\\//g' > $@
+
+$(ECO_DIR)/cones/start.v: $(ECO_START)/pnt.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/start_netlist.log 2>&1 \
+	  || { tail -5 $(@D)/start_netlist.log; exit 1; }
+
+$(ECO_CONES): $(ECO_DIR)/cones/start.v $(ECO_DIR)/synth/pnt.v $(ECO_DIR)/cones/layout_cells.txt flow/eco_cones.py
+	python3 flow/eco_cones.py --start $(ECO_DIR)/cones/start.v --new $(ECO_DIR)/synth/pnt.v \
+	  --lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES)) \
+	  --lib $(filter-out %fakeram_256x128.lib %fakeram_32x46.lib,$(LIB_FILES)) \
+	  --layout_cells $(ECO_DIR)/cones/layout_cells.txt --out $@ > $(@D)/cones.log || { cat $(@D)/cones.log; exit 1; }
+	@cat $(@D)/cones.log
+
+$(ECO_DIR)/synth/pnt.v: eco_synth
+
+# the ECO stage on the release's final database
+ECO_ENV = BUILD_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START)/pnt.odb ECO_CONES=$(ECO_CONES) \
+  ECO_START_CHAINS=$(BUILD_DIR)/cts/scan_chains.txt
+
+$(ECO_DIR)/final/inputs.sha: $(ECO_START)/pnt.odb $(ECO_CONES) $(BUILD_DIR)/cts/scan_chains.txt $(SETTINGS) \
+  flow/corners.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) flow/eco_change.tcl flow/eco_spares.tcl $(FUNC_SDC) FORCE
 	$(call write_stamp,$(FAST_LIB_FILES) $(LAYOUT_THREADS))
 
 $(ECO_DIR)/final/pnt.def: $(ECO_DIR)/final/inputs.sha
-	@test $(words $(ECO_MAP)) -eq 1 || { echo "eco: one map in eco/, not $(words $(ECO_MAP))"; exit 1; }
 	@mkdir -p $(@D)
-	$(ECO_ENV) $(LAYOUT_RUN) $(PNR_LOG) $(@D)/eco_metal.log flow/eco_metal.tcl > /dev/null \
-	  || { tail -20 $(@D)/eco_metal.log; exit 1; }
-	@grep '^eco_metal:' $(@D)/eco_metal.log
+	$(ECO_ENV) $(LAYOUT_RUN) $(PNR_LOG) $(@D)/eco_change.log flow/eco_change.tcl > /dev/null \
+	  || { tail -20 $(@D)/eco_change.log; exit 1; }
+	@grep '^eco_change:' $(@D)/eco_change.log
+
+$(ECO_DIR)/final/scan_chains.txt: $(ECO_DIR)/final/pnt.def ;
 
 # nets whose wires differ from the start layout's
 $(ECO_DIR)/final/nets_rerouted.txt: $(ECO_DIR)/final/pnt.def $(ECO_START)/pnt.def scripts/def_nets_diff.py
@@ -73,7 +93,8 @@ $(ECO_DIR)/final/pnt.png: $(ECO_DIR)/final/pnt.def flow/picture.tcl
 	BUILD_DIR=$(ECO_DIR) STAGE=final $(PICTURE_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
 
 $(ECO_DIR)/final/eco_view.png: $(ECO_DIR)/final/pnt.def $(ECO_START)/pnt.def flow/eco_view.py flow/floorplan_view.py
-	python3 flow/eco_view.py --def $< --start $(ECO_START)/pnt.def --changes $(ECO_DIR)/final/eco_changes.txt --lef $(LEF_FILES) --out $@
+	python3 flow/eco_view.py --def $< --start $(ECO_START)/pnt.def --changes $(ECO_DIR)/final/eco_changes.txt \
+	  --lef $(LEF_FILES) --out $@
 
 eco_layout: gds $(ECO_DIR)/final/pnt.def
 eco_gds: eco_synth eco_layout $(ECO_DIR)/final/pnt.gds $(ECO_DIR)/final/nets_rerouted.txt $(ECO_DIR)/final/pnt.png \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""ECO view of pnt: the start layout's cells in grey, SRAMs, spare cells, the spares that the ECO
-uses and the wires of the nets it routed again, over the whole die and enlarged around the change."""
+"""ECO view of pnt: the start layout's cells in grey, SRAMs, spare cells, the cells that the ECO
+adds and the wires of the nets it routed again, over the whole die and enlarged around the change."""
 
 import argparse
 import re
@@ -18,6 +18,7 @@ def read_wires(path, names):
     """Wire segments of the named nets, in um, from the NETS section of a DEF."""
     units = 1000.0
     segments = {name: [] for name in names}
+    present = set()
     section = False
     statement = ""
     with open(path) as handle:
@@ -39,6 +40,7 @@ def read_wires(path, names):
             name = record.split()[1].replace("\\", "")
             if name not in segments:
                 continue
+            present.add(name)
             for part in re.split(r"\+ ROUTED|\bNEW\b", record)[1:]:
                 points = []
                 for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", part):
@@ -46,8 +48,9 @@ def read_wires(path, names):
                     points.append((last[0] if x == "*" else int(x) / units,
                                    last[1] if y == "*" else int(y) / units))
                 segments[name] += list(zip(points, points[1:])) or [(point, point) for point in points]
-    missing = [name for name, found in segments.items() if not found]
-    return segments, missing
+    missing = [name for name, found in segments.items() if not found and name in present]
+    absent = [name for name in segments if name not in present]
+    return {name: found for name, found in segments.items() if found}, missing, absent
 
 
 def main():
@@ -68,20 +71,24 @@ def main():
     with open(arguments.changes) as handle:
         for line in handle:
             words = line.split()
-            if words[:1] == ["spare"]:
-                used.add(words[1])
+            if words[:2] in (["added", "cell"], ["added", "register"]):
+                used.add(words[2].replace("\\", ""))
             elif words[:2] == ["routed", "again"]:
-                nets.append(words[2])
+                nets.append(words[2].replace("\\", ""))
     if not used or not nets:
-        raise SystemExit("eco_view: the change list names no spare cell or no net")
-    added = [name for name, *_ in components if name not in start_names]
-    if added:
-        raise SystemExit(f"eco_view: {len(added)} cells are not in the start layout, such as {added[0]}")
-    wires, missing = read_wires(arguments.def_file, nets)
+        raise SystemExit("eco_view: the change list names no added cell or no net")
+    names = {name for name, *_ in components}
+    missing_cells = sorted(used - names)
+    if missing_cells:
+        raise SystemExit(f"eco_view: {len(missing_cells)} added cells are not in the layout, such as {missing_cells[0]}")
+    repair = sorted(name for name in names - start_names - used if not name.startswith(("FILLER", "TAP")))
+    used |= set(repair)
+    wires, missing, absent = read_wires(arguments.def_file, nets)
+    missing += absent
     if missing:
         raise SystemExit(f"eco_view: no wires for {len(missing)} nets, such as {missing[0]}")
 
-    points = [point for segments in wires.values() for segment in segments for point in segment]
+    points = [(x, y) for name, _, x, y, _ in components if name in used]
     left = max(0.0, min(x for x, _ in points) - 4)
     right = min(die_width, max(x for x, _ in points) + 4)
     bottom = max(0.0, min(y for _, y in points) - 4)
@@ -122,9 +129,14 @@ def main():
                 canvas.fill(x0 - 1, y1 - 1, x0 + 2, y1 + 2, colour)
             else:
                 canvas.fill(x0, y0, max(x1, x0 + 1), max(y1, y0 + 1), colour)
+        low_x, high_x, low_y = (left, right, bottom) if zoomed else (0.0, die_width, 0.0)
         for segments in wires.values():
             for (x0, y0), (x1, y1) in segments:
-                a0, b0, a1, b1 = box(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+                x0, x1 = max(min(x0, x1), low_x), min(max(x0, x1), high_x)
+                y0, y1 = max(min(y0, y1), low_y), min(max(y0, y1), y_max)
+                if x0 > x1 or y0 > y1:
+                    continue
+                a0, b0, a1, b1 = box(x0, y0, x1, y1)
                 canvas.fill(a0, b0, max(a1, a0 + 1), max(b1, b0 + 1), WIRE)
         for name, master, x, y, _ in components:
             if name in used:
@@ -139,14 +151,14 @@ def main():
 
     legend_x = 3 * margin + whole_width + zoom_width
     legend_y = margin
-    for label, colour in (("release 2.0 cells", START), ("SRAM", SRAM), ("spare cells", SPARE),
-                          (f"spares used {len(used)}", USED), (f"nets routed again {len(nets)}", WIRE)):
+    for label, colour in (("start cells", START), ("SRAM", SRAM), ("spare cells", SPARE),
+                          (f"cells added {len(used)}", USED), (f"nets routed again {len(nets)}", WIRE)):
         canvas.fill(legend_x, legend_y, legend_x + 12, legend_y + 12, colour)
         canvas.text(legend_x + 18, legend_y + 3, label)
         legend_y += 20
     canvas.text(legend_x, legend_y + 6, f"right: {right - left:.0f} x {top - bottom:.0f} um")
     canvas.write_png(arguments.out)
-    print(f"eco_view: {len(used)} spare cells used, {len(nets)} nets routed again, "
+    print(f"eco_view: {len(used)} cells added ({len(repair)} by the repair), {len(nets)} nets routed again, "
           f"window {left:.1f} {bottom:.1f} {right:.1f} {top:.1f} um")
 
 

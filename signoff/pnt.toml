@@ -1,5 +1,5 @@
 # Fersmite-PNT, flat level pnt at 1.0625 GHz, the speed grade of the requirements
-include = ["signoff/pnt.limits.toml", "signoff/pnt_block.toml", "signoff/pnt_bumps.toml"]
+include = ["signoff/pnt.limits.toml", "signoff/pnt_block.toml", "signoff/pnt_bumps.toml", "signoff/pnt_lane_ack.toml"]
 design = "design.json"
 
 [[mode]]

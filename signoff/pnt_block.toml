@@ -54,7 +54,7 @@ load_ff = 10
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane.write_gray", "g_lane[*].u_lane.read_gray", "g_lane[*].u_lane.overflow_toggle",
-        "g_lane[*].u_lane.u_write_reset_sync.stage", "u_reset.g_lane[*].u_sequencer.wr_reset_req",
+        "u_reset.g_lane[*].u_sequencer.wr_reset_req",
         "u_regs.commit_request", "u_regs.lane_reset", "u_regs.status_acknowledge",
         "u_regs.u_commit.commit_busy", "u_regs.u_commit.config_request", "u_regs.u_status.status_request"]
 reason = "Gray pointers, toggles, levels and four-phase requests, each into a two-flop synchronizer"

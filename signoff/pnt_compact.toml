@@ -1,5 +1,5 @@
 # Fersmite-PNT, flat level pnt at 1.0625 GHz, the compact derivative's outline
-include = ["signoff/pnt_compact.limits.toml", "signoff/pnt_block.toml", "signoff/pnt_compact_bumps.toml"]
+include = ["signoff/pnt_compact.limits.toml", "signoff/pnt_block.toml", "signoff/pnt_compact_bumps.toml", "signoff/pnt_lane_ack.toml"]
 design = "design.json"
 
 [[mode]]

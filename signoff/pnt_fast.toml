@@ -1,5 +1,5 @@
 # Fersmite-PNT, flat level pnt at 1.1875 GHz, the faster speed grade, on the same layout
-include = ["signoff/pnt_fast.limits.toml", "signoff/pnt_block.toml", "signoff/pnt_bumps.toml"]
+include = ["signoff/pnt_fast.limits.toml", "signoff/pnt_block.toml", "signoff/pnt_bumps.toml", "signoff/pnt_lane_ack.toml"]
 design = "design_fast.json"
 
 [[mode]]

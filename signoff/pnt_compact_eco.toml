@@ -1,0 +1,49 @@
+# Fersmite-PNT release 3.1, flat level pnt at 1.0625 GHz: the lane start fix as an ECO on the compact derivative's release 3.0 layout
+include = ["signoff/pnt_compact.limits.toml", "signoff/pnt_block.toml", "signoff/pnt_compact_bumps.toml"]
+design = "build/pnt_compact_eco/src/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pnt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pnt_shift.sdc"]
+
+[files]
+synth = "build/pnt_compact_eco/synth/pnt.v"
+def = "build/pnt_compact_eco/final/pnt.def"
+gds = "build/pnt_compact_eco/final/pnt.gds"
+
+# the acknowledge of each lane's write-side reset, a level from the register that rises with the
+# reset edge
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.write_reset_done"]
+reason = "write-side reset acknowledge, a level into a two-flop synchronizer"
+
+# The start layout's outline, pins and clock tree stay. The new registers join the tree as sinks of
+# their lanes' forwarded clocks.
+[frozen]
+start = "build/pnt_compact/final/pnt.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["g_lane*.u_lane.write_reset_done*"]
+reason = "the channel has the start layout's abstract; the ECO adds one register to each lane"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+# the nets of the changed cones and those the router moved for them, listed in
+# build/pnt_compact_eco/final/nets_rerouted.txt
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
