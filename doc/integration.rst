@@ -71,7 +71,8 @@ synchronizer MTBF, four trackers       1.0e12 years at SS and 100 °C
 latency, FIFO side / lane pins         256 / 262 cycles, every band
 =====================================  ==========================================
 
-The insertion is the arrival at the register clock pins from the block's clock pin, as in the
+The lane-pin latency is counted for each lane from its own bin 511, with the lanes up to 2 cycles
+apart. The insertion is the arrival at the register clock pins from the block's clock pin, as in the
 Clocks section below. The core_clk skew is within 3.2 ps of its limit, and the sign-off's
 latency figure, with its own reference, is 267.0 ps. The channel's clock plan should take the
 insertion from the hand-off manifest of the derivative's views.
@@ -149,7 +150,7 @@ changes for the channel:
   outputs keep their 450 ps output delay and APB its 3.6 ns. The hand-off writes Liberty views
   and SDC of three modes, ``func`` (1.0625 GHz), ``fast_func`` (1.1875 GHz) and ``shift``, at SS,
   TT and FF. The two func views differ only in what the period changes.
-- Latency stays 256 cycles from the FIFO read side (262 from the lane pins), which is 215.6 ns at
+- Latency stays 256 cycles from the FIFO read side (262 from the lane pins, as counted below), which is 215.6 ns at
   1.1875 GHz. Throughput is one bin per cycle per band at either grade.
 - Power and drop at 1.1875 GHz (run 17): 11.23 mW of standard cells and 39.21 mW in the SRAMs
   (their stated power scaled by 19/17, 3.92 and 0.45 mW a macro), 50.44 mW in all; static drop at
@@ -422,9 +423,12 @@ reset              at the ports while it acts
                    committed settings.
 =================  ===========================================================================
 
-At power-up both resets are asserted together, with all six clocks running. The core reset resets
-each lane's write side through the lane's forwarded clock, so a lane whose clock has not started
-stays in reset and sets its lane reset timeout bit after 1024 ``core_clk`` cycles. The testbench
+At power-up both resets are asserted together, with ``core_clk`` and ``apb_clk`` running. A
+forwarded clock may start later. The core reset resets each lane's write side through the lane's
+forwarded clock, so a lane whose clock has not started stays in reset and sets its lane reset
+timeout bit 1024 ``core_clk`` cycles after the wait began, which after a core reset is the end of
+the reset. When its clock starts, the lane's sequence completes by itself, and the lane then works
+as after any reset, with the same latency. The testbench
 holds both resets low for 48 ``core_clk`` cycles, releases ``apb_rst_n`` and then ``core_rst_n``
 at the next ``core_clk`` edge. From release 2.2 the order of release is free: the unit bench
 ``tests/unit/reset_order`` releases the core reset first, after 3 cycles, and the APB reset 3 to 8
@@ -609,8 +613,10 @@ constraints, with ``scan_en`` at 1 and every clock at 10 ns.
 
 The latency report comes from the RTL workload run with probes on the FIFO read sides
 (``tests/unit/latency``), which gives both references for every band and block. In run 15 it gave
-at most 262 cycles from the lane pins and 256 from the FIFO read side, which is the limit's
-reference, against 288. Another report can take its place:
+256 cycles from the FIFO read side, which is the limit's reference, against 288. From the lane
+pins it gave at most 262 cycles, counted for each lane from its own bin 511 with the lanes up to 2
+cycles apart. Counted from the capture of bin 511 on the latest lane, as the interface description
+does, the latency is 259 to 261 cycles over the legal skew. Another report can take its place:
 ``make handoff HANDOFF_LATENCY_REPORT=FILE`` copies that file in as ``latency.txt``.
 
 View checks
@@ -699,7 +705,9 @@ chip:
   from 200 ps before to 200 ps after the rising forwarded edge at its pins. The channelizer's
   launch and the skew between each lane's data and forwarded clock wires in the channel must fit
   in that window. The four channelizers must also start their blocks within 6 cycles of each
-  other at the pins.
+  other at the pins. Every bin must reach the pins within 6 cycles of the same bin on the other
+  lanes, so a gap on one lane may last at most 6 cycles less the skew. A longer one can overflow a
+  FIFO, which is a lane error.
 * The ``core_clk`` insertion seen from the chip. The block's 293.5 ps at SS (run 20) is counted from its
   corner pin, and the spine's delay to that pin adds to it when the four channels are matched.
 * Drivers and loads. The block was timed with a ``BUFx2_ASAP7_75t_R`` on every input and with

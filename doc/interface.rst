@@ -64,12 +64,15 @@ every cycle in which ``rx{b}_valid`` is 1, and ``rx{b}_sob`` is ignored while ``
 
 A block is 512 bins, numbered 0 to 511, and bin 0 carries ``rx{b}_sob`` = 1. Bins of a block may
 have idle cycles between them, but the rated throughput is one bin per cycle on every lane. The
-four channelizers must start their blocks within 6 cycles of each other at the pins.
+four channelizers must start their blocks within 6 cycles of each other at the pins. Every bin must
+reach the pins within 6 cycles of the same bin on the other lanes, so a gap on one lane may last at
+most 6 cycles less the skew. A longer one can overflow a FIFO, which is a lane error.
 
-While locked, the four lanes are read in lockstep, so a gap on one lane stalls all four. A sob
-away from bin 0, a missing sob at bin 0, a FIFO overflow or a lane that stays empty for more than
-12 cycles while another has data is a lane error. It sets the lane's bit in ``ERRORS`` and, while
-locked, drops lock. A lane in reset drops lock with no lane error bit. From release 1.2 every loss of
+While locked, the four lanes are read in lockstep, so a gap on one lane stalls all four. While
+locked, a sob away from bin 0, a missing sob at bin 0, a FIFO overflow or a lane that offers no
+word in more than 12 consecutive cycles in each of which another lane offers one is a lane error.
+It sets the lane's bit in ``ERRORS`` and drops lock. While unlocked none of them is reported. A
+lane in reset drops lock with no lane error bit. From release 1.2 every loss of
 lock while the core is out of reset also sets the lock lost bit of ``ERRORS`` (see Status). After lock is lost the aligner drains the
 lanes and hunts again, and lock is regained at a later sob of all four lanes. The hunt and its
 timing are given in the lanes description (``doc/units/lanes.rst``).
@@ -115,7 +118,8 @@ transfer whose setup phase falls in the first cycle after the reset gets none.
 
 ``apb_pslverr`` is 1 at the end of an access phase in two cases. An access to an address that is
 not in the map returns 0 and changes nothing, and so does any address whose two low bits are not
-0. A ``COMMIT`` write while a commit is pending is ignored. Writes to read-only registers are
+0. A write of 1 to ``COMMIT`` while a commit is pending gets ``apb_pslverr`` and is ignored. A
+write of 0 does nothing and has no error. Writes to read-only registers are
 ignored without an error, and bits not named in the map read 0 and ignore writes.
 
 Registers
@@ -155,7 +159,10 @@ The reset values of the four smoother settings are ``N0_RESET``, ``FLOOR_RESET``
 ``Q_PHASE_RESET`` and ``Q_STEP_RESET`` in ``rtl/pnt_pkg.sv``, and their units are given in the
 smoother description (``doc/units/smoother.rst``). Angles and phases are unsigned fractions of a
 turn (24 bits, or 16 bits for the angle). The XC and BAND registers show the smoother's state and
-the last correlation at the time of the last status snapshot.
+the last correlation at the time of the last status snapshot. From a core reset until the first
+block's measurement, ``XC{k}_MEASURE`` reads 0x80000000 (skipped) and every other XC and BAND
+field reads 0. A snapshot taken during the update of crossover k (cycles 33 + 48k to 70 + 48k
+after T0) shows its prediction in ``XC{k}_PHASE``.
 
 ``apb_irq`` is the OR of ``ERRORS`` and ``IRQ_ENABLE`` bit by bit, registered, so it follows a
 change of either register one ``apb_clk`` cycle later. ``LANE_RESET`` drives the lane reset
@@ -188,16 +195,19 @@ start of the output of block 12     the rotators (``CONTROL``) from the first bi
 ==================================  ===============================================================
 
 ``COMMIT`` then reads 0 within 8 ``apb_clk`` cycles. A commit made while locked therefore stays
-pending for 1270 to 1781 ``core_clk`` cycles and up to 9 ``apb_clk`` cycles more, which is 1.2 to
-1.7 µs at 1.0625 GHz and 1.1 to 1.6 µs at 1.1875 GHz.
+pending for 1270 to 1781 ``core_clk`` cycles and up to 9 ``apb_clk`` cycles more with continuous
+input, which is 1.2 to 1.7 µs at 1.0625 GHz and 1.1 to 1.6 µs at 1.1875 GHz. A pause of the input
+while locked adds its length, and a commit made while the input is stopped stays pending until the
+input resumes or lock is lost.
 
 While unlocked, a commit applies to every unit at once, but only once no block is being output or
 due for output. With no output running it is in force within 2 ``apb_clk`` cycles of the write,
 and ``COMMIT`` reads 0 within 8. If lock is lost while a commit is partly applied, the units that
 have not yet switched switch together once the output has stopped. If lock is regained before
 that, the correlators and the smoother, where they have not switched, follow the first block of
-the new lock as above. Rotators that are the last to switch do so at the start of the output of
-that block or in the first cycle without output, whichever comes first.
+the new lock as above. Rotators that are the last to switch do so in the first cycle after the
+smoother has switched in which no block is being output or scheduled (from cycle 246 after T0 of
+that block).
 
 Two cases settle how a commit is staged:
 
@@ -207,8 +217,8 @@ Two cases settle how a commit is staged:
   N0 and floor, and that of block 12 with the new ones. The rotators switch at the output of that
   same block, because block 11 leaves after T0 of block 12 with the old settings.
 * A second commit overwrites settings that later units have not yet taken. A commit is therefore
-  acknowledged only when the rotators have taken it, and a ``COMMIT`` write while one is pending
-  gets ``apb_pslverr`` and is ignored. Software polls ``COMMIT`` and writes it again once it
+  acknowledged only when the rotators have taken it, and a write of 1 to ``COMMIT`` while one is
+  pending gets ``apb_pslverr`` and is ignored. Software polls ``COMMIT`` and writes it again once it
   reads 0.
 
 After a core reset every unit runs on the reset values, and the core asks the register file for a
@@ -222,8 +232,9 @@ Status
 ------
 
 The core takes a snapshot of its status every 512 ``core_clk`` cycles, and at once when lock
-changes, a lane's busy flag changes or a lane error occurs, locked or not, and hands it to the APB
-side through a handshake.
+changes, a lane's busy flag changes or a lane error occurs, and hands it to the APB side through a
+handshake. Lane errors occur only while locked, so while unlocked the only ``ERRORS`` bits that can
+be set are the lane reset timeouts (bits 19 to 16).
 ``STATUS`` bits 0 and 7 to 4, the XC and BAND registers and new ``ERRORS`` bits all come from the
 snapshots. So the status keeps flowing when no block boundary ever comes, for example with a lane
 whose forwarded clock never started. Outside a core reset and the 32 ``core_clk`` cycles after it
@@ -299,8 +310,8 @@ its reset only once the APB reset has ended (see Overlapping resets).
        core was locked, the block being received is abandoned and output stops at the end of the block being
        sent. ``STATUS`` shows the lane busy within 16 ``apb_clk`` cycles of the write, so software
        waits that long before it polls for the lane, and the other lanes keep running. A lane whose
-       forwarded clock has stopped stays in reset and sets its lane reset timeout bit after 1024
-       ``core_clk`` cycles.
+       forwarded clock has stopped stays in reset and sets its lane reset timeout bit 1024
+       ``core_clk`` cycles after its wait began.
      - The lane is released once its bit is 0 again. ``STATUS`` shows it busy until its sequence
        has completed, and the aligner hunts once no lane is busy.
 

@@ -96,7 +96,8 @@ port               direction  meaning
 ``scan_en``        in         test enable of the storage clock gates
 ``rst``            in         core reset, resets the read side
 ``wr_reset_req``   in         level from the sequencer, resets the write side
-``wr_reset_ack``   out        the write side is in reset, seen on ``core_clk``
+``wr_reset_ack``   out        an edge of ``fwd_clk`` has reset the write side,
+                             seen on ``core_clk``
 ``rd_clear``       in         return the read pointer to 0
 ``flush``          in         drain one word per cycle, offer nothing
 ``rd_en``          in         pop the head word
@@ -124,32 +125,48 @@ same signal, 1 in every state but IDLE.
 =========  =====================  ==========================================
 state      outputs                leaves when
 =========  =====================  ==========================================
+ARM        flush                  ``wr_reset_ack`` is 0, to RESET
 RESET      flush, wr_reset_req    ``wr_reset_ack`` is 1, to CLEAR
 CLEAR      flush, wr_reset_req,   4 cycles have passed and the lane's
            rd_clear               ``lane_reset`` bit is 0, to RELEASE
 RELEASE    flush                  ``wr_reset_ack`` is 0, to SETTLE
 SETTLE     flush                  after 4 cycles, to IDLE
-IDLE       none                   the lane's ``lane_reset`` bit is 1, to RESET
+IDLE       none                   the lane's ``lane_reset`` bit is 1, to ARM
 =========  =====================  ==========================================
 
-The core reset holds every sequencer in RESET. The write side is reset by
-``wr_reset_req`` synchronized into ``fwd_clk`` inside the lane, and that
-reset, synchronized back, is ``wr_reset_ack``. The read pointer is cleared in
-CLEAR, while the write side is in reset and ignores the read pointer it
-receives. CLEAR lasts at least four cycles, so the cleared pointer has
-crossed before the write side leaves reset. A core reset clears the read
-pointer at once, a few cycles before the write side is reset. A full that the
-write side works out from the moving pointer in those cycles can only drop
-words that the flush throws away, and the write side reset then clears it.
-SETTLE gives the read side's copy of the write pointer time to settle before
-the lane is offered again. A lane reset bit that rises in RELEASE or SETTLE is
-acted on in IDLE, and one that has already fallen again by then is lost,
-because the lane has just been reset anyway.
+The write side is reset by ``wr_reset_req`` synchronized into ``fwd_clk``
+inside the lane. The acknowledge comes from ``write_reset_done``, a register on
+``fwd_clk`` that takes the synchronized reset in the same edge that resets the
+write side, and crosses back to ``core_clk`` as ``wr_reset_ack``. A 1 there
+therefore means that a forwarded edge has reset the write side. While the
+forwarded clock is idle, though, the lane's registers on it keep whatever they
+held, and at power-up that is any value, so a high acknowledge alone proves
+nothing. ARM first lets the write side go and waits until the acknowledge
+reads 0, and RESET then takes only a rise that follows. A lane whose clock
+starts late therefore stays in ARM or RESET until its first edges have reset
+the write side, and it never leaves flush with its read pointer apart from a
+write pointer that was never reset.
 
-RESET and RELEASE wait for the write side, which needs the forwarded clock.
-When such a wait reaches 1024 cycles, ``lane_timeout`` pulses for one cycle,
-once per wait. A lane whose clock has stopped stays busy and never comes out
-of reset until its clock returns, and the sequence then completes by itself.
+The core reset holds every sequencer in ARM with ``wr_reset_req`` at 1, so the
+write side of a running lane is held in reset with the core. After the core
+reset, ARM lets it go and RESET resets it again, which adds about 10 cycles to
+the sequence. The read pointer is cleared in CLEAR, while the write side is in
+reset and ignores the read pointer it receives. CLEAR lasts at least four
+cycles, so the cleared pointer has crossed before the write side leaves reset.
+A core reset clears the read pointer at once, a few cycles before the write
+side is reset. A full that the write side works out from the moving pointer in
+those cycles can only drop words that the flush throws away, and the write
+side reset then clears it. SETTLE gives the read side's copy of the write
+pointer time to settle before the lane is offered again. A lane reset bit that
+rises in RELEASE or SETTLE is acted on in IDLE, and one that has already
+fallen again by then is lost, because the lane has just been reset anyway.
+
+ARM, RESET and RELEASE wait for the write side, which needs the forwarded
+clock. ARM and RESET count as one wait, which begins at the end of a core
+reset or when the lane reset bit is seen. When a wait reaches 1024 cycles,
+``lane_timeout`` pulses for one cycle, once per wait. A lane whose clock has
+stopped stays busy and never comes out of reset until its clock returns, and
+the sequence then completes by itself.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
@@ -158,7 +175,7 @@ What each reset does
 reset              effect
 =================  ==========================================================
 core reset         Resets the core domain, the read side of every lane and
-                   the aligner, and starts every sequencer in RESET, so each
+                   the aligner, and starts every sequencer in ARM, so each
                    lane's write side is reset too. Acquisition starts after
                    the sequencers are idle and ``cfg_ready`` is 1.
 lane reset         Runs the sequence of one lane. The aligner drops lock at
@@ -219,9 +236,10 @@ error                  condition
 ``err_sob_missing``    the lane's head is not a sob when all four are read at
                        index 0
 ``err_overflow``       the lane's ``overflow`` pulse
-``err_starved``        the lane has been empty for more than 12 cycles while
-                       another lane has data, or an overflow pulse arrives
-                       while the lane is empty and another has data
+``err_starved``        the lane has offered no word in more than 12
+                       consecutive cycles in each of which another lane
+                       offered one, or an overflow pulse arrives while the
+                       lane is empty and another has data
 =====================  =========================================================
 
 The second case of ``err_starved`` names the cause of an overflow. A lane
@@ -339,8 +357,8 @@ number, that presented blocks are consecutive and lock starts at bin 0, and
 that ``in_sob``, ``in_last``, ``in_first``, ``in_block`` and ``in_abort``
 follow the rules above. Once the core reset has acted, no control output may
 be unknown. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a run
-without ``+test`` runs all but ``stopped_clock``, which needs a clock that is
-stopped from power-up.
+without ``+test`` runs all but ``stopped_clock`` and ``late_clock``, which need
+clocks that are stopped from power-up.
 
 ======================  ============================================================
 run                     case and pass condition
@@ -378,14 +396,38 @@ run                     case and pass condition
                         through the short pause, and drops in exactly the 13th
                         empty cycle of the long one, with ``err_starved`` on that
                         lane alone, ``in_abort`` and no overflow.
+``test=late_clock``     All four clocks held low from power-up, with the last stage
+                        of each write side's reset synchronizer forced to 1 and the
+                        write pointers to 4, 11, 19 and 30, and started together
+                        1300 cycles after the core reset, skew 0 to 3 and no wander.
+                        One ``lane_timeout`` per lane, after at least 1000 cycles.
+                        No word offered before the lane has written one, every word
+                        read was written at least two cycles before and follows the
+                        previous one, lock within 1536 cycles of the start with no
+                        error bit, and the pin-to-output delay of every lane equal
+                        to the one after a later core reset. Then all four clocks
+                        stopped for 300 edges once bin 511 of a block is in the
+                        FIFOs: lock kept, no error bit. With ``+random_start`` the
+                        power-up state is left to the simulator.
 ======================  ============================================================
+
+``make late_clock RTL_DIR=...`` runs ``late_clock`` in both simulators at both
+periods and the 40 random power-up states on an RTL folder. On the RTL of the
+current releases (``rtl/`` with ``eco/rtl.patch``) every run passes. Lock comes
+143 to 145 cycles after the clocks start, and the pin-to-output delays (9759,
+6576, 8148 and 7737 ps on lanes 0 to 3 at 941 ps, 8720, 5834, 7208 and 6896 ps
+at 842 ps) are those of a core reset. ``make late_clock_unfixed`` runs it on
+``rtl/`` as it stands, the RTL of releases 2.2 and 3.0, and passes only if the
+testbench reports the fault: at the first read of lane 0 the simulator reports
+an unknown word and Verilator the zeros of an unwritten word, and 34 of the 40
+random states fail.
 
 The testbench also checks at every forwarded edge that only the written FIFO
 word changes, to the captured bin, and ``make gates`` holds single word gates
 open or shut, each of which must fail the bench.
 
-A run takes ``+seed=N`` for other clock phases and wander rates. Every run
-passes at both periods in the simulator (seeds 1 to 3) and in Verilator (seeds
+A run takes ``+seed=N`` for other clock phases and wander rates. Every run but
+``late_clock`` passes at both periods in the simulator (seeds 1 to 3) and in Verilator (seeds
 1 to 30). At 842 ps the early lanes carried up to 13 words from pin to read in the
 ``wander`` step of three seeds, one more than at 941 ps, and never overflowed.
 Together the runs reach every line and every branch of the four modules, as
