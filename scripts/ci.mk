@@ -4,7 +4,7 @@
 # thread counts below share out 15 cores while function, unit and the layout chains of both products
 # overlap: 6, 2, 3 and 2 + 2 during placement, then 6, 3, 2, three early runs of 1 and the checks.
 CI_DIR ?= build/ci
-CI_STEPS := grades function design_fast model unit place place_compact equiv early early_compact check check_compact
+CI_STEPS := grades function design_fast model unit eco place place_compact equiv early early_compact check check_compact
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 # The faster grade shares the RTL and bench, so it runs its lock and design checks only. Where no
 # lock is beside the checkout, the lock check has nothing to judge and a run of it alone fails.
@@ -133,6 +133,16 @@ ci-model:
 
 ci-unit:
 	$(call ci_step,unit,$(ci_unit))
+
+# The lane start fix of releases 2.3 and 3.1: the ECO patches apply to a copy, the lane testbench's
+# late_clock run passes on the patched RTL, and it reports the fault on rtl/ as it stands.
+CI_ECO_JOBS ?= 1
+ci-eco:
+	$(call ci_step,eco,$(CI_MAKE) eco_sources \
+	  && $(MAKE) --no-print-directory -C tests/unit/lanes late_clock RTL_DIR=$(abspath $(ECO_SRC))/rtl \
+	    BUILD=$(abspath $(CI_DIR))/late_clock SWEEP_JOBS=$(CI_ECO_JOBS) \
+	  && $(MAKE) --no-print-directory -C tests/unit/lanes late_clock_unfixed \
+	    BUILD=$(abspath $(CI_DIR))/late_clock_unfixed SWEEP_JOBS=$(CI_ECO_JOBS))
 
 ci-place ci-place_compact: NUM_THREADS = $(CI_PLACE_THREADS)
 ci-equiv: NUM_THREADS = $(CI_EQUIV_THREADS)
