@@ -96,6 +96,12 @@ $(ECO_DIR)/final/eco_view.png: $(ECO_DIR)/final/pnt.def $(ECO_START)/pnt.def flo
 	python3 flow/eco_view.py --def $< --start $(ECO_START)/pnt.def --changes $(ECO_DIR)/final/eco_changes.txt \
 	  --lef $(LEF_FILES) --out $@
 
+# hand-off views of the ECO layout, with the latency report of the patched RTL
+.PHONY: eco_handoff
+eco_handoff: eco_sources
+	$(MAKE_COMMAND) --no-print-directory handoff HANDOFF_FROM=$(ECO_DIR)/final HANDOFF_DIR=$(ECO_DIR)/handoff \
+	  HANDOFF_WORK=$(ECO_DIR)/handoff_work HANDOFF_RTL_LIST=$(ECO_SRC)/files.f
+
 eco_layout: gds $(ECO_DIR)/final/pnt.def
 eco_gds: eco_synth eco_layout $(ECO_DIR)/final/pnt.gds $(ECO_DIR)/final/nets_rerouted.txt $(ECO_DIR)/final/pnt.png \
   $(ECO_DIR)/final/eco_view.png

@@ -24,6 +24,8 @@ HANDOFF_RUN = $(HANDOFF_ENV) $(PNR_RUN) $(PNR_LOG)
 # gives both references, the lane pins and the FIFO read side. HANDOFF_LATENCY_REPORT names another
 # report of the same format instead.
 HANDOFF_LATENCY_REPORT ?=
+# the RTL of that run, for an ECO its patched copy
+HANDOFF_RTL_LIST ?= rtl/files.f
 .PHONY: handoff handoff-check
 
 handoff: $(HANDOFF_FROM)/pnt.gds $(HANDOFF_FROM)/pnt.odb
@@ -46,6 +48,7 @@ handoff: $(HANDOFF_FROM)/pnt.gds $(HANDOFF_FROM)/pnt.odb
 	   cp $(HANDOFF_LATENCY_REPORT) $(HANDOFF_DIR)/latency.txt || exit 1; \
 	 else \
 	   $(MAKE_COMMAND) --no-print-directory -C tests/unit/latency report BUILD=$(abspath $(HANDOFF_WORK))/latency \
+	     RTL_LIST=$(HANDOFF_RTL_LIST) \
 	     > $(HANDOFF_WORK)/latency.log 2>&1 || { tail -20 $(HANDOFF_WORK)/latency.log; exit 1; }; \
 	   cp $(HANDOFF_WORK)/latency/latency_report.txt $(HANDOFF_DIR)/latency.txt || exit 1; \
 	 fi

@@ -30,10 +30,21 @@ all:
 period: report simulator fault
 	@echo "latency at $(PERIOD_NS) ns: pass"
 
-$(BUILD)/verilator/Vpnt_tb: $(shell cat $(ROOT)/tests/unit/latency/files.f $(ROOT)/rtl/files.f | grep -v '^-f' | sed 's|^|$(ROOT)/|')
+# RTL_LIST, relative to the repository, names another RTL, such as the ECO's patched copy.
+RTL_LIST ?= rtl/files.f
+FILES = $(BUILD)/files.f
+
+$(FILES): FORCE
+	@mkdir -p $(BUILD)
+	@sed 's#^-f rtl/files.f$$#-f $(RTL_LIST)#' $(ROOT)/tests/unit/latency/files.f > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
+
+$(BUILD)/verilator/Vpnt_tb: $(FILES) $(shell cd $(ROOT) && cat tests/unit/latency/files.f $(RTL_LIST) | grep -v '^-f' | sed 's|^|$(ROOT)/|')
 	@mkdir -p $(BUILD)
 	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module pnt_tb -Mdir $(BUILD)/verilator \
-	  $(KIT_CELLS) -f tests/unit/latency/files.f > $(BUILD)/verilator.log 2>&1
+	  $(KIT_CELLS) -f $(FILES) > $(BUILD)/verilator.log 2>&1
 
 workload: $(BUILD)/verilator/Vpnt_tb
 	cd $(ROOT) && $(BUILD)/verilator/Vpnt_tb +test=workload +fifo_probe +period_ns=$(PERIOD_NS) > $(WORKLOAD_LOG) 2>&1; \
@@ -46,7 +57,7 @@ report: workload
 
 # the same run in the four-state simulator must give the same rows
 simulator: workload
-	cd $(ROOT) && $(SIM_RUN) -f tests/unit/latency/files.f $(KIT_CELLS) --top pnt_tb --seed 1 \
+	cd $(ROOT) && $(SIM_RUN) -f $(FILES) $(KIT_CELLS) --top pnt_tb --seed 1 \
 	  +test=workload +fifo_probe +period_ns=$(PERIOD_NS) > $(BUILD)/sim_workload$(SUFFIX).log 2>&1 || true
 	@tail -n 5 $(BUILD)/sim_workload$(SUFFIX).log | grep -q "^BENCH PASS" \
 	  || { tail -n 20 $(BUILD)/sim_workload$(SUFFIX).log; echo "UNIT FAIL"; exit 1; }
