@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pnt_reset_sequencer.sv b/rtl/pnt_reset_sequencer.sv
 --- a/rtl/pnt_reset_sequencer.sv	2026-12-25 03:12:58.710566051 +0000
-+++ b/rtl/pnt_reset_sequencer.sv	2026-12-25 03:13:16.136598897 +0000
++++ b/rtl/pnt_reset_sequencer.sv	2026-12-25 05:01:25.963407616 +0000
 @@ -1,8 +1,10 @@
  // Reset sequencer of one receive lane.
 -// The lane is put into flush and its write side into reset, the read pointer is
@@ -40,15 +40,17 @@ diff -ruN a/rtl/pnt_reset_sequencer.sv b/rtl/pnt_reset_sequencer.sv
        count   <= '0;
        timeout <= 1'b0;
      end else begin
-@@ -45,6 +48,15 @@
+@@ -45,6 +48,17 @@
        end
  
        case (state)
 +        // An acknowledge that is already high may date from power-up, while the
 +        // forwarded clock was idle, so only a rise seen after a low counts. The
-+        // count runs on, so that ARM and RESET are one wait.
++        // lane shows the low only once its clock has run with the request low,
++        // and the request is registered, so ARM also waits for it to be low.
++        // The count runs on, so that ARM and RESET are one wait.
 +        ARM: begin
-+          if (!wr_reset_ack) begin
++          if (!wr_reset_req && !wr_reset_ack) begin
 +            state <= RESET;
 +          end
 +        end
@@ -56,7 +58,7 @@ diff -ruN a/rtl/pnt_reset_sequencer.sv b/rtl/pnt_reset_sequencer.sv
          RESET: begin
            if (wr_reset_ack) begin
              state <= CLEAR;
-@@ -77,7 +89,7 @@
+@@ -77,7 +91,7 @@
          // idle
          default: begin
            if (lane_reset) begin
@@ -67,7 +69,7 @@ diff -ruN a/rtl/pnt_reset_sequencer.sv b/rtl/pnt_reset_sequencer.sv
          end
 diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
 --- a/rtl/pnt_rx_lane.sv	2026-12-25 03:12:58.710789781 +0000
-+++ b/rtl/pnt_rx_lane.sv	2026-12-25 03:13:06.467786025 +0000
++++ b/rtl/pnt_rx_lane.sv	2026-12-25 04:58:49.909076740 +0000
 @@ -40,6 +40,7 @@
  
    // write side reset
@@ -76,7 +78,7 @@ diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
  
    pnt_sync u_write_reset_sync (
      .clk (fwd_clk),
-@@ -47,9 +48,15 @@
+@@ -47,12 +48,65 @@
      .q   (write_reset)
    );
  
@@ -86,10 +88,61 @@ diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
 +    write_reset_done <= write_reset;
 +  end
 +
++  logic write_reset_seen;
++
    pnt_sync u_ack_sync (
      .clk (core_clk),
 -    .d   (write_reset),
+-    .q   (wr_reset_ack)
 +    .d   (write_reset_done),
-     .q   (wr_reset_ack)
++    .q   (write_reset_seen)
    );
  
++  // A toggle on every forwarded edge shows the core that the clock runs. It
++  // returns to 0 in a write-side reset, which gives it a value in four-state
++  // simulation, and each change it shows is still at least one edge.
++  logic fwd_edge_toggle;
++  logic fwd_edge_seen;
++  logic fwd_edge_last;
++
++  always_ff @(posedge fwd_clk) begin
++    if (write_reset) begin
++      fwd_edge_toggle <= 1'b0;
++    end else begin
++      fwd_edge_toggle <= !fwd_edge_toggle;
++    end
++  end
++
++  pnt_sync u_edge_sync (
++    .clk (core_clk),
++    .d   (fwd_edge_toggle),
++    .q   (fwd_edge_seen)
++  );
++
++  always_ff @(posedge core_clk) begin
++    fwd_edge_last <= fwd_edge_seen;
++  end
++
++  // While the request is low, the acknowledge reads 1 until five forwarded
++  // edges have been seen from the fourth cycle of the low on. The synchronizers
++  // then hold only values sampled after the request fell, so a 0 that the
++  // sequencer takes can be no stale or earlier level still on its way.
++  logic [1:0] request_low_cycles;
++  logic [2:0] request_low_edges;
++
++  always_ff @(posedge core_clk) begin
++    if (rst || wr_reset_req) begin
++      request_low_cycles <= '0;
++      request_low_edges  <= '0;
++    end else if (request_low_cycles != 2'd3) begin
++      request_low_cycles <= request_low_cycles + 1'b1;
++    end else if (fwd_edge_seen != fwd_edge_last && request_low_edges != 3'd5) begin
++      request_low_edges <= request_low_edges + 1'b1;
++    end
++  end
++
++  assign wr_reset_ack = write_reset_seen || (!wr_reset_req && request_low_edges != 3'd5);
++
+   // pointers seen across the crossing
+   logic [ADDR_WIDTH:0] write_gray;
+   logic [ADDR_WIDTH:0] read_gray;

@@ -135,6 +135,10 @@ set new_register_nets [dict create]
 foreach entry $eco_new_registers {
   lassign $entry key name master bank
   set twin [lindex [scan_twin $master] 0]
+  # synchronizer flops are LVT, as in the release's scan swap
+  if {[string match {*_sync.stage*} $name]} {
+    regsub {_ASAP7_75t_\w+$} $twin {_ASAP7_75t_L} twin
+  }
   set flop [odb::dbInst_create $block [$db findMaster $twin] [string map {\[ \\[ \] \\]} $name]]
   set net [odb::dbNet_create $block "eco_qn_[dict size $new_registers]"]
   [$flop findITerm QN] connect $net

@@ -602,6 +602,11 @@ def main():
                           if index and re.search(r"\[(\d+)\]$", b) else 0)
             if not bank:
                 bank = sorted(b for b in sharing if b.rsplit(".", 1)[0] == module)
+            # a register of a new instance, such as a new synchronizer, takes its bank from the
+            # nearest enclosing module that the layout has registers of on the same clock
+            while not bank and "." in module:
+                module = module.rsplit(".", 1)[0]
+                bank = sorted(b for b in sharing if b.startswith(module + "."))
             bank = bank[:4]
             out.write(f"  {{{{{key}}} {{{name}}} {master} {{{' '.join('{' + b + '}' for b in bank)}}}}}\n")
         out.write("}\n")

@@ -16,19 +16,20 @@ def = "build/pnt_eco/final/pnt.def"
 gds = "build/pnt_eco/final/pnt.gds"
 
 # the acknowledge of each lane's write-side reset, a level from the register that rises with the
-# reset edge
+# reset edge, and the toggle that shows the core each forwarded edge
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane.write_reset_done"]
-reason = "write-side reset acknowledge, a level into a two-flop synchronizer"
+from = ["g_lane[*].u_lane.write_reset_done", "g_lane[*].u_lane.fwd_edge_toggle"]
+reason = "write-side reset acknowledge and forwarded-edge toggle, levels into two-flop synchronizers"
 
 # The start layout's outline, pins and clock tree stay. The new registers join the tree as sinks of
-# their lanes' forwarded clocks.
+# their lanes' clocks.
 [frozen]
 start = "build/pnt/final/pnt.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["g_lane*.u_lane.write_reset_done*"]
-reason = "the channel has the start layout's abstract; the ECO adds one register to each lane"
+except = ["g_lane*.u_lane.write_reset_done*", "g_lane*.u_lane.fwd_edge*", "g_lane*.u_lane.u_edge_sync*",
+  "g_lane*.u_lane.request_low*"]
+reason = "the channel has the start layout's abstract; the ECO adds ten registers to each lane"
 
 [[goal]]
 figure = "cells_moved"
@@ -38,9 +39,11 @@ max = 0
 figure = "cells_removed"
 max = 150
 
+# the cones' cells (about 300), a buffer for the new loads of each start net they read (about
+# 170), the 40 new registers and what the repair adds
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 600
 
 # the nets of the changed cones and those the router moved for them, listed in
 # build/pnt_eco/final/nets_rerouted.txt
