@@ -132,6 +132,8 @@ RTL_DIR ?= $(ROOT)/rtl
 LATE_BUILD ?= $(BUILD)/late_clock
 LATE_SEEDS ?= $(shell seq 1 40)
 LATE_EXPECT ?= pass
+# lane 0's clock gives two edges and pauses for this many core cycles before it runs
+LATE_GAP ?= 8
 LATE_RUN_DIR = $(LATE_BUILD)/$(PERIOD_NS)
 LATE_SOURCES := $(wildcard $(RTL_DIR)/*.sv) $(ROOT)/tests/unit/probes/gate_probe.sv \
   $(ROOT)/tests/unit/lanes/lanes_tb.sv $(ROOT)/tests/unit/lanes/Makefile
@@ -180,6 +182,9 @@ late_clock_period: $(LATE_BUILD)/verilator/Vlanes_tb $(LATE_BUILD)/random/Vlanes
 	@$(call late_verdict,$(LATE_RUN_DIR)/sim.log)
 	cd $(ROOT) && $(LATE_BUILD)/verilator/Vlanes_tb +test=late_clock $(RUN_OPTIONS) > $(LATE_RUN_DIR)/verilator.log 2>&1 || true
 	@$(call late_verdict,$(LATE_RUN_DIR)/verilator.log)
+	cd $(ROOT) && $(LATE_BUILD)/verilator/Vlanes_tb +test=late_clock +gap_cycles=$(LATE_GAP) $(RUN_OPTIONS) \
+	  > $(LATE_RUN_DIR)/verilator_gap.log 2>&1 || true
+	@$(call late_verdict,$(LATE_RUN_DIR)/verilator_gap.log)
 	@cd $(ROOT) && for seed in $(LATE_SEEDS); do echo $$seed; done | xargs -P $(SWEEP_JOBS) -I SEED sh -c \
 	  '$(LATE_BUILD)/random/Vlanes_tb $(LATE_RANDOM) +verilator+seed+SEED +seed=SEED $(RUN_OPTIONS) \
 	   > $(LATE_RUN_DIR)/random_SEED.log 2>&1 || true'

@@ -1038,6 +1038,7 @@ module lanes_tb;
     int     stop_edges = 300;
     int     timeout_cycle [4] = '{0, 0, 0, 0};
     int     started;
+    int     gap;
     int     waited;
     int     block_end;
     int     last_presented;
@@ -1070,6 +1071,14 @@ module lanes_tb;
     clear_counts();
     fwd_run = 4'b1111;
     started = cycle;
+
+    // lane 0's clock gives two edges, then pauses for a few cycles before it runs
+    if ($value$plusargs("gap_cycles=%d", gap)) begin
+      repeat (2) @(posedge fwd_clk[0]);
+      fwd_run[0] = 1'b0;
+      core_cycles(gap);
+      fwd_run[0] = 1'b1;
+    end
     wait_lock(3 * BINS, "lock after the clocks started");
     $display("late_clock: lock came %0d cycles after the clocks started", cycle - started);
     measure_delay(late_low, late_high);
