@@ -1213,3 +1213,69 @@ review, and its figures settle K-1, K-2 and K-6.
      - The plan states the assumption, and the integration notes ask the channel for its bump map.
        The drop is checked again on that map when it comes.
      - sign-off IR check on the assumed bumps; open until the channel's map is known
+
+Lane start fix of releases 2.3 and 3.1
+--------------------------------------
+
+The first RTL patch of the lane start fix took the acknowledge from ``write_reset_done`` and added
+ARM, so that only a rise after a low counted. It was reviewed, before its layouts were signed off,
+by a reviewer who had the requirements, the lanes description, the interface description, the
+integration notes and the patch. The reviewer wrote a testbench of one lane and its sequencer that
+sets the power-up values of the write side's reset synchronizer, ``write_reset_done`` and the
+write pointer, runs the forwarded clock slow, fast or with a pause after its first edges, and can
+apply a second core reset, and a copy of the lane testbench with a pause on lane 0's clock. The
+patch of the release is the second one, which answers M-1 and M-2. The review's benches were run
+again on it, and the pause is now a run of the project's lane testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The reset synchronizer's two stages keep stale values too. With stages (1, 0), a stale
+       ``write_reset_done`` of 1 and a 10 ns forwarded clock, ARM took the 0 and RESET the stale
+       1, and a reset that the request had sent arrived after the lane was idle: the lane offered
+       31 unwritten words. 87 of 1,024 start cases failed, and late_clock failed with lane 0's
+       clock pausing 8 cycles after two edges.
+     - serious
+     - While the request is low the lane holds its acknowledge at 1 until it has seen five
+       forwarded edges (a toggle on ``fwd_clk``, synchronized) from the fourth cycle of the low
+       on, so every stage holds a value sampled after the request fell. ARM also waits for the
+       registered request to be low.
+     - late_clock with ``LATE_GAP`` 8 (``make late_clock``), which passes on the release's patch
+       and fails on the first; the review's sweep, 0 of 1,024 failing on the release's patch
+   * - M-2
+     - A core reset of 1 to 6 synchronized cycles with a forwarded clock slower than core_clk:
+       ARM left on a 0 still in the acknowledge synchronizer, RESET took the 1s that the core
+       reset had sent, and ARM's 0s released the write side during CLEAR. 108 of 1,345 cases
+       failed.
+     - minor
+     - As M-1: ARM now waits for five edges with the request low.
+     - the review's short-reset sweep, 0 of 600 failing on the release's patch
+   * - M-3
+     - The documents said that a lane with a stopped clock stays in reset, but in ARM its request
+       is low and the write side runs from its old state once the clock returns.
+     - reading only
+     - Reworded: such a lane stays busy and in flush, and RESET resets its write side once the
+       clock runs.
+     - lanes description, interface description and integration notes
+   * - M-4
+     - late_clock and its random states start the clocks cleanly, so they could not show M-1 or
+       M-2.
+     - minor
+     - late_clock gains a run in which lane 0's clock pauses after two edges (``+gap_cycles``).
+       The short core reset with an off-nominal clock rests on the review's bench, which the
+       project does not keep.
+     - ``make late_clock``
+   * - M-5
+     - The request is registered, so it is still 1 in ARM's first cycle after a core reset, and
+       the sequence after a core reset is longer than the lanes description said.
+     - reading only
+     - ARM waits for the request to be low, and the lanes description gives the measured figure:
+       a lane with a running clock is idle 37 cycles after a core reset, against 15 before.
+     - lanes description

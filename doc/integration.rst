@@ -425,7 +425,7 @@ reset              at the ports while it acts
 
 At power-up both resets are asserted together, with ``core_clk`` and ``apb_clk`` running. A
 forwarded clock may start later. The core reset resets each lane's write side through the lane's
-forwarded clock, so a lane whose clock has not started stays in reset and sets its lane reset
+forwarded clock, so a lane whose clock has not started stays busy and sets its lane reset
 timeout bit 1024 ``core_clk`` cycles after the wait began, which after a core reset is the end of
 the reset. When its clock starts, the lane's sequence completes by itself, and the lane then works
 as after any reset, with the same latency. The testbench

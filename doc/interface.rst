@@ -310,7 +310,7 @@ its reset only once the APB reset has ended (see Overlapping resets).
        core was locked, the block being received is abandoned and output stops at the end of the block being
        sent. ``STATUS`` shows the lane busy within 16 ``apb_clk`` cycles of the write, so software
        waits that long before it polls for the lane, and the other lanes keep running. A lane whose
-       forwarded clock has stopped stays in reset and sets its lane reset timeout bit 1024
+       forwarded clock has stopped stays busy and sets its lane reset timeout bit 1024
        ``core_clk`` cycles after its wait began.
      - The lane is released once its bit is 0 again. ``STATUS`` shows it busy until its sequence
        has completed, and the aligner hunts once no lane is busy.

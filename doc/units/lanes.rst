@@ -97,7 +97,9 @@ port               direction  meaning
 ``rst``            in         core reset, resets the read side
 ``wr_reset_req``   in         level from the sequencer, resets the write side
 ``wr_reset_ack``   out        an edge of ``fwd_clk`` has reset the write side,
-                             seen on ``core_clk``
+                             seen on ``core_clk``; while ``wr_reset_req``
+                             is 0 it stays 1 until five forwarded edges
+                             have been seen
 ``rd_clear``       in         return the read pointer to 0
 ``flush``          in         drain one word per cycle, offer nothing
 ``rd_en``          in         pop the head word
@@ -135,22 +137,31 @@ IDLE       none                   the lane's ``lane_reset`` bit is 1, to ARM
 =========  =====================  ==========================================
 
 The write side is reset by ``wr_reset_req`` synchronized into ``fwd_clk``
-inside the lane. The acknowledge comes from ``write_reset_done``, a register on
-``fwd_clk`` that takes the synchronized reset in the same edge that resets the
-write side, and crosses back to ``core_clk`` as ``wr_reset_ack``. A 1 there
-therefore means that a forwarded edge has reset the write side. While the
-forwarded clock is idle, though, the lane's registers on it keep whatever they
-held, and at power-up that is any value, so a high acknowledge alone proves
-nothing. ARM first lets the write side go and waits until the acknowledge
-reads 0, and RESET then takes only a rise that follows. A lane whose clock
-starts late therefore stays in ARM or RESET until its first edges have reset
-the write side, and it never leaves flush with its read pointer apart from a
-write pointer that was never reset.
+inside the lane. The acknowledge comes from ``write_reset_done``, a register
+on ``fwd_clk`` that takes the synchronized reset in the same edge that resets
+the write side, and crosses back to ``core_clk``. A 1 there therefore means
+that a forwarded edge has reset the write side. While the forwarded clock is
+idle, though, every register of the lane on that clock keeps whatever it held,
+at power-up any value, and after a core reset the synchronizers can still
+carry levels of an interrupted sequence. So a level alone proves nothing until
+the clock has run long enough to replace them. A toggle on every forwarded
+edge (``fwd_edge_toggle``), synchronized into ``core_clk``, shows the core
+that the clock runs. While the request is low, the lane holds ``wr_reset_ack``
+at 1 until it has seen five forwarded edges from the fourth cycle of the low
+on, and by then each synchronizer stage holds a value sampled after the
+request fell. ARM lets the write side go and waits until the registered
+request is low and the acknowledge reads 0, and RESET then takes only a rise
+that follows. A lane whose clock starts late, or starts and pauses, therefore
+stays in ARM or RESET until its edges have reset the write side, and it never
+leaves flush with its read pointer apart from its write pointer. The toggle
+returns to 0 in a write-side reset, which gives it a value in four-state
+simulation.
 
 The core reset holds every sequencer in ARM with ``wr_reset_req`` at 1, so the
 write side of a running lane is held in reset with the core. After the core
-reset, ARM lets it go and RESET resets it again, which adds about 10 cycles to
-the sequence. The read pointer is cleared in CLEAR, while the write side is in
+reset, ARM lets it go and RESET resets it again. A lane with a running clock
+is idle 37 cycles after the end of a core reset, against 15 in releases 2.2
+and 3.0. The read pointer is cleared in CLEAR, while the write side is in
 reset and ignores the read pointer it receives. CLEAR lasts at least four
 cycles, so the cleared pointer has crossed before the write side leaves reset.
 A core reset clears the read pointer at once, a few cycles before the write
@@ -165,8 +176,9 @@ ARM, RESET and RELEASE wait for the write side, which needs the forwarded
 clock. ARM and RESET count as one wait, which begins at the end of a core
 reset or when the lane reset bit is seen. When a wait reaches 1024 cycles,
 ``lane_timeout`` pulses for one cycle, once per wait. A lane whose clock has
-stopped stays busy and never comes out of reset until its clock returns, and
-the sequence then completes by itself.
+stopped stays busy and in flush until its clock returns, and the sequence then
+completes by itself. Its write side is not held in reset while it waits in ARM,
+but nothing it holds is offered, and RESET resets it once the clock runs.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
@@ -408,7 +420,9 @@ run                     case and pass condition
                         to the one after a later core reset. Then all four clocks
                         stopped for 300 edges once bin 511 of a block is in the
                         FIFOs: lock kept, no error bit. With ``+random_start`` the
-                        power-up state is left to the simulator.
+                        power-up state is left to the simulator, and with
+                        ``+gap_cycles=N`` lane 0's clock pauses for N cycles
+                        after its first two edges.
 ======================  ============================================================
 
 ``make late_clock RTL_DIR=...`` runs ``late_clock`` in both simulators at both
