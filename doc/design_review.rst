@@ -1243,10 +1243,10 @@ again on it, and the pause is now a run of the project's lane testbench.
        31 unwritten words. 87 of 1,024 start cases failed, and late_clock failed with lane 0's
        clock pausing 8 cycles after two edges.
      - serious
-     - While the request is low the lane holds its acknowledge at 1 until it has seen five
-       forwarded edges (a toggle on ``fwd_clk``, synchronized) from the fourth cycle of the low
-       on, so every stage holds a value sampled after the request fell. ARM also waits for the
-       registered request to be low.
+     - In the first low of the request after a core reset, the lane holds its acknowledge at 1
+       until it has seen four forwarded edges (a toggle on ``fwd_clk``, synchronized) from the
+       fourth cycle of the low on, so every stage holds a value that the request sent, and the
+       handshake is in step from then on. ARM also waits for the registered request to be low.
      - late_clock with ``LATE_GAP`` 8 (``make late_clock``), which passes on the release's patch
        and fails on the first; the review's sweep, 0 of 1,024 failing on the release's patch
    * - M-2
@@ -1255,7 +1255,7 @@ again on it, and the pause is now a run of the project's lane testbench.
        reset had sent, and ARM's 0s released the write side during CLEAR. 108 of 1,345 cases
        failed.
      - minor
-     - As M-1: ARM now waits for five edges with the request low.
+     - As M-1: after a core reset ARM waits for four edges with the request low.
      - the review's short-reset sweep, 0 of 600 failing on the release's patch
    * - M-3
      - The documents said that a lane with a stopped clock stays in reset, but in ARM its request
@@ -1277,5 +1277,6 @@ again on it, and the pause is now a run of the project's lane testbench.
        the sequence after a core reset is longer than the lanes description said.
      - reading only
      - ARM waits for the request to be low, and the lanes description gives the measured figure:
-       a lane with a running clock is idle 37 cycles after a core reset, against 15 before.
+       a lane with a running clock is idle 31 cycles after a core reset, against 15 before, and
+       so before the status snapshots resume at 32 cycles.
      - lanes description

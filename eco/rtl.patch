@@ -69,7 +69,7 @@ diff -ruN a/rtl/pnt_reset_sequencer.sv b/rtl/pnt_reset_sequencer.sv
          end
 diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
 --- a/rtl/pnt_rx_lane.sv	2026-12-25 03:12:58.710789781 +0000
-+++ b/rtl/pnt_rx_lane.sv	2026-12-25 04:58:49.909076740 +0000
++++ b/rtl/pnt_rx_lane.sv	2026-12-25 05:25:38.446046686 +0000
 @@ -40,6 +40,7 @@
  
    // write side reset
@@ -78,7 +78,7 @@ diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
  
    pnt_sync u_write_reset_sync (
      .clk (fwd_clk),
-@@ -47,12 +48,65 @@
+@@ -47,12 +48,76 @@
      .q   (write_reset)
    );
  
@@ -96,8 +96,8 @@ diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
 -    .q   (wr_reset_ack)
 +    .d   (write_reset_done),
 +    .q   (write_reset_seen)
-   );
- 
++  );
++
 +  // A toggle on every forwarded edge shows the core that the clock runs. It
 +  // returns to 0 in a write-side reset, which gives it a value in four-state
 +  // simulation, and each change it shows is still at least one edge.
@@ -117,18 +117,20 @@ diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
 +    .clk (core_clk),
 +    .d   (fwd_edge_toggle),
 +    .q   (fwd_edge_seen)
-+  );
-+
+   );
+ 
 +  always_ff @(posedge core_clk) begin
 +    fwd_edge_last <= fwd_edge_seen;
 +  end
 +
-+  // While the request is low, the acknowledge reads 1 until five forwarded
-+  // edges have been seen from the fourth cycle of the low on. The synchronizers
-+  // then hold only values sampled after the request fell, so a 0 that the
-+  // sequencer takes can be no stale or earlier level still on its way.
++  // After a core reset, the first low of the request reads as a high
++  // acknowledge until four forwarded edges have been seen from the fourth cycle
++  // of the low on. The synchronizers then hold only values that the request
++  // sent, so the handshake is in step, and from then on each level of the
++  // acknowledge answers the request before it.
 +  logic [1:0] request_low_cycles;
 +  logic [2:0] request_low_edges;
++  logic       request_in_step;
 +
 +  always_ff @(posedge core_clk) begin
 +    if (rst || wr_reset_req) begin
@@ -136,12 +138,21 @@ diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
 +      request_low_edges  <= '0;
 +    end else if (request_low_cycles != 2'd3) begin
 +      request_low_cycles <= request_low_cycles + 1'b1;
-+    end else if (fwd_edge_seen != fwd_edge_last && request_low_edges != 3'd5) begin
++    end else if (fwd_edge_seen != fwd_edge_last && request_low_edges != 3'd4) begin
 +      request_low_edges <= request_low_edges + 1'b1;
 +    end
 +  end
 +
-+  assign wr_reset_ack = write_reset_seen || (!wr_reset_req && request_low_edges != 3'd5);
++  always_ff @(posedge core_clk) begin
++    if (rst) begin
++      request_in_step <= 1'b0;
++    end else if (!wr_reset_req && request_low_edges == 3'd4) begin
++      request_in_step <= 1'b1;
++    end
++  end
++
++  assign wr_reset_ack = write_reset_seen
++                     || (!wr_reset_req && !request_in_step && request_low_edges != 3'd4);
 +
    // pointers seen across the crossing
    logic [ADDR_WIDTH:0] write_gray;

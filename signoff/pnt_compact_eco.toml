@@ -28,7 +28,7 @@ reason = "write-side reset acknowledge and forwarded-edge toggle, levels into tw
 start = "build/pnt_compact/final/pnt.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["g_lane*.u_lane.write_reset_done*", "g_lane*.u_lane.fwd_edge*", "g_lane*.u_lane.u_edge_sync*",
-  "g_lane*.u_lane.request_low*"]
+  "g_lane*.u_lane.request_*"]
 reason = "the channel has the start layout's abstract; the ECO adds ten registers to each lane"
 
 [[goal]]

@@ -97,9 +97,9 @@ port               direction  meaning
 ``rst``            in         core reset, resets the read side
 ``wr_reset_req``   in         level from the sequencer, resets the write side
 ``wr_reset_ack``   out        an edge of ``fwd_clk`` has reset the write side,
-                             seen on ``core_clk``; while ``wr_reset_req``
-                             is 0 it stays 1 until five forwarded edges
-                             have been seen
+                             seen on ``core_clk``; in the first low of
+                             ``wr_reset_req`` after a core reset it stays 1
+                             until four forwarded edges have been seen
 ``rd_clear``       in         return the read pointer to 0
 ``flush``          in         drain one word per cycle, offer nothing
 ``rd_en``          in         pop the head word
@@ -143,13 +143,15 @@ the write side, and crosses back to ``core_clk``. A 1 there therefore means
 that a forwarded edge has reset the write side. While the forwarded clock is
 idle, though, every register of the lane on that clock keeps whatever it held,
 at power-up any value, and after a core reset the synchronizers can still
-carry levels of an interrupted sequence. So a level alone proves nothing until
+carry levels of an interrupted sequence. A level alone proves nothing until
 the clock has run long enough to replace them. A toggle on every forwarded
 edge (``fwd_edge_toggle``), synchronized into ``core_clk``, shows the core
-that the clock runs. While the request is low, the lane holds ``wr_reset_ack``
-at 1 until it has seen five forwarded edges from the fourth cycle of the low
-on, and by then each synchronizer stage holds a value sampled after the
-request fell. ARM lets the write side go and waits until the registered
+that the clock runs. In the first low of the request after a core reset, the
+lane holds ``wr_reset_ack`` at 1 until it has seen four forwarded edges from
+the fourth cycle of the low on, and by then each synchronizer stage holds a
+value that the request sent. From then on the request changes only after the
+acknowledge has followed it, so each level of the acknowledge answers the
+request before it. ARM lets the write side go and waits until the registered
 request is low and the acknowledge reads 0, and RESET then takes only a rise
 that follows. A lane whose clock starts late, or starts and pauses, therefore
 stays in ARM or RESET until its edges have reset the write side, and it never
@@ -160,8 +162,8 @@ simulation.
 The core reset holds every sequencer in ARM with ``wr_reset_req`` at 1, so the
 write side of a running lane is held in reset with the core. After the core
 reset, ARM lets it go and RESET resets it again. A lane with a running clock
-is idle 37 cycles after the end of a core reset, against 15 in releases 2.2
-and 3.0. The read pointer is cleared in CLEAR, while the write side is in
+is idle 31 cycles after the end of a core reset, against 15 in releases 2.2
+and 3.0, and so before the status snapshots resume 32 cycles after it. The read pointer is cleared in CLEAR, while the write side is in
 reset and ignores the read pointer it receives. CLEAR lasts at least four
 cycles, so the cleared pointer has crossed before the write side leaves reset.
 A core reset clears the read pointer at once, a few cycles before the write
