@@ -223,6 +223,23 @@ while {[llength $dead_candidates] > 0} {
   if {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} {
     continue
   }
+
+  # A cell with another output that still drives something stays, such as a full adder whose
+  # carry goes on while its sum is no longer read.
+  set other_output_used 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net
+        && [has_loads [$iterm getNet]]} {
+      set other_output_used 1
+    }
+  }
+  if {$other_output_used} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "kept cell [$driver getName] [$master getName] (another output is still read)"
+    continue
+  }
   set inputs {}
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
