@@ -29,7 +29,7 @@ start = "build/pnt_compact/final/pnt.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["g_lane*.u_lane.write_reset_done*", "g_lane*.u_lane.fwd_edge*", "g_lane*.u_lane.u_edge_sync*",
   "g_lane*.u_lane.request_*"]
-reason = "the channel has the start layout's abstract; the ECO adds ten registers to each lane"
+reason = "the channel has the start layout's abstract; the ECO adds eleven registers to each lane"
 
 [[goal]]
 figure = "cells_moved"
@@ -39,8 +39,8 @@ max = 0
 figure = "cells_removed"
 max = 150
 
-# the cones' cells (about 300), a buffer for the new loads of each start net they read (about
-# 170), the 40 new registers and what the repair adds
+# the cones' cells (about 330), a buffer for the new loads of each start net they read (about
+# 170), the 44 new registers and what the repair adds
 [[goal]]
 figure = "cells_added"
 max = 600
@@ -49,4 +49,4 @@ max = 600
 # build/pnt_compact_eco/final/nets_rerouted.txt
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1300
