@@ -35,9 +35,10 @@ reason = "the channel has the start layout's abstract; the ECO adds eleven regis
 figure = "cells_moved"
 max = 0
 
+# the replaced cones' cells that nothing reads any more (192 and 183 in the final ECO layouts)
 [[goal]]
 figure = "cells_removed"
-max = 150
+max = 250
 
 # the cones' cells (about 330), a buffer for the new loads of each start net they read (about
 # 170), the 44 new registers and what the repair adds
