@@ -225,7 +225,7 @@ DERIVATIVE_MAKE = env -u BUILD_DIR -u SDC_FILE $(MAKE_COMMAND) --no-print-direct
 RELEASE_OWN = RELEASE_CONFIG=_eco CHECK_DB=$(ECO_DIR)/final/pnt.odb CHAIN_FILE=$(ECO_DIR)/final/scan_chains.txt \
   RTL_LIST=$(ECO_SRC)/files.f PATHS_DB=$(ECO_DIR)/final/pnt.odb POWER_DB=$(ECO_DIR)/final/pnt.odb \
   POWER_SOURCE=$(ECO_SRC) POWER_DIR=$(ECO_DIR)/power PIN_CHECK_DEF=$(ECO_DIR)/final/pnt.def \
-  CHECKS_DIR=$(ECO_DIR)/checks REPORTS_DIR=$(ECO_DIR)/reports
+  CHECKS_DIR=$(ECO_DIR)/checks REPORTS_DIR=$(ECO_DIR)/reports HOLD_ECO_DIR=$(ECO_DIR)
 .PHONY: signoff signoff-own-release
 
 signoff-own-release:

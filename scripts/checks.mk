@@ -206,6 +206,9 @@ checks-selftest: $(foreach kind,clock lane vt,$(SELFTEST_DIR)/$(kind)/spoiled.od
 PATHS_DB ?= $(BUILD_DIR)/final/pnt.odb
 HOLD_STAGES := place cts route finish final
 HOLD_BUFFER_LIMIT := 300
+# the build folder of a functional ECO on the final layout, whose stage is then counted too
+HOLD_ECO_DIR ?=
+comma := ,
 .PHONY: worst_paths
 
 worst_paths:
@@ -223,9 +226,14 @@ worst_paths:
 	 done; \
 	 { previous=0; found=0; \
 	   printf "%-8s %12s %6s %10s\n" stage database added "log" > $(CHECKS_DIR)/paths/hold_buffers.txt; \
-	   for stage in $(HOLD_STAGES); do \
-	     log=$(BUILD_DIR)/$$stage/$$(if [ $$stage = final ]; then echo eco; else echo $$stage; fi).log; \
-	     count=$$(CHECK_DB=$(BUILD_DIR)/$$stage/pnt.odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_buffers.tcl 2>&1 | sed -n 's/^hold_buffers //p'); \
+	   added_eco=0; \
+	   for stage in $(HOLD_STAGES) $(if $(HOLD_ECO_DIR),eco); do \
+	     case $$stage in \
+	       eco) log=$(HOLD_ECO_DIR)/final/eco_change.log; db=$(HOLD_ECO_DIR)/final/pnt.odb;; \
+	       final) log=$(BUILD_DIR)/final/eco.log; db=$(BUILD_DIR)/final/pnt.odb;; \
+	       *) log=$(BUILD_DIR)/$$stage/$$stage.log; db=$(BUILD_DIR)/$$stage/pnt.odb;; \
+	     esac; \
+	     count=$$(CHECK_DB=$$db timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/hold_buffers.tcl 2>&1 | sed -n 's/^hold_buffers //p'); \
 	     logged=$$([ -s $$log ] && awk '/Inserted [0-9]+ hold buffers/ { sum += $$(NF - 2) } END { print sum + 0 }' $$log); \
 	     if [ -z "$$count" ] || [ -z "$$logged" ]; then echo "worst_paths FAIL hold buffers: no count for stage $$stage"; found=1; break; fi; \
 	     printf "%-8s %12d %6d %10d\n" $$stage $$count $$((count - previous)) $$logged >> $(CHECKS_DIR)/paths/hold_buffers.txt; \
@@ -236,7 +244,8 @@ worst_paths:
 	   if [ $$found = 0 ] && [ $$count -gt $(HOLD_BUFFER_LIMIT) ]; then \
 	     echo "worst_paths FAIL hold buffers: $$count in the final layout, limit $(HOLD_BUFFER_LIMIT)"; found=1; fi; \
 	   [ $$found = 0 ] && echo "worst_paths PASS hold buffers added by the clock stage $$added_cts, by the ECO stage" \
-	     "$$added_final, $$count in the final layout (limit $(HOLD_BUFFER_LIMIT))"; \
+	     "$$added_final$(if $(HOLD_ECO_DIR),$(comma) by the functional ECO $$added_eco), $$count in the final layout" \
+	     "(limit $(HOLD_BUFFER_LIMIT))"; \
 	 } > $(CHECKS_DIR)/paths/hold_buffers.log; \
 	 status=$$status$$?; \
 	 { echo "Worst paths of $(PRODUCT) on $(PATHS_DB), with the sign-off run's parasitics under $(CHECK_SIGNOFF)"; \
