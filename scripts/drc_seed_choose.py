@@ -16,6 +16,23 @@ from drc_draw import Setup, folder_of, qualify, read_seed_list  # noqa: E402
 from drc_windows import die_grid, window_index  # noqa: E402
 
 
+def read_windows(path, grid):
+    """Windows listed one 'column,row' a line, as scripts/gds_changed_windows.py writes them."""
+    windows = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            column, _, row = text.partition(",")
+            if not column.isdigit() or not row.isdigit() or int(column) >= grid[0] or int(row) >= grid[1]:
+                sys.exit(f"{path}:{number}: not a window of the {grid[0]} x {grid[1]} grid: {text}")
+            windows.add((int(column), int(row)))
+    if not windows:
+        sys.exit(f"drc_seed_choose: no windows in {path}")
+    return windows
+
+
 def parse_seeds(text):
     """Seeds from '1-20,35'."""
     seeds = []
@@ -118,6 +135,8 @@ def main():
     parser.add_argument("--timeout-minutes", type=float, default=30)
     parser.add_argument("--need", type=float, default=0.8, help="share of windows to cover")
     parser.add_argument("--window-um", type=float, default=10.0)
+    parser.add_argument("--must", help="windows that must be covered, such as those an ECO changed; seeds are "
+                        "taken for the most of these first")
     parser.add_argument("--out", required=True, help="seed list to write")
     arguments = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
@@ -125,6 +144,7 @@ def main():
     setup = Setup(arguments.config, arguments.gds)
     grid = die_grid(arguments.def_file, arguments.window_um)
     total = grid[0] * grid[1]
+    must = read_windows(arguments.must, grid) if arguments.must else set()
     screen = Screen(setup, arguments.screen_dir, grid, arguments.timeout_minutes)
     listed = read_seed_list(arguments.seeds) if arguments.seeds else []
     candidates = [seed for seed in parse_seeds(arguments.screen) if seed not in listed]
@@ -172,16 +192,20 @@ def main():
     covered = set().union(*(windows[entry] for entry in listed))
     chosen = []
     remaining = list(candidates)
-    while len(covered) < arguments.need * total and remaining:
-        best = max(remaining, key=lambda seed: (len(windows[seed] - covered), -int(seed)))
+    while remaining and (must - covered or len(covered) < arguments.need * total):
+        missing = must - covered
+        best = max(remaining, key=lambda seed: (len(windows[seed] & missing), len(windows[seed] - covered), -int(seed)))
         gain = len(windows[best] - covered)
-        if gain == 0:
+        must_gain = len(windows[best] & missing)
+        if gain == 0 or (must_gain == 0 and len(covered) >= arguments.need * total):
             break
         covered |= windows[best]
-        chosen.append((best, gain, len(covered)))
+        chosen.append((best, gain, len(covered), must_gain, len(must & covered)))
         remaining.remove(best)
-        print(f"drc_seed_choose: --seed {best} adds {gain}, {len(covered)} of {total} covered")
+        print(f"drc_seed_choose: --seed {best} adds {gain}, {len(covered)} of {total} covered"
+              + (f", {must_gain} of them must be, {len(must & covered)} of {len(must)}" if must else ""))
     share = len(covered) / total
+    must_missed = must - covered
 
     with open(arguments.out, "w") as handle:
         handle.write(f"# DRC draws of {setup.gds} (sha256 {setup.gds_sha[:16]}) with {setup.config}, in order\n")
@@ -189,11 +213,18 @@ def main():
             handle.write(f"# the first {len(listed)} as in {arguments.seeds}, ")
         else:
             handle.write("# ")
-        handle.write(f"then {len(chosen)} chosen from seeds {arguments.screen} for the most windows not yet covered\n")
+        handle.write(f"then {len(chosen)} chosen from seeds {arguments.screen} for the most windows not yet covered")
+        handle.write(f",\n# first those of the {len(must)} in {arguments.must}\n" if must else "\n")
         handle.write("".join(f"{entry}\n" for entry in listed))
-        handle.write("".join(f"{seed}  # +{gain}, {count} of {total}\n" for seed, gain, count in chosen))
+        for seed, gain, count, must_gain, must_count in chosen:
+            handle.write(f"{seed}  # +{gain}, {count} of {total}"
+                         + (f"; +{must_gain}, {must_count} of {len(must)} in the must list\n" if must else "\n"))
     print(f"drc_seed_choose: {arguments.out}: {len(listed) + len(chosen)} draws, {len(covered)} of {total} windows "
-          f"({100 * share:.1f}%) expected, need {100 * arguments.need:.0f}%")
+          f"({100 * share:.1f}%) expected, need {100 * arguments.need:.0f}%"
+          + (f", {len(must) - len(must_missed)} of {len(must)} must windows" if must else ""))
+    if must_missed:
+        sys.exit(f"drc_seed_choose: FAIL no screened seed draws {len(must_missed)} of the must windows "
+                 f"({' '.join(f'{column},{row}' for column, row in sorted(must_missed))}); screen more")
     if share < arguments.need:
         sys.exit("drc_seed_choose: FAIL the screened seeds do not reach the need; screen more")
 

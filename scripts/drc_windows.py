@@ -100,6 +100,38 @@ def wire_windows(def_path, nets_path, window_um):
     return windows, segments
 
 
+def map_windows(path, columns, rows):
+    """Windows marked # in the map of a window file that this script wrote, such as a committed one."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    grid = []
+    for line in lines:
+        body = line[2:]
+        if line.startswith("  ") and len(body) == columns and set(body) <= set("#."):
+            grid.append(body)
+        elif grid and len(grid) < rows:
+            grid = []
+    if len(grid) != rows:
+        sys.exit(f"drc_windows: no {columns} x {rows} window map in {path}")
+    return {(column, rows - 1 - index) for index, body in enumerate(grid) for column, mark in enumerate(body)
+            if mark == "#"}
+
+
+def listed_windows(path, columns, rows):
+    """Windows listed one 'column,row' a line, as scripts/gds_changed_windows.py writes them."""
+    windows = set()
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            column, _, row = text.partition(",")
+            if not column.isdigit() or not row.isdigit() or int(column) >= columns or int(row) >= rows:
+                sys.exit(f"drc_windows: {path}: not a window of the {columns} x {rows} grid: {text}")
+            windows.add((int(column), int(row)))
+    return windows
+
+
 def die_grid(def_path, window_um):
     """Columns and rows of windows, and the die's width and height in um."""
     with open(def_path) as handle:
@@ -125,7 +157,13 @@ def main():
     parser.add_argument("--need", type=float, default=0.8, help="share of windows that must be covered")
     parser.add_argument("--changed", help="nets routed again by an ECO (scripts/def_nets_diff.py), whose "
                         "windows in --def must all be covered")
+    parser.add_argument("--credit-map", help="window map of the start layout's draws, for an ECO layout: its "
+                        "windows count here where the ECO left window and halo unchanged")
+    parser.add_argument("--changed-windows", help="windows that the ECO changed (scripts/gds_changed_windows.py); "
+                        "needed with --credit-map")
     arguments = parser.parse_args()
+    if bool(arguments.credit_map) != bool(arguments.changed_windows):
+        parser.error("--credit-map and --changed-windows go together")
 
     columns, rows, die_width, die_height = die_grid(arguments.def_file, arguments.window_um)
 
@@ -155,11 +193,29 @@ def main():
         print(f"{run}: {len(files)} windows, {new} not seen before, {markers} markers, "
               f"{len(covered)} of {columns * rows} covered so far")
     total = columns * rows
+    if arguments.credit_map:
+        # A window file holds only the wires and cells that reach into the window and its halo, so a
+        # window that the ECO left unchanged there gives the deck what the start layout's draw checked.
+        drawn = set(covered)
+        changed = listed_windows(arguments.changed_windows, columns, rows)
+        credited = map_windows(arguments.credit_map, columns, rows) - changed - drawn
+        covered = drawn | credited
+        print(f"drc_windows: {len(drawn)} of {total} windows ({100 * len(drawn) / total:.1f}%) drawn on this GDS, "
+              f"{len(changed & drawn)} of the {len(changed)} changed windows in {arguments.changed_windows}")
+        print(f"drc_windows: {len(credited)} windows credited from the draws in {arguments.credit_map}, "
+              f"not drawn here and unchanged within window and halo")
     share = len(covered) / total
     print(f"drc_windows: {len(covered)} of {total} windows ({100 * share:.1f}%) checked at least once, "
           f"need {100 * arguments.need:.0f}%")
     for row in reversed(range(rows)):
-        print("  " + "".join("#" if (column, row) in covered else "." for column in range(columns)))
+        if arguments.credit_map:
+            print("  " + "".join("#" if (column, row) in drawn else "+" if (column, row) in credited
+                                 else "x" if (column, row) in changed else "." for column in range(columns)))
+        else:
+            print("  " + "".join("#" if (column, row) in covered else "." for column in range(columns)))
+    if arguments.credit_map:
+        print("# drawn on this GDS, + credited from the start layout's draws, x changed by the ECO and not drawn "
+              "here, . unchanged and drawn on neither")
     changed_missed = False
     if arguments.changed:
         changed, segments = wire_windows(arguments.def_file, arguments.changed, arguments.window_um)
