@@ -7,6 +7,37 @@ trees, its power grid up to M9 and its scan chains. The channel supplies the six
 two resets at the pins, drives the APB port and scan, feeds the grid from bumps over the block,
 and routes nothing across it on M1 to M7.
 
+Lane start fix (releases 2.3 and 3.1)
+-------------------------------------
+
+Releases 2.3 and 3.1 are releases 2.2 and 3.0 with the lane start fix, made as an ECO on each
+release's layout (runs 24 and 25). Before it, a lane whose forwarded clock started after the core
+reset could leave its reset with its FIFO pointers apart. It then offered words that were never
+written, and its latency, lock and error bits went wrong until the next lane or core reset. Such a
+lane now stays busy until its clock has run and then comes up as after any reset, with the same
+latency. Release 2.3 is signed off at 1.1875 GHz and 1.0625 GHz, and release 3.1 at 1.0625 GHz.
+What changes for the channel:
+
+- Nothing at the pins. The outline and pins are those of releases 2.2 and 3.0. The netlist,
+  timing views and GDS are new (``make eco_handoff``, and ``make eco_handoff PRODUCT=pnt_compact``).
+- A forwarded clock may start at any time after power-up, and may stop and start again at any
+  point of a lane's sequence.
+- A lane with a running clock is idle 31 ``core_clk`` cycles after a core reset, against 15, which
+  is still before the status snapshots resume 32 cycles after it.
+- The netlist gains 44 registers, eleven a lane: two on each forwarded clock, in chains 0 to 3,
+  which now hold 588 flops, and nine on ``core_clk``, 10,878 scan flops in all. Test patterns must
+  be generated from the release 2.3 or 3.1 netlist. ``ID`` is unchanged, so software cannot tell
+  these releases from 2.2 and 3.0.
+- Release 2.3 at 1.1875 GHz and 1.0625 GHz (run 24): setup +12.4 and +60.6 ps at SS, hold +2.0 ps
+  at FF, static drop 1.03% and 0.93%, core_clk insertion 293.4 ps and skew 49.5 ps at SS as
+  before, 10.708 and 9.675 mW of standard cells, 0.17 and 0.16 mW more than release 2.2 and over
+  its targets. Release 3.1 (run 25): setup +17.6 ps, hold +0.4 ps, static drop 0.91%, core_clk
+  insertion 322.3 ps and skew 76.9 ps, 9.561 mW of standard cells.
+- The LEF abstract of release 2.3 is byte for byte release 2.2's, which is release 2.1's (``make
+  eco_handoff`` checks it against ``floorplan/lef_release.sha256``). Release 3.1's is byte for byte
+  release 3.0's (``floorplan/lef_compact.sha256``). Both hand-offs passed every view check, and each
+  check failed on its spoiled input.
+
 Compact derivative (release 3.0)
 --------------------------------
 

@@ -746,9 +746,9 @@ its frozen check compares the base layers with the start. Release 2.1 takes 10 s
 clusters for the commit fix, and 24 nets are routed again.
 
 Releases 2.3 and 3.1 carry the lane start fix into the layouts of releases 2.2 and 3.0 as a
-functional ECO again, because the fix needs a register on each forwarded clock and re-derives the
-four sequencers' next-state logic, about 200 gates in the west strip, far more than the spare
-clusters there hold. ``flow/eco_cones.py`` compares the netlist written from the start layout with
+functional ECO again, because the fix needs eleven registers a lane, two of them on its forwarded
+clock, and re-derives the four sequencers' next-state logic, some 330 gates, far more than the
+spare clusters near the reset unit hold. ``flow/eco_cones.py`` compares the netlist written from the start layout with
 the patched RTL's and lists, for every register whose next state differs, the cone to copy from the
 new netlist, up to nets that the layout already drives with the same function (by structure, or by
 the exact truth table over at most 18 leaves). A cone whose leaves differ counts as changed even
@@ -756,9 +756,11 @@ where random patterns agree. ``flow/eco_change.tcl`` then brings the cells in on
 threshold, hangs the new loads of each start net on a buffer of its own so that the paths the
 release closed keep their load, places each new cell between the drivers of its inputs and the
 loads of its outputs, legalizes with every start cell locked, routes the touched nets and repairs
-on extracted wires. The four new registers are scan flops in their lanes' chains, clocked from a
-leaf of the lane's forwarded clock. The frozen check keeps ports, pins, pin order, outline and the
-clock tree but for the new sinks, and the goals bound the cells added, removed and moved.
+on extracted wires. A cell of a replaced cone stays while another of its outputs is read. The new
+registers are scan flops in the chains of the registers whose clock leaf they share, and new
+synchronizer flops are LVT. The frozen check keeps ports, pins, pin order, outline and the clock
+tree but for the new sinks, and the goals bound the cells added, removed and moved and the nets
+routed again.
 
 From release 2.0 the spare cells are placed with the design, after global placement and before
 legalization, so that later fixes can rewire them on the metal layers only. A cluster holds two

@@ -21,3 +21,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 21,e7b6555,trial,13.0,0,,0,,,,compact derivative first layout (151.902 x 197.370 um): routed with 0 violations; ECO stage setup +13.0 ps and hold +2.7 ps as the flow logged them (its databases were overwritten by run 22); sign-off stopped after its SRAM checks once the APB pin run was moved off the die corner; 107 hold buffers
 22,db7b467,trial,12.5,0,3.1,0,,,,compact derivative with the APB run ended at the core edge (setup and hold of the ECO stage as the flow logged them): sign-off FAIL (equivalence: band 2 SRAM wd_in[21] driven from a correlator register after the scan order moved a shared slew buffer; workload run failed); fixed in flow/scan_order.tcl
 23,fdce095,release,18.2,0,0.9,0,0,19038,43775,release 3.0 compact derivative (29981 um2 at 1.2993): pnt_compact SIGNOFF PASS 28 checks (--record at d10fe1e); own checks pass (skew 76.8 ps of 80; 202 hold buffers); standard cells 9.40 mW; chip MTBF 1.0e12 years; released product's final DEF unchanged (a92fb2b9)
+24,5418d98,release,12.4,0,2.0,0,0,19235,45452,release 2.3: the lane start fix as a functional ECO on run 20's layout (542 cells added incl. 44 registers; 192 removed; 1058 nets routed again; 0 moved); pnt_fast_eco and pnt_eco SIGNOFF PASS 29 checks each (setup +12.4 / +60.6 ps; hold +2.0 ps); own checks pass but standard-cell power (10.708 / 9.675 mW against 10.6 / 9.6)
+25,5418d98,release,17.6,0,0.4,0,0,19079,44136,release 3.1: the lane start fix as a functional ECO on run 23's layout (544 cells added incl. 44 registers; 183 removed; 1062 nets routed again; 0 moved); pnt_compact_eco SIGNOFF PASS 29 checks (setup +17.6 ps; hold +0.4 ps); own checks all pass (standard cells 9.561 mW; core_clk skew 76.9 ps of 80; 204 hold buffers)
