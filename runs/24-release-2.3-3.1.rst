@@ -257,25 +257,27 @@ DRC
 The ECO changed the layout within 193 of the released die's 374 windows and 220 of the derivative's
 320: ``scripts/gds_changed_windows.py`` takes a flattened XOR of the start and the ECO GDS layer by
 layer and maps every difference onto the 10 um windows grown by the deck's halo of 0.6 um. A
-window file of a draw holds exactly the shapes that reach into the window and its halo, so a
-window that the ECO left unchanged gives the deck the geometry that the start layout's draw
-checked, and that draw's clean result is credited to it. The start GDS streamed again here differs
+window file of a draw holds the wires and cells that reach into the window and its halo, whole,
+and the script also counts a window as changed where such a wire or cell changed beyond the halo.
+A window that the ECO left unchanged therefore gives the deck the geometry that the start layout's
+draw checked, and that draw's clean result is credited to it. The start GDS streamed again here differs
 from the one of the committed draws only in the time in its headers.
 
 Seeds were screened on the ECO GDS for the changed windows they pick and drawn with the ECO
 configurations (``make drc-windows DRC_ECO=yes``), every draw with 0 markers::
 
-  release 2.3: 182 of 374 windows (48.7%) drawn on this GDS, 152 of the 193 changed windows
-  release 2.3: 107 windows credited from the draws in runs/drc-windows-2.2-run20.txt
-  release 2.3: 289 of 374 windows (77.3%) checked at least once, need 80%
-  release 3.1: 218 of 320 windows (68.1%) drawn on this GDS, 182 of the 220 changed windows
-  release 3.1: 27 windows credited from the draws in runs/drc-windows-3.0-run23.txt
-  release 3.1: 245 of 320 windows (76.6%) checked at least once, need 80%
+  release 2.3: 202 of 374 windows (54.0%) drawn on this GDS, 163 of the 193 changed windows
+  release 2.3: 101 windows credited from the draws in runs/drc-windows-2.2-run20.txt
+  release 2.3: 303 of 374 windows (81.0%) checked at least once, need 80%
+  release 3.1: 231 of 320 windows (72.2%) drawn on this GDS, 189 of the 220 changed windows
+  release 3.1: 25 windows credited from the draws in runs/drc-windows-3.0-run23.txt
+  release 3.1: 256 of 320 windows (80.0%) checked at least once, need 80%
 
-Both are short of 80% (``tb/pending``): the draws ran beside the sign-offs and were stopped when
-the session's time ran out. The maps are ``runs/drc-windows-2.3-eco.txt`` and
-``runs/drc-windows-3.1-eco.txt``, and the seed lists ``signoff/drc_seeds_pnt_eco.txt`` and
-``signoff/drc_seeds_pnt_compact_eco.txt``.
+Seven draws of run 24 and 13 of run 25 took 11 to 16 minutes each on two or three cores, beside
+the sign-offs. Each also reports 56,000 to 70,000 markers in 14 stock rules that the sign-off does
+not judge. No screened seed picks 8 of run 24's changed windows and 17 of run 25's, mostly over the
+SRAMs. The maps are ``runs/drc-windows-2.3-eco.txt`` and ``runs/drc-windows-3.1-eco.txt``, and the
+seed lists ``signoff/drc_seeds_pnt_eco.txt`` and ``signoff/drc_seeds_pnt_compact_eco.txt``.
 
 CI
 --
@@ -302,4 +304,8 @@ Not run, open and weak
 - The short core reset with an off-nominal forwarded clock (M-2) and the 1,024 start cases rest on
   the review's own benches, which the project does not keep.
 - The derivative's core_clk skew is 76.9 ps against 80 and its hold slack at FF 0.4 ps.
+- The ECO stage places every filler again after its legalization, with another mix of
+  thresholds (30,291 LVT fillers become 21,836 on run 24), so 84 of the released die's changed
+  windows and 86 of the derivative's differ only in the threshold implant layers. Keeping the
+  start layout's fillers outside the freed sites would leave 109 and 134 changed windows.
 - No test patterns were generated.
