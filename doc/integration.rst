@@ -745,8 +745,9 @@ chip:
   4 fF (10 fF on the APB outputs) on every output, and the chip must time the real ones with the
   views.
 * DRC over the whole block in the chip's run. The block's deck runs on 75 of the die's 374
-  windows a draw; 32 draws of the run 20 layout covered 323 of them (86.4%) with no marker, and
-  the 51 others, mostly over the SRAMs and on the die's edge, have not been checked.
+  windows a draw. On release 2.3, seven draws of the ECO layout and the draws of run 20 in the
+  windows that the ECO left unchanged cover 303 of them (81.0%) with no marker, and the 71 others,
+  mostly over the SRAMs and on the die's edge, have not been checked.
 * Antennas. The sign-off's antenna check had nothing to judge in run 20, so there is no antenna
   result for the block, and the chip's antenna check must cover the block and the wires to its
   pins.
