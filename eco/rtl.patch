@@ -1,7 +1,37 @@
+diff -ruN a/rtl/pnt.sv b/rtl/pnt.sv
+--- a/rtl/pnt.sv	2026-12-25 08:36:16.306748765 +0000
++++ b/rtl/pnt.sv	2026-12-25 08:36:24.735436990 +0000
+@@ -66,6 +66,7 @@
+   pnt_reset u_reset (
+     .core_clk     (core_clk),
+     .apb_clk      (apb_clk),
++    .scan_en      (scan_en),
+     .core_rst_n   (core_rst_n),
+     .apb_rst_n    (apb_rst_n),
+     .core_rst     (core_rst),
+diff -ruN a/rtl/pnt_reset.sv b/rtl/pnt_reset.sv
+--- a/rtl/pnt_reset.sv	2026-12-25 08:36:16.307296292 +0000
++++ b/rtl/pnt_reset.sv	2026-12-25 08:52:05.674717482 +0000
+@@ -2,6 +2,7 @@
+ module pnt_reset (
+   input  logic       core_clk,
+   input  logic       apb_clk,
++  input  logic       scan_en,
+   input  logic       core_rst_n,
+   input  logic       apb_rst_n,
+   output logic       core_rst,
+@@ -69,6 +70,7 @@
+   for (genvar b = 0; b < 4; b++) begin : g_lane
+     pnt_reset_sequencer u_sequencer (
+       .clk          (core_clk),
++      .test_enable  (scan_en),
+       .rst          (core_rst),
+       .lane_reset   (lane_reset_core[b]),
+       .wr_reset_ack (wr_reset_ack[b]),
 diff -ruN a/rtl/pnt_reset_sequencer.sv b/rtl/pnt_reset_sequencer.sv
---- a/rtl/pnt_reset_sequencer.sv	2026-12-25 03:12:58.710566051 +0000
-+++ b/rtl/pnt_reset_sequencer.sv	2026-12-25 05:01:25.963407616 +0000
-@@ -1,8 +1,10 @@
+--- a/rtl/pnt_reset_sequencer.sv	2026-12-25 08:36:16.307338621 +0000
++++ b/rtl/pnt_reset_sequencer.sv	2026-12-25 08:36:24.734972790 +0000
+@@ -1,10 +1,13 @@
  // Reset sequencer of one receive lane.
 -// The lane is put into flush and its write side into reset, the read pointer is
 -// cleared once the write side acknowledges, and flush is released four cycles
@@ -15,8 +45,11 @@ diff -ruN a/rtl/pnt_reset_sequencer.sv b/rtl/pnt_reset_sequencer.sv
 +// which is how a stopped forwarded clock shows.
  module pnt_reset_sequencer (
    input  logic clk,
++  input  logic test_enable,
    input  logic rst,
-@@ -19,7 +21,8 @@
+   input  logic lane_reset,
+   input  logic wr_reset_ack,
+@@ -19,7 +22,8 @@
      CLEAR,
      RELEASE,
      SETTLE,
@@ -26,21 +59,33 @@ diff -ruN a/rtl/pnt_reset_sequencer.sv b/rtl/pnt_reset_sequencer.sv
    } state_t;
  
    localparam int CLEAR_CYCLES = 4;
-@@ -30,11 +33,11 @@
+@@ -30,11 +34,22 @@
    logic [10:0] count;
    logic        waiting;
  
 -  assign waiting = state == RESET || state == RELEASE;
 +  assign waiting = state == ARM || state == RESET || state == RELEASE;
  
-   always_ff @(posedge clk) begin
+-  always_ff @(posedge clk) begin
++  // In IDLE nothing changes but the count, which the next lane reset clears, so
++  // the registers stop with their clock until a lane reset or a core reset.
++  logic gated_clk;
++
++  pnt_clock_gate u_gate (
++    .clk         (clk),
++    .enable      (rst || lane_reset || state != IDLE),
++    .test_enable (test_enable),
++    .gated_clk   (gated_clk)
++  );
++
++  always_ff @(posedge gated_clk) begin
      if (rst) begin
 -      state   <= RESET;
 +      state   <= ARM;
        count   <= '0;
        timeout <= 1'b0;
      end else begin
-@@ -45,6 +48,17 @@
+@@ -45,6 +60,17 @@
        end
  
        case (state)
@@ -58,7 +103,7 @@ diff -ruN a/rtl/pnt_reset_sequencer.sv b/rtl/pnt_reset_sequencer.sv
          RESET: begin
            if (wr_reset_ack) begin
              state <= CLEAR;
-@@ -77,7 +91,7 @@
+@@ -77,7 +103,7 @@
          // idle
          default: begin
            if (lane_reset) begin
@@ -67,9 +112,18 @@ diff -ruN a/rtl/pnt_reset_sequencer.sv b/rtl/pnt_reset_sequencer.sv
              count <= '0;
            end
          end
+@@ -86,7 +112,7 @@
+   end
+ 
+   // The request crosses into the lane's forwarded clock, so it leaves from a register.
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge gated_clk) begin
+     if (rst) begin
+       wr_reset_req <= 1'b1;
+     end else begin
 diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
---- a/rtl/pnt_rx_lane.sv	2026-12-25 03:12:58.710789781 +0000
-+++ b/rtl/pnt_rx_lane.sv	2026-12-25 05:25:38.446046686 +0000
+--- a/rtl/pnt_rx_lane.sv	2026-12-25 08:36:16.307428610 +0000
++++ b/rtl/pnt_rx_lane.sv	2026-12-25 08:36:24.734530530 +0000
 @@ -40,6 +40,7 @@
  
    // write side reset
@@ -78,7 +132,7 @@ diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
  
    pnt_sync u_write_reset_sync (
      .clk (fwd_clk),
-@@ -47,12 +48,76 @@
+@@ -47,12 +48,89 @@
      .q   (write_reset)
    );
  
@@ -113,13 +167,27 @@ diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
 +    end
 +  end
 +
-+  pnt_sync u_edge_sync (
-+    .clk (core_clk),
-+    .d   (fwd_edge_toggle),
-+    .q   (fwd_edge_seen)
++  // The edge count matters only until the handshake is in step, so its registers
++  // stop with their clock from then on until the next core reset. The count waits
++  // for three cycles of a low, so the synchronizer holds fresh values again
++  // before an edge is counted.
++  logic request_in_step;
++  logic start_clk;
++
++  pnt_clock_gate u_start_gate (
++    .clk         (core_clk),
++    .enable      (rst || !request_in_step),
++    .test_enable (scan_en),
++    .gated_clk   (start_clk)
    );
  
-+  always_ff @(posedge core_clk) begin
++  pnt_sync u_edge_sync (
++    .clk (start_clk),
++    .d   (fwd_edge_toggle),
++    .q   (fwd_edge_seen)
++  );
++
++  always_ff @(posedge start_clk) begin
 +    fwd_edge_last <= fwd_edge_seen;
 +  end
 +
@@ -130,9 +198,8 @@ diff -ruN a/rtl/pnt_rx_lane.sv b/rtl/pnt_rx_lane.sv
 +  // acknowledge answers the request before it.
 +  logic [1:0] request_low_cycles;
 +  logic [2:0] request_low_edges;
-+  logic       request_in_step;
 +
-+  always_ff @(posedge core_clk) begin
++  always_ff @(posedge start_clk) begin
 +    if (rst || wr_reset_req) begin
 +      request_low_cycles <= '0;
 +      request_low_edges  <= '0;

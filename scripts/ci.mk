@@ -135,10 +135,13 @@ ci-unit:
 	$(call ci_step,unit,$(ci_unit))
 
 # The lane start fix of releases 2.3 and 3.1: the ECO patches apply to a copy, the lane testbench's
-# late_clock run passes on the patched RTL, and it reports the fault on rtl/ as it stands.
+# runs and its late_clock run pass on the patched RTL, and late_clock reports the fault on rtl/ as
+# it stands.
 CI_ECO_JOBS ?= 1
 ci-eco:
 	$(call ci_step,eco,$(CI_MAKE) eco_sources \
+	  && $(MAKE) --no-print-directory -C tests/unit/lanes all RTL_DIR=$(abspath $(ECO_SRC))/rtl \
+	    BUILD=$(abspath $(CI_DIR))/lanes_eco \
 	  && $(MAKE) --no-print-directory -C tests/unit/lanes late_clock RTL_DIR=$(abspath $(ECO_SRC))/rtl \
 	    BUILD=$(abspath $(CI_DIR))/late_clock SWEEP_JOBS=$(CI_ECO_JOBS) \
 	  && $(MAKE) --no-print-directory -C tests/unit/lanes late_clock_unfixed \

@@ -93,7 +93,8 @@ port               direction  meaning
 ``rx_valid``       in         a bin is on ``rx_data``
 ``rx_sob``         in         the bin is bin 0 of a block
 ``core_clk``       in         core clock
-``scan_en``        in         test enable of the storage clock gates
+``scan_en``        in         test enable of the storage clock gates and of
+                             the edge count's clock gate
 ``rst``            in         core reset, resets the read side
 ``wr_reset_req``   in         level from the sequencer, resets the write side
 ``wr_reset_ack``   out        an edge of ``fwd_clk`` has reset the write side,
@@ -158,6 +159,20 @@ stays in ARM or RESET until its edges have reset the write side, and it never
 leaves flush with its read pointer apart from its write pointer. The toggle
 returns to 0 in a write-side reset, which gives it a value in four-state
 simulation.
+
+The edge count (``u_edge_sync``, ``fwd_edge_last``, ``request_low_cycles`` and
+``request_low_edges``) matters only until the handshake is in step, and from
+then on ``request_in_step`` masks it in ``wr_reset_ack``. It is clocked through
+a ``pnt_clock_gate`` (``u_start_gate``) that is open during a core reset and
+until the flag is set, so these eight registers take no clock edge in
+operation. After a core reset the count waits three cycles of the low before it
+counts an edge, and by then the synchronizer stages have been clocked again and
+hold fresh values, the same wait that covers their values from power-up. Each
+sequencer is clocked through a gate of its own (``u_gate``), open in every
+state but IDLE and while a core reset or the lane's ``lane_reset`` bit is 1. In
+IDLE only the sequencer's count would change, and a lane reset clears it before
+it is read, so the sequencer's 16 registers take a clock edge only while the
+lane is busy. ``scan_en`` opens both gates for scan shift.
 
 The core reset holds every sequencer in ARM with ``wr_reset_req`` at 1, so the
 write side of a running lane is held in reset with the core. After the core
@@ -437,6 +452,14 @@ at 842 ps) are those of a core reset. ``make late_clock_unfixed`` runs it on
 testbench reports the fault: at the first read of lane 0 the simulator reports
 an unknown word and Verilator the zeros of an unwritten word, and 34 of the 40
 random states fail.
+
+``make all RTL_DIR=... BUILD=...`` runs the default runs and ``stopped_clock`` on
+an RTL folder. On RTL with the lane start fix the testbench connects ``scan_en``
+of ``pnt_reset`` and its scan run expects 72 clock gates instead of 64 (the
+Makefile defines ``PNT_LANE_START_GATES`` when the lane has ``u_start_gate``).
+Without that connection the scan run fails on the patched RTL with "68 of 72
+clock gates passed the clock with scan_en at 1". On ``rtl/`` with
+``eco/rtl.patch`` every run passes at both periods, seeds 1 to 3.
 
 The testbench also checks at every forwarded edge that only the written FIFO
 word changes, to the captured bin, and ``make gates`` holds single word gates

@@ -8,7 +8,15 @@ include $(ROOT)/tests/unit/gates.mk
 BUILD ?= $(ROOT)/build/lanes/unit
 SEEDS ?= 1 2 3
 VERILATOR_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style
-SOURCES := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/tests/unit/lanes/files.f)) $(ROOT)/tests/unit/lanes/Makefile
+
+# The RTL under test: rtl/, or a patched copy such as the ECO's. RTL with the lane start fix has a
+# clock gate for each lane's edge count and for each lane's reset sequencer, whose scan enable the
+# testbench drives, and the scan test then counts 72 gates instead of 64.
+RTL_DIR ?= $(ROOT)/rtl
+RTL_DEFINES := $(if $(shell grep -l u_start_gate $(RTL_DIR)/pnt_rx_lane.sv 2>/dev/null),+define+PNT_LANE_START_GATES)
+RUN_FILES := $(BUILD)/files.f
+SOURCES := $(wildcard $(RTL_DIR)/*.sv) $(ROOT)/tests/unit/probes/gate_probe.sv $(ROOT)/tests/unit/lanes/lanes_tb.sv \
+  $(ROOT)/tests/unit/lanes/Makefile $(RUN_FILES)
 
 # core_clk and the forwarded clocks of the two speed grades, which the testbench rounds to whole
 # picoseconds (941 and 842 ps); apb_clk stays at 8 ns
@@ -45,15 +53,22 @@ period: simulator verilator gates
 
 simulator:
 	@mkdir -p $(RUN_DIR)
-	cd $(ROOT) && $(SIM_RUN) -f tests/unit/lanes/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=all $(RUN_OPTIONS) \
+	cd $(ROOT) && $(SIM_RUN) -f $(RUN_FILES) $(RTL_DEFINES) $(KIT_CELLS) --top lanes_tb --seed 1 +test=all $(RUN_OPTIONS) \
 	  > $(RUN_DIR)/sim_all.log 2>&1 || true
 	@$(call pass_check,$(RUN_DIR)/sim_all.log)
 	@echo "simulator +test=all: $$(grep '^all: lock came' $(RUN_DIR)/sim_all.log | sed 's/^all: //')"
 
+$(RUN_FILES): FORCE
+	@mkdir -p $(BUILD)
+	@sed 's#^rtl/#$(RTL_DIR)/#' $(ROOT)/tests/unit/lanes/files.f > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+simulator starve: $(RUN_FILES)
+
 $(BUILD)/verilator/Vlanes_tb: $(SOURCES)
 	@mkdir -p $(BUILD)
-	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module lanes_tb -Mdir $(BUILD)/verilator \
-	  -f tests/unit/lanes/files.f $(KIT_CELLS) > $(BUILD)/verilator.log 2>&1
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) $(RTL_DEFINES) --top-module lanes_tb -Mdir $(BUILD)/verilator \
+	  -f $(RUN_FILES) $(KIT_CELLS) > $(BUILD)/verilator.log 2>&1
 
 verilator: $(BUILD)/verilator/Vlanes_tb
 	@mkdir -p $(RUN_DIR)
@@ -76,7 +91,7 @@ sweep: $(BUILD)/verilator/Vlanes_tb
 # starvation alone, in both simulators
 starve: $(BUILD)/verilator/Vlanes_tb
 	@mkdir -p $(RUN_DIR)
-	cd $(ROOT) && $(SIM_RUN) -f tests/unit/lanes/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=starve $(RUN_OPTIONS) \
+	cd $(ROOT) && $(SIM_RUN) -f $(RUN_FILES) $(RTL_DEFINES) $(KIT_CELLS) --top lanes_tb --seed 1 +test=starve $(RUN_OPTIONS) \
 	  > $(RUN_DIR)/sim_starve.log 2>&1 || true
 	@$(call pass_check,$(RUN_DIR)/sim_starve.log)
 	@for seed in $(SEEDS); do log=$(RUN_DIR)/v_starve_$$seed.log; \
@@ -128,7 +143,6 @@ mutant_spoiled:
 # copy can be run. Each period runs the forced power-up state in both simulators, then LATE_SEEDS
 # random power-up states in Verilator. With LATE_EXPECT=fault every run must instead stop on an
 # error of the bench, which is how late_clock_unfixed shows the fault of the RTL as it is.
-RTL_DIR ?= $(ROOT)/rtl
 LATE_BUILD ?= $(BUILD)/late_clock
 LATE_SEEDS ?= $(shell seq 1 40)
 LATE_EXPECT ?= pass
@@ -162,11 +176,11 @@ $(LATE_BUILD)/files.f: FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(LATE_BUILD)/verilator/Vlanes_tb: $(LATE_BUILD)/files.f $(LATE_SOURCES)
-	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --top-module lanes_tb -Mdir $(LATE_BUILD)/verilator \
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) $(RTL_DEFINES) --top-module lanes_tb -Mdir $(LATE_BUILD)/verilator \
 	  -f $(LATE_BUILD)/files.f $(KIT_CELLS) > $(LATE_BUILD)/verilator.log 2>&1
 
 $(LATE_BUILD)/random/Vlanes_tb: $(LATE_BUILD)/files.f $(LATE_SOURCES)
-	cd $(ROOT) && verilator $(VERILATOR_FLAGS) --x-initial unique --top-module lanes_tb -Mdir $(LATE_BUILD)/random \
+	cd $(ROOT) && verilator $(VERILATOR_FLAGS) $(RTL_DEFINES) --x-initial unique --top-module lanes_tb -Mdir $(LATE_BUILD)/random \
 	  -f $(LATE_BUILD)/files.f $(KIT_CELLS) > $(LATE_BUILD)/random.log 2>&1
 
 late_clock: $(LATE_BUILD)/verilator/Vlanes_tb $(LATE_BUILD)/random/Vlanes_tb
@@ -177,7 +191,7 @@ late_clock: $(LATE_BUILD)/verilator/Vlanes_tb $(LATE_BUILD)/random/Vlanes_tb
 
 late_clock_period: $(LATE_BUILD)/verilator/Vlanes_tb $(LATE_BUILD)/random/Vlanes_tb
 	@mkdir -p $(LATE_RUN_DIR)
-	cd $(ROOT) && $(SIM_RUN) -f $(LATE_BUILD)/files.f $(KIT_CELLS) --top lanes_tb --seed 1 +test=late_clock \
+	cd $(ROOT) && $(SIM_RUN) -f $(LATE_BUILD)/files.f $(RTL_DEFINES) $(KIT_CELLS) --top lanes_tb --seed 1 +test=late_clock \
 	  $(RUN_OPTIONS) > $(LATE_RUN_DIR)/sim.log 2>&1 || true
 	@$(call late_verdict,$(LATE_RUN_DIR)/sim.log)
 	cd $(ROOT) && $(LATE_BUILD)/verilator/Vlanes_tb +test=late_clock $(RUN_OPTIONS) > $(LATE_RUN_DIR)/verilator.log 2>&1 || true

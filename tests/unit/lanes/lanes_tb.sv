@@ -7,6 +7,13 @@ module lanes_tb;
   localparam int BINS = 512;
   localparam int WINDOW = 12;
   localparam int STARVE_LIMIT = 12;
+  // a word gate for each FIFO word, and with the lane start fix a gate for each lane's edge count
+  // and for each lane's reset sequencer
+`ifdef PNT_LANE_START_GATES
+  localparam int CLOCK_GATES = 72;
+`else
+  localparam int CLOCK_GATES = 64;
+`endif
 
   string test;
   int    seed;
@@ -139,9 +146,14 @@ module lanes_tb;
 
   assign cfg_ready = cfg_commit && !hold_unready;
 
+  logic scan_en = 1'b0;
+
   pnt_reset u_reset (
     .core_clk     (core_clk),
     .apb_clk      (apb_clk),
+`ifdef PNT_LANE_START_GATES
+    .scan_en      (scan_en),
+`endif
     .core_rst_n   (core_rst_n),
     .apb_rst_n    (apb_rst_n),
     .core_rst     (core_rst),
@@ -162,7 +174,6 @@ module lanes_tb;
   logic [3:0][32:0] lane_data;
   logic [3:0]       lane_overflow;
   logic [3:0]       withhold = 4'b0;
-  logic             scan_en = 1'b0;
 
   for (genvar b = 0; b < 4; b++) begin : g_lane
     pnt_rx_lane u_lane (
@@ -1006,7 +1017,7 @@ module lanes_tb;
     @(negedge core_clk);
     scan_en = 1'b0;
     withhold[2] = 1'b0;
-    if (gate_probe_pkg::scan_faults(64) != 0) scan_fail("scan: a clock gate did not pass the clock");
+    if (gate_probe_pkg::scan_faults(CLOCK_GATES) != 0) scan_fail("scan: a clock gate did not pass the clock");
 
     release_core_reset_at(310, '{6, 0, 3, 5});
     scanning = 1'b0;
