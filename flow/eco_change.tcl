@@ -7,6 +7,9 @@ source flow/eco_spares.tcl
 source $env(ECO_HOOKS)
 
 set start_db $env(ECO_START_DB)
+# the clock buffer after each new clock gate, the size that the clock tree stage put after the
+# release's gates
+set gate_buffer_master BUFx6f_ASAP7_75t_L
 set cones $env(ECO_CONES)
 set db [ord::get_db]
 
@@ -129,11 +132,30 @@ proc isolated_net {net} {
   return [dict get $isolated_nets $name]
 }
 
-# new registers as scan flops, each with its own output net
+# new registers as scan flops, each with its own output net, and new clock gates, each with a
+# clock buffer after it as the clock tree stage puts after the release's gates: the gates are weak,
+# and a gate that drove its sixteen registers itself would give them a slew of 180 ps.
 set new_registers [dict create]
 set new_register_nets [dict create]
+set new_gates [dict create]
 foreach entry $eco_new_registers {
-  lassign $entry key name master bank
+  lassign $entry key name master bank gate
+  if {[string match ICG* $master]} {
+    set index [dict size $new_gates]
+    set cell [odb::dbInst_create $block [$db findMaster $master] [string map {\[ \\[ \] \\]} $name]]
+    set buffer [odb::dbInst_create $block [$db findMaster $gate_buffer_master] "eco_gate_buffer_$index"]
+    set gate_net [odb::dbNet_create $block "eco_gate_$index"]
+    set net [odb::dbNet_create $block "eco_gclk_$index"]
+    $gate_net setSigType CLOCK
+    $net setSigType CLOCK
+    [$cell findITerm GCLK] connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $net
+    dict set new_gates $key [list $cell $bank $buffer]
+    dict set new_register_nets $key $net
+    puts $report "added clock gate $name $master with eco_gate_buffer_$index $gate_buffer_master"
+    continue
+  }
   set twin [lindex [scan_twin $master] 0]
   # synchronizer flops are LVT, as in the release's scan swap
   if {[string match {*_sync.stage*} $name]} {
@@ -142,7 +164,7 @@ foreach entry $eco_new_registers {
   set flop [odb::dbInst_create $block [$db findMaster $twin] [string map {\[ \\[ \] \\]} $name]]
   set net [odb::dbNet_create $block "eco_qn_[dict size $new_registers]"]
   [$flop findITerm QN] connect $net
-  dict set new_registers $key [list $flop $bank]
+  dict set new_registers $key [list $flop $bank $gate]
   dict set new_register_nets $key $net
   puts $report "added register $name $twin"
 }
@@ -169,7 +191,9 @@ set dead_candidates {}
 foreach entry $eco_targets {
   lassign $entry kind key name master pin reference
   set net [net_of $reference]
-  if {$kind eq "new"} {
+  if {$kind eq "new" && [dict exists $new_gates $key]} {
+    set flop [lindex [dict get $new_gates $key] 0]
+  } elseif {$kind eq "new"} {
     set flop [lindex [dict get $new_registers $key] 0]
   } else {
     set flop [$block findInst $name]
@@ -186,6 +210,81 @@ foreach entry $eco_targets {
   }
   $iterm connect $net
   puts $report "rewired $name/$pin"
+}
+
+# The repair takes every filler out. Those whose sites it leaves free go back as they were, so
+# that the layout changes only where the repair did, and filler_placement fills the rest.
+proc filler_places {} {
+  global block
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      lappend places [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  return $places
+}
+
+proc restore_fillers {places} {
+  global block db
+  # the cells in place, as sorted x spans by row
+  set row_ys {}
+  foreach row [$block getRows] {
+    lappend row_ys [lindex [$row getOrigin] 1]
+  }
+  set row_ys [lsort -integer -unique $row_ys]
+  set first_y [lindex $row_ys 0]
+  set pitch [expr {[lindex $row_ys 1] - $first_y}]
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set first [expr {max(0, ([$box yMin] - $first_y + $pitch - 1) / $pitch)}]
+    for {set y [expr {$first_y + $first * $pitch}]} {$y < [$box yMax]} {incr y $pitch} {
+      dict lappend spans $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  dict for {y list} $spans {
+    dict set spans $y [lsort -integer -index 0 $list]
+  }
+  set restored 0
+  foreach place $places {
+    lassign $place name master_name x y orient status
+    set master [$db findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $spans $y]} {
+      # the spans that start before x_max; the last of them and its neighbours may overlap
+      set list [dict get $spans $y]
+      set low 0
+      set high [llength $list]
+      while {$low < $high} {
+        set middle [expr {($low + $high) / 2}]
+        if {[lindex $list $middle 0] < $x_max} {
+          set low [expr {$middle + 1}]
+        } else {
+          set high $middle
+        }
+      }
+      for {set i [expr {$low - 1}]} {$i >= 0 && $i >= $low - 4} {incr i -1} {
+        if {[lindex $list $i 1] > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus $status
+      incr restored
+    }
+  }
+  return $restored
 }
 
 # Dead logic of the replaced cones goes, back to the first cell that still drives something.
@@ -246,7 +345,14 @@ while {[llength $dead_candidates] > 0} {
       lappend inputs [$iterm getNet]
     }
   }
-  puts $report "removed cell [$driver getName] [$master getName] (its output drives nothing once the cone is replaced)"
+  # A leaf buffer of the clock tree whose registers all went behind a new clock gate goes too.
+  if {[$driver isDoNotTouch] || [$net isDoNotTouch]} {
+    $driver setDoNotTouch 0
+    $net setDoNotTouch 0
+    puts $report "removed clock buffer [$driver getName] [$master getName] (its registers are behind a new clock gate)"
+  } else {
+    puts $report "removed cell [$driver getName] [$master getName] (its output drives nothing once the cone is replaced)"
+  }
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   incr removed_cells
@@ -287,6 +393,9 @@ proc neighbours {inst} {
 set movable $added_cells
 dict for {key value} $new_registers {
   lappend movable [lindex $value 0]
+}
+dict for {key value} $new_gates {
+  lappend movable [lindex $value 0] [lindex $value 2]
 }
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $movable {
@@ -347,8 +456,13 @@ foreach inst [$block getInsts] {
 set new_sinks [dict create]
 set chain_insertions {}
 dict for {key value} $new_registers {
-  lassign $value flop bank
+  lassign $value flop bank gate
   lassign [$flop getLocation] x y
+  # A register behind a new clock gate only shares that gate's clock net in the new netlist, so
+  # its scan enable and chain come from the gate's bank.
+  if {[llength $bank] == 0 && $gate ne ""} {
+    set bank [lindex [dict get $new_gates $gate] 1]
+  }
   set reference ""
   foreach member $bank {
     if {[dict exists $registers_by_base $member]} {
@@ -364,7 +478,7 @@ dict for {key value} $new_registers {
   set best 1e12
   foreach inst [dict get $registers_by_source $source] {
     set leaf [[[$inst findITerm CLK] getNet] getName]
-    if {[dict exists $new_sinks $leaf] && [dict get $new_sinks $leaf] >= 2} {
+    if {$gate eq "" && [dict exists $new_sinks $leaf] && [dict get $new_sinks $leaf] >= 2} {
       continue
     }
     lassign [$inst getLocation] bx by
@@ -377,8 +491,14 @@ dict for {key value} $new_registers {
   if {$nearest eq ""} {
     error "eco: no leaf of $source near $key has room for another sink"
   }
-  dict incr new_sinks [[[$nearest findITerm CLK] getNet] getName]
-  foreach pin {CLK SE} {
+  if {$gate eq ""} {
+    dict incr new_sinks [[[$nearest findITerm CLK] getNet] getName]
+    set pins {CLK SE}
+  } else {
+    [$flop findITerm CLK] connect [dict get $new_register_nets $gate]
+    set pins {SE}
+  }
+  foreach pin $pins {
     set net [[$nearest findITerm $pin] getNet]
     [$flop findITerm $pin] connect $net
     dict set touched_nets [$net getName] $net
@@ -391,6 +511,79 @@ dict for {key value} $new_registers {
   lappend chain_insertions [list [string map {\\ ""} [$flop getName]] [string map {\\ ""} [$nearest getName]]]
   puts $report "clocked [$flop getName] from net [[[$flop findITerm CLK] getNet] getName] of [$nearest getName] (clock source $source)"
   puts $report "stitched [$flop getName] ahead of [$nearest getName]"
+}
+
+# A new clock gate takes its clock two stages above the leaves, from the input of the buffer that
+# drives the leaf buffer nearest to it on its bank's clock: gate and buffer stand in for those two
+# stages, and the registers keep about the arrival of the leaves around them. Its scan enable
+# comes from the nearest register's.
+set leaf_buffers [dict create]
+dict for {source registers} $registers_by_source {
+  foreach inst $registers {
+    set leaf [[$inst findITerm CLK] getNet]
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        dict set leaf_buffers $source [$iterm getInst] 1
+      }
+    }
+  }
+}
+dict for {key value} $new_gates {
+  lassign $value gate_cell bank gate_buffer
+  lassign [$gate_cell getLocation] x y
+  set reference ""
+  foreach member $bank {
+    if {[dict exists $registers_by_base $member]} {
+      set reference [dict get $registers_by_base $member]
+      break
+    }
+  }
+  if {$reference eq ""} {
+    error "eco: no register of the bank of $key is in the layout"
+  }
+  set source [clock_source [[$reference findITerm CLK] getNet]]
+  set nearest ""
+  set best 1e12
+  foreach buffer [dict keys [dict get $leaf_buffers $source]] {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+  if {$nearest eq ""} {
+    error "eco: no leaf buffer of $source for $key"
+  }
+  set clock [[$nearest findITerm A] getNet]
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set nearest [$iterm getInst]
+      set clock [[$nearest findITerm A] getNet]
+    }
+  }
+  [$gate_cell findITerm CLK] connect $clock
+  dict set touched_nets [$clock getName] $clock
+  set scan_enable "NULL"
+  set best 1e12
+  foreach inst [dict get $registers_by_source $source] {
+    set pin [$inst findITerm SE]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set scan_enable [[$inst findITerm SE] getNet]
+    }
+  }
+  if {$scan_enable eq "NULL"} {
+    error "eco: no scan register of $source for the scan enable of $key"
+  }
+  [$gate_cell findITerm SE] connect $scan_enable
+  dict set touched_nets [$scan_enable getName] $scan_enable
+  puts $report "clocked [$gate_cell getName] from net [$clock getName], the input of clock buffer [$nearest getName] (clock source $source)"
 }
 
 # Room for the new cells: the fillers around each place come out, and the legaliser moves only
@@ -423,7 +616,7 @@ foreach name [dict keys $start_location] {
     puts $report "moved [$inst getName]"
   }
 }
-puts "eco_change: [llength $movable] cells added ([dict size $new_registers] registers), $removed_cells removed from replaced cones"
+puts "eco_change: [llength $movable] cells added ([dict size $new_registers] registers, [dict size $new_gates] clock gates), $removed_cells removed from replaced cones"
 puts "eco_change: $moved start cells moved, $gone start cells gone (removed cones and fillers)"
 
 # Routing: the nets whose pins changed lose their wires and are routed again with the new ones.
@@ -465,6 +658,45 @@ write_chain_file $env(ECO_START_CHAINS) $build/final/scan_chains.txt $chain_inse
 read_clocked_sdc $env(FUNC_SDC)
 extract_for_timing final
 report_corners eco_start
+
+# The cones came on the fastest threshold, ahead of the wires. Each cell of them whose paths keep
+# their margins on the low threshold goes there, where it leaks about a fifth as much; the same
+# footprint keeps the routing as it is.
+proc raise_thresholds {cells setup_margin hold_margin} {
+  global db
+  set raised 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} [$master getName] -> stem]} {
+      continue
+    }
+    set low [$db findMaster ${stem}_ASAP7_75t_L]
+    if {$low eq "NULL" || [$low getWidth] != [$master getWidth]} {
+      continue
+    }
+    set cell [get_cells [string map {\[ \\[ \] \\]} [$inst getName]]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    replace_cell $cell ${stem}_ASAP7_75t_L
+    set keep 1
+    foreach pin $outputs {
+      set setup [get_property $pin slack_max]
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $setup] || ![string is double -strict $hold]
+          || $setup < $setup_margin + 5 || $hold < $hold_margin} {
+        set keep 0
+      }
+    }
+    if {$keep} {
+      incr raised
+    } else {
+      replace_cell $cell [$master getName]
+    }
+  }
+  return $raised
+}
+puts "eco_change: [raise_thresholds $added_cells $setup_margin $hold_margin] of [llength $added_cells] ECO cells from SLVT to LVT"
+report_corners eco_raised
+
 set misses 0
 foreach corner {slow fast} {
   if {[sta::worst_slack -max -corner $corner] < 0} {
@@ -478,6 +710,7 @@ incr misses [sta::max_slew_violation_count]
 incr misses [sta::max_capacitance_violation_count]
 puts "eco_change: $misses kinds of miss on the extracted wires"
 if {$misses > 0} {
+  set kept_fillers [filler_places]
   remove_fillers
   lock_start_cells
   unset_case_analysis [get_ports scan_en]
@@ -485,6 +718,7 @@ if {$misses > 0} {
     $route_top_layer
   set_case_analysis 0 [get_ports scan_en]
   unlock_start_cells
+  puts "eco_change: [restore_fillers $kept_fillers] of [llength $kept_fillers] fillers back in their places"
   filler_placement $fill_cells
   global_connect
   check_placement

@@ -558,10 +558,12 @@ def main():
         for pin in pins:
             bring(inputs[pin])
             targets.append(("changed", key, name, master, pin, inputs[pin]))
+    # The layout's stage gives a new register or clock gate its clock, and a clock gate its scan
+    # enable, from the clock tree and scan enable net near it.
     for key in added:
         name, master, inputs = new_ends[key]
         for pin, net in sorted(inputs.items()):
-            if pin == "CLK":
+            if pin == "CLK" or (master.startswith("ICG") and pin == "SE"):
                 continue
             bring(net)
             targets.append(("new", key, name, master, pin, net))
@@ -588,11 +590,17 @@ def main():
         for kind, key, name, master, pin, net in targets:
             out.write(f"  {{{kind} {{{key}}} {{{name}}} {master} {pin} {net_ref(net)}}}\n")
         out.write("}\n\n")
-        out.write("# new registers with the registers that share their clock net in the new netlist\n")
+        out.write("# new registers and clock gates with the registers that share their clock net in the new\n")
+        out.write("# netlist, and the new clock gate that drives that net, if one does\n")
         out.write("set eco_new_registers {\n")
         for key in added:
             name, master, inputs = new_ends[key]
             clock = inputs.get("CLK", "")
+            gate = ""
+            if clock in new.driver:
+                driver = base(new.driver[clock][0])
+                if driver in new_registers and new.cells[new.driver[clock][0]][0].startswith("ICG"):
+                    gate = driver
             stem = re.sub(r"\[\d+\]$", "", key)
             module = key.rsplit(".", 1)[0]
             sharing = [base(i) for i, p in new.loads.get(clock, []) if base(i) in start_ends]
@@ -608,7 +616,7 @@ def main():
                 module = module.rsplit(".", 1)[0]
                 bank = sorted(b for b in sharing if b.startswith(module + "."))
             bank = bank[:4]
-            out.write(f"  {{{{{key}}} {{{name}}} {master} {{{' '.join('{' + b + '}' for b in bank)}}}}}\n")
+            out.write(f"  {{{{{key}}} {{{name}}} {master} {{{' '.join('{' + b + '}' for b in bank)}}} {{{gate}}}}}\n")
         out.write("}\n")
 
     print(f"eco_cones: {len(changed)} changed endpoints, {len(added)} new, {len(cells)} cells to bring in, "

@@ -23,13 +23,14 @@ from = ["g_lane[*].u_lane.write_reset_done", "g_lane[*].u_lane.fwd_edge_toggle"]
 reason = "write-side reset acknowledge and forwarded-edge toggle, levels into two-flop synchronizers"
 
 # The start layout's outline, pins and clock tree stay. The new registers join the tree as sinks of
-# their lanes' clocks.
+# their lanes' clocks, and a clock gate with its buffer for each lane's edge count and for each
+# lane's reset sequencer joins it two stages above the leaves, with the sequencer's registers.
 [frozen]
 start = "build/pnt_compact/final/pnt.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["g_lane*.u_lane.write_reset_done*", "g_lane*.u_lane.fwd_edge*", "g_lane*.u_lane.u_edge_sync*",
-  "g_lane*.u_lane.request_*"]
-reason = "the channel has the start layout's abstract; the ECO adds eleven registers to each lane"
+  "g_lane*.u_lane.request_*", "g_lane*.u_lane.u_start_gate*", "u_reset.g_lane*.u_sequencer.*", "eco_gate_buffer_*"]
+reason = "the channel has the start layout's abstract; the ECO adds eleven registers and two clock gates to each lane"
 
 [[goal]]
 figure = "cells_moved"
@@ -40,8 +41,8 @@ max = 0
 figure = "cells_removed"
 max = 250
 
-# the cones' cells (about 330), a buffer for the new loads of each start net they read (about
-# 170), the 44 new registers and what the repair adds
+# the cones' cells (about 340), a buffer for the new loads of each start net they read (about
+# 170), the 44 new registers, the 8 clock gates with their buffers and what the repair adds
 [[goal]]
 figure = "cells_added"
 max = 600
