@@ -21,7 +21,7 @@ RULES = [
     ("repair cells", r"(rebuffer|load_slew|split|wire|max_length|max_cap|remap)\d+$"),
     ("hold buffers", r"hold\d+$"),
     ("spare cells", r"spare_\d+_(\d+|tie)$"),
-    ("ECO cells", r"eco_(cell|isolation)_\d+$"),
+    ("ECO cells", r"eco_(cell|isolation|gate_buffer)_\d+$"),
     ("taps", r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\S+$"),
     ("fill", r"FILLER_\S+$"),
 ]
