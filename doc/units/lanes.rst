@@ -458,8 +458,13 @@ an RTL folder. On RTL with the lane start fix the testbench connects ``scan_en``
 of ``pnt_reset`` and its scan run expects 72 clock gates instead of 64 (the
 Makefile defines ``PNT_LANE_START_GATES`` when the lane has ``u_start_gate``).
 Without that connection the scan run fails on the patched RTL with "68 of 72
-clock gates passed the clock with scan_en at 1". On ``rtl/`` with
-``eco/rtl.patch`` every run passes at both periods, seeds 1 to 3.
+clock gates passed the clock with scan_en at 1". The scan run also counts the
+edges that the edge counts' and the sequencers' gates pass in 100 cycles with
+every lane idle and locked, which must be none, and ``make gates`` holds an edge
+count's gate and a sequencer's gate open and another sequencer's gate deaf to
+``scan_en``, each of which fails the run ("passed 100 edges in 100 cycles", "held
+a clock edge with scan_en at 1"). On ``rtl/`` with ``eco/rtl.patch`` every run
+passes at both periods, seeds 1 to 3.
 
 The testbench also checks at every forwarded edge that only the written FIFO
 word changes, to the captured bin, and ``make gates`` holds single word gates

@@ -31,6 +31,10 @@ RUN_OPTIONS = +period_ns=$(PERIOD_NS)
 WORD := g_lane[1].u_lane.g_word[5].u_word_gate
 STUCK_FILL := $(WORD):1 $(WORD):0
 STUCK_SCAN := g_lane[3].u_lane.g_word[12].u_word_gate:scan
+# with the lane start fix: an edge count's gate and a sequencer's gate held open, and a sequencer's
+# gate that ignores scan_en
+STUCK_START := g_lane[2].u_lane.u_start_gate:1 u_reset.g_lane[1].u_sequencer.u_gate:1 \
+  u_reset.g_lane[0].u_sequencer.u_gate:scan
 
 # Each run must end in BENCH PASS, and at the period asked for, so that a binary built before the
 # testbench took the period cannot pass at the faster grade unseen.
@@ -82,7 +86,7 @@ verilator: $(BUILD)/verilator/Vlanes_tb
 gates: $(BUILD)/verilator/Vlanes_tb
 	$(call stuck_runs,nearly_full,$(BUILD)/verilator/Vlanes_tb +test=nearly_full $(RUN_OPTIONS),$(STUCK_FILL),$(RUN_DIR)/stuck)
 	$(call stuck_runs,nearly_full_ports,$(BUILD)/verilator/Vlanes_tb +test=nearly_full +no_word_check $(RUN_OPTIONS),$(STUCK_FILL),$(RUN_DIR)/stuck)
-	$(call stuck_runs,scan,$(BUILD)/verilator/Vlanes_tb +test=scan $(RUN_OPTIONS),$(STUCK_SCAN),$(RUN_DIR)/stuck)
+	$(call stuck_runs,scan,$(BUILD)/verilator/Vlanes_tb +test=scan $(RUN_OPTIONS),$(STUCK_SCAN)$(if $(RTL_DEFINES), $(STUCK_START)),$(RUN_DIR)/stuck)
 
 # every word gate of the four lanes held at 0 and at 1 in the nearly_full run, outside the default run
 sweep: $(BUILD)/verilator/Vlanes_tb

@@ -990,6 +990,21 @@ module lanes_tb;
     release_core_reset_at(150, '{6, 0, 3, 5});
     wait_lock(2 * BINS, "lock before scan");
     core_cycles(300);
+`ifdef PNT_LANE_START_GATES
+    // With every lane idle and its handshake in step, the edge counts' gates and the sequencers'
+    // gates stay shut.
+    begin
+      int start_edges;
+      start_edges = gate_probe_pkg::edges_of("u_start_gate") + gate_probe_pkg::edges_of("u_sequencer.u_gate");
+      core_cycles(100);
+      start_edges = gate_probe_pkg::edges_of("u_start_gate") + gate_probe_pkg::edges_of("u_sequencer.u_gate")
+                  - start_edges;
+      if (start_edges != 0) begin
+        fail($sformatf("lane start and sequencer clock gates passed %0d edges in 100 cycles with every lane idle",
+                       start_edges));
+      end
+    end
+`endif
     withhold[2] = 1'b1;
     core_cycles(8);
     @(negedge core_clk);
