@@ -73,6 +73,9 @@ def main():
             words = line.split()
             if words[:2] in (["added", "cell"], ["added", "register"]):
                 used.add(words[2].replace("\\", ""))
+            elif words[:3] == ["added", "clock", "gate"] and len(words) > 6 and words[5] == "with":
+                used.add(words[3].replace("\\", ""))
+                used.add(words[6].replace("\\", ""))
             elif words[:2] == ["routed", "again"]:
                 nets.append(words[2].replace("\\", ""))
     if not used or not nets:
