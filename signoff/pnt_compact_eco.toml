@@ -1,4 +1,4 @@
-# Fersmite-PNT release 3.1, flat level pnt at 1.0625 GHz: the lane start fix as an ECO on the compact derivative's release 3.0 layout
+# Fersmite-PNT release 3.2, flat level pnt at 1.0625 GHz: the lane start fix as an ECO on the compact derivative's release 3.0 layout
 include = ["signoff/pnt_compact.limits.toml", "signoff/pnt_block.toml", "signoff/pnt_compact_bumps.toml"]
 design = "build/pnt_compact_eco/src/design.json"
 
@@ -29,14 +29,15 @@ reason = "write-side reset acknowledge and forwarded-edge toggle, levels into tw
 start = "build/pnt_compact/final/pnt.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["g_lane*.u_lane.write_reset_done*", "g_lane*.u_lane.fwd_edge*", "g_lane*.u_lane.u_edge_sync*",
-  "g_lane*.u_lane.request_*", "g_lane*.u_lane.u_start_gate*", "u_reset.g_lane*.u_sequencer.*", "eco_gate_buffer_*"]
-reason = "the channel has the start layout's abstract; the ECO adds eleven registers and two clock gates to each lane"
+  "g_lane*.u_lane.request_*", "g_lane*.u_lane.u_start_gate*", "u_reset.g_lane*.u_sequencer.*", "eco_gate_buffer_*",
+  "clkbuf_leaf_24_clock_branch_centre_out"]
+reason = "the channel has the start layout's abstract; the ECO adds eleven registers and two clock gates to each lane, and removes the leaf buffer whose sinks were all sequencer registers"
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# the replaced cones' cells that nothing reads any more (192 and 183 in the final ECO layouts)
+# the replaced cones' cells that nothing reads any more (203 and 186 in the final ECO layouts)
 [[goal]]
 figure = "cells_removed"
 max = 250

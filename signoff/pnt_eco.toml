@@ -1,4 +1,4 @@
-# Fersmite-PNT release 2.3, flat level pnt at 1.0625 GHz: the lane start fix as an ECO on the release 2.2 layout
+# Fersmite-PNT release 2.4, flat level pnt at 1.0625 GHz: the lane start fix as an ECO on the release 2.2 layout
 include = ["signoff/pnt.limits.toml", "signoff/pnt_block.toml", "signoff/pnt_bumps.toml"]
 design = "build/pnt_eco/src/design.json"
 
@@ -36,7 +36,7 @@ reason = "the channel has the start layout's abstract; the ECO adds eleven regis
 figure = "cells_moved"
 max = 0
 
-# the replaced cones' cells that nothing reads any more (192 and 183 in the final ECO layouts)
+# the replaced cones' cells that nothing reads any more (203 and 186 in the final ECO layouts)
 [[goal]]
 figure = "cells_removed"
 max = 250
