@@ -30,7 +30,7 @@ CLASSES = [
     ("read_pointer", r"u_lane\.u_read_pointer_sync$", "Read pointers into fwd_clk", "core", GRAY),
     ("lane_handshake", r"u_lane\.u_(write_reset|ack)_sync$", "Lane reset handshake", "core", 1 / 4),
     ("overflow", r"u_lane\.u_overflow_sync$", "Overflow toggles", "core", 1 / 16),
-    ("forwarded_edges", r"u_lane\.u_edge_sync$", "Forwarded-edge toggles (releases 2.3 and 3.1)", "core", 1),
+    ("forwarded_edges", r"u_lane\.u_edge_sync$", "Forwarded-edge toggles (lane start fix)", "core", 1),
     ("apb_to_core", r"u_regs\.(u_commit\.u_request|u_status\.u_acknowledge)_sync$",
      "Handshakes into core_clk", "apb", 1 / 2),
     ("core_to_apb", r"u_regs\.u_(busy|config_request|status_request)_sync$",
