@@ -1214,8 +1214,8 @@ review, and its figures settle K-1, K-2 and K-6.
        The drop is checked again on that map when it comes.
      - sign-off IR check on the assumed bumps; open until the channel's map is known
 
-Lane start fix of releases 2.3 and 3.1
---------------------------------------
+Lane start fix of releases 2.3, 2.4, 3.1 and 3.2
+------------------------------------------------
 
 The first RTL patch of the lane start fix took the acknowledge from ``write_reset_done`` and added
 ARM, so that only a rise after a low counted. It was reviewed, before its layouts were signed off,
@@ -1280,3 +1280,16 @@ again on it, and the pause is now a run of the project's lane testbench.
        a lane with a running clock is idle 31 cycles after a core reset, against 15 before, and
        so before the status snapshots resume at 32 cycles.
      - lanes description
+   * - M-6
+     - Release 2.3 (run 24) missed the release 2.2 power targets: 10.708 mW of standard cells at
+       1.1875 GHz against 10.6, and 9.675 against 9.6 at 1.0625 GHz. The edge count's
+       synchronizer and last-edge register changed in every cycle, its counters and the four
+       sequencers' 64 registers took every clock edge though they hold still in operation, and
+       the ECO's 495 cells were SLVT.
+     - serious
+     - Release 2.4: a clock gate clocks each lane's edge count until its handshake is in step,
+       and each sequencer's registers in every state but IDLE; the ECO puts a clock buffer after
+       each new gate and raises its cells to LVT where every path through them keeps its
+       margins. Release 2.4 (run 26): 10.505 and 9.491 mW; release 3.2 (run 27): 9.381 mW.
+     - the own checks' power report at both grades; the lane testbench's scan run, which fails
+       with a gate held open (``make gates``) or with the sequencers' scan enable left open

@@ -7,16 +7,17 @@ trees, its power grid up to M9 and its scan chains. The channel supplies the six
 two resets at the pins, drives the APB port and scan, feeds the grid from bumps over the block,
 and routes nothing across it on M1 to M7.
 
-Lane start fix (releases 2.3 and 3.1)
+Lane start fix (releases 2.4 and 3.2)
 -------------------------------------
 
-Releases 2.3 and 3.1 are releases 2.2 and 3.0 with the lane start fix, made as an ECO on each
-release's layout (runs 24 and 25). Before it, a lane whose forwarded clock started after the core
+Releases 2.4 and 3.2 are releases 2.2 and 3.0 with the lane start fix, made as an ECO on each
+release's layout (runs 26 and 27). Before it, a lane whose forwarded clock started after the core
 reset could leave its reset with its FIFO pointers apart. It then offered words that were never
 written, and its latency, lock and error bits went wrong until the next lane or core reset. Such a
 lane now stays busy until its clock has run and then comes up as after any reset, with the same
-latency. Release 2.3 is signed off at 1.1875 GHz and 1.0625 GHz, and release 3.1 at 1.0625 GHz.
-What changes for the channel:
+latency. Release 2.4 is signed off at 1.1875 GHz and 1.0625 GHz, and release 3.2 at 1.0625 GHz.
+They replace releases 2.3 and 3.1 (runs 24 and 25), which had the same fix without its clock
+gates; release 2.3 missed the power targets. What changes for the channel:
 
 - Nothing at the pins. The outline and pins are those of releases 2.2 and 3.0. The netlist,
   timing views and GDS are new (``make eco_handoff``, and ``make eco_handoff PRODUCT=pnt_compact``).
@@ -25,16 +26,19 @@ What changes for the channel:
 - A lane with a running clock is idle 31 ``core_clk`` cycles after a core reset, against 15, which
   is still before the status snapshots resume 32 cycles after it.
 - The netlist gains 44 registers, eleven a lane: two on each forwarded clock, in chains 0 to 3,
-  which now hold 588 flops, and nine on ``core_clk``, 10,878 scan flops in all. Test patterns must
-  be generated from the release 2.3 or 3.1 netlist. ``ID`` is unchanged, so software cannot tell
-  these releases from 2.2 and 3.0.
-- Release 2.3 at 1.1875 GHz and 1.0625 GHz (run 24): setup +12.4 and +60.6 ps at SS, hold +2.0 ps
-  at FF, static drop 1.03% and 0.93%, core_clk insertion 293.4 ps and skew 49.5 ps at SS as
-  before, 10.708 and 9.675 mW of standard cells, 0.17 and 0.16 mW more than release 2.2 and over
-  its targets. Release 3.1 (run 25): setup +17.6 ps, hold +0.4 ps, static drop 0.91%, core_clk
-  insertion 322.3 ps and skew 76.9 ps, 9.561 mW of standard cells.
-- The LEF abstract of release 2.3 is byte for byte release 2.2's, which is release 2.1's (``make
-  eco_handoff`` checks it against ``floorplan/lef_release.sha256``). Release 3.1's is byte for byte
+  which now hold 588 flops, and nine on ``core_clk``, 10,878 scan flops in all. It also gains
+  eight clock gates, each with a clock buffer after it: one for each lane's start logic and one
+  for each lane's reset sequencer. ``scan_en`` opens them for shift like every other gate. Test
+  patterns must be generated from the release 2.4 or 3.2 netlist. ``ID`` is unchanged, so
+  software cannot tell these releases from 2.2 and 3.0.
+- Release 2.4 at 1.1875 GHz and 1.0625 GHz (run 26): setup +12.9 and +58.6 ps at SS, hold +1.5 ps
+  at FF, static drop 1.03% and 0.93%, core_clk insertion 303.6 ps and skew 59.9 ps at SS (293.4
+  and 49.5 ps before; the latest flops are now the sequencers', behind their gates), 10.505 and
+  9.491 mW of standard cells, under the targets and under release 2.2's 10.539 and 9.520 mW.
+  Release 3.2 (run 27): setup +13.8 ps, hold +0.3 ps, static drop 0.91%, core_clk insertion
+  322.3 ps and skew 76.9 ps, 9.381 mW of standard cells (release 3.0: 9.40 mW).
+- The LEF abstract of release 2.4 is byte for byte release 2.2's, which is release 2.1's (``make
+  eco_handoff`` checks it against ``floorplan/lef_release.sha256``). Release 3.2's is byte for byte
   release 3.0's (``floorplan/lef_compact.sha256``). Both hand-offs passed every view check, and each
   check failed on its spoiled input.
 
@@ -739,15 +743,18 @@ chip:
   other at the pins. Every bin must reach the pins within 6 cycles of the same bin on the other
   lanes, so a gap on one lane may last at most 6 cycles less the skew. A longer one can overflow a
   FIFO, which is a lane error.
-* The ``core_clk`` insertion seen from the chip. The block's 293.5 ps at SS (run 20) is counted from its
+* The ``core_clk`` insertion seen from the chip. The block's 303.6 ps at SS (run 26) is counted from its
   corner pin, and the spine's delay to that pin adds to it when the four channels are matched.
 * Drivers and loads. The block was timed with a ``BUFx2_ASAP7_75t_R`` on every input and with
   4 fF (10 fF on the APB outputs) on every output, and the chip must time the real ones with the
   views.
 * DRC over the whole block in the chip's run. The block's deck runs on 75 of the die's 374
-  windows a draw. On release 2.3, seven draws of the ECO layout and the draws of run 20 in the
-  windows that the ECO left unchanged cover 303 of them (81.0%) with no marker, and the 71 others,
-  mostly over the SRAMs and on the die's edge, have not been checked.
+  windows a draw. On release 2.4, nine draws of the ECO layout and the draws of run 20 in the
+  windows that the ECO left unchanged cover 317 of them (84.8%) with no marker. The 57 others have
+  not been checked: 12 that the ECO changed and no draw picked, and 45 that it left unchanged and
+  no draw of either layout picked. On release 3.2, twelve draws and those of run 23 cover 258 of
+  the 320 windows (80.6%), and 62 (27 changed, 35 unchanged) have not been checked. The maps are
+  in ``runs/drc-windows-2.4-eco.txt`` and ``runs/drc-windows-3.2-eco.txt``.
 * Antennas. The sign-off's antenna check had nothing to judge in run 20, so there is no antenna
   result for the block, and the chip's antenna check must cover the block and the wires to its
   pins.

@@ -745,10 +745,11 @@ The sign-off's equivalence check then proves the rewired netlist equal to the pa
 its frozen check compares the base layers with the start. Release 2.1 takes 10 spare cells of two
 clusters for the commit fix, and 24 nets are routed again.
 
-Releases 2.3 and 3.1 carry the lane start fix into the layouts of releases 2.2 and 3.0 as a
-functional ECO again, because the fix needs eleven registers a lane, two of them on its forwarded
-clock, and re-derives the four sequencers' next-state logic, some 330 gates, far more than the
-spare clusters near the reset unit hold. ``flow/eco_cones.py`` compares the netlist written from the start layout with
+Releases 2.4 and 3.2 (and 2.3 and 3.1 before them) carry the lane start fix into the layouts of
+releases 2.2 and 3.0 as a functional ECO again, because the fix needs eleven registers and two
+clock gates a lane, two of the registers on its forwarded clock, and re-derives the four
+sequencers' next-state logic, some 330 gates, far more than the spare clusters near the reset unit
+hold. ``flow/eco_cones.py`` compares the netlist written from the start layout with
 the patched RTL's and lists, for every register whose next state differs, the cone to copy from the
 new netlist, up to nets that the layout already drives with the same function (by structure, or by
 the exact truth table over at most 18 leaves). A cone whose leaves differ counts as changed even
@@ -758,9 +759,15 @@ release closed keep their load, places each new cell between the drivers of its 
 loads of its outputs, legalizes with every start cell locked, routes the touched nets and repairs
 on extracted wires. A cell of a replaced cone stays while another of its outputs is read. The new
 registers are scan flops in the chains of the registers whose clock leaf they share, and new
-synchronizer flops are LVT. The frozen check keeps ports, pins, pin order, outline and the clock
-tree but for the new sinks, and the goals bound the cells added, removed and moved and the nets
-routed again.
+synchronizer flops are LVT. A new clock gate gets a BUFx6f after it, as the clock tree stage gives
+the release's gates, and takes its clock two stages above the leaves, from the input of the buffer
+that drives the leaf buffer nearest to it, so that gate and buffer stand in for those two stages;
+the registers behind it leave their leaves, and a leaf buffer left without sinks goes. After
+routing, each ECO cell goes to LVT where every path through it keeps the setup margin plus 5 ps
+and the hold margin. The repair takes the fillers out, and those whose sites it leaves free go
+back as they were, so that the layout changes only where the ECO did. The frozen check keeps ports,
+pins, pin order, outline and the clock tree but for the new sinks, gates and buffers, and the goals
+bound the cells added, removed and moved and the nets routed again.
 
 From release 2.0 the spare cells are placed with the design, after global placement and before
 legalization, so that later fixes can rewire them on the metal layers only. A cluster holds two

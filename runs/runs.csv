@@ -23,3 +23,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 23,fdce095,release,18.2,0,0.9,0,0,19038,43775,release 3.0 compact derivative (29981 um2 at 1.2993): pnt_compact SIGNOFF PASS 28 checks (--record at d10fe1e); own checks pass (skew 76.8 ps of 80; 202 hold buffers); standard cells 9.40 mW; chip MTBF 1.0e12 years; released product's final DEF unchanged (a92fb2b9)
 24,5418d98,release,12.4,0,2.0,0,0,19235,45452,release 2.3: the lane start fix as a functional ECO on run 20's layout (542 cells added incl. 44 registers; 192 removed; 1058 nets routed again; 0 moved); pnt_fast_eco and pnt_eco SIGNOFF PASS 29 checks each (setup +12.4 / +60.6 ps; hold +2.0 ps); own checks pass but standard-cell power (10.708 / 9.675 mW against 10.6 / 9.6)
 25,5418d98,release,17.6,0,0.4,0,0,19079,44136,release 3.1: the lane start fix as a functional ECO on run 23's layout (544 cells added incl. 44 registers; 183 removed; 1062 nets routed again; 0 moved); pnt_compact_eco SIGNOFF PASS 29 checks (setup +17.6 ps; hold +0.4 ps); own checks all pass (standard cells 9.561 mW; core_clk skew 76.9 ps of 80; 204 hold buffers)
+26,4adc618,release,12.9,0,1.5,0,0,19240,45491,release 2.4: the lane start fix with clock gates for each lane's edge count and reset sequencer as a functional ECO on run 20's layout (592 cells added incl. 44 registers and 8 gates with a buffer each; 203 removed; 1174 nets routed again; 0 moved; ECO cells on LVT; start fillers kept); pnt_fast_eco and pnt_eco SIGNOFF PASS 29 checks each (setup +12.9 / +58.6 ps; hold +1.5 ps); own checks all pass (standard cells 10.505 / 9.491 mW; core_clk skew 59.9 ps; 110 hold buffers); replaces run 24
+27,4adc618,release,13.8,0,0.3,0,0,19085,44183,release 3.2: the same ECO on run 23's layout (594 cells added incl. 44 registers and 8 gates with a buffer each; 186 removed incl. one leaf clock buffer; 1220 nets routed again; 0 moved); pnt_compact_eco SIGNOFF PASS 29 checks (setup +13.8 ps; hold +0.3 ps); own checks all pass (standard cells 9.381 mW; core_clk skew 76.9 ps of 80; 210 hold buffers); replaces run 25

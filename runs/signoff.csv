@@ -33,36 +33,36 @@ pnt_compact,timed_endpoints,46594
 pnt_compact,wire_length_um,313496
 pnt_compact_eco,bench_cycles_per_block,512
 pnt_compact_eco,bench_latency_cycles,262
-pnt_compact_eco,cell_area_um2,7454.93
+pnt_compact_eco,cell_area_um2,7460.67
 pnt_compact_eco,core_area_um2,28490.7
 pnt_compact_eco,die_area_um2,29980.9
 pnt_compact_eco,die_aspect,1.29932
 pnt_compact_eco,excepted_endpoints,3936
 pnt_compact_eco,exceptions,47
-pnt_compact_eco,hold_slack_ns,0.000427
+pnt_compact_eco,hold_slack_ns,0.000257
 pnt_compact_eco,max_delays_ns,1.54118
 pnt_compact_eco,period_ns,0.94118
-pnt_compact_eco,power_mw,44.7635
-pnt_compact_eco,setup_slack_ns,0.017557
-pnt_compact_eco,synth_cells,40071
-pnt_compact_eco,timed_endpoints,46770
-pnt_compact_eco,wire_length_um,316982
+pnt_compact_eco,power_mw,44.5834
+pnt_compact_eco,setup_slack_ns,0.013846
+pnt_compact_eco,synth_cells,39984
+pnt_compact_eco,timed_endpoints,46786
+pnt_compact_eco,wire_length_um,318026
 pnt_eco,bench_cycles_per_block,512
 pnt_eco,bench_latency_cycles,262
-pnt_eco,cell_area_um2,7596.52
+pnt_eco,cell_area_um2,7601.28
 pnt_eco,core_area_um2,35146.3
 pnt_eco,die_area_um2,36799.3
 pnt_eco,die_aspect,1.29974
 pnt_eco,excepted_endpoints,3936
 pnt_eco,exceptions,47
-pnt_eco,hold_slack_ns,0.001957
+pnt_eco,hold_slack_ns,0.001513
 pnt_eco,max_delays_ns,1.54118
 pnt_eco,period_ns,0.94118
-pnt_eco,power_mw,44.8683
-pnt_eco,setup_slack_ns,0.060619
-pnt_eco,synth_cells,40793
-pnt_eco,timed_endpoints,46770
-pnt_eco,wire_length_um,295232
+pnt_eco,power_mw,44.6847
+pnt_eco,setup_slack_ns,0.058604
+pnt_eco,synth_cells,40862
+pnt_eco,timed_endpoints,46786
+pnt_eco,wire_length_um,294801
 pnt_fast,bench_cycles_per_block,512
 pnt_fast,bench_latency_cycles,262
 pnt_fast,cell_area_um2,7555.74
@@ -81,17 +81,17 @@ pnt_fast,timed_endpoints,46594
 pnt_fast,wire_length_um,290240
 pnt_fast_eco,bench_cycles_per_block,512
 pnt_fast_eco,bench_latency_cycles,262
-pnt_fast_eco,cell_area_um2,7596.52
+pnt_fast_eco,cell_area_um2,7601.28
 pnt_fast_eco,core_area_um2,35146.3
 pnt_fast_eco,die_area_um2,36799.3
 pnt_fast_eco,die_aspect,1.29974
 pnt_fast_eco,excepted_endpoints,3936
 pnt_fast_eco,exceptions,47
-pnt_fast_eco,hold_slack_ns,0.001957
+pnt_fast_eco,hold_slack_ns,0.001513
 pnt_fast_eco,max_delays_ns,2.94328
 pnt_fast_eco,period_ns,0.8421
-pnt_fast_eco,power_mw,49.9152
-pnt_fast_eco,setup_slack_ns,0.012449
-pnt_fast_eco,synth_cells,40793
-pnt_fast_eco,timed_endpoints,46770
-pnt_fast_eco,wire_length_um,295232
+pnt_fast_eco,power_mw,49.7133
+pnt_fast_eco,setup_slack_ns,0.012899
+pnt_fast_eco,synth_cells,40862
+pnt_fast_eco,timed_endpoints,46786
+pnt_fast_eco,wire_length_um,294801
