@@ -174,6 +174,10 @@ recorded; the last lines of ``pnt_fast_eco``::
 and ``SIGNOFF PASS pnt_eco: 30 passed`` and ``SIGNOFF PASS pnt_compact_eco: 30 passed``, with
 ``lock`` (2 items), ``goals`` (9) and ``record`` (18) passed in each.
 
+``make signoff-own-release`` and ``make signoff-own-release PRODUCT=pnt_compact`` then ran again on
+the rebuilt layouts with the ``--release`` runs' folders, side by side, and every own check passed
+with the figures of the next section, to the last digit given there.
+
 Own checks
 ----------
 
@@ -323,11 +327,22 @@ of either layout picked; on run 27, 27 and 35. The fillers put back after the re
 windows from 193 to 115 (run 26) and from 220 to 151 (run 27) against runs 24 and 25, so fewer
 draws were needed. A draw took 13 to 20 minutes on 3 threads, with five side by side.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of 998ca95, with an empty HOME and nothing else running, passed its
+13 steps in 430 s, the ``eco`` step (the patched RTL's lane testbench, and ``late_clock`` failing
+on ``rtl/`` as it must) in 340 s of them::
+
+  ci: passed: eco in 340 s
+  ci: passed: early in 375 s
+  ci: passed: early_compact in 391 s
+  ci: exit 0 after 430 s
+  13 passed, 0 failed
+
 Not run
 -------
 
 - ``make hold_trace`` on the ECO layouts, and the own checks' self-test on them; the hold buffers
   are counted by ``worst_paths``, not traced.
-- The own checks were not run again on the layouts rebuilt on 2026-12-25; their figures above
-  are from the previous build, whose final DEF was the same.
 - Test patterns for the release 2.4 and 3.2 netlists.
