@@ -296,8 +296,8 @@ Hand-off
 
 ``make eco_handoff`` and ``make eco_handoff PRODUCT=pnt_compact`` wrote the views of the ECO
 layouts, with the latency report of the workload run on the patched RTL. Every view check passed
-and failed on its spoiled input. The LEF abstracts are byte for byte those recorded for releases
-2.2 and 3.0::
+and failed on its spoiled input, and again on 2026-12-25 on the rebuilt layouts. The LEF abstracts
+are byte for byte those recorded for releases 2.2 and 3.0::
 
   lef_release: PASS build/pnt_eco/handoff/pnt.lef is byte for byte the released abstract (932c7d82...)
   lef_compact: PASS build/pnt_compact_eco/handoff/pnt.lef is byte for byte the abstract recorded in
